@@ -1,0 +1,571 @@
+Latten-DRX interface
+====================
+
+This manual gives what is seen at the pins and in the registers of both
+levels, the receive partition ``drx_rx`` and the top ``drx_top``. A
+verification engineer should be able to predict every output from it and
+from the reference model. Times are in cycles of ``core_clk`` (8.51 ns)
+unless stated otherwise. All buses are little-endian and bit 0 is the
+least significant bit.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk``
+     - core clock, 117.5 MHz; 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axil_clk``
+     - out
+     - 1
+     - ``axil_clk_out``
+     - AXI4-Lite clock for the host, ``clk`` divided by 2
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - ``axil_clk``
+     - AXI4-Lite reset, active low, synchronous
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``axil_clk``
+     - write address (byte address)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1, 1
+     - ``axil_clk``
+     - write address handshake
+   * - ``s_axil_wdata``, ``s_axil_wstrb``
+     - in
+     - 32, 4
+     - ``axil_clk``
+     - write data and byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1, 1
+     - ``axil_clk``
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - write response (OKAY 00, SLVERR 10, DECERR 11)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1, 1
+     - ``axil_clk``
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``axil_clk``
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1, 1
+     - ``axil_clk``
+     - read address handshake
+   * - ``s_axil_rdata``, ``s_axil_rresp``
+     - out
+     - 32, 2
+     - ``axil_clk``
+     - read data and response
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1, 1
+     - ``axil_clk``
+     - read data handshake
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - host stream data
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1, 1
+     - ``core_clk``
+     - host stream handshake
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - last word of a record
+   * - ``rxN_adc_clk`` (N = 0 to 3)
+     - in
+     - 1
+     - ``adc_clkN``
+     - sample clock of receiver N, 16 MHz
+   * - ``rxN_adc_rst_n``
+     - in
+     - 1
+     - async
+     - reset of receiver N's sample domain, active low
+   * - ``rxN_adc_i``, ``rxN_adc_q``
+     - in
+     - 10, 10
+     - ``adc_clkN``
+     - in-phase and quadrature samples, two's complement
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode: every clock is ``clk`` and resets bypass their synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``core_clk``
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - ``core_clk``
+     - scan chains; bits 4N+3 to 4N belong to partition N, bits 19 to 16 to the top
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, and the top
+registers every signal that it sends to or receives from a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and reset
+   * - ``adc_clk``, ``adc_rst_n``
+     - in
+     - 1, 1
+     - sample clock and its reset
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 10, 10
+     - samples, captured on the rising edge of ``adc_clk``
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1, 1
+     - configuration request strobe and direction
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 8, 32
+     - byte address within the 256-byte window, write data
+   * - ``cfg_ready``
+     - out
+     - 1
+     - the partition accepts requests
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - response strobe and read data
+   * - ``desc_valid``, ``desc_data``
+     - out
+     - 1, 50
+     - packet descriptor
+   * - ``release_valid``, ``release_slot``
+     - in
+     - 1, 3
+     - slot release
+   * - ``rd_en``, ``rd_addr``
+     - in
+     - 1, 11
+     - buffer read request; address is slot (10:8) and word (7:0)
+   * - ``rd_data``
+     - out
+     - 32
+     - buffer read data
+   * - ``time_count``
+     - in
+     - 20
+     - time base from the top
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1, 1, 4
+     - scan controls and chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+A request is a one-cycle pulse of ``cfg_valid`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``. The partition accepts it only in a cycle
+in which ``cfg_ready`` is 1, and ``cfg_ready`` is 0 while the
+partition's synchronized core reset is active. Every accepted request
+gives exactly one ``cfg_rvalid`` pulse, in order, between 2 and 8 cycles
+after the request cycle. For a read, ``cfg_rdata`` holds the register; for
+a write it is 0, and the write has taken effect by the response cycle.
+The requester keeps at most one request outstanding. Bits 1:0 of
+``cfg_addr`` are ignored. Reads of unused or reserved addresses return 0,
+and writes to them and to read-only registers have no effect.
+``cfg_rdata`` is 0 in every cycle without ``cfg_rvalid``.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``RX_ID``
+     - RO
+     - 0x4452_5801
+     - identification
+   * - 0x04
+     - ``RX_CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``: detection runs; bits 15:8 ``channel_mask``: a 1 arms the channel for detection
+   * - 0x08
+     - ``AA_ENABLE``
+     - RW
+     - 0
+     - bits 3:0: a 1 enables access address k
+   * - 0x10 + 4k (k = 0 to 3)
+     - ``AA_k``
+     - RW
+     - 0
+     - access address k, bits 31:0, transmitted bit 0 first
+   * - 0x20 + 4m (m = 0 to 7)
+     - ``CHAN_INDEX_m``
+     - RW
+     - 0
+     - bits 5:0: the BLE channel index (0 to 39) carried by channel m, for dewhitening
+   * - 0x40
+     - ``AA_THRESHOLD``
+     - reserved
+     - 0
+     - reads 0; kept for the bit-error threshold
+   * - 0x44
+     - ``RX_STATUS``
+     - RO
+     - 0
+     - bits 7:0 slots in use; bits 15:8 channels with an open packet
+   * - 0x48
+     - ``FIFO_OVERFLOW_COUNT``
+     - RO
+     - 0
+     - samples lost to a full sample FIFO, saturating at 0xFFFF_FFFF
+   * - 0x4C
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - packets dropped for want of a free slot, saturating
+   * - 0x50
+     - ``PACKET_COUNT``
+     - RO
+     - 0
+     - descriptors posted, wrapping
+   * - 0x54
+     - ``SAMPLE_COUNT``
+     - RO
+     - 0
+     - samples taken from the sample FIFO by the filter bank, wrapping
+   * - 0x58
+     - ``COUNT_CLEAR``
+     - WO
+     - \-
+     - writing bit 0 clears ``FIFO_OVERFLOW_COUNT``, bit 1 ``DROP_COUNT``, bit 2 ``PACKET_COUNT``, bit 3 ``SAMPLE_COUNT``
+
+Channel m of a partition is centred at (2m - 7) MHz from the centre of the
+16 MHz window, so channel 0 is at -7 MHz and channel 7 at +7 MHz.
+
+Descriptor
+~~~~~~~~~~
+
+``desc_valid`` is a one-cycle pulse, and ``desc_data`` is 0 in every other
+cycle. A partition posts at most one descriptor a cycle and holds at most
+eight slots that the top has not released, so no descriptor ever meets a
+full queue in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``slot``
+     - slot that holds the soft bits
+   * - 4:3
+     - ``aa_index``
+     - matched access address
+   * - 7:5
+     - ``channel``
+     - channel of the partition
+   * - 27:8
+     - ``timestamp``
+     - ``time_count`` at the first bit of the access address
+   * - 35:28
+     - ``snr``
+     - SNR estimate over the captured soft bits
+   * - 47:36
+     - ``length``
+     - soft bits captured, 40 to 2,048
+   * - 48
+     - ``truncated``
+     - the header gave more than 2,048 soft bits
+   * - 49
+     - ``overflow``
+     - the sample FIFO overflowed while the packet was captured
+
+The timestamp lies within 118 cycles (one symbol) of the cycle in which
+the first sample of the first access-address bit reached the ADC pins.
+
+Buffer and read port
+~~~~~~~~~~~~~~~~~~~~
+
+Slot s holds 256 words at buffer word address 256 s. Soft bit i of a
+packet (bit 0 is the first header bit, after the access address) is
+stored in word i / 8 of its slot, bits 4 (i mod 8) + 3 to 4 (i mod 8), as
+a 4-bit two's complement value from -7 to +7. Positive values mean bit 1.
+Nibbles past the end of a packet in its last word are 0.
+
+A read is ``rd_en`` with ``rd_addr`` in one cycle. If the partition
+samples ``rd_addr`` at clock edge n, ``rd_data`` holds the word from edge
+n + 3 until edge n + 4, so the fixed latency is three cycles and one read
+can be issued every cycle. ``rd_data`` is 0 three cycles after a cycle
+without ``rd_en``. The top reads only slots whose descriptor has been
+posted and not yet released, and capture writes only free slots, so the
+two ports of a buffer SRAM never meet on one address.
+
+Slot release
+~~~~~~~~~~~~
+
+``release_valid`` for one cycle with ``release_slot`` frees that slot. A
+release of a slot that is already free has no effect. A released slot can
+be allocated again from the next cycle on.
+
+Top registers
+-------------
+
+The AXI4-Lite address space is 4 KB. The top's own registers lie at
+0x000 to 0x0FF. Partition N's 256-byte window lies at 0x100 (N + 1), and a
+request to it is forwarded whole to that partition's configuration bus,
+with ``cfg_addr`` set to the address's low 8 bits. Addresses from 0x500
+on are answered DECERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``TOP_ID``
+     - RO
+     - 0x4452_5854
+     - identification
+   * - 0x004
+     - ``TOP_CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``: the matcher takes descriptors
+   * - 0x008
+     - ``HOLD_TIME``
+     - RW
+     - 0x0C0
+     - bits 11:0: a group closes 16 x ``HOLD_TIME`` cycles after its first copy
+   * - 0x010 + 4k (k = 0 to 3)
+     - ``CRC_INIT_k``
+     - RW
+     - 0x55_5555
+     - bits 23:0: CRC-24 initial value for access address k
+   * - 0x020 + 4m (m = 0 to 7)
+     - ``TOP_CHAN_INDEX_m``
+     - RW
+     - 0
+     - bits 5:0: BLE channel index of channel m, for dewhitening
+   * - 0x040
+     - ``RECORD_COUNT``
+     - RO
+     - 0
+     - records written to the output buffer, wrapping
+   * - 0x044
+     - ``CRC_FAIL_COUNT``
+     - RO
+     - 0
+     - records whose CRC failed, wrapping
+   * - 0x048
+     - ``COMBINE_CYCLES``
+     - RO
+     - 0
+     - cycles from the start of the last group's first read to its record being complete
+   * - 0x04C
+     - ``TOP_STATUS``
+     - RO
+     - 0
+     - bits 3:0 groups open; bits 7:4 groups closed and waiting; bit 8 output buffer full
+
+Top registers take byte strobes: only bytes whose ``WSTRB`` bit is 1 are
+written. Reads of unused addresses in 0x000 to 0x0FF return 0 with OKAY.
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+- The write address and write data may arrive in either order, or
+  together. The slave takes each when it has no write of its own pending
+  and performs the write once it holds both.
+- The slave holds at most one write and one read. When a complete write
+  and a read are both waiting for a partition's bus in the same cycle, the
+  write goes first. Otherwise requests are served in the order in which
+  they became complete.
+- A write to a partition window with ``WSTRB`` other than 1111 is answered
+  SLVERR and is not forwarded.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 while
+  ``s_axil_aresetn`` or the top's synchronized core reset is active.
+- A forwarded access that a core reset cuts off is answered SLVERR. A
+  response from a partition for which no request is outstanding is
+  dropped; the outstanding flag of each partition is cleared by either
+  reset.
+- Every response (B or R) is held until its ready is seen.
+
+Host stream
+-----------
+
+Each combined packet is one record of 3 header words and P payload
+words, with ``m_axis_tlast`` on the last word. The stream follows AXI4-
+Stream rules: a word moves when ``m_axis_tvalid`` and ``m_axis_tready``
+are both 1, and ``m_axis_tvalid``, once 1, stays 1 with the same data
+until the word moves. Records leave in the order in which their groups
+closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 11:0
+     - ``length``: soft bits combined, from 40 to 2,048
+   * - 0
+     - 14:12
+     - ``channel``
+   * - 0
+     - 16:15
+     - ``aa_index``
+   * - 0
+     - 20:17
+     - ``copies``: bit N set when partition N contributed
+   * - 0
+     - 21
+     - ``crc_ok``
+   * - 0
+     - 22
+     - ``truncated``: some copy was truncated
+   * - 0
+     - 23
+     - ``overflow``: some copy saw a sample FIFO overflow
+   * - 0
+     - 31:24
+     - P, the number of payload words, ceil(``length`` / 32)
+   * - 1
+     - 19:0
+     - ``timestamp`` of the group's first copy
+   * - 1
+     - 31:20
+     - 0
+   * - 2
+     - 8N+7:8N
+     - ``snr`` of partition N's copy, 0 when absent
+   * - 3 to 2 + P
+     - 31:0
+     - dewhitened hard bits; PDU bit i is in payload word i / 32, bit i mod 32
+
+The PDU bits are the header, payload and CRC in the order sent. Bits past
+``length`` in the last payload word are 0.
+
+Order and collisions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Case
+     - Outcome
+   * - AXI4-Lite
+     - write address and data in different cycles or orders
+     - the write happens when both have been taken
+   * - AXI4-Lite
+     - read and write complete in the same cycle
+     - the write is forwarded first, then the read
+   * - Partition buffer SRAM
+     - capture writer and top reader
+     - never on one address: the top reads only posted, unreleased slots
+   * - Output buffer SRAM
+     - record writer and stream reader in one cycle on the same SRAM
+     - the write wins and the read waits one cycle
+   * - Detector
+     - two matches on one channel within one decision window
+     - one packet opens, on the match with fewest bit errors, then largest eye metric, then lowest phase, then lowest address index
+   * - Detector
+     - a match on a channel with an open packet
+     - ignored
+   * - Capture
+     - a match with no free slot
+     - packet dropped, ``DROP_COUNT`` incremented
+   * - Matcher
+     - a descriptor against a full queue
+     - cannot occur: each partition holds at most eight unreleased slots
+   * - Matcher
+     - two copies from one partition that fit one group
+     - the second opens a group of its own
+   * - Matcher
+     - copies exactly 470 cycles apart
+     - they match; tests keep copies at least 0.5 us inside or outside the window
+   * - Slot release
+     - release of a free slot
+     - no effect
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 32 cycles of ``core_clk``, and 4 cycles of every running ADC clock
+     - clears all core logic of the top and the partitions, every register, queue, group, record and counter, the read side of every sample FIFO, and the AXI slave's outstanding flags. The write side of every sample FIFO is held in reset until the core side has left reset. ``axil_clk`` keeps running.
+   * - ``s_axil_aresetn``
+     - 16 cycles of ``axil_clk``
+     - clears the AXI4-Lite slave: pending requests, responses and outstanding flags. A forwarded request already accepted by a partition completes there, and its response is dropped. Nothing else changes.
+   * - ``rxN_adc_rst_n``
+     - 4 cycles of ``rxN_adc_clk``
+     - flushes receiver N's sample FIFO on both sides, clears its filter bank, FFT, demodulator and detector state, and aborts every packet being captured on receiver N, freeing its slots without a descriptor. Registers, counters, posted descriptors and the other receivers are untouched.
+
+Every reset is asserted asynchronously and released through a
+synchronizer in its own domain. The AXI4-Lite reset follows the AXI rule
+and is sampled on ``axil_clk``. While ``test_mode`` is 1, every
+synchronized or derived reset follows its reset port directly.

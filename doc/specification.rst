@@ -1,0 +1,377 @@
+Latten-DRX specification
+========================
+
+Latten-DRX is the four-receiver Bluetooth LE diversity-combining baseband
+of a monitoring probe chip, in IHP SG13G2 at 117.5 MHz. Four identical
+receive partitions (``drx_rx``, instances ``u_rx0`` to ``u_rx3``) each
+take 10-bit I/Q at 16 MS/s from one antenna, split the 16 MHz window into
+eight 2 MHz channels, demodulate GFSK into 4-bit soft bits, detect
+configured access addresses and store each packet's soft bits in their
+own buffer. The top (``drx_top``) groups the copies of one packet that
+the four receivers caught, weights their soft bits by SNR, sums them,
+dewhitens the result, checks its CRC-24 and streams one record per packet
+to the host. Pins, registers and formats are given in the Latten-DRX
+interface manual; this manual gives the function, the clocking and the
+physical plan.
+
+Each partition has four two-port 512x32 SRAMs
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``) and the top two single-port 512x32
+SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``), 18 in all.
+
+Sizing parameter
+----------------
+
+``CHANNELS`` is the number of channels per receiver, 4 or 8 (the FFT
+needs a power of two), with a default of 8. The window is 2 MHz x
+``CHANNELS`` wide, and the sample rate and the throughput scale with it.
+The memories do not change with it. The value chosen for the design, and
+the cell counts that decided it, are recorded in the run table.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - port ``clk``
+     - 8.51 ns
+     - all core logic of both levels
+   * - ``axil_clk``
+     - ``core_clk`` divided by 2 in the top
+     - 17.02 ns
+     - AXI4-Lite slave; its rising edges coincide with rising edges of ``core_clk``
+   * - ``axil_clk_out``
+     - forwarded on output port ``axil_clk``
+     - 17.02 ns
+     - the host's AXI4-Lite clock; AXI4-Lite port delays refer to it
+   * - ``adc_clk0`` to ``adc_clk3``
+     - ports ``rx0_adc_clk`` to ``rx3_adc_clk`` (``adc_clk`` in the partition)
+     - 62.5 ns
+     - sample capture and the write side of each sample FIFO
+   * - ``core_clk`` in scan shift
+     - port ``clk``
+     - 40 ns
+     - every domain, through the test multiplexers
+
+``core_clk`` and ``axil_clk`` form one synchronous family, and paths
+between them are timed. The ADC clocks are asynchronous to everything else
+and to each other. Data crosses from each ADC domain to ``core_clk`` only
+through the sample FIFO, whose Gray-coded pointers pass two-flop
+synchronizers.
+
+The divide-by-2 flop that makes ``axil_clk`` has no functional reset and
+runs through every reset, so that ``rst_n`` never shortens or stops the
+AXI4-Lite clock. Both starting phases are legal. Simulation starts it from
+a random value (Verilator) or sets it explicitly (the four-state check).
+
+In test mode (``test_mode`` = 1) a clock multiplexer in each partition
+selects ``clk`` in place of ``adc_clk``, and one in the top selects
+``clk`` in place of the divided clock, so every scan chain shifts on
+``core_clk``. Timing in the scan-shift mode holds ``test_mode`` at 1 and
+leaves ``scan_en`` free, so that both shift paths and capture paths,
+including those between former clock domains, are timed at 25 MHz, with no
+asynchronous clock groups.
+
+Resets
+------
+
+Each reset's effect and minimum length are given in the interface manual.
+``rst_n`` is released through a two-flop synchronizer in the top and in
+each partition. Inside a partition it also drives the reset of the write
+side of the sample FIFO: the write side's reset is the AND of
+``adc_rst_n`` and ``rst_n``, synchronized to ``adc_clk``, and the read
+side's is the AND of ``rst_n`` and ``adc_rst_n``, synchronized to
+``core_clk``. Both pointers are cleared while either reset is active, so
+they are equal when the later side leaves reset.
+
+An ADC reset, synchronized into ``core_clk``, becomes the partition's
+receive clear. It is a synchronous clear of the filter bank, FFT,
+demodulator, detector and the capture of open packets. It frees the slots
+of aborted packets and leaves registers, counters, posted descriptors and
+the buffer read path untouched. The other receivers never see it.
+
+Every reset synchronizer takes ``test_mode`` and passes its reset port
+straight through while ``test_mode`` is 1, so that no scan pattern can
+reset a chain. No port accepts a transfer while the logic behind it is in
+reset: ``cfg_ready`` is 0 during a partition's core reset, the AXI4-Lite
+ready outputs are 0 during either reset, and ``m_axis_tvalid`` is 0
+during the core reset.
+
+Receive partition
+-----------------
+
+A partition takes one complex sample every 7 core cycles at most
+(117.5 MHz / 7 = 16.79 MS/s, 4.9% above the ADC rate). Every unit is
+scheduled on this 7-cycle sample slot. A frame is the filter bank's
+output for one decimation step, one sample per channel, every 4 input
+samples (28 cycles at full rate).
+
+Sample capture and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``adc_i`` and ``adc_q`` are registered on ``adc_clk`` and written into an
+8-entry asynchronous FIFO. The core side reads it first-word fall-through.
+A sample that meets a full FIFO is lost and counted in
+``FIFO_OVERFLOW_COUNT``, and the capture marks any open packet with
+``overflow``.
+
+Channelizer
+~~~~~~~~~~~
+
+A 2x-oversampled polyphase filter bank of ``CHANNELS`` branches, with
+decimation ``CHANNELS`` / 2 and a prototype low-pass filter of 8 taps per
+branch, feeds a ``CHANNELS``-point FFT. The delay line is a register
+array. Three complex-by-real multiply-accumulate units serve the 16 taps
+that each input sample needs; every multiplier's product is registered
+before its accumulator. The FFT is a time-shared radix-2 butterfly with
+the frame rotation that 2x oversampling needs. The bank is odd-stacked:
+channel m is centred at (2m + 1 - ``CHANNELS``) MHz from the window
+centre, so that the window holds exactly ``CHANNELS`` whole channels and
+none straddles the Nyquist edge. The window centre is set 1 MHz off a BLE
+channel. Each frame gives one complex sample per channel, at 4 MS/s, with
+the channel's centre moved to 0 Hz. The fixed-point design is given under
+Unit numerics.
+
+Demodulator
+~~~~~~~~~~~
+
+A pipelined CORDIC gives each channel sample's phase, and the phase step
+from the channel's previous sample is its instantaneous frequency. A
+per-channel frequency offset is subtracted from it. The offset estimate is
+the midpoint of two running means of the symbol-integrated frequency, one
+over symbols decided 1 and one over symbols decided 0, so that an
+address or payload with unequal numbers of ones and zeros does not bias
+it. It is frozen while a packet is pending or open on the channel.
+
+The corrected frequency is summed over one symbol (4 samples at
+1 Msym/s). Each frame completes the symbol of one of the 4 sampling
+phases, phase = frame number mod 4, for every channel. The sum is
+quantized to a 4-bit soft bit from -7 to +7; the hard bit is 1 when the
+soft bit is positive. An eye metric per channel and phase, a running mean
+of the soft bit's magnitude, ranks phases for the detector.
+
+Access-address detector
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel and sampling phase keeps a 32-bit history of hard
+decisions, newest bit in bit 31, so that after an access address has been
+received the history equals it. Four comparators, one for each configured
+address, are time-shared over channels and phases. The comparator is its
+own module, with a bit-error threshold input that the base design ties to
+0, so a match needs all 32 bits equal. A channel is armed when it is
+enabled in ``channel_mask``, ``enable`` is set and no packet is pending or
+open on it.
+
+The first match on an armed channel makes it pending. Matches on that
+channel in the same frame and the three frames after it are collected,
+since together these frames complete every sampling phase once. At the end
+of the third frame the packet opens on the candidate with fewest bit
+errors, then the largest eye metric, then the lowest phase, then the
+lowest address index. No payload symbol is lost, because the first header
+symbol of any candidate phase ends four frames after that phase's match.
+The timestamp is the match cycle referred back to the first bit of the
+access address.
+
+Capture
+~~~~~~~
+
+At an open the capture allocates the lowest free of the 8 slots. With no
+free slot the packet is dropped and counted, and the channel is armed
+again. The capture packs 8 soft bits of the chosen phase into each
+32-bit word and writes it to the slot. It dewhitens the first 16 hard
+bits (the PDU header), using the channel's BLE index from
+``CHAN_INDEX_m``, to learn the payload length L from header bits 15:8,
+and stops after 16 + 8L + 24 soft bits. This fills a 2,048-bit slot at
+L = 251. A packet with L over 251 is cut at 2,048 soft bits and marked
+truncated. The channel is then armed again and the descriptor is posted.
+
+The SNR estimate uses the captured soft bits only. With n soft bits s,
+A = sum |s| and B = sum s^2, the descriptor's SNR is
+
+   snr = min(255, floor(4 A^2 / max(1, n B - A^2)))
+
+that is, four times the ratio of the squared mean magnitude to the
+variance of the magnitude.
+
+Buffer
+~~~~~~
+
+SRAM k holds slots 2k and 2k + 1. Port A is the capture's write port and
+port B the top's read port. The read path is three cycles from port to
+port: ``rd_addr`` is registered at the input, the SRAM reads on the next
+edge, each SRAM's ``B_DOUT`` is registered in a flop beside its pins, and
+a 4:1 multiplexer feeds the output register that drives ``rd_data``.
+Clock to ``B_DOUT`` is 6.6 ns at the slow corner (6.9 ns with derate)
+against 8.51 ns, so nothing but wire stands between ``B_DOUT`` and its
+register.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file answers the configuration bus as the interface manual
+describes. Counters saturate or wrap as listed there.
+
+Top
+---
+
+Time base
+~~~~~~~~~
+
+A free-running 20-bit count of core cycles (wrapping every 8.9 ms) is
+registered out to all four partitions with equal delay.
+
+Matcher
+~~~~~~~
+
+Each partition's descriptors enter a queue of 8 entries. The matcher
+takes one descriptor at a time and groups copies by access-address index,
+channel and timestamp as they arrive: a copy joins an open group with the
+same index and channel whose first copy's timestamp differs from its own
+by at most 470 cycles (4 us) modulo 2^20, and which has no copy from that
+partition yet. Otherwise it opens a new group. A group closes
+16 x ``HOLD_TIME`` cycles after its first copy arrived, whether or not
+the combiner is free. ``HOLD_TIME`` has 12 bits, so the hold is at most
+65,520 cycles, far below half the timestamp wrap (2^19 cycles). Closed
+groups wait in order for the combiner, which releases their slots when it
+has read them. The matcher stops taking descriptors while its group table
+is full, and the queues hold them meanwhile.
+
+Partitions must be configured with the same address table and channel
+indices, since the top groups by address index and channel.
+
+Combiner
+~~~~~~~~
+
+The combiner reads the slots of a group in lockstep, one word a cycle
+from each contributing partition at the same word offset. Each copy's
+4-bit weight is
+
+   weight = min(15, max(1, floor((snr + 8) / 16)))
+
+The weighted sum of the copies' soft bits is formed for all 8 soft bits
+of a word in one registered stage, and its sign is the hard bit: a sum
+above 0 gives 1, a sum of 0 or below gives 0. A copy contributes zeros
+past its own length.
+
+The number of soft bits combined is 16 + 8L + 24, with L from the
+combined and dewhitened header, clamped to 2,048 and to the longest copy's
+length, so a read never leaves its slot. From the top's ``rd_addr``
+register to the registered weighted sum is 6 cycles (1 out, 3 in the
+partition, 1 back into the top, 1 to weight and sum), one under the limit
+of 7. A repeater stage on the read buses, if the layout ever needs one,
+goes on all four buses so that the copies stay in lockstep. A 2,048-bit
+packet takes 256 read cycles, so of the 300-cycle budget 44 remain for
+latency, dewhitening, CRC and the record header.
+
+Dewhitening and CRC
+~~~~~~~~~~~~~~~~~~~
+
+Whitening is the BLE sequence (polynomial x^7 + x^4 + 1), seeded from the
+channel's BLE index in ``TOP_CHAN_INDEX_m``: register position 0 is 1 and
+positions 1 to 6 hold the index, most significant bit in position 1. The
+CRC-24 uses polynomial x^24 + x^10 + x^9 + x^6 + x^4 + x^3 + x + 1,
+preset from ``CRC_INIT_k`` of the group's address index, and covers the
+header and payload; its 24 bits are sent most significant bit first. Both
+run 8 bits a cycle. ``crc_ok`` is 1 when the received CRC equals the
+computed one.
+
+Output buffer and host stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two single-port SRAMs each hold four records of 128 words. Record n
+goes to SRAM n mod 2, so the writer and the stream reader usually use
+different SRAMs. When both need one SRAM in one cycle, the write wins and
+the read waits a cycle. The SRAM's clock to ``A_DOUT`` is 6.5 ns at the
+slow corner, so its output is registered before the stream's output
+register. When all eight record spaces are full, the combiner waits.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave runs on ``axil_clk``. Accesses to the top's registers complete
+in the top; accesses to a partition window are forwarded to that
+partition's configuration bus in ``core_clk`` and answered when the
+partition responds. The longest round trip to a partition is under 8
+cycles of ``axil_clk``, which the 16-cycle minimum of ``s_axil_aresetn``
+exceeds.
+
+Unit interfaces
+---------------
+
+Inside a partition the units pass these signals. Widths assume
+``CHANNELS`` = 8; channel indices are 3 bits wide in every case. All are
+in ``core_clk``. ``rx_clear`` is the receive clear, a synchronous clear
+that is 1 for at least 2 cycles while the ADC reset, synchronized into
+``core_clk``, is active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Rule
+   * - sample FIFO (``drx_adc_fifo``)
+     - channelizer
+     - ``sample_valid``, ``sample_i[9:0]``, ``sample_q[9:0]``; back ``sample_take``
+     - first-word fall-through; ``sample_take`` pops the head in the cycle it is 1, at most once every 7 cycles
+   * - channelizer (``drx_channelizer``)
+     - demodulator
+     - ``chan_valid``, ``chan_index[2:0]``, ``chan_i[15:0]``, ``chan_q[15:0]`` (signed)
+     - one frame is ``CHANNELS`` samples in index order 0 upwards, at most one a cycle, one frame per 4 samples taken
+   * - demodulator (``drx_demod``)
+     - detector, capture
+     - ``sym_valid``, ``sym_channel[2:0]``, ``sym_phase[1:0]``, ``sym_soft[3:0]`` (signed, -7 to +7), ``sym_hard``, ``sym_metric[7:0]``
+     - one symbol per channel per frame, in channel order; ``sym_phase`` is the frame number mod 4, frames counted from 0 after ``rx_clear`` or reset
+   * - detector (``drx_aa_detect``)
+     - demodulator
+     - ``freeze_mask[7:0]``
+     - 1 where a packet is pending in the detector or open in the capture
+   * - detector
+     - capture
+     - ``match_valid``, ``match_channel[2:0]``, ``match_phase[1:0]``, ``match_aa_index[1:0]``, ``match_timestamp[19:0]``
+     - one pulse per decision, after that channel's symbol of the deciding frame and at least 16 cycles before the next frame's first symbol
+   * - capture (``drx_capture``)
+     - detector
+     - ``open_mask[7:0]``
+     - set within 4 cycles of ``match_valid`` when a slot was free; cleared within 4 cycles of the packet's last soft bit
+   * - capture
+     - buffer (``drx_buffer``)
+     - ``wr_en``, ``wr_addr[10:0]``, ``wr_data[31:0]``
+     - one word a cycle at most; ``wr_addr`` is slot (10:8) and word (7:0)
+   * - register file (``drx_rx_regs``)
+     - detector, capture
+     - ``rx_enable``, ``channel_mask[7:0]``, ``aa_enable[3:0]``, ``aa_table[127:0]`` (address k in bits 32k+31:32k), ``chan_index_table[47:0]`` (channel m in bits 6m+5:6m)
+     - static while traffic runs
+   * - capture, FIFO, channelizer
+     - register file
+     - ``drop_event``, ``packet_event``, ``overflow_event``, ``sample_take``, ``slots_in_use[7:0]``, ``open_mask[7:0]``
+     - one-cycle events count once each
+
+The detector and the demodulator sample the masks once per frame, when
+they take the frame's channel 0, so a mask change takes effect from the
+next frame in the RTL exactly as in the reference model. A packet's
+capture takes the soft bits of its channel and chosen phase from the
+frames after the deciding frame.
+
+``time_count`` is 0 in the first cycle after the top's synchronized core
+reset is released and counts core cycles from there.
+
+Unit numerics
+-------------
+
+The fixed-point design of each unit, which the reference model follows
+bit for bit, is given in the unit sections below.
+
+Reference model
+---------------
+
+``model/`` holds an integer-exact Python model of the partition chain and
+of the top. It works frame by frame: the open and pending masks that one
+frame's detector and capture produce take effect from the next frame.
+``model/gfsk.py`` also generates the stimulus in ``tests/cases/``.
