@@ -1,0 +1,300 @@
+module drx_matcher (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         enable,
+    input  wire [11:0]  hold_time,
+    input  wire [15:0]  time_low,
+
+    input  wire [3:0]   desc_valid,
+    input  wire [199:0] desc_data,
+
+    output wire         group_ready,
+    output wire [3:0]   head_copies,
+    output wire [11:0]  head_slots,
+    output wire [1:0]   head_aa_index,
+    output wire [2:0]   head_channel,
+    output wire [19:0]  head_timestamp,
+    output wire [31:0]  head_snr,
+    output wire [47:0]  head_length,
+    output wire [3:0]   head_truncated,
+    output wire [3:0]   head_overflow,
+    input  wire         group_done,
+    input  wire         combiner_busy,
+
+    output wire [3:0]   groups_open,
+    output wire [3:0]   groups_waiting
+);
+
+    localparam IDLE    = 2'd0;
+    localparam COMPARE = 2'd1;
+    localparam UPDATE  = 2'd2;
+
+    // window of 470 cycles either side, tested as (a - b + 470) mod 2^20 <= 940
+    localparam [19:0] WINDOW = 20'd470;
+
+    integer n;
+    integer i;
+    integer s;
+    integer t;
+    integer u;
+    integer v;
+    integer w;
+    integer x;
+
+    // descriptor port registers
+    reg [3:0]   desc_valid_in;
+    reg [199:0] desc_in;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_valid_in <= 4'd0;
+            desc_in       <= 200'd0;
+        end else begin
+            desc_valid_in <= desc_valid;
+            desc_in       <= desc_data;
+        end
+    end
+
+    // copy store, one entry per partition and slot: descriptor bits 49:3
+    reg [46:0] store [0:31];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (s = 0; s < 32; s = s + 1) begin
+                store[s] <= 47'd0;
+            end
+        end else begin
+            for (t = 0; t < 4; t = t + 1) begin
+                if (desc_valid_in[t]) begin
+                    store[8*t + desc_in[50*t +: 3]] <= desc_in[50*t + 3 +: 47];
+                end
+            end
+        end
+    end
+
+    // queues of slot numbers, eight per partition
+    reg [2:0]  queue [0:31];
+    reg [15:0] queue_write;
+    reg [15:0] queue_read;
+    wire [3:0] queue_busy;
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : queue_state
+            assign queue_busy[q] = queue_write[4*q +: 4] != queue_read[4*q +: 4];
+        end
+    endgenerate
+
+    // group table, a ring in opening order: head to close are closed, close to tail are open
+    reg [1:0]  group_aa [0:15];
+    reg [2:0]  group_channel [0:15];
+    reg [19:0] group_timestamp [0:15];
+    reg [15:0] group_stamp [0:15];
+    reg [3:0]  group_copies [0:15];
+    reg [11:0] group_slots [0:15];
+    reg [15:0] group_open;
+    reg [4:0]  head;
+    reg [4:0]  close;
+    reg [4:0]  tail;
+
+    wire [4:0] open_count   = tail - close;
+    wire [4:0] closed_count = close - head;
+    wire [4:0] used_count   = tail - head;
+    wire       table_full   = used_count[4];
+
+    // fetch
+    reg [1:0]  state;
+    reg [1:0]  current_partition;
+    reg [2:0]  current_slot;
+    reg [1:0]  current_aa;
+    reg [2:0]  current_channel;
+    reg [19:0] current_timestamp;
+    reg [19:0] current_window;
+    reg [15:0] match;
+
+    reg [1:0]  fetch_partition;
+    reg [2:0]  fetch_slot;
+    reg [46:0] fetch_entry;
+
+    always @(*) begin
+        fetch_partition = 2'd0;
+        for (n = 3; n >= 0; n = n - 1) begin
+            if (queue_busy[n]) begin
+                fetch_partition = n;
+            end
+        end
+        fetch_slot  = queue[{fetch_partition, queue_read[4*fetch_partition +: 3]}];
+        fetch_entry = store[{fetch_partition, fetch_slot}];
+    end
+
+    wire fetch = (state == IDLE) & enable & ~table_full & (|queue_busy);
+
+    // compare against every open group
+    reg [15:0] match_next;
+    reg [19:0] distance;
+
+    always @(*) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            distance      = current_window - group_timestamp[i];
+            match_next[i] = group_open[i]
+                          & (group_aa[i] == current_aa)
+                          & (group_channel[i] == current_channel)
+                          & ~group_copies[i][current_partition]
+                          & (distance <= 20'd940);
+        end
+    end
+
+    // closing of the oldest open group
+    wire [15:0] elapsed = time_low - group_stamp[close[3:0]];
+    wire        closing = (close != tail) & (elapsed >= {hold_time, 4'd0});
+    wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;
+
+    // update: join the oldest live match, else open a group
+    wire [15:0] live  = match & group_open & ~closing_mask;
+    reg  [15:0] older;
+    reg  [3:0]  pick;
+    reg  [3:0]  pick_any;
+    reg  [3:0]  pick_older;
+
+    always @(*) begin
+        for (x = 0; x < 16; x = x + 1) begin
+            older[x] = live[x] & (x >= close[3:0]);
+        end
+        pick_any   = 4'd0;
+        pick_older = 4'd0;
+        for (x = 15; x >= 0; x = x - 1) begin
+            if (live[x]) begin
+                pick_any = x;
+            end
+            if (older[x]) begin
+                pick_older = x;
+            end
+        end
+        pick = (|older) ? pick_older : pick_any;
+    end
+
+    wire join_group = (state == UPDATE) & (|live);
+    wire open_group = (state == UPDATE) & ~(|live);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (u = 0; u < 32; u = u + 1) begin
+                queue[u] <= 3'd0;
+            end
+            queue_write <= 16'd0;
+            queue_read  <= 16'd0;
+        end else begin
+            for (v = 0; v < 4; v = v + 1) begin
+                if (desc_valid_in[v]) begin
+                    queue[{v[1:0], queue_write[4*v +: 3]}] <= desc_in[50*v +: 3];
+                    queue_write[4*v +: 4] <= queue_write[4*v +: 4] + 4'd1;
+                end
+                if (fetch && fetch_partition == v) begin
+                    queue_read[4*v +: 4] <= queue_read[4*v +: 4] + 4'd1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state             <= IDLE;
+            current_partition <= 2'd0;
+            current_slot      <= 3'd0;
+            current_aa        <= 2'd0;
+            current_channel   <= 3'd0;
+            current_timestamp <= 20'd0;
+            current_window    <= 20'd0;
+            match             <= 16'd0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (fetch) begin
+                        state             <= COMPARE;
+                        current_partition <= fetch_partition;
+                        current_slot      <= fetch_slot;
+                        current_aa        <= fetch_entry[1:0];
+                        current_channel   <= fetch_entry[4:2];
+                        current_timestamp <= fetch_entry[24:5];
+                        current_window    <= fetch_entry[24:5] + WINDOW;
+                    end
+                end
+                COMPARE: begin
+                    state <= UPDATE;
+                    match <= match_next;
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (w = 0; w < 16; w = w + 1) begin
+                group_aa[w]        <= 2'd0;
+                group_channel[w]   <= 3'd0;
+                group_timestamp[w] <= 20'd0;
+                group_stamp[w]     <= 16'd0;
+                group_copies[w]    <= 4'd0;
+                group_slots[w]     <= 12'd0;
+            end
+            group_open <= 16'd0;
+            head       <= 5'd0;
+            close      <= 5'd0;
+            tail       <= 5'd0;
+        end else begin
+            if (join_group) begin
+                group_copies[pick][current_partition]            <= 1'b1;
+                group_slots[pick][3*current_partition +: 3]      <= current_slot;
+            end
+
+            if (open_group) begin
+                group_aa[tail[3:0]]                              <= current_aa;
+                group_channel[tail[3:0]]                         <= current_channel;
+                group_timestamp[tail[3:0]]                       <= current_timestamp;
+                group_stamp[tail[3:0]]                           <= time_low;
+                group_copies[tail[3:0]]                          <= 4'd1 << current_partition;
+                group_slots[tail[3:0]][3*current_partition +: 3] <= current_slot;
+                group_open[tail[3:0]]                            <= 1'b1;
+                tail                                             <= tail + 5'd1;
+            end
+
+            if (closing) begin
+                group_open[close[3:0]] <= 1'b0;
+                close                  <= close + 5'd1;
+            end
+
+            if (group_done) begin
+                head <= head + 5'd1;
+            end
+        end
+    end
+
+    // head group for the combiner
+    assign group_ready    = head != close;
+    assign head_copies    = group_copies[head[3:0]];
+    assign head_slots     = group_slots[head[3:0]];
+    assign head_aa_index  = group_aa[head[3:0]];
+    assign head_channel   = group_channel[head[3:0]];
+    assign head_timestamp = group_timestamp[head[3:0]];
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : copy
+            wire [46:0] entry = store[8*p + head_slots[3*p +: 3]];
+            assign head_snr[8*p +: 8]        = entry[32:25];
+            assign head_length[12*p +: 12]   = entry[44:33];
+            assign head_truncated[p]         = entry[45];
+            assign head_overflow[p]          = entry[46];
+        end
+    endgenerate
+
+    // status, saturating at 15
+    wire [4:0] waiting_count = closed_count - {4'd0, combiner_busy};
+
+    assign groups_open    = open_count[4] ? 4'd15 : open_count[3:0];
+    assign groups_waiting = waiting_count[4] ? 4'd15 : waiting_count[3:0];
+
+endmodule
