@@ -417,15 +417,17 @@ on are answered DECERR.
      - ``COMBINE_CYCLES``
      - RO
      - 0
-     - cycles from the start of the last group's first read to its record being complete
+     - bits 8:0: cycles from the last group's first read to its record being complete in the output buffer
    * - 0x04C
      - ``TOP_STATUS``
      - RO
      - 0
-     - bits 3:0 groups open; bits 7:4 groups closed and waiting; bit 8 output buffer full
+     - bits 3:0 groups open and bits 7:4 groups closed and waiting, both saturating at 15; bit 8 output buffer full
 
 Top registers take byte strobes: only bytes whose ``WSTRB`` bit is 1 are
 written. Reads of unused addresses in 0x000 to 0x0FF return 0 with OKAY.
+An access to a top register that is already accepted when a core reset
+begins is answered OKAY.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~

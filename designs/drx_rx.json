@@ -1,0 +1,124 @@
+{
+  "top": "drx_rx",
+  "files": [
+    "rtl/drx_sync2.v",
+    "rtl/drx_reset_sync.v",
+    "rtl/drx_clock_gate.v",
+    "rtl/drx_clock_mux.v",
+    "rtl/drx_sram_2p.v",
+    "rtl/drx_adc_fifo.v",
+    "rtl/drx_pfb_coeff.v",
+    "rtl/drx_pfb_mac.v",
+    "rtl/drx_pfb_rotation.v",
+    "rtl/drx_pfb.v",
+    "rtl/drx_fft_butterfly.v",
+    "rtl/drx_fft.v",
+    "rtl/drx_channelizer.v",
+    "rtl/drx_cordic.v",
+    "rtl/drx_demod.v",
+    "rtl/drx_aa_compare.v",
+    "rtl/drx_aa_detect.v",
+    "rtl/drx_snr.v",
+    "rtl/drx_capture.v",
+    "rtl/drx_buffer.v",
+    "rtl/drx_rx_regs.v",
+    "rtl/drx_rx.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 62.5,
+      "target_ns": 62.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "drx_tb",
+    "files": [
+      "rtl/drx_sram_1p.v",
+      "rtl/drx_clocking.v",
+      "rtl/drx_time_base.v",
+      "rtl/drx_matcher.v",
+      "rtl/drx_dewhiten_crc.v",
+      "rtl/drx_combiner.v",
+      "rtl/drx_out_buffer.v",
+      "rtl/drx_axil_slave.v",
+      "rtl/drx_cfg_forward.v",
+      "rtl/drx_top_regs.v",
+      "rtl/drx_top.v",
+      "tb/drx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/axil",
+      "tests/cases/back_to_back",
+      "tests/cases/diversity",
+      "tests/cases/offsets",
+      "tests/cases/outer_channels",
+      "tests/cases/phase_channels",
+      "tests/cases/resets",
+      "tests/cases/saturation",
+      "tests/cases/single",
+      "tests/cases/stall",
+      "tests/cases/workload"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=saturation",
+      "+test=single",
+      "+test=back_to_back",
+      "+test=outer_channels",
+      "+test=offsets",
+      "+test=resets",
+      "+test=stall",
+      "+test=diversity",
+      "+test=axil",
+      "+test=phase_channels"
+    ],
+    "instance": "dut.u_rx0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/partition.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/drx_rx/config.mk",
+    "sdc": [
+      "constraints/drx_rx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,35 @@
+include = "signoff/drx_top.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/drx_top/1_synth.v"
+odb = "build/drx_top/6_final.odb"
+gds = "build/drx_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "drx_rx"
+lef = "build/drx_rx/abstract/drx_rx.lef"
+gds = "build/drx_rx/6_final.gds"
+lib = { slow = "build/drx_rx/abstract/drx_rx_slow.lib", typical = "build/drx_rx/abstract/drx_rx_typ.lib", fast = "build/drx_rx/abstract/drx_rx_fast.lib" }
+report = "build/signoff/drx_rx/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drx_top.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/drx_top.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the shift enable low"

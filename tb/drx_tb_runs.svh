@@ -1,0 +1,538 @@
+// resets at their minimum lengths
+task automatic core_edge();
+    @(posedge clk);
+    #(2.3);
+endtask
+
+function automatic int core_reset_cycles();
+    real longest;
+    longest = 32.0 * core_period;
+    for (int r = 0; r < 4; r++)
+        if (4.0 * adc_period_ns[r] > longest)
+            longest = 4.0 * adc_period_ns[r];
+    return int'($ceil(longest / core_period));
+endfunction
+
+// with now set, the reset starts at once instead of at the next core edge
+task automatic core_reset(bit now = 1'b0);
+    if (!now)
+        core_edge();
+    rst_n = 1'b0;
+    repeat (core_reset_cycles())
+        core_edge();
+    rst_n = 1'b1;
+endtask
+
+task automatic axil_reset(bit now = 1'b0);
+    if (!now)
+        axil_step();
+    s_axil_aresetn = 1'b0;
+    repeat (16)
+        axil_step();
+    s_axil_aresetn = 1'b1;
+endtask
+
+task automatic start_run(bit configured = 1'b1);
+    #(500.0);
+    adc_rst_n = 4'hF;
+    #(200.0);
+    core_edge();
+    rst_n = 1'b1;
+    #(100.0);
+    axil_step();
+    s_axil_aresetn = 1'b1;
+    if (configured) begin
+        configure();
+        $display("[%0t] configured", $time);
+    end
+    if ($realtime > PLAY_START_NS - 1000.0)
+        fail($sformatf("configuration ran until %0.0f ns, past the start of the samples", $realtime));
+endtask
+
+// counters against the records that arrived
+task automatic check_counts(bit drops_allowed = 1'b0, bit overflow_allowed = 1'b0);
+    logic [31:0] counts [4];
+    int posted [4];
+    int crc_failed;
+
+    crc_failed = 0;
+    for (int n = 0; n < 4; n++)
+        posted[n] = 0;
+    for (int k = 0; k < seen_word0.size(); k++) begin
+        crc_failed += !seen_word0[k][21];
+        for (int n = 0; n < 4; n++)
+            posted[n] += seen_word0[k][17 + n];
+    end
+
+    axil_expect(RECORD_COUNT, 32'(records_seen));
+    axil_expect(CRC_FAIL_COUNT, 32'(crc_failed));
+    read_partition_counts(PACKET_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] != posted[n])
+            fail($sformatf("partition %0d PACKET_COUNT %0d, records carry %0d of its copies", n, counts[n], posted[n]));
+    if (!drops_allowed) begin
+        read_partition_counts(DROP_COUNT, counts);
+        for (int n = 0; n < 4; n++)
+            if (counts[n] != 0)
+                fail($sformatf("partition %0d DROP_COUNT %0d", n, counts[n]));
+    end
+    if (!overflow_allowed) begin
+        read_partition_counts(FIFO_OVERFLOW_COUNT, counts);
+        for (int n = 0; n < 4; n++)
+            if (counts[n] != 0)
+                fail($sformatf("partition %0d FIFO_OVERFLOW_COUNT %0d", n, counts[n]));
+    end
+endtask
+
+task automatic finish_traffic(real timeout_ns = 200000.0);
+    wait_play_done();
+    wait_records(timeout_ns);
+    #(10000.0);
+endtask
+
+task automatic run_plain();
+    start_run();
+    stream_mode = STREAM_READY;
+    finish_traffic();
+    check_counts();
+endtask
+
+task automatic run_workload();
+    logic [31:0] cycles;
+    int long_records;
+
+    start_run();
+    stream_mode = STREAM_RANDOM;
+    long_records = 0;
+    while (long_records == 0 && $realtime < watchdog_ns - 10000.0) begin
+        @(record_done);
+        if (last_record[0][11:0] == 12'd2048 && !last_record[0][22])
+            long_records++;
+    end
+    axil_read(COMBINE_CYCLES, cycles);
+    $display("FIGURE combine_cycles %0d", cycles);
+    if (cycles < 256)
+        fail($sformatf("COMBINE_CYCLES %0d is below the 256 read cycles of a 2,048-bit packet", cycles));
+    finish_traffic();
+    check_counts();
+endtask
+
+task automatic run_single();
+    logic [31:0] counts [4];
+    start_run();
+    finish_traffic();
+    read_partition_counts(PACKET_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] != 1)
+            fail($sformatf("partition %0d posted %0d descriptors for one packet", n, counts[n]));
+    check_counts();
+endtask
+
+task automatic run_back_to_back();
+    logic [31:0] counts [4];
+    start_run();
+    finish_traffic();
+    read_partition_counts(PACKET_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] != 3)
+            fail($sformatf("partition %0d posted %0d descriptors for three packets", n, counts[n]));
+    check_counts();
+endtask
+
+// sample clock at 7 core cycles with the packets, then faster so that the FIFO stays full
+task automatic run_saturation();
+    logic [31:0] counts [4];
+    logic [31:0] first_count [4];
+    logic [31:0] second_count [4];
+    real first_ns [4];
+    real second_ns [4];
+    real window_cycles;
+    int taken;
+
+    start_run();
+    wait_played(marks[0]);
+    wait_records(100000.0);
+    read_partition_counts(FIFO_OVERFLOW_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] != 0)
+            fail($sformatf("partition %0d lost %0d samples at one sample per 7 cycles", n, counts[n]));
+
+    adc_core_ratio = 6.5;
+    #(3000.0);
+    for (int n = 0; n < 4; n++) begin
+        axil_read(window(n, SAMPLE_COUNT), first_count[n]);
+        first_ns[n] = $realtime;
+    end
+    #(30000.0);
+    for (int n = 0; n < 4; n++) begin
+        axil_read(window(n, SAMPLE_COUNT), second_count[n]);
+        second_ns[n] = $realtime;
+    end
+    // pooled over the partitions, so that the one-sample granularity of each count averages out
+    window_cycles = 0.0;
+    taken = 0;
+    for (int n = 0; n < 4; n++) begin
+        if (second_count[n] == first_count[n]) begin
+            fail($sformatf("partition %0d took no samples", n));
+            continue;
+        end
+        $display("partition %0d: %0d samples in %0.0f cycles, %0.3f cycles per sample", n,
+                 second_count[n] - first_count[n], (second_ns[n] - first_ns[n]) / core_period,
+                 (second_ns[n] - first_ns[n]) / core_period / (second_count[n] - first_count[n]));
+        window_cycles += (second_ns[n] - first_ns[n]) / core_period;
+        taken += second_count[n] - first_count[n];
+    end
+    if (taken > 0)
+        $display("FIGURE sample_cycles %0.2f", window_cycles / taken);
+    read_partition_counts(FIFO_OVERFLOW_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] == 0)
+            fail($sformatf("partition %0d counted no overflow with samples every 6.5 cycles", n));
+    finish_traffic();
+    check_counts(1'b0, 1'b1);
+endtask
+
+task automatic run_stall();
+    logic [31:0] status;
+    logic [31:0] counts [4];
+
+    start_run();
+    stream_mode = STREAM_STALLED;
+    wait_played(marks[0]);
+    axil_read(TOP_STATUS, status);
+    if (!status[8])
+        fail($sformatf("TOP_STATUS %08x does not show the output buffer full during the stall", status));
+    stream_mode = STREAM_READY;
+    finish_traffic();
+    if (records_skipped == 0)
+        fail("the stall dropped no packet");
+    read_partition_counts(DROP_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] != records_skipped)
+            fail($sformatf("partition %0d DROP_COUNT %0d, %0d records missing", n, counts[n], records_skipped));
+    check_counts(1'b1);
+endtask
+
+task automatic run_diversity();
+    start_run();
+    finish_traffic();
+    for (int k = 0; k < seen_word0.size(); k++) begin
+        logic [7:0] snr [4];
+        for (int n = 0; n < 4; n++)
+            snr[n] = seen_word2[k][8 * n +: 8];
+        $display("record %0d channel %0d copies %04b SNR %0d %0d %0d %0d", k, seen_word0[k][14:12], seen_word0[k][20:17],
+                 snr[0], snr[1], snr[2], snr[3]);
+        // receivers 0 to 3 hear this packet 35, 27, 21 and 17 dB above noise
+        if (seen_word0[k][14:12] == 3'd1 && !(snr[0] > snr[2] && snr[0] > snr[3]))
+            fail("SNR bytes do not follow the receivers' SNR");
+        // receiver 2 hears another packet, 17 dB below the one that receivers 0 and 1 hear
+        if (seen_word0[k][14:12] == 3'd3 && !(snr[0] > snr[2] && snr[1] > snr[2]))
+            fail("SNR bytes do not favour the stronger copies");
+    end
+    check_counts();
+endtask
+
+// AXI4-Lite rules, with no traffic
+task automatic run_axil();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    bit got;
+    bit read_got;
+
+    start_run(1'b0);
+
+    // reset values
+    axil_expect(TOP_ID, TOP_ID_VALUE);
+    axil_expect(TOP_CTRL, 32'd0);
+    axil_expect(HOLD_TIME, 32'h0C0, 32'hFFF);
+    for (int k = 0; k < 4; k++)
+        axil_expect(CRC_INIT + 12'(4 * k), 32'h55_5555, 32'hFF_FFFF);
+    for (int m = 0; m < 8; m++)
+        axil_expect(TOP_CHAN_INDEX + 12'(4 * m), 32'd0, 32'h3F);
+    axil_expect(RECORD_COUNT, 32'd0);
+    axil_expect(CRC_FAIL_COUNT, 32'd0);
+    axil_expect(COMBINE_CYCLES, 32'd0);
+    axil_expect(TOP_STATUS, 32'd0, 32'h1FF);
+    axil_expect(12'h050, 32'd0);
+    axil_expect(12'h0FC, 32'd0);
+    for (int n = 0; n < 4; n++) begin
+        axil_expect(window(n, RX_ID), RX_ID_VALUE);
+        axil_expect(window(n, RX_CTRL), 32'd0, 32'hFF01);
+        axil_expect(window(n, AA_ENABLE), 32'd0, 32'hF);
+        for (int k = 0; k < 4; k++)
+            axil_expect(window(n, AA_BASE + 8'(4 * k)), 32'd0);
+        for (int m = 0; m < 8; m++)
+            axil_expect(window(n, CHAN_INDEX + 8'(4 * m)), 32'd0, 32'h3F);
+        axil_expect(window(n, AA_THRESHOLD), 32'd0);
+        axil_expect(window(n, RX_STATUS), 32'd0, 32'hFFFF);
+        axil_expect(window(n, FIFO_OVERFLOW_COUNT), 32'd0);
+        axil_expect(window(n, DROP_COUNT), 32'd0);
+        axil_expect(window(n, PACKET_COUNT), 32'd0);
+        axil_expect(window(n, 8'h0C), 32'd0);
+        axil_expect(window(n, 8'hFC), 32'd0);
+    end
+
+    // read-back, and writes to read-only and reserved addresses
+    for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < 4; k++)
+            axil_write(window(n, AA_BASE + 8'(4 * k)), ACCESS_ADDRESS[k] ^ 32'(n));
+        axil_write(window(n, CHAN_INDEX + 8'(4 * n)), 32'd39);
+        axil_write(window(n, RX_ID), 32'h1234_5678);
+        axil_write(window(n, AA_THRESHOLD), 32'd3);
+        axil_write(window(n, PACKET_COUNT), 32'h55);
+    end
+    for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < 4; k++)
+            axil_expect(window(n, AA_BASE + 8'(4 * k)), ACCESS_ADDRESS[k] ^ 32'(n));
+        axil_expect(window(n, CHAN_INDEX + 8'(4 * n)), 32'd39, 32'h3F);
+        axil_expect(window(n, RX_ID), RX_ID_VALUE);
+        axil_expect(window(n, AA_THRESHOLD), 32'd0);
+        axil_expect(window(n, PACKET_COUNT), 32'd0);
+        // bits 1:0 of the address are ignored in a partition window
+        axil_expect(window(n, AA_BASE + 8'd2), ACCESS_ADDRESS[0] ^ 32'(n));
+    end
+    axil_write(RECORD_COUNT, 32'h77);
+    axil_expect(RECORD_COUNT, 32'd0);
+    axil_write(TOP_ID, 32'h0);
+    axil_expect(TOP_ID, TOP_ID_VALUE);
+
+    // partial writes to a partition window are refused and not forwarded
+    axil_write(window(1, AA_BASE), 32'hDEAD_BEEF, SLVERR, 4'b0001);
+    axil_write(window(1, AA_BASE), 32'hDEAD_BEEF, SLVERR, 4'b0111);
+    axil_write(window(2, RX_CTRL), 32'h0000_FF01, SLVERR, 4'b0000);
+    axil_expect(window(1, AA_BASE), ACCESS_ADDRESS[0] ^ 32'd1);
+    axil_expect(window(2, RX_CTRL), 32'd0, 32'hFF01);
+
+    // byte strobes on top registers
+    axil_write(CRC_INIT + 12'h4, 32'h00AA_BBCC, OKAY, 4'b0001);
+    axil_expect(CRC_INIT + 12'h4, 32'h55_55CC, 32'hFF_FFFF);
+    axil_write(CRC_INIT + 12'h4, 32'h00AA_BBCC, OKAY, 4'b0100);
+    axil_expect(CRC_INIT + 12'h4, 32'hAA_55CC, 32'hFF_FFFF);
+    axil_write(CRC_INIT + 12'h4, 32'h0012_3456, OKAY, 4'b0010);
+    axil_expect(CRC_INIT + 12'h4, 32'hAA_34CC, 32'hFF_FFFF);
+    axil_write(HOLD_TIME, 32'h0000_0A55, OKAY, 4'b0001);
+    axil_expect(HOLD_TIME, 32'h0055, 32'hFFF);
+    axil_write(HOLD_TIME, 32'h0000_0A55, OKAY, 4'b0010);
+    axil_expect(HOLD_TIME, 32'h0A55, 32'hFFF);
+    axil_write(TOP_CTRL, 32'hFFFF_FFFF, OKAY, 4'b0000);
+    axil_expect(TOP_CTRL, 32'd0, 32'h1);
+
+    // address before data, data before address, and both together
+    axil_write_timed(TOP_CHAN_INDEX + 12'h8, 32'd21, 4'hF, 0, 3, resp, got);
+    if (!got || resp !== OKAY)
+        fail("write with address first failed");
+    axil_write_timed(TOP_CHAN_INDEX + 12'hC, 32'd22, 4'hF, 4, 0, resp, got);
+    if (!got || resp !== OKAY)
+        fail("write with data first failed");
+    axil_write_timed(TOP_CHAN_INDEX + 12'h10, 32'd23, 4'hF, 0, 0, resp, got);
+    if (!got || resp !== OKAY)
+        fail("write with address and data together failed");
+    axil_expect(TOP_CHAN_INDEX + 12'h8, 32'd21, 32'h3F);
+    axil_expect(TOP_CHAN_INDEX + 12'hC, 32'd22, 32'h3F);
+    axil_expect(TOP_CHAN_INDEX + 12'h10, 32'd23, 32'h3F);
+    axil_write_timed(window(3, AA_BASE + 8'h4), 32'hA5A5_0001, 4'hF, 0, 5, resp, got);
+    if (!got || resp !== OKAY)
+        fail("partition write with address first failed");
+    axil_write_timed(window(3, AA_BASE + 8'h8), 32'hA5A5_0002, 4'hF, 5, 0, resp, got);
+    if (!got || resp !== OKAY)
+        fail("partition write with data first failed");
+    axil_expect(window(3, AA_BASE + 8'h4), 32'hA5A5_0001);
+    axil_expect(window(3, AA_BASE + 8'h8), 32'hA5A5_0002);
+
+    // write and read of one partition register accepted at the same edge: the write goes first
+    for (int n = 0; n < 4; n++) begin
+        fork
+            axil_write_timed(window(n, AA_BASE + 8'hC), 32'h5A5A_0000 | 32'(n), 4'hF, 0, 0, resp, got);
+            axil_read_timed(window(n, AA_BASE + 8'hC), data, read_resp, read_got);
+        join
+        if (!got || resp !== OKAY)
+            fail($sformatf("partition %0d write beside a read failed", n));
+        if (!read_got || read_resp !== OKAY || data !== (32'h5A5A_0000 | 32'(n)))
+            fail($sformatf("partition %0d read beside a write returned %08x, expected the new value", n, data));
+    end
+
+    // DECERR from 0x500 on
+    axil_read(12'h500, data, DECERR);
+    axil_read(12'h7FC, data, DECERR);
+    axil_read(12'hFFC, data, DECERR);
+    axil_write(12'h500, 32'h1, DECERR);
+    axil_write(12'hA04, 32'h1, DECERR);
+
+    // back-pressure on B and R; the monitor checks that the responses hold
+    b_hold_left = 6;
+    axil_write(window(0, AA_ENABLE), 32'h5);
+    b_hold_left = 3;
+    axil_write(HOLD_TIME, 32'h0C0);
+    r_hold_left = 7;
+    axil_expect(window(0, AA_ENABLE), 32'h5, 32'hF);
+    r_hold_left = 4;
+    axil_expect(HOLD_TIME, 32'h0C0, 32'hFFF);
+    b_hold_left = 5;
+    axil_write(12'h600, 32'h1, DECERR);
+    r_hold_left = 5;
+    axil_read(12'h900, data, DECERR);
+
+    // a normal configuration still works after all this
+    configure();
+    for (int n = 0; n < 4; n++)
+        axil_expect(window(n, AA_BASE + 8'hC), ACCESS_ADDRESS[3]);
+    #(2000.0);
+endtask
+
+// resets in traffic, in forwarded accesses and in every cycle of a transfer
+task automatic read_then(input logic [11:0] address, input int reset_kind, input int cycles_after,
+                         output logic [31:0] data, output logic [1:0] resp, output bit got);
+    int handshakes_before;
+    handshakes_before = ar_handshakes;
+    fork
+        axil_read_timed(address, data, resp, got);
+        begin
+            wait (ar_handshakes > handshakes_before);
+            axil_step();
+            apply_reset(reset_kind, cycles_after);
+        end
+    join
+endtask
+
+task automatic write_then(input logic [11:0] address, input logic [31:0] value, input int reset_kind, input int cycles_after,
+                          output logic [1:0] resp, output bit got);
+    int handshakes_before;
+    handshakes_before = aw_handshakes;
+    fork
+        axil_write_timed(address, value, 4'hF, 0, 0, resp, got);
+        begin
+            wait (aw_handshakes > handshakes_before);
+            axil_step();
+            apply_reset(reset_kind, cycles_after);
+        end
+    join
+endtask
+
+localparam int RESET_CORE = 0;
+localparam int RESET_AXIL = 1;
+localparam int RESET_ADC = 2;
+
+// called 1 ns after the handshake edge; cycles_after counts core cycles from there, and AXI resets keep to axil_clk edges
+task automatic apply_reset(int kind, int cycles_after);
+    if (kind == RESET_CORE) begin
+        repeat (cycles_after)
+            core_edge();
+        core_reset(1'b1);
+    end else if (kind == RESET_AXIL) begin
+        repeat (cycles_after / 2)
+            axil_step();
+        axil_reset(1'b1);
+    end else
+        adc_reset(kind - RESET_ADC);
+endtask
+
+task automatic wait_for_records(int count);
+    real limit;
+    limit = $realtime + 200000.0;
+    while (next_expected < count && $realtime < limit)
+        #(1000.0);
+    if (next_expected < count)
+        fail($sformatf("only %0d of the first %0d records arrived", next_expected, count));
+endtask
+
+task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit got;
+    logic [31:0] counts [4];
+    int done;
+
+    start_run();
+
+    // 1 to 4: each receiver's ADC reset alone, inside a packet and a forwarded read of that partition
+    for (int r = 0; r < 4; r++) begin
+        wait_played(marks[1 + r]);
+        read_then(window(r, RX_CTRL), RESET_ADC + r, 0, data, resp, got);
+        if (!got || resp !== OKAY || data[15:0] !== 16'hFF01)
+            fail($sformatf("read across receiver %0d ADC reset: got %0b resp %02b data %08x", r, got, resp, data));
+        wait (adc_rst_n[r]);
+        axil_expect(window(r, PACKET_COUNT), 32'(1 + r));
+        axil_expect(window(r, AA_BASE), ACCESS_ADDRESS[0]);
+    end
+
+    // 6: core reset inside a packet and a forwarded read, from the handshake edge
+    wait_played(marks[6]);
+    wait_for_records(6);
+    read_then(window(1, RX_ID), RESET_CORE, 0, data, resp, got);
+    if (!got || resp !== SLVERR)
+        fail($sformatf("read cut by the core reset: got %0b resp %02b, expected SLVERR", got, resp));
+    axil_expect(TOP_ID, TOP_ID_VALUE);
+    axil_expect(window(1, RX_CTRL), 32'd0);
+    axil_expect(RECORD_COUNT, 32'd0);
+    read_partition_counts(PACKET_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] != 0)
+            fail($sformatf("partition %0d PACKET_COUNT %0d after the core reset", n, counts[n]));
+    configure();
+
+    // 8: AXI reset inside a packet and a forwarded read; the late response must not reach the host
+    wait_played(marks[8]);
+    read_then(window(3, RX_ID), RESET_AXIL, 0, data, resp, got);
+    if (got)
+        fail($sformatf("read cut by the AXI reset was answered %02b %08x", resp, data));
+    axil_expect(window(3, AA_BASE), ACCESS_ADDRESS[0]);
+    axil_expect(window(3, RX_CTRL), 32'h0000_FF01, 32'hFF01);
+
+    // 9: every reset together at its minimum, from whatever state the traffic left
+    wait_played(marks[9]);
+    repeat ($urandom_range(40))
+        core_edge();
+    fork
+        axil_write_timed(window(2, AA_BASE + 8'hC), ACCESS_ADDRESS[3], 4'hF, 0, 0, resp, got);
+        begin
+            repeat ($urandom_range(6))
+                axil_step();
+            fork
+                core_reset();
+                axil_reset();
+                adc_reset(0);
+                adc_reset(1);
+                adc_reset(2);
+                adc_reset(3);
+            join
+        end
+    join
+    axil_expect(TOP_ID, TOP_ID_VALUE);
+    axil_expect(window(2, AA_BASE + 8'hC), 32'd0);
+    configure();
+
+    finish_traffic(100000.0);
+
+    // resets in each cycle of a forwarded read and write
+    axil_write(window(1, RX_CTRL), 32'h0000_5501);
+    for (int cycle = 0; cycle < 20; cycle += 2) begin
+        read_then(window(1, RX_ID), RESET_AXIL, cycle, data, resp, got);
+        if (got && (resp !== OKAY || data !== RX_ID_VALUE))
+            fail($sformatf("read %0d cycles before the AXI reset answered %02b %08x", cycle, resp, data));
+        axil_expect(window(1, RX_CTRL), 32'h0000_5501);
+        write_then(window(1, AA_BASE + 8'h8), 32'h600D_0000 | 32'(cycle), RESET_AXIL, cycle, resp, got);
+        if (got && resp !== OKAY)
+            fail($sformatf("write %0d cycles before the AXI reset answered %02b", cycle, resp));
+        axil_read(window(1, AA_BASE + 8'h8), data);
+        if (data !== (32'h600D_0000 | 32'(cycle)) && data !== ACCESS_ADDRESS[2])
+            fail($sformatf("AA_2 reads %08x after a write cut by the AXI reset", data));
+        axil_write(window(1, AA_BASE + 8'h8), ACCESS_ADDRESS[2]);
+    end
+    for (int cycle = 0; cycle < 20; cycle++) begin
+        read_then(window(1, RX_ID), RESET_CORE, cycle, data, resp, got);
+        if (!got)
+            fail($sformatf("read %0d cycles before the core reset got no response", cycle));
+        else if (resp !== SLVERR && !(resp === OKAY && data === RX_ID_VALUE))
+            fail($sformatf("read %0d cycles before the core reset answered %02b %08x", cycle, resp, data));
+        axil_write(window(1, AA_BASE + 8'h8), 32'h0BAD_0000 | 32'(cycle));
+        write_then(window(1, AA_BASE + 8'h4), 32'h600D_0000 | 32'(cycle), RESET_CORE, cycle, resp, got);
+        if (!got)
+            fail($sformatf("write %0d cycles before the core reset got no response", cycle));
+        else if (resp !== SLVERR && resp !== OKAY)
+            fail($sformatf("write %0d cycles before the core reset answered %02b", cycle, resp));
+        axil_expect(window(1, AA_BASE + 8'h8), 32'd0);
+        axil_expect(window(1, AA_BASE + 8'h4), 32'd0);
+    end
+    axil_expect(TOP_ID, TOP_ID_VALUE);
+endtask
