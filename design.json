@@ -139,7 +139,8 @@
   "model": "model/top.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "drx_rx"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

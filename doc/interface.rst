@@ -503,7 +503,9 @@ closed.
      - dewhitened hard bits; PDU bit i is in payload word i / 32, bit i mod 32
 
 The PDU bits are the header, payload and CRC in the order sent. Bits past
-``length`` in the last payload word are 0.
+``length`` in the last payload word are 0. ``crc_ok`` is 0 in a record
+whose length was clamped below the one its header gives, truncated
+records included.
 
 Order and collisions
 --------------------
@@ -568,6 +570,10 @@ Resets
      - flushes receiver N's sample FIFO on both sides, clears its filter bank, FFT, demodulator and detector state, and aborts every packet being captured on receiver N, freeing its slots without a descriptor. Registers, counters, posted descriptors and the other receivers are untouched.
 
 Every reset is asserted asynchronously and released through a
-synchronizer in its own domain. The AXI4-Lite reset follows the AXI rule
+synchronizer in its own domain. After ``rst_n`` and ``rxN_adc_rst_n``
+are both high, the first sample that receiver N keeps is the one on the
+third rising edge of ``rxN_adc_clk`` (the fourth when the later release
+falls within a flop's setup window of an edge), and frame 0 of its
+channelizer starts with that sample. The AXI4-Lite reset follows the AXI rule
 and is sampled on ``axil_clk``. While ``test_mode`` is 1, every
 synchronized or derived reset follows its reset port directly.

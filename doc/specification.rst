@@ -146,7 +146,9 @@ per-channel frequency offset is subtracted from it. The offset estimate is
 the midpoint of two running means of the symbol-integrated frequency, one
 over symbols decided 1 and one over symbols decided 0, so that an
 address or payload with unequal numbers of ones and zeros does not bias
-it. It is frozen while a packet is pending or open on the channel.
+it. Symbols within three soft steps of the estimate do not update the
+means, and a corrected symbol of more than 384 units (375 kHz), which only
+noise with no settled packet produces, clears both. It is frozen while a packet is pending or open on the channel.
 
 The corrected frequency is summed over one symbol (4 samples at
 1 Msym/s). Each frame completes the symbol of one of the 4 sampling

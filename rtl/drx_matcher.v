@@ -34,10 +34,6 @@ module drx_matcher (
 
     integer n;
     integer i;
-    integer s;
-    integer t;
-    integer u;
-    integer v;
     integer w;
     integer x;
 
@@ -56,24 +52,31 @@ module drx_matcher (
     end
 
     // copy store, one entry per partition and slot: descriptor bits 49:3
-    reg [46:0] store [0:31];
+    // each entry is its own register with a single write, since a memory with four write ports in one block is read differently by the simulators and synthesis
+    wire [1503:0] store;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (s = 0; s < 32; s = s + 1) begin
-                store[s] <= 47'd0;
-            end
-        end else begin
-            for (t = 0; t < 4; t = t + 1) begin
-                if (desc_valid_in[t]) begin
-                    store[8*t + desc_in[50*t +: 3]] <= desc_in[50*t + 3 +: 47];
+    genvar store_partition;
+    genvar store_slot;
+    generate
+        for (store_partition = 0; store_partition < 4; store_partition = store_partition + 1) begin : store_bank
+            for (store_slot = 0; store_slot < 8; store_slot = store_slot + 1) begin : store_entry
+                reg [46:0] value;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        value <= 47'd0;
+                    end else if (desc_valid_in[store_partition] && desc_in[50*store_partition +: 3] == store_slot) begin
+                        value <= desc_in[50*store_partition + 3 +: 47];
+                    end
                 end
+
+                assign store[47*(8*store_partition + store_slot) +: 47] = value;
             end
         end
-    end
+    endgenerate
 
     // queues of slot numbers, eight per partition
-    reg [2:0]  queue [0:31];
+    wire [95:0] queue;
     reg [15:0] queue_write;
     reg [15:0] queue_read;
     wire [3:0] queue_busy;
@@ -123,8 +126,8 @@ module drx_matcher (
                 fetch_partition = n;
             end
         end
-        fetch_slot  = queue[{fetch_partition, queue_read[4*fetch_partition +: 3]}];
-        fetch_entry = store[{fetch_partition, fetch_slot}];
+        fetch_slot  = queue[3*{fetch_partition, queue_read[4*fetch_partition +: 3]} +: 3];
+        fetch_entry = store[47*{fetch_partition, fetch_slot} +: 47];
     end
 
     wire fetch = (state == IDLE) & enable & ~table_full & (|queue_busy);
@@ -176,25 +179,39 @@ module drx_matcher (
     wire join_group = (state == UPDATE) & (|live);
     wire open_group = (state == UPDATE) & ~(|live);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (u = 0; u < 32; u = u + 1) begin
-                queue[u] <= 3'd0;
-            end
-            queue_write <= 16'd0;
-            queue_read  <= 16'd0;
-        end else begin
-            for (v = 0; v < 4; v = v + 1) begin
-                if (desc_valid_in[v]) begin
-                    queue[{v[1:0], queue_write[4*v +: 3]}] <= desc_in[50*v +: 3];
-                    queue_write[4*v +: 4] <= queue_write[4*v +: 4] + 4'd1;
+    genvar queue_partition;
+    genvar queue_index;
+    generate
+        for (queue_partition = 0; queue_partition < 4; queue_partition = queue_partition + 1) begin : queue_bank
+            for (queue_index = 0; queue_index < 8; queue_index = queue_index + 1) begin : queue_entry
+                reg [2:0] slot;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        slot <= 3'd0;
+                    end else if (desc_valid_in[queue_partition] && queue_write[4*queue_partition +: 3] == queue_index) begin
+                        slot <= desc_in[50*queue_partition +: 3];
+                    end
                 end
-                if (fetch && fetch_partition == v) begin
-                    queue_read[4*v +: 4] <= queue_read[4*v +: 4] + 4'd1;
+
+                assign queue[3*(8*queue_partition + queue_index) +: 3] = slot;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue_write[4*queue_partition +: 4] <= 4'd0;
+                    queue_read[4*queue_partition +: 4]  <= 4'd0;
+                end else begin
+                    if (desc_valid_in[queue_partition]) begin
+                        queue_write[4*queue_partition +: 4] <= queue_write[4*queue_partition +: 4] + 4'd1;
+                    end
+                    if (fetch && fetch_partition == queue_partition) begin
+                        queue_read[4*queue_partition +: 4] <= queue_read[4*queue_partition +: 4] + 4'd1;
+                    end
                 end
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -283,7 +300,7 @@ module drx_matcher (
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : copy
-            wire [46:0] entry = store[8*p + head_slots[3*p +: 3]];
+            wire [46:0] entry = store[47*(8*p + head_slots[3*p +: 3]) +: 47];
             assign head_snr[8*p +: 8]        = entry[32:25];
             assign head_length[12*p +: 12]   = entry[44:33];
             assign head_truncated[p]         = entry[45];

@@ -10,6 +10,10 @@ gds = "build/drx_rx/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's output buffer, simulated only, since the partition is tested where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drx_rx.func.sdc"]
