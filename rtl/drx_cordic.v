@@ -65,6 +65,7 @@ module drx_cordic #(
     wire [15:0] change_i = in_i ^ {in_i[14:0], 1'b0};
     wire [15:0] change_q = in_q ^ {in_q[14:0], 1'b0};
     wire [15:0] change = change_i | change_q;
+    wire [3:0]  lead = lead_shift(change[15:1]);
 
     reg                norm_valid;
     reg [TAG_BITS-1:0] norm_tag;
@@ -84,7 +85,7 @@ module drx_cordic #(
             norm_tag <= in_tag;
             norm_i <= in_i;
             norm_q <= in_q;
-            norm_shift <= lead_shift(change[15:1]);
+            norm_shift <= lead;
         end
     end
 
