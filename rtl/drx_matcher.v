@@ -34,7 +34,6 @@ module drx_matcher (
 
     integer n;
     integer i;
-    integer w;
     integer x;
 
     // descriptor port registers
@@ -89,13 +88,14 @@ module drx_matcher (
     endgenerate
 
     // group table, a ring in opening order: head to close are closed, close to tail are open
-    reg [1:0]  group_aa [0:15];
-    reg [2:0]  group_channel [0:15];
-    reg [19:0] group_timestamp [0:15];
-    reg [15:0] group_stamp [0:15];
-    reg [3:0]  group_copies [0:15];
-    reg [11:0] group_slots [0:15];
-    reg [15:0] group_open;
+    // entries are flat registers, one set per entry, for the same reason as the copy store
+    wire [31:0]  group_aa;
+    wire [47:0]  group_channel;
+    wire [319:0] group_timestamp;
+    wire [255:0] group_stamp;
+    wire [63:0]  group_copies;
+    wire [191:0] group_slots;
+    reg  [15:0]  group_open;
     reg [4:0]  head;
     reg [4:0]  close;
     reg [4:0]  tail;
@@ -138,17 +138,17 @@ module drx_matcher (
 
     always @(*) begin
         for (i = 0; i < 16; i = i + 1) begin
-            distance      = current_window - group_timestamp[i];
+            distance      = current_window - group_timestamp[20*i +: 20];
             match_next[i] = group_open[i]
-                          & (group_aa[i] == current_aa)
-                          & (group_channel[i] == current_channel)
-                          & ~group_copies[i][current_partition]
+                          & (group_aa[2*i +: 2] == current_aa)
+                          & (group_channel[3*i +: 3] == current_channel)
+                          & ~group_copies[4*i + current_partition]
                           & (distance <= 20'd940);
         end
     end
 
     // closing of the oldest open group
-    wire [15:0] elapsed = time_low - group_stamp[close[3:0]];
+    wire [15:0] elapsed = time_low - group_stamp[16*close[3:0] +: 16];
     wire        closing = (close != tail) & (elapsed >= {hold_time, 4'd0});
     wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;
 
@@ -247,35 +247,63 @@ module drx_matcher (
         end
     end
 
+    wire [3:0]  partition_bit = 4'd1 << current_partition;
+    wire [11:0] slot_mask     = 12'd7 << (3 * current_partition);
+    wire [11:0] slot_value    = {9'd0, current_slot} << (3 * current_partition);
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : group_entry
+            wire opening = open_group & (tail[3:0] == entry);
+            wire joining = join_group & (pick == entry);
+
+            reg [1:0]  aa;
+            reg [2:0]  channel;
+            reg [19:0] timestamp;
+            reg [15:0] stamp;
+            reg [3:0]  copies;
+            reg [11:0] slots;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    aa        <= 2'd0;
+                    channel   <= 3'd0;
+                    timestamp <= 20'd0;
+                    stamp     <= 16'd0;
+                    copies    <= 4'd0;
+                    slots     <= 12'd0;
+                end else if (opening) begin
+                    aa        <= current_aa;
+                    channel   <= current_channel;
+                    timestamp <= current_timestamp;
+                    stamp     <= time_low;
+                    copies    <= partition_bit;
+                    slots     <= slot_value;
+                end else if (joining) begin
+                    copies    <= copies | partition_bit;
+                    slots     <= (slots & ~slot_mask) | slot_value;
+                end
+            end
+
+            assign group_aa[2*entry +: 2]          = aa;
+            assign group_channel[3*entry +: 3]     = channel;
+            assign group_timestamp[20*entry +: 20] = timestamp;
+            assign group_stamp[16*entry +: 16]     = stamp;
+            assign group_copies[4*entry +: 4]      = copies;
+            assign group_slots[12*entry +: 12]     = slots;
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (w = 0; w < 16; w = w + 1) begin
-                group_aa[w]        <= 2'd0;
-                group_channel[w]   <= 3'd0;
-                group_timestamp[w] <= 20'd0;
-                group_stamp[w]     <= 16'd0;
-                group_copies[w]    <= 4'd0;
-                group_slots[w]     <= 12'd0;
-            end
             group_open <= 16'd0;
             head       <= 5'd0;
             close      <= 5'd0;
             tail       <= 5'd0;
         end else begin
-            if (join_group) begin
-                group_copies[pick][current_partition]            <= 1'b1;
-                group_slots[pick][3*current_partition +: 3]      <= current_slot;
-            end
-
             if (open_group) begin
-                group_aa[tail[3:0]]                              <= current_aa;
-                group_channel[tail[3:0]]                         <= current_channel;
-                group_timestamp[tail[3:0]]                       <= current_timestamp;
-                group_stamp[tail[3:0]]                           <= time_low;
-                group_copies[tail[3:0]]                          <= 4'd1 << current_partition;
-                group_slots[tail[3:0]][3*current_partition +: 3] <= current_slot;
-                group_open[tail[3:0]]                            <= 1'b1;
-                tail                                             <= tail + 5'd1;
+                group_open[tail[3:0]] <= 1'b1;
+                tail                  <= tail + 5'd1;
             end
 
             if (closing) begin
@@ -291,11 +319,11 @@ module drx_matcher (
 
     // head group for the combiner
     assign group_ready    = head != close;
-    assign head_copies    = group_copies[head[3:0]];
-    assign head_slots     = group_slots[head[3:0]];
-    assign head_aa_index  = group_aa[head[3:0]];
-    assign head_channel   = group_channel[head[3:0]];
-    assign head_timestamp = group_timestamp[head[3:0]];
+    assign head_copies    = group_copies[4*head[3:0] +: 4];
+    assign head_slots     = group_slots[12*head[3:0] +: 12];
+    assign head_aa_index  = group_aa[2*head[3:0] +: 2];
+    assign head_channel   = group_channel[3*head[3:0] +: 3];
+    assign head_timestamp = group_timestamp[20*head[3:0] +: 20];
 
     genvar p;
     generate
