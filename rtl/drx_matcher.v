@@ -25,9 +25,11 @@ module drx_matcher (
     output wire [3:0]   groups_waiting
 );
 
-    localparam IDLE    = 2'd0;
-    localparam COMPARE = 2'd1;
-    localparam UPDATE  = 2'd2;
+    localparam IDLE    = 3'd0;
+    localparam LOAD    = 3'd1;
+    localparam WINDOW_STEP = 3'd2;
+    localparam COMPARE = 3'd3;
+    localparam UPDATE  = 3'd4;
 
     // window of 470 cycles either side, tested as (a - b + 470) mod 2^20 <= 940
     localparam [19:0] WINDOW = 20'd470;
@@ -106,7 +108,7 @@ module drx_matcher (
     wire       table_full   = used_count[4];
 
     // fetch
-    reg [1:0]  state;
+    reg [2:0]  state;
     reg [1:0]  current_partition;
     reg [2:0]  current_slot;
     reg [1:0]  current_aa;
@@ -127,7 +129,11 @@ module drx_matcher (
             end
         end
         fetch_slot  = queue[3*{fetch_partition, queue_read[4*fetch_partition +: 3]} +: 3];
-        fetch_entry = store[47*{fetch_partition, fetch_slot} +: 47];
+    end
+
+    // the store is read a cycle after the queue, which keeps the two 32-way selections apart
+    always @(*) begin
+        fetch_entry = store[47*{current_partition, current_slot} +: 47];
     end
 
     wire fetch = (state == IDLE) & enable & ~table_full & (|queue_busy);
@@ -227,14 +233,20 @@ module drx_matcher (
             case (state)
                 IDLE: begin
                     if (fetch) begin
-                        state             <= COMPARE;
+                        state             <= LOAD;
                         current_partition <= fetch_partition;
                         current_slot      <= fetch_slot;
-                        current_aa        <= fetch_entry[1:0];
-                        current_channel   <= fetch_entry[4:2];
-                        current_timestamp <= fetch_entry[24:5];
-                        current_window    <= fetch_entry[24:5] + WINDOW;
                     end
+                end
+                LOAD: begin
+                    state             <= WINDOW_STEP;
+                    current_aa        <= fetch_entry[1:0];
+                    current_channel   <= fetch_entry[4:2];
+                    current_timestamp <= fetch_entry[24:5];
+                end
+                WINDOW_STEP: begin
+                    state          <= COMPARE;
+                    current_window <= current_timestamp + WINDOW;
                 end
                 COMPARE: begin
                     state <= UPDATE;
