@@ -9,17 +9,45 @@ module drx_buffer (
     output reg  [31:0] rd_data
 );
 
-    // read request register
+    // request registers, one copy for each SRAM row
+    // the upper row's pins face north and the lower row's face south, so each row gets its own copy placed
+    // beside its pins, and each bus crosses the SRAM rows once, in the channel
+    reg [1:0]  row_read_enable;
+    reg [17:0] row_read_address;
+    reg [1:0]  row_write_enable;
+    reg [19:0] row_write_address;
+    reg [63:0] row_write_data;
     reg        read_enable;
-    reg [10:0] read_address;
+    reg [1:0]  read_bank;
+
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : row
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    row_read_enable[r]            <= 1'b0;
+                    row_read_address[9*r +: 9]    <= 9'd0;
+                    row_write_enable[r]           <= 1'b0;
+                    row_write_address[10*r +: 10] <= 10'd0;
+                    row_write_data[32*r +: 32]    <= 32'd0;
+                end else begin
+                    row_read_enable[r]            <= rd_en & (rd_addr[10] == r);
+                    row_read_address[9*r +: 9]    <= rd_addr[8:0];
+                    row_write_enable[r]           <= wr_en & (wr_addr[10] == r);
+                    row_write_address[10*r +: 10] <= {wr_addr[9], wr_addr[8:0]};
+                    row_write_data[32*r +: 32]    <= wr_data;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_enable  <= 1'b0;
-            read_address <= 11'd0;
+            read_enable <= 1'b0;
+            read_bank   <= 2'd0;
         end else begin
-            read_enable  <= rd_en;
-            read_address <= rd_addr;
+            read_enable <= rd_en;
+            read_bank   <= rd_addr[10:9];
         end
     end
 
@@ -37,7 +65,7 @@ module drx_buffer (
             held_select <= 2'd0;
         end else begin
             sram_read   <= read_enable;
-            sram_select <= read_address[10:9];
+            sram_select <= read_bank;
             held_read   <= sram_read;
             held_select <= sram_select;
         end
@@ -54,11 +82,11 @@ module drx_buffer (
 
             drx_sram_2p u_sram (
                 .clk     (clk),
-                .wr_en   (wr_en & (wr_addr[10:9] == k)),
-                .wr_addr (wr_addr[8:0]),
-                .wr_data (wr_data),
-                .rd_en   (read_enable & (read_address[10:9] == k)),
-                .rd_addr (read_address[8:0]),
+                .wr_en   (row_write_enable[k / 2] & (row_write_address[10*(k / 2) + 9] == k % 2)),
+                .wr_addr (row_write_address[10*(k / 2) +: 9]),
+                .wr_data (row_write_data[32*(k / 2) +: 32]),
+                .rd_en   (row_read_enable[k / 2] & (read_bank[0] == k % 2)),
+                .rd_addr (row_read_address[9*(k / 2) +: 9]),
                 .rd_data (sram_data)
             );
 

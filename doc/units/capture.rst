@@ -149,7 +149,13 @@ Buffer
 
 ``drx_buffer`` holds four ``drx_sram_2p``. SRAM k receives the capture's
 writes for slots 2k and 2k + 1 (``wr_addr`` bits 10:9 select it) and the
-top's reads on port B.
+top's reads on port B. SRAMs 0 and 1 form the upper row, whose pins face
+north, and SRAMs 2 and 3 the lower row, whose pins face south. Each row
+has its own copy of the read request register and of a write register
+stage, placed beside its pins, so that the shared buses cross the SRAM rows
+once, through the channel, and not over the SRAMs. A write therefore
+reaches its SRAM one cycle after the capture issues it, which is long
+before the slot's descriptor is posted.
 
 .. list-table::
    :header-rows: 1
