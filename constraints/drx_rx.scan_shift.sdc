@@ -1,0 +1,35 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name core_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# every domain runs on clk through the test multiplexers, and scan_en stays free so that shift and capture are
+# both timed
+set_case_analysis 1 [get_ports test_mode]
+# the tester holds the sample clock low while it shifts
+set_case_analysis 0 [get_ports adc_clk]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input && name != clk && name !~ *adc_clk"]
+# the abstract's timing views are written without a driver on the clock ports, which write_timing_model
+# would count into every arc
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk adc_clk}]
+}
+set_load 0.02 [all_outputs]
+
+# tester ports, half the shift period outside the partition
+set outside [at_mean_arrival core_clk]
+set tester_inputs [get_ports -filter "direction == input && name != clk && name != adc_clk && name != test_mode"]
+set_input_delay {*}$outside -max 20.0 $tester_inputs
+set_input_delay {*}$outside -min 0.0 $tester_inputs
+set_output_delay {*}$outside -max 20.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

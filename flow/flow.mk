@@ -1,0 +1,114 @@
+NUM_CORES ?= 4
+FLOW_DIR := $(CURDIR)/flow
+SHELL := /bin/bash
+
+RX_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+TOP_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+
+rx_build := build/drx_rx
+RX_ABSTRACT ?= $(rx_build)/abstract
+top_build := build/drx_top
+rx_synth := $(rx_build)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v
+top_synth := $(top_build)/orfs/results/ihp-sg13g2/drx_top/base/1_2_yosys.v
+
+orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) RX_RTL="$(RX_RTL)" TOP_RTL="$(TOP_RTL)"
+
+# one openroad session per stage, each reading the previous database
+stage = mkdir -p build/$(1)/logs && set -o pipefail && $(4) \
+	LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST=$(2) SDC_FUNC=constraints/$(1).func.sdc SDC_SCAN=constraints/$(1).scan_shift.sdc \
+	ABSTRACT_DIR=$(RX_ABSTRACT) \
+	openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3)$(5).log
+
+rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize
+top_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize
+
+.PHONY: rx-synth top-synth $(addprefix rx-,$(rx_stages)) $(addprefix top-,$(top_stages)) rx-report top-report
+
+# synthesis by ORFS
+rx-synth: $(rx_build)/1_synth.v
+$(rx_synth): $(RX_RTL) $(FLOW_DIR)/drx_rx/config.mk
+	$(call orfs,drx_rx) $(CURDIR)/$(rx_synth)
+$(rx_build)/1_synth.v: $(rx_synth)
+	cp $< $@
+
+top-synth: $(top_build)/1_synth.v
+$(top_synth): $(TOP_RTL) $(FLOW_DIR)/drx_top/config.mk
+	$(call orfs,drx_top) $(CURDIR)/$(top_synth)
+# the black-box partitions keep their default parameter in the netlist, which OpenROAD's reader rejects
+$(top_build)/1_synth.v: $(top_synth)
+	sed -e '/^  drx_rx #($$/,/^  ) u_rx[0-3] ($$/{/^  drx_rx #($$/d;/CHANNELS/d;s/^  ) \(u_rx[0-3]\) ($$/  drx_rx \1 (/}' $< > $@
+
+# stages, each writing its own database
+define stage_rules
+$(1)-floorplan: build/$(2)/2_1_floorplan.odb
+build/$(2)/2_1_floorplan.odb: $(3) $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl constraints/$(2).func.sdc $(4)
+	$$(call stage,$(2),$(3),floorplan)
+$(1)-macros: build/$(2)/2_2_macros.odb
+build/$(2)/2_2_macros.odb: build/$(2)/2_1_floorplan.odb $(FLOW_DIR)/scripts/macros.tcl
+	$$(call stage,$(2),$(3),macros)
+$(1)-pins: build/$(2)/2_3_pins.odb
+build/$(2)/2_3_pins.odb: build/$(2)/2_2_macros.odb $(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/pin_plan.tcl
+	$$(call stage,$(2),$(3),pins)
+$(1)-scan_replace: build/$(2)/2_4_scan.odb
+build/$(2)/2_4_scan.odb: build/$(2)/2_3_pins.odb $(FLOW_DIR)/scripts/scan_replace.tcl
+	$$(call stage,$(2),$(3),scan_replace)
+$(1)-pdn: build/$(2)/2_5_pdn.odb
+build/$(2)/2_5_pdn.odb: build/$(2)/2_4_scan.odb $(FLOW_DIR)/scripts/pdn.tcl
+	$$(call stage,$(2),$(3),pdn)
+$(1)-place: build/$(2)/3_1_global.odb
+build/$(2)/3_1_global.odb: build/$(2)/2_5_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/pin_plan.tcl
+	$$(call stage,$(2),$(3),place)
+$(1)-scan_stitch: build/$(2)/3_2_stitch.odb
+build/$(2)/3_2_stitch.odb: build/$(2)/3_1_global.odb $(FLOW_DIR)/scripts/scan_stitch.tcl
+	$$(call stage,$(2),$(3),scan_stitch)
+$(1)-legalize: build/$(2)/3_place.odb
+build/$(2)/3_place.odb: build/$(2)/3_2_stitch.odb $(FLOW_DIR)/scripts/legalize.tcl
+	$$(call stage,$(2),$(3),legalize)
+$(1)-report: build/$(2)/3_place.odb
+	$$(call stage,$(2),$(3),report,MODE=func REPORT_STAGE=3_place,.func)
+	$$(call stage,$(2),$(3),report,MODE=scan_shift REPORT_STAGE=3_place,.scan_shift)
+endef
+
+$(eval $(call stage_rules,rx,drx_rx,$(rx_build)/1_synth.v,))
+$(eval $(call stage_rules,top,drx_top,$(top_build)/1_synth.v,$(RX_ABSTRACT)/drx_rx.lef))
+
+# partition abstract for the top, one corner a session
+.PHONY: rx-abstract
+rx-abstract: $(rx_build)/abstract/drx_rx.lef
+$(rx_build)/abstract/drx_rx.lef: $(rx_build)/3_place.odb $(FLOW_DIR)/scripts/abstract.tcl
+	$(call stage,drx_rx,$(rx_build)/1_synth.v,abstract,CORNER=fast,.fast)
+	$(call stage,drx_rx,$(rx_build)/1_synth.v,abstract,CORNER=typ,.typ)
+	$(call stage,drx_rx,$(rx_build)/1_synth.v,abstract,CORNER=slow,.slow)
+
+# checks on a placed level
+check_level = $(call stage,$(1),$(2),ci_checks,MODE=func,.func) && \
+	$(call stage,$(1),$(2),ci_checks,MODE=scan_shift,.scan_shift) && \
+	! grep -H -E "\[WARNING STA-[0-9]+\] .*not found|\[WARNING STA-0471\]" build/$(1)/logs/*.log && \
+	LEVEL=$(1) CHECK_DB=build/$(1)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: ci-flow rx-check top-check floorplan-check-selftest
+ci-flow: rx-check floorplan-check-selftest
+rx-check: $(rx_build)/3_place.odb
+	$(call check_level,drx_rx,$(rx_build)/1_synth.v)
+top-check: $(top_build)/3_place.odb
+	$(call check_level,drx_top,$(top_build)/1_synth.v)
+
+# the floorplan check must fail on a broken copy of the placed partition
+floorplan-check-selftest: $(rx_build)/3_place.odb
+	set -o pipefail; LEVEL=drx_rx CHECK_DB=$(rx_build)/3_place.odb CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
+		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(rx_build)/logs/floorplan_bad.log; \
+		status=$$?; test $$status -ne 0
+	@while read -r key; do grep -q "^FAIL $$key:" $(rx_build)/logs/floorplan_bad.log || \
+		{ echo "selftest: no $$key failure"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
+	@echo "floorplan check selftest: passed"
+
+# placement pictures for the documents
+.PHONY: rx-picture top-picture
+rx-picture: $(rx_build)/3_place.odb
+	$(call stage,drx_rx,$(rx_build)/1_synth.v,picture)
+	convert $(rx_build)/reports/placement.svg -resize 600x -colors 24 PNG8:doc/images/drx_rx_placement.png
+top-picture: $(top_build)/3_place.odb
+	$(call stage,drx_top,$(top_build)/1_synth.v,picture)
+	convert $(top_build)/reports/placement.svg -resize 900x -colors 24 PNG8:doc/images/drx_top_placement.png

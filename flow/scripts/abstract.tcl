@@ -1,0 +1,26 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set abstract_dir $::env(ABSTRACT_DIR)
+set_thread_count $::env(NUM_CORES)
+file mkdir $abstract_dir
+
+# one corner a session, or the view takes the slow corner's clock-to-output
+set names {slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+           typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}}
+read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $names $corner stdcell].lib
+read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $names $corner sram].lib
+read_db $build/3_place.odb
+
+# the functional constraints have no driving cell on clock ports, which the model would count into every arc
+set ::abstract_view 1
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+}

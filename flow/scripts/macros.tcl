@@ -1,0 +1,99 @@
+source $::env(FLOW_DIR)/scripts/setup.tcl
+read_db $build/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [$sram getWidth]
+set sram_height [$sram getHeight]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams [list [$inst getName] $inst]
+    }
+}
+set srams [lsort -index 0 $srams]
+proc um {value} { return [expr {round($value * 1000.0) * [[ord::get_db_block] getDbUnitsPerMicron] / 1000}] }
+
+if {$level eq "drx_rx"} {
+    # two columns flush with the west and east edges. The upper row faces its pins north to a strip of
+    # interface registers, and the lower row faces south to the capture logic.
+    set strip [um 60.48]
+    set gap [um 7.56]
+    set upper_y [expr {[$core yMax] - $strip - $sram_height}]
+    set lower_y [expr {$upper_y - $gap - $sram_height}]
+    set west_x [$core xMin]
+    set east_x [expr {[$core xMax] - $sram_width}]
+    set sites [list \
+        [list $west_x $upper_y MX] [list $east_x $upper_y MX] \
+        [list $west_x $lower_y R0] [list $east_x $lower_y R0]]
+} else {
+    # one each side of the north pin field, along the north edge of the top strip, pins facing south
+    set field [um 200.0]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set y [expr {[$core yMax] - $sram_height - [um 10.08]}]
+    set sites [list \
+        [list [expr {$middle - $field / 2 - [um 20.16] - $sram_width}] $y R0] \
+        [list [expr {$middle + $field / 2 + [um 20.16]}] $y R0]]
+
+    # partitions in a row along the south edge, 20 um in and 30 um apart
+    set partition [[ord::get_db] findMaster drx_rx]
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $partition} { lappend partitions [list [$inst getName] $inst] }
+    }
+    set x [expr {[$die xMin] + [um 20.0]}]
+    foreach entry [lsort -index 0 $partitions] {
+        set inst [lindex $entry 1]
+        $inst setOrient R0
+        $inst setLocation $x [expr {[$die yMin] + [um 20.0]}]
+        $inst setPlacementStatus FIRM
+        puts [format "partition %s at %.2f" [$inst getName] [expr {$x / double($dbu)}]]
+        set x [expr {$x + [$partition getWidth] + [um 30.0]}]
+    }
+}
+
+foreach entry $srams site $sites {
+    lassign $entry name inst
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "macro %s at %.2f %.2f %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
+}
+
+# keep-outs, rows ending 5 um short of every macro
+cut_rows -halo_width_x 5 -halo_width_y 5
+
+if {$level eq "drx_rx"} {
+    # the channel between the SRAM columns is the only way north and south for Metal2 and Metal4, so the placer
+    # keeps logic out of it. Repair buffers may still be legalized there.
+    set west_box [[lindex $srams 0 1] getBBox]
+    set east_box [[lindex $srams 1 1] getBBox]
+    set lower_box [[lindex $srams 2 1] getBBox]
+    set channel_blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + [um 5.0]}] [$lower_box yMin] \
+        [expr {[$east_box xMin] - [um 5.0]}] [$west_box yMax]]
+    $channel_blockage setSoft
+}
+
+if {$level eq "drx_top"} {
+    # the top's cells stand in the top strip, and its adc port buffers in the south margin under the partitions.
+    # Rows in the channels and beside the partitions go, and the channels carry no signal wires.
+    set strip_bottom [expr {[$die yMin] + [um 20.0] + [$partition getHeight] + [um 5.0]}]
+    set margin_top [expr {[$die yMin] + [um 15.0]}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $strip_bottom && [$box yMax] > $margin_top} { odb::dbRow_destroy $row }
+    }
+    set boxes [lmap entry [lsort -index 0 $partitions] {[lindex $entry 1] getBBox}]
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+        }
+    }
+}
+
+write_db $build/2_2_macros.odb

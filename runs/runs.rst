@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run below used the stages of ``flow/`` at 4 threads, the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty, in
+the functional mode with ideal clocks. Hold is the fast corner's, before
+the clock tree and without hold repair. Overflow is the global router's
+total after its extra iterations, on Metal2 to Metal5 with the adjustments
+0.65, 0.5 and 0.15. Area is the placed cells and macros. No run went past
+placement, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``drx_rx_place_01``
+     - ``drx_rx``
+     - placement
+     - -0.05
+     - -0.30
+     - -0.37
+     - 4,747
+     - not run
+     - 1,267,830
+   * - ``drx_rx_place_02``
+     - ``drx_rx``
+     - placement
+     - -0.22
+     - -0.38
+     - -0.19
+     - 2,436
+     - not run
+     - 1,268,467
+   * - ``drx_rx_place_03``
+     - ``drx_rx``
+     - placement
+     - -0.22
+     - -0.42
+     - -0.18
+     - 2,061
+     - not run
+     - 1,268,416
+   * - ``drx_top_place_01``
+     - ``drx_top``
+     - placement (on the partition's abstract)
+     - -16.46
+     - -3,221.83
+     - -0.20
+     - 146,078
+     - not run
+     - 11,247,806 (partitions included)
+
+``drx_rx_bringup`` records the faults found while the stages were brought
+up, before the partition RTL elaborated. The run that moved the top's
+sample-port buffers 1.7 mm is described in ``drx_top_place_01`` and has no
+row of its own, since its timing and congestion were not reported.

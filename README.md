@@ -1,0 +1,81 @@
+# Latten-DRX
+
+Latten-DRX is the four-receiver Bluetooth LE diversity-combining baseband of
+a monitoring probe chip, in IHP SG13G2 at 117.5 MHz. Four hardened receive
+partitions (`drx_rx`) each split a 16 MHz window of 10-bit I/Q into eight
+2 MHz channels, demodulate GFSK into soft bits, detect configured access
+addresses and buffer each packet in four two-port SRAMs. The top
+(`drx_top`) matches the copies of one packet across the receivers, weights
+them by SNR, sums them, dewhitens, checks CRC-24 and streams one record per
+packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
+
+![Top level at placement](doc/images/drx_top_placement.png)
+
+The design is **not signed off**. It is at the trial netlist: the RTL, the
+testbench and the reference model are complete, and both levels are placed.
+Clock trees, routing, GDS and the full sign-off runs have not been done.
+
+## Targets and results
+
+| Target | Specification | Result | Run | Commit |
+|---|---|---|---|---|
+| Core clock | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | placed WNS -0.22 ns (partition), top pending | `drx_rx_place_03` | see runs |
+| Sample interval | at most 7 cycles | 7 | bench `saturation` | `d109466` |
+| Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `d109466` |
+| Partition utilization | 52% | outline derived for 52%, measured after routing only | `drx_rx_place_01` | see runs |
+| Partition cells | planned 17,000 | 27,497 without buffers | `drx_rx_channels` | see runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | 73% / pass (partition), 83% / pass (top) | sign-off `--only mutants` | `421801a` and later |
+| Static IR drop | 3% per rail | not run | | |
+| Flat timing across levels | clean | not run | | |
+
+Figures from bench runs come from `signoff run signoff/drx_top.toml --only
+bench`; placement figures are at the slow corner with ideal clocks and no
+parasitics, and the top's rest on a preliminary abstract of the placed
+partition, so they are estimates.
+
+## What is open
+
+The open sign-off items, each with its figure, stand in `signoff/pending`.
+Among them:
+
+- Mutant catch rate below 85% at both levels.
+- A copy whose header was received with an error decides a shorter length
+  in its partition and forms a group of its own (design review, case S2);
+  the partition pins carry no length back from the top, so the base design
+  does not fix it.
+- Clock tree, routing, fill, GDS, LEF and Liberty views, DRC, LVS, IR drop,
+  flat timing and the ECO have not been built yet.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only SIGNOFF PASS is signed off. It also uses OpenROAD-flow-scripts (for
+synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python 3 and
+NumPy for the reference model.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make bench` | top-level testbench on the RTL, all runs |
+| `make xcheck` | four-state check that no control output is unknown after reset (Icarus) |
+| `make ci-flow` | partition synthesis through global placement with the constraint, macro, supply and floorplan checks |
+| `make early` | `signoff run --early` on both levels |
+| `make ci` | what CI runs (`.ci/run`) |
+
+`build/` holds every generated file and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/` | top-level testbench and the four-state check |
+| `model/` | integer-exact reference model and the stimulus generator |
+| `tests/` | generated stimulus (`tests/cases/`), unit benches (`tests/unit/`) |
+| `constraints/` | SDC per level and mode |
+| `flow/` | synthesis set-up and the OpenROAD stages |
+| `signoff/` | sign-off configuration per level, locked limits, open items |
+| `doc/` | specification, interface manual, integration notes, design review |
+| `runs/` | run table and run records |
