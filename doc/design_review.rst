@@ -24,7 +24,7 @@ First review
      - A clean packet matches on two or three sampling phases one sample apart, so each partition opens several slots and the top groups up to 12 copies, which takes 768 read cycles against 300.
      - serious
      - One open packet per channel; matches of one decision window resolved by fewest errors, eye metric, lowest phase, lowest address index; the matcher never takes two copies from one partition into a group.
-     - bench ``all_receivers``: one descriptor per partition and one record
+     - bench ``single``: one descriptor per partition and one record
    * - R2
      - A fixed 2,048-bit capture keeps a channel busy for 2 ms, so the later packets of a connection event are lost and the SNR averages over the gap.
      - serious
@@ -34,7 +34,7 @@ First review
      - With bins at 0 and ±8 MHz the ±8 MHz bin straddles the Nyquist edge and receives two channels.
      - serious
      - Odd-stacked bank with channel centres at ±1, ±3, ±5 and ±7 MHz.
-     - channelizer unit test; bench ``edges``
+     - channelizer unit test; bench ``outer_channels``
    * - R4
      - A transmitter 150 kHz off with modulation index 0.45 moves an isolated bit past zero, so the exact address match fails on every receiver.
      - serious
@@ -49,7 +49,7 @@ First review
      - A 255-byte payload needs 260 words and the combiner reads into the next slot, possibly while capture writes it.
      - serious
      - Read length clamped to the longest copy's descriptor length; payloads over 251 bytes cut at 2,048 soft bits and marked truncated.
-     - bench ``long``
+     - bench ``workload`` (a 255-byte payload beside a 251-byte one)
    * - R7
      - ``rst_n`` during a forwarded read leaves RVALID low for ever, or an AXI reset leaves a stale response that shifts every later read.
      - serious
@@ -79,7 +79,7 @@ First review
      - An AXI write with ``WSTRB`` 0001 to a partition window has no defined outcome.
      - minor
      - Partial writes to partition windows answered SLVERR and not forwarded.
-     - bench ``axi``
+     - bench ``axil``
    * - R13
      - Output SRAMs cannot face a combiner beside them without R90, which does not fit a 300 um strip.
      - minor
@@ -127,7 +127,7 @@ Second review
      - Each frame completes only one sampling phase, so the first phase to match opens the packet and a better phase 250 ns later is ignored; with a bit-error threshold of 3 the packet then fails its CRC.
      - serious
      - After the first match on a channel the detector collects the matches of that frame and the next three, and opens on the one with fewest errors, then largest eye metric, then lowest phase.
-     - detector unit test; bench ``phase``
+     - detector unit test; bench ``phase_channels``
    * - S4
      - The AXI clock divider is core logic reset by ``rst_n``: an asynchronous reset cuts an ``axil_clk`` pulse short and then stops the clock, so the slave can't answer SLVERR and the AXI reset is never sampled.
      - serious
