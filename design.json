@@ -104,6 +104,7 @@
       "tb"
     ],
     "data": [
+      "tests/cases/addresses",
       "tests/cases/axil",
       "tests/cases/back_to_back",
       "tests/cases/diversity",
@@ -132,7 +133,8 @@
       "+test=stall",
       "+test=diversity",
       "+test=axil",
-      "+test=phase_channels"
+      "+test=phase_channels",
+      "+test=addresses"
     ]
   },
   "spec": "doc/specification.rst",

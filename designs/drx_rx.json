@@ -69,6 +69,7 @@
       "tb"
     ],
     "data": [
+      "tests/cases/addresses",
       "tests/cases/axil",
       "tests/cases/back_to_back",
       "tests/cases/diversity",
@@ -97,7 +98,8 @@
       "+test=stall",
       "+test=diversity",
       "+test=axil",
-      "+test=phase_channels"
+      "+test=phase_channels",
+      "+test=addresses"
     ],
     "instance": "dut.u_rx0"
   },

@@ -10,6 +10,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import ble  # noqa: E402
 from model import gfsk  # noqa: E402
+from model import top  # noqa: E402
+from model.partition import Partition  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 OUTPUT = os.path.join(ROOT, "tests", "cases")
@@ -30,16 +32,39 @@ ANTENNA_DELAY_S = [0.0, 15e-9, 30e-9, 45e-9]
 ANTENNA_PHASE = [0.3, 2.1, 4.0, 5.5]
 
 FLAG_DROPPABLE = 4
+FLAG_SNR_EXACT = 8
 
 PERIOD_FROM_CORE = 0
 
+# bench timing: samples start 3 us after time zero, the core clock rises at half a period
+PLAY_START_S = 3e-6
+CORE_PERIOD_S = 8.51e-9
+CORE_CYCLE_RATIO = 7
+START_RELEASE_S = 700e-9
+EDGE_MARGIN_S = 6e-9
+CORE_EDGE_MARGIN_S = 2e-9
+CORE_RESET_S = 32 * CORE_PERIOD_S
+
+CONTROL_MARK_SLOTS = 16
+EVENT_ADC = 0
+EVENT_CORE = 1
+
+# groups close 16 x HOLD_TIME cycles after their first copy; 0 keeps the reset value
+SHORT_HOLD = 0x040
+
+# a record may only be expected where no model packet ends this close to a reset
+RESET_GUARD_S = 3e-6
+
 
 class Expected:
-    def __init__(self, packet, copies, droppable=False, heard=None):
+    def __init__(self, packet, copies, droppable=False, heard=None, combined=False):
         self.packet = packet
         self.copies = copies
         self.droppable = droppable
         self.heard = heard or {}
+        # combined: the record is what combining the copies gives, not the packet sent
+        self.combined = combined
+        self.model = {}
 
     def source(self, r):
         return self.heard.get(r, self.packet)
@@ -58,6 +83,25 @@ class Case:
         self.expected = []
         self.marks = []
         self.duration_s = 0.0
+        self.table = list(ACCESS_ADDRESSES)
+        self.hold_time = SHORT_HOLD
+        self.events = []
+        self.stops = [[] for _ in range(4)]
+        self.restarts = [[] for _ in range(4)]
+        self.samples = None
+        self.release_s = self.quiet_after(START_RELEASE_S)
+        # played in test mode, one sample every 7 cycles into a FIFO that overflows on every other clk
+        self.test_mode = False
+
+    def sample_count(self):
+        return int(math.ceil(self.duration_s / self.receivers[0].period_s)) + 16 if self.duration_s else 0
+
+    def sample_arrays(self):
+        # drawn once, since every call draws new noise
+        if self.samples is None:
+            count = self.sample_count()
+            self.samples = [receiver.samples(count) if count else ([], []) for receiver in self.receivers]
+        return self.samples
 
     def payload(self, length):
         return [int(b) for b in self.rng.integers(0, 256, length)]
@@ -77,12 +121,63 @@ class Case:
             receiver.hear(packet, gfsk.amplitude_for_snr(snrs[r], receiver.noise_rms), ANTENNA_PHASE[r], delay)
         self.duration_s = max(self.duration_s, packet.end_s + 20e-6)
 
-    def expect(self, packet, receivers=(0, 1, 2, 3), droppable=False, heard=None):
+    def expect(self, packet, receivers=(0, 1, 2, 3), droppable=False, heard=None, combined=False):
         copies = sum(1 << r for r in receivers)
-        self.expected.append(Expected(packet, copies, droppable, heard))
+        self.expected.append(Expected(packet, copies, droppable, heard, combined))
 
     def mark(self, time_s):
         self.marks.append(int(round((time_s - FIRST_SAMPLE_S[0]) / self.receivers[0].period_s)))
+
+    # sample clock edges as the bench plays them, on the bench's time axis
+    def edge_period(self, r):
+        if self.nominal_clock:
+            return CORE_CYCLE_RATIO * CORE_PERIOD_S
+        return round(self.receivers[r].period_s * 1e15) * 1e-15
+
+    def edge_first(self, r):
+        return PLAY_START_S + round(self.receivers[r].first_sample_s * 1e15) * 1e-15
+
+    def edge_time(self, r, n):
+        return self.edge_first(r) + n * self.edge_period(r)
+
+    def edge_before(self, r, t):
+        return int(math.floor((t - self.edge_first(r)) / self.edge_period(r)))
+
+    def quiet(self, t):
+        # clear of every sample clock edge and of the core clock's rising edges
+        since_core = (t - CORE_PERIOD_S / 2) % CORE_PERIOD_S
+        if since_core < CORE_EDGE_MARGIN_S or since_core > CORE_PERIOD_S - CORE_EDGE_MARGIN_S:
+            return False
+        for r in range(4):
+            n = self.edge_before(r, t)
+            if t - self.edge_time(r, n) < EDGE_MARGIN_S or self.edge_time(r, n + 1) - t < EDGE_MARGIN_S:
+                return False
+        return True
+
+    def quiet_after(self, t):
+        while not self.quiet(t):
+            t += 0.1e-9
+        return t
+
+    def core_release(self, time_s):
+        """rst_n released at the first quiet time after time_s on the sample axis; every receiver restarts."""
+        release = self.quiet_after(PLAY_START_S + time_s)
+        for r in range(4):
+            self.stops[r].append(self.edge_before(r, release - CORE_RESET_S - 0.2e-6))
+            self.restarts[r].append(self.edge_before(r, release) + 3)
+        self.events.append((EVENT_CORE, 0, int(round(release * 1e12))))
+
+    def adc_release(self, r, time_s, stop_s=None):
+        """Receiver r's ADC reset, released half a period after its first edge from time_s on."""
+        edge = self.edge_before(r, PLAY_START_S + time_s) + 1
+        release = self.edge_time(r, edge) + self.edge_period(r) / 2
+        if stop_s is None:
+            stop = self.edge_before(r, release - 4 * self.edge_period(r))
+        else:
+            stop = self.edge_before(r, PLAY_START_S + stop_s)
+        self.stops[r].append(stop)
+        self.restarts[r].append(edge + 3)
+        self.events.append((EVENT_ADC, r, edge))
 
 
 def pack_bits(bits):
@@ -92,7 +187,7 @@ def pack_bits(bits):
     return words
 
 
-def record_words(expected):
+def record_words(case, expected):
     packet = expected.packet
     length_field = (packet.header >> 8) & 0xFF
     full = 16 + 8 * length_field + 24
@@ -101,10 +196,99 @@ def record_words(expected):
     crc_ok = 0 if truncated else 1
     bits = packet.pdu_bits()[:length]
     payload = pack_bits(bits)
-    aa_index = ACCESS_ADDRESSES.index(packet.access_address)
+    aa_index = case.table.index(packet.access_address)
     word0 = (length | (packet.channel << 12) | (aa_index << 15) | (expected.copies << 17)
              | (crc_ok << 21) | (truncated << 22) | (len(payload) << 24))
     return [word0, 0, 0] + payload
+
+
+def model_config(case):
+    return {"enable": 1, "channel_mask": 0xFF, "aa_enable": 0xF, "aa": list(case.table), "threshold": 0,
+            "chan_index": list(CHANNEL_INDICES)}
+
+
+def run_model(case, samples, count):
+    """Each receiver's chain from its first kept sample, restarted at every reset; packets with their last sample."""
+    config = model_config(case)
+    results = []
+    tail = 64
+    for r in range(4):
+        release = case.release_s
+        starts = [case.edge_before(r, release) + 3] + case.restarts[r]
+        stops = case.stops[r] + [count + tail]
+        packets = []
+        for start, stop in zip(starts, stops):
+            partition = Partition(config)
+            i, q = samples[r]
+            for n in range(start, stop):
+                inside = 0 <= n < count
+                for packet in partition.push(int(i[n]) if inside else 0, int(q[n]) if inside else 0):
+                    packets.append((n, packet))
+                    partition.release(packet.slot)
+        for stop in case.stops[r]:
+            for n, packet in packets:
+                if abs(n - stop) * case.edge_period(r) < RESET_GUARD_S:
+                    raise ValueError("%s: receiver %d posts a packet %d samples from a reset" % (case.name, r, n - stop))
+        results.append(packets)
+    return results
+
+
+def attach_model(case, results):
+    """Finds each expected copy among the model's packets; every model packet must belong to a record."""
+    used = [set() for _ in range(4)]
+    for expected in case.expected:
+        for r in range(4):
+            if not expected.copies >> r & 1:
+                continue
+            source = expected.source(r)
+            end = capture_end_s(case, expected, r)
+            aa_index = case.table.index(source.access_address)
+            best = None
+            for k, (n, packet) in enumerate(results[r]):
+                if packet.channel != source.channel or packet.aa_index != aa_index or k in used[r]:
+                    continue
+                distance = abs(case.receivers[r].sample_time(n) - end)
+                if distance < 10e-6 and (best is None or distance < best[0]):
+                    best = (distance, k)
+            if best is None:
+                if expected.droppable:
+                    continue
+                raise ValueError("%s: the model posts no copy on receiver %d of the packet on channel %d at %.1f us"
+                                 % (case.name, r, source.channel, source.start_s * 1e6))
+            used[r].add(best[1])
+            expected.model[r] = results[r][best[1]][1]
+    for r in range(4):
+        for k, (n, packet) in enumerate(results[r]):
+            if k not in used[r]:
+                raise ValueError("%s: receiver %d posts an unexpected packet on channel %d, aa %d, at %.1f us"
+                                 % (case.name, r, packet.channel, packet.aa_index,
+                                    case.receivers[r].sample_time(n) * 1e6))
+
+
+def model_record(case, expected):
+    copies = []
+    for r, packet in sorted(expected.model.items()):
+        copies.append((r, top.Packet(packet.aa_index, packet.channel, packet.soft, packet.length, packet.snr,
+                                     packet.truncated, packet.overflow, 0)))
+    return top.combine(copies, top.TopConfig(CRC_INITS, CHANNEL_INDICES))
+
+
+def expected_record(case, expected):
+    """The record and whether its SNR bytes are known, which needs the model's copy from every receiver."""
+    sent = record_words(case, expected)
+    if set(expected.model) != {r for r in range(4) if expected.copies >> r & 1}:
+        return sent, False
+    combined = model_record(case, expected)
+    if expected.combined:
+        longest = max(packet.length for packet in expected.model.values())
+        if (combined[0] & 0xFFF) != longest or combined[0] >> 21 & 1:
+            raise ValueError("%s: the combined header does not reach past the longest copy" % case.name)
+        return combined, True
+    if combined[0] != sent[0] or combined[3:] != sent[3:]:
+        raise ValueError("%s: combining the model's copies of the packet on channel %d at %.1f us gives %08x, sent %08x"
+                         % (case.name, expected.packet.channel, expected.packet.start_s * 1e6, combined[0], sent[0]))
+    sent[2] = combined[2]
+    return sent, True
 
 
 def capture_end_s(case, expected, r):
@@ -116,18 +300,19 @@ def capture_end_s(case, expected, r):
 def write_case(case):
     directory = os.path.join(OUTPUT, case.name)
     os.makedirs(directory, exist_ok=True)
-    period = case.receivers[0].period_s
-    count = int(math.ceil(case.duration_s / period)) + 16 if case.duration_s else 0
-
-    for r, receiver in enumerate(case.receivers):
+    count = case.sample_count()
+    samples = case.sample_arrays()
+    for r in range(4):
         with open(os.path.join(directory, "rx%d.hex" % r), "w") as out:
             out.write(BANNER)
             if count:
-                i, q = receiver.samples(count)
-                out.write("\n".join("%05x" % gfsk.pack_word(a, b) for a, b in zip(i, q)))
+                out.write("\n".join("%05x" % gfsk.pack_word(a, b) for a, b in zip(*samples[r])))
             else:
                 out.write("00000")
             out.write("\n")
+
+    if count and not case.test_mode:
+        attach_model(case, run_model(case, samples, count))
 
     # records leave in the order in which their groups close, that is, by first descriptor
     ordered = sorted(case.expected, key=lambda e: min(capture_end_s(case, e, r) for r in range(4) if e.copies >> r & 1))
@@ -137,9 +322,15 @@ def write_case(case):
             raise ValueError("%s: records %.1f us and %.1f us close too near each other" % (case.name, a * 1e6, b * 1e6))
 
     words = [len(ordered)]
+    exact = 0
     for expected in ordered:
-        record = record_words(expected)
+        record, snr_exact = expected_record(case, expected)
+        if case.test_mode:
+            record[0] |= 1 << 23
         flags = FLAG_DROPPABLE if expected.droppable else 0
+        if snr_exact and record[2]:
+            flags |= FLAG_SNR_EXACT
+            exact += 1
         starts = []
         for r in range(4):
             start = case.receivers[r].aa_sample(expected.source(r)) if expected.copies >> r & 1 else None
@@ -154,11 +345,21 @@ def write_case(case):
         control.append(PERIOD_FROM_CORE if case.nominal_clock else int(round(receiver.period_s * 1e15)))
     for receiver in case.receivers:
         control.append(int(round(receiver.first_sample_s * 1e15)))
+    if len(case.marks) > CONTROL_MARK_SLOTS:
+        raise ValueError("%s: too many marks" % case.name)
     control.append(len(case.marks))
-    control += case.marks
+    control += case.marks + [0] * (CONTROL_MARK_SLOTS - len(case.marks))
+    control.append(int(round(case.release_s * 1e12)))
+    control += [(case.edge_before(r, case.release_s) + 3) & 0xFFFFFFFF for r in range(4)]
+    control += case.table
+    control.append(case.hold_time)
+    control.append(len(case.events))
+    for kind, receiver, value in case.events:
+        control += [kind, receiver, value & 0xFFFFFFFF]
     with open(os.path.join(directory, "control.hex"), "w") as out:
         out.write(BANNER)
         out.write("\n".join("%08x" % w for w in control) + "\n")
+    return exact
 
 
 def workload():
@@ -196,18 +397,18 @@ def workload():
 def saturation():
     case = Case("saturation", 2, nominal_clock=True)
     for n, (channel, start) in enumerate(((2, 12e-6), (5, 20e-6))):
-        packet = case.packet(n, channel, 12, start)
+        packet = case.packet(n, channel, 4, start)
         case.send(packet)
         case.expect(packet)
     # faster sample clock from here to the end of the samples
     case.mark(case.duration_s)
-    case.duration_s += 60e-6
+    case.duration_s += 40e-6
     return case
 
 
 def single():
     case = Case("single", 3)
-    packet = case.packet(0, 2, 8, 12e-6)
+    packet = case.packet(0, 2, 3, 12e-6)
     case.send(packet)
     case.expect(packet)
     return case
@@ -215,8 +416,8 @@ def single():
 
 def back_to_back():
     case = Case("back_to_back", 4)
-    for n in range(3):
-        packet = case.packet(1, 3, 6, 12e-6 + n * 150e-6)
+    for n in range(2):
+        packet = case.packet(1, 3, 2, 12e-6 + n * 150e-6)
         case.send(packet)
         case.expect(packet)
     return case
@@ -225,7 +426,7 @@ def back_to_back():
 def outer_channels():
     case = Case("outer_channels", 5)
     for channel, start in ((0, 12e-6), (7, 17e-6)):
-        packet = case.packet(0, channel, 10, start)
+        packet = case.packet(0, channel, 4, start)
         case.send(packet)
         case.expect(packet)
     return case
@@ -239,7 +440,7 @@ def offsets():
     ]
     for w, wave in enumerate(waves):
         for n, (channel, aa_index, index, offset) in enumerate(wave):
-            packet = case.packet(aa_index, channel, 8, 12e-6 + w * 170e-6 + n * 6e-6, index, offset)
+            packet = case.packet(aa_index, channel, 8, 12e-6 + w * 3.5e-6 + n * 7e-6, index, offset)
             case.send(packet)
             case.expect(packet)
     return case
@@ -247,18 +448,34 @@ def offsets():
 
 def resets():
     case = Case("resets", 8)
-    period = 92e-6
-    plan = ["all", "adc0", "adc1", "adc2", "adc3", "all", "core", "all", "axil", "together", "all"]
+    plan = ["adc0", "adc1", "adc2", "adc3", "core", "axil", "together", "all"]
+    start = 12e-6
     for n, kind in enumerate(plan):
-        start = 12e-6 + n * period
-        packet = case.packet(n % 4, (2 * n + 1) % 8, 1, start)
+        packet = case.packet(n % 4, (2 * n + 1) % 8, 0, start)
         case.send(packet)
-        case.mark(packet.aa_start_s + 48e-6)
+        middle = packet.aa_start_s + 40e-6
+        case.mark(middle)
+        step = 48e-6
         if kind.startswith("adc"):
             lost = int(kind[3])
             case.expect(packet, [r for r in range(4) if r != lost])
-        elif kind in ("all", "axil"):
+            case.adc_release(lost, middle)
+            # The next access address starts on the reset receiver while its filter bank still fills.
+            # The core reset clears records, so the last one leaves room for its record to stream out.
+            step = 41e-6 if lost < 3 else 48e-6
+        elif kind == "core":
+            case.core_release(middle + 0.35e-6)
+        elif kind == "axil":
             case.expect(packet)
+        elif kind == "together":
+            # the combined reset starts at a random point after the mark, so each receiver is then reset alone
+            # at a planned edge once the bench has configured the design again
+            for r in range(4):
+                case.adc_release(r, middle + 22e-6, stop_s=middle)
+            step = 74e-6
+        else:
+            case.expect(packet)
+        start += step
     return case
 
 
@@ -267,13 +484,15 @@ def stall():
     order = [0, 2, 4, 6, 1, 3, 5, 7]
     for n in range(18):
         channel = order[n % 8]
-        packet = case.packet(0 if n % 3 else 1, channel, 2, 12e-6 + n * 20e-6)
+        packet = case.packet(0 if n % 3 else 1, channel, 0, 12e-6 + n * 11e-6)
         case.send(packet)
         case.expect(packet, droppable=n >= 14)
-    release_s = case.duration_s + 40e-6
+    # the stream is released once the last packet has been dropped
+    release_s = packet.aa_start_s + 40e-6
     case.mark(release_s)
-    for n in range(3):
-        packet = case.packet(0, order[n], 2, release_s + 20e-6 + n * 25e-6)
+    # channels 4 and 6 saw no drop, so their demodulators were frozen exactly as the model's
+    for n, channel in enumerate((4, 6)):
+        packet = case.packet(0, channel, 0, release_s + 2e-6 + n * 7e-6)
         case.send(packet)
         case.expect(packet)
     return case
@@ -305,8 +524,74 @@ def diversity():
     return case
 
 
+def window_histories(case, r, channel, after_s):
+    """Histories of each sampling phase over the first detection window on a channel after after_s."""
+    config = model_config(case)
+    partition = Partition(config)
+    i, q = case.sample_arrays()[r]
+    frame = partition.frame_number
+    window = []
+    for n in range(case.edge_before(r, case.release_s) + 3, len(i)):
+        inside = n >= 0
+        partition.push(int(i[n]) if inside else 0, int(q[n]) if inside else 0)
+        if partition.frame_number == frame:
+            continue
+        frame = partition.frame_number
+        detector = partition.detector
+        phase = (frame - 1) % 4
+        if window or (detector.pending[channel] and case.receivers[r].sample_time(n) > after_s):
+            window.append((phase, detector.history[channel][phase], partition.demod.metric[channel][phase]))
+            if len(window) == 4:
+                return window
+    return window
+
+
+def addresses():
+    # table entry 2 repeats entry 0, so a packet on that address must open on the lower index
+    table = list(ACCESS_ADDRESSES)
+    table[2] = table[0]
+
+    # Entry 1 is set to what one sampling phase of receiver 0 decides across an address 3 packet,
+    # so that the detection window holds an exact match on entry 1 that the eye metric must outrank.
+    for attempt in range(16):
+        case = Case("addresses", 13 + 32 * attempt)
+        case.table = list(table)
+        # the three lengths reach the matcher 24 us apart, within the reset hold time
+        case.hold_time = 0
+        duplicate = case.packet(0, 1, 2, 12e-6)
+        case.send(duplicate)
+        case.expect(duplicate)
+
+        ranked = case.packet(3, 5, 2, 16e-6 + attempt * 0.27 * NOMINAL_PERIOD_S)
+        case.send(ranked)
+        case.expect(ranked)
+
+        # three receivers hear three lengths whose bitwise majority exceeds each of them
+        lengths = (3, 5, 6)
+        first = case.packet(0, 3, lengths[0], 19e-6)
+        case.send(first, receivers=(0,), snr_db=35.0)
+        heard = {}
+        for r, length in zip((1, 2), lengths[1:]):
+            other = gfsk.Packet(first.access_address, (first.header & 0xFF) | (length << 8), case.payload(length),
+                                first.crc_init, first.channel_index, first.channel, first.start_s)
+            case.send(other, receivers=(r,), snr_db=35.0)
+            heard[r] = other
+        case.expect(first, (0, 1, 2), heard=heard, combined=True)
+
+        window = window_histories(case, 0, ranked.channel, ranked.aa_start_s)
+        others = [history for _, history, _ in window if history != ranked.access_address]
+        if len(window) == 4 and others and others[0] not in case.table:
+            case.table[1] = others[0]
+            return case
+    raise ValueError("addresses: no sampling phase decides a different address")
+
+
 def axil():
-    case = Case("axil", 11)
+    case = Case("axil", 11, nominal_clock=True)
+    case.test_mode = True
+    packet = case.packet(2, 4, 2, 12e-6)
+    case.send(packet)
+    case.expect(packet)
     return case
 
 
@@ -319,14 +604,14 @@ def phase_channels():
         case.send(packet, snr_db=18.0)
         case.expect(packet)
     for n, channel in enumerate((1, 3, 5, 7)):
-        packet = case.packet(n, channel, 4, 190e-6 + n * 14e-6)
+        packet = case.packet(n, channel, 4, 19e-6 + n * 14e-6)
         case.send(packet)
         case.expect(packet)
     return case
 
 
 BUILDERS = [workload, saturation, single, back_to_back, outer_channels, offsets,
-            resets, stall, diversity, axil, phase_channels]
+            resets, stall, diversity, axil, phase_channels, addresses]
 
 
 def main():
@@ -335,8 +620,9 @@ def main():
         if names and builder.__name__ not in names:
             continue
         case = builder()
-        write_case(case)
-        print("%-16s %8.1f us %3d records" % (case.name, case.duration_s * 1e6, len(case.expected)))
+        exact = write_case(case)
+        print("%-16s %8.1f us %3d records, %3d with exact SNR" % (case.name, case.duration_s * 1e6,
+                                                                 len(case.expected), exact))
 
 
 if __name__ == "__main__":

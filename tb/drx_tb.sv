@@ -5,7 +5,7 @@ module drx_tb;
     localparam int SAMPLES_MAX = 40960;
     localparam int EXPECT_MAX = 8192;
     localparam int CONTROL_MAX = 64;
-    localparam real PLAY_START_NS = 15000.0;
+    localparam real PLAY_START_NS = 3000.0;
 
     // register map
     localparam logic [11:0] TOP_ID = 12'h000;
@@ -77,6 +77,8 @@ module drx_tb;
     logic [9:0] adc_i [4];
     logic [9:0] adc_q [4];
 
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
     wire [19:0] scan_out;
 
     drx_top dut (
@@ -121,8 +123,8 @@ module drx_tb;
         .rx3_adc_rst_n  (adc_rst_n[3]),
         .rx3_adc_i      (adc_i[3]),
         .rx3_adc_q      (adc_q[3]),
-        .test_mode      (1'b0),
-        .scan_en        (1'b0),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .scan_in        (20'd0),
         .scan_out       (scan_out)
     );
@@ -212,6 +214,7 @@ module drx_tb;
             "diversity": run_diversity();
             "axil": run_axil();
             "phase_channels": run_plain();
+            "addresses": run_plain();
             default: fail({"unknown test ", test});
         endcase
         finish_run();

@@ -9,11 +9,26 @@ real adc_first_ns [4];
 int mark_count = 0;
 int marks [16];
 
+// reset plan: rst_n release time, the sample each receiver keeps first, and the planned resets
+real release_ns = 700.0;
+int first_kept [4];
+logic [31:0] aa_table [4];
+logic [31:0] hold_time = '0;
+int event_count = 0;
+localparam int EVENT_MAX = 9;
+int event_kind [EVENT_MAX];
+int event_receiver [EVENT_MAX];
+int event_value [EVENT_MAX];
+int next_event = 0;
+localparam int EVENT_ADC = 0;
+localparam int EVENT_CORE = 1;
+
 // adc_period_ns follows the core clock in these runs
 bit adc_from_core = 1'b0;
 real adc_core_ratio = 7.0;
 
 int played [4] = '{0, 0, 0, 0};
+bit adc_stopped = 1'b0;
 real drive_ns [SAMPLES_MAX * 4];
 
 task automatic load_case(string name);
@@ -43,6 +58,22 @@ task automatic load_case(string name);
     mark_count = control[9];
     for (int k = 0; k < mark_count && k < 16; k++)
         marks[k] = control[10 + k];
+    release_ns = control[26] * 1.0e-3;
+    for (int r = 0; r < 4; r++) begin
+        first_kept[r] = control[27 + r];
+        aa_table[r] = control[31 + r];
+    end
+    hold_time = control[35];
+    event_count = control[36];
+    if (event_count > EVENT_MAX) begin
+        fail("reset plan longer than the bench holds");
+        finish_run();
+    end
+    for (int k = 0; k < event_count; k++) begin
+        event_kind[k] = control[37 + 3 * k];
+        event_receiver[k] = control[38 + 3 * k];
+        event_value[k] = control[39 + 3 * k];
+    end
     load_expected();
 endtask
 
@@ -64,17 +95,19 @@ task automatic adc_drive(int r);
     adc_q[r] = '0;
     forever begin
         #(edge_ns - $realtime);
-        adc_clk[r] = 1'b1;
+        adc_clk[r] = !adc_stopped;
         if (index >= 0 && index < sample_count)
             played[r] = index + 1;
         #(5.0);
-        if (index + 1 >= 0 && index + 1 < sample_count) begin
-            word = samples[r * SAMPLES_MAX + index + 1];
-            drive_ns[r * SAMPLES_MAX + index + 1] = $realtime;
-        end else
-            word = '0;
-        adc_i[r] = word[19:10];
-        adc_q[r] = word[9:0];
+        if (!adc_stopped) begin
+            if (index + 1 >= 0 && index + 1 < sample_count) begin
+                word = samples[r * SAMPLES_MAX + index + 1];
+                drive_ns[r * SAMPLES_MAX + index + 1] = $realtime;
+            end else
+                word = '0;
+            adc_i[r] = word[19:10];
+            adc_q[r] = word[9:0];
+        end
         #(period / 2.0 - 5.0);
         adc_clk[r] = 1'b0;
         if (adc_from_core)
@@ -110,4 +143,53 @@ task automatic adc_reset(int r);
     adc_rst_n[r] = 1'b0;
     #(4.0 * adc_period_ns[r] + 0.5);
     adc_rst_n[r] = 1'b1;
+endtask
+
+task automatic wait_until(real t_ns);
+    if ($realtime < t_ns)
+        #(t_ns - $realtime);
+endtask
+
+function automatic real edge_time(int r, int n);
+    return PLAY_START_NS + adc_first_ns[r] + n * adc_period_ns[r];
+endfunction
+
+function automatic int edge_before(int r, real t_ns);
+    return int'($floor((t_ns - PLAY_START_NS - adc_first_ns[r]) / adc_period_ns[r]));
+endfunction
+
+// The first sample kept after a release is the third edge after it, so the
+// comparison of SNR bytes with the model needs the release well clear of every edge.
+function automatic int kept_after(int r, real t_ns);
+    int n;
+    n = edge_before(r, t_ns);
+    if (t_ns - edge_time(r, n) < 5.0 || edge_time(r, n + 1) - t_ns < 5.0)
+        fail($sformatf("reset released at %0.3f ns, within 5 ns of a receiver %0d sample edge", t_ns, r));
+    return n + 3;
+endfunction
+
+function automatic real planned_adc_release(int k);
+    return edge_time(event_receiver[k], event_value[k]) + adc_period_ns[event_receiver[k]] / 2.0;
+endfunction
+
+function automatic real planned_adc_assert(int k);
+    return planned_adc_release(k) - 4.0 * adc_period_ns[event_receiver[k]] - 0.5;
+endfunction
+
+// planned ADC reset k: the minimum length, ending half a sample period after a planned edge
+task automatic adc_reset_planned(int k);
+    int r;
+    r = event_receiver[k];
+    if (event_kind[k] != EVENT_ADC) begin
+        fail($sformatf("reset plan entry %0d is not an ADC reset", k));
+        return;
+    end
+    if ($realtime > planned_adc_assert(k))
+        fail($sformatf("receiver %0d ADC reset started %0.1f ns after its planned time", r, $realtime - planned_adc_assert(k)));
+    wait_until(planned_adc_assert(k));
+    adc_rst_n[r] = 1'b0;
+    wait_until(planned_adc_release(k));
+    adc_rst_n[r] = 1'b1;
+    if (kept_after(r, $realtime) != event_value[k] + 3)
+        fail($sformatf("receiver %0d keeps sample %0d after its reset, planned %0d", r, kept_after(r, $realtime), event_value[k] + 3));
 endtask

@@ -265,11 +265,13 @@ task automatic configure();
         axil_write(CRC_INIT + 12'(4 * k), {8'd0, CRC_INIT_VALUE[k]});
     for (int m = 0; m < 8; m++)
         axil_write(TOP_CHAN_INDEX + 12'(4 * m), {26'd0, CHANNEL_INDEX[m]});
+    if (hold_time != 0)
+        axil_write(HOLD_TIME, hold_time);
     axil_write(TOP_CTRL, 32'd1);
     for (int n = 0; n < 4; n++) begin
         axil_expect(window(n, RX_ID), RX_ID_VALUE);
         for (int k = 0; k < 4; k++)
-            axil_write(window(n, AA_BASE + 8'(4 * k)), ACCESS_ADDRESS[k]);
+            axil_write(window(n, AA_BASE + 8'(4 * k)), aa_table[k]);
         axil_write(window(n, AA_ENABLE), 32'hF);
         for (int m = 0; m < 8; m++)
             axil_write(window(n, CHAN_INDEX + 8'(4 * m)), {26'd0, CHANNEL_INDEX[m]});

@@ -35,9 +35,12 @@ endtask
 task automatic start_run(bit configured = 1'b1);
     #(500.0);
     adc_rst_n = 4'hF;
-    #(200.0);
-    core_edge();
+    #(release_ns - $realtime);
     rst_n = 1'b1;
+    for (int r = 0; r < 4; r++)
+        if (kept_after(r, $realtime) != first_kept[r])
+            fail($sformatf("receiver %0d keeps sample %0d first, the stimulus was made for %0d", r, kept_after(r, $realtime),
+                           first_kept[r]));
     #(100.0);
     axil_step();
     s_axil_aresetn = 1'b1;
@@ -45,8 +48,9 @@ task automatic start_run(bit configured = 1'b1);
         configure();
         $display("[%0t] configured", $time);
     end
-    if ($realtime > PLAY_START_NS - 1000.0)
-        fail($sformatf("configuration ran until %0.0f ns, past the start of the samples", $realtime));
+    if ($realtime > first_address_ns() - 1000.0)
+        fail($sformatf("configuration ran until %0.0f ns, too near the first access address at %0.0f ns", $realtime,
+                       first_address_ns()));
 endtask
 
 // counters against the records that arrived
@@ -87,7 +91,7 @@ endtask
 task automatic finish_traffic(real timeout_ns = 200000.0);
     wait_play_done();
     wait_records(timeout_ns);
-    #(10000.0);
+    #(3000.0);
 endtask
 
 task automatic run_plain();
@@ -134,8 +138,8 @@ task automatic run_back_to_back();
     finish_traffic();
     read_partition_counts(PACKET_COUNT, counts);
     for (int n = 0; n < 4; n++)
-        if (counts[n] != 3)
-            fail($sformatf("partition %0d posted %0d descriptors for three packets", n, counts[n]));
+        if (counts[n] != 2)
+            fail($sformatf("partition %0d posted %0d descriptors for two packets", n, counts[n]));
     check_counts();
 endtask
 
@@ -232,7 +236,7 @@ task automatic run_diversity();
     check_counts();
 endtask
 
-// AXI4-Lite rules, with no traffic
+// AXI4-Lite rules with no traffic, then test mode
 task automatic run_axil();
     logic [31:0] data;
     logic [1:0] resp;
@@ -240,6 +244,8 @@ task automatic run_axil();
     bit got;
     bit read_got;
 
+    // the samples are for the test-mode part at the end
+    adc_stopped = 1'b1;
     start_run(1'b0);
 
     // reset values
@@ -378,6 +384,87 @@ task automatic run_axil();
     for (int n = 0; n < 4; n++)
         axil_expect(window(n, AA_BASE + 8'hC), ACCESS_ADDRESS[3]);
     #(2000.0);
+
+    run_test_mode();
+endtask
+
+// With test_mode at 1 and scan_en at 0 every clock is clk, so the host bus runs on
+// clk and the sample FIFOs fill on clk even with the sample clocks stopped.
+task automatic run_test_mode();
+    longint core_start;
+    longint axil_start;
+    logic [31:0] first_count [4];
+    logic [31:0] second_count [4];
+    logic [31:0] counts [4];
+    real first_ns [4];
+    real window_cycles;
+
+    core_edge();
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    adc_rst_n = 4'h0;
+    adc_stopped = 1'b1;
+    #(200.0);
+    test_mode = 1'b1;
+    #(200.0);
+    adc_rst_n = 4'hF;
+    core_edge();
+    rst_n = 1'b1;
+    axil_step();
+    s_axil_aresetn = 1'b1;
+
+    core_start = core_edges;
+    axil_start = axil_edges;
+    repeat (64)
+        core_edge();
+    if (axil_edges - axil_start != core_edges - core_start)
+        fail($sformatf("test mode: axil_clk rose %0d times in %0d clk cycles", axil_edges - axil_start, core_edges - core_start));
+
+    axil_expect(TOP_ID, TOP_ID_VALUE);
+    axil_write(HOLD_TIME, 32'h0123);
+    axil_expect(HOLD_TIME, 32'h0123, 32'hFFF);
+    for (int n = 0; n < 4; n++) begin
+        axil_expect(window(n, RX_ID), RX_ID_VALUE);
+        axil_write(window(n, AA_BASE), 32'hC0DE_0000 | 32'(n));
+        axil_expect(window(n, AA_BASE), 32'hC0DE_0000 | 32'(n));
+    end
+
+    for (int n = 0; n < 4; n++) begin
+        axil_read(window(n, SAMPLE_COUNT), first_count[n]);
+        first_ns[n] = $realtime;
+    end
+    #(7000.0);
+    for (int n = 0; n < 4; n++) begin
+        axil_read(window(n, SAMPLE_COUNT), second_count[n]);
+        window_cycles = ($realtime - first_ns[n]) / core_period;
+        if (second_count[n] - first_count[n] < int'(window_cycles / 7.0) - 3
+            || second_count[n] - first_count[n] > int'(window_cycles / 7.0) + 3)
+            fail($sformatf("test mode: partition %0d took %0d samples in %0.0f cycles with the sample clocks stopped", n,
+                           second_count[n] - first_count[n], window_cycles));
+    end
+    read_partition_counts(FIFO_OVERFLOW_COUNT, counts);
+    for (int n = 0; n < 4; n++)
+        if (counts[n] == 0)
+            fail($sformatf("test mode: partition %0d counted no overflow with its FIFO written on every clk", n));
+
+    // Each sample is held for the 7 cycles in which the full FIFO frees one entry,
+    // so every sample is written once and the packet must come through whole.
+    // Every receiver gets receiver 0's samples, and the identical partitions,
+    // all on clk and out of reset in one cycle, must then report one SNR.
+    configure();
+    for (int index = 0; index < sample_count; index++) begin
+        for (int r = 0; r < 4; r++) begin
+            adc_i[r] = samples[index][19:10];
+            adc_q[r] = samples[index][9:0];
+            drive_ns[r * SAMPLES_MAX + index] = $realtime;
+        end
+        repeat (7)
+            core_edge();
+    end
+    wait_records(100000.0);
+    if (last_record.size() > 2 && (last_record[2][15:8] !== last_record[2][7:0] || last_record[2][23:16] !== last_record[2][7:0]
+                                   || last_record[2][31:24] !== last_record[2][7:0]))
+        fail($sformatf("test mode: identical samples gave SNR bytes %08x", last_record[2]));
 endtask
 
 // resets in traffic, in forwarded accesses and in every cycle of a transfer
@@ -411,7 +498,26 @@ endtask
 
 localparam int RESET_CORE = 0;
 localparam int RESET_AXIL = 1;
-localparam int RESET_ADC = 2;
+localparam int RESET_PLANNED = 2;
+
+function automatic real planned_start(int k);
+    if (event_kind[k] == EVENT_CORE)
+        return event_value[k] * 1.0e-3 - core_reset_cycles() * core_period;
+    return planned_adc_assert(k);
+endfunction
+
+// planned core reset: asserted now, released at its planned time, at least the minimum later
+task automatic core_reset_planned(int k);
+    real release_at;
+    release_at = event_value[k] * 1.0e-3;
+    rst_n = 1'b0;
+    if (release_at - $realtime < core_reset_cycles() * core_period)
+        fail($sformatf("planned core reset is %0.1f ns long, under its minimum", release_at - $realtime));
+    wait_until(release_at);
+    rst_n = 1'b1;
+    for (int r = 0; r < 4; r++)
+        void'(kept_after(r, $realtime));
+endtask
 
 // called 1 ns after the handshake edge; cycles_after counts core cycles from there, and AXI resets keep to axil_clk edges
 task automatic apply_reset(int kind, int cycles_after);
@@ -423,8 +529,13 @@ task automatic apply_reset(int kind, int cycles_after);
         repeat (cycles_after / 2)
             axil_step();
         axil_reset(1'b1);
-    end else
-        adc_reset(kind - RESET_ADC);
+    end else begin
+        next_event++;
+        if (event_kind[next_event - 1] == EVENT_CORE)
+            core_reset_planned(next_event - 1);
+        else
+            adc_reset_planned(next_event - 1);
+    end
 endtask
 
 task automatic wait_for_records(int count);
@@ -441,25 +552,25 @@ task automatic run_resets();
     logic [1:0] resp;
     bit got;
     logic [31:0] counts [4];
-    int done;
 
     start_run();
 
-    // 1 to 4: each receiver's ADC reset alone, inside a packet and a forwarded read of that partition
+    // each receiver's ADC reset alone, inside a packet and a forwarded read of that partition
     for (int r = 0; r < 4; r++) begin
-        wait_played(marks[1 + r]);
-        read_then(window(r, RX_CTRL), RESET_ADC + r, 0, data, resp, got);
+        if (event_receiver[next_event] != r)
+            fail($sformatf("reset plan entry %0d is for receiver %0d, expected %0d", next_event, event_receiver[next_event], r));
+        wait_until(planned_start(next_event) - 100.0);
+        read_then(window(r, RX_CTRL), RESET_PLANNED, 0, data, resp, got);
         if (!got || resp !== OKAY || data[15:0] !== 16'hFF01)
             fail($sformatf("read across receiver %0d ADC reset: got %0b resp %02b data %08x", r, got, resp, data));
-        wait (adc_rst_n[r]);
-        axil_expect(window(r, PACKET_COUNT), 32'(1 + r));
-        axil_expect(window(r, AA_BASE), ACCESS_ADDRESS[0]);
+        axil_expect(window(r, PACKET_COUNT), 32'(r));
+        axil_expect(window(r, AA_BASE), aa_table[0]);
     end
 
-    // 6: core reset inside a packet and a forwarded read, from the handshake edge
-    wait_played(marks[6]);
-    wait_for_records(6);
-    read_then(window(1, RX_ID), RESET_CORE, 0, data, resp, got);
+    // core reset inside a packet and a forwarded read, released at a planned time
+    wait_for_records(4);
+    wait_until(planned_start(next_event) - 120.0);
+    read_then(window(1, RX_ID), RESET_PLANNED, 0, data, resp, got);
     if (!got || resp !== SLVERR)
         fail($sformatf("read cut by the core reset: got %0b resp %02b, expected SLVERR", got, resp));
     axil_expect(TOP_ID, TOP_ID_VALUE);
@@ -471,20 +582,20 @@ task automatic run_resets();
             fail($sformatf("partition %0d PACKET_COUNT %0d after the core reset", n, counts[n]));
     configure();
 
-    // 8: AXI reset inside a packet and a forwarded read; the late response must not reach the host
-    wait_played(marks[8]);
+    // AXI reset inside a packet and a forwarded read; the late response must not reach the host
+    wait_played(marks[5]);
     read_then(window(3, RX_ID), RESET_AXIL, 0, data, resp, got);
     if (got)
         fail($sformatf("read cut by the AXI reset was answered %02b %08x", resp, data));
-    axil_expect(window(3, AA_BASE), ACCESS_ADDRESS[0]);
+    axil_expect(window(3, AA_BASE), aa_table[0]);
     axil_expect(window(3, RX_CTRL), 32'h0000_FF01, 32'hFF01);
 
-    // 9: every reset together at its minimum, from whatever state the traffic left
-    wait_played(marks[9]);
+    // every reset together at its minimum, from whatever state the traffic left
+    wait_played(marks[6]);
     repeat ($urandom_range(40))
         core_edge();
     fork
-        axil_write_timed(window(2, AA_BASE + 8'hC), ACCESS_ADDRESS[3], 4'hF, 0, 0, resp, got);
+        axil_write_timed(window(2, AA_BASE + 8'hC), aa_table[3], 4'hF, 0, 0, resp, got);
         begin
             repeat ($urandom_range(6))
                 axil_step();
@@ -501,6 +612,15 @@ task automatic run_resets();
     axil_expect(TOP_ID, TOP_ID_VALUE);
     axil_expect(window(2, AA_BASE + 8'hC), 32'd0);
     configure();
+
+    // each receiver reset once more at a planned edge, so that the last packet is on a known sample grid
+    fork
+        adc_reset_planned(next_event);
+        adc_reset_planned(next_event + 1);
+        adc_reset_planned(next_event + 2);
+        adc_reset_planned(next_event + 3);
+    join
+    next_event += 4;
 
     finish_traffic(100000.0);
 

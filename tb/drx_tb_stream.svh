@@ -1,5 +1,6 @@
 // expected records
 localparam int FLAG_DROPPABLE = 4;
+localparam int FLAG_SNR_EXACT = 8;
 localparam int TIMESTAMP_SLACK = 118;
 
 int expect_count = 0;
@@ -166,7 +167,9 @@ function automatic void check_record(logic [31:0] got [$]);
     if (best > timestamp_slack())
         fail($sformatf("%s timestamp %0d is %0d cycles from the nearest copy's access address", where, got[1][19:0], best));
 
-    // SNR bytes are present exactly for the contributing copies
+    // SNR bytes equal the model's where every copy was captured on a known sample grid
+    if ((expected_flags(k) & FLAG_SNR_EXACT) && got[2] !== expected_word(k, 2))
+        fail($sformatf("%s SNR bytes %08x, model %08x (%s)", where, got[2], expected_word(k, 2), describe(word0)));
     for (int n = 0; n < 4; n++) begin
         logic [7:0] snr;
         snr = got[2][8 * n +: 8];
@@ -180,6 +183,20 @@ function automatic void check_record(logic [31:0] got [$]);
         if (got[j] !== expected_word(k, j))
             fail($sformatf("%s payload word %0d is %08x, expected %08x (%s)", where, j - 3, got[j], expected_word(k, j),
                            describe(word0)));
+endfunction
+
+// the earliest first access-address sample of any expected copy
+function automatic real first_address_ns();
+    real earliest;
+    earliest = PLAY_START_NS + play_length_ns();
+    for (int k = 0; k < expect_count; k++)
+        for (int r = 0; r < 4; r++) begin
+            logic [31:0] start;
+            start = expect_words[expect_base[k] + 2 + r];
+            if (start != 32'hFFFF_FFFF && edge_time(r, int'(start)) < earliest)
+                earliest = edge_time(r, int'(start));
+        end
+    return earliest;
 endfunction
 
 function automatic int required_records();

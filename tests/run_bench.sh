@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench/verilator
+build=${BENCH_BUILD:-build/bench/verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 if [ -f designs/drx_top.json ]; then
@@ -29,7 +29,8 @@ else
 +test=stall
 +test=diversity
 +test=axil
-+test=phase_channels"
++test=phase_channels
++test=addresses"
 fi
 
 models="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/cells/sg13g2_cells.v"
