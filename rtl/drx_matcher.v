@@ -153,9 +153,18 @@ module drx_matcher (
         end
     end
 
-    // closing of the oldest open group
+    // closing of the oldest open group, decided a cycle ahead and never in two cycles running, so that the
+    // decision always refers to the group that close still points at
     wire [15:0] elapsed = time_low - group_stamp[16*close[3:0] +: 16];
-    wire        closing = (close != tail) & (elapsed >= {hold_time, 4'd0});
+    reg         closing;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            closing <= 1'b0;
+        else
+            closing <= ~closing & (close != tail) & (elapsed >= {hold_time, 4'd0});
+    end
+
     wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;
 
     // update: join the oldest live match, else open a group
