@@ -367,8 +367,10 @@ reset is released and counts core cycles from there.
 Unit numerics
 -------------
 
-The fixed-point design of each unit, which the reference model follows
-bit for bit, is given in the unit sections below.
+The fixed-point design and the cycle timing of each unit, which the
+reference model follows bit for bit, are given in the unit manuals:
+Channelizer, Demodulator, Access-address detector, Capture and buffer,
+Partition control, and Top (``doc/units``).
 
 Reference model
 ---------------
