@@ -370,7 +370,7 @@ Unit numerics
 The fixed-point design and the cycle timing of each unit, which the
 reference model follows bit for bit, are given in the unit manuals:
 Channelizer, Demodulator, Access-address detector, Capture and buffer,
-Partition control, and Top (``doc/units``).
+Partition control, and Top.
 
 Reference model
 ---------------
