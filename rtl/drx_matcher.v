@@ -338,24 +338,72 @@ module drx_matcher (
         end
     end
 
-    // head group for the combiner
-    assign group_ready    = head != close;
-    assign head_copies    = group_copies[4*head[3:0] +: 4];
-    assign head_slots     = group_slots[12*head[3:0] +: 12];
-    assign head_aa_index  = group_aa[2*head[3:0] +: 2];
-    assign head_channel   = group_channel[3*head[3:0] +: 3];
-    assign head_timestamp = group_timestamp[20*head[3:0] +: 20];
+    // head group for the combiner, registered because its fields come through the 16-way table selection and
+    // the copy store; ready drops for a cycle after each group is done, while the next head's fields load
+    wire [11:0]  next_slots = group_slots[12*head[3:0] +: 12];
+    wire [31:0]  next_snr;
+    wire [47:0]  next_length;
+    wire [3:0]   next_truncated;
+    wire [3:0]   next_overflow;
 
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : copy
-            wire [46:0] entry = store[47*(8*p + head_slots[3*p +: 3]) +: 47];
-            assign head_snr[8*p +: 8]        = entry[32:25];
-            assign head_length[12*p +: 12]   = entry[44:33];
-            assign head_truncated[p]         = entry[45];
-            assign head_overflow[p]          = entry[46];
+            wire [46:0] entry = store[47*(8*p + next_slots[3*p +: 3]) +: 47];
+            assign next_snr[8*p +: 8]      = entry[32:25];
+            assign next_length[12*p +: 12] = entry[44:33];
+            assign next_truncated[p]       = entry[45];
+            assign next_overflow[p]        = entry[46];
         end
     endgenerate
+
+    reg         head_ready;
+    reg [3:0]   head_copies_held;
+    reg [11:0]  head_slots_held;
+    reg [1:0]   head_aa_held;
+    reg [2:0]   head_channel_held;
+    reg [19:0]  head_timestamp_held;
+    reg [31:0]  head_snr_held;
+    reg [47:0]  head_length_held;
+    reg [3:0]   head_truncated_held;
+    reg [3:0]   head_overflow_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_ready          <= 1'b0;
+            head_copies_held    <= 4'd0;
+            head_slots_held     <= 12'd0;
+            head_aa_held        <= 2'd0;
+            head_channel_held   <= 3'd0;
+            head_timestamp_held <= 20'd0;
+            head_snr_held       <= 32'd0;
+            head_length_held    <= 48'd0;
+            head_truncated_held <= 4'd0;
+            head_overflow_held  <= 4'd0;
+        end else begin
+            head_ready          <= (head != close) & ~group_done;
+            head_copies_held    <= group_copies[4*head[3:0] +: 4];
+            head_slots_held     <= next_slots;
+            head_aa_held        <= group_aa[2*head[3:0] +: 2];
+            head_channel_held   <= group_channel[3*head[3:0] +: 3];
+            head_timestamp_held <= group_timestamp[20*head[3:0] +: 20];
+            head_snr_held       <= next_snr;
+            head_length_held    <= next_length;
+            head_truncated_held <= next_truncated;
+            head_overflow_held  <= next_overflow;
+        end
+    end
+
+    assign group_ready    = head_ready;
+    assign head_copies    = head_copies_held;
+    assign head_slots     = head_slots_held;
+    assign head_aa_index  = head_aa_held;
+    assign head_channel   = head_channel_held;
+    assign head_timestamp = head_timestamp_held;
+    assign head_snr       = head_snr_held;
+    assign head_length    = head_length_held;
+    assign head_truncated = head_truncated_held;
+    assign head_overflow  = head_overflow_held;
 
     // status, saturating at 15
     wire [4:0] waiting_count = closed_count - {4'd0, combiner_busy};
