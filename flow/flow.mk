@@ -26,46 +26,77 @@ top_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize
 
 .PHONY: rx-synth top-synth $(addprefix rx-,$(rx_stages)) $(addprefix top-,$(top_stages)) rx-report top-report
 
+# stamps hold a hash of a step's own sources and are rewritten only when it changes, so that new dates alone,
+# as after a fresh checkout, redo nothing
+hash = @mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
+FORCE:
+
 # synthesis by ORFS
+# ORFS redoes synthesis only for newer sources, so its results go first when the settings change
 rx-synth: $(rx_build)/1_synth.v
-$(rx_synth): $(RX_RTL) $(FLOW_DIR)/drx_rx/config.mk
+$(rx_synth): $(rx_build)/stamps/synth.sha
+	rm -f $(dir $@)1_*
 	$(call orfs,drx_rx) $(CURDIR)/$(rx_synth)
+$(rx_build)/stamps/synth.sha: FORCE
+	$(call hash,$(RX_RTL) $(FLOW_DIR)/drx_rx/config.mk $(FLOW_DIR)/drx_rx/keep_row_registers.tcl)
+# an unchanged netlist keeps its date, so that the stages after it stand
 $(rx_build)/1_synth.v: $(rx_synth)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 top-synth: $(top_build)/1_synth.v
-$(top_synth): $(TOP_RTL) $(FLOW_DIR)/drx_top/config.mk
+$(top_synth): $(top_build)/stamps/synth.sha
+	rm -f $(dir $@)1_*
 	$(call orfs,drx_top) $(CURDIR)/$(top_synth)
+$(top_build)/stamps/synth.sha: FORCE
+	$(call hash,$(TOP_RTL) $(FLOW_DIR)/drx_top/config.mk)
 # the black-box partitions keep their default parameter in the netlist, which OpenROAD's reader rejects
 $(top_build)/1_synth.v: $(top_synth)
-	sed -e '/^  drx_rx #($$/,/^  ) u_rx[0-3] ($$/{/^  drx_rx #($$/d;/CHANNELS/d;s/^  ) \(u_rx[0-3]\) ($$/  drx_rx \1 (/}' $< > $@
+	sed -e '/^  drx_rx #($$/,/^  ) u_rx[0-3] ($$/{/^  drx_rx #($$/d;/CHANNELS/d;s/^  ) \(u_rx[0-3]\) ($$/  drx_rx \1 (/}' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # stages, each writing its own database
 define stage_rules
 $(1)-floorplan: build/$(2)/2_1_floorplan.odb
-build/$(2)/2_1_floorplan.odb: $(3) $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl constraints/$(2).func.sdc $(4)
+build/$(2)/2_1_floorplan.odb: $(3) build/$(2)/stamps/floorplan.sha $(4)
 	$$(call stage,$(2),$(3),floorplan)
+build/$(2)/stamps/floorplan.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl constraints/$(2).func.sdc)
 $(1)-macros: build/$(2)/2_2_macros.odb
-build/$(2)/2_2_macros.odb: build/$(2)/2_1_floorplan.odb $(FLOW_DIR)/scripts/macros.tcl
+build/$(2)/2_2_macros.odb: build/$(2)/2_1_floorplan.odb build/$(2)/stamps/macros.sha
 	$$(call stage,$(2),$(3),macros)
+build/$(2)/stamps/macros.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/macros.tcl)
 $(1)-pins: build/$(2)/2_3_pins.odb
-build/$(2)/2_3_pins.odb: build/$(2)/2_2_macros.odb $(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/pin_plan.tcl
+build/$(2)/2_3_pins.odb: build/$(2)/2_2_macros.odb build/$(2)/stamps/pins.sha
 	$$(call stage,$(2),$(3),pins)
+build/$(2)/stamps/pins.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/pin_plan.tcl)
 $(1)-scan_replace: build/$(2)/2_4_scan.odb
-build/$(2)/2_4_scan.odb: build/$(2)/2_3_pins.odb $(FLOW_DIR)/scripts/scan_replace.tcl
+build/$(2)/2_4_scan.odb: build/$(2)/2_3_pins.odb build/$(2)/stamps/scan_replace.sha
 	$$(call stage,$(2),$(3),scan_replace)
+build/$(2)/stamps/scan_replace.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/scan_replace.tcl)
 $(1)-pdn: build/$(2)/2_5_pdn.odb
-build/$(2)/2_5_pdn.odb: build/$(2)/2_4_scan.odb $(FLOW_DIR)/scripts/pdn.tcl
+build/$(2)/2_5_pdn.odb: build/$(2)/2_4_scan.odb build/$(2)/stamps/pdn.sha
 	$$(call stage,$(2),$(3),pdn)
+build/$(2)/stamps/pdn.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/pdn.tcl)
 $(1)-place: build/$(2)/3_1_global.odb
-build/$(2)/3_1_global.odb: build/$(2)/2_5_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/pin_plan.tcl
+build/$(2)/3_1_global.odb: build/$(2)/2_5_pdn.odb build/$(2)/stamps/place.sha
 	$$(call stage,$(2),$(3),place)
+build/$(2)/stamps/place.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/pin_plan.tcl)
 $(1)-scan_stitch: build/$(2)/3_2_stitch.odb
-build/$(2)/3_2_stitch.odb: build/$(2)/3_1_global.odb $(FLOW_DIR)/scripts/scan_stitch.tcl
+build/$(2)/3_2_stitch.odb: build/$(2)/3_1_global.odb build/$(2)/stamps/scan_stitch.sha
 	$$(call stage,$(2),$(3),scan_stitch)
+build/$(2)/stamps/scan_stitch.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/scan_stitch.tcl)
 $(1)-legalize: build/$(2)/3_place.odb
-build/$(2)/3_place.odb: build/$(2)/3_2_stitch.odb $(FLOW_DIR)/scripts/legalize.tcl
+build/$(2)/3_place.odb: build/$(2)/3_2_stitch.odb build/$(2)/stamps/legalize.sha
 	$$(call stage,$(2),$(3),legalize)
+build/$(2)/stamps/legalize.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/legalize.tcl)
 $(1)-report: build/$(2)/3_place.odb
 	$$(call stage,$(2),$(3),report,MODE=func REPORT_STAGE=3_place,.func)
 	$$(call stage,$(2),$(3),report,MODE=scan_shift REPORT_STAGE=3_place,.scan_shift)

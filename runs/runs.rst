@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run below used the stages of ``flow/`` at 4 threads, the slow corner
+Every run below used the stages of ``flow/`` at 4 threads (``drx_rx_place_04``
+at 2), the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty, in
-the functional mode with ideal clocks. Hold is the fast corner's, before
-the clock tree and without hold repair. Overflow is the global router's
+the functional mode with ideal clocks. Hold is the worst of both corners,
+before the clock tree and without hold repair. In ``drx_rx_place_04`` and
+``drx_top_place_03`` it is an SRAM input at the slow corner, whose register
+now stands beside the pin. Overflow is the global router's
 total after its extra iterations, on Metal2 to Metal5 with the adjustments
 0.65, 0.5 and 0.15. Area is the placed cells and macros. No run went past
 placement, so no DRC count exists yet.
@@ -57,8 +60,37 @@ placement, so no DRC count exists yet.
      - 146,078
      - not run
      - 11,247,806 (partitions included)
+   * - ``drx_rx_place_04``
+     - ``drx_rx``
+     - placement
+     - +0.09
+     - 0.00
+     - -0.45
+     - 1,978
+     - not run
+     - 1,277,222
+   * - ``drx_top_place_02``
+     - ``drx_top``
+     - placement (on the partition's abstract)
+     - -9.29
+     - -6,874.83
+     - -0.16
+     - stopped after 30 minutes
+     - not run
+     - 11,293,913 (partitions included)
+   * - ``drx_top_place_03``
+     - ``drx_top``
+     - placement (on the partition's abstract)
+     - -9.49
+     - -8,331.43
+     - -0.37
+     - stopped after 23 minutes
+     - not run
+     - 11,284,254 (partitions included)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's
 sample-port buffers 1.7 mm is described in ``drx_top_place_01`` and has no
 row of its own, since its timing and congestion were not reported.
+The three variants that led to ``drx_rx_place_04`` are compared in its
+record and have no rows of their own.

@@ -24,3 +24,4 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/drx_rx/keep_row_registers.tcl

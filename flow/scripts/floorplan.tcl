@@ -66,7 +66,8 @@ if {$level eq "drx_rx"} {
     set partition_height [expr {[$partition getHeight] / double($dbu)}]
     set edge 20.0
     set channel 30.0
-    set strip 300.0
+    # the top's measured wire would take 81% of the horizontal tracks of a 300 um strip, and half is kept free
+    set strip 490.0
     set core_width [expr {ceil((2 * $edge + 4 * $partition_width + 3 * $channel - 4.8) / $site_width) * $site_width}]
     set core_height [expr {ceil(($edge + $partition_height + $strip - 7.56) / $row_height) * $row_height}]
 }
