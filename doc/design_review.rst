@@ -138,3 +138,34 @@ Second review
      - serious
      - The ``scan_shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, with no asynchronous clock groups, so shift and capture are both timed and hold-repaired at 25 MHz.
      - sign-off timing of ``scan_shift`` (not run yet)
+
+Changes to the plan since the reviews
+-------------------------------------
+
+These changes to the architecture were made from measured results and
+have not yet been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's own logic came out at about 25,000 cells against 13,000 planned, and its placed wiring needed 81% of a 300 um strip's horizontal tracks; the first top placement's congestion estimate overflowed by 146,078.
+     - serious
+     - Top strip widened to 490 um; the die becomes 6,314.40 x 2,199.96 um (aspect 2.87 against about 3.5).
+     - top global route (estimate stopped unfinished twice; not decided)
+   * - C2
+     - The partition came out at 27,497 cells against 17,000 planned; 52% utilization then needs a 1,682 um tall core, not 1,420 um.
+     - minor
+     - Partition core 1,541.28 x 1,682.10 um, derived in the specification's Floorplan section.
+     - floorplan check in CI (utilization)
+   * - C3
+     - The nearest count to 17,000 cells is at ``CHANNELS`` = 4, but 4 channels need an 8 MS/s input while the specification fixes the ADC clock at 16 MHz.
+     - minor
+     - ``CHANNELS`` stays 8; both counts are recorded in the runs.
+     - run record of the partition's size against ``CHANNELS``

@@ -302,6 +302,53 @@ partition responds. The longest round trip to a partition is under 8
 cycles of ``axil_clk``, which the 16-cycle minimum of ``s_axil_aresetn``
 exceeds.
 
+Floorplan
+---------
+
+The die is a strip with the four partitions in a row along its south
+edge and the top's own logic in a strip along its north edge. Each
+partition's ADC pins lie on the south edge under it, and every other pin
+of the block lies in one field at the middle of the north edge.
+
+A partition's outline follows from 52% utilization (standard cells and
+macros over the core). The first synthesis gave 531,708 um2 of cells;
+scan flops add 99,052 um2, and the clock tree, hold and repair buffers are
+taken as 18% more, which gives about 744,000 um2 at the end. With the four
+SRAMs (602,601 um2) the core needs about 2,590,000 um2. Its width is two
+SRAM columns and a 170 um channel between them, 1,541.28 um, so it is 445
+rows (1,682.10 um) tall, and the partition is 1,546.08 x 1,689.66 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+   * - partition core
+     - 1,541.28 x 1,682.10 um, fixed at RTL freeze
+   * - partition SRAMs
+     - two columns flush with the west and east core edges; upper row ``MX`` (pins north) under a 60 um strip of interface registers, lower row ``R0`` (pins south)
+   * - partition north pins
+     - in about 200 um at the middle of the north edge, over the channel
+   * - channel between partitions
+     - 30 um, plain (no cells and no signal routing)
+   * - top strip
+     - 490 um tall along the north edge
+   * - output SRAMs
+     - ``R0`` in the top strip's north half, one each side of the north pin field
+   * - die
+     - 6,314.40 x 2,199.96 um (aspect 2.87), margins of 20 um west, east and south
+
+The top strip was planned at 300 um for 13,000 cells of the top's own
+logic. The top came out at about 25,000 cells, whose wiring needed 81% of
+a 300 um strip's horizontal tracks, so the strip was widened to 490 um to
+keep half of them free. The die is therefore less elongated than the 3.5
+that the chip floorplan asked for.
+
+Partitions route signals on Metal1 to Metal5, with Metal1 rails, Metal5
+straps over the SRAMs across their Metal4 supply pins, and TopMetal1
+straps that carry the partition's supply pins. The top routes signals on
+Metal1 to Metal5 and carries power on TopMetal1 and TopMetal2.
+
 Unit interfaces
 ---------------
 
