@@ -75,7 +75,6 @@ module drx_combiner (
     integer n;
     integer k;
     integer a;
-    integer b;
 
     reg [2:0] state;
 
@@ -149,16 +148,26 @@ module drx_combiner (
     end
 
     // weighted sum and hard decision; a copy adds nothing past its own length
+    // the nibble mask of each copy is held in a register beside its remaining count, so that the sum starts
+    // from a register and not behind the count's compare
     reg        [7:0]  hard_next;
     reg        [31:0] soft_mask;
+    reg        [47:0] remaining_next;
+    reg        [31:0] soft_mask_next;
     reg signed [3:0]  soft_value;
     reg signed [8:0]  product;
     reg signed [10:0] sum;
 
     always @(*) begin
         for (n = 0; n < 4; n = n + 1) begin
+            if (setup)
+                remaining_next[12*n +: 12] = length_present[12*n +: 12];
+            else if (|remaining[12*n + 3 +: 9])
+                remaining_next[12*n +: 12] = remaining[12*n +: 12] - 12'd8;
+            else
+                remaining_next[12*n +: 12] = 12'd0;
             for (k = 0; k < 8; k = k + 1) begin
-                soft_mask[8*n + k] = (|remaining[12*n + 3 +: 9]) | (remaining[12*n +: 3] > k);
+                soft_mask_next[8*n + k] = (|remaining_next[12*n + 3 +: 9]) | (remaining_next[12*n +: 3] > k);
             end
         end
         for (k = 0; k < 8; k = k + 1) begin
@@ -180,15 +189,13 @@ module drx_combiner (
             hard_valid <= 1'b0;
             hard       <= 8'd0;
             remaining  <= 48'd0;
+            soft_mask  <= 32'd0;
         end else begin
             hard_valid <= arrive[4];
             hard       <= hard_next;
-            for (b = 0; b < 4; b = b + 1) begin
-                if (setup) begin
-                    remaining[12*b +: 12] <= length_present[12*b +: 12];
-                end else if (arrive[4]) begin
-                    remaining[12*b +: 12] <= (|remaining[12*b + 3 +: 9]) ? remaining[12*b +: 12] - 12'd8 : 12'd0;
-                end
+            if (setup | arrive[4]) begin
+                remaining <= remaining_next;
+                soft_mask <= soft_mask_next;
             end
         end
     end

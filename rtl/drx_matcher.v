@@ -154,9 +154,12 @@ module drx_matcher (
     end
 
     // closing of the oldest open group, decided a cycle ahead and never in two cycles running, so that the
-    // decision always refers to the group that close still points at
-    wire [15:0] elapsed = time_low - group_stamp[16*close[3:0] +: 16];
+    // decision always refers to the group that close still points at. The stamp of that group is held in a
+    // register, loaded with a new group's own stamp when the group opens there.
     reg         closing;
+    reg  [15:0] close_stamp;
+    wire [4:0]  close_next = close + {4'd0, closing};
+    wire [15:0] elapsed = time_low - close_stamp;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -193,6 +196,15 @@ module drx_matcher (
 
     wire join_group = (state == UPDATE) & (|live);
     wire open_group = (state == UPDATE) & ~(|live);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            close_stamp <= 16'd0;
+        else if (open_group && tail[3:0] == close_next[3:0])
+            close_stamp <= time_low;
+        else
+            close_stamp <= group_stamp[16*close_next[3:0] +: 16];
+    end
 
     genvar queue_partition;
     genvar queue_index;

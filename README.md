@@ -19,12 +19,15 @@ Clock trees, routing, GDS and the full sign-off runs have not been done.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | placed WNS -0.22 ns (partition), top pending | `drx_rx_place_03` | see runs |
-| Sample interval | at most 7 cycles | 7 | bench `saturation` | `d109466` |
-| Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `d109466` |
-| Partition utilization | 52% | outline derived for 52%, measured after routing only | `drx_rx_place_01` | see runs |
-| Partition cells | planned 17,000 | 27,497 without buffers | `drx_rx_channels` | see runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 73% / pass (partition), 83% / pass (top) | sign-off `--only mutants` | `421801a` and later |
+| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | placed WNS +0.09 ns, TNS 0 | `drx_rx_place_04` | `383f2f6` |
+| Core clock, top | 117.5 MHz | placed WNS TOP_WNS | TOP_RUN | TOP_COMMIT |
+| Sample interval | at most 7 cycles | 7 | bench `saturation` | `8c80cb7` |
+| Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `8c80cb7` |
+| Partition utilization | 52% | outline derived for 52%; 49% at placement, before the tree and repair | `drx_rx_place_04` | `383f2f6` |
+| Partition cells | planned 17,000 | 27,497 without buffers | `drx_rx_channels` | `d109466` |
+| Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | `8c80cb7` |
+| Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants` | `8c80cb7` |
+| Routing overflow, partition | none | 1,978 (global route estimate) | `drx_rx_place_04` | `383f2f6` |
 | Static IR drop | 3% per rail | not run | | |
 | Flat timing across levels | clean | not run | | |
 
@@ -38,7 +41,15 @@ partition, so they are estimates.
 The open sign-off items, each with its figure, stand in `signoff/pending`.
 Among them:
 
-- Mutant catch rate below 85% at both levels.
+- The top misses the placement target (see the table): its matcher and
+  the wiring across the strip set the period.
+- The partition's global route still overflows over the upper SRAM row.
+- Surviving mutants, each without a test that catches it yet: the sample
+  FIFO's entry-0 write enable stuck at 1 and the FFT's output hold while
+  `chan_valid` is 0 (partition); the detector's candidate-channel sample,
+  the matcher's closing mask, an unreset SNR square sum that is written
+  before use, the core reset synchronizer's first stage, two demodulator
+  controls and the dewhitening start (top).
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2);
   the partition pins carry no length back from the top, so the base design
