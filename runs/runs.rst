@@ -87,6 +87,15 @@ placement, so no DRC count exists yet.
      - stopped after 23 minutes
      - not run
      - 11,284,254 (partitions included)
+   * - ``drx_top_place_04``
+     - ``drx_top``
+     - placement (on the partition's abstract)
+     - -0.10
+     - -0.10
+     - -0.11
+     - 0
+     - not run
+     - 11,141,130 (partitions included)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

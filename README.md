@@ -20,7 +20,7 @@ Clock trees, routing, GDS and the full sign-off runs have not been done.
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
 | Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | placed WNS +0.09 ns, TNS 0 | `drx_rx_place_04` | `383f2f6` |
-| Core clock, top | 117.5 MHz | placed WNS TOP_WNS | TOP_RUN | TOP_COMMIT |
+| Core clock, top | 117.5 MHz | placed WNS -0.10 ns, TNS -0.10 (estimate on the partition's abstract) | `drx_top_place_04` | `c48a850` |
 | Sample interval | at most 7 cycles | 7 | bench `saturation` | `8c80cb7` |
 | Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `8c80cb7` |
 | Partition utilization | 52% | outline derived for 52%; 49% at placement, before the tree and repair | `drx_rx_place_04` | `383f2f6` |
@@ -28,6 +28,7 @@ Clock trees, routing, GDS and the full sign-off runs have not been done.
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | `8c80cb7` |
 | Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants` | `8c80cb7` |
 | Routing overflow, partition | none | 1,978 (global route estimate) | `drx_rx_place_04` | `383f2f6` |
+| Routing overflow, top | none | 0 (global route estimate) | `drx_top_place_04` | `c48a850` |
 | Static IR drop | 3% per rail | not run | | |
 | Flat timing across levels | clean | not run | | |
 
@@ -41,8 +42,8 @@ partition, so they are estimates.
 The open sign-off items, each with its figure, stand in `signoff/pending`.
 Among them:
 
-- The top misses the placement target (see the table): its matcher and
-  the wiring across the strip set the period.
+- The top strip was widened from 300 to 490 um to carry the top's wiring
+  (plan change C1 in the design review), so the die is 6,314 x 2,200 um.
 - The partition's global route still overflows over the upper SRAM row.
 - Surviving mutants, each without a test that catches it yet: the sample
   FIFO's entry-0 write enable stuck at 1 and the FFT's output hold while
