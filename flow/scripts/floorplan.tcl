@@ -55,9 +55,9 @@ if {$level eq "drx_rx"} {
     set sram_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}]
     set channel 170.0
     set core_width [expr {ceil((2 * $sram_width + $channel) / $site_width) * $site_width}]
-    # 445 rows, frozen from the first full synthesis: 531,708 um2 of cells, 99,052 um2 more for scan, times 1.18,
-    # and 602,601 um2 of SRAMs at 52%
-    set core_height 1682.10
+    # 458 rows, from the repaired routed partition (run drx_rx_route_02): 782,172 um2 of cells and 602,601 um2 of
+    # SRAMs at 52% of the core (specification, Floorplan)
+    set core_height 1731.24
     puts [format "outline: the estimate asks for %.2f um of core height" [expr {ceil($core_area / $core_width / $row_height) * $row_height}]]
 } else {
     # four partitions in a row with plain channels, margins west, east and south, and the top strip above
