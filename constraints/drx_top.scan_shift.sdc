@@ -2,6 +2,9 @@ source /opt/signoff/sdc.tcl
 
 # clock
 create_clock -name core_clk -period 40.0 [get_ports clk]
+# in test mode the axil_clk port forwards clk through the test multiplexer. It is a clock there, as in the
+# functional mode, and not a data output that the tester samples.
+create_generated_clock -name axil_clk_out -source [get_ports clk] -combinational [get_ports axil_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -37,5 +40,6 @@ set outside [at_mean_arrival core_clk]
 set tester_inputs [get_ports -filter "direction == input && name != clk && name !~ rx*_adc_clk && name != test_mode"]
 set_input_delay {*}$outside -max 20.0 $tester_inputs
 set_input_delay {*}$outside -min 0.0 $tester_inputs
-set_output_delay {*}$outside -max 20.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set tester_outputs [get_ports -filter "direction == output && name != axil_clk"]
+set_output_delay {*}$outside -max 20.0 $tester_outputs
+set_output_delay {*}$outside -min 0.0 $tester_outputs

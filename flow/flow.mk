@@ -104,9 +104,11 @@ build/$(2)/stamps/cts.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/cts.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/partition_clock.tcl))
 $(1)-cts_scan: build/$(2)/4_cts.odb
 build/$(2)/4_cts.odb: build/$(2)/4_1_cts.odb build/$(2)/stamps/cts_scan.sha
-	$$(call stage,$(2),$(3),cts_scan)
+	$(if $(filter drx_top,$(2)),$$(call stage,$(2),$(3),hold,CORNERS=fast) && \
+		$$(call stage,$(2),$(3),cts_scan,CORNERS=fast),$$(call stage,$(2),$(3),cts_scan))
 build/$(2)/stamps/cts_scan.sha: FORCE
-	$$(call hash,$(FLOW_DIR)/scripts/cts_scan.tcl constraints/$(2).scan_shift.sdc)
+	$$(call hash,$(FLOW_DIR)/scripts/cts_scan.tcl constraints/$(2).scan_shift.sdc \
+		$(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/setup.tcl))
 $(1)-groute: build/$(2)/5_1_grt.odb
 build/$(2)/5_1_grt.odb: build/$(2)/4_cts.odb build/$(2)/stamps/groute.sha
 	$$(call stage,$(2),$(3),groute)
@@ -119,9 +121,9 @@ build/$(2)/stamps/droute.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/droute.tcl)
 $(1)-eco: build/$(2)/5_3_eco.odb
 build/$(2)/5_3_eco.odb: build/$(2)/5_route.odb build/$(2)/stamps/eco.sha
-	$$(call stage,$(2),$(3),eco)
+	$(if $(filter drx_top,$(2)),$$(call stage,$(2),$(3),eco_hold,CORNERS=fast) && )$$(call stage,$(2),$(3),eco)
 build/$(2)/stamps/eco.sha: FORCE
-	$$(call hash,$(FLOW_DIR)/scripts/eco.tcl)
+	$$(call hash,$(FLOW_DIR)/scripts/eco.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/eco_hold.tcl))
 $(1)-final: build/$(2)/6_final.odb
 build/$(2)/6_final.odb: build/$(2)/5_3_eco.odb build/$(2)/stamps/final.sha
 	$$(call stage,$(2),$(3),final)

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
-read_db $build/4_1_cts.odb
+# the top's functional hold is repaired first, in a session of its own (hold.tcl)
+read_db $build/[expr {$level eq "drx_top" ? "4_2_hold" : "4_1_cts"}].odb
 
 # shift paths get their hold delay in a session of their own, under the shift constraints. The shift enable
 # is free there, so capture paths are timed too, and their hold is already met in the functional mode.

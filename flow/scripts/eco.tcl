@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
-read_db $build/5_route.odb
+# the top comes from its fast-corner hold session (eco_hold.tcl), and its hold is not repaired here: with both
+# corners loaded the timer gives the divided axil_clk the slow latency at the fast corner too
+set top [expr {$level eq "drx_top"}]
+read_db $build/[expr {$top ? "5_2_hold" : "5_route"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -21,16 +24,19 @@ report_worst_slack -min
 
 # slew, capacitance, setup and hold on the routed wires, with only new and resized cells moving
 remove_fillers
-global_route -start_incremental
+if {!$top} { global_route -start_incremental }
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# margins: sign-off extracts at the slow corner with 1.12 times this extraction's resistance and capacitance, and
+# read 0.45 ns less setup slack than this stage, and 7 slew misses at SRAM inputs that this stage no longer saw
+# (run drx_rx_route_02)
+repair_design -slew_margin 30 -cap_margin 10
+repair_timing -setup -setup_margin 0.45 -repair_tns 100
+if {!$top} { repair_timing -hold -hold_margin 0.05 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
@@ -55,7 +61,19 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental
+if {$top} {
+    # the hold session's nets have no guides yet, and every wire is routed again below, so the top's global
+    # route is made afresh with the settings of its global route stage
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    set_global_routing_layer_adjustment TopMetal1 1.0
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -allow_congestion
+    set_routing_layers -signal Metal2-Metal5
+} else {
+    global_route -end_incremental
+}
 
 # the first detailed route left short diagonal pieces where it reached off-grid SRAM and port pins, which the
 # router can't read back (DRT-1010). Every signal wire goes, and the router follows the kept guides again.
@@ -64,6 +82,11 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# antennas on the new global routes: hold buffers' long nets into the SRAMs broke the ratio (worst 351 against
+# 200, run drx_rx_route_02) when this stage added no diodes
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 # fill, then the detailed router on what changed
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

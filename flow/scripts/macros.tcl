@@ -31,13 +31,16 @@ if {$level eq "drx_rx"} {
         [list $west_x $upper_y MX] [list $east_x $upper_y MX] \
         [list $west_x $lower_y R0] [list $east_x $lower_y R0]]
 } else {
-    # one each side of the north pin field, along the north edge of the top strip, pins facing south
+    # one each side of the north pin field, along the north edge of the top strip, pins facing south. At 20 um
+    # from the field, the port buffers and the AXI4-Lite logic crowded the gap, and the global route overflowed
+    # over the east SRAM (run drx_top_route_01): 151 um leave the field's nets room to turn east and west.
     set field [um 400.0]
+    set gap [um 151.2]
     set middle [expr {([$die xMin] + [$die xMax]) / 2}]
     set y [expr {[$core yMax] - $sram_height - [um 10.08]}]
     set sites [list \
-        [list [expr {$middle - $field / 2 - [um 20.16] - $sram_width}] $y R0] \
-        [list [expr {$middle + $field / 2 + [um 20.16]}] $y R0]]
+        [list [expr {$middle - $field / 2 - $gap - $sram_width}] $y R0] \
+        [list [expr {$middle + $field / 2 + $gap}] $y R0]]
 
     # partitions in a row along the south edge, 20 um in and 30 um apart
     set partition [[ord::get_db] findMaster drx_rx]
@@ -80,6 +83,13 @@ if {$level eq "drx_rx"} {
 }
 
 if {$level eq "drx_top"} {
+    # no cells in the row left between each output SRAM and the core's north edge: hold buffers legalized there
+    # had their nets cross the SRAM, where Metal2 to Metal4 are blocked (run drx_top_route_01)
+    foreach entry $srams {
+        set box [[lindex $entry 1] getBBox]
+        odb::dbBlockage_create $block [expr {[$box xMin] - [um 5.0]}] [$box yMax] [expr {[$box xMax] + [um 5.0]}] [$core yMax]
+    }
+
     # the top's cells stand in the top strip, and its adc port buffers in the south margin under the partitions.
     # Rows in the channels and beside the partitions go, and the channels carry no signal wires.
     set strip_bottom [expr {[$die yMin] + [um 20.0] + [$partition getHeight] + [um 5.0]}]

@@ -110,14 +110,29 @@ if {$latest < -0.05e-9} {
     estimate_parasitics -placement
 }
 
-# the axil_clk registers meet the core_clk registers' mean arrival
-set axil_late [expr {[register_arrival axil_clk] - [register_arrival]}]
-puts [format "axil_clk registers: %.3f ns after the core_clk registers" [expr {$axil_late * 1e9}]]
-if {$axil_late < -0.05e-9} {
-    pad_input [list [$divider findITerm CLK]] [expr {int(round(-$axil_late / $pad_delay))}] axil_clock_pad
-} elseif {$axil_late > 0.05e-9} {
-    pad_input $roots [expr {int(round($axil_late / $pad_delay))}] core_clock_pad
+# the axil_clk registers meet the core_clk registers' mean arrival, in rounds, since a pad's delay is only
+# estimated
+for {set round 1} {$round <= 3} {incr round} {
+    set axil_late [expr {[register_arrival axil_clk] - [register_arrival]}]
+    puts [format "axil_clk registers round %d: %.3f ns after the core_clk registers" $round [expr {$axil_late * 1e9}]]
+    if {$axil_late < -0.05e-9} {
+        pad_input [list [$divider findITerm CLK]] [expr {int(round(-$axil_late / $pad_delay))}] axil_clock_pad_$round
+    } elseif {$axil_late > 0.05e-9 && $round == 1} {
+        pad_input $roots [expr {int(round($axil_late / $pad_delay))}] core_clock_pad
+    } else {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
+# in test mode the axil_clk registers take clk through the test multiplexer's other input, which the tree
+# builder hung on the core tree's second level behind the root's delay buffers: the shift mode then saw them
+# 1.7 ns after the mean, and its hold repair added about 1,000 buffers (run drx_top_route_02). That input
+# takes the divider's padded clock instead, one clock-to-output earlier than the functional leg.
+set axil_mux [$block findInst u_clocking.u_axil_clock_mux.u_mux]
+if {$axil_mux eq "NULL"} { error "partition clock: no axil_clk test multiplexer" }
+[$axil_mux findITerm A1] disconnect
+[$axil_mux findITerm A1] connect [[$divider findITerm CLK] getNet]
 detailed_placement
 estimate_parasitics -placement
 puts [format "axil_clk registers: %.3f ns after the core_clk registers" \

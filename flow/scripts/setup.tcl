@@ -14,15 +14,22 @@ if {$level eq "drx_rx"} {
 }
 set abstract_dir $::env(ABSTRACT_DIR)
 
-# corners
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner slow $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
-foreach block $blocks {
-    read_liberty -corner slow $abstract_dir/${block}_slow.lib
-    read_liberty -corner fast $abstract_dir/${block}_fast.lib
+# corners, both unless the stage asks for one. With both loaded, the timer gives the divided axil_clk the slow
+# corner's latency up to its divider at the fast corner too, so the top's hold is repaired with the fast corner
+# alone, as sign-off times it.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast}
+}
+foreach corner $corners {
+    lassign [dict get $views $corner] cells sram block_view
+    read_liberty -corner $corner $platform_dir/lib/${cells}.lib
+    read_liberty -corner $corner $sram_dir/lib/${sram_master}_${sram}.lib
+    foreach block $blocks {
+        read_liberty -corner $corner $abstract_dir/${block}_${block_view}.lib
+    }
 }
 
 # cells kept out of repair
