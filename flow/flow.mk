@@ -14,8 +14,9 @@ top_synth := $(top_build)/orfs/results/ihp-sg13g2/drx_top/base/1_2_yosys.v
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) RX_RTL="$(RX_RTL)" TOP_RTL="$(TOP_RTL)"
 
-# one openroad session per stage, each reading the previous database
-stage = mkdir -p build/$(1)/logs && set -o pipefail && $(4) \
+# one openroad session per stage, each reading the previous database. The top's sessions load one corner, the
+# slow one unless the stage names the fast one (flow/scripts/setup.tcl gives the reason).
+stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1)),CORNERS=slow) $(4) \
 	LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST=$(2) SDC_FUNC=constraints/$(1).func.sdc SDC_SCAN=constraints/$(1).scan_shift.sdc \
 	ABSTRACT_DIR=$(RX_ABSTRACT) \

@@ -114,10 +114,8 @@ if {[llength $partition_pins]} {
 }
 report_clock_skew -digits 3
 
-# setup, then hold at both corners. The top's hold waits for a session with the fast corner alone (hold.tcl):
-# here the timer gives the divided axil_clk the slow latency at the fast corner too, read -4.33 ns of hold
-# where the fast corner alone reads -0.13 ns, and the repair put 1,135 buffers on such paths (run
-# drx_top_route_01).
+# setup, then hold at both corners. The top runs with the slow corner alone, and its hold waits for a session
+# with the fast corner alone (hold.tcl; setup.tcl gives the reason).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 if {$level ne "drx_top"} {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30

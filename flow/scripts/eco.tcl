@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
-# the top comes from its fast-corner hold session (eco_hold.tcl), and its hold is not repaired here: with both
-# corners loaded the timer gives the divided axil_clk the slow latency at the fast corner too
+# the top comes from its fast-corner hold session (eco_hold.tcl) and runs here with the slow corner alone, so its
+# hold is not repaired here (setup.tcl gives the reason)
 set top [expr {$level eq "drx_top"}]
 read_db $build/[expr {$top ? "5_2_hold" : "5_route"}].odb
 set ::clock_tree_built 1
@@ -17,8 +17,7 @@ file mkdir $reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/routed.spef
-read_spef -corner slow $reports/routed.spef
-read_spef -corner fast $reports/routed.spef
+foreach corner $corners { read_spef -corner $corner $reports/routed.spef }
 report_worst_slack -max
 report_worst_slack -min
 

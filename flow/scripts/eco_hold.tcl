@@ -1,6 +1,5 @@
 # the top's hold repair on the routed database, at the fast corner alone (CORNERS=fast), ahead of the repair
-# stage (eco.tcl), which then repairs setup with both corners and routes. With both corners loaded the timer
-# gives the divided axil_clk the slow corner's latency at the fast corner too.
+# stage (eco.tcl), which then repairs setup at the slow corner alone and routes (setup.tcl gives the reason).
 source $::env(FLOW_DIR)/scripts/setup.tcl
 if {$corners ne "fast"} { error "eco_hold.tcl: run with CORNERS=fast, not '$corners'" }
 read_db $build/5_route.odb

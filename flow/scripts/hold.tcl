@@ -1,6 +1,5 @@
-# functional hold repair after the clock tree, at the fast corner alone (CORNERS=fast), as sign-off times it.
-# With both corners in one session the timer gives the divided axil_clk the slow corner's latency up to its
-# divider at the fast corner too, and repairs hold misses that are not there.
+# the top's functional hold repair after the clock tree, at the fast corner alone (CORNERS=fast), as sign-off
+# times it (setup.tcl gives the reason)
 source $::env(FLOW_DIR)/scripts/setup.tcl
 if {$corners ne "fast"} { error "hold.tcl: run with CORNERS=fast, not '$corners'" }
 read_db $build/4_1_cts.odb

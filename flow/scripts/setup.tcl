@@ -14,9 +14,11 @@ if {$level eq "drx_rx"} {
 }
 set abstract_dir $::env(ABSTRACT_DIR)
 
-# corners, both unless the stage asks for one. With both loaded, the timer gives the divided axil_clk the slow
-# corner's latency up to its divider at the fast corner too, so the top's hold is repaired with the fast corner
-# alone, as sign-off times it.
+# corners, both unless the stage asks for one. With both loaded, the timer mixes the corners in the divided
+# axil_clk's latency: at the top's clock tree it read -4.33 ns of hold where the fast corner alone reads
+# -0.13 ns, and -1.02 ns of setup into the axil_clk registers where the slow corner alone reads +2.05 ns. The
+# top therefore runs each session with one corner, as sign-off times it: the slow one, and the fast one for
+# hold repair (flow.mk).
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 set views {
