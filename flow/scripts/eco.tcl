@@ -21,21 +21,72 @@ foreach corner $corners { read_spef -corner $corner $reports/routed.spef }
 report_worst_slack -max
 report_worst_slack -min
 
-# slew, capacitance, setup and hold on the routed wires, with only new and resized cells moving
+# slew, capacitance, setup and hold on the routed wires, with only new, resized and moved cells moving
 remove_fillers
 if {!$top} { global_route -start_incremental }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-# margins: sign-off extracts at the slow corner with 1.12 times this extraction's resistance and capacitance, and
-# read 0.45 ns less setup slack than this stage, and 7 slew misses at SRAM inputs that this stage no longer saw
-# (run drx_rx_route_02)
+
+# a tie cell that holds a macro pin stands beside it: the SRAMs' tie cells were made before the macros were
+# placed, and one held B_BIST_CLK from 1,640 um away at a slew of 1.01 ns (run drx_rx_route_03)
+set moved {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+    set loads {}
+    foreach term [[[lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0] getNet] getITerms] {
+        if {![$term isOutputSignal]} { lappend loads $term }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {!$found} continue
+    lassign [$inst getLocation] tie_x tie_y
+    if {abs($tie_x - $x) + abs($tie_y - $y) < 20 * $dbu} continue
+    set macro [[[lindex $loads 0] getInst] getBBox]
+    set y [expr {2 * $y < [$macro yMin] + [$macro yMax] ? $y - 8 * $dbu : $y + 4 * $dbu}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend moved [$inst getName]
+}
+puts "eco: [llength $moved] tie cells moved beside their macro pins"
+
+# a buffer at every input port that drives logic. buffer_ports passes over the resets, which the shift mode
+# holds by case analysis (adc_rst_n and rst_n met logic directly, run drx_rx_route_03).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffers 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getName] in $clock_ports} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach pin [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$pin getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [[lindex [$term getBPins] 0] getBBox]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -buffer_name [$term getName]_port_buffer \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
+# design repair on placement estimates, which give new nets their wire too: on the extraction alone they had
+# none, and a buf_1 that this stage added drove 500 um into an SRAM's B_ADDR[5] at 1.51 ns (run drx_rx_route_03).
+# Margins: sign-off extracts at the slow corner with 1.12 times this extraction's resistance and capacitance.
+estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 10
+# timing on the extraction: sign-off read 0.45 ns less setup slack than this stage (run drx_rx_route_02)
+foreach corner $corners { read_spef -corner $corner $reports/routed.spef }
 repair_timing -setup -setup_margin 0.45 -repair_tns 100
 if {!$top} { repair_timing -hold -hold_margin 0.05 }
+foreach name $moved { dict set before $name moved }
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
@@ -87,9 +138,21 @@ foreach net [$block getNets] {
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# fill, then the detailed router on what changed
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# the detailed router on every net, then antennas on its wires: the global routes' diodes left 16 nets over the
+# ratio (worst 446, run drx_rx_route_03). Fill goes in last, so that the diodes find room.
 global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    if {![string is integer -strict $violations]} { error "eco: check_antennas gave '$violations'" }
+    puts "eco: antenna round $round: $violations nets"
+    if {$violations == 0} break
+    repair_antennas -ratio_margin 10
+    check_placement -verbose
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
 check_antennas -report_file $reports/antenna.txt
 write_db $build/5_3_eco.odb
