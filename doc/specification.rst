@@ -327,10 +327,10 @@ core needs 2,663,025 um2. Its width stays two SRAM columns and a 170 um
 channel, 1,541.28 um, so it is 458 rows (1,731.24 um) tall, 2,668,326 um2
 at 51.90%. The partition is then 1,546.08 x 1,738.80 um (2,688,324 um2),
 and the die, with the same margins, channels and 490 um top strip, is
-6,314.40 x 2,249.10 um (14.20 mm2). The layouts of this release still use
-the earlier core of 445 rows (1,682.10 um), which was derived from the
-first synthesis with 18% assumed for the tree, hold and repair buffers;
-they came to 24%.
+6,314.40 x 2,249.10 um (14.20 mm2). The layouts from run
+``drx_rx_route_03`` on use this outline. The earlier core of 445 rows
+(1,682.10 um) was derived from the first synthesis with 18% assumed for
+the tree, hold and repair buffers; they came to 24%.
 
 .. list-table::
    :header-rows: 1
@@ -338,19 +338,21 @@ they came to 24%.
    * - Item
      - Size or place
    * - partition core
-     - 1,541.28 x 1,731.24 um for 52% (1,682.10 um in the present layouts)
+     - 1,541.28 x 1,731.24 um (458 rows) for 52%
    * - partition SRAMs
      - two columns flush with the west and east core edges along the south edge; upper row ``MX`` (pins north, facing the logic), lower row ``R0`` (pins south) over a 60 um strip of its interface registers
    * - partition pins
      - north pins in about 200 um at the middle of the north edge; ADC pins in 120 um at the middle of the south edge, under the channel between the SRAM columns
    * - channel between partitions
      - 30 um, plain (no cells and no signal routing)
+   * - west and east margins beside the partitions
+     - 20 um, no cells and no signal routing, so that no top net leaves the strip around the partitions
    * - top strip
      - 490 um tall along the north edge
    * - output SRAMs
-     - ``R0`` in the top strip's north half, one each side of the north pin field
+     - ``R0`` in the top strip's north half, 10 um under the core's north edge, one each side of the north pin field and 151 um from it; no cell rows between an SRAM and the core's north edge
    * - die
-     - 6,314.40 x 2,249.10 um for 52% (2,199.96 um in the present layouts, aspect 2.87), margins of 20 um west, east and south
+     - 6,314.40 x 2,249.10 um for 52% (aspect 2.81), margins of 20 um west, east and south
 
 The top strip was planned at 300 um for 13,000 cells of the top's own
 logic. The top came out at about 25,000 cells, whose wiring needed 81% of
@@ -358,9 +360,13 @@ a 300 um strip's horizontal tracks, so the strip was widened to 490 um to
 keep half of them free. The die is therefore less elongated than the 3.5
 that the chip floorplan asked for.
 
-The top's north pin field is 400 um wide, with an output SRAM 20 um to
+The top's north pin field is 400 um wide, with an output SRAM 151 um to
 each side of it. A 200 um field overflowed the top's global route in the
-gap between the SRAMs, where every north pin net turns south.
+gap between the SRAMs, where every north pin net turns south. With the
+SRAMs 20 um from a 400 um field, the port buffers and the AXI4-Lite logic
+crowded the gaps beside it, hold buffers stood in the row between the east
+SRAM and the core's edge, and their nets crossed the SRAM, where Metal2 to
+Metal4 are blocked (run ``drx_top_route_01``).
 
 The top's clock tree drives its own registers and the output SRAMs. Each
 partition's ``clk`` pin has a branch of its own from the clock port, padded
@@ -368,8 +374,18 @@ so that the pin sees the clock earlier than the top's registers by the
 partition's insertion delay (the clock tree path of its slow timing view).
 The ``axil_clk`` divider takes the clock at the port, and its clock input is
 padded until the ``axil_clk`` registers' mean arrival meets that of the
-``core_clk`` registers. The scan chains of the top end with its ``axil_clk``
-registers, so that a chain crosses into that domain once.
+``core_clk`` registers. The ``axil_clk`` registers have a tree of their own
+behind the test multiplexer, and the ``axil_clk`` port's output buffer is
+one of its leaves, so that the forwarded clock leaves with the registers'
+clock. In test mode the multiplexer's ``clk`` input takes the divider's
+padded clock, so that the ``axil_clk`` registers shift with the others.
+The scan chains of the top end with its ``axil_clk`` registers, so that a
+chain crosses into that domain once.
+
+In the partition, the sample FIFO's test clock leg (``clk`` into the
+FIFO's clock multiplexer) is taken from a leaf of the core tree with no
+delay buffers of its own, so that in the shift mode the FIFO's registers
+stand within the port-skew limit of the mean arrival.
 
 Partitions route signals on Metal1 to Metal5, with Metal1 rails, Metal5
 straps over the SRAMs across their Metal4 supply pins, and TopMetal1

@@ -22,6 +22,12 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 	ABSTRACT_DIR=$(RX_ABSTRACT) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3)$(5).log
 
+# the final stage reads the repair stage's database. TOP_ECO=0 leaves the repair stage out at the top, as for
+# run drx_top_route_02, whose session had no time left for it.
+TOP_ECO ?= 1
+FINAL_INPUT_drx_rx := 5_3_eco
+FINAL_INPUT_drx_top := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+
 rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco final gds
 top_stages := $(rx_stages)
 
@@ -126,8 +132,8 @@ build/$(2)/5_3_eco.odb: build/$(2)/5_route.odb build/$(2)/stamps/eco.sha
 build/$(2)/stamps/eco.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/eco.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/eco_hold.tcl))
 $(1)-final: build/$(2)/6_final.odb
-build/$(2)/6_final.odb: build/$(2)/5_3_eco.odb build/$(2)/stamps/final.sha
-	$$(call stage,$(2),$(3),final)
+build/$(2)/6_final.odb: build/$(2)/$$(FINAL_INPUT_$(2)).odb build/$(2)/stamps/final.sha
+	$$(call stage,$(2),$(3),final,FINAL_INPUT=$$(FINAL_INPUT_$(2)))
 build/$(2)/stamps/final.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/final.tcl)
 $(1)-gds: build/$(2)/6_final.gds

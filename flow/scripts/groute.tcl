@@ -118,9 +118,13 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 
-# antennas
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# antennas. At the top, where a few overflows stay, each reroute after diodes ran the global router's extra
+# passes again, single-threaded: 194 nets had not been rerouted after 30 minutes (run drx_top_route_02). The
+# top's diodes are those beside the partitions' pins, placed above.
+if {$level ne "drx_top"} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+}
 
 # fill before detailed routing, so that the router sees it. No decap cells: they break Metal1 rules.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

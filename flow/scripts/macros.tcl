@@ -105,6 +105,16 @@ if {$level eq "drx_top"} {
                 [$west xMax] [$west yMin] [$east xMin] [$west yMax]
         }
     }
+    # nor do the west and east margins beside the partitions: the global router's extra passes took strip nets
+    # down a margin, along the south edge and up the other one (a 960 um net routed over 12 mm, setup -34 ns at
+    # its estimate, run drx_top_route_02)
+    set first [lindex $boxes 0]
+    set last [lindex $boxes end]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$first xMin] $strip_bottom
+        odb::dbObstruction_create $block $tech_layer [$last xMax] [$die yMin] [$die xMax] $strip_bottom
+    }
 }
 
 write_db $build/2_2_macros.odb
