@@ -142,6 +142,33 @@ kit's deck in the sign-off run.
      - 0
      - 0 (deck)
      - 1,384,773
+   * - ``drx_rx_route_03``
+     - ``drx_rx``
+     - 458-row core, every stage to GDS, full sign-off run
+     - met
+     - 0.00
+     - met
+     - 0
+     - 0 (deck)
+     - not kept
+   * - ``drx_rx_route_04``
+     - ``drx_rx``
+     - repair stage again (ties, port buffers, antenna rounds), full sign-off run
+     - -0.243
+     - -0.48
+     - -0.001
+     - 0
+     - 0 (deck)
+     - 1,371,083
+   * - ``drx_top_route_02``
+     - ``drx_top``
+     - detailed routing and GDS without the repair stage; sign-off without DRC
+     - -5.527
+     - -172.2
+     - -0.033
+     - 32
+     - not run
+     - 11,504,223 (partitions as macros)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

@@ -1,16 +1,30 @@
 name,figure,value
 drx_rx,bench_combine_cycles,267
 drx_rx,bench_sample_cycles,7
-drx_rx,cell_area_um2,768190
+drx_rx,cell_area_um2,768482
 drx_rx,core_area_um2,2.66833e+06
 drx_rx,die_area_um2,2.68832e+06
-drx_rx,excepted_endpoints,158
+drx_rx,excepted_endpoints,146
 drx_rx,exceptions,12
-drx_rx,hold_slack_ns,0.01937
+drx_rx,hold_slack_ns,-0.00097
 drx_rx,max_delays_ns,8.51
 drx_rx,period_ns,8.51
-drx_rx,power_mw,42.8836
-drx_rx,setup_slack_ns,0.23834
+drx_rx,power_mw,42.8707
+drx_rx,setup_slack_ns,-0.243063
 drx_rx,synth_cells,29074
-drx_rx,timed_endpoints,42380
-drx_rx,wire_length_um,2.00165e+06
+drx_rx,timed_endpoints,42374
+drx_rx,wire_length_um,1.99271e+06
+drx_top,bench_combine_cycles,267
+drx_top,bench_sample_cycles,7
+drx_top,cell_area_um2,591487
+drx_top,core_area_um2,1.41432e+07
+drx_top,die_area_um2,1.42017e+07
+drx_top,excepted_endpoints,44
+drx_top,exceptions,9
+drx_top,hold_slack_ns,-0.033333
+drx_top,max_delays_ns,8.51
+drx_top,period_ns,8.51
+drx_top,setup_slack_ns,-5.52697
+drx_top,synth_cells,35350
+drx_top,timed_endpoints,27657
+drx_top,wire_length_um,3.48341e+06

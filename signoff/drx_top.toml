@@ -52,3 +52,22 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocking.u_axil_core_reset.stage1", "u_clocking.u_axil_core_reset.stage2", "u_clocking.u_core_reset.stage1", "u_clocking.u_core_reset.stage2"]
+reason = "core reset, into the core_clk and axil_clk reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_clocking.u_axil_core_up.stage1"]
+reason = "the core reset's level, read in axil_clk through two stages, tells the AXI4-Lite slave that the core is out of reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rx*_adc_rst_n"]
+to = ["u_rx*.rst_n", "u_rx*.adc_rst_n"]
+reason = "the partitions' reset pins: each partition releases them through its own synchronizers, which the partition's sign-off judges (crossings of drx_rx)"

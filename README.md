@@ -11,52 +11,52 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 ![Partition after routing](doc/images/drx_rx_final.png)
 
+![Top after routing](doc/images/drx_top_final.png)
+
 The design is **not signed off**. The RTL is frozen at commit `c48a850`.
-The partition has been routed, streamed to GDS and run through the whole
-sign-off command; the top is placed and has its clock tree, but its global
-route has not converged, so it has no routed database, GDS or full
-sign-off run yet.
+Both levels have been routed and streamed to GDS. The partition has been
+through the whole sign-off command; the top has been through all of it
+but the DRC deck, on a layout that has had no repair after routing
+(`TOP_ECO=0`, see below), and it misses timing by 5.5 ns.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | routed and repaired: setup -0.454 ns (2 endpoints), hold met at every corner | `drx_rx_route_02`, sign-off | `17a4fad` |
-| Core clock, top | 117.5 MHz | after the clock tree: setup -0.40 ns, TNS -2.18 ns (estimate on the partition's pre-route abstract) | `drx_top_route_01` | `a460a36` |
+| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | setup -0.243 ns (2 endpoints into one SRAM), hold -0.001 ns (1 endpoint) | `drx_rx_route_04`, sign-off | `1a38078` |
+| Core clock, top | 117.5 MHz | routed, no repair after routing: setup -5.527 ns (274 endpoints), hold -0.033 ns (2 endpoints) | `drx_top_route_02`, sign-off without DRC | `77d5878` |
 | Sample interval | at most 7 cycles | 7 | bench `saturation` | `f786338` |
 | Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `f786338` |
-| Partition utilization | 52% within one point | 53.41% (outline for 52% derived in the specification) | `drx_rx_route_02` | `17a4fad` |
-| Partition cells | planned 17,000 | 29,074 after synthesis | `drx_rx_route_02`, sign-off | `17a4fad` |
+| Partition utilization | 52% within one point | 51.38% (458-row core) | `drx_rx_route_04`, `make check-layout-rx` | `1a38078` |
+| Partition cells | planned 17,000 | 29,074 after synthesis | `drx_rx_route_04`, sign-off | `1a38078` |
 | Coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.6% and 99.1% | `signoff --only coverage` | `f786338` |
-| Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `drx_rx_route_02`, sign-off | `17a4fad` |
+| Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `drx_rx_route_04`, sign-off | `1a38078` |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` | `f786338` |
-| Static IR drop, partition | 2.0% of each rail | 0.08% on VDD, 0.05% on VSS (ideal supplies at the pins) | `drx_rx_route_02`, sign-off | `17a4fad` |
-| DRC and LVS, partition | clean, no waiver | clean | `drx_rx_route_02`, sign-off | `17a4fad` |
-| Power, partition | (recorded) | 47.2 mW on the workload | `drx_rx_route_02`, sign-off | `17a4fad` |
-| Routing overflow, top | none | 2,895 after 100 passes of the global router | `drx_top_route_01` | `a460a36` |
-| Flat timing across levels | clean | not run (no routed top) | | |
+| Static IR drop, partition | 2.0% of each rail | 0.053% (0.64 mV, ideal supplies at the pins) | `drx_rx_route_04`, sign-off | `1a38078` |
+| DRC and LVS, partition | clean, no waiver | LVS clean; DRC clean in `drx_rx_route_03` | `drx_rx_route_04`, `drx_rx_route_03`, sign-off | `1a38078`, `a649c97` |
+| Routing overflow, top | none | 32 after global routing; 7 Metal4 markers and 2 shorts left by the detailed router | `drx_top_route_02` | `77d5878` |
+| Flat timing across levels | clean | see the checks below | | |
 
-Timing figures of the partition come from `signoff run
-signoff/drx_rx.toml`, with extracted parasitics at the slow corner with
-maximum RC and the fast corner with minimum RC. The top's figures are at
-the flow's own estimate, on an abstract of the partition before routing,
-so they are estimates.
+Timing figures come from the sign-off command, with extracted parasitics
+at the slow corner with maximum RC and the fast corner with minimum RC.
 
 ## What is open
 
 Every sign-off item that fails stands in `signoff/pending` with its
 figure. In short:
 
-- Partition: 20 antenna nets, 7 slew misses at SRAM inputs and one
-  capacitance miss of 1.5 fF, 2 setup endpoints (-0.454 ns), and
-  shift-mode clock skew at the sample FIFO (`runs/drx_rx_route_01.rst` and
-  `runs/drx_rx_route_02.rst` give the causes).
-- Partition utilization is 53.41% against 52%; the outline that gives 52%
-  is derived in the specification and has not been laid out yet.
-- Top: global routing does not converge around the east output SRAM next
-  to the north pin field (`runs/drx_top_route_01.rst`). Detailed routing,
-  GDS, the top's sign-off run, flat timing, the top's final scan shift
-  simulation, the IR split and the TopMetal2 check wait for it.
+- Partition (`runs/drx_rx_route_04.rst`): 2 setup endpoints (-0.243 ns)
+  and 1 hold endpoint (-0.001 ns) into one SRAM, 3 slew misses of up to
+  11 ps and 5 capacitance misses of up to 52 fF, 1 antenna net. The
+  diodes of the last antenna rounds loaded nets that the repair had
+  already sized.
+- Top (`runs/drx_top_route_02.rst`): no repair after routing yet, hence
+  the setup, slew, capacitance and antenna misses; 2 shorts at an output
+  SRAM's supply pins; DRC not run; the AXI4-Lite gate-level test fails
+  from random starts on both the synthesised and the final netlist (not
+  analysed); the top was laid out on the partition's abstract of
+  `drx_rx_route_03`, whose obstructions differ from those of
+  `drx_rx_route_04`.
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
 - Surviving mutants: the sample FIFO's entry-0 write enable stuck at 1 and
@@ -76,10 +76,10 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition routed (`drx_rx_route_02`): 4 of 4 chains of 1,730 passed; top placed: 20 of 20 passed |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_04`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_02`): 20 of 20 chains passed, two-state only |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the RTL |
 | flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | not run |
-| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | 53.41% (fail); channels pass on the placed top; IR split and the top's TopMetal2 not run; no SDC limits clock-path slew |
+| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.38% (pass, `drx_rx_route_04`); top: see `runs/drx_top_route_02.rst`; no SDC limits clock-path slew |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
 
 Each of these checks has a self-test (`make scan-shift-selftest
@@ -96,6 +96,7 @@ requires it to fail on a broken input.
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
+| `make top-final TOP_ECO=0` | the top's final views from its detailed route, without the repair stage, as for run `drx_top_route_02` (the repair stage has not yet been run on the top) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 
