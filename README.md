@@ -33,6 +33,7 @@ but the DRC deck, on a layout that has had no repair after routing
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `drx_rx_route_04`, sign-off | `1a38078` |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` | `f786338` |
 | Static IR drop, partition | 2.0% of each rail | 0.053% (0.64 mV, ideal supplies at the pins) | `drx_rx_route_04`, sign-off | `1a38078` |
+| Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_04`, sign-off | `1a38078` |
 | DRC and LVS, partition | clean, no waiver | LVS clean; DRC clean in `drx_rx_route_03` | `drx_rx_route_04`, `drx_rx_route_03`, sign-off | `1a38078`, `a649c97` |
 | Routing overflow, top | none | 32 after global routing; 7 Metal4 markers and 2 shorts left by the detailed router | `drx_top_route_02` | `77d5878` |
 | Flat timing across levels | clean | see the checks below | | |
