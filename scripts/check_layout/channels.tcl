@@ -108,12 +108,8 @@ foreach net [$block getNets] {
         $paths begin $wire
         while {[$paths getNextPath $path]} {
             while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    foreach box [$shape getViaBoxes] { lappend boxes $box }
-                } else {
-                    lappend boxes $shape
-                }
+                # a via counts by its outline (this OpenROAD's dbShape has no getViaBoxes)
+                lappend boxes [$path_shape cget -shape]
             }
         }
     }

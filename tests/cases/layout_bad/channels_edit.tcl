@@ -19,9 +19,15 @@ foreach inst [$block getInsts] {
 # a Metal3 wire across the channel between u_rx1 and u_rx2
 set channel_x [[[$block findInst u_rx1] getBBox] xMax]
 set y [expr {800 * $dbu}]
+# on an unrouted net, or on a routed one whose wire goes first
+set chosen ""
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} break
+    if {[$net getSigType] ne "SIGNAL"} continue
+    if {$chosen eq ""} { set chosen $net }
+    if {[$net getWire] eq "NULL"} { set chosen $net; break }
 }
+set net $chosen
+if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
