@@ -74,12 +74,22 @@ The detailed router took 41 minutes at 8 threads (20 passes, 7 markers
 left); the final stage and GDS followed the detailed route directly
 (``TOP_ECO=0``). The die is 6,314.40 x 2,249.10 um (14.20 mm2).
 
-The sign-off command was run on the top twice: every check but ``drc``,
-``levels`` and ``crossings``-era gaps in one run (``--record``, 8 jobs,
-24 minutes), then ``crossings``, ``power``, ``ir``, ``lvs`` and ``levels``
-once the partition's report of ``drx_rx_route_04`` existed and the top's
-resets had their ``[[crossing]]`` entries. The kit's DRC deck was not run
-on the top.
+The sign-off command was run on the top twice: every check but ``drc``
+and ``levels`` in one run (``--record``, 8 jobs, 24 minutes), then
+``crossings``, ``power``, ``ir``, ``lvs`` and ``levels`` (``--out
+build/signoff/drx_top_b``, 24 minutes) once the partition's report of
+``drx_rx_route_04`` existed and the top's resets had their
+``[[crossing]]`` entries; power, IR and LVS of the first run had stopped
+for want of that report. The kit's DRC deck was not run on the top.
+
+The project's own checks on the routed top: channels (30 um, no cell and
+no signal wire in them), TopMetal2 spacing (widest line 4.00 um) and the
+IR split (0.07% on each rail at ``u_rx3``, 0.02% of it in the top) pass;
+the scan shift simulation passed 20 of 20 chains (two-state). Flat timing
+(``make flat-timing``) fails on the top's own setup and hold misses only:
+every crossing of a partition edge has positive slack (least 0.054 ns of
+hold), and each partition's registers stand within 0.05 ns of the top
+registers' mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +110,12 @@ on the top.
      - test ``axil`` fails from seeds 2 and 3 on the synthesised and the final netlist (register 0x204)
    * - macros
      - the partition's abstract of ``drx_rx_route_04`` differs in its obstructions from that of ``drx_rx_route_03``
+   * - crossings, power, ir (second run)
+     - pass; 221.8 mW on the workload, static drop 0.049%
+   * - lvs (second run)
+     - the same 2 shorts
+   * - levels (second run)
+     - the partition's own sign-off stands at FAIL (``drx_rx_route_04``)
    * - drc
      - not run
 
