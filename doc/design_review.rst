@@ -64,12 +64,12 @@ First review
      - Partition pins at the east end of the north edge force about 283 nets through a 60 um strip over the SRAMs.
      - serious
      - North pins grouped in about 200 um at the middle of the north edge; all partitions ``R0``.
-     - partition global route with no overflow (not run yet); floorplan check in CI
+     - partition global route with no overflow (runs ``drx_rx_route_03`` and ``drx_rx_route_04``: 0); floorplan check in CI
    * - R10
      - A top grid of TopMetal1 and TopMetal2 alone reaches neither the output SRAMs' Metal4 pins nor any cell rail.
      - serious
      - Metal1 rails and Metal5 straps over each output SRAM, joined to TopMetal1 and TopMetal2.
-     - CI's supply check; sign-off grid at the top (not run yet)
+     - CI's supply check; sign-off grid at the top (passed in run ``drx_top_route_02``)
    * - R11
      - A repeater register on only the far read buses sums word w of one copy with word w + 1 of another.
      - minor
@@ -94,7 +94,7 @@ First review
      - No area was kept for the late change inside the frozen outline.
      - minor
      - Outline fixed at 52% within one point; the change adds about 0.3 points.
-     - utilization script on the frozen and the changed partition (not run yet)
+     - utilization script on the frozen partition (51.38%, run ``drx_rx_route_04``); the changed partition not run yet
    * - R16
      - Detection times differ between partitions by tens of cycles, so a test at exactly 4 us has no defined outcome.
      - minor
@@ -137,7 +137,7 @@ Second review
      - Scan capture between former clock domains is timed in neither mode: asynchronous in ``func``, and ``scan_en`` = 1 in ``scan_shift`` leaves only shift paths.
      - serious
      - The ``scan_shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, with no asynchronous clock groups, so shift and capture are both timed and hold-repaired at 25 MHz.
-     - sign-off timing of ``scan_shift`` (not run yet)
+     - sign-off timing of ``scan_shift``: partition setup met, hold -0.001 ns at one SRAM input (run ``drx_rx_route_04``); top setup met, hold -0.033 ns at 2 endpoints (run ``drx_top_route_02``)
 
 Changes to the plan since the reviews
 -------------------------------------
