@@ -23,7 +23,7 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 	openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3)$(5).log
 
 # the final stage reads the repair stage's database. TOP_ECO=0 leaves the repair stage out at the top, as for
-# run drx_top_route_02, whose session had no time left for it.
+# run drx_top_route_02, made before the repair stage had been run on the top.
 TOP_ECO ?= 1
 FINAL_INPUT_drx_rx := 5_3_eco
 FINAL_INPUT_drx_top := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)

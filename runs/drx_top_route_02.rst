@@ -4,9 +4,9 @@ Top routed on the partition's routed abstract
 The top was taken from its floorplan through detailed routing, density
 fill and GDS on the abstract of the routed partition of run
 ``drx_rx_route_03`` (commits ``e776ad5`` to ``77d5878``; 6 threads to the
-global route, 8 for the detailed route). The repair stage was left out
-(``TOP_ECO=0``), since this session had no time left for it: the final
-views come from the detailed route.
+global route, 8 for the detailed route). The repair stage, not yet run
+on the top, was left out (``TOP_ECO=0``): the final views come from the
+detailed route.
 
 Clock tree
 ----------
