@@ -45,9 +45,9 @@ module drx_tb;
     string test;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     wire axil_clk;
-    logic s_axil_aresetn = 1'b0;
+    logic s_axil_aresetn = 1'b1;
 
     logic [11:0] s_axil_awaddr = '0;
     logic s_axil_awvalid = 1'b0;
@@ -73,11 +73,11 @@ module drx_tb;
     wire m_axis_tlast;
 
     logic [3:0] adc_clk = '0;
-    logic [3:0] adc_rst_n = '0;
+    logic [3:0] adc_rst_n = '1;
     logic [9:0] adc_i [4];
     logic [9:0] adc_q [4];
 
-    logic test_mode = 1'b0;
+    logic test_mode = 1'b1;
     logic scan_en = 1'b0;
     wire [19:0] scan_out;
 

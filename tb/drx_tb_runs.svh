@@ -38,7 +38,16 @@ task automatic axil_reset(bit now = 1'b0);
 endtask
 
 task automatic start_run(bit configured = 1'b1);
-    #(500.0);
+    // Every reset pin starts high and falls here while test_mode passes it straight through,
+    // so each synchronized reset falls as well. A two-state simulator clears a register on a
+    // gated or stopped clock only at such an edge, whatever the random start state.
+    #(1.0);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    adc_rst_n = '0;
+    #(1.0);
+    test_mode = 1'b0;
+    #(498.0);
     adc_rst_n = 4'hF;
     #(release_ns - $realtime);
     rst_n = 1'b1;
