@@ -22,13 +22,13 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 	ABSTRACT_DIR=$(RX_ABSTRACT) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3)$(5).log
 
-# the final stage reads the repair stage's database. TOP_ECO=0 leaves the repair stage out at the top, as for
-# run drx_top_route_02, made before the repair stage had been run on the top.
+# the final stage reads the last repair's database: the partition's second repair (fix.tcl), the top's repair
+# stage. TOP_ECO=0 leaves the repair stage out at the top, as for run drx_top_route_02.
 TOP_ECO ?= 1
-FINAL_INPUT_drx_rx := 5_3_eco
+FINAL_INPUT_drx_rx := 5_4_fix
 FINAL_INPUT_drx_top := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 
-rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco final gds
+rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco fix final gds
 top_stages := $(rx_stages)
 
 .PHONY: rx-synth top-synth $(addprefix rx-,$(rx_stages)) $(addprefix top-,$(top_stages)) rx-report top-report
@@ -131,6 +131,11 @@ build/$(2)/5_3_eco.odb: build/$(2)/5_route.odb build/$(2)/stamps/eco.sha
 	$(if $(filter drx_top,$(2)),$$(call stage,$(2),$(3),eco_hold,CORNERS=fast) && )$$(call stage,$(2),$(3),eco)
 build/$(2)/stamps/eco.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/eco.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/eco_hold.tcl))
+$(1)-fix: build/$(2)/5_4_fix.odb
+build/$(2)/5_4_fix.odb: build/$(2)/5_3_eco.odb build/$(2)/stamps/fix.sha
+	$$(call stage,$(2),$(3),fix)
+build/$(2)/stamps/fix.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/fix.tcl)
 $(1)-final: build/$(2)/6_final.odb
 build/$(2)/6_final.odb: build/$(2)/$$(FINAL_INPUT_$(2)).odb build/$(2)/stamps/final.sha
 	$$(call stage,$(2),$(3),final,FINAL_INPUT=$$(FINAL_INPUT_$(2)))

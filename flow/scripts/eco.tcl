@@ -17,7 +17,15 @@ file mkdir $reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/routed.spef
-foreach corner $corners { read_spef -corner $corner $reports/routed.spef }
+set spef $reports/routed.spef
+# the top's session has the slow corner alone, whose extraction is scaled by 1.12 as sign-off scales it: the
+# partition's repair read +0.53 ns on a path into an SRAM where sign-off read -0.243 ns (run drx_rx_route_04)
+if {$top} {
+    adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $reports/routed_slow.spef
+    set spef $reports/routed_slow.spef
+}
+foreach corner $corners { read_spef -corner $corner $spef }
 report_worst_slack -max
 report_worst_slack -min
 
@@ -80,10 +88,13 @@ puts "eco: $port_buffers port buffers"
 # design repair on placement estimates, which give new nets their wire too: on the extraction alone they had
 # none, and a buf_1 that this stage added drove 500 um into an SRAM's B_ADDR[5] at 1.51 ns (run drx_rx_route_03).
 # Margins: sign-off extracts at the slow corner with 1.12 times this extraction's resistance and capacitance.
+# the top repairs the extracted nets first: the placement estimate missed an output buffer's select driving
+# 526 fF around the SRAMs (run drx_top_route_02)
+if {$top} { repair_design -slew_margin 30 -cap_margin 20 }
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 10
 # timing on the extraction: sign-off read 0.45 ns less setup slack than this stage (run drx_rx_route_02)
-foreach corner $corners { read_spef -corner $corner $reports/routed.spef }
+foreach corner $corners { read_spef -corner $corner $spef }
 repair_timing -setup -setup_margin 0.45 -repair_tns 100
 if {!$top} { repair_timing -hold -hold_margin 0.05 }
 foreach name $moved { dict set before $name moved }
@@ -134,9 +145,12 @@ foreach net [$block getNets] {
 }
 
 # antennas on the new global routes: hold buffers' long nets into the SRAMs broke the ratio (worst 351 against
-# 200, run drx_rx_route_02) when this stage added no diodes
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# 200, run drx_rx_route_02) when this stage added no diodes. Not at the top, where each reroute after diodes
+# runs the global router's extra passes single-threaded while a few overflows remain (groute.tcl).
+if {!$top} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+}
 
 # the detailed router on every net, then antennas on its wires: the global routes' diodes left 16 nets over the
 # ratio (worst 446, run drx_rx_route_03). Fill goes in last, so that the diodes find room.
