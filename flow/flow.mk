@@ -209,13 +209,16 @@ floorplan-check-selftest: $(rx_build)/3_place.odb
 	@echo "floorplan check selftest: passed"
 
 # pictures for the documents
-.PHONY: rx-picture top-picture rx-picture-final
+.PHONY: rx-picture top-picture rx-picture-final top-picture-final
 rx-picture-final: $(rx_build)/6_final.odb
 	$(call stage,drx_rx,$(rx_build)/1_synth.v,picture,PICTURE_STAGE=6_final)
 	convert $(rx_build)/reports/placement.svg -resize 600x -colors 24 PNG8:doc/images/drx_rx_final.png
 rx-picture: $(rx_build)/3_place.odb
 	$(call stage,drx_rx,$(rx_build)/1_synth.v,picture)
 	convert $(rx_build)/reports/placement.svg -resize 600x -colors 24 PNG8:doc/images/drx_rx_placement.png
+top-picture-final: $(top_build)/6_final.odb
+	$(call stage,drx_top,$(top_build)/1_synth.v,picture,PICTURE_STAGE=6_final)
+	convert $(top_build)/reports/placement.svg -resize 900x -colors 24 PNG8:doc/images/drx_top_final.png
 top-picture: $(top_build)/3_place.odb
 	$(call stage,drx_top,$(top_build)/1_synth.v,picture)
 	convert $(top_build)/reports/placement.svg -resize 900x -colors 24 PNG8:doc/images/drx_top_placement.png
