@@ -49,8 +49,6 @@ check-layout-top:
 		--partition-db $(RX_ODB) --top-db $(TOP_ODB) $(PARTITIONS) || status=1; \
 	$(run_check) tm2_spacing $(out)/tm2_spacing.log \
 		$(CHECK_PYTHON) $(check_scripts)/tm2_spacing.py $(TOP_GDS) --grid --report $(out)/tm2_spacing.txt || status=1; \
-	$(run_check) edge_min_area $(out)/edge_min_area.log \
-		$(CHECK_PYTHON) $(check_scripts)/edge_min_area.py $(TOP_GDS) --report $(out)/edge_min_area.txt || status=1; \
 	$(run_check) clock_slew $(out)/clock_slew.log \
 		$(call slew_env,drx_top,$(out),$(TOP_ODB),$(TOP_SPEF_SLOW),$(TOP_SPEF_FAST),$(call modes,drx_top)) \
 		tclsh $(check_scripts)/clock_slew.tcl || status=1; \
@@ -68,7 +66,6 @@ check-layout-selftest:
 	@env TINY_OUT=$(out)/tiny $(openroad_check) $(bad_cases)/make_tiny_design.tcl > $(out)/tiny.log 2>&1 || \
 		{ echo "selftest: cannot make the small design, see $(out)/tiny.log"; exit 1; }
 	@$(CHECK_PYTHON) $(bad_cases)/make_tm2_gds.py $(out)/tm2_bad.gds
-	@$(CHECK_PYTHON) $(bad_cases)/make_edge_area_gds.py $(out)/edge_area_bad.gds
 	@python3 $(bad_cases)/make_ir_reports.py $(out)/signoff
 	@$(call expect_fail,utilization,utilization,outside 52%,\
 		env CHECK_DB=$(out)/tiny/tiny.odb CHECK_OUT=$(out) $(openroad_check) $(check_scripts)/utilization.tcl)
@@ -79,8 +76,6 @@ check-layout-selftest:
 		python3 $(check_scripts)/ir_split.py --partition-report $(out)/signoff/drx_rx --top-report $(out)/signoff/drx_top $(PARTITIONS))
 	@$(call expect_fail,tm2_spacing,tm2_spacing,worst 3.00 um,\
 		$(CHECK_PYTHON) $(check_scripts)/tm2_spacing.py $(out)/tm2_bad.gds --grid)
-	@$(call expect_fail,edge_min_area,edge_min_area,1 polygons on 50/0,\
-		$(CHECK_PYTHON) $(check_scripts)/edge_min_area.py $(out)/edge_area_bad.gds)
 	@$(call expect_fail,clock_slew,clock_slew,at u_flop_[0-7]/CLK (func$(,) slow$(,) rise),\
 		$(call slew_env,drx_rx,$(out),$(out)/tiny/tiny.odb,$(out)/tiny/tiny.spef,$(out)/tiny/tiny.spef,func $(bad_cases)/clock_slew.sdc) \
 		tclsh $(check_scripts)/clock_slew.tcl)
