@@ -22,10 +22,12 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 	ABSTRACT_DIR=$(RX_ABSTRACT) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3)$(5).log
 
-# the final stage reads the last repair's database: the partition's second repair (fix.tcl), the top's repair
-# stage. TOP_ECO=0 leaves the repair stage out at the top, as for run drx_top_route_02.
+# the final stage reads the repair stage's database. RX_FIX=1 puts the partition's second repair stage
+# (fix.tcl) after it, which has not yet reached sign-off in a clean run (runs/drx_rx_route_05). TOP_ECO=0
+# leaves the repair stage out at the top, as for run drx_top_route_02.
+RX_FIX ?= 0
 TOP_ECO ?= 1
-FINAL_INPUT_drx_rx := 5_4_fix
+FINAL_INPUT_drx_rx := $(if $(filter 1,$(RX_FIX)),5_4_fix,5_3_eco)
 FINAL_INPUT_drx_top := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 
 rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco fix final gds

@@ -58,9 +58,11 @@ global_route -start_incremental
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-repair_design -slew_margin 30 -cap_margin 20
+# the full detailed route and the diodes after it cost SRAM inputs up to 0.16 ns of slew and 0.07 ns of hold
+# against this stage's estimate (run drx_rx_route_05)
+repair_design -slew_margin 50 -cap_margin 20
 if {"slow" in $corners} { repair_timing -setup -setup_margin 0.3 -repair_tns 100 }
-if {"fast" in $corners} { repair_timing -hold -hold_margin 0.05 }
+if {"fast" in $corners} { repair_timing -hold -hold_margin 0.1 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
@@ -99,7 +101,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/antenna.txt
+write_db $build/5_4_fix.odb
 
+# the extraction drops the router's patches, so it follows the database: written after it, run drx_rx_route_05
+# came to sign-off with 31,658 Metal2 minimum-area markers
 extract fixed
 report after
-write_db $build/5_4_fix.odb
