@@ -160,6 +160,15 @@ kit's deck in the sign-off run.
      - 0
      - 0 (deck)
      - 1,371,083
+   * - ``drx_rx_route_05``
+     - ``drx_rx``
+     - second repair stage with a full detailed route, full sign-off run; final views not kept
+     - met
+     - 0.00
+     - -0.022
+     - incremental
+     - 36,135 (deck, router's patches lost)
+     - not kept
    * - ``drx_top_route_02``
      - ``drx_top``
      - detailed routing and GDS without the repair stage; sign-off without DRC

@@ -97,7 +97,8 @@ requires it to fail on a broken input.
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
-| `make top-final TOP_ECO=0` | the top's final views from its detailed route, without the repair stage, as for run `drx_top_route_02` (the repair stage has not yet been run on the top) |
+| `make top-final TOP_ECO=0` | the top's final views from its detailed route, without the repair stage, as for run `drx_top_route_02` |
+| `make rx-final RX_FIX=1` | the partition's final views after its second repair stage (`flow/scripts/fix.tcl`), which has not yet reached a clean sign-off (`runs/drx_rx_route_05.rst`) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 
