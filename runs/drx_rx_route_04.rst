@@ -57,3 +57,11 @@ repair: the new setup, hold and capacitance misses all lie on nets into
 bench, LVS, crossings, structure, clocks, power, IR drop, coverage and
 mutants passed. The scan shift simulation (``make scan-shift-rx``)
 passed all four chains of 1,730 flops on this layout.
+
+The final views were made again from the same repair-stage database at
+commit ``1e4fccd``, after the second repair stage of ``drx_rx_route_05``
+had been set aside, and signed off once more with the present bench
+(``--record``, 5 jobs, 59 minutes): SIGNOFF OPEN, every failing item the
+same as above and on the pending list, DRC clean, gate-level bench passed
+from every random start. Its abstracts are identical to those of the first
+build.

@@ -178,6 +178,15 @@ kit's deck in the sign-off run.
      - 32
      - not run
      - 11,504,223 (partitions as macros)
+   * - ``drx_top_route_03``
+     - ``drx_top``
+     - every stage with the repair stage, GDS, full sign-off run
+     - -1.716
+     - -7.99
+     - -0.037
+     - 39
+     - see record
+     - 11,510,367 (partitions as macros)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

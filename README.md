@@ -14,17 +14,17 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 ![Top after routing](doc/images/drx_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit `c48a850`.
-Both levels have been routed and streamed to GDS. The partition has been
-through the whole sign-off command; the top has been through all of it
-but the DRC deck, on a layout that has had no repair after routing
-(`TOP_ECO=0`, see below), and it misses timing by 5.5 ns.
+Both levels have been routed, repaired after routing and streamed to GDS,
+and both have been through the whole sign-off command. The partition
+stands at SIGNOFF OPEN (every failing item on the pending list); the top
+misses setup by 1.7 ns on 10 endpoints and hold by 0.04 ns on 2.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
 | Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | setup -0.243 ns (2 endpoints into one SRAM), hold -0.001 ns (1 endpoint) | `drx_rx_route_04`, sign-off | `1a38078` |
-| Core clock, top | 117.5 MHz | routed, no repair after routing: setup -5.527 ns (274 endpoints), hold -0.033 ns (2 endpoints) | `drx_top_route_02`, sign-off without DRC | `77d5878` |
+| Core clock, top | 117.5 MHz | setup -1.716 ns (10 endpoints), hold -0.037 ns (2 endpoints) | `drx_top_route_03`, sign-off | `6c7cbd2` |
 | Sample interval | at most 7 cycles | 7 | bench `saturation` | `f786338` |
 | Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `f786338` |
 | Partition utilization | 52% within one point | 51.38% (458-row core) | `drx_rx_route_04`, `make check-layout-rx` | `1a38078` |
@@ -35,7 +35,7 @@ but the DRC deck, on a layout that has had no repair after routing
 | Static IR drop, partition | 2.0% of each rail | 0.053% (0.64 mV, ideal supplies at the pins) | `drx_rx_route_04`, sign-off | `1a38078` |
 | Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_04`, sign-off | `1a38078` |
 | DRC and LVS, partition | clean, no waiver | LVS clean; DRC clean in `drx_rx_route_03` | `drx_rx_route_04`, `drx_rx_route_03`, sign-off | `1a38078`, `a649c97` |
-| Routing overflow, top | none | 32 after global routing; 7 Metal4 markers and 2 shorts left by the detailed router | `drx_top_route_02` | `77d5878` |
+| Routing overflow, top | none | 39 after global routing; detailed route, routing check and LVS clean | `drx_top_route_03` | `6c7cbd2` |
 | Flat timing across levels | clean | the top's own misses only (setup -5.527 ns, hold -0.033 ns); every partition-edge crossing positive, least 0.054 ns of hold | `drx_top_route_02`, `make flat-timing` | `77d5878` |
 
 Timing figures come from the sign-off command, with extracted parasitics
@@ -48,20 +48,20 @@ figure. In short:
 
 - Partition (`runs/drx_rx_route_04.rst`): 2 setup endpoints (-0.243 ns)
   and 1 hold endpoint (-0.001 ns) into one SRAM, 3 slew misses of up to
-  11 ps and 5 capacitance misses of up to 52 fF, 1 antenna net. The
-  diodes of the last antenna rounds loaded nets that the repair had
-  already sized.
-- Top (`runs/drx_top_route_02.rst`): no repair after routing yet, hence
-  the setup, slew, capacitance and antenna misses; 2 shorts at an output
-  SRAM's supply pins; DRC not run; the AXI4-Lite gate-level test fails
-  from random starts on both the synthesised and the final netlist (not
-  analysed); the top was laid out on the partition's abstract of
-  `drx_rx_route_03`, whose obstructions differ from those of
-  `drx_rx_route_04`.
+  11 ps and 5 capacitance misses of up to 52 fF, 1 antenna net. A second
+  repair stage (`runs/drx_rx_route_05.rst`) met setup but has not yet
+  reached a clean sign-off, so it is off by default (`RX_FIX=1`).
+- Top (`runs/drx_top_route_03.rst`): 10 setup endpoints (-1.716 ns) from
+  the combiner to the west output SRAM and 2 hold endpoints (-0.037 ns),
+  4 slew and 3 capacitance misses. The repair stage repaired on the first
+  detailed route and then routed every net again, on longer wires.
+- Top DRC: the kit's deck, extra rules included, found no marker on the
+  layout of `drx_top_route_02` (2 hours 6 minutes); its run on the
+  repaired top is recorded in `runs/drx_top_route_03.rst`.
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
 - Surviving mutants: the sample FIFO's entry-0 write enable stuck at 1 and
-  the FFT's output hold stuck at 1 (partition); three in all modules and
+  the FFT's output hold stuck at 1 (partition); four in all modules and
   three in control logic at the top, listed in the verification manual.
 
 ## Tools
