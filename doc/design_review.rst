@@ -69,7 +69,7 @@ First review
      - A top grid of TopMetal1 and TopMetal2 alone reaches neither the output SRAMs' Metal4 pins nor any cell rail.
      - serious
      - Metal1 rails and Metal5 straps over each output SRAM, joined to TopMetal1 and TopMetal2.
-     - CI's supply check; sign-off grid at the top (passed in run ``drx_top_route_02``)
+     - CI's supply check; sign-off grid at the top (passed in runs ``drx_top_route_02`` and ``drx_top_route_03``)
    * - R11
      - A repeater register on only the far read buses sums word w of one copy with word w + 1 of another.
      - minor
@@ -137,7 +137,7 @@ Second review
      - Scan capture between former clock domains is timed in neither mode: asynchronous in ``func``, and ``scan_en`` = 1 in ``scan_shift`` leaves only shift paths.
      - serious
      - The ``scan_shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, with no asynchronous clock groups, so shift and capture are both timed and hold-repaired at 25 MHz.
-     - sign-off timing of ``scan_shift``: partition setup met, hold -0.001 ns at one SRAM input (run ``drx_rx_route_04``); top setup met, hold -0.033 ns at 2 endpoints (run ``drx_top_route_02``)
+     - sign-off timing of ``scan_shift``: partition setup met, hold -0.001 ns at one SRAM input (run ``drx_rx_route_04``); top setup met, hold -0.037 ns at 2 endpoints (run ``drx_top_route_03``)
 
 Changes to the plan since the reviews
 -------------------------------------
