@@ -36,7 +36,7 @@ misses setup by 1.7 ns on 10 endpoints and hold by 0.04 ns on 2.
 | Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_04`, sign-off | `1a38078` |
 | DRC and LVS, partition | clean, no waiver | LVS clean; DRC clean in `drx_rx_route_03` | `drx_rx_route_04`, `drx_rx_route_03`, sign-off | `1a38078`, `a649c97` |
 | Routing overflow, top | none | 39 after global routing; detailed route, routing check and LVS clean | `drx_top_route_03` | `6c7cbd2` |
-| Flat timing across levels | clean | the top's own misses only (setup -5.527 ns, hold -0.033 ns); every partition-edge crossing positive, least 0.054 ns of hold | `drx_top_route_02`, `make flat-timing` | `77d5878` |
+| Flat timing across levels | clean | the levels' own misses only (setup -1.716 ns on 18 endpoints, hold -0.037 ns on 2); every partition-edge crossing positive, least 0.087 ns of hold | `drx_top_route_03`, `make flat-timing` | `b252438` |
 
 Timing figures come from the sign-off command, with extracted parasitics
 at the slow corner with maximum RC and the fast corner with minimum RC.
@@ -77,10 +77,10 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_04`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_02`): 20 of 20 chains passed, two-state only |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_04`, rebuilt): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_03`): 20 of 20 chains passed, two-state only |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the RTL |
-| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | fails on the top's own setup and hold misses (`drx_top_route_02`); partition edges pass |
-| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.38% (pass, `drx_rx_route_04`); routed top (`drx_top_route_02`): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
+| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | fails on the levels' own setup and hold misses (`drx_top_route_03`); partition edges pass |
+| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.38% (pass, `drx_rx_route_04`); routed top (`drx_top_route_03`): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
 
 Each of these checks has a self-test (`make scan-shift-selftest
