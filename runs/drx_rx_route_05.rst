@@ -75,6 +75,13 @@ until it reaches a clean sign-off. The partition's final views were made
 again from the repair stage's database and are those of
 ``drx_rx_route_04``; their abstracts are identical to it.
 
+The stage was run once more with those margins (commit ``1e4fccd``, its
+own extraction only, not signed off): 272 cells added, antenna rounds of
+17 and 1 nets, then setup +0.62 ns and hold +0.08 ns, but 8 slew misses
+on SRAM inputs, worst 1.87 ns at ``A_MEN`` and ``A_WEN`` of
+``u_buffer.bank[3]``. A full reroute after the repair moves too much for
+margins to cover; the repair has to follow the last route.
+
 Equivalence, crossings, LVS, clocks, power (42.9 mW), IR drop,
 structure, placement, the SDC checks, coverage and mutants passed in this
 run as well.
