@@ -75,6 +75,9 @@ Sign-off
    * - levels
      - the partition's sign-off at FAIL
      - the partition's sign-off at OPEN
+   * - drc
+     - no marker (extra rules included, 2 hours 6 minutes, 4 jobs)
+     - running when this record was written
 
 Lock, design, size, bench, coverage, mutants, equivalence, rtl,
 structure, crossings, placement, grid, corners, parasitics, clocks and
