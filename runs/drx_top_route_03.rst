@@ -6,7 +6,8 @@ final stage and GDS, on the partition's abstract of ``drx_rx_route_04``
 (commit ``6c7cbd2``; 8 threads, GDS streamed with the partition's layout
 of the same run). The sign-off command ran every check but ``drc`` in one
 run (``--record``, 6 jobs, 29 minutes) and ``drc`` in a run of its own
-(``--out build/signoff/drx_top_drc3``, 4 jobs).
+(``--out build/signoff/drx_top_drc3``, 4 jobs, 7,350 s), which ran the
+kit's 862 rules and found no marker.
 
 Stages
 ------
@@ -77,7 +78,7 @@ Sign-off
      - the partition's sign-off at OPEN
    * - drc
      - no marker (extra rules included, 2 hours 6 minutes, 4 jobs)
-     - running when this record was written
+     - no marker (extra rules included, 2 hours 3 minutes, 4 jobs)
 
 Lock, design, size, bench, coverage, mutants, equivalence, rtl,
 structure, crossings, placement, grid, corners, parasitics, clocks and

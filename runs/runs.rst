@@ -185,7 +185,7 @@ kit's deck in the sign-off run.
      - -7.99
      - -0.037
      - 39
-     - see record
+     - 0 (deck)
      - 11,510,367 (partitions as macros)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought

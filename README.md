@@ -34,8 +34,9 @@ misses setup by 1.7 ns on 10 endpoints and hold by 0.04 ns on 2.
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` | `f786338` |
 | Static IR drop, partition | 2.0% of each rail | 0.053% (0.64 mV, ideal supplies at the pins) | `drx_rx_route_04`, sign-off | `1a38078` |
 | Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_04`, sign-off | `1a38078` |
-| DRC and LVS, partition | clean, no waiver | LVS clean; DRC clean in `drx_rx_route_03` | `drx_rx_route_04`, `drx_rx_route_03`, sign-off | `1a38078`, `a649c97` |
+| DRC and LVS, partition | clean, no waiver | both clean | `drx_rx_route_04` (rebuilt), sign-off | `1e4fccd` |
 | Routing overflow, top | none | 39 after global routing; detailed route, routing check and LVS clean | `drx_top_route_03` | `6c7cbd2` |
+| DRC and LVS, top | clean, no waiver | both clean (the kit's deck with its extra rules, 862 rules) | `drx_top_route_03`, sign-off | `b252438` |
 | Flat timing across levels | clean | the levels' own misses only (setup -1.716 ns on 18 endpoints, hold -0.037 ns on 2); every partition-edge crossing positive, least 0.087 ns of hold | `drx_top_route_03`, `make flat-timing` | `b252438` |
 
 Timing figures come from the sign-off command, with extracted parasitics
@@ -55,9 +56,6 @@ figure. In short:
   the combiner to the west output SRAM and 2 hold endpoints (-0.037 ns),
   4 slew and 3 capacitance misses. The repair stage repaired on the first
   detailed route and then routed every net again, on longer wires.
-- Top DRC: the kit's deck, extra rules included, found no marker on the
-  layout of `drx_top_route_02` (2 hours 6 minutes); its run on the
-  repaired top is recorded in `runs/drx_top_route_03.rst`.
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
 - Surviving mutants: the sample FIFO's entry-0 write enable stuck at 1 and
