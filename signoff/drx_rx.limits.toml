@@ -42,3 +42,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_sample_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 52% utilization gives 1,546.08 x 1,738.80 um
+[[goal]]
+figure = "die_area_um2"
+min = 2687000
+max = 2690000

@@ -69,3 +69,9 @@ output_ns = [0.0, 8.5]
 [[goal]]
 figure = "bench_combine_cycles"
 max = 300
+
+# die at RTL freeze: four partitions on the 52% outline, 30 um channels, 20 um margins and the top strip,
+# 6,314.40 x 2,249.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 14202000
