@@ -36,6 +36,24 @@ commit. The first full layout pass of both levels (runs
 ``drx_rx_route_01``, ``drx_rx_route_02`` and ``drx_top_route_01``) called
 for no RTL change.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Reason
+   * - ``drx_out_buffer``
+     - Each output SRAM's controls, address and write data come from
+       registers beside its pins, one cycle after the write and read
+       decisions. The read path gains one stage to match.
+     - Sign-off of ``drx_top_route_03``: setup -1.716 ns at the slow
+       corner from ``u_combiner.write_valid`` through the address
+       multiplexer to ``A_ADDR[0]`` of ``u_out_buffer.u_sram_0``
+       (7.989 ns), since one register drives the address multiplexers
+       of both SRAMs, which stand a millimetre apart.
+
 Clocks
 ------
 
@@ -299,7 +317,9 @@ goes to SRAM n mod 2, so the writer and the stream reader usually use
 different SRAMs. When both need one SRAM in one cycle, the write wins and
 the read waits a cycle. The SRAM's clock to ``A_DOUT`` is 6.5 ns at the
 slow corner, so its output is registered before the stream's output
-register. When all eight record spaces are full, the combiner waits.
+register. Each SRAM's controls, address and write data are registered
+beside its pins, so a write or read takes effect one cycle after it is
+decided. When all eight record spaces are full, the combiner waits.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~

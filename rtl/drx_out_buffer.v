@@ -36,21 +36,52 @@ module drx_out_buffer (
     wire [31:0] sram_data_0;
     wire [31:0] sram_data_1;
 
+    // each SRAM's controls, address and data come from registers beside its pins, since the combiner's
+    // write_valid reaches both SRAMs, a millimetre apart, and missed A_ADDR setup through the address mux
+    reg  [1:0]  sram_write;
+    reg  [1:0]  sram_read;
+    reg  [8:0]  sram_addr_0;
+    reg  [8:0]  sram_addr_1;
+    reg  [31:0] sram_wdata_0;
+    reg  [31:0] sram_wdata_1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sram_write   <= 2'b00;
+            sram_read    <= 2'b00;
+            sram_addr_0  <= 9'd0;
+            sram_addr_1  <= 9'd0;
+            sram_wdata_0 <= 32'd0;
+            sram_wdata_1 <= 32'd0;
+        end else begin
+            sram_write  <= write_sram;
+            sram_read   <= read_sram;
+            sram_addr_0 <= write_sram[0] ? write_address : read_address;
+            sram_addr_1 <= write_sram[1] ? write_address : read_address;
+            if (write_sram[0]) begin
+                sram_wdata_0 <= write_data;
+            end
+            if (write_sram[1]) begin
+                sram_wdata_1 <= write_data;
+            end
+        end
+    end
+
     drx_sram_1p u_sram_0 (
         .clk   (clk),
-        .write (write_sram[0]),
-        .read  (read_sram[0]),
-        .addr  (write_sram[0] ? write_address : read_address),
-        .wdata (write_data),
+        .write (sram_write[0]),
+        .read  (sram_read[0]),
+        .addr  (sram_addr_0),
+        .wdata (sram_wdata_0),
         .rdata (sram_data_0)
     );
 
     drx_sram_1p u_sram_1 (
         .clk   (clk),
-        .write (write_sram[1]),
-        .read  (read_sram[1]),
-        .addr  (write_sram[1] ? write_address : read_address),
-        .wdata (write_data),
+        .write (sram_write[1]),
+        .read  (sram_read[1]),
+        .addr  (sram_addr_1),
+        .wdata (sram_wdata_1),
         .rdata (sram_data_1)
     );
 
@@ -91,6 +122,10 @@ module drx_out_buffer (
     reg        dout_sram;
     reg        dout_first;
     reg        dout_last;
+    reg        issue_valid;
+    reg        issue_sram_1;
+    reg        issue_first;
+    reg        issue_final;
     reg        read_sram_1;
     reg        read_first;
     reg        read_final;
@@ -100,6 +135,10 @@ module drx_out_buffer (
         if (!rst_n) begin
             dout_0      <= 32'd0;
             dout_1      <= 32'd0;
+            issue_valid  <= 1'b0;
+            issue_sram_1 <= 1'b0;
+            issue_first  <= 1'b0;
+            issue_final  <= 1'b0;
             read_valid  <= 1'b0;
             read_sram_1 <= 1'b0;
             read_first  <= 1'b0;
@@ -111,10 +150,14 @@ module drx_out_buffer (
         end else begin
             dout_0      <= sram_data_0;
             dout_1      <= sram_data_1;
-            read_valid  <= read_go;
-            read_sram_1 <= read_record[0];
-            read_first  <= read_offset == 7'd0;
-            read_final  <= read_last_word;
+            issue_valid  <= read_go;
+            issue_sram_1 <= read_record[0];
+            issue_first  <= read_offset == 7'd0;
+            issue_final  <= read_last_word;
+            read_valid  <= issue_valid;
+            read_sram_1 <= issue_sram_1;
+            read_first  <= issue_first;
+            read_final  <= issue_final;
             dout_valid  <= read_valid;
             dout_sram   <= read_sram_1;
             dout_first  <= read_first;
