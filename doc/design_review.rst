@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each row is a fault
 that they showed with a failing case, the fix now in the specification,
 and the test or run that covers it. Rows S1 to S5 come from a second
-review of the plan against the requirements. Bench runs are named by
-their ``+test`` argument.
+review of the plan against the requirements, and rows E1 to E13 from the
+review of the bit-error ECO. Bench runs are named by their ``+test``
+argument.
 
 First review
 ------------
@@ -174,3 +175,101 @@ have not yet been through a review of their own.
      - serious
      - The SRAM rows stand along the south edge, upper row ``MX`` facing the logic, lower row ``R0`` facing a 60 um south strip of its own interface registers. Only that row's nets and the ADC inputs cross the rows. Overflow 74 (``drx_rx_place_06``).
      - partition global and detailed routing
+
+Bit-error threshold ECO
+-----------------------
+
+The ECO plan (Access-address bit-error ECO) was reviewed against the
+specification, the interface manual, the base RTL and the reference model.
+A row of severity none records a case that was worked through and did not
+fail, with the figures that show it. The review made only these runs, and
+none of the ECO's own tests or sign-off runs exists yet:
+
+- a trial synthesis of ``drx_aa_detect`` and of the comparator alone
+  between flops, with the base comparator, a balanced bit count and a
+  linear one (Yosys, ``abc -D 8510`` to the slow 1.08 V 125 C library),
+  timed in OpenSTA at 8.51 ns with 250 ps uncertainty, a 5% late derate
+  and no wires.
+- OpenSTA on the routed partition of run ``drx_rx_route_04`` (slow
+  library, the partition's functional constraints, its extraction not
+  scaled by 1.12).
+- the reference model's channelizer, demodulator, detector and capture,
+  with the comparator replaced by a bit count: 40 packets of the
+  advertising address on channel 3 at 6 to 12 dB with seeds 0 to 39, and
+  8 ms of noise at 6 LSB rms.
+- an enumeration of all 2,871,059,806 legal BLE access addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Comparator timing. Each of the four comparators (one per address) takes one history per symbol: 8 comparisons per frame in consecutive cycles, in a frame of at least 28 cycles, and 32 histories (8 channels by 4 phases), each once every 4 frames. Consecutive symbols rule out a multicycle path. On the routed partition the path through the equality comparator into ``cand_hits`` has 2.60 ns of setup slack (the unit manual's trial without wires gave 4.8 ns). Between flops the equality arrives at 1.12 ns (5 cells deep), a balanced count with the compare at 2.99 ns (13 cells) and the linear sum that a loop over 32 bits synthesizes to at 4.63 ns (19 cells). In place, the linear form leaves about -0.9 ns and the balanced tree about +0.7 ns, before the 1.12 extraction scale and the ECO's longer wires.
+     - minor
+     - A balanced tree (bit pairs, then sums saturating at 4, then the compare with the threshold) in the same cycle, with no pipeline stage. If the ECO's timing on final wires misses, a stage after the comparators is allowed. It adds about 26 flops (four match and error results, and the symbol's valid, channel, phase and metric), moves ``match_valid`` to 3 cycles after the deciding symbol, which still comes 18 cycles before the next frame at the full rate against the 16 required (the channelizer must then leave 19 cycles between frames, and it leaves 21), and adds 1 to ``TIMESTAMP_OFFSET``. The reference model works by frame and does not change.
+     - sign-off timing of the ECO partition with the scaled extraction, and flat timing of the ECO top (not run yet)
+   * - E2
+     - Saturated count. The plan gives ``errors`` saturated at 3. A comparator that also forms ``match`` from that 2-bit count accepts 4 to 32 differing bits at threshold 3, so every history matches, and every armed channel goes pending at its first symbol and opens a packet of random length.
+     - serious
+     - ``match`` is formed from a count that keeps 3 and 4 apart (saturating at 4 or wider). Only ``errors`` saturates at 3. The unit manual states this.
+     - comparator test with exactly t and t + 1 differing bits at each threshold, and mutants of the ECO RTL (not built yet)
+   * - E3
+     - Frozen netlist. The RTL's selection logic is unchanged, but the frozen netlist lacks part of it. With ``errors`` tied to 0, synthesis removed the comparators' error outputs and the 8 ``cand_errors`` flops (the routed partition has 18 ``cand_*`` flops and no ``cand_errors``), and reduced the fewest-errors terms of the pick and of the window update. The 16 ``best_errors`` flops of the window state remain. An ECO that adds only the comparators and the register cannot rank candidates by errors.
+     - serious
+     - The ECO's netlist change comes from a synthesis of the patched ``drx_aa_compare``, ``drx_aa_detect`` and ``drx_rx_regs``, and is checked by equivalence against the patched RTL. It adds 10 flops (8 ``cand_errors``, 2 ``AA_THRESHOLD``), a clock gate, the read path and about 670 cells (trial synthesis of the detector: 2,030 to 2,697 cells, 72,746 to 81,390 um2). The new flops are scan flops, stitched into the existing four chains of 1,730 flops, and take leaves of the core clock tree.
+     - equivalence and scan shift simulation of the ECO partition and top (not run yet)
+   * - E4
+     - Outline, pins and macros. No new pin is needed: ``cfg_addr`` carries 0x40 (word 0x10), the top forwards a window's low 8 bits unchanged, and the detector already has its ``threshold`` input. No SRAM is added. About 8,800 um2 of cells raise utilization from 51.38% to about 51.7%, inside the outline's point. The free space is, however, taken by filler: the routed partition holds 108,173 filler cells, and in the box that holds 90% of the detector's cells (650 x 460 um) filler covers 116,786 um2 (39%).
+     - minor
+     - The ECO script removes filler where it places cells, inserts it again after the route, and compares outline, pins and macro placements with the frozen database.
+     - the ECO's outline, pin and macro comparison, DRC, LVS and utilization script (not run yet)
+   * - E5
+     - Best candidate at each threshold 0 to 3. The errors field is 2 bits in the candidate and in the window state and holds 0 to 3. The decision at the end of frame f + 3 comes before the first header symbol of any candidate (frame f + 4 at the earliest), so no threshold loses a payload symbol. In the model run, 29 of the 40 packets were detected at threshold 0 and all 40 at 1, 2 and 3, and each detected packet opened on the same phase at every threshold. No failure.
+     - none
+     - None needed.
+     - detector unit test at each threshold (not built yet), and bench ``single`` and ``workload`` at threshold 3 (not run yet)
+   * - E6
+     - S3 at threshold 3: an early phase with 3 errors before an exact one. Model, seed 8 at 12 dB: phase 0 matches in frame 244 with 3 errors and opens the window, phases 1 and 2 match with 0 errors in frames 245 and 246 (eye metric 196 and 211), and the packet opens on phase 2 in frame 247. Four of the 40 windows began on a 3-error phase, and all four opened on a 0-error phase. A phase with few errors lies at most half a symbol (2 frames) ahead of the best one, so the exact phase falls inside the window with a frame to spare. A whole symbol early the history is shifted by one bit, which differs from a legal address in at least 7 bits (15 to 22 for the advertising address in the model). No failure.
+     - none
+     - None needed.
+     - bench ``phase_channels`` at threshold 3 with a window that opens on a 3-error phase (not run yet)
+   * - E7
+     - Early open on a shifted history. The history s symbols before an address ends holds the preamble and the address's first bits. If it lies within the threshold of an enabled address, a packet opens up to 31 symbols early, outside the window, captures the wrong bits and fails its CRC, while the real packet meets an open channel and is lost on that receiver. Of the legal addresses, 62, 1,652 and 21,616 lie within 1, 2 and 3 bits of their own history 1 to 8 symbols early, and such an address opens early on every packet and every receiver. Model at 20 dB, 3 runs each: 0x08155555 decided 8 frames early at threshold 3, and 0x24924924 12 frames early at threshold 1, in every run. Between addresses the chance depends on the table. In the bench's own table the advertising address's preamble and first 12 bits, 20 symbols early, differ from 0xEF6B2D35 in 3 bits, so at threshold 3 a packet opens on index 1 when the 12 bits before the preamble agree (2^-12 per phase). Model, seed 28 at 12 dB: a 1,504-bit packet on index 1 decided in frame 168, 80 frames early, and the advertising packet was lost.
+     - serious
+     - The interface manual states the outcome and a rule for the table. For each pair of enabled addresses (each with itself included) and each s from 1 to 31, with d differing known bits and u unknown bits, the chance of an early open is the sum over e from 0 to t - d of C(u, e) / 2^u. A threshold at which an address reaches its own shifted history (d <= t with u = 0) is not used with that address, and a pair whose summed chance exceeds the noise figure of E12 is reported to software. The bench's table is checked in the same way, and its pair is kept as a case.
+     - bench ``addresses`` at threshold 3 with the seed-28 packet and with 0x08155555, expected as the model predicts (not run yet)
+   * - E8
+     - Two addresses matching one history. Two enabled addresses that differ in 6 bits or fewer can both lie within 3 bits of one history. The detector resolves a symbol by fewest errors, then lowest index, which is exact but follows each copy's own bit errors. Example: address 1 equals address 0 with 3 bits inverted. A copy with 2 errors among those bits is 1 bit from address 1 and opens on index 1, while a clean copy in another partition opens on index 0. The top groups by index, so one packet gives two records, one checked with the wrong ``CRC_INIT``. The bench's addresses differ pairwise in 11 to 32 bits, so it cannot occur there. Two random addresses come within 6 bits with probability 2.7e-4. Equal addresses always take the lower index, as before.
+     - minor
+     - Enabled addresses differ in at least 2t + 1 bits (7 at threshold 3). The interface manual's order and collisions table gives the outcome otherwise: copies may split across indices and groups.
+     - bench ``addresses`` with two addresses 3 bits apart and copies with different errors, expected as the model predicts (not run yet)
+   * - E9
+     - Threshold written in mid-traffic. The plan makes a write take effect at the next comparison, so a write between channel 0 and channel 7 of one frame applies two thresholds in that frame. The reference model takes the threshold once per frame and cannot predict it, and the four partitions are written in turn, a round trip (under 8 AXI4-Lite cycles) or more apart. Inside a pending window the plan's outcome is exact: candidates found under the old value stay, so a lowered threshold can still open on a 3-error candidate. An open packet does not read the threshold and is unchanged.
+     - minor
+     - The detector takes the threshold with each frame's channel 0 symbol, as it takes ``open_mask`` (2 flops), so a write takes effect from the next frame in RTL and model alike. Otherwise the interface manual states that the outcome in the frame of the write is free and the bench checks no detection there. Partitions holding different thresholds are legal.
+     - bench run that writes ``AA_THRESHOLD`` during a window and during an open packet (not run yet)
+   * - E10
+     - Resets. ``AA_THRESHOLD`` takes the partition's synchronized core reset and is 0 after ``rst_n``, so the design starts as the base design. ``cfg_ready`` is 0 during that reset, and a write accepted in the first cycle that it is 1 has taken effect by its response. ``rxN_adc_rst_n`` leaves the register, as it leaves every register, and ends pending windows. ``s_axil_aresetn`` does not reach it. The partition has no soft reset: ``COUNT_CLEAR`` clears counters only, and a cleared ``enable`` lets pending windows finish. After either reset the histories start from zero for 32 symbols, which with the bench's table at threshold 3 gives a false open with probability 2.4e-4 per reset, against 5.2e-3 from noise over the same 32 us. No failure.
+     - none
+     - None needed.
+     - bench ``resets`` on the ECO: read-back after each reset alone, a write in the first accepted cycle after each, and the four-state check (not run yet)
+   * - E11
+     - Read-back. The base bench ``axil`` writes 3 to 0x40 and expects 0, which the ECO design answers with 3. Software has no other way to tell the designs apart, since ``RX_ID`` is unchanged.
+     - minor
+     - The ECO's bench patch expects 3, and 3 again after writing 0xFFFF_FFFF (bits 31:2 read 0), while the frozen bench keeps its check. The interface manual of the ECO design says that a read of 0 after writing 3 identifies the base design.
+     - bench ``axil`` on both designs (not run yet)
+   * - E12
+     - False detections on noise. A random history lies within t bits of one address with probability 2.3e-10, 7.7e-9, 1.2e-7 and 1.3e-6 for t = 0 to 3. With 8 channels of 4 M histories per second and 4 addresses enabled, a partition opens 0.03, 1.0, 15.8 and 164 false packets per second, 655 for the block at threshold 3. The model on noise matched these counts (1,017,600 comparisons, 256 within 6 bits against 272 expected, 1 within 3 against 1.3), and 253 of the 256 fell in separate windows, so the phases act as independent. A false packet holds its channel and a slot for 16 + 8L + 24 soft bits with L from noise, 1.06 ms on average, so a real packet finds its channel busy on one receiver with probability 2.2% at threshold 3 (0.2% at 2). It counts in ``PACKET_COUNT``, forms a group alone and leaves as a record with ``crc_ok`` 0 (``CRC_FAIL_COUNT``), or counts in ``DROP_COUNT`` when no slot is free, so that counter no longer counts real packets only.
+     - minor
+     - No change in the design. The interface manual gives the rates per threshold, enabled address and channel, and notes that ``DROP_COUNT`` and ``CRC_FAIL_COUNT`` include false detections.
+     - model and bench runs on noise at threshold 3, compared with each other (not run yet)
+   * - E13
+     - Visibility. The number of bit errors of a decision appears at no port or register (the descriptor has no field for it and the pins are frozen), so a threshold is seen only through which packets open, and on which index and phase.
+     - minor
+     - Tests transmit the address with e = 0 to 4 bits inverted (bit 0 kept, so that the preamble stays right) at each threshold and expect a packet exactly when e <= t. The detector unit testbench also compares ``cand_errors`` with the model through the hierarchy.
+     - detector unit test and bench ``addresses`` on the ECO (not run yet)
