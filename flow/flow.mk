@@ -22,13 +22,12 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 	ABSTRACT_DIR=$(RX_ABSTRACT) \
 	openroad -no_init -exit -threads $(NUM_CORES) $(FLOW_DIR)/scripts/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3)$(5).log
 
-# the final stage reads the repair stage's database. RX_FIX=1 puts the partition's second repair stage
-# (fix.tcl) after it, which has not yet reached sign-off in a clean run (runs/drx_rx_route_05). TOP_ECO=0
-# leaves the repair stage out at the top, as for run drx_top_route_02.
-RX_FIX ?= 0
-TOP_ECO ?= 1
-FINAL_INPUT_drx_rx := $(if $(filter 1,$(RX_FIX)),5_4_fix,5_3_eco)
-FINAL_INPUT_drx_top := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+# after the detailed route, rounds of repair on the routed wires (fix_rounds.sh) lead to the final stage. The
+# partition comes to them through its repair stage (eco.tcl), which routes every net again; the top comes
+# straight from its detailed route, having been repaired on its global routes.
+FIX_START_drx_rx := 5_3_eco
+FIX_START_drx_top := 5_route
+FIX_ROUNDS ?= 3
 
 rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco fix final gds
 top_stages := $(rx_stages)
@@ -134,13 +133,16 @@ build/$(2)/5_3_eco.odb: build/$(2)/5_route.odb build/$(2)/stamps/eco.sha
 build/$(2)/stamps/eco.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/eco.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/eco_hold.tcl))
 $(1)-fix: build/$(2)/5_4_fix.odb
-build/$(2)/5_4_fix.odb: build/$(2)/5_3_eco.odb build/$(2)/stamps/fix.sha
-	$$(call stage,$(2),$(3),fix)
+build/$(2)/5_4_fix.odb: build/$(2)/$$(FIX_START_$(2)).odb build/$(2)/stamps/fix.sha
+	set -o pipefail && $(if $(filter drx_top,$(2)),,CORNERS="slow fast") LEVEL=$(2) BUILD_DIR=build/$(2) \
+		FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) SDC_FUNC=constraints/$(2).func.sdc \
+		SDC_SCAN=constraints/$(2).scan_shift.sdc ABSTRACT_DIR=$(RX_ABSTRACT) FIX_START=$$(FIX_START_$(2)) \
+		FIX_ROUNDS=$(FIX_ROUNDS) bash $(FLOW_DIR)/scripts/fix_rounds.sh
 build/$(2)/stamps/fix.sha: FORCE
-	$$(call hash,$(FLOW_DIR)/scripts/fix.tcl)
+	$$(call hash,$(FLOW_DIR)/scripts/fix.tcl $(FLOW_DIR)/scripts/fix_rounds.sh $(FLOW_DIR)/scripts/extract.tcl)
 $(1)-final: build/$(2)/6_final.odb
-build/$(2)/6_final.odb: build/$(2)/$$(FINAL_INPUT_$(2)).odb build/$(2)/stamps/final.sha
-	$$(call stage,$(2),$(3),final,FINAL_INPUT=$$(FINAL_INPUT_$(2)))
+build/$(2)/6_final.odb: build/$(2)/5_4_fix.odb build/$(2)/stamps/final.sha
+	$$(call stage,$(2),$(3),final)
 build/$(2)/stamps/final.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/final.tcl)
 $(1)-gds: build/$(2)/6_final.gds

@@ -22,7 +22,11 @@ if {$stage eq "6_final"} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
-    read_spef $build/6_final.spef
+    # the corner's capacitance scaling, as sign-off reads it: 1.12 slow, 0.88 fast
+    set unit [dict get {slow 1.12 fast 0.88 typ 1} $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $unit PF/" $build/6_final.spef > $abstract_dir/$corner.spef
+    read_spef $abstract_dir/$corner.spef
+    file delete $abstract_dir/$corner.spef
 } elseif {[string match {[45]_*} $stage]} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)

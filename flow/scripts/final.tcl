@@ -1,7 +1,5 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
-# the repair stage's database, or the detailed route's where the flow is told to leave the repair stage out
-# (FINAL_INPUT=5_route; flow.mk)
-read_db $build/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_3_eco"}].odb
+read_db $build/5_4_fix.odb
 
 # metal density fill
 density_fill -rules $platform_dir/fill.json

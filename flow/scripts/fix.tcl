@@ -1,72 +1,90 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
-# the last repair on the routed database. The repair stage's last antenna rounds add diodes after its timing
-# repair, and their load broke slew, capacitance and setup into an SRAM (run drx_rx_route_04), so here the
-# diodes go in first and the timing repair sees them.
-read_db $build/5_3_eco.odb
+# one round of repair on the routed wires. Parasitics come from a session of their own (extract.tcl), which
+# gives exactly sign-off's figures. Only new and resized cells move, and only their nets are routed again.
+set input $::env(FIX_INPUT)
+set output $::env(FIX_OUTPUT)
+set spefs $::env(EXTRACT_DIR)
+set setup_margin [expr {[info exists ::env(FIX_SETUP_MARGIN)] ? $::env(FIX_SETUP_MARGIN) : 0.1}]
+set hold_margin [expr {[info exists ::env(FIX_HOLD_MARGIN)] ? $::env(FIX_HOLD_MARGIN) : 0.05}]
+read_db $build/$input.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc [expr {[info exists ::env(MODE)] && $::env(MODE) eq "scan_shift" ? $::env(SDC_SCAN) : $::env(SDC_FUNC)}]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-set_routing_layers -signal Metal2-Metal5
-set reports $build/reports/5_4_fix
+set reports $build/reports/$output
 file mkdir $reports
+foreach corner $corners { read_spef -corner $corner $spefs/$corner.spef }
 set block [ord::get_db_block]
 
-# the slow corner's extraction is scaled by 1.12, as sign-off scales it. Unscaled, this stage read +0.53 ns on a
-# path into an SRAM's A_MEN where sign-off read -0.243 ns, its gates being small cells on long wires.
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::reports/$name.spef
-    if {"fast" in $::corners} { read_spef -corner fast $::reports/$name.spef }
-    if {"slow" in $::corners} {
-        adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
-        write_spef $::reports/${name}_slow.spef
-        read_spef -corner slow $::reports/${name}_slow.spef
-    }
-}
+set route [expr {![info exists ::env(FIX_ROUTE)] || $::env(FIX_ROUTE)}]
 
 proc report {name} {
     puts "fix: $name"
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-    report_tns -min
-    report_check_types -max_slew -max_capacitance -violators > $::reports/electrical_$name.txt
-    puts "fix: [llength [regexp -all -inline {VIOLATED} [read [open $::reports/electrical_$name.txt]]]] electrical misses"
+    set misses 0
+    if {"slow" in $::corners} {
+        report_worst_slack -max
+        report_tns -max
+        if {[sta::worst_slack_cmd max] < 0} { incr misses }
+    }
+    if {"fast" in $::corners} {
+        report_worst_slack -min
+        report_tns -min
+        if {[sta::worst_slack_cmd min] < 0} { incr misses }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical_$name.txt
+    set electrical [regexp -all {VIOLATED} [exec cat $::reports/electrical_$name.txt]]
+    puts "fix: $electrical electrical misses"
+    return [expr {$misses + $electrical}]
+}
+set misses [report before]
+
+# nets left without wires by a hold session of the top, and antennas on the routed wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+set antennas 0
+if {$route} {
+    set antennas [check_antennas]
+    if {![string is integer -strict $antennas]} { error "fix: check_antennas gave '$antennas'" }
+}
+puts "fix: $unrouted nets without wires, $antennas antenna nets"
+if {$misses == 0 && $unrouted == 0 && $antennas == 0} {
+    close [open $reports/clean w]
+    write_db $build/$output.odb
+    exit
 }
 
-extract routed
-report before
-
-# diodes first, with every cell in place
+# repair with every placed cell locked
 remove_fillers
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-set violations [check_antennas]
-if {![string is integer -strict $violations]} { error "fix: check_antennas gave '$violations'" }
-puts "fix: $violations antenna nets"
-if {$violations > 0} {
-    repair_antennas -ratio_margin 10
-    check_placement -verbose
+if {$route} {
+    set_routing_layers -signal Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    global_route -start_incremental -allow_congestion
 }
-
-# slew, capacitance, setup and hold on the extracted wires. New nets have no parasitics until routed, so the
-# margins allow for them: sign-off extracts the slow corner with 1.12 times this resistance and capacitance.
-global_route -start_incremental
+set before {}
 foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-# the full detailed route and the diodes after it cost SRAM inputs up to 0.16 ns of slew and 0.07 ns of hold
-# against this stage's estimate (run drx_rx_route_05)
-repair_design -slew_margin 50 -cap_margin 20
-if {"slow" in $corners} { repair_timing -setup -setup_margin 0.3 -repair_tns 100 }
-if {"fast" in $corners} { repair_timing -hold -hold_margin 0.1 }
+if {$antennas > 0} { repair_antennas -ratio_margin 10 }
+if {"slow" in $corners} {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {"fast" in $corners} { repair_timing -hold -hold_margin $hold_margin }
+
+# new and resized cells are legalized in the free sites
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
+        lappend changed $inst
     }
 }
 detailed_placement
@@ -74,20 +92,28 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# every signal wire goes, and the router follows the guides again. With the untouched nets' wires kept, the
-# detailed route started at 262,808 markers (run drx_rx_route_05). The first detailed route also left short
-# diagonal pieces at off-grid SRAM and port pins, which the router can't read back (DRT-1010).
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# only the nets of those cells are routed again
+set touched {}
+foreach inst $changed {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getName] in $touched} continue
+        lappend touched [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
 }
-puts "fix: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
-global_route -end_incremental
+puts "fix: [llength $changed] cells new or resized, [llength $touched] nets routed again"
+if {!$route} {
+    write_db $build/$output.odb
+    exit
+}
+global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
 
-# antennas of the new routes
+# antennas of the new wires
 for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     if {![string is integer -strict $violations]} { error "fix: check_antennas gave '$violations'" }
@@ -101,9 +127,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/antenna.txt
-write_db $build/5_4_fix.odb
-
-# the extraction drops the router's patches, so it follows the database: written after it, run drx_rx_route_05
-# came to sign-off with 31,658 Metal2 minimum-area markers
-extract fixed
-report after
+write_db $build/$output.odb

@@ -116,6 +116,19 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# the top repairs on its global routes, so that it reaches detailed routing once, with timing nearly met. In
+# run drx_top_route_03 the estimate here (-2.45 ns) was within 0.12 ns of the first extraction (-2.33 ns).
+if {$level eq "drx_top"} {
+    global_route -start_incremental -allow_congestion
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_tns -max
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 
 # antennas. At the top, where a few overflows stay, each reroute after diodes ran the global router's extra

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# rounds of repair on the routed wires, each on a fresh extraction, until one finds nothing to repair
+set -euo pipefail
+input=$FIX_START
+rounds=${FIX_ROUNDS:-3}
+log=$BUILD_DIR/logs
+
+session() {
+    openroad -no_init -exit -threads "$NUM_CORES" "$FLOW_DIR/scripts/$1.tcl" 2>&1 | tee "$log/$2.log"
+}
+
+for round in $(seq 1 "$rounds"); do
+    output=5_4_fix_$round
+    parasitics=$BUILD_DIR/reports/$output/parasitics
+    rm -rf "$BUILD_DIR/reports/$output"
+    EXTRACT_STAGE=$input EXTRACT_DIR=$parasitics session extract extract_$round
+
+    # the top's corners go one a session: hold edits in both modes first, then setup, slew and capacitance, and
+    # the route
+    if [ "$LEVEL" = drx_top ]; then
+        CORNERS=fast FIX_ROUTE=0 MODE=func FIX_INPUT=$input FIX_OUTPUT=${output}_hold \
+            EXTRACT_DIR=$parasitics session fix fix_${round}_hold
+        CORNERS=fast FIX_ROUTE=0 MODE=scan_shift FIX_INPUT=${output}_hold FIX_OUTPUT=${output}_scan \
+            EXTRACT_DIR=$parasitics session fix fix_${round}_scan
+        CORNERS=slow FIX_INPUT=${output}_scan FIX_OUTPUT=$output EXTRACT_DIR=$parasitics session fix fix_$round
+    else
+        FIX_INPUT=$input FIX_OUTPUT=$output EXTRACT_DIR=$parasitics session fix fix_$round
+    fi
+    input=$output
+    if [ -f "$BUILD_DIR/reports/$output/clean" ]; then
+        echo "fix: round $round found nothing to repair"
+        break
+    fi
+done
+cp "$BUILD_DIR/$input.odb" "$BUILD_DIR/5_4_fix.odb"
