@@ -57,6 +57,15 @@ if {$misses == 0 && $unrouted == 0 && $antennas == 0} {
     exit
 }
 
+# the port nets and the cells on them stay as routed: a hold buffer resized on a port net was routed again into
+# the pin field, where pins stand 0.48 um apart, and left 9 spacing markers against the clock port's wire
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set_dont_touch [get_nets [$net getName]]
+    foreach pin [$net getITerms] { set_dont_touch [get_cells [[$pin getInst] getName]] }
+}
+
 # repair with every placed cell locked
 remove_fillers
 if {$route} {
