@@ -13,13 +13,14 @@ foreach corner $corners {
 # the figures that sign-off reports, from the same extraction, one line each for the run record
 set out [open $spefs/timing.$mode.[join $corners _].txt w]
 foreach corner $corners {
-    set side [expr {$corner eq "slow" ? "max" : "min"}]
-    set slack [sta::worst_slack_cmd $side]
-    set ends [llength [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max -0.0 -scenes $corner]]
-    puts $out [format "%s %s %s worst %.3f endpoints %d" $mode $corner $side [expr {$slack * 1e9}] $ends]
-    report_checks -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
-        -fields {fanout capacitance slew input_pin} -digits 3 > $spefs/paths.$mode.$corner.$side.txt
+    foreach side {max min} {
+        set ends [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0.0 -scenes $corner -sort_by_slack]
+        set worst [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "met"}]
+        puts $out [format "%s %s %s worst %s endpoints %d" $mode $corner $side $worst [llength $ends]]
+        report_checks -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
+            -fields {fanout capacitance slew input_pin} -digits 3 > $spefs/paths.$mode.$corner.$side.txt
+    }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $spefs/electrical.$mode.[join $corners _].txt
 set text [exec cat $spefs/electrical.$mode.[join $corners _].txt]
