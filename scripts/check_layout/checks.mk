@@ -83,3 +83,32 @@ check-layout-selftest:
 		$(call slew_env,drx_rx,$(out),$(out)/tiny/tiny.odb,$(out)/tiny/tiny.spef,$(out)/tiny/tiny.spef,func $(bad_cases)/missing.sdc) \
 		tclsh $(check_scripts)/clock_slew.tcl)
 	@echo "layout check selftest: passed"
+
+# macros of the ECO partition against the frozen one
+FROZEN_DB ?= build/drx_rx/6_final.odb
+ECO_DB ?= build/drx_rx_eco/6_final.odb
+FROZEN_CHECK_DIR ?= $(CHECK_DIR)/frozen
+check_frozen = $(openroad_check) scripts/check_frozen.tcl
+
+.PHONY: check-frozen-rx check-frozen-selftest
+
+check-frozen-rx:
+	@$(run_check) frozen $(FROZEN_CHECK_DIR)/drx_rx.log env FROZEN_DB=$(FROZEN_DB) ECO_DB=$(ECO_DB) $(check_frozen)
+
+# one SRAM moved by a site must fail by name, an unreadable database must fail, and a database must match itself
+check-frozen-selftest: out := $(FROZEN_CHECK_DIR)/selftest
+check-frozen-selftest:
+	@rm -rf $(out) && mkdir -p $(out)
+	@env SOURCE_DB=$(FROZEN_DB) MOVED_DB=$(out)/moved.odb $(openroad_check) tests/cases/frozen_bad/move_sram.tcl \
+		> $(out)/move.log 2>&1 || { echo "selftest: cannot move an SRAM, see $(out)/move.log"; exit 1; }
+	@if $(run_check) frozen $(out)/moved.log env FROZEN_DB=$(FROZEN_DB) ECO_DB=$(out)/moved.odb $(check_frozen); then \
+		echo "selftest: frozen passed with an SRAM moved"; exit 1; fi; \
+	grep -qF "FAIL frozen: macro $$(cat $(out)/moved.odb.name) location" $(out)/moved.log || \
+		{ echo "selftest: frozen did not name the moved SRAM"; exit 1; }
+	@if $(run_check) frozen $(out)/unread.log env FROZEN_DB=$(FROZEN_DB) ECO_DB=$(out)/missing.odb $(check_frozen); then \
+		echo "selftest: frozen passed without an ECO database"; exit 1; fi; \
+	grep -qF "FAIL frozen: no figure (cannot read $(out)/missing.odb)" $(out)/unread.log || \
+		{ echo "selftest: frozen failed on a missing database for another reason"; exit 1; }
+	@$(run_check) frozen $(out)/same.log env FROZEN_DB=$(FROZEN_DB) ECO_DB=$(FROZEN_DB) $(check_frozen) || \
+		{ echo "selftest: frozen failed on one database against itself"; exit 1; }
+	@echo "frozen check selftest: passed"
