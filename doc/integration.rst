@@ -2,56 +2,372 @@ Latten-DRX integration notes
 ============================
 
 Latten-DRX is delivered as one hard block, ``drx_top``, with its four
-receive partitions already placed inside it. The chip sees the top's pins
-only. Pin names, directions and timing are given in the Latten-DRX
-interface manual.
+receive partitions (``drx_rx``, instances ``u_rx0`` to ``u_rx3``)
+already placed inside it. The chip sees the top's pins only. Pin names,
+directions, registers and reset lengths are given in the Latten-DRX
+interface manual, and the outline is derived in the Latten-DRX
+specification, section Floorplan.
 
-Placement on the chip
----------------------
+Figures below come from the routed base design: the partition of run
+``drx_rx_route_04`` (final views rebuilt at commit ``1e4fccd``) and the
+top of run ``drx_top_route_03``, each from its sign-off run unless a
+table says otherwise.
 
-The block is a strip about 6,300 um wide and 1,740 um tall. The ADC pins
-of receiver N lie on the south edge, under partition N, so each receiver's
-ADC should sit south of its own partition. Every other pin (core clock and
-reset, AXI4-Lite, host stream, scan) lies in one field at the middle of
-the north edge, facing the host processor and its packet memory.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The block is 6,314.40 x 2,249.10 um (14.20 mm2). Each partition is
+1,546.08 x 1,738.80 um, placed ``R0`` in a row 20 um from the die's
+west, south and east edges with 30 um channels between partitions. The
+top's own logic fills a 490 um strip along the north edge. Every signal
+pin is on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Place (x from the level's west edge)
+   * - ``drx_top``
+     - north
+     - 187: clocks, resets, AXI4-Lite, host stream, scan
+     - 2,957.28 to 3,357.12 um, a 400 um field at the middle of the edge
+   * - ``drx_top``
+     - south
+     - 22 per receiver: ``rxN_adc_clk``, ``rxN_adc_rst_n``, ``rxN_adc_i``, ``rxN_adc_q``
+     - under partition N, at 733.44 to 743.52 um (N = 0), 2,309.28 to 2,319.36 um (1), 3,885.60 to 3,895.68 um (2) and 5,461.44 to 5,471.52 um (3)
+   * - ``drx_rx``
+     - north
+     - 207: every port but the ADC ports
+     - 673.44 to 872.64 um, a 200 um field over the channel between the SRAM columns
+   * - ``drx_rx``
+     - south
+     - 22: ``adc_clk``, ``adc_rst_n``, ``adc_i``, ``adc_q``
+     - 713.28 to 723.36 um, inside a 120 um field at the middle of the edge
+
+Pin places are measured on the final databases of both runs. Each
+receiver's ADC should sit south of its own partition. The host processor
+and its packet memory face the north field.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
+     - Place
      - Requirement
    * - ``clk``
-     - 117.5 MHz in functional mode, 25 MHz for scan shift
+     - north, x = 3,281.76 um
+     - 117.5 MHz (8.51 ns) in functional mode, 25 MHz (40 ns) for scan shift
    * - ``axil_clk``
-     - output; the host's AXI4-Lite interface must run on this clock, since AXI4-Lite pin timing refers to it
+     - north, x = 3,285.60 um
+     - output, ``clk`` divided by 2. The host's AXI4-Lite interface must run on it, because AXI4-Lite pin timing refers to it.
    * - ``rxN_adc_clk``
-     - 16 MHz from receiver N's ADC, asynchronous to ``clk`` and to the other ADC clocks
-   * - ``rst_n``
-     - asynchronous assertion; minimum length as the interface manual gives
-   * - ``s_axil_aresetn``
-     - synchronous to ``axil_clk``
-   * - ``rxN_adc_rst_n``
-     - asynchronous assertion; one receiver can be reset alone
+     - south, under partition N
+     - 16 MHz (62.5 ns) from receiver N's ADC, asynchronous to ``clk`` and to the other ADC clocks
 
 ``axil_clk`` keeps running through every reset, so the host's AXI4-Lite
 logic never loses its clock.
+
+The chip's clock tree should treat ``clk`` as one sink with the block's
+insertion delay. The mean clock arrival at the top's ``core_clk``
+registers is 4.256 ns at the slow corner and 1.820 ns at the fast corner,
+and at its ``axil_clk`` registers 4.367 ns and 1.777 ns (flat timing on
+``drx_top_route_03``, ``make flat-timing``, functional mode).
+
+Each partition's ``clk`` pin has a branch of its own from the port,
+timed so that the pin sees the clock earlier than the top's registers by
+the partition's own insertion delay. That delay is taken from the
+partition's timing views (``drx_rx_route_04``, rebuilt), whose clock tree
+paths give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pin
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 1.595 to 2.255 ns
+     - 1.080 to 1.556 ns
+     - 0.783 to 1.171 ns
+   * - ``adc_clk``
+     - 0.887 to 1.160 ns
+     - 0.586 to 0.767 ns
+     - 0.409 to 0.529 ns
+
+The top's tree uses the midpoint of the slow range, 1.925 ns. In the
+flat timing of ``drx_top_route_03`` each partition's registers stand
+within 0.14 ns of the mean arrival at the top's registers at the slow
+corner, and within 0.06 ns at the fast corner.
+
+Block port budgets
+------------------
+
+Port budgets count from the mean clock arrival at the registers
+(``constraints/drx_top.func.sdc``). They are the delays that the chip
+may use outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axil_*``
+     - ``axil_clk_out``, at the ``axil_clk`` pin
+     - 8.5 ns
+     - 8.5 ns
+   * - ``m_axis_*``, ``scan_in``, ``scan_out`` (functional mode)
+     - ``core_clk``
+     - 4.3 ns
+     - 4.3 ns
+   * - ``rxN_adc_i``, ``rxN_adc_q``
+     - ``adc_clkN``
+     - 25.0 ns
+     - \-
+   * - every port but the clocks and ``test_mode``, scan shift
+     - ``core_clk`` at 40 ns
+     - 20.0 ns
+     - 20.0 ns
+
+The minimum delay is 0 ns on every port. ``rst_n`` and ``rxN_adc_rst_n``
+reach only reset synchronizers and are bounded at 8.51 ns from the pin,
+with no removal check.
+
+Partition budgets
+-----------------
+
+Every partition port is registered inside the partition, and the top
+registers every signal that it exchanges with a partition, so each
+boundary path is register, wire, register. Of the 8.51 ns period the
+partition takes 40% (3.404 ns) and the top 60% (5.106 ns), which the
+partition's constraints (``constraints/drx_rx.func.sdc``, top-facing
+ports) give as input and output delay against the mean clock arrival.
+Seen from the top, the same split leaves the top 5.106 ns from its
+launching register to the partition pin, or from the pin to its
+capturing register.
+
+The last column is an estimate from the partition's slow timing view of
+``drx_rx_route_04`` (rebuilt): for inputs the worst setup arc of the
+group plus the 1.925 ns insertion delay, and for outputs the worst clock
+to output at the constraints' 20 fF load less the same delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Input or output delay, max (min)
+     - Partition's budget
+     - Used at the slow corner (estimate)
+   * - configuration request
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.25 ns, 15% (``cfg_valid``)
+   * - slot release
+     - ``release_valid``, ``release_slot``
+     - in
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.15 ns, 14%
+   * - buffer read request
+     - ``rd_en``, ``rd_addr``
+     - in
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 2.18 ns, 26% (``rd_addr[10]``)
+   * - time base
+     - ``time_count``
+     - in
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.22 ns, 14%
+   * - scan input, functional mode
+     - ``scan_in``
+     - in
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.24 ns, 15%
+   * - configuration response
+     - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 0.83 ns, 10%
+   * - descriptor
+     - ``desc_valid``, ``desc_data``
+     - out
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.63 ns, 19% (``desc_data[28]``)
+   * - buffer read data
+     - ``rd_data``
+     - out
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.28 ns, 15%
+   * - scan output, functional mode
+     - ``scan_out``
+     - out
+     - 5.106 ns (0)
+     - 3.404 ns, 40%
+     - 1.01 ns, 12%
+   * - ADC samples
+     - ``adc_i``, ``adc_q``
+     - in
+     - 25.0 ns (0) against ``adc_clk``
+     - 37.5 ns of 62.5 ns, 60%
+     - 2.31 ns, 4%
+
+In scan shift every partition port has 20 ns of the 40 ns period
+outside the partition (``constraints/drx_rx.scan_shift.sdc``). The flat
+timing of ``drx_top_route_03`` (both levels' netlists with sign-off
+parasitics, functional mode) finds every partition crossing positive:
+least setup slack 2.500 ns into a partition and 4.693 ns out of one at
+the slow corner, least hold slack 0.087 ns at the fast corner.
+
+The ECO design keeps the same pins, constraints and budgets.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Rule
+   * - ``rst_n``
+     - asserted asynchronously, released through a synchronizer in the top and in each partition
+   * - ``s_axil_aresetn``
+     - synchronous to ``axil_clk``, by the AXI rule
+   * - ``rxN_adc_rst_n``
+     - asserted asynchronously, released through a synchronizer in receiver N's ADC domain. One receiver can be reset alone while the others run.
+
+Each reset's minimum length and effect are given in the interface manual,
+section Resets. While the logic behind a port is in reset the port
+accepts no transfer: the AXI4-Lite ready outputs are 0 during either
+reset, and ``m_axis_tvalid`` is 0 during the core reset.
 
 Test
 ----
 
 ``test_mode`` must be 1 for the whole of a scan test and 0 in functional
-use. With it set, every clock of the block is ``clk`` and every reset
-follows its pin. ``scan_en`` selects shift. The block has 20 chains, four
-in each partition and four in the top. Every reset pin must be held
-inactive while the tester shifts, since the shift-mode timing assumes it.
+use. With it set, every clock of the block is ``clk``, the ``axil_clk``
+divider is bypassed, and every reset follows its pin past its
+synchronizer. ``scan_en`` selects shift. The tester must hold every reset
+pin inactive (high) and every ``rxN_adc_clk`` low while it shifts, since
+the shift-mode timing assumes it.
+
+The block has 20 chains, ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
+in partition N and bits 19 to 16 in the top. In the base design each
+partition chain holds 1,730 flops and each top chain 1,106 or 1,107
+(scan shift simulation on ``drx_top_route_03``), so one load takes
+1,730 shift cycles. The ECO design stitches its new flops into the
+partition's existing chains, so its chain lengths must be taken from its
+own netlist.
 
 Power
 -----
 
-The block's supplies are on TopMetal2 over the whole die. The static IR
-drop inside the block is held to 3% of the supply, shared as 2.0% inside
-each partition and 1.0% in the top's own grid, so the chip's grid must
-deliver the supply at the block's TopMetal2 pins.
+The block's supplies are ``VDD`` and ``VSS`` on TopMetal2, in east-west
+straps 4.0 um wide at a 40 um pitch over the whole die
+(``flow/scripts/pdn.tcl``): 57 straps of each net, each 6,309.60 um long,
+are the block's supply pins. Each partition's own supply pins are
+north-south TopMetal1 straps 4.0 um wide at a 50.4 um pitch, joined to
+the TopMetal2 straps above them. The chip's grid must hold every
+TopMetal2 strap at the supply, because the top's IR analysis feeds the
+block there.
+
+The static IR drop is held to 3% of the supply per rail across both
+levels, shared as 2.0% inside each partition and 1.0% in the top's own
+grid. The chip's drop up to the block's pins is not part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+     - Run
+   * - partition drop
+     - 2.0%
+     - 0.053% (0.64 mV) on ``VSS``, 0.052% on ``VDD``
+     - ``drx_rx_route_04`` (rebuilt), sign-off
+   * - top drop
+     - 1.0%
+     - 0.067% (0.80 mV) on ``VSS``, 0.047% on ``VDD``
+     - ``drx_top_route_03``, sign-off
+   * - both levels at the worst partition pin
+     - 3%
+     - 0.07% per rail at ``u_rx3`` (0.02% in the top, 0.05% in the partition)
+     - ``drx_top_route_03``, ``make check-layout-top``
+   * - block power on the bench's workload
+     - \-
+     - 221.8 mW at the typical corner (about 185 mA at 1.2 V, estimate)
+     - ``drx_top_route_03``, sign-off
+
+ECO design
+----------
+
+The ECO design adds the access-address bit-error threshold described in
+the Latten-DRX access-address bit-error ECO manual. Its register is
+``AA_THRESHOLD`` at offset 0x40 of each partition's window (AXI4-Lite
+addresses 0x140, 0x240, 0x340 and 0x440 for partitions 0 to 3), 2 bits
+wide (bits 1:0) with reset value 0. The ECO design implements it as a
+read-write register. The base design reserves the address, so a read
+returns 0 and a write has no effect. Writing a nonzero value and reading
+it back therefore tells the two designs apart, and with the reset value
+both behave alike. Like every partition register it takes whole-word
+writes only.
+
+Views
+-----
+
+Both designs are delivered as the same kinds of views. ``make views``
+collects the base design's into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base design
+     - ECO design
+   * - GDS
+     - ``build/drx_top/6_final.gds`` (top with the partition's layout in every instance), ``build/drx_rx/6_final.gds``
+     - ``build/drx_top_eco/6_final.gds``, ``build/drx_rx_eco/6_final.gds``
+   * - LEF
+     - ``build/drx_rx/abstract/drx_rx.lef`` (partition abstract), none for the top
+     - ``build/drx_rx_eco/abstract/drx_rx.lef``, with the base design's outline, pins and macros
+   * - Liberty, slow, typical and fast
+     - ``build/drx_rx/abstract/drx_rx_slow.lib``, ``drx_rx_typ.lib``, ``drx_rx_fast.lib`` (partition), none for the top
+     - the same names under ``build/drx_rx_eco/abstract``
+   * - netlist
+     - ``build/drx_top/6_final.v``, ``build/drx_rx/6_final.v`` (``6_final_pg.v`` with supplies)
+     - the same names under ``build/drx_top_eco`` and ``build/drx_rx_eco``
+   * - SPEF, per corner
+     - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` under ``build/signoff/drx_top/parasitics`` and ``build/signoff/drx_rx/parasitics``, from each level's sign-off run
+     - the same names from the ECO design's sign-off runs
+   * - SDC, per mode
+     - ``constraints/drx_top.func.sdc``, ``drx_top.scan_shift.sdc``, ``drx_rx.func.sdc``, ``drx_rx.scan_shift.sdc``, and ``drx_flat.func.sdc`` for flat timing
+     - the same files
+   * - flat timing reports
+     - ``build/flat/final/MODE_CORNER/`` (``summary.txt``, ``setup.rpt``, ``hold.rpt``, ``boundary_max.rpt``, ``boundary_min.rpt``) from ``make flat-timing``, for both modes at the slow and fast corners
+     - the same reports on the ECO design's netlists and parasitics
+
+The partition's Liberty views are written from the flow's own extraction
+scaled by 1.12 at the slow corner and 0.88 at the fast corner, as
+sign-off reads it. ``make views`` copies the flow's single nominal SPEF
+(``6_final.spef``), so the per-corner SPEF files above are taken from the
+sign-off runs. The ECO design's views have not been built yet. Its
+partition database is compared with the frozen one by
+``make check-frozen-rx`` (Latten-DRX verification manual, section Frozen
+macros).
