@@ -9,8 +9,9 @@ FILL_FRAMES = 4
 
 
 def compare(history, address, threshold):
-    """drx_aa_compare: (match, errors). The base design needs all 32 bits equal."""
-    return history == address, 0
+    """drx_aa_compare: (match, errors), with errors saturated at 3. Threshold 0, as in the base design, needs all 32 bits equal."""
+    count = bin((history ^ address) & 0xFFFFFFFF).count("1")
+    return count <= threshold, min(count, 3)
 
 
 class Detector:
