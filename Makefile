@@ -70,3 +70,4 @@ own-checks: signoff-top
 -include scripts/check_layout/checks.mk
 -include scripts/scan_shift/scan.mk
 -include scripts/flat_timing/flat.mk
+include eco/eco.mk

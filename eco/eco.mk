@@ -1,0 +1,113 @@
+# ECO of the access-address detector: a bit-error threshold of 0 to 3 in AA_THRESHOLD. The frozen RTL and
+# testbench stay as they are; the ECO design is their copy with eco/rtl.patch and eco/tb.patch applied.
+ECO_BUILD := build/eco
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_TB := $(ECO_BUILD)/tb
+ECO_SIGNOFF := build/h_eco
+
+# the patched partition RTL, for the layout change (RX_RTL of flow/flow.mk takes the same list)
+ECO_RX_RTL = $(sort $(wildcard $(CURDIR)/$(ECO_RTL)/*.v))
+
+# ECO_FROM=HEAD (or another commit) takes the frozen files from git instead of the working tree
+ECO_FROM ?=
+eco_copy = $(if $(ECO_FROM),git archive $(ECO_FROM) $(1) | tar -x -C $(2) --strip-components=$(words $(subst /, ,$(1))),cp -r $(1)/. $(2)/)
+
+.PHONY: eco-force eco-rtl eco-bench eco-cases eco-model-base eco-function eco-help eco-compare-proof eco-compare-proof-selftest eco-xcheck eco-unit
+
+eco-help:
+	@echo "make eco-rtl           patched copies of rtl/ and tb/ in $(ECO_RTL) and $(ECO_TB)"
+	@echo "make eco-bench         every run of the ECO design's testbench (Verilator)"
+	@echo "make eco-cases         stimulus of the threshold runs into tests/cases"
+	@echo "make eco-model-base    the base runs' stimulus again from the changed model, compared with tests/cases"
+	@echo "make eco-function      signoff on the ECO design: lock, design, bench, coverage, mutants"
+	@echo "make eco-xcheck        four-state check of the ECO design after reset (Icarus)"
+	@echo "make eco-unit          demodulator and detector unit testbench with thresholds by frame"
+	@echo "make eco-compare-proof the comparator against a plain bit count, with its self-test"
+
+eco-rtl: $(ECO_RTL)/.patched $(ECO_TB)/.patched
+
+# the copies are made again whenever the source of the frozen files changes
+eco-force:
+
+$(ECO_BUILD)/source: eco-force
+	@mkdir -p $(@D)
+	@echo "$(if $(ECO_FROM),$$(git rev-parse $(ECO_FROM)),working tree)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a patch that no longer applies exactly fails, rather than landing with an offset or fuzz
+$(ECO_RTL)/.patched: $(wildcard rtl/*.v) eco/rtl.patch $(ECO_BUILD)/source
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	$(call eco_copy,rtl,$(ECO_RTL))
+	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/rtl.patch
+	touch $@
+
+$(ECO_TB)/.patched: $(wildcard tb/*.sv tb/*.svh tb/xcheck/*) eco/tb.patch $(ECO_BUILD)/source
+	rm -rf $(ECO_TB)
+	mkdir -p $(ECO_TB)
+	$(call eco_copy,tb,$(ECO_TB))
+	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+eco-bench: eco-rtl
+	THREADS=$(THREADS) BENCH_BUILD=$(ECO_BUILD)/bench bash eco/run_bench.sh
+
+eco-cases:
+	python3 eco/cases.py
+
+# the detector model gained the threshold; at threshold 0 every base case must come out byte for byte the same
+eco-model-base:
+	rm -rf $(ECO_BUILD)/cases_base
+	python3 model/cases.py --output $(ECO_BUILD)/cases_base
+	for name in $$(ls $(ECO_BUILD)/cases_base); do \
+		diff -r -q $(ECO_BUILD)/cases_base/$$name tests/cases/$$name || exit 1; \
+	done
+
+eco-function: eco-rtl
+	signoff run signoff/drx_rx_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF)/function
+
+# the comparator against a plain bit count, for every history, address and threshold (SAT proof in Yosys)
+compare_proof = yosys -q -l $(2) -p "read_verilog $(1) eco/compare_spec.v; hierarchy -top drx_aa_compare_miter; \
+	proc; flatten; opt; sat -prove same 1 -verify"
+
+eco-compare-proof: eco-rtl
+	mkdir -p $(ECO_BUILD)/proof
+	$(call compare_proof,$(ECO_RTL)/drx_aa_compare.v,$(ECO_BUILD)/proof/compare.log)
+	@echo "comparator proved equal to the bit count"
+
+# the proof must fail on a comparator that forms match from the count saturated at 3
+eco-compare-proof-selftest: eco-rtl
+	mkdir -p $(ECO_BUILD)/proof
+	sed 's/assign match = .*/assign match = errors <= threshold;/' $(ECO_RTL)/drx_aa_compare.v > $(ECO_BUILD)/proof/saturated.v
+	grep -q "assign match = errors <= threshold;" $(ECO_BUILD)/proof/saturated.v
+	if $(call compare_proof,$(ECO_BUILD)/proof/saturated.v,$(ECO_BUILD)/proof/saturated.log); then \
+		echo "the proof passed a comparator that matches 4 or more errors at threshold 3"; exit 1; fi
+	@echo "the proof fails on the saturated comparator, as it must"
+
+# four-state check of the ECO top after reset, with AA_THRESHOLD read at once
+eco_top_rtl = $(shell python3 -c "import json; d = json.load(open('eco/drx_rx_eco.json')); \
+	print(' '.join(d['files'] + d['bench']['files'][:-1]))")
+eco_sram = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+eco-xcheck: eco-rtl
+	mkdir -p $(ECO_BUILD)/xcheck
+	iverilog -g2005 -DFUNCTIONAL -s drx_xcheck_tb -o $(ECO_BUILD)/xcheck/xcheck.vvp $(ECO_TB)/xcheck/drx_xcheck_tb.v \
+		$(eco_top_rtl) $(eco_sram)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(eco_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(eco_sram)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(eco_sram)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		tb/cells/sg13g2_cells.v > $(ECO_BUILD)/xcheck/compile.log 2>&1 || { cat $(ECO_BUILD)/xcheck/compile.log; exit 1; }
+	timeout 300 vvp -n $(ECO_BUILD)/xcheck/xcheck.vvp > $(ECO_BUILD)/xcheck/run.log 2>&1; \
+	status=$$?; grep '^XCHECK' $(ECO_BUILD)/xcheck/run.log; \
+	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(ECO_BUILD)/xcheck/run.log && ! grep -q '^XCHECK FAIL\|^XCHECK unknown' $(ECO_BUILD)/xcheck/run.log
+
+# the demodulator and detector unit testbench, patched for thresholds that change by frame and inside a window
+ECO_UNIT := $(ECO_BUILD)/tests/unit/demod
+
+$(ECO_UNIT)/.patched: $(wildcard tests/unit/demod/*) eco/unit.patch $(ECO_BUILD)/source
+	rm -rf $(ECO_UNIT)
+	mkdir -p $(ECO_UNIT)
+	$(call eco_copy,tests/unit/demod,$(ECO_UNIT))
+	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/unit.patch
+	touch $@
+
+eco-unit: eco-rtl $(ECO_UNIT)/.patched
+	sh $(ECO_UNIT)/run.sh
