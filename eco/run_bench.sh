@@ -43,6 +43,7 @@ if [ $? -ne 0 ] || [ ! -x $build/drx_tb ]; then
 fi
 
 # runs in parallel, THREADS at a time; each log is read in the order of the list
+rm -f $build/*.status
 names=()
 while read -r plusargs; do
     [ -z "$plusargs" ] && continue
