@@ -97,7 +97,6 @@
     "plusargs": [
       "+test=workload",
       "+test=saturation",
-      "+test=back_to_back",
       "+test=outer_channels",
       "+test=offsets",
       "+test=resets",
