@@ -53,6 +53,16 @@ Changes after the freeze:
        multiplexer to ``A_ADDR[0]`` of ``u_out_buffer.u_sram_0``
        (7.989 ns), since one register drives the address multiplexers
        of both SRAMs, which stand a millimetre apart.
+   * - ``drx_combiner``
+     - The weighted sum is formed in two registered steps, pairs of
+       copies first. The read loop takes the spare cycle and stands at
+       its limit of 7.
+     - Extraction of ``drx_top_route_04`` after its detailed route:
+       setup -0.80 ns at the slow corner from ``u_combiner.rd_data_in``
+       through the four-copy sum (5.7 ns of logic) and 260 fF of wire to
+       ``u_combiner.hard[2]``; repair on the routed wires reached
+       -0.32 ns, since the copies arrive from partitions up to 4.7 mm
+       apart.
 
 Clocks
 ------
@@ -283,17 +293,18 @@ from each contributing partition at the same word offset. Each copy's
    weight = min(15, max(1, floor((snr + 8) / 16)))
 
 The weighted sum of the copies' soft bits is formed for all 8 soft bits
-of a word in one registered stage, and its sign is the hard bit: a sum
-above 0 gives 1, a sum of 0 or below gives 0. A copy contributes zeros
-past its own length.
+of a word in two registered steps. Copies 0 and 1, and copies 2 and 3,
+are summed in pairs beside their partitions, and the next cycle adds the
+two pair sums. The sign of the sum is the hard bit: a sum above 0 gives
+1, a sum of 0 or below gives 0. A copy contributes zeros past its own
+length.
 
 The number of soft bits combined is 16 + 8L + 24, with L from the
 combined and dewhitened header, clamped to 2,048 and to the longest copy's
 length, so a read never leaves its slot. From the top's ``rd_addr``
-register to the registered weighted sum is 6 cycles (1 out, 3 in the
-partition, 1 back into the top, 1 to weight and sum), one under the limit
-of 7. A repeater stage on the read buses, if the layout ever needs one,
-goes on all four buses so that the copies stay in lockstep. A 2,048-bit
+register to the registered weighted sum is 7 cycles (1 out, 3 in the
+partition, 1 back into the top, 1 to weight and sum each pair, 1 to add
+the pairs), the limit. A 2,048-bit
 packet takes 256 read cycles, so of the 300-cycle budget 44 remain for
 latency, dewhitening, CRC and the record header.
 

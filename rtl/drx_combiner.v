@@ -75,6 +75,7 @@ module drx_combiner (
     integer n;
     integer k;
     integer a;
+    integer p;
 
     reg [2:0] state;
 
@@ -150,13 +151,19 @@ module drx_combiner (
     // weighted sum and hard decision; a copy adds nothing past its own length
     // the nibble mask of each copy is held in a register beside its remaining count, so that the sum starts
     // from a register and not behind the count's compare
-    reg        [7:0]  hard_next;
-    reg        [31:0] soft_mask;
-    reg        [47:0] remaining_next;
-    reg        [31:0] soft_mask_next;
-    reg signed [3:0]  soft_value;
-    reg signed [8:0]  product;
-    reg signed [10:0] sum;
+    // the sum takes two registered steps: copies 0 and 1 and copies 2 and 3 are summed in pairs beside their
+    // partitions, and the pair sums are added and the sign taken a cycle later
+    reg        [7:0]   hard_next;
+    reg        [31:0]  soft_mask;
+    reg        [47:0]  remaining_next;
+    reg        [31:0]  soft_mask_next;
+    reg signed [3:0]   soft_value;
+    reg signed [8:0]   product;
+    reg signed [9:0]   pair;
+    reg        [159:0] pair_next;
+    reg signed [10:0]  sum;
+    reg        [159:0] pair_sum;
+    reg                pair_valid;
 
     always @(*) begin
         for (n = 0; n < 4; n = n + 1) begin
@@ -171,12 +178,16 @@ module drx_combiner (
             end
         end
         for (k = 0; k < 8; k = k + 1) begin
-            sum = 11'sd0;
-            for (n = 0; n < 4; n = n + 1) begin
-                soft_value    = soft_mask[8*n + k] ? rd_data_in[32*n + 4*k +: 4] : 4'd0;
-                product = $signed({1'b0, weight[4*n +: 4]}) * soft_value;
-                sum     = sum + product;
+            for (p = 0; p < 2; p = p + 1) begin
+                pair = 10'sd0;
+                for (n = 2 * p; n < 2 * p + 2; n = n + 1) begin
+                    soft_value = soft_mask[8*n + k] ? rd_data_in[32*n + 4*k +: 4] : 4'd0;
+                    product    = $signed({1'b0, weight[4*n +: 4]}) * soft_value;
+                    pair       = pair + product;
+                end
+                pair_next[10*(8*p + k) +: 10] = pair;
             end
+            sum = $signed(pair_sum[10*k +: 10]) + $signed(pair_sum[10*(8 + k) +: 10]);
             hard_next[k] = sum > 11'sd0;
         end
     end
@@ -186,12 +197,16 @@ module drx_combiner (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pair_valid <= 1'b0;
+            pair_sum   <= 160'd0;
             hard_valid <= 1'b0;
             hard       <= 8'd0;
             remaining  <= 48'd0;
             soft_mask  <= 32'd0;
         end else begin
-            hard_valid <= arrive[4];
+            pair_valid <= arrive[4];
+            pair_sum   <= pair_next;
+            hard_valid <= pair_valid;
             hard       <= hard_next;
             if (setup | arrive[4]) begin
                 remaining <= remaining_next;
