@@ -57,15 +57,6 @@ if {$misses == 0 && $unrouted == 0 && $antennas == 0} {
     exit
 }
 
-# the port nets and the cells on them stay as routed: a hold buffer resized on a port net was routed again into
-# the pin field, where pins stand 0.48 um apart, and left 9 spacing markers against the clock port's wire
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set_dont_touch [get_nets [$net getName]]
-    foreach pin [$net getITerms] { set_dont_touch [get_cells [[$pin getInst] getName]] }
-}
-
 # repair with every placed cell locked
 remove_fillers
 if {$route} {
@@ -80,12 +71,38 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+
+# timing repair leaves the port nets and the cells on them as routed, since the pins stand 0.48 um apart in
+# their field. Diodes may still go on them.
+set port_nets {}
+set port_cells {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend port_nets [$net getName]
+    foreach pin [$net getITerms] {
+        if {![[[$pin getInst] getMaster] isBlock]} { lappend port_cells [[$pin getInst] getName] }
+    }
+}
+set port_cells [lsort -unique $port_cells]
+unset_dont_touch [get_nets $port_nets]
+unset_dont_touch [get_cells $port_cells]
 if {$antennas > 0} { repair_antennas -ratio_margin 10 }
+
+# the placement estimate, then the extraction over it, so that the nets that repair makes or changes get wires
+# of their own length. On the extraction alone the resizer read them as wire-load models (EST-0027), and a
+# round's new buffers left A_DIN of an SRAM at a slew of 1.07 ns once routed.
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner $spefs/$corner.spef }
+set_dont_touch [get_nets $port_nets]
+set_dont_touch [get_cells $port_cells]
 if {"slow" in $corners} {
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 if {"fast" in $corners} { repair_timing -hold -hold_margin $hold_margin }
+unset_dont_touch [get_nets $port_nets]
+unset_dont_touch [get_cells $port_cells]
 
 # new and resized cells are legalized in the free sites
 set changed {}
@@ -122,16 +139,7 @@ global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
 
-# antennas of the new wires
-for {set round 1} {$round <= 2} {incr round} {
-    set violations [check_antennas]
-    if {![string is integer -strict $violations]} { error "fix: check_antennas gave '$violations'" }
-    puts "fix: antenna round $round: $violations nets"
-    if {$violations == 0} break
-    repair_antennas -ratio_margin 10
-    check_placement -verbose
-    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
-}
+# antennas of the new wires are left to the next round, which finds them with the rest and routes once
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

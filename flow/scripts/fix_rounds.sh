@@ -9,7 +9,7 @@ session() {
     openroad -no_init -exit -threads "$NUM_CORES" "$FLOW_DIR/scripts/$1.tcl" 2>&1 | tee "$log/$2.log"
 }
 
-for round in $(seq 1 "$rounds"); do
+for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
     output=5_4_fix_$round
     parasitics=$BUILD_DIR/reports/$output/parasitics
     rm -rf "$BUILD_DIR/reports/$output"

@@ -117,12 +117,13 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# the top repairs on its global routes, so that it reaches detailed routing once, with timing nearly met. In
-# run drx_top_route_03 the estimate here (-2.45 ns) was within 0.12 ns of the first extraction (-2.33 ns).
+# the top repairs on its global routes, so that it reaches detailed routing once, with timing nearly met. The
+# setup margin is the drift to sign-off's extraction after the detailed route: +0.05 ns here read -0.80 ns
+# there (run drx_top_route_04).
 if {$level eq "drx_top"} {
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    repair_timing -setup -setup_margin 0.85 -repair_tns 100
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
     estimate_parasitics -global_routing
