@@ -343,16 +343,17 @@ def threshold_table(attempt):
     case.sent.append(early)
     case.intended.append((early.channel, 2))
 
-    # receivers 2 and 3 hear address 0 with 2 of the 3 bits that tell it from entry 3 inverted
+    # Receivers 0 and 1 hear address 0 with 2 of the 3 bits that tell it from entry 3 inverted, so that the
+    # partition under test picks the higher index for its fewer errors.
     clean = case.packet(0, 5, 4, 60e-6)
     near = gfsk.Packet(clean.access_address ^ (1 << CLOSE_BITS[0]) ^ (1 << CLOSE_BITS[1]), clean.header, clean.payload,
                        clean.crc_init, clean.channel_index, clean.channel, clean.start_s)
     near.configured = case.table[3]
-    case.send(clean, receivers=(0, 1))
-    case.send(near, receivers=(2, 3), delays=[0.0, 0.0, 4.5e-6, 4.5e-6])
+    case.send(near, receivers=(0, 1))
+    case.send(clean, receivers=(2, 3), delays=[0.0, 0.0, 4.5e-6, 4.5e-6])
     case.sent += [clean, near]
-    case.expect(clean, (0, 1))
-    case.expect(near, (2, 3), combined=True)
+    case.expect(near, (0, 1), combined=True)
+    case.expect(clean, (2, 3))
 
     # at threshold 0 the same three arrive whole, and the near copies are not detected
     start = 160e-6
@@ -365,10 +366,10 @@ def threshold_table(attempt):
     clean = case.packet(0, 5, 4, start + 60e-6)
     near = gfsk.Packet(clean.access_address ^ (1 << CLOSE_BITS[0]) ^ (1 << CLOSE_BITS[1]), clean.header, clean.payload,
                        clean.crc_init, clean.channel_index, clean.channel, clean.start_s)
-    case.send(clean, receivers=(0, 1))
-    case.send(near, receivers=(2, 3), delays=[0.0, 0.0, 4.5e-6, 4.5e-6])
+    case.send(near, receivers=(0, 1))
+    case.send(clean, receivers=(2, 3), delays=[0.0, 0.0, 4.5e-6, 4.5e-6])
     case.sent += [clean, near]
-    case.expect(clean, (0, 1))
+    case.expect(clean, (2, 3))
 
     # the capture opened 20 symbols early reads 504 soft bits
     case.duration_s = max(case.duration_s, 640e-6)

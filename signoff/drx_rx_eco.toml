@@ -9,6 +9,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the shift enable low"
+
 # Runs that test the top's matcher, weights and output buffer more than the partition, and two base
 # runs at threshold 3, beside the design file's eleven. The top's RTL is listed again, since an extra
 # bench takes only the design's files.
