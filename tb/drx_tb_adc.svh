@@ -81,6 +81,13 @@ function automatic real play_length_ns();
     return sample_count * 62.6;
 endfunction
 
+// every sample clock follows clk 1 ns late, for a functional-mode run on one clock
+bit adc_follow = 1'b0;
+
+always @(clk)
+    if (adc_follow)
+        adc_clk <= #(1.0) {4{clk}};
+
 // one process per receiver: edge n of the sample clock captures sample n
 task automatic adc_drive(int r);
     real edge_ns;
@@ -95,7 +102,8 @@ task automatic adc_drive(int r);
     adc_q[r] = '0;
     forever begin
         #(edge_ns - $realtime);
-        adc_clk[r] = !adc_stopped;
+        if (!adc_follow)
+            adc_clk[r] = !adc_stopped;
         if (index >= 0 && index < sample_count)
             played[r] = index + 1;
         #(5.0);
@@ -109,7 +117,8 @@ task automatic adc_drive(int r);
             adc_q[r] = word[9:0];
         end
         #(period / 2.0 - 5.0);
-        adc_clk[r] = 1'b0;
+        if (!adc_follow)
+            adc_clk[r] = 1'b0;
         if (adc_from_core)
             period = adc_core_ratio * core_period;
         else

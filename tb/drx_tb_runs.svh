@@ -4,6 +4,8 @@ localparam int RESET_AXIL = 1;
 localparam int RESET_PLANNED = 2;
 
 // resets at their minimum lengths
+longint release_edge = 0;
+
 task automatic core_edge();
     @(posedge clk);
     #(2.3);
@@ -542,6 +544,12 @@ endtask
 // With test_mode at 1 and scan_en at 0 every clock is clk, so the host bus runs on
 // clk and the sample FIFOs fill on clk even with the sample clocks stopped.
 task automatic run_test_mode();
+    logic [7:0] test_mode_snr;
+    logic [31:0] test_mode_stamp;
+    logic [7:0] replay_snr;
+    int spacing;
+    int aa_start;
+    logic [31:0] status [4];
     longint core_start;
     longint axil_start;
     logic [31:0] first_count [4];
@@ -561,6 +569,7 @@ task automatic run_test_mode();
     adc_rst_n = 4'hF;
     core_edge();
     rst_n = 1'b1;
+    release_edge = core_edges;
     axil_step();
     s_axil_aresetn = 1'b1;
 
@@ -603,19 +612,163 @@ task automatic run_test_mode();
     // Every receiver gets receiver 0's samples, and the identical partitions,
     // all on clk and out of reset in one cycle, must then report one SNR.
     configure();
-    for (int index = 0; index < sample_count; index++) begin
-        for (int r = 0; r < 4; r++) begin
-            adc_i[r] = samples[index][19:10];
-            adc_q[r] = samples[index][9:0];
-            drive_ns[r * SAMPLES_MAX + index] = $realtime;
-        end
-        repeat (7)
-            core_edge();
-    end
+    wait_core_edge(release_edge + PLAY_AFTER_RELEASE);
+    play_held(replay_first(), replay_last(), '{0, 0, 0, 0});
     wait_records(100000.0);
+    test_mode_stamp = last_record[1];
     if (last_record.size() > 2 && (last_record[2][15:8] !== last_record[2][7:0] || last_record[2][23:16] !== last_record[2][7:0]
                                    || last_record[2][31:24] !== last_record[2][7:0]))
         fail($sformatf("test mode: identical samples gave SNR bytes %08x", last_record[2]));
+    test_mode_snr = last_record[2][7:0];
+
+    // Receiver r hears the packet and leaves its ADC reset r x 113 cycles after receiver 0, so its descriptor
+    // follows by exactly that much. With HOLD_TIME at 7 a group closes in the cycle after its count reaches
+    // 112, so each copy reaches the matcher in the closing cycle of the previous copy's group and must open
+    // a group of its own (at 112 cycles it joins). Receivers 1 and 3 leave their reset a frame later still,
+    // so their FIFOs hold each sample 4 entries away from receivers 0 and 2, on the same frame grid. The
+    // four replays meet twelve of the sixteen group table entries in their closing cycle.
+    watchdog_ns = $realtime + 1000000.0;
+    axil_write(HOLD_TIME, 32'd7);
+    spacing = 16 * 7 + 1;
+    for (int replay = 0; replay < 4; replay++) begin
+        release_receivers('{0, spacing + 28, 2 * spacing, 3 * spacing + 28});
+        replay_copies = '{4'b0001, 4'b0010, 4'b0100, 4'b1000};
+        play_held(replay_first(), replay_last(), '{0, spacing, 2 * spacing, 3 * spacing});
+        wait_replay();
+        if (replay == 0)
+            replay_snr = seen_word2[seen_word2.size() - 4][7:0];
+        for (int k = 0; k < 4; k++)
+            if (seen_word2[seen_word2.size() - 4 + k] !== ({4{replay_snr}} & (32'hFF << (8 * k))))
+                fail($sformatf("test mode replay %0d: SNR bytes %08x from receiver %0d alone, expected %02x", replay,
+                               seen_word2[seen_word2.size() - 4 + k], k, replay_snr));
+    end
+
+    // A receive clear leaves nothing of the samples before it. Each receiver hears the packet a different
+    // number of samples late until every ADC reset falls for 4 cycles inside the access address, and the
+    // same samples from there on, so the four partitions must then agree. The clear comes at four places a
+    // frame apart, where the symbols that the demodulator gives as 0 after a clear carry address bits.
+    aa_start = int'(expect_words[expect_base[0] + 2]);
+    for (int shift = 20; shift < 36; shift += 4) begin
+        release_receivers('{0, 0, 0, 0});
+        play_held(aa_start + shift - 64, aa_start + shift, '{0, 7 * 3, 7 * 6, 7 * 9});
+        play_held(aa_start + shift, aa_start + 36 * 16, '{0, 0, 0, 0}, aa_start + shift);
+        for (int n = 0; n < 4; n++) begin
+            axil_read(window(n, RX_STATUS), status[n]);
+            if (status[n][15:0] !== status[0][15:0])
+                fail($sformatf("test mode: after a receive clear %0d samples into the address, partition %0d RX_STATUS %08x and partition 0 %08x",
+                               shift, n, status[n], status[0]));
+        end
+    end
+    release_receivers('{0, 0, 0, 0});
+    axil_write(HOLD_TIME, 32'h0C0);
+
+    // The same playback in functional mode, every sample clock on clk and the resets through their
+    // synchronizers: the top's time base and each partition start two cycles after the release, so the
+    // timestamp must equal the one that test mode gave, to the cycle.
+    core_edge();
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    adc_rst_n = 4'h0;
+    #(200.0);
+    test_mode = 1'b0;
+    adc_follow = 1'b1;
+    #(200.0);
+    adc_rst_n = 4'hF;
+    core_edge();
+    rst_n = 1'b1;
+    release_edge = core_edges;
+    axil_step();
+    s_axil_aresetn = 1'b1;
+    configure();
+    wait_core_edge(release_edge + PLAY_AFTER_RELEASE);
+    replay_copies = '{4'b1111};
+    play_held(replay_first(), replay_last(), '{0, 0, 0, 0});
+    wait_replay();
+    if (last_record[1] !== test_mode_stamp || last_record[2] !== {4{test_mode_snr}})
+        fail($sformatf("functional mode on clk: timestamp %0d and SNR bytes %08x, test mode gave %0d and %08x", last_record[1],
+                       last_record[2], test_mode_stamp, {4{test_mode_snr}}));
+    adc_follow = 1'b0;
+endtask
+
+// configuration ends well inside this many cycles after a release, in either mode
+localparam int PLAY_AFTER_RELEASE = 4000;
+
+task automatic wait_core_edge(longint target);
+    if (core_edges > target)
+        fail($sformatf("cycle %0d after the release passed before the playback", target - release_edge));
+    while (core_edges < target)
+        core_edge();
+endtask
+
+// test mode: receiver 0's samples from first to last, each held for 7 cycles, reach receiver r delay[r] cycles later
+task automatic play_held(int first, int last, int delay [4], int clear_index = -1);
+    int longest;
+    int position;
+    int index;
+    logic [19:0] word;
+    longest = 0;
+    for (int r = 0; r < 4; r++)
+        if (delay[r] > longest)
+            longest = delay[r];
+    for (int cycle = 0; cycle < 7 * (last - first) + longest; cycle++) begin
+        for (int r = 0; r < 4; r++) begin
+            position = cycle - delay[r];
+            if (position < 0 || position % 7 != 0)
+                continue;
+            index = first + position / 7;
+            word = (index < last && index < sample_count) ? samples[index] : 20'd0;
+            adc_i[r] = word[19:10];
+            adc_q[r] = word[9:0];
+            if (index < last && index < sample_count)
+                drive_ns[r * SAMPLES_MAX + index] = $realtime;
+        end
+        if (cycle == 7 * (clear_index - first))
+            adc_rst_n = 4'h0;
+        if (cycle == 7 * (clear_index - first) + 4)
+            adc_rst_n = 4'hF;
+        core_edge();
+    end
+endtask
+
+// test mode: every ADC reset falls for 4 cycles, receiver r leaves it leave[r] cycles after receiver 0,
+// and the samples stay 0 until 300 cycles after the last release
+task automatic release_receivers(int leave [4]);
+    int last;
+    last = 0;
+    for (int r = 0; r < 4; r++) begin
+        adc_i[r] = '0;
+        adc_q[r] = '0;
+        if (leave[r] > last)
+            last = leave[r];
+    end
+    adc_rst_n = 4'h0;
+    repeat (4)
+        core_edge();
+    for (int cycle = 0; cycle < last + 300; cycle++) begin
+        for (int r = 0; r < 4; r++)
+            if (cycle == leave[r])
+                adc_rst_n[r] = 1'b1;
+        core_edge();
+    end
+endtask
+
+// the replayed stretch: from the preamble to a few symbols past the packet's last bit
+function automatic int replay_first();
+    return int'(expect_words[expect_base[0] + 2]) - 12 * 16;
+endfunction
+
+function automatic int replay_last();
+    return int'(expect_words[expect_base[0] + 2]) + (32 + int'(expected_word(0, 0)[11:0]) + 6) * 16;
+endfunction
+
+task automatic wait_replay();
+    real limit;
+    limit = $realtime + 50000.0;
+    while (replay_copies.size() > 0 && $realtime < limit)
+        #(1000.0);
+    if (replay_copies.size() > 0)
+        fail($sformatf("test mode replay: %0d records missing", replay_copies.size()));
+    replay_copies.delete();
 endtask
 
 // resets in traffic, in forwarded accesses and in every cycle of a transfer

@@ -122,13 +122,19 @@ function automatic logic [31:0] key_of(logic [31:0] word0);
     return word0 & 32'h001F_FFFF;
 endfunction
 
+// a replay in test mode expects its packet again, in records whose copies it lists here
+logic [3:0] replay_copies [$];
+
 function automatic void check_record(logic [31:0] got [$]);
     int k;
     logic [31:0] word0;
+    logic [31:0] head;
     int best;
     string where;
 
     records_seen++;
+    if (replay_copies.size() > 0)
+        next_expected = 0;
     word0 = got[0];
     seen_word0.push_back(got[0]);
     seen_word2.push_back(got[2]);
@@ -149,16 +155,18 @@ function automatic void check_record(logic [31:0] got [$]);
     k = next_expected;
     next_expected++;
     where = $sformatf("record %0d (expected %0d)", records_seen, k);
+    head = expected_word(k, 0);
+    if (replay_copies.size() > 0)
+        head[20:17] = replay_copies.pop_front();
 
     if (got.size() != expected_length(k)) begin
         fail($sformatf("%s has %0d words, expected %0d: got %s, expected %s", where, got.size(), expected_length(k),
-                       describe(word0), describe(expected_word(k, 0))));
+                       describe(word0), describe(head)));
         return;
     end
 
-    if (word0 !== expected_word(k, 0))
-        fail($sformatf("%s word 0 %08x: %s; expected %08x: %s", where, word0, describe(word0),
-                       expected_word(k, 0), describe(expected_word(k, 0))));
+    if (word0 !== head)
+        fail($sformatf("%s word 0 %08x: %s; expected %08x: %s", where, word0, describe(word0), head, describe(head)));
 
     // timestamp within one symbol of the first access-address sample of a contributing copy
     if (got[1][31:20] != 0)
@@ -173,9 +181,9 @@ function automatic void check_record(logic [31:0] got [$]);
     for (int n = 0; n < 4; n++) begin
         logic [7:0] snr;
         snr = got[2][8 * n +: 8];
-        if (expected_word(k, 0)[17 + n] && snr == 0)
+        if (head[17 + n] && snr == 0)
             fail($sformatf("%s SNR of contributing partition %0d is 0", where, n));
-        else if (!expected_word(k, 0)[17 + n] && snr != 0)
+        else if (!head[17 + n] && snr != 0)
             fail($sformatf("%s SNR of absent partition %0d is %0d", where, n, snr));
     end
 
