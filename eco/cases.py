@@ -69,6 +69,20 @@ def early_open_chance(sent, table_entry, threshold):
     return found
 
 
+def table_report(table):
+    """Lines for each pair of addresses that reaches an early open at threshold 1 to 3 with a chance over 1e-6."""
+    lines = []
+    for threshold_value in (1, 2, 3):
+        for sent in table:
+            for entry in table:
+                for shift, known, unknown, chance in early_open_chance(sent, entry, threshold_value):
+                    if chance > 1e-6:
+                        lines.append("threshold %d: 0x%08X sent, 0x%08X enabled, %d symbols early, %d known and %d "
+                                     "unknown bits, chance %.2e" % (threshold_value, sent, entry, shift, known,
+                                                                    unknown, chance))
+    return lines
+
+
 def segment_start(case, r, n):
     """The first sample kept by receiver r's chain that posts at sample n."""
     starts = [case.edge_before(r, case.release_s) + 3] + case.restarts[r]
@@ -320,22 +334,22 @@ def threshold_resets(attempt):
 
 
 def threshold_table(attempt):
-    """Address tables at threshold 3: an address that opens early on its own history, a table pair that opens
-    20 symbols early on a known prefix, and two addresses 3 bits apart."""
+    """Address tables at threshold 3: two addresses 3 bits apart, an address that opens early on its own
+    history, and the testbench table's pair that opens 20 symbols early on a known prefix."""
     case = ThresholdCase("threshold_table", 23 + 100 * attempt, predict=True)
-    case.table = [cases.ACCESS_ADDRESSES[0], cases.ACCESS_ADDRESSES[1], SELF_SHIFTED,
-                  cases.ACCESS_ADDRESSES[0] ^ sum(1 << b for b in CLOSE_BITS)]
+    case.table = [cases.ACCESS_ADDRESSES[0], cases.ACCESS_ADDRESSES[0] ^ sum(1 << b for b in CLOSE_BITS), SELF_SHIFTED,
+                  cases.ACCESS_ADDRESSES[1]]
     case.set_thresholds(8e-6, [3, 3, 3, 3])
 
-    # Address 0 after 12 air bits that agree with entry 1 where its history 20 symbols early is unknown. The
+    # Address 0 after 12 air bits that agree with entry 3 where its history 20 symbols early is unknown. The
     # early capture's length comes from address bits, so only the channel's whitening can keep it short.
-    prefix = address_bits(case.table[1])[:12]
+    prefix = address_bits(case.table[3])[:12]
     channel = min(range(8), key=lambda c: early_length(gfsk.Packet(case.table[0], 0, [], cases.CRC_INITS[0],
                                                                    cases.CHANNEL_INDICES[c], c, 0.0), 20))
     shifted = PrefixedPacket(prefix, case.packet(0, channel, 4, 40e-6))
     case.send(shifted)
     case.sent.append(shifted)
-    case.intended = [(channel, 1)]
+    case.intended = [(channel, 3)]
 
     # entry 2 reaches its own history 2 symbols early; the capture opens there and reads a short length
     early = short_early_packet(case, 2, [c for c in range(8) if c not in (channel, 5)], 20e-6, 2)
@@ -343,12 +357,12 @@ def threshold_table(attempt):
     case.sent.append(early)
     case.intended.append((early.channel, 2))
 
-    # Receivers 0 and 1 hear address 0 with 2 of the 3 bits that tell it from entry 3 inverted, so that the
+    # Receivers 0 and 1 hear address 0 with 2 of the 3 bits that tell it from entry 1 inverted, so that the
     # partition under test picks the higher index for its fewer errors.
     clean = case.packet(0, 5, 4, 60e-6)
     near = gfsk.Packet(clean.access_address ^ (1 << CLOSE_BITS[0]) ^ (1 << CLOSE_BITS[1]), clean.header, clean.payload,
                        clean.crc_init, clean.channel_index, clean.channel, clean.start_s)
-    near.configured = case.table[3]
+    near.configured = case.table[1]
     case.send(near, receivers=(0, 1))
     case.send(clean, receivers=(2, 3), delays=[0.0, 0.0, 4.5e-6, 4.5e-6])
     case.sent += [clean, near]
@@ -450,6 +464,9 @@ def main():
     if names[:1] == ["--output"]:
         cases.OUTPUT = names[1]
         names = names[2:]
+    if names == ["table"]:
+        print("\n".join(table_report(cases.ACCESS_ADDRESSES)) or "no early open within reach")
+        return
     for builder in BUILDERS:
         if names and builder_name(builder) not in names:
             continue
