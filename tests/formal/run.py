@@ -1,0 +1,351 @@
+"""Proves mutants of the RTL equivalent, and checks that each proof fails on a design that it must reject.
+
+Usage: python3 tests/formal/run.py [--build DIR] [NAME ...]   (every proof and self-test when none is named)
+"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+HERE = os.path.join(ROOT, "tests", "formal")
+RTL = os.path.join(ROOT, "rtl")
+
+
+def edited(name, edits):
+    """An RTL file with each (old, new) edit applied; every old text must occur exactly once."""
+    text = open(os.path.join(RTL, name)).read()
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise SystemExit("%s: expected one occurrence of %r" % (name, old.splitlines()[0]))
+        text = text.replace(old, new)
+    return text
+
+
+def appended(name, block_files):
+    """An RTL file with the assertions of block_files placed before its last endmodule."""
+    text = open(os.path.join(RTL, name)).read()
+    block = "".join(open(os.path.join(HERE, block_file)).read() + "\n" for block_file in block_files)
+    end = text.rindex("endmodule")
+    return text[:end] + block + text[end:]
+
+
+# the start of the dewhitening stuck at 0 as the condition of byte_out's update
+DEWHITEN_MUTANT = [
+    ("module drx_dewhiten_crc (", "module drx_dewhiten_crc_mutant ("),
+    ("""            if (start) begin
+                whitening <= {1'b1, channel_index};
+            end else if (byte_valid) begin
+                whitening <= whiten_next[14:8];
+                byte_out  <= byte_in ^ whiten_next[7:0];
+            end
+""", """            if (start) begin
+                whitening <= {1'b1, channel_index};
+            end else if (byte_valid) begin
+                whitening <= whiten_next[14:8];
+            end
+            if (byte_valid) begin
+                byte_out  <= byte_in ^ whiten_next[7:0];
+            end
+"""),
+]
+
+# the record ends with its first byte, so the next group can be set up while bytes are still kept
+EARLY_END = [
+    ("""                    if (out_valid && last_byte) begin
+                        state <= HEAD0;
+                    end""", """                    if (out_valid) begin
+                        state <= HEAD0;
+                    end"""),
+]
+
+DRAIN_SBY = """[options]
+mode {mode}
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -DFUNCTIONAL drx_dewhiten_crc.v
+read_verilog -formal drx_combiner_check.v
+prep -top drx_combiner
+flatten
+cutpoint w:u_dewhiten_crc.byte_out w:u_dewhiten_crc.crc w:hard w:rd_data_in w:pair_sum w:write_data w:pack
+async2sync
+setundef -zero -init
+setundef -zero
+
+[files]
+drx_dewhiten_crc.v
+drx_combiner_check.v
+"""
+
+EQUIV_YS = """read_verilog -DSTART_GUARD={guard} drx_dewhiten_crc.v drx_dewhiten_crc_mutant.v dewhiten_wrap.v
+proc
+flatten
+opt_clean
+async2sync
+equiv_make dewhiten_gold dewhiten_gate equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status -assert
+"""
+
+
+def run_sby(directory, text):
+    with open(os.path.join(directory, "proof.sby"), "w") as out:
+        out.write(text)
+    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=directory, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, timeout=3600)
+    with open(os.path.join(directory, "sby.log"), "w") as out:
+        out.write(result.stdout)
+    return "PASS" if re.search(r"DONE \(PASS", result.stdout) else "FAIL"
+
+
+def run_yosys(directory, text):
+    with open(os.path.join(directory, "proof.ys"), "w") as out:
+        out.write(text)
+    result = subprocess.run(["yosys", "-q", "-l", "yosys.log", "proof.ys"], cwd=directory, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, timeout=3600)
+    return "PASS" if result.returncode == 0 else "FAIL"
+
+
+def combiner_drain(directory, combiner_edits, blocks, mode, depth):
+    with open(os.path.join(directory, "drx_dewhiten_crc.v"), "w") as out:
+        out.write(edited("drx_dewhiten_crc.v", []))
+    text = appended("drx_combiner.v", blocks)
+    for old, new in combiner_edits:
+        if text.count(old) != 1:
+            raise SystemExit("drx_combiner.v: expected one occurrence of %r" % old.splitlines()[0])
+        text = text.replace(old, new)
+    with open(os.path.join(directory, "drx_combiner_check.v"), "w") as out:
+        out.write(text)
+    return run_sby(directory, DRAIN_SBY.format(mode=mode, depth=depth))
+
+
+def dewhiten_equiv(directory, guard):
+    with open(os.path.join(directory, "drx_dewhiten_crc.v"), "w") as out:
+        out.write(edited("drx_dewhiten_crc.v", []))
+    with open(os.path.join(directory, "drx_dewhiten_crc_mutant.v"), "w") as out:
+        out.write(edited("drx_dewhiten_crc.v", DEWHITEN_MUTANT))
+    shutil.copy(os.path.join(HERE, "dewhiten_wrap.v"), directory)
+    return run_yosys(directory, EQUIV_YS.format(guard=guard))
+
+# slot 3's square total loses its reset
+SQUARE_MUTANT = [
+    ("module drx_capture #(", "module drx_capture_mutant #("),
+    ("""                    sum          <= 14'd0;
+                    square_total <= 17'd0;
+                end else begin
+                    count        <= count_next;
+                    length       <= length_next;
+                    pack         <= word[27:0];
+                    sum          <= sum_next;
+                    square_total <= square_next;
+                end
+            end
+""", """                    sum          <= 14'd0;
+                end else begin
+                    count        <= count_next;
+                    length       <= length_next;
+                    pack         <= word[27:0];
+                    sum          <= sum_next;
+                end
+            end
+
+            if (k == 3) begin : unreset
+                always @(posedge stats_clock)
+                    square_total <= square_next;
+            end else begin : reset
+                always @(posedge stats_clock or negedge rst_n) begin
+                    if (!rst_n)
+                        square_total <= 17'd0;
+                    else
+                        square_total <= square_next;
+                end
+            end
+"""),
+]
+
+# as above, and the first soft bit of a packet adds to the slot's old total
+SQUARE_STALE = SQUARE_MUTANT + [
+    ("assign square_base = fresh ? 17'd0 : read_square;", "assign square_base = read_square;"),
+]
+
+# a slot-in-use bit inverted, which the miter must see at once
+SLOTS_INVERTED = SQUARE_MUTANT + [
+    ("assign slots_in_use = slot_busy;", "assign slots_in_use = slot_busy ^ 8'h08;"),
+]
+
+CAPTURE_SBY = """[options]
+mode prove
+depth 3
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog exposed.v
+read_verilog -formal miter.sv
+prep -top miter
+async2sync
+setundef -zero -init
+setundef -zero
+
+[files]
+exposed.v
+miter.sv
+"""
+
+
+def ungate(design):
+    """Every flop clocked through a kit clock gate becomes a flop with an enable on the gate's own clock."""
+    enabled = {"$dff": "$dffe", "$adff": "$adffe"}
+    for module in design["modules"].values():
+        cells = module.get("cells", {})
+        gates = {cell["connections"]["GCLK"][0]: (name, cell) for name, cell in cells.items()
+                 if cell["type"] == "sg13g2_slgcp_1"}
+        if not gates:
+            continue
+        next_bit = 2 + max(b for net in module["netnames"].values() for b in net["bits"] if isinstance(b, int))
+        for name, cell in list(cells.items()):
+            if cell["type"] not in enabled or cell["connections"]["CLK"][0] not in gates:
+                continue
+            gate = gates[cell["connections"]["CLK"][0]][1]
+            cells[name + "$enable"] = {
+                "hide_name": 1, "type": "$or",
+                "parameters": {"A_SIGNED": "0", "B_SIGNED": "0", "A_WIDTH": "1", "B_WIDTH": "1", "Y_WIDTH": "1"},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": gate["connections"]["GATE"], "B": gate["connections"]["SCE"], "Y": [next_bit]},
+            }
+            cell["type"] = enabled[cell["type"]]
+            cell["parameters"]["EN_POLARITY"] = "1"
+            cell["connections"]["CLK"] = gate["connections"]["CLK"]
+            cell["connections"]["EN"] = [next_bit]
+            cell["port_directions"]["EN"] = "input"
+            next_bit += 1
+        for name, _ in gates.values():
+            del cells[name]
+    return design
+
+
+def capture_miter(ports):
+    """Both captures side by side: every output and register equal, slot 3's square total once written."""
+    inputs = [p for p in ports if ports[p]["direction"] == "input"]
+    outputs = [p for p in ports if ports[p]["direction"] == "output"]
+
+    def width(p):
+        return "" if len(ports[p]["bits"]) == 1 else "[%d:0] " % (len(ports[p]["bits"]) - 1)
+
+    def local(p):
+        return re.sub(r"[\[\].]", "_", p)
+
+    def port(p):
+        return p if re.fullmatch(r"\w+", p) else "\\%s " % p
+
+    lines = ["module miter ("]
+    lines.append(",\n".join("    input wire %s%s" % (width(p), p) for p in inputs))
+    lines.append(");")
+    for p in outputs:
+        lines.append("    wire %sgold_%s, gate_%s;" % (width(p), local(p), local(p)))
+    for tag, module in (("gold", "drx_capture"), ("gate", "drx_capture_mutant")):
+        connections = [".%s(%s)" % (port(p), p) for p in inputs]
+        connections += [".%s(%s_%s)" % (port(p), tag, local(p)) for p in outputs]
+        lines.append("    %s %s (\n        %s);" % (module, tag, ",\n        ".join(connections)))
+    lines.append("""
+    // slot 3's square total written since the last reset
+    reg written;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            written <= 1'b0;
+        else if (gold_update_hit && gold_update_slot == 3'd3)
+            written <= 1'b1;
+
+    integer k;
+
+    always @* begin
+        assume (!scan_en);""")
+    for p in outputs:
+        if p == "slot[3].square_total":
+            lines.append("        assert (!written || gold_%s == gate_%s);" % (local(p), local(p)))
+        else:
+            lines.append("        assert (gold_%s == gate_%s);" % (local(p), local(p)))
+    lines.append("""
+        // until it is written, slot 3 is fresh wherever it is read
+        assert (written || !gold_slot_done[3]);
+        assert (written || !(gold_update_hit && gold_update_slot == 3'd3) || gold_slot_fresh[3]);
+        for (k = 0; k < 8; k = k + 1)
+            assert (written || !(gold_open_mask[k] && gold_map_slot[3*k +: 3] == 3'd3) || gold_slot_fresh[3]);
+    end
+
+endmodule""")
+    return "\n".join(lines) + "\n"
+
+
+def capture_square(directory, mutant_edits):
+    for name in ("drx_clock_gate.v", "drx_snr.v", "drx_capture.v"):
+        with open(os.path.join(directory, name), "w") as out:
+            out.write(edited(name, []))
+    with open(os.path.join(directory, "drx_capture_mutant.v"), "w") as out:
+        out.write(edited("drx_capture.v", mutant_edits))
+    shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    subprocess.run(["yosys", "-q", "-l", "read.log", "-p",
+                    "read_verilog -DFUNCTIONAL kit_gate.v drx_clock_gate.v drx_snr.v drx_capture.v drx_capture_mutant.v; "
+                    "hierarchy; proc; flatten; opt_clean; delete drx_snr drx_clock_gate; write_json flat.json"],
+                   cwd=directory, check=True)
+    design = ungate(json.load(open(os.path.join(directory, "flat.json"))))
+    json.dump(design, open(os.path.join(directory, "ungated.json"), "w"))
+    subprocess.run(["yosys", "-q", "-l", "expose.log", "-p",
+                    "read_json ungated.json; hierarchy; expose -dff drx_capture drx_capture_mutant; opt_clean; "
+                    "write_json exposed.json; write_verilog -noattr exposed.v"],
+                   cwd=directory, check=True)
+    ports = json.load(open(os.path.join(directory, "exposed.json")))["modules"]["drx_capture"]["ports"]
+    with open(os.path.join(directory, "miter.sv"), "w") as out:
+        out.write(capture_miter(ports))
+    return run_sby(directory, CAPTURE_SBY)
+
+
+
+# name: (step, expected result)
+PROOFS = {
+    "capture_square": (lambda d: capture_square(d, SQUARE_MUTANT), "PASS"),
+    "combiner_drain": (lambda d: combiner_drain(d, [], ["combiner_setup.sv", "combiner_drain.sv"], "prove", 16), "PASS"),
+    "dewhiten_equiv": (lambda d: dewhiten_equiv(d, "~byte_valid"), "PASS"),
+    "combiner_drain_early_end": (lambda d: combiner_drain(d, EARLY_END, ["combiner_setup.sv"], "bmc", 32), "FAIL"),
+    "dewhiten_equiv_unguarded": (lambda d: dewhiten_equiv(d, "1'b1"), "FAIL"),
+    "capture_square_stale": (lambda d: capture_square(d, SQUARE_STALE), "FAIL"),
+    "capture_slots_inverted": (lambda d: capture_square(d, SLOTS_INVERTED), "FAIL"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "formal"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    names = args.names or list(PROOFS)
+    passed = 0
+    failed = 0
+    for name in names:
+        step, expected = PROOFS[name]
+        directory = os.path.join(args.build, name)
+        shutil.rmtree(directory, ignore_errors=True)
+        os.makedirs(directory)
+        result = step(directory)
+        good = result == expected
+        passed += good
+        failed += not good
+        print("%-30s %s (expected %s)%s" % (name, result, expected, "" if good else "  <-- wrong"))
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
