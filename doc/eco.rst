@@ -1,11 +1,12 @@
-Access-address bit-error ECO
-============================
+Latten-DRX access-address bit-error ECO
+=======================================
 
-The ECO design lets the access-address detector accept up to 3 bit errors
-in the 32-bit address. The threshold is written through the partition's
-existing configuration bus, at the register address that the base design
-reserves. Everything else, including the outline, pins and macros of both
-levels, stays as in the frozen design.
+The ECO design lets the access-address detector of each receive partition
+accept up to 3 bit errors in the 32-bit address. The number of errors is
+written through the partition's existing configuration bus, at the
+register address that the base design reserves. The top forwards that
+address unchanged, so it needs no change. The outline, pins and macros of
+both levels stay as in the frozen design.
 
 Register
 --------
@@ -22,47 +23,522 @@ Register
      - ``AA_THRESHOLD``
      - RW
      - 0
-     - bits 1:0: number of bit errors (0 to 3) that a match may have; bits 31:2 read 0
+     - bits 1:0: number of bit errors (0 to 3) that a match may have; bits 31:2 read 0 and are ignored on write
 
-With the reset value 0 the ECO design behaves exactly as the base design,
-which needs all 32 bits equal.
+With the reset value 0 the ECO design behaves as the base design, which
+needs all 32 bits equal. The register takes the partition's synchronized
+core reset, so it is 0 after ``rst_n``. An ADC reset and the AXI4-Lite
+reset leave it as it is. The base design answers a read of 0x40 with 0
+after any write, so reading back a 3 after writing one tells the designs
+apart (``RX_ID`` is the same in both). Each partition has its own
+register, and partitions holding different values are legal.
 
 Detection
 ---------
 
-The comparator ``drx_aa_compare`` counts the bits in which the history
-differs from the configured address. It reports a match when that count
-is at most the threshold, and gives the count, saturated at 3, on
-``errors``. The detector already resolves candidates by fewest errors, then
-largest eye metric, then lowest phase, then lowest address index, over the
-four frames that follow the first match on a channel, so its selection
-logic is unchanged.
+The comparator ``drx_aa_compare`` counts the bits in which a history
+differs from an address. It reports a match when the count is at most the
+threshold, and gives the count on ``errors``, saturated at 3. The match is
+formed from a count that keeps 3 and 4 apart, so a history 4 or more bits
+away never matches. The detector ranks candidates as before: fewest
+errors, then largest eye metric, then lowest phase, then lowest address
+index.
 
-The threshold is read by the comparators in every cycle. A write takes
-effect at the first comparison after the register's write cycle. A
-detection that is already pending keeps the candidates collected under the
-old value and adds those found under the new one, so a write during a
-detection window can affect only that one packet. Software sets the
-threshold while ``enable`` is clear to avoid this.
+The detector takes the threshold with each frame's channel 0 symbol, as
+it takes the open mask, and compares every symbol of that frame under the
+value taken. A write therefore applies from the first frame whose channel
+0 symbol reaches the detector after the write's response. The reference
+model, which works by frame, applies it from the same frame.
+
+A write can meet a decision window that is already open on a channel.
+The window keeps the candidates found in its earlier frames under the old
+value, compares its later frames under the new one, and decides among all
+of them by the usual ranking. A lowered threshold can therefore still open
+a packet on a candidate that the new value would refuse. An open packet
+does not read the threshold, so a write never changes a packet being
+captured. Software that wants no mixed window writes the register while
+``enable`` is clear.
+
+Above threshold 0 a window can open a frame or two earlier than in the
+base design, on a phase that decides the address with errors. It still
+covers all four phases, and a phase with few errors lies at most half a
+symbol ahead of the best one, so the exact phase falls inside the window
+(design review, case E6).
+The offset estimate freezes at the earlier frame, so the soft bits and the
+SNR of a packet can differ slightly from the base design's.
+
+Limits on the address table
+---------------------------
+
+Three outcomes follow from accepting errors. None needs a change in the
+design, but each restricts the addresses that software enables together
+with a threshold.
+
+An early open happens when a history before an address ends already lies
+within the threshold of an enabled address. The history s symbols before
+the end of address a holds the last bits of the preamble and 32 - s bits
+of a, and, for s over 8, s - 8 air bits that are not known in advance.
+With d known bits differing from an enabled address b and u unknown bits,
+the chance of an early open on one phase is the sum over e from 0 to
+t - d of C(u, e) / 2^u. The packet then opens up to 31 symbols early on b,
+captures the wrong bits and leaves as a record that fails CRC, while the
+real address meets an open channel and is ignored. A threshold at which an
+address reaches its own shifted history with u = 0 must not be used with
+that address. For example, 0x08155555 lies 3 bits from its own history 2
+symbols early, so at threshold 3 every packet on it opens 2 symbols early.
+``python3 eco/cases.py table`` lists the pairs of a table that come within
+reach. In the testbench's table the largest chance is 2^-12 per phase, for
+0x8E89BED6 sent and 0xEF6B2D35 enabled, 20 symbols early at threshold 3
+(3 known bits differing, 12 unknown). Every other pair stays below 6e-6,
+and no pair exceeds 1e-6 at thresholds 1 and 2.
+
+Two enabled addresses fewer than 2t + 1 bits apart can both lie within t
+bits of one history. Each copy then opens on the address that its own bit
+errors bring closer, so the copies of one packet may open on different
+indices. The top groups by index, so such a packet leaves as two records,
+one checked with the wrong CRC initial value. Enabled addresses must
+differ in at least 2t + 1 bits (7 at threshold 3). Equal addresses still
+open on the lower index.
+
+Noise alone opens packets. A random history lies within t bits of one
+address with a probability of sum over e from 0 to t of C(32, e) / 2^32.
+Each channel gives 4 million histories a second (one per phase and
+symbol), so a partition with 8 channels and 4 addresses enabled opens, on
+noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Chance per history and address
+     - False packets per second and partition
+   * - 0
+     - 2.3e-10
+     - 0.03
+   * - 1
+     - 7.7e-9
+     - 1.0
+   * - 2
+     - 1.2e-7
+     - 15.8
+   * - 3
+     - 1.3e-6
+     - 164
+
+The rate scales with the number of enabled channels and addresses. A
+false packet holds its channel and a slot for 16 + 8L + 24 soft bits, with
+L read from noise, about 1.06 ms on average, so at threshold 3 a real
+packet finds its channel busy on one receiver about 2% of the time
+(design review, case E12). False packets count in ``PACKET_COUNT``, or in
+``DROP_COUNT`` when no slot is free, and leave as records with ``crc_ok``
+0 that count in ``CRC_FAIL_COUNT``.
 
 Implementation
 --------------
 
-The frozen RTL and test files stay as they are. The ECO is a set of
-patches in eco/ that make applies to a copy of rtl/ and tb/:
+The frozen RTL, testbench and flow scripts stay as they are, so that make
+still rebuilds the frozen database. The ECO is a set of patches in
+``eco/`` that make applies to copies:
 
-- ``drx_aa_compare`` counts differing bits with a popcount tree and
-  compares with the threshold.
-- ``drx_rx_regs`` holds ``AA_THRESHOLD`` as a 2-bit register that reads
-  back, and ``drx_rx`` drives the detector's threshold from it instead of
-  the constant 0.
-- The reference model and the testbench gain the threshold.
+.. list-table::
+   :header-rows: 1
 
-The ECO on the layout starts from the frozen routed database of the
-partition. The changed cells (the four comparators' logic and the new
-register) are placed in the free space near the detector, only the touched
-nets are routed, and timing is repaired on the final wires. The
+   * - Patch
+     - Applied to
+     - Change
+   * - ``eco/rtl.patch``
+     - ``build/eco/rtl``
+     - ``drx_aa_compare``, ``drx_aa_detect``, ``drx_rx_regs`` and the wiring in ``drx_rx``
+   * - ``eco/tb.patch``
+     - ``build/eco/tb``
+     - the threshold runs, base runs at a threshold, the read-back in run ``axil``, and the four-state check's read of 0x40
+   * - ``eco/unit.patch``
+     - ``build/eco/tests/unit/demod``
+     - the demodulator and detector unit testbench with a threshold that changes by frame
+
+``drx_aa_compare`` counts differing bits as thermometer codes that
+saturate at 4 (bit k set for a count above k), merged in a balanced tree
+of five levels, each one AND-OR deep. The threshold then only selects one
+bit of the final code, and ``errors`` is two gates from it. The
+comparators stay in the cycle of the symbol, with no pipeline stage.
+
+``drx_aa_detect`` gains two flops that hold the threshold for the frame.
+Its ranking logic is unchanged in the RTL, but the frozen netlist lacks
+part of it: with ``errors`` tied to 0, synthesis removed the 8
+``cand_errors`` flops and the fewest-errors terms of the pick and of the
+window update. The layout change must therefore come from a synthesis of
+the three patched modules, not from the comparators alone.
+
+``drx_rx_regs`` holds ``AA_THRESHOLD`` in two flops with a plain enable
+rather than a clock gate, so the layout change adds no cell to the clock
+tree beyond the new flops' leaves. The ECO adds 12 flops in each partition
+(8 ``cand_errors``, 2 held thresholds, 2 for the register).
+
+The path through the comparator into the candidate register decides
+whether the change fits the 8.51 ns period. A trial synthesis of
+``drx_aa_detect`` alone (Yosys with ABC's default script to the slow
+1.08 V 125 C library, OpenSTA at 8.51 ns with 250 ps uncertainty, ideal
+clocks, no wires, inputs 0.5 ns after the clock, RTL at ``59e7dcf``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Arrival at ``cand_hits``
+     - Slack
+     - Arrival at ``cand_errors``
+     - Cell area of the detector
+   * - base
+     - 3.33 ns
+     - 4.70 ns
+     - (removed)
+     - 72,746 um2
+   * - ECO
+     - 3.26 ns
+     - 4.79 ns
+     - 3.05 ns
+     - 78,108 um2
+
+The tree is no slower than the equality it replaces, because ABC
+restructures both around the history multiplexer, and the held threshold
+only selects a bit at the end. On the routed frozen partition the base
+comparator's path has 2.60 ns of setup slack (design review, case E1,
+run ``drx_rx_route_04``), 2.1 ns less than in the trial, so the ECO's
+path should keep about as much in place, before the longer wires of the
+change. These figures are estimates without wires.
+
+Should the ECO's timing on final wires miss, a register stage after the
+comparators is allowed. It moves ``match_valid`` one cycle later (still
+18 cycles before the next frame at the full rate, against 16 required)
+and adds 1 to ``TIMESTAMP_OFFSET``, and the reference model does not
+change.
+
+The layout change starts from the frozen routed database of the
+partition. The cells of the three patched modules are placed in the free
+space near the detector, taking filler out where they go, only the
+touched nets are routed, and timing is repaired on the final wires. The
+new flops are scan flops stitched into the existing chains. The
 partition's outline, pins and macros are compared with the frozen
 database by script. At the top the four instances are reassembled with
-the ECO partition's views and the top's own layout is not changed, except
-by repair on its final wires.
+the ECO partition's views, and the top's own layout is not changed,
+except by repair on its final wires.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-rtl``
+     - copies ``rtl/``, ``tb/`` into ``build/eco`` and applies the patches; ``ECO_FROM=HEAD`` takes the frozen files from a commit rather than the working tree
+   * - ``make eco-bench``
+     - all 19 runs of the ECO testbench: the design file's 11, the sign-off configuration's extra 6, and ``noise`` and ``workload`` at threshold 3, which are too long for sign-off
+   * - ``make eco-unit``
+     - the patched unit testbench of the demodulator and detector
+   * - ``make eco-compare-proof``, ``make eco-compare-proof-selftest``
+     - a SAT proof in Yosys that the comparator equals a plain bit count for every history, address and threshold, and its self-test, which requires the proof to fail on a comparator that matches from the count saturated at 3
+   * - ``make eco-xcheck``
+     - the four-state check of the ECO top after reset, which also reads ``AA_THRESHOLD`` and requires 0 with no unknown bit
+   * - ``make eco-cases``
+     - writes the threshold runs' stimulus (``eco/cases.py``) into ``tests/cases``
+   * - ``make eco-model-base``
+     - writes the base runs' stimulus again with the changed model and requires it equal to ``tests/cases``
+   * - ``make eco-function``
+     - ``signoff`` on ``signoff/drx_rx_eco.toml``: lock, design, bench, coverage and mutants
+
+Verification
+------------
+
+The reference model's comparator (``model/detector.py``) counts
+differing bits and matches up to the threshold, with ``errors`` saturated
+at 3. The case generator takes a threshold for each receiver and sample,
+and can expect records that the model gives where no packet was sent for
+them (false and early opens), with their copies grouped as the top groups
+them. With threshold 0 the model writes the stimulus of all twelve base
+runs byte for byte as committed (``make eco-model-base``), so the base
+runs keep their expected results. The same comparison fails when the model
+matches at threshold 1, on the stimulus of ``workload``, ``back_to_back``
+and ``offsets``.
+
+The stimulus of the ECO's runs is written by ``eco/cases.py`` into
+``tests/cases``. A packet with e bit errors is sent with e bits of its
+address inverted, bit 0 kept so that its preamble stays that of the
+configured address. Thresholds change in steps at marked samples, while
+earlier packets are still being captured. The generator requires that no
+address ends within 12 us before a step or 20 us after it, and that the
+model gives the same packets whether each step applies 3 us earlier or
+8 us later, since the testbench writes the four partitions in turn and the
+detector applies a value from a frame edge. The testbench fails a step
+written more than 8 us after its mark.
+
+The testbench patch adds the file of the threshold runs and an argument
+``+threshold=N``, with which a base run takes the stimulus made for that
+threshold and writes it with the configuration. In run ``axil`` the base
+testbench expects 0 from 0x40 after writing 3, which is the base design's
+reserved register; the ECO testbench expects 3, and 3 again after writing
+0xFFFF_FFFF. No other base check changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Run
+     - Stimulus
+     - What it checks
+   * - ``threshold``
+     - four steps in which partition n has threshold 0 to 3 in turn (each partition takes each value once), then all at 3, then all at 0; in each step packets with 0 to 4 address errors on all receivers, and two on one receiver alone with t and t + 1 errors; a clean packet at 12 dB
+     - a copy from exactly the partitions whose threshold reaches the packet's errors, on all four receivers and on one; thresholds changed while packets are captured; a window that opens on a 3-error phase and decides on an exact one; read-back of every value in every partition beside its neighbours
+   * - ``threshold_resets``
+     - threshold 2, then receiver 1's ADC reset inside a packet, the AXI4-Lite reset inside the next, the core reset inside a third; packets with 1 and 0 errors after it, then threshold 1
+     - after each reset alone, a read in its first cycle (the kept value after the ADC and AXI4-Lite resets, 0 after the core reset) and a write in the same cycle to another partition; a 1-error packet refused after the core reset and taken once 1 is written
+   * - ``threshold_table``
+     - a table of address 0, address 0 with 3 bits inverted, 0x08155555 and 0xEF6B2D35, at threshold 3 and then 0; an address-0 packet after 12 air bits that agree with 0xEF6B2D35; copies of one address-0 packet with 0 and 2 errors
+     - early opens on a shifted history and a split of one packet's copies over two indices, each record as the model gives it (``crc_ok`` 0 where it fails), and the same packets whole at threshold 0
+   * - ``noise``
+     - 1.2 ms of noise on every receiver at threshold 3
+     - each false packet that the model opens, and no other
+   * - ``single``, ``phase_channels`` and ``workload`` with ``+threshold=3``
+     - the base runs' packets at threshold 3, with noise drawn so that the model opens no false packet
+     - every base check of these runs at threshold 3; SNR bytes equal to the model's, so that the phase chosen at threshold 3 is the model's
+
+Results
+~~~~~~~
+
+Every run passed in ``make eco-bench ECO_FROM=HEAD`` at ``fb50e32``
+(Verilator, four runs at a time on a shared machine). Run
+``threshold_table`` was changed afterwards so that partition 0 hears the
+copies that open on the closer, higher index (index 1 against index 0),
+and passed again in the sign-off run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+   * - ``workload``
+     - pass, ``FIGURE combine_cycles 267``
+     - 15.3
+   * - ``saturation``
+     - pass, ``FIGURE sample_cycles 7.00``
+     - 1.4
+   * - ``back_to_back``, ``outer_channels``, ``offsets``, ``resets``, ``axil``, ``phase_channels``, ``addresses``, ``single``, ``diversity``, ``stall``
+     - pass
+     - 2.2, 1.1, 1.9, 3.4, 1.3, 1.5, 1.3, 2.9, 1.5, 2.7
+   * - ``threshold``, ``threshold_resets``, ``threshold_table``
+     - pass
+     - 4.2, 2.7, 4.2
+   * - ``single``, ``phase_channels`` and ``workload`` at threshold 3
+     - pass
+     - 3.3, 1.4, 17.6
+   * - ``noise``
+     - pass, 1 false packet (partition 3, channel 1, 96 soft bits, ``crc_ok`` 0) as the model gives
+     - 10.7
+
+The run ``threshold`` sends each error count to each partition at each
+threshold. Counted over the copies (one packet heard by one receiver),
+the design took and refused exactly these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - 0 errors
+     - 1 error
+     - 2 errors
+     - 3 errors
+     - 4 errors
+     - One receiver alone (t, t + 1 errors)
+   * - 0
+     - 8 taken
+     - 8 refused
+     - 4 refused
+     - 4 refused
+     - 4 refused
+     - taken, refused
+   * - 1
+     - 4 taken
+     - 4 taken
+     - 4 refused
+     - 4 refused
+     - 4 refused
+     - taken, refused
+   * - 2
+     - 4 taken
+     - 4 taken
+     - 4 taken
+     - 4 refused
+     - 4 refused
+     - taken, refused
+   * - 3
+     - 8 taken
+     - 4 taken
+     - 8 taken
+     - 8 taken
+     - 8 refused
+     - taken, refused
+
+In ``threshold_resets`` 7 copies with 2 errors were taken at threshold 2
+(receiver 1 lost its copy of the first packet to its ADC reset), four
+copies with 1 error were refused after the core reset, four exact ones
+were taken, and four with 1 error were taken once threshold 1 was
+written. In ``threshold_table`` the packet on 0x08155555
+opened 2 symbols early on all four receivers and left as a 40-bit record
+with ``crc_ok`` 0, the packet on address 0 after the 12 prefix bits opened
+20 symbols early on 0xEF6B2D35 (index 3) and left as a 504-bit record with
+``crc_ok`` 0, and the copies with 2 of the 3 distinguishing bits inverted
+opened on index 1 (copies 0011, ``crc_ok`` 0) while the clean ones opened
+on index 0 (copies 1100). At threshold 0 all three arrived whole.
+
+The unit testbench (``make eco-unit``) passed at ``fb50e32``: 30,400
+symbols, 30,395 candidate registers compared with the model (hits and
+errors of all four addresses), 15 decisions with their errors, among them
+the packets with 1 to 3 errors at thresholds 1 to 3, a 4-error packet
+refused at 3, and a window whose threshold fell from 2 to 0 after it
+opened and that decided with 2 errors. Thresholds change in the middle of
+a frame's symbols, between channels 3 and 4.
+
+These checks of the project's own were each seen to fail on a copy of the
+ECO RTL with one fault planted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fault
+     - Seen
+   * - runs ``threshold``, ``threshold_resets`` and ``axil``
+     - the frozen RTL in place of the ECO's
+     - 70, 32 and 4 errors (read-back, missing and extra copies)
+   * - unit testbench
+     - detector comparing under the register's value in every cycle, without the hold per frame
+     - 11 mismatches from frame 1,984 (candidates, freeze mask, decisions)
+   * - unit testbench
+     - comparator matching from the count saturated at 3
+     - 17,716 mismatches from symbol 4,800 on
+   * - ``make eco-compare-proof``
+     - the same comparator (``make eco-compare-proof-selftest``)
+     - proof fails
+   * - ``make eco-xcheck``
+     - ``AA_THRESHOLD`` without its reset
+     - read of 0x140 returns X
+   * - ``make eco-model-base``
+     - model matching at threshold 1
+     - three base cases differ
+
+Sign-off
+~~~~~~~~
+
+``signoff/drx_rx_eco.toml`` includes the partition's locked limits and
+names the ECO design file ``eco/drx_rx_eco.json``, whose RTL is the
+patched copy in ``build/eco/rtl``. The design file's bench has 11 runs
+(eight base runs and the three threshold runs). Six more stand in the
+configuration's extra bench, which counts for coverage and mutants but
+not at a release: ``single``, ``diversity``, ``stall`` and
+``back_to_back``, which test the top more than the partition, and
+``single`` and ``phase_channels`` at threshold 3. The layout part of the
+configuration joins with the ECO script. The run
+``make eco-function ECO_FROM=HEAD`` at ``59e7dcf`` (``--out
+build/h_eco/function``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - bench
+     - 11 of 11 runs pass; 52 s of simulation in all on a loaded machine
+     - all pass
+   * - coverage, lines
+     - 99.7% (1,040 of 1,043); 99.1% by the design file's runs alone
+     - 90%
+   * - coverage, branches
+     - 99.6% (551 of 553); 99.1% by the design file's runs alone
+     - 90%
+   * - mutants, all modules
+     - 30 of 30 (100%); 1 proved equivalent and 1 set aside (a clock gate's test pin) were drawn again
+     - 85%
+   * - mutants, control logic
+     - 19 of 20 (95%)
+     - 70%
+
+The lines and branches that no run reaches are the two of ``drx_snr``
+that the base design leaves, for the reasons that the verification manual
+gives. The surviving mutant is the base design's: the FFT's output hold
+(``pick_valid``) stuck at 1. An earlier run at ``cbd7f78`` left 18 of 20
+in control logic, with the pick by fewest errors among the addresses of
+one symbol surviving, since no run had two enabled addresses both within
+reach of one history with the higher index closer in partition 0. Run
+``threshold_table`` now has such a pair, and the mutant fails it.
+
+The runs took 52 s together in this sign-off run and 38.8 s in the one
+at ``a3ebd3a``, against the 40 s that the sign-off command asks for, since
+the machine was shared with layout runs. On their own, in
+``make eco-bench`` at ``fb50e32``, the same eleven took 38 s four at a
+time.
+
+Design review
+~~~~~~~~~~~~~
+
+The design review's cases on the ECO (rows E1 to E13) are covered as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Test or run
+     - Result
+   * - E1
+     - trial synthesis and timing of the detector (Implementation); sign-off timing of the ECO partition
+     - trial as tabled; the ECO partition's layout and sign-off timing are not run yet
+   * - E2
+     - ``make eco-compare-proof``; unit testbench (every candidate register); run ``threshold`` (t + 1 errors refused at every threshold, 4 errors at 3); mutants
+     - proved; passed; passed; mutants as tabled
+   * - E3
+     - the layout change from a synthesis of the three patched modules, checked by equivalence
+     - not run yet
+   * - E4
+     - the ECO's outline, pin and macro comparison, DRC, LVS and utilization
+     - not run yet
+   * - E5
+     - unit testbench at thresholds 0 to 3 with each decision's errors; ``single`` and ``workload`` at threshold 3
+     - passed
+   * - E6
+     - run ``threshold`` (a window opening on a 3-error phase and deciding on an exact one, required by the generator); ``phase_channels`` at threshold 3
+     - passed
+   * - E7
+     - run ``threshold_table``: 0x08155555 on its own shifted history, and the testbench table's pair with its 12 prefix bits
+     - passed, both early opens as the model gives them
+   * - E8
+     - run ``threshold_table``: address 0 and its 3-bit neighbour, copies with 0 and 2 errors
+     - passed, two records on indices 0 and 3
+   * - E9
+     - the threshold held per frame in the detector; unit testbench with a change in the middle of a frame and one inside an open window; runs ``threshold`` and ``threshold_resets`` with writes while packets are captured
+     - passed; the unit testbench fails without the hold
+   * - E10
+     - run ``threshold_resets`` (a read and a write in the first cycle after each reset alone); ``make eco-xcheck``
+     - passed
+   * - E11
+     - run ``axil`` of the ECO testbench (3 after writing 3, and after 0xFFFF_FFFF); the frozen testbench keeps its check of 0
+     - passed
+   * - E12
+     - run ``noise``, model and design compared; the rates under Limits on the address table
+     - passed, 1 false packet in 4.8 ms of receiver time against 0.8 expected
+   * - E13
+     - unit testbench comparing ``cand_hits``, ``cand_errors`` and each decision's errors through the hierarchy; packets with 0 to 4 inverted bits, bit 0 kept
+     - passed
+
+Not run
+~~~~~~~
+
+The ECO's layout, and with it the gate-level simulation of the ECO
+testbench, equivalence, scan shift and timing, belong to the layout change
+and have not been run. The unit testbench was run with Verilator only, at
+8 channels. The runs ``noise`` and ``workload`` at threshold 3 are in
+``make eco-bench`` only, not in sign-off.

@@ -295,6 +295,17 @@ Partition registers
 Channel m of a partition is centred at (2m - 7) MHz from the centre of the
 16 MHz window, so channel 0 is at -7 MHz and channel 7 at +7 MHz.
 
+In the ECO design (Latten-DRX access-address bit-error ECO manual),
+``AA_THRESHOLD`` is a read-write register with reset value 0. Bits 1:0 give
+the number of bit errors, 0 to 3, that an access-address match may have,
+and bits 31:2 read 0. The reset value gives the base design's exact match.
+A new value applies from the first frame whose channel 0 symbol the
+detector takes after the write's response, as it takes the masks. A read of
+0 after a write of 3 identifies the base design, since ``RX_ID`` is the
+same in both. Only the core reset clears the register. Above 0, noise
+alone opens packets at the rates that the ECO manual gives; they count in
+``PACKET_COUNT`` or ``DROP_COUNT`` and leave as records with ``crc_ok`` 0.
+
 Descriptor
 ~~~~~~~~~~
 
@@ -534,6 +545,15 @@ Order and collisions
    * - Detector
      - a match on a channel with an open packet
      - ignored
+   * - Detector, ECO design
+     - ``AA_THRESHOLD`` written while a channel's decision window is open
+     - candidates of the frames before the new value applies are kept, later frames are compared under the new value, and the window decides among all of them
+   * - Detector, ECO design
+     - two enabled addresses fewer than 2t + 1 bits apart at threshold t
+     - a copy opens on whichever address its own bit errors bring closer, so the copies of one packet may open on different indices and leave as separate records
+   * - Detector, ECO design
+     - a history before the address ends lies within the threshold of an enabled address
+     - the packet opens there, early, and its record fails CRC; the real address then meets an open channel and is ignored
    * - Capture
      - a match with no free slot
      - packet dropped, ``DROP_COUNT`` incremented
