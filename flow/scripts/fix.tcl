@@ -39,6 +39,15 @@ proc report {name} {
 }
 set misses [report before]
 
+# nets that the extraction found in pieces lose their wires, and are routed with the rest
+set open_nets [expr {[info exists ::env(FIX_OPEN_NETS)] ? $::env(FIX_OPEN_NETS) : ""}]
+foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "fix: open net $name not found" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "fix: $name is open and is routed again"
+}
+
 # nets left without wires by a hold session of the top, and antennas on the routed wires
 set unrouted 0
 foreach net [$block getNets] {

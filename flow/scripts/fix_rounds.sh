@@ -15,6 +15,10 @@ for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
     rm -rf "$BUILD_DIR/reports/$output"
     EXTRACT_STAGE=$input EXTRACT_DIR=$parasitics session extract extract_$round
 
+    # a net that the extractor finds in pieces (RCX-0114) is routed again: a round's detailed route once cut the
+    # partition's clock port from its buffer
+    export FIX_OPEN_NETS=$(sed -n 's/.*RCX-0114\] Net [0-9]* \(.*\) does not start from an iterm or a bterm.*/\1/p' "$log/extract_$round.log" | tr '\n' ' ')
+
     # the top's corners go one a session: hold edits in both modes first, then setup, slew and capacitance, and
     # the route
     if [ "$LEVEL" = drx_top ]; then
