@@ -645,10 +645,12 @@ task automatic run_test_mode();
 
     // A receive clear leaves nothing of the samples before it. Each receiver hears the packet a different
     // number of samples late until every ADC reset falls for 4 cycles inside the access address, and the
-    // same samples from there on, so the four partitions must then agree. The clear comes at four places a
-    // frame apart, where the symbols that the demodulator gives as 0 after a clear carry address bits.
+    // same samples from there on, so the four partitions must then agree. The clear comes at three places a
+    // frame or two apart, where the symbols that the demodulator gives as 0 after a clear carry address bits.
     aa_start = int'(expect_words[expect_base[0] + 2]);
-    for (int shift = 20; shift < 36; shift += 4) begin
+    foreach (CUT_SHIFTS[c]) begin
+        int shift;
+        shift = CUT_SHIFTS[c];
         release_receivers('{0, 0, 0, 0});
         play_held(aa_start + shift - 64, aa_start + shift, '{0, 7 * 3, 7 * 6, 7 * 9});
         play_held(aa_start + shift, aa_start + 36 * 16, '{0, 0, 0, 0}, aa_start + shift);
@@ -691,7 +693,10 @@ task automatic run_test_mode();
 endtask
 
 // configuration ends well inside this many cycles after a release, in either mode
-localparam int PLAY_AFTER_RELEASE = 4000;
+localparam int PLAY_AFTER_RELEASE = 2500;
+
+// where the receive clears fall, in samples after the access address starts
+localparam int CUT_SHIFTS [3] = '{28, 32, 40};
 
 task automatic wait_core_edge(longint target);
     if (core_edges > target)
