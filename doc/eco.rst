@@ -307,11 +307,8 @@ reserved register; the ECO testbench expects 3, and 3 again after writing
 Results
 ~~~~~~~
 
-Every run passed in ``make eco-bench ECO_FROM=HEAD`` at ``fb50e32``
-(Verilator, four runs at a time on a shared machine). Run
-``threshold_table`` was changed afterwards so that partition 0 hears the
-copies that open on the closer, higher index (index 1 against index 0),
-and passed again in the sign-off run below.
+Every run passed in ``make eco-bench ECO_FROM=HEAD`` at ``8ecf2f9``
+(Verilator, four runs at a time on a shared machine):
 
 .. list-table::
    :header-rows: 1
@@ -320,23 +317,29 @@ and passed again in the sign-off run below.
      - Result
      - Seconds
    * - ``workload``
-     - pass, ``FIGURE combine_cycles 267``
-     - 15.3
+     - pass, ``FIGURE combine_cycles 268``
+     - 16.6
    * - ``saturation``
      - pass, ``FIGURE sample_cycles 7.00``
-     - 1.4
-   * - ``back_to_back``, ``outer_channels``, ``offsets``, ``resets``, ``axil``, ``phase_channels``, ``addresses``, ``single``, ``diversity``, ``stall``
+     - 1.7
+   * - ``outer_channels``, ``offsets``, ``resets``, ``axil``, ``phase_channels``, ``addresses``
      - pass
-     - 2.2, 1.1, 1.9, 3.4, 1.3, 1.5, 1.3, 2.9, 1.5, 2.7
+     - 1.1, 1.4, 3.2, 7.0, 1.7, 1.1
    * - ``threshold``, ``threshold_resets``, ``threshold_table``
      - pass
-     - 4.2, 2.7, 4.2
-   * - ``single``, ``phase_channels`` and ``workload`` at threshold 3
+     - 4.4, 2.1, 4.4
+   * - ``single``, ``diversity``, ``stall``, ``back_to_back`` (extra bench)
      - pass
-     - 3.3, 1.4, 17.6
+     - 2.3, 1.5, 2.2, 1.5
+   * - ``single`` and ``phase_channels`` at threshold 3 (extra bench)
+     - pass
+     - 2.7, 1.4
    * - ``noise``
      - pass, 1 false packet (partition 3, channel 1, 96 soft bits, ``crc_ok`` 0) as the model gives
-     - 10.7
+     - 9.1
+   * - ``workload`` at threshold 3
+     - pass, ``FIGURE combine_cycles 268``
+     - 13.2
 
 The run ``threshold`` sends each error count to each partition at each
 threshold. Counted over the copies (one packet heard by one receiver),
@@ -393,10 +396,11 @@ with ``crc_ok`` 0, the packet on address 0 after the 12 prefix bits opened
 opened on index 1 (copies 0011, ``crc_ok`` 0) while the clean ones opened
 on index 0 (copies 1100). At threshold 0 all three arrived whole.
 
-The unit testbench (``make eco-unit``) passed at ``fb50e32``: 30,400
-symbols, 30,395 candidate registers compared with the model (hits and
-errors of all four addresses), 15 decisions with their errors, among them
-the packets with 1 to 3 errors at thresholds 1 to 3, a 4-error packet
+``make eco-compare-proof``, its self-test and ``make eco-xcheck`` passed
+at ``59e7dcf``. The unit testbench (``make eco-unit``) passed there too:
+30,400 symbols, 30,395 candidate registers compared with the model (hits
+and errors of all four addresses), 15 decisions with their errors, among
+them the packets with 1 to 3 errors at thresholds 1 to 3, a 4-error packet
 refused at 3, and a window whose threshold fell from 2 to 0 after it
 opened and that decided with 2 errors. Thresholds change in the middle of
 a frame's symbols, between channels 3 and 4.
@@ -475,11 +479,11 @@ one symbol surviving, since no run had two enabled addresses both within
 reach of one history with the higher index closer in partition 0. Run
 ``threshold_table`` now has such a pair, and the mutant fails it.
 
-The runs took 52 s together in this sign-off run and 38.8 s in the one
-at ``a3ebd3a``, against the 40 s that the sign-off command asks for, since
-the machine was shared with layout runs. On their own, in
-``make eco-bench`` at ``fb50e32``, the same eleven took 38 s four at a
-time.
+The design file's runs took 52 s together in this sign-off run, against
+the 40 s that the sign-off command asks for, and 38.8 s in the run at
+``a3ebd3a``. The base run ``axil`` grew from 1 s to 7 s with the frozen
+testbench's test-mode replays (``c21e8bd``), and the machine was shared
+with layout runs. The command notes the time and does not fail on it.
 
 Design review
 ~~~~~~~~~~~~~
