@@ -183,25 +183,6 @@ SLOTS_INVERTED = SQUARE_MUTANT + [
     ("assign slots_in_use = slot_busy;", "assign slots_in_use = slot_busy ^ 8'h08;"),
 ]
 
-CAPTURE_SBY = """[options]
-mode prove
-depth 3
-
-[engines]
-smtbmc yices
-
-[script]
-read_verilog exposed.v
-read_verilog -formal miter.sv
-prep -top miter
-async2sync
-setundef -zero -init
-setundef -zero
-
-[files]
-exposed.v
-miter.sv
-"""
 
 
 def ungate(design):
@@ -296,32 +277,142 @@ def capture_square(directory, mutant_edits):
     with open(os.path.join(directory, "drx_capture_mutant.v"), "w") as out:
         out.write(edited("drx_capture.v", mutant_edits))
     shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    modules = exposed(directory, ["drx_clock_gate.v", "drx_snr.v", "drx_capture.v", "drx_capture_mutant.v"],
+                      ["drx_snr", "drx_clock_gate"], ["drx_capture", "drx_capture_mutant"])
+    with open(os.path.join(directory, "miter.sv"), "w") as out:
+        out.write(capture_miter(modules["drx_capture"]["ports"]))
+    return run_sby(directory, EXPOSED_SBY.format(depth=3))
+
+
+# the held freeze mask also reloaded by a channel 0 entry without valid
+FREEZE_MUTANT = [
+    ("module drx_demod #(", "module drx_demod_mutant #("),
+    ("    wire       take_mask = corr_valid & (corr_channel == 3'd0);", "    wire       take_mask = corr_channel == 3'd0;"),
+]
+
+# as above, and the held mask also reloaded by a valid entry of channel 1
+FREEZE_AT_ONE = [
+    ("module drx_demod #(", "module drx_demod_mutant #("),
+    ("    wire       take_mask = corr_valid & (corr_channel == 3'd0);",
+     "    wire       take_mask = corr_channel[2:1] == 2'd0;"),
+]
+
+EXPOSED_SBY = """[options]
+mode prove
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog exposed.v
+read_verilog -formal miter.sv
+prep -top miter
+async2sync
+setundef -undriven -zero
+setundef -zero -init
+setundef -zero
+
+[files]
+exposed.v
+miter.sv
+"""
+
+
+def exposed(directory, files, deleted, modules):
+    """Flattens and ungates the modules, then gives every register of them a port of its own."""
     subprocess.run(["yosys", "-q", "-l", "read.log", "-p",
-                    "read_verilog -DFUNCTIONAL kit_gate.v drx_clock_gate.v drx_snr.v drx_capture.v drx_capture_mutant.v; "
-                    "hierarchy; proc; flatten; opt_clean; delete drx_snr drx_clock_gate; write_json flat.json"],
+                    "read_verilog -DFUNCTIONAL kit_gate.v %s; hierarchy; proc; flatten; opt_clean; delete %s; "
+                    "write_json flat.json" % (" ".join(files), " ".join(deleted))],
                    cwd=directory, check=True)
     design = ungate(json.load(open(os.path.join(directory, "flat.json"))))
     json.dump(design, open(os.path.join(directory, "ungated.json"), "w"))
     subprocess.run(["yosys", "-q", "-l", "expose.log", "-p",
-                    "read_json ungated.json; hierarchy; expose -dff drx_capture drx_capture_mutant; opt_clean; "
-                    "write_json exposed.json; write_verilog -noattr exposed.v"],
+                    "read_json ungated.json; hierarchy; expose -dff %s; opt_clean; "
+                    "write_json exposed.json; write_verilog -noattr exposed.v" % " ".join(modules)],
                    cwd=directory, check=True)
-    ports = json.load(open(os.path.join(directory, "exposed.json")))["modules"]["drx_capture"]["ports"]
+    return json.load(open(os.path.join(directory, "exposed.json")))["modules"]
+
+
+def demod_miter(fft_ports, demod_ports):
+    """One FFT feeding the demodulator and its mutant: every output and register equal but the held freeze
+    mask, which may differ only while no valid entry of channels 1 to 7 is at the last stage."""
+
+    def width(ports, p):
+        return "" if len(ports[p]["bits"]) == 1 else "[%d:0] " % (len(ports[p]["bits"]) - 1)
+
+    def local(p):
+        return re.sub(r"[\[\].]", "_", p)
+
+    def port(p):
+        return p if re.fullmatch(r"\w+", p) else "\\%s " % p
+
+    fft_inputs = [p for p in fft_ports if fft_ports[p]["direction"] == "input"]
+    fft_outputs = [p for p in fft_ports if fft_ports[p]["direction"] == "output"]
+    demod_outputs = [p for p in demod_ports if demod_ports[p]["direction"] == "output"]
+    lines = ["module miter ("]
+    lines.append(",\n".join(["    input wire %s%s" % (width(fft_ports, p), p) for p in fft_inputs]
+                            + ["    input wire [7:0] freeze_mask"]))
+    lines.append(");")
+    for p in fft_outputs:
+        lines.append("    wire %sfft_%s;" % (width(fft_ports, p), local(p)))
+    connections = [".%s(%s)" % (port(p), p) for p in fft_inputs] + [".%s(fft_%s)" % (port(p), local(p)) for p in fft_outputs]
+    lines.append("    drx_fft u_fft (\n        %s);" % ",\n        ".join(connections))
+    for p in demod_outputs:
+        lines.append("    wire %sgold_%s, gate_%s;" % (width(demod_ports, p), local(p), local(p)))
+    for tag, module in (("gold", "drx_demod"), ("gate", "drx_demod_mutant")):
+        connections = [".clk(clk)", ".rst_n(rst_n)", ".rx_clear(rx_clear)", ".scan_en(1'b0)", ".chan_valid(fft_chan_valid)",
+                       ".chan_index(fft_chan_index)", ".chan_i(fft_chan_i)", ".chan_q(fft_chan_q)", ".freeze_mask(freeze_mask)"]
+        connections += [".%s(%s_%s)" % (port(p), tag, local(p)) for p in demod_outputs]
+        lines.append("    %s %s (\n        %s);" % (module, tag, ",\n        ".join(connections)))
+
+    # stages from the demodulator's last to the FFT's first: valid and channel
+    stages = [("gold_corr_valid", "gold_corr_channel"), ("gold_step_valid", "gold_step_channel")]
+    for k in range(9, -1, -1):
+        stages.append(("gold_u_cordic_valid_chain[%d]" % k, "gold_u_cordic_tag_chain[%d:%d]" % (3 * k + 2, 3 * k)))
+    stages += [("gold_u_cordic_norm_valid", "gold_u_cordic_norm_tag"), ("fft_chan_valid", "fft_chan_index"),
+               ("fft_pick_valid", "fft_pick_index"), ("fft_out_active", "fft_out_index")]
+    lines.append("\n    always @* begin")
+    for p in demod_outputs:
+        if p != "freeze_held":
+            lines.append("        assert (gold_%s == gate_%s);" % (local(p), local(p)))
+    lines.append("")
+    lines.append("        assert (gold_freeze_held == gate_freeze_held || !(gold_corr_valid && gold_corr_channel != 3'd0));")
+    lines.append("")
+    lines.append("        // a valid entry of channel c > 0 has channel c - 1 one stage ahead of it")
+    for (ahead_valid, ahead_tag), (valid, tag) in zip(stages, stages[1:]):
+        lines.append("        assert (!(%s && %s != 3'd0) || (%s && %s == %s - 3'd1));" % (valid, tag, ahead_valid, ahead_tag, tag))
+    lines.append("    end\n\nendmodule")
+    return "\n".join(lines) + "\n"
+
+
+def demod_freeze(directory, mutant_edits):
+    for name in ("drx_clock_gate.v", "drx_fft_butterfly.v", "drx_fft.v", "drx_cordic.v", "drx_demod.v"):
+        with open(os.path.join(directory, name), "w") as out:
+            out.write(edited(name, []))
+    with open(os.path.join(directory, "drx_demod_mutant.v"), "w") as out:
+        out.write(edited("drx_demod.v", mutant_edits))
+    shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    modules = exposed(directory, ["drx_clock_gate.v", "drx_fft_butterfly.v", "drx_fft.v", "drx_cordic.v", "drx_demod.v",
+                                  "drx_demod_mutant.v"],
+                      ["drx_clock_gate", "drx_cordic", "drx_fft_butterfly"], ["drx_fft", "drx_demod", "drx_demod_mutant"])
     with open(os.path.join(directory, "miter.sv"), "w") as out:
-        out.write(capture_miter(ports))
-    return run_sby(directory, CAPTURE_SBY)
+        out.write(demod_miter(modules["drx_fft"]["ports"], modules["drx_demod"]["ports"]))
+    return run_sby(directory, EXPOSED_SBY.format(depth=2))
 
 
 
 # name: (step, expected result)
 PROOFS = {
     "capture_square": (lambda d: capture_square(d, SQUARE_MUTANT), "PASS"),
+    "demod_freeze": (lambda d: demod_freeze(d, FREEZE_MUTANT), "PASS"),
     "combiner_drain": (lambda d: combiner_drain(d, [], ["combiner_setup.sv", "combiner_drain.sv"], "prove", 16), "PASS"),
     "dewhiten_equiv": (lambda d: dewhiten_equiv(d, "~byte_valid"), "PASS"),
     "combiner_drain_early_end": (lambda d: combiner_drain(d, EARLY_END, ["combiner_setup.sv"], "bmc", 32), "FAIL"),
     "dewhiten_equiv_unguarded": (lambda d: dewhiten_equiv(d, "1'b1"), "FAIL"),
     "capture_square_stale": (lambda d: capture_square(d, SQUARE_STALE), "FAIL"),
     "capture_slots_inverted": (lambda d: capture_square(d, SLOTS_INVERTED), "FAIL"),
+    "demod_freeze_at_one": (lambda d: demod_freeze(d, FREEZE_AT_ONE), "FAIL"),
 }
 
 
