@@ -39,11 +39,13 @@ proc report {name} {
 }
 set misses [report before]
 
-# nets that the extraction found in pieces lose their wires, and are routed with the rest
+# nets that the extraction found in pieces lose their wires, and are routed with the rest. The clock port's net
+# keeps the tree's double spacing, which the pins 0.48 um apart can't give, so the rule is taken off.
 set open_nets [expr {[info exists ::env(FIX_OPEN_NETS)] ? $::env(FIX_OPEN_NETS) : ""}]
 foreach name $open_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "fix: open net $name not found" }
+    if {[llength [$net getBTerms]] > 0} { $net setNonDefaultRule NULL }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts "fix: $name is open and is routed again"
 }
@@ -138,6 +140,16 @@ foreach inst $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+}
+# names keep their escapes, so the list is split on spaces and not read as a Tcl list
+foreach pin [split [expr {[info exists ::env(FIX_ACCESS_PINS)] ? [string trim $::env(FIX_ACCESS_PINS)] : ""}] " "] {
+    if {$pin eq ""} continue
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "fix: no instance for $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend touched [$net getName]
 }
 puts "fix: [llength $changed] cells new or resized, [llength $touched] nets routed again"
 if {!$route} {

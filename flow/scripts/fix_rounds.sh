@@ -9,6 +9,23 @@ session() {
     openroad -no_init -exit -threads "$NUM_CORES" "$FLOW_DIR/scripts/$1.tcl" 2>&1 | tee "$log/$2.log"
 }
 
+# the routing session. A detailed route that stops on a pin without an access point (DRT-1231), on a net that
+# the round did not touch, is run again with that net's wires removed as well.
+route_session() {
+    local pins=""
+    for attempt in 1 2 3 4 5; do
+        if FIX_ACCESS_PINS=$pins session fix "$1"; then
+            return 0
+        fi
+        local pin
+        pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log/$1.log")
+        [ -n "$pin" ] || return 1
+        echo "fix: $pin has no access point, attempt $((attempt + 1))"
+        pins="$pins $pin"
+    done
+    return 1
+}
+
 for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
     output=5_4_fix_$round
     parasitics=$BUILD_DIR/reports/$output/parasitics
@@ -26,9 +43,9 @@ for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
             EXTRACT_DIR=$parasitics session fix fix_${round}_hold
         CORNERS=fast FIX_ROUTE=0 MODE=scan_shift FIX_INPUT=${output}_hold FIX_OUTPUT=${output}_scan \
             EXTRACT_DIR=$parasitics session fix fix_${round}_scan
-        CORNERS=slow FIX_INPUT=${output}_scan FIX_OUTPUT=$output EXTRACT_DIR=$parasitics session fix fix_$round
+        CORNERS=slow FIX_INPUT=${output}_scan FIX_OUTPUT=$output EXTRACT_DIR=$parasitics route_session fix_$round
     else
-        FIX_INPUT=$input FIX_OUTPUT=$output EXTRACT_DIR=$parasitics session fix fix_$round
+        FIX_INPUT=$input FIX_OUTPUT=$output EXTRACT_DIR=$parasitics route_session fix_$round
     fi
     input=$output
     if [ -f "$BUILD_DIR/reports/$output/clean" ]; then
