@@ -401,11 +401,165 @@ def demod_freeze(directory, mutant_edits):
     return run_sby(directory, EXPOSED_SBY.format(depth=2))
 
 
+# the FFT's output registers also loaded in cycles without pick_valid
+PICK_MUTANT = [
+    ("module drx_fft #(", "module drx_fft_mutant #("),
+    ("""        end else if (pick_valid) begin
+            chan_index <= pick_index;""", """        end else begin
+            chan_index <= pick_index;"""),
+]
+
+# as above, and a channel sample one unit off while it is valid
+PICK_WRONG = [
+    ("module drx_fft #(", "module drx_fft_mutant #("),
+    ("""        end else if (pick_valid) begin
+            chan_index <= pick_index;
+            chan_i     <= last_i[OUTPUT_SHIFT +: 16];""", """        end else begin
+            chan_index <= pick_index;
+            chan_i     <= last_i[OUTPUT_SHIFT +: 16] + 16'sd1;"""),
+]
+
+
+def pair_lemma(name, modules, gold, gate, free_when, qualified):
+    """Two copies of a unit side by side. An input in free_when may differ between them while the valid bit
+    that it names is 0. Every output and register is asserted equal, those in qualified only while the
+    valid bit that they name is 1."""
+    ports = modules[gold]["ports"]
+
+    def width(p):
+        return "" if len(ports[p]["bits"]) == 1 else "[%d:0] " % (len(ports[p]["bits"]) - 1)
+
+    def local(p):
+        return re.sub(r"[\[\].]", "_", p)
+
+    def port(p):
+        return p if re.fullmatch(r"\w+", p) else "\\%s " % p
+
+    inputs = [p for p in ports if ports[p]["direction"] == "input"]
+    outputs = [p for p in ports if ports[p]["direction"] == "output"]
+    declared = []
+    for p in inputs:
+        if p in free_when:
+            declared += ["    input wire %sa_%s" % (width(p), p), "    input wire %sb_%s" % (width(p), p)]
+        else:
+            declared.append("    input wire %s%s" % (width(p), p))
+    lines = ["module %s (" % name, ",\n".join(declared), ");"]
+    for p in outputs:
+        lines.append("    wire %sga_%s, gb_%s;" % (width(p), local(p), local(p)))
+    for tag, module in (("a", gold), ("b", gate)):
+        connections = [".%s(%s)" % (port(p), "%s_%s" % (tag, p) if p in free_when else p) for p in inputs]
+        connections += [".%s(g%s_%s)" % (port(p), tag, local(p)) for p in outputs]
+        lines.append("    %s copy_%s (\n        %s);" % (module, tag, ",\n        ".join(connections)))
+    lines.append("\n    always @* begin")
+    if "scan_en" in inputs:
+        lines.append("        assume (!scan_en);")
+    for p, valid in free_when.items():
+        lines.append("        assume (!%s || a_%s == b_%s);" % (valid, p, p))
+    for p in outputs:
+        for valid, low, high in qualified(p):
+            part = "" if high is None else "[%d:%d]" % (high, low)
+            condition = "!ga_%s || " % valid if valid else ""
+            lines.append("        assert (%sga_%s%s == gb_%s%s);" % (condition, local(p), part, local(p), part))
+    lines.append("    end\n\nendmodule\n")
+    return "\n".join(lines)
+
+
+def by_stage(stages, chains=None):
+    """The qualification of each register: the valid bit of its pipeline stage, or none."""
+    chains = chains or {}
+
+    def qualified(p):
+        if p in chains:
+            width, count = chains[p]
+            return [("u_cordic_valid_chain[%d]" % k, width * k, width * k + width - 1) for k in range(count)]
+        for valid, names in stages.items():
+            if p in names or any(p.startswith(prefix) for prefix in names if prefix.endswith("[")):
+                return [(valid, 0, None)]
+        return [(None, 0, None)]
+    return qualified
+
+
+DEMOD_STAGES = {
+    "u_cordic_norm_valid": ["u_cordic.norm_i", "u_cordic.norm_q", "u_cordic.norm_shift", "u_cordic.norm_tag"],
+    "step_valid": ["step_channel", "step_phase", "step_filled", "step_value", "step_offset", "step_mean_one",
+                   "step_mean_zero"],
+    "corr_valid": ["corr_channel", "corr_phase", "corr_filled", "corr_value", "corr_step", "corr_mean_one",
+                   "corr_mean_zero", "negative", "level_down"],
+    "u_metric_gate_enable": ["soft_channel", "soft_phase", "soft_filled", "soft_value", "soft_hard"],
+    "sym_valid": ["sym_channel", "sym_phase", "sym_soft", "sym_hard", "sym_metric"],
+}
+CORDIC_CHAINS = {"u_cordic.tag_chain": (3, 10), "u_cordic.x_chain": (11, 9), "u_cordic.y_chain": (11, 9),
+                 "u_cordic.z_chain": (12, 10)}
+DETECT_STAGES = {"u_state_gate_enable": ["cand_channel", "cand_errors", "cand_hits", "cand_metric", "cand_phase"]}
+CAPTURE_STAGES = {
+    "lookup_valid": ["lookup_channel", "lookup_phase", "lookup_soft", "lookup_hard"],
+    "update_hit": ["update_channel", "update_hard", "update_slot", "update_soft", "whitening["],
+    "wr_en": ["wr_addr", "wr_data"],
+}
+
+LEMMA_SBY = """[options]
+mode prove
+depth 1
+
+[engines]
+smtbmc z3
+
+[script]
+read_verilog exposed.v
+read_verilog -formal lemmas.sv
+prep -top {top}
+async2sync
+setundef -undriven -zero
+setundef -zero -init
+setundef -zero
+
+[files]
+../exposed.v
+../lemmas.sv
+"""
+
+
+def fft_pick(directory, mutant_edits, lemmas):
+    names = ["drx_clock_gate.v", "drx_fft_butterfly.v", "drx_fft.v", "drx_cordic.v", "drx_demod.v", "drx_aa_compare.v",
+             "drx_aa_detect.v", "drx_snr.v", "drx_capture.v"]
+    for name in names:
+        with open(os.path.join(directory, name), "w") as out:
+            out.write(edited(name, []))
+    with open(os.path.join(directory, "drx_fft_mutant.v"), "w") as out:
+        out.write(edited("drx_fft.v", mutant_edits))
+    shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    modules = exposed(directory, names + ["drx_fft_mutant.v"],
+                      ["drx_clock_gate", "drx_cordic", "drx_fft_butterfly", "drx_aa_compare", "drx_snr"],
+                      ["drx_fft", "drx_fft_mutant", "drx_demod", "drx_aa_detect", "drx_capture"])
+    text = [
+        pair_lemma("lemma_fft", modules, "drx_fft", "drx_fft_mutant", {},
+                   by_stage({"chan_valid": ["chan_index", "chan_i", "chan_q"]})),
+        pair_lemma("lemma_demod", modules, "drx_demod", "drx_demod",
+                   {"chan_index": "chan_valid", "chan_i": "chan_valid", "chan_q": "chan_valid"},
+                   by_stage(DEMOD_STAGES, CORDIC_CHAINS)),
+        pair_lemma("lemma_detect", modules, "drx_aa_detect", "drx_aa_detect",
+                   {"sym_channel": "sym_valid", "sym_phase": "sym_valid", "sym_hard": "sym_valid", "sym_metric": "sym_valid"},
+                   by_stage(DETECT_STAGES)),
+        pair_lemma("lemma_capture", modules, "drx_capture", "drx_capture",
+                   {"sym_channel": "sym_valid", "sym_phase": "sym_valid", "sym_soft": "sym_valid", "sym_hard": "sym_valid"},
+                   by_stage(CAPTURE_STAGES)),
+    ]
+    with open(os.path.join(directory, "lemmas.sv"), "w") as out:
+        out.write("\n".join(text))
+    results = []
+    for lemma in lemmas:
+        step = os.path.join(directory, lemma)
+        os.makedirs(step)
+        results.append(run_sby(step, LEMMA_SBY.format(top=lemma)))
+    return "PASS" if all(result == "PASS" for result in results) else "FAIL"
+
+
 
 # name: (step, expected result)
 PROOFS = {
     "capture_square": (lambda d: capture_square(d, SQUARE_MUTANT), "PASS"),
     "demod_freeze": (lambda d: demod_freeze(d, FREEZE_MUTANT), "PASS"),
+    "fft_pick": (lambda d: fft_pick(d, PICK_MUTANT, ["lemma_fft", "lemma_demod", "lemma_detect", "lemma_capture"]), "PASS"),
     "combiner_drain": (lambda d: combiner_drain(d, [], ["combiner_setup.sv", "combiner_drain.sv"], "prove", 16), "PASS"),
     "dewhiten_equiv": (lambda d: dewhiten_equiv(d, "~byte_valid"), "PASS"),
     "combiner_drain_early_end": (lambda d: combiner_drain(d, EARLY_END, ["combiner_setup.sv"], "bmc", 32), "FAIL"),
@@ -413,6 +567,7 @@ PROOFS = {
     "capture_square_stale": (lambda d: capture_square(d, SQUARE_STALE), "FAIL"),
     "capture_slots_inverted": (lambda d: capture_square(d, SLOTS_INVERTED), "FAIL"),
     "demod_freeze_at_one": (lambda d: demod_freeze(d, FREEZE_AT_ONE), "FAIL"),
+    "fft_pick_wrong": (lambda d: fft_pick(d, PICK_WRONG, ["lemma_fft"]), "FAIL"),
 }
 
 
