@@ -169,6 +169,15 @@ kit's deck in the sign-off run.
      - incremental
      - 36,135 (deck, router's patches lost)
      - not kept
+   * - ``drx_rx_route_06``
+     - ``drx_rx``
+     - nine rounds of repair on the routed wires of ``drx_rx_route_04``, final views, full sign-off run
+     - +0.260
+     - 0.00
+     - +0.053
+     - incremental
+     - 0 (deck)
+     - 1,371,801
    * - ``drx_top_route_02``
      - ``drx_top``
      - detailed routing and GDS without the repair stage; sign-off without DRC
@@ -187,6 +196,24 @@ kit's deck in the sign-off run.
      - 39
      - 0 (deck)
      - 11,510,367 (partitions as macros)
+   * - ``drx_top_route_04``
+     - ``drx_top``
+     - detailed routing with registered output-SRAM ports, stopped in the first round of repair (extraction figures)
+     - -0.80
+     - -3.44
+     - -0.16
+     - 0
+     - not run
+     - not reported
+   * - ``drx_top_route_05``
+     - ``drx_top``
+     - detailed routing with the combiner's two-step sum, stopped in the first round of repair's detailed route (extraction figures)
+     - -1.00
+     - -21.12
+     - -0.20
+     - 0
+     - not run
+     - not reported
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

@@ -1,19 +1,19 @@
 name,figure,value
-drx_rx,bench_combine_cycles,267
+drx_rx,bench_combine_cycles,268
 drx_rx,bench_sample_cycles,7
-drx_rx,cell_area_um2,768482
+drx_rx,cell_area_um2,769200
 drx_rx,core_area_um2,2.66833e+06
 drx_rx,die_area_um2,2.68832e+06
-drx_rx,excepted_endpoints,146
+drx_rx,excepted_endpoints,148
 drx_rx,exceptions,12
-drx_rx,hold_slack_ns,-0.00097
+drx_rx,hold_slack_ns,0.052868
 drx_rx,max_delays_ns,8.51
 drx_rx,period_ns,8.51
-drx_rx,power_mw,42.8707
-drx_rx,setup_slack_ns,-0.243063
+drx_rx,power_mw,42.8912
+drx_rx,setup_slack_ns,0.260111
 drx_rx,synth_cells,29074
-drx_rx,timed_endpoints,42374
-drx_rx,wire_length_um,1.99271e+06
+drx_rx,timed_endpoints,42375
+drx_rx,wire_length_um,1.99441e+06
 drx_top,bench_combine_cycles,267
 drx_top,bench_sample_cycles,7
 drx_top,cell_area_um2,597631

@@ -13,54 +13,65 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 ![Top after routing](doc/images/drx_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit `c48a850`.
-Both levels have been routed, repaired after routing and streamed to GDS,
-and both have been through the whole sign-off command. The partition
-stands at SIGNOFF OPEN (every failing item on the pending list); the top
-misses setup by 1.7 ns on 10 endpoints and hold by 0.04 ns on 2.
+The design is **not signed off**. The RTL was frozen at commit `c48a850`;
+two changes to the top's RTL since then answer layout reports (the
+specification's freeze section). The partition (`drx_rx`) has been
+repaired on its routed wires until its own extraction, which equals
+sign-off's, was clean, and it stands at **SIGNOFF PASS** (run
+`drx_rx_route_06`, commit `5cfd51f`). The top
+(`drx_top`) has been rebuilt with the two RTL changes and routed, but its
+first round of repair on the routed wires was stopped, so it has no
+sign-off figures at the present RTL.
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | setup -0.243 ns (2 endpoints into one SRAM), hold -0.001 ns (1 endpoint) | `drx_rx_route_04`, sign-off | `1a38078` |
-| Core clock, top | 117.5 MHz | setup -1.716 ns (10 endpoints), hold -0.037 ns (2 endpoints) | `drx_top_route_03`, sign-off | `6c7cbd2` |
-| Sample interval | at most 7 cycles | 7 | bench `saturation` | `f786338` |
-| Combine time, 2,048 soft bits | at most 300 cycles | 267 | bench `workload` | `f786338` |
-| Partition utilization | 52% within one point | 51.38% (458-row core) | `drx_rx_route_04`, `make check-layout-rx` | `1a38078` |
-| Partition cells | planned 17,000 | 29,074 after synthesis | `drx_rx_route_04`, sign-off | `1a38078` |
-| Coverage | 90% of lines and branches | partition 99.7% and 99.6%, top 99.6% and 99.1% | `signoff --only coverage` | `f786338` |
-| Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `drx_rx_route_04`, sign-off | `1a38078` |
-| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` | `f786338` |
-| Static IR drop, partition | 2.0% of each rail | 0.053% (0.64 mV, ideal supplies at the pins) | `drx_rx_route_04`, sign-off | `1a38078` |
-| Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_04`, sign-off | `1a38078` |
-| DRC and LVS, partition | clean, no waiver | both clean | `drx_rx_route_04` (rebuilt), sign-off | `1e4fccd` |
-| Routing overflow, top | none | 39 after global routing; detailed route, routing check and LVS clean | `drx_top_route_03` | `6c7cbd2` |
-| DRC and LVS, top | clean, no waiver | both clean (the kit's deck with its extra rules, 862 rules) | `drx_top_route_03`, sign-off | `b252438` |
-| Flat timing across levels | clean | the levels' own misses only (setup -1.716 ns on 18 endpoints, hold -0.037 ns on 2); every partition-edge crossing positive, least 0.087 ns of hold | `drx_top_route_03`, `make flat-timing` | `b252438` |
+| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS: setup +0.260 ns, hold +0.053 ns (every mode and corner) | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Core clock, top | 117.5 MHz | not signed off at the present RTL; last sign-off setup -1.716 ns (10 endpoints), hold -0.037 ns (2) before the RTL changes; at the extraction of the present RTL, -0.030 ns after one round of repair | `drx_top_route_03`, `drx_top_route_05` | `b252438`, `4782642` |
+| Sample interval | at most 7 cycles | 7 | bench `saturation` | `4782642` |
+| Combine time, 2,048 soft bits | at most 300 cycles | 268 | bench `workload` | `4782642` |
+| Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 | specification, combiner | `4782642` |
+| Partition outline | 2,687,000 to 2,690,000 um2 | 2,688,324 um2 (1,546.08 x 1,738.80 um) | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Partition utilization | 52% within one point | 51.41% (458-row core) | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off | `5cfd51f`, `f786338` |
+| Mutants, partition | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only bench,mutants` | `f09551f` |
+| Static IR drop, partition | 2.0% of each rail | 0.054% (0.65 mV, ideal supplies at the pins) | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| DRC and LVS, partition | clean, no waiver | both clean | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Routing overflow, top | none | 0 after global routing; detailed route 0 markers | `drx_top_route_05` | `4782642` |
+| DRC and LVS, top | clean, no waiver | clean on the layout before the RTL changes (the kit's deck with its extra rules, 862 rules); not run at the present RTL | `drx_top_route_03`, sign-off | `b252438` |
+| Flat timing across levels | clean | not run at the present RTL; on `drx_top_route_03`, the levels' own misses only, every partition-edge crossing positive | `make flat-timing` | `b252438` |
+| CI time | about 20 minutes | 1,101 s on a clean clone, steps side by side (13 threads), while a sign-off run shared the machine | `.ci/run` | `ed2a970` |
 
 Timing figures come from the sign-off command, with extracted parasitics
 at the slow corner with maximum RC and the fast corner with minimum RC.
+The flow's own extraction (`flow/scripts/extract.tcl`) gives the same
+SPEF and the same slack, so repair on the routed wires is judged by
+sign-off's figures (`runs/drx_rx_route_06.rst`).
 
 ## What is open
 
 Every sign-off item that fails stands in `signoff/pending` with its
 figure. In short:
 
-- Partition (`runs/drx_rx_route_04.rst`): 2 setup endpoints (-0.243 ns)
-  and 1 hold endpoint (-0.001 ns) into one SRAM, 3 slew misses of up to
-  11 ps and 5 capacitance misses of up to 52 fF, 1 antenna net. A second
-  repair stage (`runs/drx_rx_route_05.rst`) met setup but has not yet
-  reached a clean sign-off, so it is off by default (`RX_FIX=1`).
-- Top (`runs/drx_top_route_03.rst`): 10 setup endpoints (-1.716 ns) from
-  the combiner to the west output SRAM and 2 hold endpoints (-0.037 ns),
-  4 slew and 3 capacitance misses. The repair stage repaired on the first
-  detailed route and then routed every net again, on longer wires.
+- Top (`runs/drx_top_route_05.rst`): the first round of repair on the
+  routed wires routed 226 nets again and its detailed route did not
+  converge (8,227 markers at its first pass, 5,097 after two). The top's
+  timing, slew, capacitance, levels and flat timing have no figures at
+  the present RTL. At its extraction the output SRAMs' read paths into
+  their output registers stand at -0.030 ns after one round of repair.
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
-- Surviving mutants: the sample FIFO's entry-0 write enable stuck at 1 and
-  the FFT's output hold stuck at 1 (partition); four in all modules and
-  three in control logic at the top, listed in the verification manual.
+- One surviving mutant at the top (the detector's candidate channel
+  compare in `u_rx3`) has neither a catching run nor a proof; three others
+  are proved equivalent but still counted by `signoff`
+  (verification manual, Mutants).
+- `make signoff` has not been timed from a clean checkout, and resumes only
+  where a stage's database and stamp are left in `build/`.
+- The bit-error ECO (`doc/eco.rst`) is specified, patched and verified on
+  the RTL (bench, coverage, mutants); its layout change has not been made.
 
 ## Tools
 
@@ -95,8 +106,8 @@ requires it to fail on a broken input.
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
-| `make top-final TOP_ECO=0` | the top's final views from its detailed route, without the repair stage, as for run `drx_top_route_02` |
-| `make rx-final RX_FIX=1` | the partition's final views after its second repair stage (`flow/scripts/fix.tcl`), which has not yet reached a clean sign-off (`runs/drx_rx_route_05.rst`) |
+| `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 4 by default) |
+| `make eco-help` | the bit-error ECO's targets (patched copies, bench, function sign-off) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 
