@@ -86,10 +86,10 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_04`, rebuilt): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_03`): 20 of 20 chains passed, two-state only |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_03`, before the RTL changes): 20 of 20 chains passed, two-state only; not run on the top at the present RTL |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the RTL |
 | flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | fails on the levels' own setup and hold misses (`drx_top_route_03`); partition edges pass |
-| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.38% (pass, `drx_rx_route_04`); routed top (`drx_top_route_03`): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
+| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); routed top (`drx_top_route_03`, before the RTL changes): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
 
 Each of these checks has a self-test (`make scan-shift-selftest
