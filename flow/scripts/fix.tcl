@@ -76,6 +76,18 @@ if {$route} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
     global_route -start_incremental -allow_congestion
+
+    # a net that a hold session left without wires still has the guides of its old pins, and the detailed route
+    # of drx_top_route_05 tore through its neighbours to follow them (8,227 markers, 60 to 84 on each such net).
+    # A pin taken off and put back marks the net for the incremental global route.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] == 0 || [llength $pins] + [llength [$net getBTerms]] < 2} continue
+        set pin [lindex $pins 0]
+        $pin disconnect
+        $pin connect $net
+    }
 }
 set before {}
 foreach inst [$block getInsts] {
