@@ -13,6 +13,7 @@ ECO_FROM ?=
 eco_copy = $(if $(ECO_FROM),git archive $(ECO_FROM) $(1) | tar -x -C $(2) --strip-components=$(words $(subst /, ,$(1))),cp -r $(1)/. $(2)/)
 
 .PHONY: eco-force eco-rtl eco-bench eco-cases eco-model-base eco-function eco-help eco-compare-proof eco-compare-proof-selftest eco-xcheck eco-unit
+.PHONY: eco-rx-synth eco-rx-layout eco-rx-views eco-rx-frozen eco-rx-scan eco-rx-signoff
 
 eco-help:
 	@echo "make eco-rtl           patched copies of rtl/ and tb/ in $(ECO_RTL) and $(ECO_TB)"
@@ -23,6 +24,12 @@ eco-help:
 	@echo "make eco-xcheck        four-state check of the ECO design after reset (Icarus)"
 	@echo "make eco-unit          demodulator and detector unit testbench with thresholds by frame"
 	@echo "make eco-compare-proof the comparator against a plain bit count, with its self-test"
+	@echo "make eco-rx-synth      synthesis of the patched partition RTL with the flow's settings"
+	@echo "make eco-rx-layout     the layout change on the frozen partition database, through repair, final stage and GDS"
+	@echo "make eco-rx-views      the ECO partition's abstract (LEF, Liberty at fast, typ and slow) and hand-off views"
+	@echo "make eco-rx-frozen     macros of the ECO partition against the frozen database"
+	@echo "make eco-rx-scan       scan shift through every chain of the ECO partition"
+	@echo "make eco-rx-signoff    signoff on the ECO partition, every check"
 
 eco-rtl: $(ECO_RTL)/.patched $(ECO_TB)/.patched
 
@@ -111,3 +118,48 @@ $(ECO_UNIT)/.patched: $(wildcard tests/unit/demod/*) eco/unit.patch $(ECO_BUILD)
 
 eco-unit: eco-rtl $(ECO_UNIT)/.patched
 	sh $(ECO_UNIT)/run.sh
+
+# layout change of the partition on its frozen routed database. The frozen database is built by the flow only
+# when it is missing, since the frozen design must not move under the ECO.
+ECO_RX := build/eco_rx
+ECO_RX_FROZEN := build/drx_rx
+eco_rx_frozen = $(if $(wildcard $(ECO_RX_FROZEN)/6_final.odb),,$(ECO_RX_FROZEN)/6_final.odb)
+eco_rx_step = NUM_CORES=$(NUM_CORES) ECO_FROZEN_DIR=$(ECO_RX_FROZEN) bash eco/layout/run.sh $(1)
+
+eco-rx-synth: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v
+$(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v: $(ECO_RTL)/.patched flow/drx_rx/config.mk flow/drx_rx/keep_row_registers.tcl
+	rm -f $(dir $@)1_*
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/drx_rx/config.mk WORK_HOME=$(CURDIR)/$(ECO_RX)/orfs \
+		PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) RX_RTL="$(ECO_RX_RTL)" $(CURDIR)/$@
+
+eco-rx-layout: $(ECO_RX)/6_final.gds
+$(ECO_RX)/patch.txt: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v eco/layout/cones.py eco/layout/patch.py \
+		eco/layout/netlist.py $(eco_rx_frozen)
+	$(call eco_rx_step,netlist)
+$(ECO_RX)/5_3_eco.odb: $(ECO_RX)/patch.txt eco/layout/insert.tcl
+	$(call eco_rx_step,insert)
+$(ECO_RX)/6_final.odb: $(ECO_RX)/5_3_eco.odb
+	$(call eco_rx_step,fix)
+	$(call eco_rx_step,final)
+$(ECO_RX)/6_final.gds: $(ECO_RX)/6_final.odb
+	$(call eco_rx_step,gds)
+
+eco-rx-views: $(ECO_RX)/abstract/drx_rx.lef
+	mkdir -p $(ECO_RX)/views
+	cp $(ECO_RX)/6_final.gds $(ECO_RX)/views/drx_rx.gds
+	cp $(ECO_RX)/6_final.v $(ECO_RX)/views/drx_rx.v
+	cp $(ECO_RX)/6_final.spef $(ECO_RX)/views/drx_rx.spef
+	cp $(ECO_RX)/6_final.def $(ECO_RX)/views/drx_rx.def
+	cp constraints/drx_rx.func.sdc constraints/drx_rx.scan_shift.sdc $(ECO_RX)/views/
+	cp $(ECO_RX)/abstract/drx_rx.lef $(ECO_RX)/abstract/drx_rx_*.lib $(ECO_RX)/views/
+$(ECO_RX)/abstract/drx_rx.lef: $(ECO_RX)/6_final.gds
+	$(call eco_rx_step,abstract)
+
+eco-rx-frozen:
+	$(MAKE) check-frozen-rx FROZEN_DB=$(ECO_RX_FROZEN)/6_final.odb ECO_DB=$(ECO_RX)/6_final.odb FROZEN_CHECK_DIR=$(ECO_RX)/checks
+
+eco-rx-scan:
+	SCAN_FOUR_STATE=1 $(scan_shift) drx_rx $(ECO_RX)/6_final.odb build/scan/eco_rx
+
+eco-rx-signoff:
+	signoff run signoff/drx_rx_eco.toml -j $(THREADS) --out $(ECO_RX)/signoff

@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import netlist
+
+# modules whose RTL the ECO patches and that synthesis keeps as modules of their own
+PATCHED = ["drx_aa_detect$drx_rx.u_aa_detect", "drx_rx_regs$drx_rx.u_regs"]
+TOP = "drx_rx"
+INSTANCES = {"drx_aa_detect$drx_rx.u_aa_detect": "u_aa_detect", "drx_rx_regs$drx_rx.u_regs": "u_regs"}
+
+
+def instance_block(text, instance):
+    found = re.search(r"^  \S+\s+" + re.escape(instance) + r" \(\n.*?^  \);\n", text, re.S | re.M)
+    if not found:
+        sys.exit(f"cones: no instance {instance} in the top module")
+    return found
+
+
+def connections(block):
+    return dict(re.findall(r"^    \.(\w+)\((.*?)\),?$", block, re.M))
+
+
+def compose(frozen_path, synthesized_path, output_path):
+    """Frozen netlist with the patched modules taken from the new synthesis. The top module changes only in the
+    connections of the patched instances, each to a named wire of the new top; its other logic is the frozen
+    synthesis, since its RTL is unchanged."""
+    frozen_text = open(frozen_path).read()
+    old = netlist.read(frozen_path)
+    new = netlist.read(synthesized_path)
+    for name in old:
+        if name not in new:
+            sys.exit(f"cones: module {name} is missing from the new synthesis")
+    result = frozen_text
+    for name in PATCHED:
+        result = result.replace(old[name].text, new[name].text)
+
+    # connections of the patched instances in the top
+    top_old = old[TOP].text
+    top_new = new[TOP].text
+    top = top_old
+    declarations = []
+    for name in PATCHED:
+        instance = INSTANCES[name]
+        block_old = instance_block(top_old, instance).group(0)
+        block_new = instance_block(top_new, instance).group(0)
+        was = connections(block_old)
+        now = connections(block_new)
+        block = block_old
+        for pin, expression in now.items():
+            if was.get(pin) == expression:
+                continue
+            for escaped_name, plain_name in re.findall(r"\\(\S+)|\b([A-Za-z_]\w*)\b", expression):
+                wire = escaped_name or plain_name
+                if re.match(r"_\d+_$", wire):
+                    sys.exit(f"cones: {instance}.{pin} takes an unnamed net of the new top ({expression})")
+                if wire in old[TOP].widths:
+                    continue
+                span = new[TOP].widths.get(wire)
+                width = f"[{span[0]}:{span[1]}] " if span else ""
+                declaration = f"  wire {width}\\{wire} ;\n" if escaped_name else f"  wire {width}{wire};\n"
+                if declaration not in declarations:
+                    declarations.append(declaration)
+            if pin in was:
+                block = re.sub(r"^    \." + pin + r"\(.*?\)(,?)$", lambda match: f"    .{pin}({expression}){match.group(1)}",
+                               block, flags=re.M)
+            else:
+                block = block.replace(" (\n", f" (\n    .{pin}({expression}),\n", 1)
+            print(f"cones: {instance}.{pin} now takes {expression}")
+        top = top.replace(block_old, block)
+    header_end = top.index(");\n") + 3
+    top = top[:header_end] + "".join(declarations) + top[header_end:]
+    result = result.replace(top_old, top)
+    with open(output_path, "w") as output:
+        output.write(result)
+    netlist.read(output_path)
+
+
+def changed(frozen_path, eco_path, liberty, work, output_path):
+    """Inputs of registers and clock gates of the patched modules that differ as functions of register outputs and
+    module inputs, each proved equal or not by SAT in Yosys, and those of new registers. Nets that keep their RTL
+    name in both netlists are compared too, so that the ECO can keep the frozen logic behind them."""
+    outputs = netlist.read_directions(liberty)
+    old = netlist.read(frozen_path)
+    new = netlist.read(eco_path)
+    os.makedirs(work, exist_ok=True)
+    lines = []
+    for name in PATCHED:
+        instance = INSTANCES[name]
+        named = sorted(netlist.named_nets(old[name], outputs) & netlist.named_nets(new[name], outputs))
+        gold_inputs, gold_outputs, gold_cells, gold_wires = netlist.combinational(old[name], outputs, "gold_", named)
+        gate_inputs, gate_outputs, gate_cells, gate_wires = netlist.combinational(new[name], outputs, "gate_", named)
+        inputs = list(dict.fromkeys(gold_inputs + gate_inputs))
+        common = [port for port in gate_outputs if port in gold_outputs]
+        for port in gold_outputs:
+            if port not in gate_outputs:
+                sys.exit(f"cones: {instance} loses {port.strip()}, which the ECO does not handle")
+        open(f"{work}/{instance}_gold.v", "w").write(netlist.write_combinational(
+            "gold", inputs, {port: gold_outputs[port] for port in common}, gold_cells, gold_wires))
+        open(f"{work}/{instance}_gate.v", "w").write(netlist.write_combinational(
+            "gate", inputs, {port: gate_outputs[port] for port in common}, gate_cells, gate_wires))
+
+        # scope cells of the flattened library cells are not SAT models, and equiv_simple leaves their cones unproved
+        script = f"""read_liberty -ignore_miss_func {liberty}
+read_verilog {work}/{instance}_gold.v
+read_verilog {work}/{instance}_gate.v
+hierarchy -check
+flatten -wb
+delete t:$scopeinfo
+opt_clean
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple
+equiv_status
+"""
+        open(f"{work}/{instance}.ys", "w").write(script)
+        log = f"{work}/{instance}.log"
+        subprocess.run(["yosys", "-q", "-l", log, f"{work}/{instance}.ys"], check=True, stdout=subprocess.DEVNULL)
+        text = open(log).read()
+        found = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
+        if not found:
+            sys.exit(f"cones: no equiv_status in {log}")
+        proven, unproven = int(found.group(1)), int(found.group(2))
+        if proven + unproven != len(common):
+            sys.exit(f"cones: {instance} has {len(common)} common ports and {proven + unproven} equiv cells")
+        differing = set(re.findall(r"^\s*Unproven \$equiv \S+ \\(\S+)_gold ", text, re.M))
+        differing.update(port.strip().lstrip("\\") for port in gate_outputs if port not in gold_outputs)
+
+        new_registers = sorted(cell for cell in new[name].cells if cell not in old[name].cells
+                               and (netlist.is_register(new[name].cells[cell][0])
+                                    or netlist.is_clock_gate(new[name].cells[cell][0])))
+        inputs_changed = sorted(port for port in differing if not port.startswith(("out.", "net.")))
+        outputs_changed = sorted(port.split(".", 1)[1] for port in differing if port.startswith("out."))
+        same = [bit for bit in named if "net." + netlist.bit_name(bit) not in differing]
+        registers = {port.split(".", 1)[1] for port in inputs_changed}
+        print(f"cones: {instance}: {len(common)} inputs and nets compared, {unproven} differ; {len(registers)} "
+              f"registers changed ({len(new_registers)} new), {len(outputs_changed)} outputs changed, "
+              f"{len(same)} of {len(named)} named nets kept")
+        for port in inputs_changed:
+            lines.append(f"input\t{instance}\t{port}")
+        for port in outputs_changed:
+            lines.append(f"output\t{instance}\t{port}")
+        for bit in same:
+            lines.append(f"same\t{instance}\t{bit[0]}\t{'-' if bit[1] is None else bit[1]}")
+    with open(output_path, "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    step = sub.add_parser("compose")
+    step.add_argument("frozen")
+    step.add_argument("synthesized")
+    step.add_argument("output")
+    step = sub.add_parser("changed")
+    step.add_argument("frozen")
+    step.add_argument("eco")
+    step.add_argument("liberty")
+    step.add_argument("work")
+    step.add_argument("output")
+    arguments = parser.parse_args()
+    if arguments.command == "compose":
+        compose(arguments.frozen, arguments.synthesized, arguments.output)
+    else:
+        changed(arguments.frozen, arguments.eco, arguments.liberty, arguments.work, arguments.output)
+
+
+if __name__ == "__main__":
+    main()
