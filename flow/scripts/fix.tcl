@@ -123,7 +123,12 @@ if {"slow" in $corners} {
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-if {"fast" in $corners} { repair_timing -hold -hold_margin $hold_margin }
+# the resizer can pick an endpoint that holds within the margin behind a port net that it may not buffer, and
+# then stops with RSZ-3009 (s_axil_rdata[22] at +0.045 ns in scan shift). The round goes on, and the next one
+# judges hold again on its own extraction.
+if {"fast" in $corners && [catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "fix: hold repair stopped: $message"
+}
 unset_dont_touch [get_nets $port_nets]
 unset_dont_touch [get_cells $port_cells]
 
