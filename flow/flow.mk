@@ -26,11 +26,11 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 # partition comes to them through its repair stage (eco.tcl), which routes every net again; the top comes
 # straight from its detailed route, having been repaired on its global routes.
 FIX_START_drx_rx := 5_3_eco
-FIX_START_drx_top := 5_route
+FIX_START_drx_top := 5_3_clock
 FIX_ROUNDS ?= 4
 
 rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco fix final gds
-top_stages := $(rx_stages)
+top_stages := $(filter-out eco,$(rx_stages)) clock_eco
 
 .PHONY: rx-synth top-synth $(addprefix rx-,$(rx_stages)) $(addprefix top-,$(top_stages)) rx-report top-report
 
@@ -140,6 +140,13 @@ build/$(2)/5_4_fix.odb: build/$(2)/$$(FIX_START_$(2)).odb build/$(2)/stamps/fix.
 		FIX_ROUNDS=$(FIX_ROUNDS) bash $(FLOW_DIR)/scripts/fix_rounds.sh
 build/$(2)/stamps/fix.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/fix.tcl $(FLOW_DIR)/scripts/fix_rounds.sh $(FLOW_DIR)/scripts/extract.tcl)
+$(1)-clock_eco: build/$(2)/5_3_clock.odb
+build/$(2)/5_3_clock.odb: build/$(2)/5_route.odb build/$(2)/stamps/clock_eco.sha
+	$$(call stage,$(2),$(3),extract,EXTRACT_STAGE=5_route EXTRACT_DIR=build/$(2)/reports/5_3_clock/parasitics,.clock)
+	$$(call stage,$(2),$(3),clock_eco,CLOCK_ECO_INPUT=5_route CLOCK_ECO_OUTPUT=5_3_clock \
+		EXTRACT_DIR=build/$(2)/reports/5_3_clock/parasitics)
+build/$(2)/stamps/clock_eco.sha: FORCE
+	$$(call hash,$(FLOW_DIR)/scripts/clock_eco.tcl $(FLOW_DIR)/scripts/extract.tcl)
 $(1)-final: build/$(2)/6_final.odb
 build/$(2)/6_final.odb: build/$(2)/5_4_fix.odb build/$(2)/stamps/final.sha
 	$$(call stage,$(2),$(3),final)

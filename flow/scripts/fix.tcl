@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 
 set route [expr {![info exists ::env(FIX_ROUTE)] || $::env(FIX_ROUTE)}]
 
+# setup is judged at the slow corner, hold at each corner loaded
 proc report {name} {
     puts "fix: $name"
     set misses 0
@@ -27,15 +28,13 @@ proc report {name} {
         report_tns -max
         if {[sta::worst_slack_cmd max] < 0} { incr misses }
     }
-    if {"fast" in $::corners} {
-        report_worst_slack -min
-        report_tns -min
-        if {[sta::worst_slack_cmd min] < 0} { incr misses }
-    }
+    report_worst_slack -min
+    report_tns -min
+    if {[sta::worst_slack_cmd min] < 0} { incr misses }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical_$name.txt
-    set electrical [regexp -all {VIOLATED} [exec cat $::reports/electrical_$name.txt]]
-    puts "fix: $electrical electrical misses"
-    return [expr {$misses + $electrical}]
+    set ::electrical [regexp -all {VIOLATED} [exec cat $::reports/electrical_$name.txt]]
+    puts "fix: $::electrical electrical misses"
+    return [expr {$misses + $::electrical}]
 }
 set misses [report before]
 
@@ -119,14 +118,18 @@ estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $spefs/$corner.spef }
 set_dont_touch [get_nets $port_nets]
 set_dont_touch [get_cells $port_cells]
-if {"slow" in $corners} {
-    repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
+# the top repairs hold in sessions of their own, the slow corner's too (FIX_HOLD=1), since its divided clock
+# mixes the corners' latencies when both are loaded
+set repair_setup [expr {"slow" in $corners && (![info exists ::env(FIX_SETUP)] || $::env(FIX_SETUP))}]
+set repair_hold [expr {[info exists ::env(FIX_HOLD)] ? $::env(FIX_HOLD) : "fast" in $corners}]
+# fanout that only the scan shift mode times (three buffers of 9 to 12 loads in drx_top_route_06) is repaired
+# in that mode's session
+if {$repair_setup || $electrical > 0} { repair_design -slew_margin 20 -cap_margin 10 }
+if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
 # the resizer can pick an endpoint that holds within the margin behind a port net that it may not buffer, and
 # then stops with RSZ-3009 (s_axil_rdata[22] at +0.045 ns in scan shift). The round goes on, and the next one
 # judges hold again on its own extraction.
-if {"fast" in $corners && [catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+if {$repair_hold && [catch {repair_timing -hold -hold_margin $hold_margin} message]} {
     puts "fix: hold repair stopped: $message"
 }
 unset_dont_touch [get_nets $port_nets]

@@ -36,14 +36,19 @@ for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
     # partition's clock port from its buffer
     export FIX_OPEN_NETS=$(sed -n 's/.*RCX-0114\] Net [0-9]* \(.*\) does not start from an iterm or a bterm.*/\1/p' "$log/extract_$round.log" | tr '\n' ' ')
 
-    # the top's corners go one a session: hold edits in both modes first, then setup, slew and capacitance, and
-    # the route
+    # the top's corners go one a session: hold edits in both modes at each corner first, then setup, slew and
+    # capacitance, and the route
     if [ "$LEVEL" = drx_top ]; then
         CORNERS=fast FIX_ROUTE=0 MODE=func FIX_INPUT=$input FIX_OUTPUT=${output}_hold \
             EXTRACT_DIR=$parasitics session fix fix_${round}_hold
         CORNERS=fast FIX_ROUTE=0 MODE=scan_shift FIX_INPUT=${output}_hold FIX_OUTPUT=${output}_scan \
             EXTRACT_DIR=$parasitics session fix fix_${round}_scan
-        CORNERS=slow FIX_INPUT=${output}_scan FIX_OUTPUT=$output EXTRACT_DIR=$parasitics route_session fix_$round
+        CORNERS=slow FIX_ROUTE=0 FIX_SETUP=0 FIX_HOLD=1 MODE=func FIX_INPUT=${output}_scan \
+            FIX_OUTPUT=${output}_slow_hold EXTRACT_DIR=$parasitics session fix fix_${round}_slow_hold
+        CORNERS=slow FIX_ROUTE=0 FIX_SETUP=0 FIX_HOLD=1 MODE=scan_shift FIX_INPUT=${output}_slow_hold \
+            FIX_OUTPUT=${output}_slow_scan EXTRACT_DIR=$parasitics session fix fix_${round}_slow_scan
+        CORNERS=slow FIX_HOLD=0 FIX_INPUT=${output}_slow_scan FIX_OUTPUT=$output EXTRACT_DIR=$parasitics \
+            route_session fix_$round
     else
         FIX_INPUT=$input FIX_OUTPUT=$output EXTRACT_DIR=$parasitics route_session fix_$round
     fi

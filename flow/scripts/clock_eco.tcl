@@ -1,0 +1,124 @@
+source $::env(FLOW_DIR)/scripts/setup.tcl
+# the top's output SRAMs hang on the tree builder's macro tree, which it balanced behind a chain of delay buffers.
+# On the routed top their clock pins saw the clock 1.26 ns after the registers that take A_DOUT (5.02 against
+# 3.76 ns at the slow corner), and the read path missed setup by 0.021 ns with an SRAM clock-to-output of 6.83 ns
+# (run drx_top_route_06). The macro tree's root takes its clock as many delay buffers earlier as bring the SRAMs
+# level with those registers.
+set input $::env(CLOCK_ECO_INPUT)
+set output $::env(CLOCK_ECO_OUTPUT)
+read_db $build/$input.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set reports $build/reports/$output
+file mkdir $reports
+read_spef -corner slow $::env(EXTRACT_DIR)/slow.spef
+report_worst_slack -max
+report_tns -max
+set block [ord::get_db_block]
+
+proc arrival {pin} {
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    return [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]
+}
+proc driver {net} {
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { return [$term getInst] } }
+    return ""
+}
+
+# the SRAMs, their clock arrival and that of the registers on their outputs
+set srams {}
+set late {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    lappend srams $inst
+    set total 0.0
+    set count 0
+    foreach term [$inst getITerms] {
+        if {![string match A_DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            set clock [[$load getInst] findITerm CLK]
+            if {$clock eq "NULL" || [$load isOutputSignal]} continue
+            set total [expr {$total + [arrival [get_pins [[$load getInst] getName]/CLK]]}]
+            incr count
+        }
+    }
+    if {!$count} { error "clock eco: no registers on the outputs of [$inst getName]" }
+    set sram_arrival [arrival [get_pins [$inst getName]/A_CLK]]
+    lappend late [expr {$sram_arrival - $total / $count}]
+    puts [format "clock eco: %s clock %.3f ns, its output registers %.3f ns" [$inst getName] \
+        [expr {$sram_arrival * 1e9}] [expr {$total / $count * 1e9}]]
+}
+if {![llength $srams]} { error "clock eco: no SRAM of $sram_master" }
+
+# the macro tree from the SRAMs' clock pins up to its root, and the delay chain ahead of it
+set net [[[lindex $srams 0] findITerm A_CLK] getNet]
+while {[set inst [driver $net]] ne "" && ![string match delaybuf_* [$inst getName]]} {
+    set root $inst
+    set net [[$inst findITerm A] getNet]
+}
+set chain {}
+while {[set inst [driver $net]] ne "" && [string match delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
+    set chain [linsert $chain 0 $inst]
+    set net [[$inst findITerm A] getNet]
+}
+if {![llength $chain]} { error "clock eco: no delay chain ahead of the macro tree" }
+
+# every sink behind the root must be one of the SRAMs
+set sinks {}
+set nets [list [[$root findITerm X] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[string match clkbuf_* [$inst getName]]} { lappend next [[$inst findITerm X] getNet] } else { lappend sinks $inst }
+        }
+    }
+    set nets $next
+}
+foreach sink $sinks {
+    if {$sink ni $srams} { error "clock eco: the macro tree also clocks [$sink getName]" }
+}
+
+# delay of one buffer of the chain, then the buffers to take out
+set first [arrival [get_pins [[lindex $chain 0] getName]/X]]
+set last [arrival [get_pins [[lindex $chain end] getName]/X]]
+set step [expr {($last - $first) / ([llength $chain] - 1)}]
+set remove [expr {min([llength $chain], int(floor([tcl::mathfunc::min {*}$late] / $step)))}]
+puts [format "clock eco: chain of %d buffers at %.3f ns each, %d taken out" [llength $chain] [expr {$step * 1e9}] $remove]
+if {$remove <= 0} {
+    close [open $reports/unchanged w]
+    write_db $build/$output.odb
+    exit
+}
+
+# the root takes the clock ahead of the last buffers, whose cells and nets go
+remove_fillers
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental -allow_congestion
+set keep [expr {[llength $chain] - $remove}]
+set tap [expr {$keep ? [[[lindex $chain [expr {$keep - 1}]] findITerm X] getNet] : [[[lindex $chain 0] findITerm A] getNet]}]
+set root_pin [$root findITerm A]
+set old [$root_pin getNet]
+$root_pin disconnect
+foreach inst [lrange $chain $keep end] {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {[$out getWire] ne "NULL"} { odb::dbWire_destroy [$out getWire] }
+    odb::dbNet_destroy $out
+}
+$root_pin connect $tap
+if {[$tap getWire] ne "NULL"} { odb::dbWire_destroy [$tap getWire] }
+global_route -end_incremental -allow_congestion
+global_connect
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db $build/$output.odb
