@@ -22,6 +22,11 @@ bench:
 xcheck:
 	bash tb/xcheck/run.sh
 
+# proofs of the mutants that the bench cannot catch, with their self-tests; about 10 minutes, so not in CI
+.PHONY: formal
+formal:
+	python3 tests/formal/run.py --jobs 3 $(FORMAL_PROOFS)
+
 signoff-rx-function:
 	signoff run signoff/drx_rx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_drx_rx
 

@@ -1,15 +1,20 @@
 """Proves mutants of the RTL equivalent, and checks that each proof fails on a design that it must reject.
 
-Usage: python3 tests/formal/run.py [--build DIR] [NAME ...]   (every proof and self-test when none is named)
+Usage: python3 tests/formal/run.py [--build DIR] [--jobs N] [NAME ...]   (every proof and self-test when none is named)
+
+A proof passes on DONE (PASS). A self-test passes only on a counterexample, so an undecided result, an error or a
+time-out never counts for either. FORMAL_FAULT=NAME runs proof NAME on a design with a planted fault.
 """
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tests", "formal")
@@ -97,23 +102,55 @@ equiv_induct -seq 2
 equiv_status -assert
 """
 
+# without the guard, a start that comes with a byte must tell the two apart within a few cycles
+DIFFER_YS = """read_verilog -DSTART_GUARD=1'b1 drx_dewhiten_crc.v drx_dewhiten_crc_mutant.v dewhiten_wrap.v
+proc
+flatten
+opt_clean
+async2sync
+miter -equiv -flatten -make_assert dewhiten_gold dewhiten_gate differ
+hierarchy -top differ
+sat -verify -prove-asserts -set-init-zero -seq 4 -show-inputs differ
+"""
+
+
+# results: PASS, FAIL (a counterexample) or UNDECIDED (induction failed, error, crash or time-out)
+TIMEOUT_S = 3600
+
 
 def run_sby(directory, text):
     with open(os.path.join(directory, "proof.sby"), "w") as out:
         out.write(text)
-    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=directory, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True, timeout=3600)
+    try:
+        # one solver process at a time, so that --jobs bounds the threads
+        result = subprocess.run(["sby", "-j", "1", "-f", "proof.sby"], cwd=directory, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=TIMEOUT_S)
+        log = result.stdout
+    except subprocess.TimeoutExpired as expired:
+        log = expired.stdout or b""
+        log = (log.decode(errors="replace") if isinstance(log, bytes) else log) + "\ntime-out after %d s\n" % TIMEOUT_S
     with open(os.path.join(directory, "sby.log"), "w") as out:
-        out.write(result.stdout)
-    return "PASS" if re.search(r"DONE \(PASS", result.stdout) else "FAIL"
+        out.write(log)
+    if re.search(r"DONE \(PASS, rc=0\)", log):
+        return "PASS"
+    if re.search(r"DONE \(FAIL, rc=2\)", log) and "counterexample trace" in log and "[induction]" not in log:
+        return "FAIL"
+    return "UNDECIDED"
 
 
-def run_yosys(directory, text):
+def run_yosys(directory, text, failure):
+    """PASS when the script ends cleanly, FAIL when the log shows the failure text, else UNDECIDED."""
     with open(os.path.join(directory, "proof.ys"), "w") as out:
         out.write(text)
-    result = subprocess.run(["yosys", "-q", "-l", "yosys.log", "proof.ys"], cwd=directory, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True, timeout=3600)
-    return "PASS" if result.returncode == 0 else "FAIL"
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", "yosys.log", "proof.ys"], cwd=directory, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        return "UNDECIDED"
+    if result.returncode == 0:
+        return "PASS"
+    log = open(os.path.join(directory, "yosys.log")).read()
+    return "FAIL" if failure in log else "UNDECIDED"
 
 
 def combiner_drain(directory, combiner_edits, blocks, mode, depth):
@@ -129,13 +166,22 @@ def combiner_drain(directory, combiner_edits, blocks, mode, depth):
     return run_sby(directory, DRAIN_SBY.format(mode=mode, depth=depth))
 
 
-def dewhiten_equiv(directory, guard):
+def dewhiten_files(directory):
     with open(os.path.join(directory, "drx_dewhiten_crc.v"), "w") as out:
         out.write(edited("drx_dewhiten_crc.v", []))
     with open(os.path.join(directory, "drx_dewhiten_crc_mutant.v"), "w") as out:
         out.write(edited("drx_dewhiten_crc.v", DEWHITEN_MUTANT))
     shutil.copy(os.path.join(HERE, "dewhiten_wrap.v"), directory)
-    return run_yosys(directory, EQUIV_YS.format(guard=guard))
+
+
+def dewhiten_equiv(directory, guard):
+    dewhiten_files(directory)
+    return run_yosys(directory, EQUIV_YS.format(guard=guard), "unproven $equiv cells")
+
+
+def dewhiten_differ(directory):
+    dewhiten_files(directory)
+    return run_yosys(directory, DIFFER_YS, "proof did fail")
 
 # slot 3's square total loses its reset
 SQUARE_MUTANT = [
@@ -270,7 +316,7 @@ endmodule""")
     return "\n".join(lines) + "\n"
 
 
-def capture_square(directory, mutant_edits):
+def capture_square(directory, mutant_edits, mode="prove", depth=3):
     for name in ("drx_clock_gate.v", "drx_snr.v", "drx_capture.v"):
         with open(os.path.join(directory, name), "w") as out:
             out.write(edited(name, []))
@@ -281,7 +327,7 @@ def capture_square(directory, mutant_edits):
                       ["drx_snr", "drx_clock_gate"], ["drx_capture", "drx_capture_mutant"])
     with open(os.path.join(directory, "miter.sv"), "w") as out:
         out.write(capture_miter(modules["drx_capture"]["ports"]))
-    return run_sby(directory, EXPOSED_SBY.format(depth=3))
+    return run_sby(directory, EXPOSED_SBY.format(mode=mode, depth=depth))
 
 
 # the held freeze mask also reloaded by a channel 0 entry without valid
@@ -298,7 +344,7 @@ FREEZE_AT_ONE = [
 ]
 
 EXPOSED_SBY = """[options]
-mode prove
+mode {mode}
 depth {depth}
 
 [engines]
@@ -319,11 +365,14 @@ miter.sv
 """
 
 
-def exposed(directory, files, deleted, modules):
-    """Flattens and ungates the modules, then gives every register of them a port of its own."""
+def exposed(directory, files, deleted, modules, cuts=""):
+    """Flattens and ungates the modules, then gives every register of them a port of its own. Wires in cuts
+    are driven freely in every cycle, and the logic that only they read is removed."""
+    if cuts:
+        cuts = "cutpoint -noscopeinfo %s; opt_clean -purge; " % cuts
     subprocess.run(["yosys", "-q", "-l", "read.log", "-p",
-                    "read_verilog -DFUNCTIONAL kit_gate.v %s; hierarchy; proc; flatten; opt_clean; delete %s; "
-                    "write_json flat.json" % (" ".join(files), " ".join(deleted))],
+                    "read_verilog -DFUNCTIONAL kit_gate.v %s; hierarchy; proc; flatten; opt_clean; %sdelete %s; "
+                    "write_json flat.json" % (" ".join(files), cuts, " ".join(deleted))],
                    cwd=directory, check=True)
     design = ungate(json.load(open(os.path.join(directory, "flat.json"))))
     json.dump(design, open(os.path.join(directory, "ungated.json"), "w"))
@@ -386,7 +435,7 @@ def demod_miter(fft_ports, demod_ports):
     return "\n".join(lines) + "\n"
 
 
-def demod_freeze(directory, mutant_edits):
+def demod_freeze(directory, mutant_edits, mode="prove", depth=2):
     for name in ("drx_clock_gate.v", "drx_fft_butterfly.v", "drx_fft.v", "drx_cordic.v", "drx_demod.v"):
         with open(os.path.join(directory, name), "w") as out:
             out.write(edited(name, []))
@@ -398,7 +447,7 @@ def demod_freeze(directory, mutant_edits):
                       ["drx_clock_gate", "drx_cordic", "drx_fft_butterfly"], ["drx_fft", "drx_demod", "drx_demod_mutant"])
     with open(os.path.join(directory, "miter.sv"), "w") as out:
         out.write(demod_miter(modules["drx_fft"]["ports"], modules["drx_demod"]["ports"]))
-    return run_sby(directory, EXPOSED_SBY.format(depth=2))
+    return run_sby(directory, EXPOSED_SBY.format(mode=mode, depth=depth))
 
 
 # the FFT's output registers also loaded in cycles without pick_valid
@@ -498,8 +547,8 @@ CAPTURE_STAGES = {
 }
 
 LEMMA_SBY = """[options]
-mode prove
-depth 1
+mode {mode}
+depth {depth}
 
 [engines]
 smtbmc z3
@@ -519,7 +568,7 @@ setundef -zero
 """
 
 
-def fft_pick(directory, mutant_edits, lemmas):
+def fft_pick(directory, mutant_edits, lemmas, mode="prove", depth=1):
     names = ["drx_clock_gate.v", "drx_fft_butterfly.v", "drx_fft.v", "drx_cordic.v", "drx_demod.v", "drx_aa_compare.v",
              "drx_aa_detect.v", "drx_snr.v", "drx_capture.v"]
     for name in names:
@@ -550,47 +599,341 @@ def fft_pick(directory, mutant_edits, lemmas):
     for lemma in lemmas:
         step = os.path.join(directory, lemma)
         os.makedirs(step)
-        results.append(run_sby(step, LEMMA_SBY.format(top=lemma)))
-    return "PASS" if all(result == "PASS" for result in results) else "FAIL"
+        results.append(run_sby(step, LEMMA_SBY.format(top=lemma, mode=mode, depth=depth)))
+    if all(result == "PASS" for result in results):
+        return "PASS"
+    return "FAIL" if "FAIL" in results else "UNDECIDED"
+
+
+# the detector's open mask also taken with channel 1, since bit 0 of the channel compare is lost
+TAKE_MUTANT = [
+    ("module drx_aa_detect #(", "module drx_aa_detect_mutant #("),
+    ("    wire       take_mask = cand_valid & (cand_channel == 3'd0);",
+     "    wire       take_mask = cand_valid & ({cand_channel[2:1], 1'b0} == 3'd0);"),
+]
+
+# the channelizer's takes without their guard, so that frames can follow each other at once
+UNGUARDED = [
+    ("    assign sample_take = sample_valid & (guard == 3'd0) & ~rx_clear;",
+     "    assign sample_take = sample_valid & ~rx_clear;"),
+]
+
+# Frame rule at the channelizer's output, with the previous cycle held in the check's own registers: channel
+# c > 0 comes in the cycle after channel c - 1, channel 0 comes after an idle cycle (the gap), and no channel
+# sample follows a cycle in reset or receive clear. The channelizer is proved to keep it, and the detector proof
+# takes it as given.
+FRAME_RULE = """
+    reg       prev_valid;
+    reg [2:0] prev_index;
+    reg       prev_blocked;
+
+    always @(posedge clk) begin
+        prev_valid <= chan_valid;
+        prev_index <= chan_index;
+        prev_blocked <= rx_clear | ~rst_n;
+    end
+
+    always @* begin
+        {check} (!chan_valid || (rst_n && !prev_blocked));
+        {gap} (!(chan_valid && chan_index == 3'd0) || !prev_valid);
+        {check} (!(chan_valid && chan_index != 3'd0) || (prev_valid && prev_index == chan_index - 3'd1));
+    end
+"""
+
+FRAMES_SBY = """[options]
+mode {mode}
+depth {depth}
+
+[engines]
+{engine}
+
+[script]
+read_verilog -DFUNCTIONAL kit_gate.v drx_clock_gate.v drx_pfb_coeff.v drx_pfb_mac.v drx_pfb_rotation.v drx_pfb.v
+read_verilog -DFUNCTIONAL drx_fft_butterfly.v drx_fft.v drx_channelizer.v
+read_verilog -formal frames.sv
+prep -top frames
+flatten
+opt_clean
+async2sync
+setundef -undriven -zero
+setundef -zero -init
+setundef -zero
+
+[files]
+kit_gate.v
+drx_clock_gate.v
+drx_pfb_coeff.v
+drx_pfb_mac.v
+drx_pfb_rotation.v
+drx_pfb.v
+drx_fft_butterfly.v
+drx_fft.v
+drx_channelizer.v
+frames.sv
+"""
+
+
+def channelizer_frames(directory, edits, mode, depth, engine):
+    """The channelizer's output keeps the frame rule, from any samples and any receive clears."""
+    names = ["drx_clock_gate.v", "drx_pfb_coeff.v", "drx_pfb_mac.v", "drx_pfb_rotation.v", "drx_pfb.v",
+             "drx_fft_butterfly.v", "drx_fft.v"]
+    for name in names:
+        with open(os.path.join(directory, name), "w") as out:
+            out.write(edited(name, []))
+    with open(os.path.join(directory, "drx_channelizer.v"), "w") as out:
+        out.write(edited("drx_channelizer.v", edits))
+    shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    with open(os.path.join(directory, "frames.sv"), "w") as out:
+        out.write("""`default_nettype none
+module frames (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        rx_clear,
+    input wire        sample_valid,
+    input wire [9:0]  sample_i,
+    input wire [9:0]  sample_q
+);
+    wire        sample_take;
+    wire        chan_valid;
+    wire [2:0]  chan_index;
+    wire [15:0] chan_i;
+    wire [15:0] chan_q;
+
+    drx_channelizer u_channelizer (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .rx_clear     (rx_clear),
+        .scan_en      (1'b0),
+        .sample_valid (sample_valid),
+        .sample_i     (sample_i),
+        .sample_q     (sample_q),
+        .sample_take  (sample_take),
+        .chan_valid   (chan_valid),
+        .chan_index   (chan_index),
+        .chan_i       (chan_i),
+        .chan_q       (chan_q));
+%s
+endmodule
+""" % FRAME_RULE.format(check="assert", gap="assert"))
+    return run_sby(directory, FRAMES_SBY.format(mode=mode, depth=depth, engine=engine))
+
+
+# under the whole frame rule, channel 1's candidate meets an open packet on channel 1 after a decision; the
+# counterexample shows that the proof's assumptions leave that case reachable
+REACH_GOAL = "!(gold_cand_valid && gold_cand_channel == 3'd1 && capture_open_mask[1])"
+
+
+def take_miter(modules, gap, helpers, goal=None):
+    """The demodulator feeding the detector, its mutant and the capture, which answers the detector. Every
+    output and register of the two detectors is asserted equal, while the channelizer's output is free under
+    the frame rule; gap is assume, or a comment to leave the idle cycle out. The helpers are the invariants that
+    the induction needs. A goal is asserted alone, in place of all that."""
+
+    def width(ports, p):
+        return "" if len(ports[p]["bits"]) == 1 else "[%d:0] " % (len(ports[p]["bits"]) - 1)
+
+    def local(p):
+        return re.sub(r"[\[\].]", "_", p)
+
+    def port(p):
+        return p if re.fullmatch(r"\w+", p) else "\\%s " % p
+
+    demod = modules["drx_demod"]["ports"]
+    detect = modules["drx_aa_detect"]["ports"]
+    capture = modules["drx_capture"]["ports"]
+    shared = {"clk": "clk", "rst_n": "rst_n", "rx_clear": "rx_clear", "scan_en": "1'b0"}
+    demod_in = dict(shared, chan_valid="chan_valid", chan_index="chan_index", chan_i="chan_i", chan_q="chan_q",
+                    freeze_mask="gold_freeze_mask")
+    sym = {"sym_valid": "demod_sym_valid", "sym_channel": "demod_sym_channel", "sym_phase": "demod_sym_phase",
+           "sym_hard": "demod_sym_hard", "sym_metric": "demod_sym_metric", "sym_soft": "demod_sym_soft"}
+    detect_in = dict(shared, open_mask="capture_open_mask", **sym)
+    capture_in = dict(shared, **sym)
+    for p in ("match_valid", "match_channel", "match_phase", "match_aa_index", "match_timestamp"):
+        capture_in[p] = "gold_" + p
+
+    # inputs that no unit drives are the check's own, one for each unit
+    free = []
+    for prefix, ports, connected in (("detect", detect, detect_in), ("capture", capture, capture_in)):
+        for p in ports:
+            if ports[p]["direction"] == "input" and p not in connected:
+                connected[p] = "%s_%s" % (prefix, p)
+                free.append("    input wire %s%s_%s" % (width(ports, p), prefix, p))
+
+    lines = ["`default_nettype none", "module miter (", ",\n".join(["    input wire clk", "    input wire rst_n", "    input wire rx_clear",
+                                           "    input wire chan_valid", "    input wire [2:0] chan_index",
+                                           "    input wire [15:0] chan_i", "    input wire [15:0] chan_q"] + free), ");"]
+    instances = (("demod", "drx_demod", demod, demod_in), ("gold", "drx_aa_detect", detect, detect_in),
+                 ("gate", "drx_aa_detect_mutant", detect, detect_in), ("capture", "drx_capture", capture, capture_in))
+    for tag, module, ports, connected in instances:
+        outputs = [p for p in ports if ports[p]["direction"] == "output"]
+        for p in outputs:
+            lines.append("    wire %s%s_%s;" % (width(ports, p), tag, local(p)))
+        connections = [".%s(%s)" % (port(p), connected[p]) for p in ports if ports[p]["direction"] == "input"]
+        connections += [".%s(%s_%s)" % (port(p), tag, local(p)) for p in outputs]
+        lines.append("    %s u_%s (\n        %s);" % (module, tag, ",\n        ".join(connections)))
+
+    lines.append(FRAME_RULE.format(check="assume", gap=gap))
+    lines.append("    always @* begin")
+    if goal:
+        lines.append("        assert (%s);\n    end\n\nendmodule" % goal)
+        return "\n".join(lines) + "\n"
+    for p in detect:
+        if detect[p]["direction"] == "output":
+            lines.append("        assert (gold_%s == gate_%s);" % (local(p), local(p)))
+    if not helpers:
+        lines.append("    end\n\nendmodule")
+        return "\n".join(lines) + "\n"
+
+    lines.append("")
+    lines.append("        // the first stage holds the previous cycle's channel sample")
+    lines.append("        assert (demod_u_cordic_norm_valid == (rst_n && prev_valid && !prev_blocked));")
+    lines.append("        assert (!demod_u_cordic_norm_valid || demod_u_cordic_norm_tag == prev_index);")
+
+    # stages from the first to the detector's candidate, each with its valid bit and channel, under the names
+    # that the cut netlist gives them
+    stages = [("demod_u_cordic_norm_valid", "demod_u_cordic_norm_tag"), ("demod_u_cordic_rot_valid", "demod_u_cordic_rot_tag")]
+    for k in range(8):
+        stages.append(("demod_u_cordic_step_%d__valid" % k, "demod_u_cordic_step_%d__tag" % k))
+    stages += [("demod_phase_valid", "demod_phase_channel"), ("demod_step_valid", "demod_step_channel"),
+               ("demod_corr_valid", "demod_corr_channel"), ("demod_soft_valid", "demod_soft_channel"),
+               ("demod_sym_valid", "demod_sym_channel"), ("gold_cand_valid", "gold_cand_channel")]
+    lines.append("")
+    lines.append("        // channel c > 0 has channel c - 1 one stage ahead of it, and channel 0 an empty stage")
+    for (valid, tag), (ahead_valid, ahead_tag) in zip(stages, stages[1:]):
+        lines.append("        assert (!(%s && %s != 3'd0) || (%s && %s == %s - 3'd1));" % (valid, tag, ahead_valid, ahead_tag, tag))
+        lines.append("        assert (!(%s && %s == 3'd0) || !%s);" % (valid, tag, ahead_valid))
+
+    lines.append("""
+        // the capture's lookup is the detector's candidate stage; behind channel 0 neither a decision nor a write
+        assert (capture_lookup_valid == gold_cand_valid);
+        assert (!gold_cand_valid || capture_lookup_channel == gold_cand_channel);
+        assert (!(gold_cand_valid && gold_cand_channel == 3'd0) || !gold_match_valid);
+        assert (!(gold_cand_valid && gold_cand_channel == 3'd0) || !capture_update_hit);
+
+        // so the open mask that channel 1 meets is the one that channel 0 took
+        assert (!(gold_cand_valid && gold_cand_channel == 3'd1) || capture_open_mask == gold_open_held);
+    end
+
+endmodule""")
+    return "\n".join(lines) + "\n"
+
+
+TAKE_SBY = """[options]
+mode {mode}
+depth {depth}
+
+[engines]
+smtbmc {solver}
+
+[script]
+read_json exposed.json
+read_verilog -formal miter.sv
+prep -top miter
+flatten
+opt_clean
+async2sync
+setundef -undriven -zero
+setundef -zero -init
+setundef -zero
+
+[files]
+exposed.json
+miter.sv
+"""
+
+
+def detect_take(directory, gap, helpers, mode, depth, goal=None):
+    names = ["drx_clock_gate.v", "drx_cordic.v", "drx_demod.v", "drx_aa_compare.v", "drx_aa_detect.v", "drx_snr.v",
+             "drx_capture.v"]
+    for name in names:
+        with open(os.path.join(directory, name), "w") as out:
+            out.write(edited(name, []))
+    with open(os.path.join(directory, "drx_aa_detect_mutant.v"), "w") as out:
+        out.write(edited("drx_aa_detect.v", TAKE_MUTANT))
+    shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    # the demodulator's symbol data are cut free, since no control of the detector or capture depends on them
+    modules = exposed(directory, names + ["drx_aa_detect_mutant.v"],
+                      ["drx_clock_gate", "drx_cordic", "drx_aa_compare", "drx_snr"],
+                      ["drx_demod", "drx_aa_detect", "drx_aa_detect_mutant", "drx_capture"],
+                      "drx_demod/w:sym_soft drx_demod/w:sym_hard drx_demod/w:sym_metric")
+    with open(os.path.join(directory, "miter.sv"), "w") as out:
+        out.write(take_miter(modules, gap, helpers, goal))
+    # z3 closes the induction in seconds where yices runs for hours, and yices finds the counterexample faster
+    return run_sby(directory, TAKE_SBY.format(mode=mode, depth=depth, solver="z3" if mode == "prove" else "yices"))
 
 
 
-# name: (step, expected result)
+# name: (step, expected result); proofs first, then the self-tests that must give a counterexample
 PROOFS = {
     "capture_square": (lambda d: capture_square(d, SQUARE_MUTANT), "PASS"),
     "demod_freeze": (lambda d: demod_freeze(d, FREEZE_MUTANT), "PASS"),
     "fft_pick": (lambda d: fft_pick(d, PICK_MUTANT, ["lemma_fft", "lemma_demod", "lemma_detect", "lemma_capture"]), "PASS"),
     "combiner_drain": (lambda d: combiner_drain(d, [], ["combiner_setup.sv", "combiner_drain.sv"], "prove", 16), "PASS"),
     "dewhiten_equiv": (lambda d: dewhiten_equiv(d, "~byte_valid"), "PASS"),
+    "channelizer_frames": (lambda d: channelizer_frames(d, [], "prove", 1, "abc pdr"), "PASS"),
+    "detect_take": (lambda d: detect_take(d, "assume", True, "prove", 2), "PASS"),
     "combiner_drain_early_end": (lambda d: combiner_drain(d, EARLY_END, ["combiner_setup.sv"], "bmc", 32), "FAIL"),
-    "dewhiten_equiv_unguarded": (lambda d: dewhiten_equiv(d, "1'b1"), "FAIL"),
-    "capture_square_stale": (lambda d: capture_square(d, SQUARE_STALE), "FAIL"),
-    "capture_slots_inverted": (lambda d: capture_square(d, SLOTS_INVERTED), "FAIL"),
-    "demod_freeze_at_one": (lambda d: demod_freeze(d, FREEZE_AT_ONE), "FAIL"),
-    "fft_pick_wrong": (lambda d: fft_pick(d, PICK_WRONG, ["lemma_fft"]), "FAIL"),
+    "dewhiten_differ_unguarded": (dewhiten_differ, "FAIL"),
+    "capture_square_stale": (lambda d: capture_square(d, SQUARE_STALE, "bmc", 12), "FAIL"),
+    "capture_slots_inverted": (lambda d: capture_square(d, SLOTS_INVERTED, "bmc", 3), "FAIL"),
+    "demod_freeze_at_one": (lambda d: demod_freeze(d, FREEZE_AT_ONE, "bmc", 40), "FAIL"),
+    "fft_pick_wrong": (lambda d: fft_pick(d, PICK_WRONG, ["lemma_fft"], "bmc", 12), "FAIL"),
+    "channelizer_frames_unguarded": (lambda d: channelizer_frames(d, UNGUARDED, "bmc", 40, "smtbmc yices"), "FAIL"),
+    "detect_take_back_to_back": (lambda d: detect_take(d, "//", False, "bmc", 48), "FAIL"),
+    "detect_take_reach": (lambda d: detect_take(d, "assume", False, "bmc", 48, REACH_GOAL), "FAIL"),
 }
+
+# FORMAL_FAULT=NAME: the proof runs on a design with this fault and must then be reported wrong
+FAULTS = {
+    "channelizer_frames": lambda d: channelizer_frames(d, UNGUARDED, "prove", 1, "abc pdr"),
+    "capture_square": lambda d: capture_square(d, SQUARE_STALE),
+}
+
+
+def run_one(name, build, fault):
+    step, expected = PROOFS[name]
+    if name == fault:
+        step = FAULTS[name]
+    directory = os.path.join(build, name)
+    shutil.rmtree(directory, ignore_errors=True)
+    os.makedirs(directory)
+    start = time.time()
+    try:
+        result = step(directory)
+    except (subprocess.SubprocessError, OSError, SystemExit) as error:
+        with open(os.path.join(directory, "error.log"), "w") as out:
+            out.write("%s\n" % error)
+        result = "UNDECIDED"
+    return result, expected, time.time() - start
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "formal"))
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     names = args.names or list(PROOFS)
-    passed = 0
-    failed = 0
-    for name in names:
-        step, expected = PROOFS[name]
-        directory = os.path.join(args.build, name)
-        shutil.rmtree(directory, ignore_errors=True)
-        os.makedirs(directory)
-        result = step(directory)
-        good = result == expected
-        passed += good
-        failed += not good
-        print("%-30s %s (expected %s)%s" % (name, result, expected, "" if good else "  <-- wrong"))
-    print("%d passed, %d failed" % (passed, failed))
-    return 0 if failed == 0 else 1
+    unknown = [name for name in names if name not in PROOFS]
+    fault = os.environ.get("FORMAL_FAULT", "")
+    if unknown or (fault and fault not in FAULTS):
+        print("unknown proof: %s" % " ".join(unknown + ([fault] if fault and fault not in FAULTS else [])))
+        return 1
+    if fault:
+        print("FORMAL_FAULT: %s runs on a design with a planted fault" % fault)
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {pool.submit(run_one, name, args.build, fault): name for name in names}
+        for future in concurrent.futures.as_completed(futures):
+            name = futures[future]
+            results[name] = future.result()
+            result, expected, seconds = results[name]
+            print("%-30s %-9s (expected %s) %6.0f s%s" % (name, result, expected, seconds,
+                                                         "" if result == expected else "  <-- wrong"), flush=True)
+    failed = [name for name in names if results[name][0] != results[name][1]]
+    print("%d passed, %d failed%s" % (len(names) - len(failed), len(failed), ": " + " ".join(failed) if failed else ""))
+    return 0 if not failed else 1
 
 
 if __name__ == "__main__":
