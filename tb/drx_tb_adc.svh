@@ -88,7 +88,9 @@ always @(clk)
     if (adc_follow)
         adc_clk <= #(1.0) {4{clk}};
 
-// one process per receiver: edge n of the sample clock captures sample n
+// One process per receiver: edge n of the sample clock captures sample n. The next sample is driven at the
+// falling edge, and the process ends once the sample clocks stop, since every time step of its own costs a
+// pass over the whole design.
 task automatic adc_drive(int r);
     real edge_ns;
     real period;
@@ -102,11 +104,18 @@ task automatic adc_drive(int r);
     adc_q[r] = '0;
     forever begin
         #(edge_ns - $realtime);
+        if (adc_stopped) begin
+            if (!adc_follow)
+                adc_clk[r] = 1'b0;
+            break;
+        end
         if (!adc_follow)
-            adc_clk[r] = !adc_stopped;
+            adc_clk[r] = 1'b1;
         if (index >= 0 && index < sample_count)
             played[r] = index + 1;
-        #(5.0);
+        #(period / 2.0);
+        if (!adc_follow)
+            adc_clk[r] = 1'b0;
         if (!adc_stopped) begin
             if (index + 1 >= 0 && index + 1 < sample_count) begin
                 word = samples[r * SAMPLES_MAX + index + 1];
@@ -116,9 +125,6 @@ task automatic adc_drive(int r);
             adc_i[r] = word[19:10];
             adc_q[r] = word[9:0];
         end
-        #(period / 2.0 - 5.0);
-        if (!adc_follow)
-            adc_clk[r] = 1'b0;
         if (adc_from_core)
             period = adc_core_ratio * core_period;
         else

@@ -43,6 +43,18 @@ always @(posedge axil_clk)
 // sampled there means that its handshake happens at the following edge.
 always @(negedge clk) begin
     if (!axil_clk) begin
+        // back-pressure is decided here, before the handshakes are sampled, to avoid a time step of its own
+        if (b_hold_left > 0 && s_axil_bvalid) begin
+            s_axil_bready = 1'b0;
+            b_hold_left--;
+        end else
+            s_axil_bready = 1'b1;
+        if (r_hold_left > 0 && s_axil_rvalid) begin
+            s_axil_rready = 1'b0;
+            r_hold_left--;
+        end else
+            s_axil_rready = 1'b1;
+
         aw_fire = s_axil_awvalid && s_axil_awready;
         w_fire = s_axil_wvalid && s_axil_wready;
         ar_fire = s_axil_arvalid && s_axil_arready;
@@ -111,20 +123,6 @@ always @(negedge clk) begin
             end
         end
     end
-end
-
-always @(posedge axil_clk) begin
-    #1;
-    if (b_hold_left > 0 && s_axil_bvalid) begin
-        s_axil_bready = 1'b0;
-        b_hold_left--;
-    end else
-        s_axil_bready = 1'b1;
-    if (r_hold_left > 0 && s_axil_rvalid) begin
-        s_axil_rready = 1'b0;
-        r_hold_left--;
-    end else
-        s_axil_rready = 1'b1;
 end
 
 task automatic axil_step();

@@ -40,22 +40,20 @@ localparam int STREAM_STALLED = 2;
 int stream_mode = STREAM_READY;
 int stream_ready_percent = 90;
 
-always @(posedge clk) begin
-    #1;
-    case (stream_mode)
-        STREAM_READY: m_axis_tready = 1'b1;
-        STREAM_RANDOM: m_axis_tready = ($urandom_range(99) < stream_ready_percent);
-        default: m_axis_tready = 1'b0;
-    endcase
-end
-
 logic [31:0] record [$];
 logic [31:0] last_record [$];
 bit stream_waiting = 1'b0;
 logic [32:0] stream_waiting_word;
 event record_done;
 
+// tready changes at the falling edge, which the monitor below already takes, to avoid a time step of its own
 always @(negedge clk) begin
+    case (stream_mode)
+        STREAM_READY: m_axis_tready = 1'b1;
+        STREAM_RANDOM: m_axis_tready = ($urandom_range(99) < stream_ready_percent);
+        default: m_axis_tready = 1'b0;
+    endcase
+
     core_reset_samples = rst_n ? 0 : core_reset_samples + 1;
 
     if (rst_n && $isunknown({m_axis_tvalid, m_axis_tlast}))
