@@ -4,7 +4,9 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 set input $::env(FIX_INPUT)
 set output $::env(FIX_OUTPUT)
 set spefs $::env(EXTRACT_DIR)
-set setup_margin [expr {[info exists ::env(FIX_SETUP_MARGIN)] ? $::env(FIX_SETUP_MARGIN) : 0.1}]
+# the top's margin is the drift that a repaired path showed from the resizer's estimate to the next extraction:
+# +0.113 ns after a pin swap read -0.008 ns (drx_top_route_06, round 4)
+set setup_margin [expr {[info exists ::env(FIX_SETUP_MARGIN)] ? $::env(FIX_SETUP_MARGIN) : ($level eq "drx_top" ? 0.25 : 0.1)}]
 set hold_margin [expr {[info exists ::env(FIX_HOLD_MARGIN)] ? $::env(FIX_HOLD_MARGIN) : 0.05}]
 read_db $build/$input.odb
 set ::clock_tree_built 1
@@ -116,8 +118,40 @@ if {$antennas > 0} { repair_antennas -ratio_margin 10 }
 # round's new buffers left A_DIN of an SRAM at a slew of 1.07 ns once routed.
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $spefs/$corner.spef }
+
+# a net that the extraction finds over its slew or capacitance limit gets a buffer at its driver first. The
+# resizer judges such nets on its own estimate of the wires, and left three of them over the limit through four
+# rounds (a 491 um net from an a22oi_1 at 2.94 ns, drx_top_route_06).
+set over {}
+set section ""
+foreach line [split [exec cat $reports/electrical_before.txt] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+    if {$section eq "fanout" || ![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} continue
+    if {$net ni $over} { lappend over $net }
+}
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net $over {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    incr buffered
+    # without names of its own the command crashes here (signal 11 in makeNewName)
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${output}_electrical_$buffered -net_name ${output}_electrical_net_$buffered} message]} {
+        puts "fix: no buffer on [$net getName]: $message"
+    }
+}
+puts "fix: $buffered nets over a slew or capacitance limit buffered at their driver"
+
 set_dont_touch [get_nets $port_nets]
 set_dont_touch [get_cells $port_cells]
+
 # the top repairs hold in sessions of their own, the slow corner's too (FIX_HOLD=1), since its divided clock
 # mixes the corners' latencies when both are loaded
 set repair_setup [expr {"slow" in $corners && (![info exists ::env(FIX_SETUP)] || $::env(FIX_SETUP))}]
