@@ -156,6 +156,39 @@ set_dont_touch [get_cells $port_cells]
 # mixes the corners' latencies when both are loaded
 set repair_setup [expr {"slow" in $corners && (![info exists ::env(FIX_SETUP)] || $::env(FIX_SETUP))}]
 set repair_hold [expr {[info exists ::env(FIX_HOLD)] ? $::env(FIX_HOLD) : "fast" in $corners}]
+# a path that misses setup on the extraction, with a stage slewing over 0.8 ns, gets a stronger driver there:
+# a buffer or inverter takes the next size, and a gate or register a buffer at its output. The resizer judges
+# such wires on its own estimate and left u_matcher.current_timestamp[10] at -0.03 ns for three rounds behind a
+# buf_2 on 0.37 pF and an o21ai_1 on 0.11 pF (drx_top_route_06).
+if {$repair_setup} {
+    set slow_stages {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.8} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [llength [$net getBTerms]]} continue
+            if {$inst ni $slow_stages} { lappend slow_stages $inst $net }
+        }
+    }
+    set stronger 0
+    foreach {inst net} $slow_stages {
+        incr stronger
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
+            replace_cell [$inst getName] sg13g2_${kind}_[expr {$size * 2}]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${output}_stage_$stronger -net_name ${output}_stage_net_$stronger} message]} {
+            puts "fix: no buffer on [$net getName]: $message"
+        }
+    }
+    puts "fix: [expr {[llength $slow_stages] / 2}] slow stages on failing paths given a stronger driver"
+}
+
 # fanout that only the scan shift mode times (three buffers of 9 to 12 loads in drx_top_route_06) is repaired
 # in that mode's session
 if {$repair_setup || $electrical > 0} { repair_design -slew_margin 20 -cap_margin 10 }
