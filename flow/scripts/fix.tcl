@@ -244,6 +244,31 @@ if {!$route} {
     exit
 }
 global_route -end_incremental -allow_congestion
+
+# a net whose pins share a cell of the global grid can come out of the incremental global route without guides,
+# and the detailed router then leaves it without wires and without a marker (three buffer nets of 4 to 9 um in
+# drx_top_route_06). Such a net gets guides on Metal2 and Metal3 over its pins, 3 um around.
+set tech [[ord::get_db] getTech]
+set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+set guided 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    set boxes {}
+    foreach pin [$net getITerms] { lappend boxes [$pin getBBox] }
+    foreach pin [$net getBTerms] { lappend boxes [$pin getBBox] }
+    if {[llength $boxes] < 2} continue
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set box [odb::new_Rect [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    foreach name {Metal2 Metal3} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr guided
+}
+puts "fix: $guided nets without guides given guides over their pins"
 global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
 
