@@ -22,7 +22,7 @@ bench:
 xcheck:
 	bash tb/xcheck/run.sh
 
-# proofs of the mutants that the bench cannot catch, with their self-tests; about 10 minutes, so not in CI
+# proofs of the mutants that the bench cannot catch, with their self-tests; about 7 minutes, so not in CI
 .PHONY: formal
 formal:
 	python3 tests/formal/run.py --jobs 3 $(FORMAL_PROOFS)
