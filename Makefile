@@ -39,19 +39,33 @@ early: build/drx_rx/3_place.odb build/drx_top/1_synth.v
 
 ci: signoff-rx-function signoff-top-function xcheck ci-flow early
 
-# hand-off views of both levels
+# hand-off views of both levels: layout, abstract and Liberty per corner, netlists, parasitics per corner,
+# constraints per mode, and the flat timing reports of the last make flat-timing
 VIEWS := build/views
+FLAT_REPORTS ?= build/flat/final
 .PHONY: views
-views: build/drx_rx/6_final.gds build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef
-	mkdir -p $(VIEWS)/drx_rx $(VIEWS)/drx_top
+views: build/drx_rx/6_final.gds build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef \
+		build/drx_top/abstract/drx_top.lef build/drx_rx/spef/slow.spef build/drx_top/spef/slow.spef
+	@for mode in func scan_shift; do for corner in slow fast; do \
+		test -f $(FLAT_REPORTS)/$${mode}_$$corner/summary.txt || \
+			{ echo "views: no flat timing report for $$mode at $$corner (make flat-timing)"; exit 1; }; done; done
+	rm -rf $(VIEWS)
 	for level in drx_rx drx_top; do \
+		mkdir -p $(VIEWS)/$$level && \
 		cp build/$$level/6_final.gds $(VIEWS)/$$level/$$level.gds && \
 		cp build/$$level/6_final.v $(VIEWS)/$$level/$$level.v && \
-		cp build/$$level/6_final.spef $(VIEWS)/$$level/$$level.spef && \
-		cp build/$$level/6_final.def $(VIEWS)/$$level/$$level.def && \
+		cp build/$$level/6_final_pg.v $(VIEWS)/$$level/$$level.pg.v && \
+		cp build/$$level/abstract/$$level.lef $(VIEWS)/$$level/ && \
+		for corner in slow typ fast; do \
+			cp build/$$level/abstract/$${level}_$$corner.lib $(VIEWS)/$$level/ && \
+			cp build/$$level/spef/$$corner.spef $(VIEWS)/$$level/$$level.$$corner.spef || exit 1; \
+		done && \
 		cp constraints/$$level.func.sdc constraints/$$level.scan_shift.sdc $(VIEWS)/$$level/ || exit 1; \
 	done
-	cp build/drx_rx/abstract/drx_rx.lef build/drx_rx/abstract/drx_rx_*.lib $(VIEWS)/drx_rx/
+	mkdir -p $(VIEWS)/flat_timing
+	for mode in func scan_shift; do for corner in slow fast; do \
+		cp -r $(FLAT_REPORTS)/$${mode}_$$corner $(VIEWS)/flat_timing/ || exit 1; done; done
+	find $(VIEWS) -type f | sort > $(VIEWS)/manifest.txt
 
 # sign-off: each level in full, then the project's own checks across them
 .PHONY: signoff signoff-rx signoff-top own-checks

@@ -197,6 +197,23 @@ $(rx_build)/abstract/drx_rx.lef: $(rx_build)/$(ABSTRACT_STAGE).odb $(rx_build)/s
 $(rx_build)/stamps/abstract.sha: FORCE
 	$(call hash,$(FLOW_DIR)/scripts/abstract.tcl constraints/drx_rx.func.sdc)
 
+# the top's own abstract, for the chip, from its final database
+.PHONY: top-abstract
+top-abstract: $(top_build)/abstract/drx_top.lef
+$(top_build)/abstract/drx_top.lef: $(top_build)/6_final.odb $(top_build)/stamps/abstract.sha
+	$(call stage,drx_top,$(top_build)/1_synth.v,abstract,CORNER=fast ABSTRACT_STAGE=6_final ABSTRACT_OUT=$(top_build)/abstract,.fast)
+	$(call stage,drx_top,$(top_build)/1_synth.v,abstract,CORNER=typ ABSTRACT_STAGE=6_final ABSTRACT_OUT=$(top_build)/abstract,.typ)
+	$(call stage,drx_top,$(top_build)/1_synth.v,abstract,CORNER=slow ABSTRACT_STAGE=6_final ABSTRACT_OUT=$(top_build)/abstract,.slow)
+$(top_build)/stamps/abstract.sha: FORCE
+	$(call hash,$(FLOW_DIR)/scripts/abstract.tcl constraints/drx_top.func.sdc)
+
+# parasitics of each level's final database at the typical, slow and fast corners, as sign-off extracts them
+.PHONY: rx-spef top-spef
+rx-spef: $(rx_build)/spef/slow.spef
+top-spef: $(top_build)/spef/slow.spef
+build/%/spef/slow.spef: build/%/6_final.odb
+	$(call stage,$*,build/$*/1_synth.v,extract,EXTRACT_STAGE=6_final EXTRACT_DIR=build/$*/spef,.views)
+
 # checks on a placed level
 check_level = $(call stage,$(1),$(2),ci_checks,MODE=func,.func) && \
 	$(call stage,$(1),$(2),ci_checks,MODE=scan_shift,.scan_shift) && \

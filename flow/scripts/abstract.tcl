@@ -4,15 +4,17 @@ set corner $::env(CORNER)
 set stage $::env(ABSTRACT_STAGE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set abstract_dir $::env(ABSTRACT_DIR)
+set abstract_dir [expr {[info exists ::env(ABSTRACT_OUT)] ? $::env(ABSTRACT_OUT) : $::env(ABSTRACT_DIR)}]
 set_thread_count $::env(NUM_CORES)
 file mkdir $abstract_dir
 
 # one corner a session, or the view takes the slow corner's clock-to-output
 set names {slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
            typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}}
+set sram_master [expr {$level eq "drx_rx" ? "RM_IHPSG13_2P_512x32_c2_bm_bist" : "RM_IHPSG13_1P_512x32_c2_bm_bist"}]
 read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $names $corner stdcell].lib
-read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $names $corner sram].lib
+read_liberty $sram_dir/lib/${sram_master}_[dict get $names $corner sram].lib
+if {$level eq "drx_top"} { read_liberty $::env(ABSTRACT_DIR)/drx_rx_$corner.lib }
 read_db $build/$stage.odb
 
 # the functional constraints have no driving cell on clock ports, which the model would count into every arc

@@ -1,6 +1,12 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 read_db $build/5_4_fix.odb
 
+# a name that starts with a digit is no Verilog identifier, and the netlist writer leaves it bare; the repair
+# rounds of drx_top_route_06 named their buffers after the round (5_4_fix_8_stage_net_116634)
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    if {[string is digit [string index [$object getName] 0]]} { $object rename "repair_[$object getName]" }
+}
+
 # metal density fill
 density_fill -rules $platform_dir/fill.json
 

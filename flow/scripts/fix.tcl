@@ -143,7 +143,7 @@ foreach net $over {
     # without names of its own the command crashes here (signal 11 in makeNewName)
     if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${output}_electrical_$buffered -net_name ${output}_electrical_net_$buffered} message]} {
+        -buffer_name electrical_${output}_$buffered -net_name electrical_net_${output}_$buffered} message]} {
         puts "fix: no buffer on [$net getName]: $message"
     }
 }
@@ -182,7 +182,7 @@ if {$repair_setup} {
         lassign [$inst getLocation] x y
         if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name ${output}_stage_$stronger -net_name ${output}_stage_net_$stronger} message]} {
+            -buffer_name stage_${output}_$stronger -net_name stage_net_${output}_$stronger} message]} {
             puts "fix: no buffer on [$net getName]: $message"
         }
     }
