@@ -148,10 +148,10 @@ build/$(2)/5_3_clock.odb: build/$(2)/5_route.odb build/$(2)/stamps/clock_eco.sha
 build/$(2)/stamps/clock_eco.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/clock_eco.tcl $(FLOW_DIR)/scripts/extract.tcl)
 $(1)-final: build/$(2)/6_final.odb
-build/$(2)/6_final.odb: build/$(2)/5_4_fix.odb build/$(2)/stamps/final.sha
-	$$(call stage,$(2),$(3),final)
+build/$(2)/6_final.odb: build/$(2)/5_4_fix.odb build/$(2)/stamps/final.sha $(4)
+	$$(call stage,$(2),$(3),final)$(if $(filter drx_top,$(2)), && $$(call stage,$(2),$(3),final_lef))
 build/$(2)/stamps/final.sha: FORCE
-	$$(call hash,$(FLOW_DIR)/scripts/final.tcl)
+	$$(call hash,$(FLOW_DIR)/scripts/final.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/final_lef.tcl))
 $(1)-gds: build/$(2)/6_final.gds
 build/$(2)/6_final.gds: build/$(2)/6_final.odb $(5)
 	$$(call gds,$(2),$(5))

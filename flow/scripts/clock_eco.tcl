@@ -89,32 +89,84 @@ set last [arrival [get_pins [[lindex $chain end] getName]/X]]
 set step [expr {($last - $first) / ([llength $chain] - 1)}]
 set remove [expr {min([llength $chain], int(floor([tcl::mathfunc::min {*}$late] / $step)))}]
 puts [format "clock eco: chain of %d buffers at %.3f ns each, %d taken out" [llength $chain] [expr {$step * 1e9}] $remove]
-if {$remove <= 0} {
+
+# the axil_clk divider, as stitched, took scan_in[18] on its scan input, which made it a register on a port path:
+# its clock, taken at the port ahead of the core tree, stood 2.32 ns before the core_clk registers' mean at the
+# slow corner, against 0.5 ns (drx_top_route_06, sign-off). It leaves its chain, whose next register takes the
+# scan input instead, and its own scan input takes its data, so that it divides in every mode. The last pad
+# ahead of its clock pin, a buf_2 on 0.135 pF, gave 254 ps of clock slew at the typical corner against 150 ps.
+set divider [$block findInst {u_clocking.divide$_DFF_P_}]
+if {$divider eq "NULL"} { error "clock eco: no axil_clk divider" }
+set scan_in [[$divider findITerm SCD] getNet]
+set data [[$divider findITerm D] getNet]
+set unstitch [expr {$scan_in ne $data}]
+set clock_driver [driver [[$divider findITerm CLK] getNet]]
+set stronger_pad [expr {[[$clock_driver getMaster] getName] eq "sg13g2_buf_2"}]
+puts "clock eco: divider leaves its scan chain $unstitch, its clock pad is sized up $stronger_pad"
+if {$remove <= 0 && !$unstitch && !$stronger_pad} {
     close [open $reports/unchanged w]
     write_db $build/$output.odb
     exit
 }
 
-# the root takes the clock ahead of the last buffers, whose cells and nets go
 remove_fillers
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental -allow_congestion
-set keep [expr {[llength $chain] - $remove}]
-set tap [expr {$keep ? [[[lindex $chain [expr {$keep - 1}]] findITerm X] getNet] : [[[lindex $chain 0] findITerm A] getNet]}]
-set root_pin [$root findITerm A]
-set old [$root_pin getNet]
-$root_pin disconnect
-foreach inst [lrange $chain $keep end] {
-    set out [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    if {[$out getWire] ne "NULL"} { odb::dbWire_destroy [$out getWire] }
-    odb::dbNet_destroy $out
+set rerouted {}
+
+# the root takes the clock ahead of the last buffers, whose cells and nets go
+if {$remove > 0} {
+    set keep [expr {[llength $chain] - $remove}]
+    set tap [expr {$keep ? [[[lindex $chain [expr {$keep - 1}]] findITerm X] getNet] : [[[lindex $chain 0] findITerm A] getNet]}]
+    set root_pin [$root findITerm A]
+    $root_pin disconnect
+    foreach inst [lrange $chain $keep end] {
+        set out [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {[$out getWire] ne "NULL"} { odb::dbWire_destroy [$out getWire] }
+        odb::dbNet_destroy $out
+    }
+    $root_pin connect $tap
+    lappend rerouted $tap
 }
-$root_pin connect $tap
-if {[$tap getWire] ne "NULL"} { odb::dbWire_destroy [$tap getWire] }
+
+# the divider's scan path
+if {$unstitch} {
+    set scan_out [[$divider findITerm Q] getNet]
+    set moved 0
+    foreach pin [$scan_out getITerms] {
+        set mterm [[$pin getMTerm] getName]
+        set inst [$pin getInst]
+        set next [expr {$mterm eq "SCD" || ([string match hold* [$inst getName]] && $mterm eq "A")}]
+        if {!$next} continue
+        $pin disconnect
+        $pin connect $scan_in
+        incr moved
+    }
+    if {$moved != 1} { error "clock eco: $moved scan loads on the divider's output, one expected" }
+    [$divider findITerm SCD] disconnect
+    [$divider findITerm SCD] connect $data
+    lappend rerouted $scan_in $scan_out $data
+}
+
+# the divider's clock pad
+if {$stronger_pad} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+    }
+    $clock_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    $clock_driver setPlacementStatus PLACED
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    lappend rerouted [[$clock_driver findITerm A] getNet] [[$clock_driver findITerm X] getNet]
+}
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
