@@ -140,6 +140,7 @@ $(ECO_RX)/5_3_eco.odb: $(ECO_RX)/patch.txt eco/layout/insert.tcl
 	$(call eco_rx_step,insert)
 $(ECO_RX)/6_final.odb: $(ECO_RX)/5_3_eco.odb
 	$(call eco_rx_step,fix)
+	$(call eco_rx_step,shift)
 	$(call eco_rx_step,final)
 $(ECO_RX)/6_final.gds: $(ECO_RX)/6_final.odb
 	$(call eco_rx_step,gds)

@@ -2,6 +2,33 @@ include = "signoff/drx_rx.limits.toml"
 design = "eco/drx_rx_eco.json"
 patience = 4
 
+# the layout change on the frozen partition database (make eco-rx-layout); the netlist is the frozen synthesis
+# with the patched detector and register modules synthesized again
+[files]
+synth = "build/eco_rx/1_synth.v"
+odb = "build/eco_rx/6_final.odb"
+gds = "build/eco_rx/6_final.gds"
+
+# the top is built on the frozen abstract, so the ports, their pins and the outline stay as frozen
+[frozen]
+start = "build/drx_rx/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the ECO keeps the partition's outline, pins and macros; the macros are compared by make eco-rx-frozen"
+
+# The change adds 1,542 cells: 1,530 gates of the 76 changed registers' fan-in cones and 12 registers. The
+# cones come without synthesis' buffers, as after the flow's floorplan stage, so a third more is allowed for
+# the buffers and sizes that repair on their wires adds.
+[[goal]]
+figure = "cells_added"
+max = 2050
+
+# The change routes 1,973 nets again: the 1,542 nets of the new cells and 431 existing nets that gain or lose a
+# pin (the changed registers' inputs, the new registers' clock, reset, shift enable and shift neighbours, and the
+# nets that fed removed gates). A third more is allowed for the nets of repair on their wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 2630
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -38,5 +65,70 @@ timescale = "1ns/1ps"
 plusargs = ["+test=single", "+test=diversity", "+test=stall", "+test=back_to_back", "+test=single +threshold=3",
             "+test=phase_channels +threshold=3"]
 
-# The layout part ([files], [frozen], modes, port budgets, crossings and scan insertion) joins with the
-# ECO script on the frozen database.
+[[mode]]
+name = "func"
+sdc = ["constraints/drx_rx.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/drx_rx.scan_shift.sdc"]
+
+# partition port budgets: the boundary is register, wire, register, and the partition's share is 40% of the period
+[[timing.port]]
+name = ["cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "release_valid", "release_slot", "rd_en", "rd_addr", "time_count", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 5.106]
+
+[[timing.port]]
+name = ["cfg_ready", "cfg_rvalid", "cfg_rdata", "desc_valid", "desc_data", "rd_data", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 5.106]
+
+# samples from the receiver's ADC
+[[timing.port]]
+name = ["adc_i", "adc_q"]
+modes = ["func"]
+input_ns = [0.0, 25.0]
+
+# scan shift at 25 MHz: half the period on each side of the tester
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the configuration bus carries whole words, so the byte offset of its address is never read
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "word-aligned configuration bus; the specification's register map has no byte addresses"
+
+# sample fifo, from the adc_clk domain into core_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.overflow_toggle", "u_adc_fifo.read_binary[3]", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]", "u_adc_fifo.write_gray"]
+reason = "Gray write and read pointers and the overflow toggle, each through two stages; synthesis merges a pointer's top binary bit with its top Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.entry[*].stored_i", "u_adc_fifo.entry[*].stored_q"]
+to = ["u_channelizer.u_pfb.raw_i", "u_channelizer.u_pfb.raw_q"]
+reason = "fifo words are read only behind the synchronized write pointer"
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_adc_fifo.u_read_reset.stage1", "u_adc_fifo.u_read_reset.stage2", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset, into the core and both fifo sides' synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_adc_reset_sync.stage1", "u_adc_fifo.u_read_reset.stage1", "u_adc_fifo.u_read_reset.stage2", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2"]
+reason = "ADC reset, into the receive clear's synchronizer and both fifo sides' synchronizers"

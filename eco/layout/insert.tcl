@@ -282,8 +282,16 @@ foreach inst $new_registers {
 }
 global_connect
 
-# only the new cells are legalized
+# only the new cells are legalized, with sites kept free beside each, since the mean places of cells that share
+# nets fall together and the first route of such a cluster stayed at over 2,000 markers after three passes
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 3}]
+set gates {}
+foreach inst $new_cells {
+    if {$inst ni $new_registers} { lappend gates [$inst getName] }
+}
+set_placement_padding -instances $gates -left $padding -right $padding
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach name $placed {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -295,6 +303,10 @@ foreach inst $new_cells {
     set displacement [expr {max($displacement, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
 puts "eco: largest move in legalization [format %.1f [expr {$displacement / double($dbu)}]] um"
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+    write_db $build/eco_placed.odb
+    exit
+}
 
 # wires of every net whose pins changed
 set touched {}
