@@ -196,9 +196,30 @@ if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin -repair_tn
 # the resizer can pick an endpoint that holds within the margin behind a port net that it may not buffer, and
 # then stops with RSZ-3009 (s_axil_rdata[22] at +0.045 ns in scan shift). The round goes on, and the next one
 # judges hold again on its own extraction.
-# output ports are left out of hold repair, which can't buffer their dont_touch nets; their hold still counts in
-# the next round's report
-if {$repair_hold} { set_false_path -hold -to [all_outputs] }
+# an output port that holds within the margin gets a delay cell ahead of its port buffer, whose nets the resizer
+# may not touch (s_axil_rdata[22] at -0.032 ns in scan shift, drx_top_route_06). The ports are then left out of
+# the resizer's hold repair, which stopped on the first of them (RSZ-3009).
+if {$repair_hold} {
+    set delayed 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set term [$block findBTerm [get_full_name [get_property $end endpoint]]]
+        if {$term eq "NULL" || [$term getIoType] ne "OUTPUT"} continue
+        set source [[$term getNet] getFirstOutput]
+        if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+            puts "fix: no port buffer ahead of [$term getName]"
+            continue
+        }
+        set inst [$source getInst]
+        set buffer [get_cells [$inst getName]]
+        incr delayed
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_hold_${output}_$delayed -net_name port_hold_net_${output}_$delayed
+    }
+    puts "fix: $delayed output ports given a delay cell for hold"
+    set_false_path -hold -to [all_outputs]
+}
 if {$repair_hold && [catch {repair_timing -hold -hold_margin $hold_margin} message]} {
     puts "fix: hold repair stopped: $message"
 }

@@ -29,7 +29,7 @@ route_session() {
 for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
     output=5_4_fix_$round
     parasitics=$BUILD_DIR/reports/$output/parasitics
-    rm -rf "$BUILD_DIR/reports/$output"
+    rm -rf "$BUILD_DIR/reports/$output" "$BUILD_DIR/reports/${output}"_*
     EXTRACT_STAGE=$input EXTRACT_DIR=$parasitics session extract extract_$round
 
     # a net that the extractor finds in pieces (RCX-0114) is routed again: a round's detailed route once cut the
@@ -53,7 +53,12 @@ for round in $(seq "${FIX_FIRST_ROUND:-1}" "$rounds"); do
         FIX_INPUT=$input FIX_OUTPUT=$output EXTRACT_DIR=$parasitics route_session fix_$round
     fi
     input=$output
-    if [ -f "$BUILD_DIR/reports/$output/clean" ]; then
+    # a round is clean when each of its sessions found nothing, the top's hold sessions too
+    clean=1
+    for session in $BUILD_DIR/reports/${output} $BUILD_DIR/reports/${output}_*; do
+        [ -d "$session" ] && [ "$session" = "${session%/parasitics}" ] && [ ! -f "$session/clean" ] && clean=0
+    done
+    if [ $clean = 1 ] && [ -f "$BUILD_DIR/reports/$output/clean" ]; then
         echo "fix: round $round found nothing to repair"
         break
     fi
