@@ -263,7 +263,11 @@ foreach pin [split [expr {[info exists ::env(FIX_ACCESS_PINS)] ? [string trim $:
     lappend touched [$net getName]
 }
 puts "fix: [llength $changed] cells new or resized, [llength $touched] nets routed again"
+# fillers go back in a session that doesn't route, or a round whose later sessions find nothing passes the
+# database on without them (the final database of drx_top_route_06 had lost 182,000)
 if {!$route} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
     write_db $build/$output.odb
     exit
 }
