@@ -213,9 +213,11 @@ if {$repair_hold} {
         set buffer [get_cells [$inst getName]]
         incr delayed
         lassign [$inst getLocation] x y
+        unset_dont_touch $buffer
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name port_hold_${output}_$delayed -net_name port_hold_net_${output}_$delayed
+        set_dont_touch $buffer
     }
     puts "fix: $delayed output ports given a delay cell for hold"
     set_false_path -hold -to [all_outputs]

@@ -1,0 +1,200 @@
+Top repaired in rounds on its routed wires
+==========================================
+
+The routed database of ``drx_top_route_05`` (RTL ``4782642``, 0 markers
+after its detailed route) was repaired in rounds on its routed wires
+(``flow/scripts/fix_rounds.sh``, 8 threads), against the partition's
+timing views of ``drx_rx_route_06``. Each round extracts the database in
+a session of its own, repairs hold at the fast and the slow corner in both
+modes, each in a session with one corner loaded, then repairs slew,
+capacitance and setup at the slow corner and routes the touched nets. The
+flow's scripts changed between rounds as each cause below was found, so a
+clean rebuild repeats the rounds with the final scripts and will not give
+the same cells.
+
+Why the first round did not converge
+------------------------------------
+
+In ``drx_top_route_05`` the detailed route of the first round started at
+8,227 markers. A diagnostic session recorded every net's guides before and
+after the incremental global route: only 123 nets, all of them touched by
+the round, had new guides, so the global route was not the cause. The
+markers sat on the nets that the round's hold sessions had left without
+wires (60 to 84 markers on each ``u_out_buffer.sram_wdata_*`` net):
+
+.. code-block:: text
+
+   diag: 123 old nets with changed guides, 245 nets without wire
+   violation type: Short  srcs: net:net12373 net:u_combiner.rd_data_in\[2\]  on Layer Metal3
+
+Those sessions insert hold buffers with no global route running, so the
+nets keep the guides of their old pins, and the detailed router tore
+through their neighbours to follow them. The routing session now takes
+each such net off one pin and puts it back after the incremental global
+route has started, which marks it for rerouting (``e6c3739``). The same
+round then routed from 3,560 markers to 0 in five passes.
+
+Causes found in the later rounds
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - finding
+     - change
+   * - 2
+     - the scan-mode hold session stopped on ``s_axil_rdata[22]`` (RSZ-3009), an endpoint inside the margin behind a port net that the resizer may not buffer
+     - a stopped hold repair no longer ends the round (``55d9c07``)
+   * - 2
+     - hold of the core_clk to axil_clk crossing at the slow corner, -0.193 ns (``u_cfg_forward.read_done_1`` to ``u_axil_slave.s_axil_rresp[1]``), which no session repaired; fanout of 9 to 12 seen only in scan shift
+     - hold sessions at the slow corner in both modes, electrical repair in every session that finds a miss (``b246584``)
+   * - 3
+     - the output SRAMs' read paths at -0.021 ns: their clock pins saw the clock 1.26 ns after the registers on ``A_DOUT`` (5.02 against 3.76 ns), behind the tree builder's chain of 30 delay buffers on the macro tree
+     - clock stage ``flow/scripts/clock_eco.tcl``: the macro tree's root takes the clock 7 buffers (0.67 ns) earlier; routed to 0 markers (``b246584``)
+   * - 4
+     - three nets over the slew or capacitance limit for four rounds (2.94 ns on a 491 um net from an ``a22oi_1``): the resizer judged them on its own wire estimate
+     - a buffer at the driver of each net that the extraction finds over a limit (``a88963d``)
+   * - 4
+     - a pin swap read +0.113 ns on the resizer's estimate and -0.008 ns at the next extraction
+     - the top's setup margin on the routed wires is 0.25 ns (``a88963d``)
+   * - 6
+     - ``u_matcher.current_timestamp[10]`` at -0.03 to -0.05 ns for three rounds, behind a ``buf_2`` on 0.37 pF and an ``o21ai_1`` on 0.11 pF, both slewing over 1 ns
+     - on a path that misses setup at the extraction, a stage slewing over 0.8 ns takes the next buffer size or a buffer at the gate's output (``3ff8b6c``)
+   * - 7
+     - three short buffer nets (4 to 9 um) came out of the incremental global route without guides and stayed unrouted with no marker
+     - such nets get guides over their pins (``b4dd545``)
+   * - sign-off
+     - the final netlist named the rounds' buffers with a leading digit, which Yosys can't read
+     - the final stage gives such names a letter (``b46008f``)
+   * - sign-off
+     - the axil_clk divider was a port register (``scan_in[18]`` on its scan input) 2.32 ns before the core registers' mean, against 0.5 ns; 254 ps of clock slew at its pin at the typical corner, against 150 ps; the top's database carried the obstructions of the earlier partition abstract
+     - the clock stage takes the divider out of its chain and sizes up its clock pad; the final database is read again from its DEF with the partition's final abstract (``80d50ea``)
+   * - 10, 11
+     - with the divider's clock 0.3 ns earlier, ``s_axil_rdata[22]`` and ``[21]`` missed hold in scan shift at the fast corner (-0.032, -0.017 ns) behind dont_touch port nets; the resizer stopped on them (RSZ-3009), and round 11 was taken for clean because only its routing session counted
+     - a delay cell ahead of such a port's buffer; a round is clean only when every session is (``df34558``)
+   * - 11
+     - a hold session that found a miss it could not repair wrote the database without its fillers, and the later sessions passed it on (35,305 instances against 217,171)
+     - a session that doesn't route places the fillers back (``44a7e43``)
+
+Rounds
+------
+
+Figures are the flow's extraction at the start of each round, which equals
+sign-off's (``drx_rx_route_06``). Setup and slew are at the slow corner in
+the functional mode; hold is the worst of both corners and both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup (ns)
+     - hold (ns)
+     - electrical misses
+     - cells new or resized
+     - markers at the first pass
+   * - 1
+     - -1.00
+     - -0.20 (fast)
+     - 26
+     - 309
+     - 3,560
+   * - 2
+     - -0.03
+     - +0.05
+     - 6
+     - 31
+     - 605
+   * - 3
+     - -0.02
+     - -0.18 (slow)
+     - 6
+     - 11
+     - 129
+   * - clock stage
+     - -0.05
+     - 
+     - 
+     - 7 removed
+     - 
+   * - 4
+     - -0.05
+     - -0.18 (slow)
+     - 6
+     - 19
+     - 253
+   * - 5
+     - -0.01
+     - +0.05
+     - 6
+     - 10
+     - 445
+   * - 6
+     - -0.03
+     - -0.16 (slow)
+     - 1
+     - 3
+     - 183
+   * - 7
+     - +0.01
+     - +0.05
+     - 0
+     - 1
+     - 101
+   * - 8
+     - -0.05
+     - +0.05
+     - 0
+     - 2
+     - 82
+   * - 9
+     - +0.27
+     - +0.05
+     - 0
+     - none, clean
+     - 
+   * - clock stage
+     - +0.27
+     - 
+     - 
+     - divider unstitched, pad sized up
+     - 71
+   * - 10
+     - +0.27
+     - -0.03 (fast, scan shift)
+     - 0
+     - 6
+     - 44
+   * - 11
+     - +0.27
+     - -0.03 (fast, scan shift, two output ports)
+     - 0
+     - none, taken for clean
+     - 
+   * - 12
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Final stage
+-----------
+
+The ninth round found nothing to repair, and the final stage, GDS and the
+whole sign-off command followed (8 jobs). The first sign-off attempt
+stopped in Yosys on the final netlist: the rounds had named their buffers
+after the round (``5_4_fix_8_stage_net_116634``), and the netlist writer
+leaves a name that starts with a digit bare. The final stage now puts a
+letter in front of any such name, and the rounds name their buffers with
+a letter first (``b46008f``).
+
+The top was placed and routed on the partition abstract of
+``drx_rx_route_04``, whose obstruction starts 1.775 um from the
+partition's west edge, and is merged with the layout of
+``drx_rx_route_06``, whose abstract starts it at 1.295 um (a clock wire at
+1.92 um). A one-off scan of the top's final DEF found no top wire within
+0.21 um of that strip on any layer, against 828 wire pieces in a strip of
+the same kind along the partitions' north edge, where the pins are. The
+scan is not kept as a check; the sign-off DRC of the merged GDS is the
+check.
