@@ -42,16 +42,19 @@ fix)
     CORNERS="slow fast" FIX_START=5_3_eco FIX_ROUNDS=${FIX_ROUNDS:-4} bash flow/scripts/fix_rounds.sh
     ;;
 shift)
-    # the rounds repair hold in the functional mode, where the shift paths of the new registers are held still.
-    # The shift mode is timed at the fast corner on a fresh extraction, and repaired once when it misses.
+    # the rounds repair in the functional mode, where the shift enable is constant, so the new registers' shift
+    # paths and the shift enable nets that they joined are left alone (sign-off of drx_rx_eco_01 found four
+    # shift enable buffers at a fanout of 12). The shift mode is timed on a fresh extraction, and repaired once
+    # in that mode when it misses.
     parasitics=$BUILD_DIR/reports/5_4_fix/parasitics
     rm -rf "$parasitics"
     session flow/scripts/extract.tcl extract_shift EXTRACT_STAGE=5_4_fix EXTRACT_DIR="$parasitics"
     for mode in func scan_shift; do
         session flow/scripts/timing.tcl timing_$mode TIMING_STAGE=5_4_fix EXTRACT_DIR="$parasitics" MODE=$mode
     done
-    if grep -q "^scan_shift fast min worst -" "$parasitics/timing.scan_shift.slow_fast.txt"; then
-        session flow/scripts/fix.tcl fix_shift CORNERS=fast MODE=scan_shift FIX_INPUT=5_4_fix FIX_OUTPUT=5_4_fix_shift \
+    report=$parasitics/timing.scan_shift.slow_fast.txt
+    if grep -q "worst -" "$report" || ! grep -q "^scan_shift electrical misses 0$" "$report"; then
+        session flow/scripts/fix.tcl fix_shift MODE=scan_shift FIX_INPUT=5_4_fix FIX_OUTPUT=5_4_fix_shift \
             EXTRACT_DIR="$parasitics"
         cp "$BUILD_DIR/5_4_fix_shift.odb" "$BUILD_DIR/5_4_fix.odb"
     fi
