@@ -103,7 +103,50 @@ set unstitch [expr {$scan_in ne $data}]
 set clock_driver [driver [[$divider findITerm CLK] getNet]]
 set stronger_pad [expr {[[$clock_driver getMaster] getName] eq "sg13g2_buf_2"}]
 puts "clock eco: divider leaves its scan chain $unstitch, its clock pad is sized up $stronger_pad"
-if {$remove <= 0 && !$unstitch && !$stronger_pad} {
+
+# in the shift mode scan_en is timed, so the divider stood on a port path there through its scan enable, 2.48 ns
+# before the mean (1.2 ns allowed); off the chain, its scan enable is tied low
+set tie_enable [expr {[[[$divider findITerm SCE] getNet] getName] ne "divider_scan_enable_low"}]
+
+# a register that the tree builder hung on a branching net far from its driver (crc_fail_count[8], 521 um from
+# clkbuf_7_123_0, 246 ps of clock slew at the typical corner against 150 ps) moves to the nearest leaf below
+# that net with room for it, or gets a leaf buffer of its own where every leaf is full
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![string match clkbuf_* [[$source getInst] getName]]} continue
+    set branches 0
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal] && [string match clkbuf_* [[$pin getInst] getName]]} { incr branches }
+    }
+    if {!$branches} continue
+    lassign [[$source getInst] getLocation] x0 y0
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getName] ne "CLK"} continue
+        lassign [[$pin getInst] getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) > 100 * $dbu} { lappend far_sinks $pin }
+    }
+}
+
+# the inputs that buffer_ports passed over, the resets held by case analysis in the shift mode, get a buffer at
+# their pin, as the partition's repair stage gives them (rst_n and the four adc_rst_n met logic directly)
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set bare_ports {}
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getName] in $clock_ports} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$pin getInst] getMaster] getName]]} { lappend bare_ports $term; break }
+    }
+}
+puts "clock eco: divider enable tied [expr {$tie_enable}], [llength $far_sinks] far clock sinks, [llength $bare_ports] bare input ports"
+if {$remove <= 0 && !$unstitch && !$stronger_pad && !$tie_enable && ![llength $far_sinks] && ![llength $bare_ports]} {
     close [open $reports/unchanged w]
     write_db $build/$output.odb
     exit
@@ -152,18 +195,81 @@ if {$unstitch} {
     lappend rerouted $scan_in $scan_out $data
 }
 
+# new and resized cells are legalized with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+}
+set placed {}
+
 # the divider's clock pad
 if {$stronger_pad} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
-    }
     $clock_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-    $clock_driver setPlacementStatus PLACED
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    lappend placed $clock_driver
     lappend rerouted [[$clock_driver findITerm A] getNet] [[$clock_driver findITerm X] getNet]
 }
+
+# the divider's scan enable
+if {$tie_enable} {
+    set enable [$divider findITerm SCE]
+    lappend rerouted [$enable getNet]
+    $enable disconnect
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] divider_scan_enable_tie]
+    set low [odb::dbNet_create $block divider_scan_enable_low]
+    [$tie findITerm L_LO] connect $low
+    $enable connect $low
+    $tie setLocation {*}[$divider getLocation]
+    lappend placed $tie
+    lappend rerouted $low
+}
+
+# far clock sinks
+foreach pin $far_sinks {
+    set trunk [$pin getNet]
+    lassign [[$pin getInst] getLocation] x y
+    set best ""
+    foreach load [$trunk getITerms] {
+        set inst [$load getInst]
+        if {![string match clkbuf_* [$inst getName]] || [$load isOutputSignal]} continue
+        set leaf [[$inst findITerm X] getNet]
+        if {[llength [$leaf getITerms]] > 8} continue
+        lassign [$inst getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    if {$best eq ""} {
+        set name clkbuf_far_[llength $placed]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[[$pin getInst] getName]/CLK"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_clock
+        set leaf [$pin getNet]
+        $leaf setSigType CLOCK
+        lappend placed [[$leaf getFirstOutput] getInst]
+        lappend rerouted $trunk $leaf
+        puts "clock eco: [[$pin getInst] getName] gets a leaf buffer of its own on [$trunk getName]"
+        continue
+    }
+    $pin disconnect
+    $pin connect [lindex $best 1]
+    lappend rerouted $trunk [lindex $best 1]
+    puts "clock eco: [[$pin getInst] getName] moves from [$trunk getName] to [[lindex $best 1] getName]"
+}
+
+# input port buffers
+foreach term $bare_ports {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    insert_buffer -net [get_nets [[$term getNet] getName]] -buffer_cell sg13g2_buf_4 -buffer_name [$term getName]_port_buffer \
+        -net_name [$term getName]_port_net -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set buffer ""
+    foreach pin [[$term getNet] getITerms] {
+        if {[string match [$term getName]_port_buffer* [[$pin getInst] getName]]} { set buffer [$pin getInst] }
+    }
+    if {$buffer eq ""} { error "clock eco: no port buffer on [$term getName]" }
+    lappend placed $buffer
+    foreach pin [$buffer getITerms] { if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { lappend rerouted [$pin getNet] } }
+}
+foreach inst $placed { $inst setPlacementStatus PLACED }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach net $rerouted {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
