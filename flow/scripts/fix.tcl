@@ -199,9 +199,11 @@ if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin -repair_tn
 # an output port that holds within the margin gets a delay cell ahead of its port buffer, whose nets the resizer
 # may not touch (s_axil_rdata[22] at -0.032 ns in scan shift, drx_top_route_06). The ports are then left out of
 # the resizer's hold repair, which stopped on the first of them (RSZ-3009).
+# Their margin is 0.1 ns, since flat timing, whose mean clock arrival counts the partitions' registers too, read
+# s_axil_rdata[25] 0.05 ns lower than the top alone (-0.009 ns in scan shift, drx_top_route_06).
 if {$repair_hold} {
     set delayed 0
-    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1] {
         set term [$block findBTerm [get_full_name [get_property $end endpoint]]]
         if {$term eq "NULL" || [$term getIoType] ne "OUTPUT"} continue
         set source [[$term getNet] getFirstOutput]
