@@ -248,6 +248,186 @@ Make targets
      - writes the base runs' stimulus again with the changed model and requires it equal to ``tests/cases``
    * - ``make eco-function``
      - ``signoff`` on ``signoff/drx_rx_eco.toml``: lock, design, bench, coverage and mutants
+   * - ``make eco-rx-synth``
+     - synthesis of the patched partition RTL with the partition's synthesis settings, into ``build/eco_rx/orfs``
+   * - ``make eco-rx-layout``
+     - the layout change on the frozen routed database, through the repair rounds, the final stage and GDS, into ``build/eco_rx``
+   * - ``make eco-rx-views``
+     - the ECO partition's abstract (LEF, and Liberty at the fast, typical and slow corners, one corner a session) and its hand-off views
+   * - ``make eco-rx-frozen``
+     - the macros of the ECO partition against the frozen database (``scripts/check_frozen.tcl``)
+   * - ``make eco-rx-scan``
+     - the scan shift simulation through every chain of the ECO partition
+   * - ``make eco-rx-signoff``
+     - ``signoff`` on ``signoff/drx_rx_eco.toml``, every check
+
+ECO layout
+----------
+
+The layout change is made on the frozen routed database of the
+partition (``build/drx_rx/6_final.odb``, run ``drx_rx_route_06``), which
+the stage reads and never writes. Everything it makes goes to
+``build/eco_rx``. The frozen database is built by the flow only when it is
+missing, so a change in the flow's scripts never moves the frozen design
+under the ECO.
+
+Netlist
+~~~~~~~
+
+The patched RTL is synthesized with the partition's own settings
+(``flow/drx_rx/config.mk``). ABC's mapping of unchanged modules differs
+from run to run (the capture, FFT and filter bank modules came out
+different from the frozen netlist), so only the two patched modules that
+synthesis keeps as modules of their own, ``drx_aa_detect`` (with the
+comparators inside) and ``drx_rx_regs``, are taken from the new
+synthesis. The top module keeps its frozen synthesis, and only the
+threshold connections of those two instances change, to the named wires
+``aa_threshold[1:0]`` of the new top. This netlist is the ECO's
+synthesized netlist for sign-off (``build/eco_rx/1_synth.v``).
+
+Each input of every register and clock gate of the two modules, each
+module output, and each net that keeps its RTL name in both netlists is
+compared between the frozen and the new module as a function of register
+outputs and module inputs, by SAT in Yosys (``equiv_simple`` on a
+combinational copy of each module). An input that is not proved equal
+marks its register as changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Inputs and nets compared
+     - Not proved equal
+     - Registers changed
+     - Of them new
+     - Named nets kept
+   * - ``drx_aa_detect``
+     - 4,160
+     - 100
+     - 72: ``cand_hits`` (4), ``cand_errors`` (8), ``threshold_held`` (2), ``match_aa_index`` (2), ``match_phase`` (2), ``match_timestamp`` (20), ``state_ring`` (34)
+     - 10
+     - 36 of 74 (the comparators' history and the clock gates' enables)
+   * - ``drx_rx_regs``
+     - 1,332
+     - 2
+     - 4: ``aa_threshold`` (2), ``cfg_rdata[1:0]`` (2)
+     - 2
+     - 14 of 14
+
+The 34 ``state_ring`` bits are the window state that holds the fewest
+errors, and ``match_*`` follow from the pick by fewest errors, which the
+frozen netlist had reduced away (design review, case E3).
+
+Edits
+~~~~~
+
+Each changed register gets the fan-in cone of its new input, copied gate
+for gate from the new netlist, down to register outputs, module inputs
+and the named nets that were proved equal, where the frozen logic is
+kept. New registers keep their synthesized names, and the existing
+registers keep theirs, so that sign-off matches them by name. A net of
+the frozen design is found by the database pin that drives it, since
+repair renamed and split nets after synthesis. Synthesis' buffers are not
+copied, as the flow's floorplan stage removes them too, and repair buffers
+the nets again. Gates whose outputs lose every load are removed, back to
+registers, macros and ports.
+
+The new cells start at the mean place of the cells on their nets, the
+existing cells fixed, and are legalized with the placed cells locked and
+three free sites kept on each side of each new gate. Without those sites
+the mean places fell together, the legalized cells filled 50 um tiles to
+over 90%, and the first detailed route stayed above 2,000 markers after
+three passes. The filler and the metal fill are removed first and
+inserted again by the stage and the final stage.
+
+A new register takes the clock leaf net, reset and shift enable of the
+nearest existing register of its module on the same clock and reset,
+among leaves that have fewer than 8 sinks (the Liberty fanout limit that
+the clock tree was built to). It is scan-stitched after the nearest scan
+register, ahead of that register's successor, which is found through the
+hold buffers on the shift path. In run ``drx_rx_eco_01`` the twelve went
+in after registers of the address table and of the sample counter in the
+register block, beside which the new cones were placed.
+
+Only the nets of new cells, the nets that lost a load and the shift nets
+of the new registers lose their wires. They are routed by an incremental
+global route and the detailed router, which keeps all other wires. The
+stage compares the outline, every pin shape and every macro with the
+frozen database before it writes its result, and stops on a difference.
+
+Repair and views
+~~~~~~~~~~~~~~~~
+
+Timing, slew, capacitance and fanout are repaired on the routed wires by
+the flow's repair rounds (``flow/scripts/fix_rounds.sh``), both corners,
+each round on a fresh extraction in a session of its own. Those rounds
+repair hold in the functional mode only, where the shift paths of the new
+registers are held still, so the stage then times the shift mode at the
+fast corner on a fresh extraction and runs one hold round in that mode
+when it misses. The flow's final stage, GDS and abstract scripts follow
+unchanged, each on ``build/eco_rx``.
+
+Results
+~~~~~~~
+
+Run ``drx_rx_eco_01`` (the run record gives its course) took the stage
+through one repair round, the final stage and GDS, and then the whole
+sign-off command. The second repair round was stopped in its detailed
+route to leave the sign-off run its hour, so the ECO partition is not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (``drx_rx_route_06``)
+     - ECO (``drx_rx_eco_01``)
+   * - cells added by the patch, of them registers
+     - 
+     - 1,542, 12
+   * - gates removed as dead
+     - 
+     - 621
+   * - cells added by the first repair round
+     - 
+     - 167 buffers, 5 diodes, 257 sized up
+   * - nets routed again by the stage, by the first round
+     - 
+     - 1,973, 752
+   * - sign-off ``cells_added``, ``nets_rerouted`` (ceilings 2,050 and 2,630)
+     - 
+     - not yet reported: the run was still drawing mutants when this was written
+   * - setup, slow corner
+     - +0.260 ns
+     - -4.478 ns, 11 endpoints (``cand_hits``, ``cand_errors``), TNS -23.88 ns
+   * - hold, fast corner
+     - +0.053 ns
+     - +0.053 ns
+   * - electrical
+     - none
+     - 4 shift enable buffers at a fanout of 12 in the shift mode
+   * - antenna, routing
+     - clean
+     - 3 antenna nets; the ``clk`` port cut from its buffer
+   * - utilization
+     - 51.41%
+     - not yet reported, as above
+   * - DRC, LVS
+     - clean
+     - DRC clean (the kit's deck); LVS open on ``clk`` alone (9 of 10 items)
+   * - equivalence with the ECO netlist
+     - 
+     - passed (6 of 6 items)
+
+The worst path runs from the demodulator's ``sym_phase`` through the
+copied history multiplexer and the comparator tree into ``cand_hits``. It
+reads 12.3 ns on the routed wires, where the trial synthesis without wires
+gave 3.26 ns and the repair's placement estimate read +0.05 ns of slack:
+the new cells stand up to 173 um from their mean places, and the estimate
+of their nets is far shorter than their routes. Closing it needs the cones
+placed for timing, or the register stage after the comparators that the
+design review allows (case E1), which changes the RTL patch and its
+verification.
 
 Verification
 ------------
@@ -500,16 +680,16 @@ follows.
      - Result
    * - E1
      - trial synthesis and timing of the detector (Implementation); sign-off timing of the ECO partition
-     - trial as tabled; the ECO partition's layout and sign-off timing are not run yet
+     - trial as tabled; sign-off of ``drx_rx_eco_01`` misses setup by 4.478 ns on 11 endpoints of the comparator paths (ECO layout, Results)
    * - E2
      - ``make eco-compare-proof``; unit testbench (every candidate register); run ``threshold`` (t + 1 errors refused at every threshold, 4 errors at 3); mutants
      - proved; passed; passed; mutants as tabled
    * - E3
      - the layout change from a synthesis of the three patched modules, checked by equivalence
-     - not run yet
+     - 72 changed registers of the detector (8 ``cand_errors`` among them) and 4 of the register block, found by SAT and brought in with their cones; sign-off equivalence of ``drx_rx_eco_01`` with the ECO netlist passed
    * - E4
      - the ECO's outline, pin and macro comparison, DRC, LVS and utilization
-     - not run yet
+     - ``drx_rx_eco_01``: sign-off's frozen check (ports, pins, pin order, outline) and ``make eco-rx-frozen`` (4 macros) passed; DRC clean; LVS found only the open clock port
    * - E5
      - unit testbench at thresholds 0 to 3 with each decision's errors; ``single`` and ``workload`` at threshold 3
      - passed
@@ -541,8 +721,8 @@ follows.
 Not run
 ~~~~~~~
 
-The ECO's layout, and with it the gate-level simulation of the ECO
-testbench, equivalence, scan shift and timing, belong to the layout change
-and have not been run. The unit testbench was run with Verilator only, at
+The ECO's layout was run once (``drx_rx_eco_01``) and is not signed off:
+setup, antennas, the clock port's route and the shift enable's fanout
+miss, as the ECO layout section gives. The abstracts, the scan shift simulation of the ECO partition and the top with the ECO partition were not run. The unit testbench was run with Verilator only, at
 8 channels. The runs ``noise`` and ``workload`` at threshold 3 are in
 ``make eco-bench`` only, not in sign-off.

@@ -214,6 +214,15 @@ kit's deck in the sign-off run.
      - 0
      - not run
      - not reported
+   * - ``drx_rx_eco_01``
+     - ``drx_rx``
+     - bit-error ECO on the frozen layout of ``drx_rx_route_06``: cone insertion, incremental route, one round of repair (the second stopped), final views, full sign-off run
+     - -4.478
+     - -23.88
+     - +0.053
+     - incremental
+     - 0 (deck)
+     - not reported
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's
