@@ -33,6 +33,9 @@ proc report {name} {
     report_worst_slack -min
     report_tns -min
     if {[sta::worst_slack_cmd min] < 0} { incr misses }
+    set ports [llength [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1]]
+    puts "fix: $ports output ports under 0.1 ns of hold"
+    if {$ports} { incr misses }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical_$name.txt
     set ::electrical [regexp -all {VIOLATED} [exec cat $::reports/electrical_$name.txt]]
     puts "fix: $::electrical electrical misses"

@@ -123,8 +123,24 @@ for {set index 0} {$index < $port_count} {incr index} {
 }
 close $result
 
-# every scan flop on exactly one chain
-set missing [expr {[llength $scan_flops] - [dict size $chained]}]
+# every scan flop on exactly one chain. A register that can't shift, its scan enable tied low and its scan input
+# on its own data (the axil_clk divider, a clock source), is named and left out.
+set held 0
+foreach inst $scan_flops {
+    if {[dict exists $chained $inst]} continue
+    set enable [[$inst findITerm SCE] getNet]
+    set tied 0
+    if {$enable ne "NULL"} {
+        foreach pin [$enable getITerms] {
+            if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq "sg13g2_tielo"} { set tied 1 }
+        }
+    }
+    if {$tied && [[$inst findITerm SCD] getNet] eq [[$inst findITerm D] getNet]} {
+        puts "held out of the chains: [$inst getName] (scan enable tied low, scan input on its data)"
+        incr held
+    }
+}
+set missing [expr {[llength $scan_flops] - [dict size $chained] - $held}]
 if {$missing} { fail "coverage: $missing of [llength $scan_flops] scan flops are on no chain" }
 
 # the level's own chains within 10% of each other
