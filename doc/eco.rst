@@ -372,7 +372,9 @@ Results
 
 Run ``drx_rx_eco_01`` (the run record gives its course) took the stage
 through one repair round, the final stage and GDS, and then the whole
-sign-off command. The second repair round was stopped in its detailed
+sign-off command, which gave SIGNOFF FAIL (23 checks passed; routing,
+antenna, LVS, parasitics, slack, electrical, goals and record failed). The
+second repair round was stopped in its detailed
 route to leave the sign-off run its hour, so the ECO partition is not
 signed off.
 
@@ -396,7 +398,7 @@ signed off.
      - 1,973, 752
    * - sign-off ``cells_added``, ``nets_rerouted`` (ceilings 2,050 and 2,630)
      - 
-     - not yet reported: the run was still drawing mutants when this was written
+     - 1,710 and 3,305: the second is over its ceiling, which left out the neighbours that the detailed router moves
    * - setup, slow corner
      - +0.260 ns
      - -4.478 ns, 11 endpoints (``cand_hits``, ``cand_errors``), TNS -23.88 ns
@@ -411,7 +413,7 @@ signed off.
      - 3 antenna nets; the ``clk`` port cut from its buffer
    * - utilization
      - 51.41%
-     - not yet reported, as above
+     - 51.84%
    * - DRC, LVS
      - clean
      - DRC clean (the kit's deck); LVS open on ``clk`` alone (9 of 10 items)

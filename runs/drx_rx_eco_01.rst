@@ -91,11 +91,21 @@ The database of round 1 went through the final stage and GDS
 Sign-off
 --------
 
-The whole sign-off command on ``signoff/drx_rx_eco.toml`` (4 jobs,
-started at 16:02, without ``--record``) fails on the checks below. When
-this record was written it was still drawing mutants, so its verdict line
-and the goals (``cells_added``, ``nets_rerouted``) and placement figures
-were not yet reported. Every other check passed. Its failures come from the stopped
+The whole sign-off command on ``signoff/drx_rx_eco.toml`` (4 jobs, 68
+minutes, without ``--record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL drx_rx_eco (not signed off): 23 passed; failed: routing, antenna, lvs, parasitics, slack, electrical, goals, record; not applicable: rebuilt, levels, faults
+
+``record`` fails because ``runs/signoff.csv`` has no row for the ECO yet,
+and a failing run was not recorded. ``goals`` fails on the ceiling of
+rerouted nets (3,305 against 2,630), while cells added stayed under
+theirs (1,710 against 2,050). The ceiling counted the stage's 1,973 nets
+and a third more for repair, and left out the neighbours that the detailed
+router moves: the stage and round 1 together routed at most 2,725 nets
+again. Mutants (100% and 95%), coverage, gate-level bench, equivalence,
+RTL, DRC, IR drop and the frozen check passed. The other failures: Its failures come from the stopped
 repair and from the stage's shift enable:
 
 .. code-block:: text
@@ -158,7 +168,13 @@ so the shift hops of the new registers met without delay cells.
      - passed (6, 6 and 22 items)
    * - IR drop, power
      - passed
-     - passed
+     - passed, 43.4 mW
+   * - cells added, removed, nets rerouted
+     - 
+     - 1,710, 621, 3,305
+   * - utilization
+     - 51.41%
+     - 51.84%
 
 Not run
 -------

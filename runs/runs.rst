@@ -222,7 +222,7 @@ kit's deck in the sign-off run.
      - +0.053
      - incremental
      - 0 (deck)
-     - not reported
+     - 1,383,262
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's
