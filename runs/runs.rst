@@ -214,6 +214,15 @@ kit's deck in the sign-off run.
      - 0
      - not run
      - not reported
+   * - ``drx_top_route_06``
+     - ``drx_top``
+     - twelve rounds of repair on the routed wires of ``drx_top_route_05`` with two clock stages, final views, full sign-off run
+     - +0.272
+     - 0.00
+     - +0.052
+     - 0
+     - 5 (extra rules, M4.d)
+     - not reported
    * - ``drx_rx_eco_01``
      - ``drx_rx``
      - bit-error ECO on the frozen layout of ``drx_rx_route_06``: cone insertion, incremental route, one round of repair (the second stopped), final views, full sign-off run

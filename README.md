@@ -15,20 +15,21 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 The design is **not signed off**. The RTL was frozen at commit `c48a850`;
 two changes to the top's RTL since then answer layout reports (the
-specification's freeze section). The partition (`drx_rx`) has been
-repaired on its routed wires until its own extraction, which equals
-sign-off's, was clean, and it stands at **SIGNOFF PASS** (run
-`drx_rx_route_06`, commit `5cfd51f`). The top
-(`drx_top`) has been rebuilt with the two RTL changes and routed, but its
-first round of repair on the routed wires was stopped, so it has no
-sign-off figures at the present RTL.
+specification's freeze section). The partition (`drx_rx`) stands at
+**SIGNOFF PASS** (run `drx_rx_route_06`, commit `5cfd51f`). The top
+(`drx_top`) was repaired in twelve rounds on its routed wires (run
+`drx_top_route_06`). Its whole sign-off run on that layout (commit
+`547099f`) passed setup (+0.272 ns) and hold (+0.052 ns) in every mode
+and corner, LVS and equivalence, and failed on clock slew and port skew
+at two registers, on six unbuffered reset inputs and on five Metal4
+minimum-area markers inside the partitions (`signoff/pending`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
 | Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS: setup +0.260 ns, hold +0.053 ns (every mode and corner) | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Core clock, top | 117.5 MHz | not signed off at the present RTL; last sign-off setup -1.716 ns (10 endpoints), hold -0.037 ns (2) before the RTL changes; at the extraction of the present RTL, -0.030 ns after one round of repair | `drx_top_route_03`, `drx_top_route_05` | `b252438`, `4782642` |
+| Core clock, top | 117.5 MHz | setup +0.272 ns, hold +0.052 ns in every mode and corner (sign-off, round 12); the flow's extraction read +0.28 and +0.05 ns on the next layout (round 17), which has had no sign-off run | `drx_top_route_06`, sign-off | `547099f` |
 | Sample interval | at most 7 cycles | 7 | bench `saturation` | `4782642` |
 | Combine time, 2,048 soft bits | at most 300 cycles | 268 | bench `workload` | `4782642` |
 | Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 | specification, combiner | `4782642` |
@@ -36,13 +37,13 @@ sign-off figures at the present RTL.
 | Partition utilization | 52% within one point | 51.41% (458-row core) | `drx_rx_route_06`, sign-off | `5cfd51f` |
 | Coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off | `5cfd51f`, `f786338` |
 | Mutants, partition | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only bench,mutants` | `f09551f` |
+| Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; both survivors proved equivalent (verification manual, Mutants) | `drx_top_route_06`, sign-off | `547099f` |
 | Static IR drop, partition | 2.0% of each rail | 0.054% (0.65 mV, ideal supplies at the pins) | `drx_rx_route_06`, sign-off | `5cfd51f` |
 | Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_06`, sign-off | `5cfd51f` |
 | DRC and LVS, partition | clean, no waiver | both clean | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Routing overflow, top | none | 0 after global routing; detailed route 0 markers | `drx_top_route_05` | `4782642` |
-| DRC and LVS, top | clean, no waiver | clean on the layout before the RTL changes (the kit's deck with its extra rules, 862 rules); not run at the present RTL | `drx_top_route_03`, sign-off | `b252438` |
-| Flat timing across levels | clean | not run at the present RTL; on `drx_top_route_03`, the levels' own misses only, every partition-edge crossing positive | `make flat-timing` | `b252438` |
+| Routing overflow, top | none | 0 after global routing; 0 markers after the detailed route and after each round of repair | `drx_top_route_05`, `drx_top_route_06` | `4782642`, `547099f` |
+| DRC and LVS, top | clean, no waiver | 5 Metal4 minimum-area markers (extra rules) inside the partitions, cause not found; LVS clean | `drx_top_route_06`, sign-off | `547099f` |
+| Flat timing across levels | clean | signed layout (round 12): clean but for one output hold of -0.009 ns in scan shift at the fast corner; next layout (round 17, flow's extraction, not signed off): clean in both modes at both corners, setup +0.257 ns, hold +0.050 ns | `make flat-timing`, `drx_top_route_06` with `drx_rx_route_06` | `547099f`, `c2e1dd8` |
 | CI time | about 20 minutes | 1,101 s on a clean clone, steps side by side (13 threads), while a sign-off run shared the machine | `.ci/run` | `ed2a970` |
 
 Timing figures come from the sign-off command, with extracted parasitics
@@ -56,22 +57,26 @@ sign-off's figures (`runs/drx_rx_route_06.rst`).
 Every sign-off item that fails stands in `signoff/pending` with its
 figure. In short:
 
-- Top (`runs/drx_top_route_05.rst`): the first round of repair on the
-  routed wires routed 226 nets again and its detailed route did not
-  converge (8,227 markers at its first pass, 5,097 after two). The top's
-  timing, slew, capacitance, levels and flat timing have no figures at
-  the present RTL. At its extraction the output SRAMs' read paths into
-  their output registers stand at -0.030 ns after one round of repair.
+- Top (`runs/drx_top_route_06.rst`): the whole sign-off run on the layout
+  of the twelfth round of repair passed timing but found one register
+  far from its clock driver (246 ps of clock slew at the typical corner),
+  the axil_clk divider a port register in scan shift, six reset inputs
+  without a buffer, and five Metal4 minimum-area markers inside the
+  partitions whose cause was not found. The flow's clock stage
+  and repair rounds now answer each of these items, and a thirteenth and
+  later rounds on the layout they give were clean in the flow's own
+  extraction; that layout has had no final stage and no sign-off run.
+- Flat timing: one output-hold miss of 0.009 ns in scan shift at the fast
+  corner (`s_axil_rdata[25]`) on the signed layout; the next layout passes
+  flat timing on the flow's extraction but has had no sign-off run.
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
-- One surviving mutant at the top (the detector's candidate channel
-  compare in `u_rx3`) has neither a catching run nor a proof; three others
-  are proved equivalent but still counted by `signoff`
-  (verification manual, Mutants).
+- The bit-error ECO (`doc/eco.rst`) is verified on the RTL, and its layout
+  change on the frozen partition (`runs/drx_rx_eco_01.rst`) does not yet
+  meet timing; the ECO's top, its sign-off and release 1.0 are not done.
 - `make signoff` has not been timed from a clean checkout, and resumes only
-  where a stage's database and stamp are left in `build/`.
-- The bit-error ECO (`doc/eco.rst`) is specified, patched and verified on
-  the RTL (bench, coverage, mutants); its layout change has not been made.
+  where a stage's database and stamp are left in `build/`. `make views`
+  gathers both levels' views but has not been run on a signed-off top.
 
 ## Tools
 
@@ -86,9 +91,9 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_03`, before the RTL changes): 20 of 20 chains passed, two-state only; not run on the top at the present RTL |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06`, round 12): 20 of 20 traced chains passed two-state, and the check failed on the axil_clk divider, which that layout left off its chain with its scan enable live (tied low from round 13 on, which the check accepts by name) |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the RTL |
-| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | fails on the levels' own setup and hold misses (`drx_top_route_03`); partition edges pass |
+| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | `drx_top_route_06` round 12 (signed layout): one output hold of -0.009 ns in scan shift at the fast corner; round 17 (flow's extraction): passes in every mode and corner |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); routed top (`drx_top_route_03`, before the RTL changes): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
 
@@ -107,8 +112,10 @@ requires it to fail on a broken input.
 | `make ci` | what CI runs (`.ci/run`) |
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
 | `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 4 by default) |
+| `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
 | `make eco-help` | the bit-error ECO's targets (patched copies, bench, function sign-off) |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/views` |
+| `make views` | the hand-off views of both levels (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode) and the flat timing reports into `build/views` |
+| `make formal` | the equivalence proofs of the mutants that no bench can kill, with their self-tests (about 7 minutes, three jobs) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 
 `build/` holds every generated file and is never committed.
