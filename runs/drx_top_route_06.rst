@@ -172,17 +172,22 @@ the functional mode; hold is the worst of both corners and both modes.
      - none, taken for clean
      - 
    * - 12
-     - 
-     - 
-     - 
-     - 
-     - 
+     - +0.27
+     - -0.03 (fast, scan shift, two output ports)
+     - 0
+     - 3 delay cells
+     - 22
 
 Final stage
 -----------
 
 The ninth round found nothing to repair, and the final stage, GDS and the
-whole sign-off command followed (8 jobs). The first sign-off attempt
+whole sign-off command followed (8 jobs). That run, and a second one after
+the clock stage's divider changes, were stopped once their first failures
+were read; the final database of the twelfth round went to the run whose
+figures are given below. No thirteenth round was run to confirm the
+twelfth's three delay cells on a fresh extraction; the sign-off run took
+that place. The first sign-off attempt
 stopped in Yosys on the final netlist: the rounds had named their buffers
 after the round (``5_4_fix_8_stage_net_116634``), and the netlist writer
 leaves a name that starts with a digit bare. The final stage now puts a
@@ -198,3 +203,136 @@ partition's west edge, and is merged with the layout of
 the same kind along the partitions' north edge, where the pins are. The
 scan is not kept as a check; the sign-off DRC of the merged GDS is the
 check.
+
+Sign-off
+--------
+
+``signoff run signoff/drx_top.toml --record`` (14 jobs) on the final
+database of the twelfth round, at commit ``547099f``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, crossings, grid, placement, equiv, antenna, bench, coverage, mutants (28 of 30, 18 of 20), gatesim, parasitics, corners, macros, exceptions, constrained, sdc, power, ir, routing, lvs, rtl
+     - pass
+   * - slack
+     - pass in both modes at three corners: setup +0.272 ns (functional, slow), hold +0.052 ns (scan shift, fast), output hold +0.054 ns (``s_axil_rdata[25]``, scan shift, fast); the pending row ``drx_top:slack:*`` was then found unused and removed
+   * - electrical
+     - open under its pending row: six inputs (``rst_n``, the four ``adc_rst_n`` and one more) meet logic with no buffer (port_buffers)
+   * - clocks
+     - fail: ``crc_fail_count[8]`` at 246 ps of clock slew at the typical corner (150 allowed); the axil_clk divider a port register in scan shift, 2.48 ns before the mean at the slow corner (1.2 allowed)
+   * - drc
+     - the kit's deck with its extra rules: 5 Metal4 minimum-area markers (M4.d, 0.114 um2 against 0.144) in one extra deck, inside each partition 2.9 um below its north edge on a Metal4 patch under a Via4 of the partition's own pin wiring (``cfg_addr[4]``, and one more in ``u_rx1``); the main decks (front, wells, back) and three more extra decks found nothing; two extra decks had not finished when this record was written
+   * - levels, goals, record
+     - not finished when this record was written
+
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off netlists and parasitics of this run
+and of ``drx_rx_route_06``, all four partition instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+     - output hold (ns)
+   * - func, slow
+     - +0.257
+     - +0.206
+     - +0.393
+   * - func, fast
+     - +2.452
+     - +0.055
+     - +0.141
+   * - scan shift, slow
+     - +7.309
+     - +0.206
+     - met
+   * - scan shift, fast
+     - +15.403
+     - +0.052
+     - -0.009 (``s_axil_rdata[25]``)
+
+The top alone read ``s_axil_rdata[25]`` inside the 0.05 ns hold margin,
+while flat timing, whose mean clock arrival counts the partitions'
+registers too, read it 0.05 ns lower. Output ports now take a delay cell
+below 0.1 ns of hold (``c2e1dd8``).
+
+After the run
+-------------
+
+The clock stage was extended (``4ebcf45``): the divider's scan enable is
+tied low, ``crc_fail_count[8]`` and ``cfg_wdata[12]`` get leaf buffers of
+their own, and the six bare inputs get port buffers. Round 13 on that
+layout was clean in every session (setup +0.28 ns, hold +0.05 ns at the
+fast corner in scan shift, +0.20 ns at the slow corner); round 14 found
+nothing either. With the output ports' 0.1 ns hold margin in the
+sessions' reports (``c2e1dd8``), round 15 gave two ports a delay cell in
+scan shift, round 16 a diode, and round 17 was clean in all five
+sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session of round 17
+     - setup (ns)
+     - hold (ns)
+     - output ports under 0.1 ns of hold
+   * - fast corner, functional
+     - 
+     - +0.06
+     - 0
+   * - fast corner, scan shift
+     - 
+     - +0.05
+     - 0
+   * - slow corner, functional
+     - +0.28
+     - +0.26
+     - 0
+   * - slow corner, scan shift
+     - +11.64
+     - +0.26
+     - 0
+
+That layout has had no sign-off run. Taken through the final stage in a
+folder of its own and extracted by ``flow/scripts/extract.tcl``, whose
+SPEF equals sign-off's, it passed ``make flat-timing`` in both modes at
+both corners with all four partition instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+     - output hold (ns)
+   * - func, slow
+     - +0.257
+     - +0.206
+     - +0.393
+   * - func, fast
+     - +2.452
+     - +0.055
+     - +0.141
+   * - scan shift, slow
+     - +7.315
+     - +0.206
+     - +0.371
+   * - scan shift, fast
+     - +15.405
+     - +0.050
+     - +0.029
+
+The scan-shift check on that final database passed 20 of 20 traced chains
+(two-state; the top's four-state shift was not run), and named the
+axil_clk divider as held out of the chains, its scan enable tied low and
+its scan input on its data. Its self-test still fails on the broken
+partition as expected. On the signed layout of round 12 the same check
+had failed on the divider, which was then off its chain with its scan
+enable live.

@@ -91,7 +91,7 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06`, round 12): 20 of 20 traced chains passed two-state, and the check failed on the axil_clk divider, which that layout left off its chain with its scan enable live (tied low from round 13 on, which the check accepts by name) |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top: the signed layout (`drx_top_route_06`, round 12) failed on the axil_clk divider, left off its chain with its scan enable live; the next layout (round 17) passed 20 of 20 chains two-state, the divider held out by name with its enable tied low |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the RTL |
 | flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | `drx_top_route_06` round 12 (signed layout): one output hold of -0.009 ns in scan shift at the fast corner; round 17 (flow's extraction): passes in every mode and corner |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); routed top (`drx_top_route_03`, before the RTL changes): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
