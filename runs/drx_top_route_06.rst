@@ -3,7 +3,8 @@ Top repaired in rounds on its routed wires
 
 The routed database of ``drx_top_route_05`` (RTL ``4782642``, 0 markers
 after its detailed route) was repaired in rounds on its routed wires
-(``flow/scripts/fix_rounds.sh``, 8 threads), against the partition's
+(``flow/scripts/fix_rounds.sh``, 8 threads for rounds 1 to 9, then 6 to
+14 by round), against the partition's
 timing views of ``drx_rx_route_06``. Each round extracts the database in
 a session of its own, repairs hold at the fast and the slow corner in both
 modes, each in a session with one corner loaded, then repairs slew,
