@@ -44,7 +44,7 @@ minimum-area markers inside the partitions (`signoff/pending`).
 | Routing overflow, top | none | 0 after global routing; 0 markers after the detailed route and after each round of repair | `drx_top_route_05`, `drx_top_route_06` | `4782642`, `547099f` |
 | DRC and LVS, top | clean, no waiver | 5 Metal4 minimum-area markers (extra rules) inside the partitions, cause not found; LVS clean | `drx_top_route_06`, sign-off | `547099f` |
 | Flat timing across levels | clean | signed layout (round 12): clean but for one output hold of -0.009 ns in scan shift at the fast corner; next layout (round 17, flow's extraction, not signed off): clean in both modes at both corners, setup +0.257 ns, hold +0.050 ns | `make flat-timing`, `drx_top_route_06` with `drx_rx_route_06` | `547099f`, `c2e1dd8` |
-| CI time | about 20 minutes | 1,101 s on a clean clone, steps side by side (13 threads), while a sign-off run shared the machine | `.ci/run` | `ed2a970` |
+| CI time | about 20 minutes | 985 s on a clean clone with an empty home, steps side by side (13 threads), while a sign-off DRC run shared the machine | `.ci/run` | `36d368d` |
 
 Timing figures come from the sign-off command, with extracted parasitics
 at the slow corner with maximum RC and the fast corner with minimum RC.
