@@ -225,9 +225,9 @@ database of the twelfth round, at commit ``547099f``:
    * - clocks
      - fail: ``crc_fail_count[8]`` at 246 ps of clock slew at the typical corner (150 allowed); the axil_clk divider a port register in scan shift, 2.48 ns before the mean at the slow corner (1.2 allowed)
    * - drc
-     - the kit's deck with its extra rules: 5 Metal4 minimum-area markers (M4.d, 0.114 um2 against 0.144) in one extra deck, inside each partition 2.9 um below its north edge on a Metal4 patch under a Via4 of the partition's own pin wiring (``cfg_addr[4]``, and one more in ``u_rx1``); the main decks (front, wells, back) and three more extra decks found nothing; two extra decks had not finished when this record was written
+     - the kit's deck with its extra rules: 5 Metal4 minimum-area markers (M4.d, 0.114 um2 against 0.144) in one extra deck, inside each partition 2.9 um below its north edge on a Metal4 patch under a Via4 of the partition's own pin wiring (``cfg_addr[4]``, and one more in ``u_rx1``); the main decks (front, wells, back) and four more extra decks found nothing; the last extra deck had run 98 minutes without finishing when this record was written, so the run's verdict, levels, goals and record are not known
    * - levels, goals, record
-     - not finished when this record was written
+     - not reached when this record was written (the run was still in its last DRC deck)
 
 Flat timing
 -----------
