@@ -30,6 +30,10 @@ eco-help:
 	@echo "make eco-rx-frozen     macros of the ECO partition against the frozen database"
 	@echo "make eco-rx-scan       scan shift through every chain of the ECO partition"
 	@echo "make eco-rx-signoff    signoff on the ECO partition, every check"
+	@echo "make eco-top-layout    the frozen top reassembled with the ECO partition, timed, repaired where it misses, and GDS"
+	@echo "make eco-top-merged-selftest  the GDS merge check, which must fail on the frozen top"
+	@echo "make eco-top-signoff   signoff on the ECO top, every check"
+	@echo "make eco-flat-timing   flat timing of the ECO design, both modes at both corners, all four instances"
 
 eco-rtl: $(ECO_RTL)/.patched $(ECO_TB)/.patched
 
@@ -164,3 +168,45 @@ eco-rx-scan:
 
 eco-rx-signoff:
 	signoff run signoff/drx_rx_eco.toml -j $(THREADS) --out $(ECO_RX)/signoff
+
+# the ECO top: the frozen top's final layout read again with the ECO partition's abstract, timed on its own wires
+# against the partition's views, repaired on them only where it misses, and streamed with the partition's layout
+# in every instance. The frozen top is built by the flow only when it is missing, as the partition's.
+.PHONY: eco-top-layout eco-top-merged-selftest eco-top-signoff eco-flat-timing
+ECO_TOP := build/eco_top
+ECO_TOP_FROZEN := build/drx_top
+ECO_RX_VIEWS ?= $(ECO_RX)/abstract
+ECO_RX_GDS ?= $(ECO_RX)/6_final.gds
+eco_top_frozen = $(if $(wildcard $(ECO_TOP_FROZEN)/6_final.def),,$(ECO_TOP_FROZEN)/6_final.odb)
+eco_top_step = NUM_CORES=$(NUM_CORES) ECO_TOP_FROZEN=$(ECO_TOP_FROZEN) ECO_RX_VIEWS=$(ECO_RX_VIEWS) \
+	ECO_RX_GDS=$(ECO_RX_GDS) bash eco/layout/top.sh $(1)
+
+eco-top-layout: $(ECO_TOP)/6_final.gds
+$(ECO_TOP)/6_final.odb: $(ECO_RX_VIEWS)/drx_rx.lef eco/layout/top.sh eco/layout/top_views.tcl $(eco_top_frozen)
+	$(call eco_top_step,assemble)
+	$(call eco_top_step,timing)
+	$(call eco_top_step,repair)
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_RX_GDS) eco/layout/merged.py
+	$(call eco_top_step,gds)
+	$(call eco_top_step,merged)
+
+# the merge check must fail on the frozen top, whose instances hold the frozen partition
+eco-top-merged-selftest:
+	if MERGED_TOP_GDS=$(ECO_TOP_FROZEN)/6_final.gds MERGED_LOG=merged_frozen $(call eco_top_step,merged); then \
+		echo "selftest: the frozen top passed as holding the ECO partition"; exit 1; fi
+	grep -q "^FAIL merged: drx_rx in the top .* differs from" $(ECO_TOP)/logs/merged_frozen.log
+	@echo "merge check selftest: passed"
+
+eco-top-signoff:
+	signoff run signoff/drx_top_eco.toml -j $(THREADS) --out $(ECO_TOP)/signoff
+
+# flat timing of the ECO design on both levels' sign-off netlists and parasitics
+ECO_TOP_SIGNOFF ?= $(ECO_TOP)/signoff
+ECO_RX_SIGNOFF ?= $(ECO_RX)/signoff
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT_OUT=build/flat/eco \
+		FLAT_TOP_NETLIST=$(ECO_TOP_SIGNOFF)/layout/final.v FLAT_RX_NETLIST=$(ECO_RX_SIGNOFF)/layout/final.v \
+		FLAT_TOP_SPEF_slow=$(ECO_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		FLAT_TOP_SPEF_fast=$(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		FLAT_RX_SPEF_slow=$(ECO_RX_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		FLAT_RX_SPEF_fast=$(ECO_RX_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
