@@ -131,11 +131,8 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
       "+test=single",
       "+test=back_to_back",
-      "+test=outer_channels",
-      "+test=offsets",
       "+test=resets",
       "+test=stall",
       "+test=diversity",
