@@ -208,6 +208,15 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# global placement of the new cells alone, every other cell locked. Legalized straight from the mean places,
+# cells that share nets fell together and were pushed up to 173 um apart into a region 75 to 100% full, which
+# left the new nets at a median of 81 um and the comparator paths at -4.48 ns once routed (drx_rx_eco_01). The
+# placer spreads them by density and keeps each tree's cells together (median 24 um).
+global_placement -density 0.7
+foreach inst $new_cells {
+    dict set home [$inst getName] [$inst getLocation]
+}
+
 # new registers join the clock leaf, reset and shift enable nets of the nearest register beside them on the same
 # clock and reset, on a leaf that is below the Liberty fanout limit of 8 that the tree was built to
 foreach inst $new_registers {
@@ -226,9 +235,27 @@ foreach inst $new_registers {
         }
     }
     if {$best eq ""} { error "eco: no register beside [$inst getName]" }
-    foreach pin {CLK RESET_B SCE} {
+    foreach pin {CLK RESET_B} {
         [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
     }
+    # the shift enable nets stand at the fanout limit of 8, which a new register would break in the shift mode
+    # (four buffers at 12 in drx_rx_eco_01). The register and its sibling then share a buffer of their own.
+    set enable [[$best findITerm SCE] getNet]
+    if {[llength [$enable getITerms]] > 8} {
+        set name eco_shift_enable_[llength $new_cells]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$best findITerm SCE] disconnect
+        [$best findITerm SCE] connect $net
+        [$buffer findITerm A] connect $enable
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[$best getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        dict set is_new $name 1
+        set enable $net
+    }
+    [$inst findITerm SCE] connect $enable
     puts "eco: [$inst getName] takes the clock, reset and shift enable of [$best getName]"
 }
 
@@ -282,9 +309,8 @@ foreach inst $new_registers {
 }
 global_connect
 
-# only the new cells are legalized, with sites kept free beside each, since the mean places of cells that share
-# nets fall together and the first route of such a cluster stayed at over 2,000 markers after three passes
-set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 3}]
+# only the new cells are legalized, with a site kept free beside each for the repair's sizes and buffers
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 1}]
 set gates {}
 foreach inst $new_cells {
     if {$inst ni $new_registers} { lappend gates [$inst getName] }
@@ -298,11 +324,70 @@ foreach name $placed {
 }
 set displacement 0
 foreach inst $new_cells {
+    if {![dict exists $home [$inst getName]]} continue
     lassign [dict get $home [$inst getName]] x y
     lassign [$inst getLocation] placed_x placed_y
     set displacement [expr {max($displacement, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
 puts "eco: largest move in legalization [format %.1f [expr {$displacement / double($dbu)}]] um"
+
+# the new cones come without synthesis' buffers, so they are sized and buffered on the placement estimate before
+# their first route. Every other cell is kept as it is, and so is every net with a pin on one (the resizer stops
+# with RSZ-3006 on a net whose loads it may not move), which the repair rounds take on the routed wires.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_cells $inst
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+    set old_pin [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {![dict exists $is_new [[$term getInst] getName]]} { set old_pin 1; break }
+    }
+    if {$old_pin} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+report_worst_slack -max
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+report_worst_slack -max
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
+foreach net $kept_nets { $net setDoNotTouch 0 }
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend new_cells $inst
+        dict set is_new $name 1
+        incr repaired
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr repaired
+    }
+}
+puts "eco: $repaired cells added or resized on the new cones before their route"
+foreach name $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach name $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 if {[info exists ::env(ECO_PLACE_ONLY)]} {
     write_db $build/eco_placed.odb
     exit
