@@ -431,6 +431,154 @@ placed for timing, or the register stage after the comparators that the
 design review allows (case E1), which changes the RTL patch and its
 verification.
 
+ECO top
+-------
+
+The ECO leaves the top's RTL, netlist and layout as they are. The top
+forwards each partition's configuration window whole, so
+``AA_THRESHOLD`` needs no change in the top, and the ECO partition keeps
+the frozen outline, pins and macros. The ECO top is therefore the frozen
+top's final layout (``build/drx_top``, round 17 of run
+``drx_top_route_06``) with the ECO partition's layout in its four
+instances. It is timed against the ECO partition's views, and it is
+repaired on its own wires only where it misses against them.
+
+Stage
+~~~~~
+
+``make eco-top-layout`` (``eco/layout/top.sh``) reads the frozen top and
+writes everything to ``build/eco_top``. Its steps are:
+
+#. The frozen top's final DEF is read again with the ECO partition's
+   abstract by the flow's ``final_lef.tcl``, as the frozen top's final
+   stage read it with the partition's own. The netlists and the nominal
+   parasitics are written from the new database, and the frozen top's
+   synthesized netlist is copied as the ECO top's.
+#. The database is extracted by ``flow/scripts/extract.tcl`` and timed
+   by ``flow/scripts/timing.tcl`` in both modes, one corner a session, at
+   the slow and the fast corner, with the ECO partition's Liberty.
+#. Only when a session finds negative slack or a slew, capacitance or
+   fanout violation, the flow's repair rounds run on the top's final
+   wires, starting from a copy of the frozen repaired database
+   (``FIX_START=5_4_frozen``), and the flow's final stage and the timing
+   step follow. Otherwise the step says so and changes nothing.
+#. The DEF is streamed with the ECO partition's GDS in every instance.
+   ``eco/layout/merged.py`` then requires that the top places the
+   partition cell four times and that this cell equals the ECO
+   partition's GDS, shape for shape and instance for instance.
+
+The partition's views are read from ``build/eco_rx/abstract`` and
+``build/eco_rx/6_final.gds``. ``ECO_RX_VIEWS`` and ``ECO_RX_GDS`` point
+the stage at other copies, and ``make eco-top-layout`` builds the
+partition's views first when they are missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-top-layout``
+     - the stage above, into ``build/eco_top``
+   * - ``make eco-top-merged-selftest``
+     - the merge check on the frozen top's GDS, where it must fail, since the frozen top's instances hold the frozen partition
+   * - ``make eco-top-signoff``
+     - ``signoff`` on ``signoff/drx_top_eco.toml``, every check, into ``build/eco_top/signoff``
+   * - ``make eco-flat-timing``
+     - ``make flat-timing`` on the sign-off netlists and parasitics of the ECO top and the ECO partition, both modes at both corners with all four instances, into ``build/flat/eco``
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/drx_top_eco.toml`` includes the top's locked limits and carries
+the modes, port budgets, inserted scan and crossings of the top's own
+configuration unchanged. Its design file ``eco/drx_top_eco.json`` is the
+top's, with the patched RTL of ``build/eco/rtl`` and the ECO testbench.
+The ECO partition's sign-off runs 17 runs of that testbench, and a design
+file takes at most 12. The design file has ``workload``, ``single``,
+``back_to_back``, ``resets``, ``stall``, ``diversity``, ``axil``,
+``phase_channels``, ``addresses`` and the three threshold runs. The extra
+bench has ``saturation``, ``outer_channels`` and ``offsets``, which test
+the filter bank, the demodulator and the sample rate that the ECO leaves
+alone, and ``single`` and ``phase_channels`` at threshold 3.
+
+The macro ``drx_rx`` names the ECO partition's abstract, its Liberty at
+the three corners, its GDS and its sign-off report, so the check
+``levels`` needs the ECO partition's own SIGNOFF PASS. ``-D
+eco_rx=FOLDER`` points these at another build of the partition.
+
+The ``[frozen]`` table starts from the frozen top's final DEF and keeps
+the ports, netlist, placement, pins, pin order and outline, and every
+metal and cut layer from Metal1 to TopMetal2. The database that the stage
+writes is byte for byte the frozen top's, because the ECO partition's
+abstract equals the frozen one, and the sign-off command refuses a start
+that is the final file itself. The DEF from which both were read serves
+as the start instead. The ECO's targets at the top are no cell added and
+no net rerouted, since the frozen top misses nothing against the ECO
+partition's views. Should a later build of those views need repair at
+the top, the targets and the kept netlist, placement and layers must be
+derived again from that repair.
+
+Results
+~~~~~~~
+
+The ECO partition's final views were not built when the stage was first
+run, so run ``drx_top_eco_01`` took an abstract of the final layout of
+``drx_rx_eco_01`` (setup -4.478 ns inside the partition, clock port
+open), made by the flow's ``abstract.tcl`` in a folder of its own. Its LEF
+equals the frozen partition's abstract line for line. The top's own
+figures did not move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the flow's extraction and timing)
+     - Against the frozen partition's views
+     - Against the ECO partition's views (trial)
+   * - setup, functional, slow corner
+     - +0.275 ns
+     - +0.275 ns
+   * - hold, functional, fast corner
+     - +0.061 ns
+     - +0.061 ns
+   * - hold, scan shift, fast corner
+     - +0.050 ns
+     - +0.050 ns
+   * - slew, capacitance, fanout
+     - no violation
+     - no violation
+   * - least setup slack into and out of a partition, slow corner
+     - +1.80 ns, +1.23 ns
+     - +1.64 ns, +1.34 ns
+   * - least hold slack into and out of a partition, fast corner
+     - +0.15 ns, +0.13 ns
+     - +0.23 ns, +0.06 ns
+
+The stage therefore ran no repair round, added no cell and routed no net.
+Its repair path, run once on its own with the same views, found nothing
+to repair in one round under the flow's margins, and the flow's final
+stage then wrote the frozen top's database again, byte for byte.
+The worst hold at a partition's output (``u_rx2/desc_data[23]`` into the
+matcher) fell by 0.07 ns with the ECO partition's views, and the sign-off
+command and flat timing read it positive too.
+
+The sign-off groups that need no partition report ran on the trial
+views, each on its own (run ``drx_top_eco_01``): lock, design, size,
+frozen (19 of 19 items, 0 cells added and 0 nets rerouted), equivalence,
+structure, crossings, the whole timing group (setup +0.275 ns, hold
++0.050 ns), placement, macros, bench (12 of 12 runs, ``combine_cycles``
+268), goals, grid, routing and antenna passed. LVS passed 11 of its 12
+items, and its item for the inside of ``drx_rx`` failed as it must
+without a partition report that says PASS. Flat timing on the same
+inputs (``make eco-flat-timing``) failed on the trial partition's own
+misses, its setup of -4.478 ns on 11 endpoints in each instance and its
+open clock port, while every partition crossing had positive slack: at
+least +2.341 ns of setup at the slow corner and +0.068 ns of hold at the
+fast corner.
+
+The ECO top is not signed off. The stage, its sign-off run and flat
+timing are still to be run on the ECO partition's own views, once that
+partition passes its sign-off.
+
 Verification
 ------------
 
@@ -489,8 +637,10 @@ reserved register; the ECO testbench expects 3, and 3 again after writing
 Results
 ~~~~~~~
 
-Every run passed in ``make eco-bench ECO_FROM=HEAD`` at ``8ecf2f9``
-(Verilator, four runs at a time on a shared machine):
+Every run passed in ``make eco-bench THREADS=2`` at ``c08b6bb``
+(Verilator, two runs at a time on a machine shared with layout runs). The
+19 runs took 55 s together, counted run by run, and the build of the
+testbench took most of the target's 19 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -500,28 +650,33 @@ Every run passed in ``make eco-bench ECO_FROM=HEAD`` at ``8ecf2f9``
      - Seconds
    * - ``workload``
      - pass, ``FIGURE combine_cycles 268``
-     - 16.6
+     - 12.8
    * - ``saturation``
      - pass, ``FIGURE sample_cycles 7.00``
-     - 1.7
+     - 1.1
    * - ``outer_channels``, ``offsets``, ``resets``, ``axil``, ``phase_channels``, ``addresses``
      - pass
-     - 1.1, 1.4, 3.2, 7.0, 1.7, 1.1
+     - 0.6, 0.8, 2.6, 3.1, 1.4, 1.0
    * - ``threshold``, ``threshold_resets``, ``threshold_table``
      - pass
-     - 4.4, 2.1, 4.4
+     - 2.5, 1.8, 3.8
    * - ``single``, ``diversity``, ``stall``, ``back_to_back`` (extra bench)
      - pass
-     - 2.3, 1.5, 2.2, 1.5
+     - 1.9, 1.0, 1.6, 1.2
    * - ``single`` and ``phase_channels`` at threshold 3 (extra bench)
      - pass
-     - 2.7, 1.4
+     - 1.4, 0.9
    * - ``noise``
      - pass, 1 false packet (partition 3, channel 1, 96 soft bits, ``crc_ok`` 0) as the model gives
-     - 9.1
+     - 4.8
    * - ``workload`` at threshold 3
      - pass, ``FIGURE combine_cycles 268``
-     - 13.2
+     - 10.9
+
+The same runs passed at ``8ecf2f9``, with the frozen testbench from
+before ``f09551f``, in 79 s (``axil`` 7.0 s). The stimulus of
+``threshold``, ``threshold_table`` and ``noise`` written again by
+``eco/cases.py`` came out equal to ``tests/cases`` file for file.
 
 The run ``threshold`` sends each error count to each partition at each
 threshold. Counted over the copies (one packet heard by one receiver),
@@ -579,8 +734,11 @@ opened on index 1 (copies 0011, ``crc_ok`` 0) while the clean ones opened
 on index 0 (copies 1100). At threshold 0 all three arrived whole.
 
 ``make eco-compare-proof``, its self-test and ``make eco-xcheck`` passed
-at ``59e7dcf``. The unit testbench (``make eco-unit``) passed there too:
-30,400 symbols, 30,395 candidate registers compared with the model (hits
+at ``c08b6bb``, as at ``59e7dcf``. The self-test's counterexample is a
+history 4 bits from the address at threshold 3, and the four-state check
+read ``AA_THRESHOLD`` as 0 after 518 samples. The unit testbench
+(``make eco-unit``) passed there too: 30,400 symbols, 30,395 candidate
+registers compared with the model (hits
 and errors of all four addresses), 15 decisions with their errors, among
 them the packets with 1 to 3 errors at thresholds 1 to 3, a 4-error packet
 refused at 3, and a window whose threshold fell from 2 to 0 after it
@@ -627,8 +785,8 @@ not at a release: ``single``, ``diversity``, ``stall`` and
 ``back_to_back``, which test the top more than the partition, and
 ``single`` and ``phase_channels`` at threshold 3. The layout part of the
 configuration joins with the ECO script. The run
-``make eco-function ECO_FROM=HEAD`` at ``59e7dcf`` (``--out
-build/h_eco/function``) gave:
+``make eco-function THREADS=2 ECO_SIGNOFF=build/review_cols`` at
+``43ed1fb`` (``--out build/review_cols/function``, 21 minutes) gave:
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +795,7 @@ build/h_eco/function``) gave:
      - Result
      - Limit
    * - bench
-     - 11 of 11 runs pass; 52 s of simulation in all on a loaded machine
+     - 11 of 11 runs pass; 30.8 s of simulation in all (``rtl_simulation_s``)
      - all pass
    * - coverage, lines
      - 99.7% (1,040 of 1,043); 99.1% by the design file's runs alone
@@ -661,11 +819,13 @@ one symbol surviving, since no run had two enabled addresses both within
 reach of one history with the higher index closer in partition 0. Run
 ``threshold_table`` now has such a pair, and the mutant fails it.
 
-The design file's runs took 52 s together in this sign-off run, against
-the 40 s that the sign-off command asks for, and 38.8 s in the run at
-``a3ebd3a``. The base run ``axil`` grew from 1 s to 7 s with the frozen
-testbench's test-mode replays (``c21e8bd``), and the machine was shared
-with layout runs. The command notes the time and does not fail on it.
+The same run at ``59e7dcf`` gave the same coverage and the same mutant
+verdicts. The design file's runs took 30.8 s together in this run,
+within the 40 s that the sign-off command asks for. At ``59e7dcf`` they
+took 52 s, when the base run ``axil`` took 7 s with the frozen
+testbench's test-mode replays (``c21e8bd``). The frozen testbench's
+changes since (``f09551f``, ``c8f6b29``) reach the ECO testbench through
+its patch.
 
 Design review
 ~~~~~~~~~~~~~
@@ -684,8 +844,8 @@ follows.
      - trial synthesis and timing of the detector (Implementation); sign-off timing of the ECO partition
      - trial as tabled; sign-off of ``drx_rx_eco_01`` misses setup by 4.478 ns on 11 endpoints of the comparator paths (ECO layout, Results)
    * - E2
-     - ``make eco-compare-proof``; unit testbench (every candidate register); run ``threshold`` (t + 1 errors refused at every threshold, 4 errors at 3); mutants
-     - proved; passed; passed; mutants as tabled
+     - ``make eco-compare-proof`` and its self-test; unit testbench (every candidate register); run ``threshold`` (t + 1 errors refused at every threshold, 4 errors at 3); mutants
+     - proved, and the self-test fails on the saturated count; passed; passed; a mutant of the comparator's tree caught by ``threshold``
    * - E3
      - the layout change from a synthesis of the three patched modules, checked by equivalence
      - 72 changed registers of the detector (8 ``cand_errors`` among them) and 4 of the register block, found by SAT and brought in with their cones; sign-off equivalence of ``drx_rx_eco_01`` with the ECO netlist passed
@@ -694,31 +854,31 @@ follows.
      - ``drx_rx_eco_01``: sign-off's frozen check (ports, pins, pin order, outline) and ``make eco-rx-frozen`` (4 macros) passed; DRC clean; LVS found only the open clock port
    * - E5
      - unit testbench at thresholds 0 to 3 with each decision's errors; ``single`` and ``workload`` at threshold 3
-     - passed
+     - passed, 15 decisions with 0 to 3 errors equal to the model's
    * - E6
      - run ``threshold`` (a window opening on a 3-error phase and deciding on an exact one, required by the generator); ``phase_channels`` at threshold 3
-     - passed
+     - passed, all 24 records of ``threshold`` with the model's SNR bytes
    * - E7
-     - run ``threshold_table``: 0x08155555 on its own shifted history, and the testbench table's pair with its 12 prefix bits
-     - passed, both early opens as the model gives them
+     - run ``threshold_table``: 0x08155555 on its own shifted history, and the testbench table's pair with its 12 prefix bits; ``python3 eco/cases.py table``
+     - passed, both early opens as the model gives them; the table's worst pair 2.4e-4 per phase at threshold 3
    * - E8
      - run ``threshold_table``: address 0 and its 3-bit neighbour, copies with 0 and 2 errors
-     - passed, two records on indices 0 and 3
+     - passed, the copies with 2 errors on index 1 and the clean ones on index 0; the mutant without the pick by fewest errors caught
    * - E9
      - the threshold held per frame in the detector; unit testbench with a change in the middle of a frame and one inside an open window; runs ``threshold`` and ``threshold_resets`` with writes while packets are captured
-     - passed; the unit testbench fails without the hold
+     - passed; the unit testbench fails without the hold (table above); no top-level run writes inside a decision window, which the unit testbench alone covers
    * - E10
-     - run ``threshold_resets`` (a read and a write in the first cycle after each reset alone); ``make eco-xcheck``
-     - passed
+     - run ``threshold_resets`` (a read and a write in the first cycle after each reset alone); run ``resets``; ``make eco-xcheck``
+     - passed; no run places a reset inside a pending decision window
    * - E11
-     - run ``axil`` of the ECO testbench (3 after writing 3, and after 0xFFFF_FFFF); the frozen testbench keeps its check of 0
-     - passed
+     - run ``axil`` of the ECO testbench (3 after writing 3, and after 0xFFFF_FFFF) and of the frozen testbench (0 after writing 3, ``make bench`` at ``81b3def`` with the RTL and testbench of ``c08b6bb``)
+     - passed on both
    * - E12
      - run ``noise``, model and design compared; the rates under Limits on the address table
-     - passed, 1 false packet in 4.8 ms of receiver time against 0.8 expected
+     - passed, 1 false packet in 4.8 ms of receiver time against 0.8 expected, too few to test the rate
    * - E13
      - unit testbench comparing ``cand_hits``, ``cand_errors`` and each decision's errors through the hierarchy; packets with 0 to 4 inverted bits, bit 0 kept
-     - passed
+     - passed, 30,395 candidates and 15 decisions compared
 
 Not run
 ~~~~~~~
@@ -728,3 +888,13 @@ setup, antennas, the clock port's route and the shift enable's fanout
 miss, as the ECO layout section gives. The abstracts, the scan shift simulation of the ECO partition and the top with the ECO partition were not run. The unit testbench was run with Verilator only, at
 8 channels. The runs ``noise`` and ``workload`` at threshold 3 are in
 ``make eco-bench`` only, not in sign-off.
+
+The planted faults of the table above were not tried again at
+``c08b6bb``. No top-level run writes ``AA_THRESHOLD`` inside a
+decision window, and no run places a reset inside one. The single false
+packet of ``noise`` does not test the rates on noise, which rest on the
+reference model. A noise run of about 100 ms of receiver time (about 16
+false packets at threshold 3) would. The testbench patch applies to the
+frozen testbench of ``c08b6bb`` with its ``axil`` hunk 2 lines from where
+the patch puts it. ``patch --fuzz=0`` accepts such an offset, so a
+patch that has moved is not refused.

@@ -232,6 +232,15 @@ kit's deck in the sign-off run.
      - incremental
      - 0 (deck)
      - 1,383,262
+   * - ``drx_top_eco_01``
+     - ``drx_top``
+     - ECO top: the frozen top of ``drx_top_route_06`` reassembled with trial views of the ECO partition (those of ``drx_rx_eco_01``), no repair needed, GDS; sign-off groups without DRC, power and the partition's report
+     - +0.275
+     - 0.00
+     - +0.050
+     - none (no route)
+     - not run
+     - 11,520,242 (partitions as macros)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's
