@@ -217,7 +217,7 @@ none of the ECO's own tests or sign-off runs exists yet:
      - Saturated count. The plan gives ``errors`` saturated at 3. A comparator that also forms ``match`` from that 2-bit count accepts 4 to 32 differing bits at threshold 3, so every history matches, and every armed channel goes pending at its first symbol and opens a packet of random length.
      - serious
      - ``match`` is formed from a count that keeps 3 and 4 apart (saturating at 4 or wider). Only ``errors`` saturates at 3. The unit manual states this.
-     - comparator test with exactly t and t + 1 differing bits at each threshold, and mutants of the ECO RTL (not built yet)
+     - ``make eco-compare-proof`` proved the comparator equal to a plain bit count for every history, address and threshold, and ``make eco-compare-proof-selftest`` saw the proof fail, as it must, on a comparator that matches from the count saturated at 3 (4 differing bits taken at threshold 3). ``make eco-unit`` passed, with 30,395 candidate registers (hits and errors of the four addresses) equal to the model's. Run ``threshold`` of ``make eco-bench`` passed, refusing t + 1 errors at every threshold and 4 errors at 3. All three at ``c08b6bb``. ``make eco-function`` at ``43ed1fb`` caught a mutant of the comparator's tree with run ``threshold``.
    * - E3
      - Frozen netlist. The RTL's selection logic is unchanged, but the frozen netlist lacks part of it. With ``errors`` tied to 0, synthesis removed the comparators' error outputs and the 8 ``cand_errors`` flops (the routed partition has 18 ``cand_*`` flops and no ``cand_errors``), and reduced the fewest-errors terms of the pick and of the window update. The 16 ``best_errors`` flops of the window state remain. An ECO that adds only the comparators and the register cannot rank candidates by errors.
      - serious
@@ -232,44 +232,44 @@ none of the ECO's own tests or sign-off runs exists yet:
      - Best candidate at each threshold 0 to 3. The errors field is 2 bits in the candidate and in the window state and holds 0 to 3. The decision at the end of frame f + 3 comes before the first header symbol of any candidate (frame f + 4 at the earliest), so no threshold loses a payload symbol. In the model run, 29 of the 40 packets were detected at threshold 0 and all 40 at 1, 2 and 3, and each detected packet opened on the same phase at every threshold. No failure.
      - none
      - None needed.
-     - detector unit test at each threshold (not built yet), and bench ``single`` and ``workload`` at threshold 3 (not run yet)
+     - ``make eco-unit`` passed at ``c08b6bb``, with the threshold at 0 to 3 by frame and 15 decisions equal to the model's in channel, phase, index, errors (0 to 3) and frame. Runs ``single``, ``phase_channels`` and ``workload`` with ``+threshold=3`` of ``make eco-bench`` passed there, with their records equal to the model's at threshold 3 (``workload``: ``FIGURE combine_cycles 268``).
    * - E6
      - S3 at threshold 3: an early phase with 3 errors before an exact one. Model, seed 8 at 12 dB: phase 0 matches in frame 244 with 3 errors and opens the window, phases 1 and 2 match with 0 errors in frames 245 and 246 (eye metric 196 and 211), and the packet opens on phase 2 in frame 247. Four of the 40 windows began on a 3-error phase, and all four opened on a 0-error phase. A phase with few errors lies at most half a symbol (2 frames) ahead of the best one, so the exact phase falls inside the window with a frame to spare. A whole symbol early the history is shifted by one bit, which differs from a legal address in at least 7 bits (15 to 22 for the advertising address in the model). No failure.
      - none
      - None needed.
-     - bench ``phase_channels`` at threshold 3 with a window that opens on a 3-error phase (not run yet)
+     - Run ``threshold`` of ``make eco-bench`` passed at ``c08b6bb``. Its stimulus is made only when the model opens a window on a 3-error phase that then decides on an exact one (the 12 dB packet on channel 7), and all 24 of its records carry the model's SNR bytes. Run ``phase_channels`` with ``+threshold=3`` passed as well.
    * - E7
      - Early open on a shifted history. The history s symbols before an address ends holds the preamble and the address's first bits. If it lies within the threshold of an enabled address, a packet opens up to 31 symbols early, outside the window, captures the wrong bits and fails its CRC, while the real packet meets an open channel and is lost on that receiver. Of the legal addresses, 62, 1,652 and 21,616 lie within 1, 2 and 3 bits of their own history 1 to 8 symbols early, and such an address opens early on every packet and every receiver. Model at 20 dB, 3 runs each: 0x08155555 decided 8 frames early at threshold 3, and 0x24924924 12 frames early at threshold 1, in every run. Between addresses the chance depends on the table. In the bench's own table the advertising address's preamble and first 12 bits, 20 symbols early, differ from 0xEF6B2D35 in 3 bits, so at threshold 3 a packet opens on index 1 when the 12 bits before the preamble agree (2^-12 per phase). Model, seed 28 at 12 dB: a 1,504-bit packet on index 1 decided in frame 168, 80 frames early, and the advertising packet was lost.
      - serious
      - The interface manual states the outcome and a rule for the table. For each pair of enabled addresses (each with itself included) and each s from 1 to 31, with d differing known bits and u unknown bits, the chance of an early open is the sum over e from 0 to t - d of C(u, e) / 2^u. A threshold at which an address reaches its own shifted history (d <= t with u = 0) is not used with that address, and a pair whose summed chance exceeds the noise figure of E12 is reported to software. The bench's table is checked in the same way, and its pair is kept as a case.
-     - bench ``addresses`` at threshold 3 with the seed-28 packet and with 0x08155555, expected as the model predicts (not run yet)
+     - Run ``threshold_table`` of ``make eco-bench`` passed at ``c08b6bb``. 0x08155555 opened 2 symbols early on all four receivers (a 40-bit record with ``crc_ok`` 0), and an address 0 packet after 12 air bits that agree with 0xEF6B2D35 opened 20 symbols early on index 3 (a 504-bit record with ``crc_ok`` 0), both as the model gives them. The pair is made by a chosen prefix rather than by the seed-28 noise. ``python3 eco/cases.py table`` gives 2.4e-4 per phase for that pair at threshold 3 and no pair of the testbench's table above 1e-6 at thresholds 1 and 2.
    * - E8
      - Two addresses matching one history. Two enabled addresses that differ in 6 bits or fewer can both lie within 3 bits of one history. The detector resolves a symbol by fewest errors, then lowest index, which is exact but follows each copy's own bit errors. Example: address 1 equals address 0 with 3 bits inverted. A copy with 2 errors among those bits is 1 bit from address 1 and opens on index 1, while a clean copy in another partition opens on index 0. The top groups by index, so one packet gives two records, one checked with the wrong ``CRC_INIT``. The bench's addresses differ pairwise in 11 to 32 bits, so it cannot occur there. Two random addresses come within 6 bits with probability 2.7e-4. Equal addresses always take the lower index, as before.
      - minor
      - Enabled addresses differ in at least 2t + 1 bits (7 at threshold 3). The interface manual's order and collisions table gives the outcome otherwise: copies may split across indices and groups.
-     - bench ``addresses`` with two addresses 3 bits apart and copies with different errors, expected as the model predicts (not run yet)
+     - Run ``threshold_table`` of ``make eco-bench`` passed at ``c08b6bb``. With address 0 and its 3-bit neighbour enabled at threshold 3, the copies with 2 of the 3 distinguishing bits inverted opened on index 1 (copies 0011, ``crc_ok`` 0) and the clean copies on index 0 (copies 1100, ``crc_ok`` 1), as the model gives them, and at threshold 0 only the clean copies were detected. ``make eco-function`` at ``43ed1fb`` caught the mutant that drops the pick by fewest errors with the same run.
    * - E9
      - Threshold written in mid-traffic. The plan makes a write take effect at the next comparison, so a write between channel 0 and channel 7 of one frame applies two thresholds in that frame. The reference model takes the threshold once per frame and cannot predict it, and the four partitions are written in turn, a round trip (under 8 AXI4-Lite cycles) or more apart. Inside a pending window the plan's outcome is exact: candidates found under the old value stay, so a lowered threshold can still open on a 3-error candidate. An open packet does not read the threshold and is unchanged.
      - minor
      - The detector takes the threshold with each frame's channel 0 symbol, as it takes ``open_mask`` (2 flops), so a write takes effect from the next frame in RTL and model alike. Otherwise the interface manual states that the outcome in the frame of the write is free and the bench checks no detection there. Partitions holding different thresholds are legal.
-     - bench run that writes ``AA_THRESHOLD`` during a window and during an open packet (not run yet)
+     - ``make eco-unit`` passed at ``c08b6bb``, with the threshold changed in the middle of a frame's symbols and lowered from 2 to 0 inside an open window, which still decided with 2 errors, as the model does. Runs ``threshold`` and ``threshold_resets`` of ``make eco-bench`` passed there, with the four partitions written in turn to different values while earlier packets were captured. No top-level run writes the register inside a decision window, since the case generator keeps every access address at least 12 us from a write, so that case rests on the unit testbench alone.
    * - E10
      - Resets. ``AA_THRESHOLD`` takes the partition's synchronized core reset and is 0 after ``rst_n``, so the design starts as the base design. ``cfg_ready`` is 0 during that reset, and a write accepted in the first cycle that it is 1 has taken effect by its response. ``rxN_adc_rst_n`` leaves the register, as it leaves every register, and ends pending windows. ``s_axil_aresetn`` does not reach it. The partition has no soft reset: ``COUNT_CLEAR`` clears counters only, and a cleared ``enable`` lets pending windows finish. After either reset the histories start from zero for 32 symbols, which with the bench's table at threshold 3 gives a false open with probability 2.4e-4 per reset, against 5.2e-3 from noise over the same 32 us. No failure.
      - none
      - None needed.
-     - bench ``resets`` on the ECO: read-back after each reset alone, a write in the first accepted cycle after each, and the four-state check (not run yet)
+     - Run ``threshold_resets`` of ``make eco-bench`` passed at ``c08b6bb``. After receiver 1's ADC reset and after the AXI4-Lite reset, each inside a packet, the first read returned the kept threshold and a write issued with it to another partition was answered OKAY. After the core reset the read returned 0, a packet with 1 error was refused, and a later one was taken once 1 was written. Run ``resets`` passed on the ECO design, and ``make eco-xcheck`` passed (``AA_THRESHOLD`` reads 0 with no unknown bit after reset). No run places a reset inside a pending decision window. An ADC reset between a 3-error match and its decision would cover it.
    * - E11
      - Read-back. The base bench ``axil`` writes 3 to 0x40 and expects 0, which the ECO design answers with 3. Software has no other way to tell the designs apart, since ``RX_ID`` is unchanged.
      - minor
      - The ECO's bench patch expects 3, and 3 again after writing 0xFFFF_FFFF (bits 31:2 read 0), while the frozen bench keeps its check. The interface manual of the ECO design says that a read of 0 after writing 3 identifies the base design.
-     - bench ``axil`` on both designs (not run yet)
+     - Run ``axil`` of ``make eco-bench`` passed at ``c08b6bb``, reading 3 from every partition after a write of 3 and after a write of 0xFFFF_FFFF, and the threshold runs read back each value 0 to 3 in every partition. The frozen testbench's run ``axil``, which expects 0, passed in ``make bench`` at ``81b3def``, whose RTL and testbench are those of ``c08b6bb``.
    * - E12
      - False detections on noise. A random history lies within t bits of one address with probability 2.3e-10, 7.7e-9, 1.2e-7 and 1.3e-6 for t = 0 to 3. With 8 channels of 4 M histories per second and 4 addresses enabled, a partition opens 0.03, 1.0, 15.8 and 164 false packets per second, 655 for the block at threshold 3. The model on noise matched these counts (1,017,600 comparisons, 256 within 6 bits against 272 expected, 1 within 3 against 1.3), and 253 of the 256 fell in separate windows, so the phases act as independent. A false packet holds its channel and a slot for 16 + 8L + 24 soft bits with L from noise, 1.06 ms on average, so a real packet finds its channel busy on one receiver with probability 2.2% at threshold 3 (0.2% at 2). It counts in ``PACKET_COUNT``, forms a group alone and leaves as a record with ``crc_ok`` 0 (``CRC_FAIL_COUNT``), or counts in ``DROP_COUNT`` when no slot is free, so that counter no longer counts real packets only.
      - minor
      - No change in the design. The interface manual gives the rates per threshold, enabled address and channel, and notes that ``DROP_COUNT`` and ``CRC_FAIL_COUNT`` include false detections.
-     - model and bench runs on noise at threshold 3, compared with each other (not run yet)
+     - Run ``noise`` of ``make eco-bench`` passed at ``c08b6bb``. At threshold 3, 1.2 ms of noise on every receiver gave one false packet (partition 3, channel 1, 96 soft bits, ``crc_ok`` 0), the one that the model opens, and ``PACKET_COUNT`` and ``CRC_FAIL_COUNT`` counted it. One packet in 4.8 ms of receiver time against 0.8 expected does not test the rate, which rests on the review's model run. A noise run of about 100 ms of receiver time (about 16 false packets) would test it.
    * - E13
      - Visibility. The number of bit errors of a decision appears at no port or register (the descriptor has no field for it and the pins are frozen), so a threshold is seen only through which packets open, and on which index and phase.
      - minor
      - Tests transmit the address with e = 0 to 4 bits inverted (bit 0 kept, so that the preamble stays right) at each threshold and expect a packet exactly when e <= t. The detector unit testbench also compares ``cand_errors`` with the model through the hierarchy.
-     - detector unit test and bench ``addresses`` on the ECO (not run yet)
+     - ``make eco-unit`` passed at ``c08b6bb``, comparing ``cand_hits`` and ``cand_errors`` through the hierarchy for 30,395 candidates, and the errors of each of 15 decisions, with the model. Run ``threshold`` of ``make eco-bench`` passed there: packets with 0 to 4 address bits inverted (bit 0 kept) on all receivers at each threshold, and with t and t + 1 on one receiver alone, gave a copy exactly where the errors were at most t.

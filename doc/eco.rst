@@ -738,12 +738,12 @@ at ``c08b6bb``, as at ``59e7dcf``. The self-test's counterexample is a
 history 4 bits from the address at threshold 3, and the four-state check
 read ``AA_THRESHOLD`` as 0 after 518 samples. The unit testbench
 (``make eco-unit``) passed there too: 30,400 symbols, 30,395 candidate
-registers compared with the model (hits
-and errors of all four addresses), 15 decisions with their errors, among
-them the packets with 1 to 3 errors at thresholds 1 to 3, a 4-error packet
-refused at 3, and a window whose threshold fell from 2 to 0 after it
-opened and that decided with 2 errors. Thresholds change in the middle of
-a frame's symbols, between channels 3 and 4.
+registers compared with the model (hits and errors of all four
+addresses), 15 decisions with their errors, among them the packets with 1
+to 3 errors at thresholds 1 to 3, a 4-error packet refused at 3, and a
+window whose threshold fell from 2 to 0 after it opened and that decided
+with 2 errors. Thresholds change in the middle of a frame's symbols,
+between channels 3 and 4.
 
 These checks of the project's own were each seen to fail on a copy of the
 ECO RTL with one fault planted:
