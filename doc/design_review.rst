@@ -182,8 +182,9 @@ Bit-error threshold ECO
 The ECO plan (Access-address bit-error ECO) was reviewed against the
 specification, the interface manual, the base RTL and the reference model.
 A row of severity none records a case that was worked through and did not
-fail, with the figures that show it. The review made only these runs, and
-none of the ECO's own tests or sign-off runs exists yet:
+fail, with the figures that show it. The review itself made only the runs
+below. The ECO's own tests and sign-off runs came later, and the last
+column names them:
 
 - a trial synthesis of ``drx_aa_detect`` and of the comparator alone
   between flops, with the base comparator, a balanced bit count and a
