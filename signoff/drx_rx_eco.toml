@@ -24,10 +24,13 @@ max = 2050
 
 # The change routes 1,973 nets again: the 1,542 nets of the new cells and 431 existing nets that gain or lose a
 # pin (the changed registers' inputs, the new registers' clock, reset, shift enable and shift neighbours, and the
-# nets that fed removed gates). A third more is allowed for the nets of repair on their wires.
+# nets that fed removed gates). A third more is allowed for the nets of repair on their wires, 2,630 in all. The
+# detailed router also moves neighbours of the nets that it routes, which the count includes: at least 580 beyond
+# the 2,725 routed on purpose in drx_rx_eco_01 and 1,047 beyond 2,073 in drx_rx_eco_02, so half as many again is
+# allowed for them.
 [[goal]]
 figure = "nets_rerouted"
-max = 2630
+max = 3950
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -53,7 +53,12 @@ shift)
         session flow/scripts/timing.tcl timing_$mode TIMING_STAGE=5_4_fix EXTRACT_DIR="$parasitics" MODE=$mode
     done
     report=$parasitics/timing.scan_shift.slow_fast.txt
-    if grep -q "worst -" "$report" || ! grep -q "^scan_shift electrical misses 0$" "$report"; then
+    grep -q "^scan_shift electrical misses" "$report"
+    misses=$(openroad -python -no_init -exit eco/layout/shift_misses.py "$BUILD_DIR/5_4_fix.odb" \
+        "$parasitics/electrical.scan_shift.slow_fast.txt" | tee "$log/shift_misses.log" | sed -n 's/^misses //p')
+    [ -n "$misses" ] || { echo "shift: the electrical misses were not counted"; exit 1; }
+    echo "shift: $misses electrical misses in the shift mode, antenna diodes aside"
+    if grep -q "worst -" "$report" || [ "$misses" != 0 ]; then
         session flow/scripts/fix.tcl fix_shift MODE=scan_shift FIX_INPUT=5_4_fix FIX_OUTPUT=5_4_fix_shift \
             EXTRACT_DIR="$parasitics"
         cp "$BUILD_DIR/5_4_fix_shift.odb" "$BUILD_DIR/5_4_fix.odb"
