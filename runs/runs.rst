@@ -232,6 +232,15 @@ kit's deck in the sign-off run.
      - incremental
      - 0 (deck)
      - 1,383,262
+   * - ``drx_rx_eco_02``
+     - ``drx_rx``
+     - bit-error ECO on the frozen layout of ``drx_rx_route_06``: new cells placed by their own global placement and buffered before the incremental route, two rounds of repair (the second clean), final views, full sign-off run (SIGNOFF PASS)
+     - +0.111
+     - 0.00
+     - +0.050
+     - incremental
+     - 0 (deck)
+     - 1,381,192
    * - ``drx_top_eco_01``
      - ``drx_top``
      - ECO top: the frozen top of ``drx_top_route_06`` reassembled with trial views of the ECO partition (those of ``drx_rx_eco_01``), no repair needed, GDS; sign-off groups without DRC, power and the partition's report

@@ -14,6 +14,21 @@ drx_rx,setup_slack_ns,0.260111
 drx_rx,synth_cells,29074
 drx_rx,timed_endpoints,42375
 drx_rx,wire_length_um,1.99441e+06
+drx_rx_eco,bench_combine_cycles,268
+drx_rx_eco,bench_sample_cycles,7
+drx_rx_eco,cell_area_um2,778592
+drx_rx_eco,core_area_um2,2.66833e+06
+drx_rx_eco,die_area_um2,2.68832e+06
+drx_rx_eco,excepted_endpoints,148
+drx_rx_eco,exceptions,12
+drx_rx_eco,hold_slack_ns,0.050274
+drx_rx_eco,max_delays_ns,8.51
+drx_rx_eco,period_ns,8.51
+drx_rx_eco,power_mw,43.0941
+drx_rx_eco,setup_slack_ns,0.110584
+drx_rx_eco,synth_cells,29763
+drx_rx_eco,timed_endpoints,42447
+drx_rx_eco,wire_length_um,2.0304e+06
 drx_top,bench_combine_cycles,267
 drx_top,bench_sample_cycles,7
 drx_top,cell_area_um2,597631
