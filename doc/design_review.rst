@@ -95,7 +95,7 @@ First review
      - No area was kept for the late change inside the frozen outline.
      - minor
      - Outline fixed at 52% within one point; the change adds about 0.3 points.
-     - utilization script on the frozen partition (51.38%, run ``drx_rx_route_04``); the changed partition at 51.84% by sign-off (run ``drx_rx_eco_01``)
+     - utilization script on the frozen partition (51.38%, run ``drx_rx_route_04``); the changed partition at 51.76% by sign-off (run ``drx_rx_eco_02``)
    * - R16
      - Detection times differ between partitions by tens of cycles, so a test at exactly 4 us has no defined outcome.
      - minor
@@ -213,7 +213,7 @@ column names them:
      - Comparator timing. Each of the four comparators (one per address) takes one history per symbol: 8 comparisons per frame in consecutive cycles, in a frame of at least 28 cycles, and 32 histories (8 channels by 4 phases), each once every 4 frames. Consecutive symbols rule out a multicycle path. On the routed partition the path through the equality comparator into ``cand_hits`` has 2.60 ns of setup slack (the unit manual's trial without wires gave 4.8 ns). Between flops the equality arrives at 1.12 ns (5 cells deep), a balanced count with the compare at 2.99 ns (13 cells) and the linear sum that a loop over 32 bits synthesizes to at 4.63 ns (19 cells). In place, the linear form leaves about -0.9 ns and the balanced tree about +0.7 ns, before the 1.12 extraction scale and the ECO's longer wires.
      - minor
      - A balanced tree (bit pairs, then sums saturating at 4, then the compare with the threshold) in the same cycle, with no pipeline stage. If the ECO's timing on final wires misses, a stage after the comparators is allowed. It adds about 26 flops (four match and error results, and the symbol's valid, channel, phase and metric), moves ``match_valid`` to 3 cycles after the deciding symbol, which still comes 18 cycles before the next frame at the full rate against the 16 required (the channelizer must then leave 19 cycles between frames, and it leaves 21), and adds 1 to ``TIMESTAMP_OFFSET``. The reference model works by frame and does not change.
-     - sign-off of the ECO partition (run ``drx_rx_eco_01``): setup -4.478 ns on the paths into ``cand_hits`` and ``cand_errors`` after one round of repair, so the stage after the comparators is still open; flat timing of the ECO top not run
+     - sign-off of the ECO partition (run ``drx_rx_eco_02``, SIGNOFF PASS): setup +0.111 ns, the comparator path into ``cand_hits[2]`` at +0.245 ns with the balanced tree in the same cycle, so no stage after the comparators was needed (run ``drx_rx_eco_01`` had read -4.478 ns on a scattered placement of the new cells); flat timing of the ECO top not run
    * - E2
      - Saturated count. The plan gives ``errors`` saturated at 3. A comparator that also forms ``match`` from that 2-bit count accepts 4 to 32 differing bits at threshold 3, so every history matches, and every armed channel goes pending at its first symbol and opens a packet of random length.
      - serious
@@ -223,12 +223,12 @@ column names them:
      - Frozen netlist. The RTL's selection logic is unchanged, but the frozen netlist lacks part of it. With ``errors`` tied to 0, synthesis removed the comparators' error outputs and the 8 ``cand_errors`` flops (the routed partition has 18 ``cand_*`` flops and no ``cand_errors``), and reduced the fewest-errors terms of the pick and of the window update. The 16 ``best_errors`` flops of the window state remain. An ECO that adds only the comparators and the register cannot rank candidates by errors.
      - serious
      - The ECO's netlist change comes from a synthesis of the patched ``drx_aa_compare``, ``drx_aa_detect`` and ``drx_rx_regs``, and is checked by equivalence against the patched RTL. It adds 10 flops (8 ``cand_errors``, 2 ``AA_THRESHOLD``), a clock gate, the read path and about 670 cells (trial synthesis of the detector: 2,030 to 2,697 cells, 72,746 to 81,390 um2). The new flops are scan flops, stitched into the existing four chains of 1,730 flops, and take leaves of the core clock tree.
-     - equivalence of the ECO partition's final netlist with its synthesis and with the patched RTL passed (run ``drx_rx_eco_01``); scan shift simulation of the ECO partition and the ECO top not run
+     - equivalence of the ECO partition's final netlist with its synthesis and with the patched RTL passed (runs ``drx_rx_eco_01`` and ``drx_rx_eco_02``); scan shift simulation of the ECO partition passed on its 4 chains of 6,932 flops (``make eco-rx-scan``, run ``drx_rx_eco_02``); the ECO top's not run
    * - E4
      - Outline, pins and macros. No new pin is needed: ``cfg_addr`` carries 0x40 (word 0x10), the top forwards a window's low 8 bits unchanged, and the detector already has its ``threshold`` input. No SRAM is added. About 8,800 um2 of cells raise utilization from 51.38% to about 51.7%, inside the outline's point. The free space is, however, taken by filler: the routed partition holds 108,173 filler cells, and in the box that holds 90% of the detector's cells (650 x 460 um) filler covers 116,786 um2 (39%).
      - minor
      - The ECO script removes filler where it places cells, inserts it again after the route, and compares outline, pins and macro placements with the frozen database.
-     - outline, ports, pins and pin order unchanged (sign-off frozen check) and macros unchanged (``make eco-rx-frozen``), DRC clean, utilization 51.84% (run ``drx_rx_eco_01``); LVS failed on the clock port, which a repair round cut from its buffer
+     - outline, ports, pins and pin order unchanged (sign-off frozen check) and macros unchanged (``make eco-rx-frozen``), DRC and LVS clean, utilization 51.76% (run ``drx_rx_eco_02``, SIGNOFF PASS); in run ``drx_rx_eco_01`` LVS had failed on the clock port, which a repair round cut from its buffer
    * - E5
      - Best candidate at each threshold 0 to 3. The errors field is 2 bits in the candidate and in the window state and holds 0 to 3. The decision at the end of frame f + 3 comes before the first header symbol of any candidate (frame f + 4 at the earliest), so no threshold loses a payload symbol. In the model run, 29 of the 40 packets were detected at threshold 0 and all 40 at 1, 2 and 3, and each detected packet opened on the same phase at every threshold. No failure.
      - none
