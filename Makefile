@@ -14,7 +14,7 @@ help:
 	@echo "make early        signoff --early on both levels"
 	@echo "make ci           everything that CI runs"
 	@echo "make views        hand-off views of both levels"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff      both designs, every level, to GDS, sign-off and the own checks; resumes after a stop"
 
 bench:
 	bash tests/run_bench.sh
@@ -39,50 +39,99 @@ early: build/drx_rx/3_place.odb build/drx_top/1_synth.v
 
 ci: signoff-rx-function signoff-top-function xcheck ci-flow early
 
-# hand-off views of both levels: layout, abstract and Liberty per corner, netlists, parasitics per corner,
-# constraints per mode, and the flat timing reports of the last make flat-timing
+# hand-off views of both designs, each level: layout, abstract and Liberty per corner, netlists, parasitics per
+# corner, constraints per mode, and the flat timing reports of the last make flat-timing and make eco-flat-timing
 VIEWS := build/views
 FLAT_REPORTS ?= build/flat/final
+ECO_FLAT_REPORTS ?= build/flat/eco
+
+# the ECO levels' own extraction and the ECO top's abstract, by the flow's scripts on the ECO databases
+eco_views_env = LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) SDC_FUNC=constraints/$(1).func.sdc \
+	SDC_SCAN=constraints/$(1).scan_shift.sdc ABSTRACT_DIR=build/eco_rx/abstract
+build/eco_rx/spef/slow.spef: build/eco_rx/6_final.odb
+	$(call eco_views_env,drx_rx,build/eco_rx) EXTRACT_STAGE=6_final EXTRACT_DIR=build/eco_rx/spef \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl > build/eco_rx/logs/extract.views.log 2>&1
+build/eco_top/spef/slow.spef: build/eco_top/6_final.odb
+	$(call eco_views_env,drx_top,build/eco_top) CORNERS=slow EXTRACT_STAGE=6_final EXTRACT_DIR=build/eco_top/spef \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl > build/eco_top/logs/extract.views.log 2>&1
+build/eco_top/abstract/drx_top.lef: build/eco_top/6_final.odb build/eco_rx/abstract/drx_rx.lef
+	for corner in fast typ slow; do \
+		$(call eco_views_env,drx_top,build/eco_top) CORNERS=slow CORNER=$$corner ABSTRACT_STAGE=6_final \
+		ABSTRACT_OUT=build/eco_top/abstract openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl \
+		> build/eco_top/logs/abstract.$$corner.log 2>&1 || exit 1; done
+
+# design, level, build folder
+view_copy = mkdir -p $(VIEWS)/$(1)/$(2) && \
+	cp build/$(3)/6_final.gds $(VIEWS)/$(1)/$(2)/$(2).gds && \
+	cp build/$(3)/6_final.v $(VIEWS)/$(1)/$(2)/$(2).v && \
+	cp build/$(3)/6_final_pg.v $(VIEWS)/$(1)/$(2)/$(2).pg.v && \
+	cp build/$(3)/abstract/$(2).lef $(VIEWS)/$(1)/$(2)/ && \
+	for corner in slow typ fast; do \
+		cp build/$(3)/abstract/$(2)_$$corner.lib $(VIEWS)/$(1)/$(2)/ && \
+		cp build/$(3)/spef/$$corner.spef $(VIEWS)/$(1)/$(2)/$(2).$$corner.spef || exit 1; \
+	done && \
+	cp constraints/$(2).func.sdc constraints/$(2).scan_shift.sdc $(VIEWS)/$(1)/$(2)/
+flat_copy = for mode in func scan_shift; do for corner in slow fast; do \
+		test -f $(2)/$${mode}_$$corner/summary.txt || \
+			{ echo "views: no flat timing report for $(1) in $$mode at $$corner"; exit 1; }; \
+		mkdir -p $(VIEWS)/$(1)/flat_timing && cp -r $(2)/$${mode}_$$corner $(VIEWS)/$(1)/flat_timing/ || exit 1; \
+	done; done
+
 .PHONY: views
 views: build/drx_rx/6_final.gds build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef \
-		build/drx_top/abstract/drx_top.lef build/drx_rx/spef/slow.spef build/drx_top/spef/slow.spef
-	@for mode in func scan_shift; do for corner in slow fast; do \
-		test -f $(FLAT_REPORTS)/$${mode}_$$corner/summary.txt || \
-			{ echo "views: no flat timing report for $$mode at $$corner (make flat-timing)"; exit 1; }; done; done
+		build/drx_top/abstract/drx_top.lef build/drx_rx/spef/slow.spef build/drx_top/spef/slow.spef \
+		build/eco_rx/6_final.gds build/eco_top/6_final.gds build/eco_rx/abstract/drx_rx.lef \
+		build/eco_top/abstract/drx_top.lef build/eco_rx/spef/slow.spef build/eco_top/spef/slow.spef
 	rm -rf $(VIEWS)
-	for level in drx_rx drx_top; do \
-		mkdir -p $(VIEWS)/$$level && \
-		cp build/$$level/6_final.gds $(VIEWS)/$$level/$$level.gds && \
-		cp build/$$level/6_final.v $(VIEWS)/$$level/$$level.v && \
-		cp build/$$level/6_final_pg.v $(VIEWS)/$$level/$$level.pg.v && \
-		cp build/$$level/abstract/$$level.lef $(VIEWS)/$$level/ && \
-		for corner in slow typ fast; do \
-			cp build/$$level/abstract/$${level}_$$corner.lib $(VIEWS)/$$level/ && \
-			cp build/$$level/spef/$$corner.spef $(VIEWS)/$$level/$$level.$$corner.spef || exit 1; \
-		done && \
-		cp constraints/$$level.func.sdc constraints/$$level.scan_shift.sdc $(VIEWS)/$$level/ || exit 1; \
-	done
-	mkdir -p $(VIEWS)/flat_timing
-	for mode in func scan_shift; do for corner in slow fast; do \
-		cp -r $(FLAT_REPORTS)/$${mode}_$$corner $(VIEWS)/flat_timing/ || exit 1; done; done
-	find $(VIEWS) -type f | sort > $(VIEWS)/manifest.txt
+	$(call view_copy,base,drx_rx,drx_rx)
+	$(call view_copy,base,drx_top,drx_top)
+	$(call view_copy,eco,drx_rx,eco_rx)
+	$(call view_copy,eco,drx_top,eco_top)
+	cp constraints/drx_flat.func.sdc $(VIEWS)/base/
+	cp constraints/drx_flat.func.sdc $(VIEWS)/eco/
+	$(call flat_copy,base,$(FLAT_REPORTS))
+	$(call flat_copy,eco,$(ECO_FLAT_REPORTS))
+	cd $(VIEWS) && find . -type f | sort | xargs sha256sum > manifest.txt
 
-# sign-off: each level in full, then the project's own checks across them
-.PHONY: signoff signoff-rx signoff-top own-checks
-signoff: signoff-rx signoff-top own-checks
+# sign-off of both designs: each level in full, then the project's own checks across them. A level's run is
+# kept while the content of its inputs stays the same (build/signoff/NAME.sha), so make signoff resumes after a
+# stop with the first run that did not finish. A run that fails stops make; make -k goes on with the rest.
+SIGNOFF_RUNS := build/signoff
+SIGNOFF_FLAGS ?=
+signoff_sources = $(sort $(wildcard signoff/*.toml signoff/pending design.json eco/*.json eco/*.patch constraints/*.sdc \
+	rtl/*.v tb/*.sv tb/*.svh) $(shell find tests/cases -type f))
 
-signoff-rx: build/drx_rx/6_final.gds
-	signoff run signoff/drx_rx.toml -j $(THREADS) --out build/signoff/drx_rx
+# configuration, output folder (where the top's configuration looks for its partition's report), layout files
+define signoff_run
+$(2).sha: $(3) FORCE
+	$$(call hash,$$(signoff_sources) $(3))
+$(2).done: $(2).sha
+	rm -f $$@
+	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $(2)
+	touch $$@
+endef
+$(eval $(call signoff_run,drx_rx,$(SIGNOFF_RUNS)/drx_rx,build/drx_rx/1_synth.v build/drx_rx/6_final.odb build/drx_rx/6_final.gds))
+$(eval $(call signoff_run,drx_top,$(SIGNOFF_RUNS)/drx_top,build/drx_top/1_synth.v build/drx_top/6_final.odb \
+	build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef $(SIGNOFF_RUNS)/drx_rx.done))
+$(eval $(call signoff_run,drx_rx_eco,build/eco_rx/signoff,build/eco_rx/1_synth.v build/eco_rx/6_final.odb \
+	build/eco_rx/6_final.gds))
+$(eval $(call signoff_run,drx_top_eco,build/eco_top/signoff,build/eco_top/6_final.odb build/eco_top/6_final.gds \
+	build/eco_rx/abstract/drx_rx.lef build/eco_rx/signoff.done))
 
-signoff-top: build/drx_top/6_final.gds signoff-rx
-	signoff run signoff/drx_top.toml -j $(THREADS) --out build/signoff/drx_top
+.PHONY: signoff signoff-rx signoff-top signoff-eco own-checks
+signoff: signoff-rx signoff-top signoff-eco own-checks
+signoff-rx: $(SIGNOFF_RUNS)/drx_rx.done
+signoff-top: $(SIGNOFF_RUNS)/drx_top.done
+signoff-eco: build/eco_rx/signoff.done build/eco_top/signoff.done
 
-own-checks: signoff-top
+own-checks: signoff-top signoff-eco
 	status=0; \
 	$(MAKE) scan-shift-rx scan-shift-top scan-shift-selftest || status=1; \
 	$(MAKE) flat-timing flat-timing-selftest || status=1; \
 	$(MAKE) check-layout-rx check-layout-top check-layout-selftest || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco-rx-frozen eco-rx-scan eco-top-merged-selftest || status=1; \
+	$(MAKE) eco-flat-timing || status=1; \
 	exit $$status
 
 -include flow/flow.mk

@@ -9,9 +9,9 @@ interface manual, and the outline is derived in the Latten-DRX
 specification, section Floorplan.
 
 Figures below come from the routed base design: the partition of run
-``drx_rx_route_04`` (final views rebuilt at commit ``1e4fccd``) and the
-top of run ``drx_top_route_03``, each from its sign-off run unless a
-table says otherwise.
+``drx_rx_route_06`` and the top of run ``drx_top_route_06`` (its
+seventeenth round of repair), each from its sign-off run unless a table
+says otherwise.
 
 Outline and pins
 ----------------
@@ -46,7 +46,8 @@ pin is on Metal2.
      - 22: ``adc_clk``, ``adc_rst_n``, ``adc_i``, ``adc_q``
      - 713.28 to 723.36 um, inside a 120 um field at the middle of the edge
 
-Pin places are measured on the final databases of both runs. Each
+Pin places are measured on the final databases of both runs. The pins
+have not moved since the RTL freeze, and the ECO design keeps them. Each
 receiver's ADC should sit south of its own partition. The host processor
 and its packet memory face the north field.
 
@@ -74,15 +75,15 @@ logic never loses its clock.
 
 The chip's clock tree should treat ``clk`` as one sink with the block's
 insertion delay. The mean clock arrival at the top's ``core_clk``
-registers is 4.256 ns at the slow corner and 1.820 ns at the fast corner,
-and at its ``axil_clk`` registers 4.367 ns and 1.777 ns (flat timing on
-``drx_top_route_03``, ``make flat-timing``, functional mode).
+registers is 3.973 ns at the slow corner and 1.728 ns at the fast corner,
+and at its ``axil_clk`` registers 4.491 ns and 1.710 ns (flat timing on
+``drx_top_route_06``, ``make flat-timing``, functional mode).
 
 Each partition's ``clk`` pin has a branch of its own from the port,
 timed so that the pin sees the clock earlier than the top's registers by
 the partition's own insertion delay. That delay is taken from the
-partition's timing views (``drx_rx_route_04``, rebuilt), whose clock tree
-paths give:
+partition's timing views (``drx_rx_route_06``), whose clock tree paths
+give:
 
 .. list-table::
    :header-rows: 1
@@ -92,18 +93,19 @@ paths give:
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 1.595 to 2.255 ns
-     - 1.080 to 1.556 ns
-     - 0.783 to 1.171 ns
+     - 1.632 to 2.408 ns
+     - 1.080 to 1.639 ns
+     - 0.761 to 1.180 ns
    * - ``adc_clk``
-     - 0.887 to 1.160 ns
-     - 0.586 to 0.767 ns
-     - 0.409 to 0.529 ns
+     - 0.907 to 1.183 ns
+     - 0.591 to 0.770 ns
+     - 0.405 to 0.522 ns
 
-The top's tree uses the midpoint of the slow range, 1.925 ns. In the
-flat timing of ``drx_top_route_03`` each partition's registers stand
-within 0.14 ns of the mean arrival at the top's registers at the slow
-corner, and within 0.06 ns at the fast corner.
+The top's tree was balanced to 1.925 ns, the midpoint of the slow
+range of an earlier partition layout. In the flat timing of
+``drx_top_route_06`` the mean arrival at each partition's registers is
+0.10 to 0.20 ns later than at the top's registers at the slow corner,
+and 0.04 to 0.06 ns later at the fast corner.
 
 Block port budgets
 ------------------
@@ -153,10 +155,13 @@ Seen from the top, the same split leaves the top 5.106 ns from its
 launching register to the partition pin, or from the pin to its
 capturing register.
 
-The last column is an estimate from the partition's slow timing view of
-``drx_rx_route_04`` (rebuilt): for inputs the worst setup arc of the
-group plus the 1.925 ns insertion delay, and for outputs the worst clock
-to output at the constraints' 20 fF load less the same delay.
+The last two columns are estimates from the partition's slow timing view
+of ``drx_rx_route_06`` and, for the ECO design, of ``drx_rx_eco_02``
+(``scripts/budget_table.py``). For inputs they are the worst setup arc
+of the group plus the midpoint of the partition's clock insertion delay
+(2.020 ns for ``clk`` in the base design, 2.055 ns in the ECO design and
+1.045 ns for ``adc_clk``). For outputs they are the worst clock to
+output at the constraints' 20 fF load less the same delay.
 
 .. list-table::
    :header-rows: 1
@@ -166,76 +171,89 @@ to output at the constraints' 20 fF load less the same delay.
      - Dir
      - Input or output delay, max (min)
      - Partition's budget
-     - Used at the slow corner (estimate)
+     - Used at the slow corner, base design (estimate)
+     - Used, ECO design (estimate)
    * - configuration request
      - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.25 ns, 15% (``cfg_valid``)
+     - 1.34 ns, 16% (``cfg_wdata``)
+     - 1.34 ns, 16%
    * - slot release
      - ``release_valid``, ``release_slot``
      - in
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.15 ns, 14%
+     - 1.24 ns, 15%
+     - 1.25 ns, 15%
    * - buffer read request
      - ``rd_en``, ``rd_addr``
      - in
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 2.18 ns, 26% (``rd_addr[10]``)
+     - 2.33 ns, 27% (``rd_addr``)
+     - 2.34 ns, 27%
    * - time base
      - ``time_count``
      - in
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.22 ns, 14%
+     - 1.31 ns, 15%
+     - 1.30 ns, 15%
    * - scan input, functional mode
      - ``scan_in``
      - in
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.24 ns, 15%
+     - 1.34 ns, 16%
+     - 1.33 ns, 16%
    * - configuration response
      - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 0.83 ns, 10%
+     - 0.80 ns, 9%
+     - 0.79 ns, 9%
    * - descriptor
      - ``desc_valid``, ``desc_data``
      - out
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.63 ns, 19% (``desc_data[28]``)
+     - 1.68 ns, 20% (``desc_data``)
+     - 1.67 ns, 20%
    * - buffer read data
      - ``rd_data``
      - out
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.28 ns, 15%
+     - 1.30 ns, 15%
+     - 1.30 ns, 15%
    * - scan output, functional mode
      - ``scan_out``
      - out
      - 5.106 ns (0)
      - 3.404 ns, 40%
-     - 1.01 ns, 12%
+     - 1.00 ns, 12%
+     - 1.03 ns, 12%
    * - ADC samples
      - ``adc_i``, ``adc_q``
      - in
      - 25.0 ns (0) against ``adc_clk``
      - 37.5 ns of 62.5 ns, 60%
-     - 2.31 ns, 4%
+     - 2.37 ns, 4%
+     - 2.37 ns, 4%
 
 In scan shift every partition port has 20 ns of the 40 ns period
 outside the partition (``constraints/drx_rx.scan_shift.sdc``). The flat
-timing of ``drx_top_route_03`` (both levels' netlists with sign-off
+timing of ``drx_top_route_06`` (both levels' netlists with sign-off
 parasitics, functional mode) finds every partition crossing positive:
-least setup slack 2.500 ns into a partition and 4.693 ns out of one at
-the slow corner, least hold slack 0.087 ns at the fast corner.
+least setup slack 2.509 ns into a partition and 4.698 ns out of one at
+the slow corner, least hold slack 0.102 ns into a partition and 0.141 ns
+out of one at the fast corner.
 
-The ECO design keeps the same pins, constraints and budgets.
+The ECO design keeps the same pins, constraints and budgets, and uses
+them within 0.03 ns of the base design.
 
 Resets
 ------
@@ -269,9 +287,12 @@ the shift-mode timing assumes it.
 
 The block has 20 chains, ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 in partition N and bits 19 to 16 in the top. In the base design each
-partition chain holds 1,730 flops and each top chain 1,106 or 1,107
-(scan shift simulation on ``drx_top_route_03``), so one load takes
-1,730 shift cycles. The ECO design stitches its new flops into the
+partition chain holds 1,730 flops and each top chain 1,164 to 1,166
+(scan shift simulation on ``drx_top_route_06``, ``make
+scan-shift-top``), so one load takes 1,730 shift cycles. The
+``axil_clk`` divider flop is on no chain and its scan enable is tied
+low. Test mode bypasses the divider, so its state does not matter to a
+scan test. The ECO design stitches its new flops into the
 partition's existing chains, so its chain lengths must be taken from its
 own netlist.
 
@@ -333,41 +354,49 @@ Views
 -----
 
 Both designs are delivered as the same kinds of views. ``make views``
-collects the base design's into ``build/views``.
+builds them and gathers them into ``build/views/base`` and
+``build/views/eco``, one folder a level, with the flat timing reports of
+the last ``make flat-timing`` and ``make eco-flat-timing`` and a manifest
+of checksums.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Base design
-     - ECO design
-   * - GDS
-     - ``build/drx_top/6_final.gds`` (top with the partition's layout in every instance), ``build/drx_rx/6_final.gds``
-     - ``build/drx_top_eco/6_final.gds``, ``build/drx_rx_eco/6_final.gds``
-   * - LEF
-     - ``build/drx_rx/abstract/drx_rx.lef`` (partition abstract), none for the top
-     - ``build/drx_rx_eco/abstract/drx_rx.lef``, with the base design's outline, pins and macros
+     - File in ``build/views/DESIGN/LEVEL``
+     - Source
+   * - layout
+     - ``LEVEL.gds``
+     - final stage; the top's GDS holds the partition's layout in every instance
+   * - abstract
+     - ``LEVEL.lef``
+     - ``flow/scripts/abstract.tcl`` on the final database
    * - Liberty, slow, typical and fast
-     - ``build/drx_rx/abstract/drx_rx_slow.lib``, ``drx_rx_typ.lib``, ``drx_rx_fast.lib`` (partition), none for the top
-     - the same names under ``build/drx_rx_eco/abstract``
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``flow/scripts/abstract.tcl``, one corner a session, from the functional constraints
    * - netlist
-     - ``build/drx_top/6_final.v``, ``build/drx_rx/6_final.v`` (``6_final_pg.v`` with supplies)
-     - the same names under ``build/drx_top_eco`` and ``build/drx_rx_eco``
-   * - SPEF, per corner
-     - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` under ``build/signoff/drx_top/parasitics`` and ``build/signoff/drx_rx/parasitics``, from each level's sign-off run
-     - the same names from the ECO design's sign-off runs
-   * - SDC, per mode
-     - ``constraints/drx_top.func.sdc``, ``drx_top.scan_shift.sdc``, ``drx_rx.func.sdc``, ``drx_rx.scan_shift.sdc``, and ``drx_flat.func.sdc`` for flat timing
-     - the same files
+     - ``LEVEL.v``, and ``LEVEL.pg.v`` with supplies
+     - final stage
+   * - parasitics, per corner
+     - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - ``flow/scripts/extract.tcl``, which gives the same SPEF as the sign-off runs
+   * - constraints, per mode
+     - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+     - ``constraints/``
    * - flat timing reports
-     - ``build/flat/final/MODE_CORNER/`` (``summary.txt``, ``setup.rpt``, ``hold.rpt``, ``boundary_max.rpt``, ``boundary_min.rpt``) from ``make flat-timing``, for both modes at the slow and fast corners
-     - the same reports on the ECO design's netlists and parasitics
+     - ``build/views/DESIGN/flat_timing/MODE_CORNER/`` (``summary.txt``, setup, hold and boundary reports)
+     - ``make flat-timing`` on both levels' sign-off netlists and parasitics, both modes at the slow and fast corners
 
 The partition's Liberty views are written from the flow's own extraction
 scaled by 1.12 at the slow corner and 0.88 at the fast corner, as
-sign-off reads it. ``make views`` copies the flow's single nominal SPEF
-(``6_final.spef``), so the per-corner SPEF files above are taken from the
-sign-off runs. The ECO design's views have not been built yet. Its
-partition database is compared with the frozen one by
-``make check-frozen-rx`` (Latten-DRX verification manual, section Frozen
-macros).
+sign-off reads it, and carry no driving cell on the clock ports.
+``constraints/drx_flat.func.sdc`` adds what flat timing needs on top of
+the top's functional constraints.
+
+The ECO design's views come from its own databases (``build/eco_rx`` and
+``build/eco_top``), made by the ECO stages on the frozen ones. Its
+partition keeps the base partition's outline, pins and macros, which
+``make eco-rx-frozen`` compares (Latten-DRX verification manual, section
+Frozen macros). The two designs' partition LEF files are identical
+(``drx_rx_route_06`` against ``drx_rx_eco_02``); their Liberty views
+differ.
