@@ -527,19 +527,20 @@ derived again from that repair.
 Results
 ~~~~~~~
 
-The ECO partition's final views were not built when the stage was first
-run, so run ``drx_top_eco_01`` took an abstract of the final layout of
-``drx_rx_eco_01`` (setup -4.478 ns inside the partition, clock port
-open), made by the flow's ``abstract.tcl`` in a folder of its own. Its LEF
-equals the frozen partition's abstract line for line. The top's own
-figures did not move:
+Run ``drx_top_eco_01`` took the stage first through trial views of the
+ECO partition (an abstract of the final layout of ``drx_rx_eco_01``), and
+then through the ECO partition's own views once that partition had passed
+its sign-off. Both abstracts equal the frozen partition's LEF line for
+line, so the database that the stage writes is the frozen top's. Only
+the Liberty views differ, in the arcs of the partition's ports, and the
+top's own figures did not move:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (the flow's extraction and timing)
-     - Against the frozen partition's views
-     - Against the ECO partition's views (trial)
+     - Frozen partition's views
+     - ECO partition's views
    * - setup, functional, slow corner
      - +0.275 ns
      - +0.275 ns
@@ -554,36 +555,68 @@ figures did not move:
      - no violation
    * - least setup slack into and out of a partition, slow corner
      - +1.80 ns, +1.23 ns
-     - +1.64 ns, +1.34 ns
+     - +1.85 ns, +1.18 ns
    * - least hold slack into and out of a partition, fast corner
      - +0.15 ns, +0.13 ns
-     - +0.23 ns, +0.06 ns
+     - +0.13 ns, +0.16 ns
 
 The stage therefore ran no repair round, added no cell and routed no net.
-Its repair path, run once on its own with the same views, found nothing
+Its repair path, run once on its own with the trial views, found nothing
 to repair in one round under the flow's margins, and the flow's final
 stage then wrote the frozen top's database again, byte for byte.
-The worst hold at a partition's output (``u_rx2/desc_data[23]`` into the
-matcher) fell by 0.07 ns with the ECO partition's views, and the sign-off
-command and flat timing read it positive too.
 
-The sign-off groups that need no partition report ran on the trial
-views, each on its own (run ``drx_top_eco_01``): lock, design, size,
-frozen (19 of 19 items, 0 cells added and 0 nets rerouted), equivalence,
-structure, crossings, the whole timing group (setup +0.275 ns, hold
-+0.050 ns), placement, macros, bench (12 of 12 runs, ``combine_cycles``
-268), goals, grid, routing and antenna passed. LVS passed 11 of its 12
-items, and its item for the inside of ``drx_rx`` failed as it must
-without a partition report that says PASS. Flat timing on the same
-inputs (``make eco-flat-timing``) failed on the trial partition's own
-misses, its setup of -4.478 ns on 11 endpoints in each instance and its
-open clock port, while every partition crossing had positive slack: at
-least +2.341 ns of setup at the slow corner and +0.068 ns of hold at the
-fast corner.
+Flat timing of the ECO design (``make eco-flat-timing``, on the top's
+sign-off netlist and parasitics and those of the ECO partition's passing
+sign-off run) passed in both modes at both corners with all four
+instances:
 
-The ECO top is not signed off. The stage, its sign-off run and flat
-timing are still to be run on the ECO partition's own views, once that
-partition passes its sign-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Output hold
+     - Least setup and hold at a crossing
+   * - functional, slow
+     - +0.111 ns
+     - +0.193 ns
+     - +0.368 ns
+     - +2.503 ns, +0.377 ns
+   * - functional, fast
+     - +2.429 ns
+     - +0.054 ns
+     - +0.120 ns
+     - +6.140 ns, +0.078 ns
+   * - scan shift, slow
+     - +7.157 ns
+     - +0.193 ns
+     - +0.346 ns
+     - +33.993 ns, +0.377 ns
+   * - scan shift, fast
+     - +15.373 ns
+     - +0.050 ns
+     - +0.008 ns
+     - +37.629 ns, +0.078 ns
+
+The ECO partition's registers see ``core_clk`` up to 0.23 ns after the
+top's at the slow corner, against 0.14 ns in the frozen design, and the
+output hold in scan shift at the fast corner fell from +0.029 ns to
++0.008 ns.
+
+On the ECO partition's views and its passing report, sign-off of the ECO
+top with every check but DRC, power, IR drop, coverage, mutants, gate-level
+simulation and the RTL comparison gave SIGNOFF PARTIAL, with 24 checks
+passed and none failed: among them frozen (0 cells added, 0 nets
+rerouted), slack (setup +0.275 ns, hold +0.050 ns), LVS, bench, goals
+and levels.
+
+The ECO top is not signed off. The whole sign-off run is still to do,
+and with it DRC of the merged GDS, power, IR drop, coverage, mutants,
+gate-level simulation and the RTL comparison. A DRC run on the trial
+views was stopped without a verdict when the extra decks' KLayout
+sessions, at 10 to 16 GB each, ran out of memory beside the frozen top's
+and the partition's sign-off runs.
 
 Verification
 ------------
