@@ -45,19 +45,22 @@ $(ECO_BUILD)/source: eco-force
 	@echo "$(if $(ECO_FROM),$$(git rev-parse $(ECO_FROM)),working tree)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# a patch that no longer applies exactly fails, rather than landing with an offset or fuzz
+# a patch that no longer applies exactly fails, rather than landing with an offset or fuzz; patch itself accepts
+# an offset even with --fuzz=0, so its report is read
+eco_patch = set -o pipefail && patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(1) | \
+	tee $(ECO_BUILD)/$(notdir $(1)).log && ! grep -E "offset|fuzz" $(ECO_BUILD)/$(notdir $(1)).log
 $(ECO_RTL)/.patched: $(wildcard rtl/*.v) eco/rtl.patch $(ECO_BUILD)/source
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
 	$(call eco_copy,rtl,$(ECO_RTL))
-	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/rtl.patch
+	$(call eco_patch,eco/rtl.patch)
 	touch $@
 
 $(ECO_TB)/.patched: $(wildcard tb/*.sv tb/*.svh tb/xcheck/*) eco/tb.patch $(ECO_BUILD)/source
 	rm -rf $(ECO_TB)
 	mkdir -p $(ECO_TB)
 	$(call eco_copy,tb,$(ECO_TB))
-	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/tb.patch
+	$(call eco_patch,eco/tb.patch)
 	touch $@
 
 eco-bench: eco-rtl
@@ -117,7 +120,7 @@ $(ECO_UNIT)/.patched: $(wildcard tests/unit/demod/*) eco/unit.patch $(ECO_BUILD)
 	rm -rf $(ECO_UNIT)
 	mkdir -p $(ECO_UNIT)
 	$(call eco_copy,tests/unit/demod,$(ECO_UNIT))
-	patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/unit.patch
+	$(call eco_patch,eco/unit.patch)
 	touch $@
 
 eco-unit: eco-rtl $(ECO_UNIT)/.patched

@@ -41,7 +41,7 @@
      $readmemh({directory, "expect.hex"}, expect_words);
 --- a/tb/drx_tb_axil.svh
 +++ b/tb/drx_tb_axil.svh
-@@ -273,6 +273,8 @@
+@@ -271,6 +271,8 @@
          for (int k = 0; k < 4; k++)
              axil_write(window(n, AA_BASE + 8'(4 * k)), aa_table[k]);
          axil_write(window(n, AA_ENABLE), 32'hF);
@@ -52,7 +52,7 @@
          axil_write(window(n, RX_CTRL), 32'h0000_FF01);
 --- a/tb/drx_tb_runs.svh
 +++ b/tb/drx_tb_runs.svh
-@@ -400,7 +400,9 @@
+@@ -402,7 +402,9 @@
              axil_expect(window(n, AA_BASE + 8'(4 * k)), ACCESS_ADDRESS[k] ^ 32'(n));
          axil_expect(window(n, CHAN_INDEX + 8'(4 * n)), 32'd39, 32'h3F);
          axil_expect(window(n, RX_ID), RX_ID_VALUE);
