@@ -257,3 +257,7 @@ sample-port buffers 1.7 mm is described in ``drx_top_place_01`` and has no
 row of its own, since its timing and congestion were not reported.
 The three variants that led to ``drx_rx_place_04`` are compared in its
 record and have no rows of their own.
+
+``make_signoff`` records the time of ``make signoff`` from a clean
+checkout, stage by stage, as far as it ran (through the partition's
+repair stage); it has no row, since it decided no layout.
