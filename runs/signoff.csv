@@ -29,18 +29,18 @@ drx_rx_eco,setup_slack_ns,0.110584
 drx_rx_eco,synth_cells,29763
 drx_rx_eco,timed_endpoints,42447
 drx_rx_eco,wire_length_um,2.0304e+06
-drx_top,bench_combine_cycles,267
+drx_top,bench_combine_cycles,268
 drx_top,bench_sample_cycles,7
-drx_top,cell_area_um2,597631
+drx_top,cell_area_um2,607506
 drx_top,core_area_um2,1.41432e+07
 drx_top,die_area_um2,1.42017e+07
 drx_top,excepted_endpoints,44
 drx_top,exceptions,9
-drx_top,hold_slack_ns,-0.036751
+drx_top,hold_slack_ns,0.05008
 drx_top,max_delays_ns,8.51
 drx_top,period_ns,8.51
-drx_top,power_mw,221.793
-drx_top,setup_slack_ns,-1.71591
-drx_top,synth_cells,35350
-drx_top,timed_endpoints,27657
-drx_top,wire_length_um,3.4521e+06
+drx_top,power_mw,222.305
+drx_top,setup_slack_ns,0.275318
+drx_top,synth_cells,34600
+drx_top,timed_endpoints,29066
+drx_top,wire_length_um,3.4525e+06

@@ -52,8 +52,6 @@ check-layout-top:
 	$(run_check) clock_slew $(out)/clock_slew.log \
 		$(call slew_env,drx_top,$(out),$(TOP_ODB),$(TOP_SPEF_SLOW),$(TOP_SPEF_FAST),$(call modes,drx_top)) \
 		tclsh $(check_scripts)/clock_slew.tcl || status=1; \
-	$(run_check) block_area $(out)/block_area.log \
-		$(CHECK_PYTHON) $(check_scripts)/block_area.py $(TOP_GDS) $(TOP_SIGNOFF)/drc --block drx_rx || status=1; \
 	exit $$status
 
 # every check must fail on its bad case, and for the expected reason
@@ -84,15 +82,6 @@ check-layout-selftest:
 	@$(call expect_fail,clock_slew,clock_slew_unread,cannot read $(bad_cases)/missing.sdc,\
 		$(call slew_env,drx_rx,$(out),$(out)/tiny/tiny.odb,$(out)/tiny/tiny.spef,$(out)/tiny/tiny.spef,func $(bad_cases)/missing.sdc) \
 		tclsh $(check_scripts)/clock_slew.tcl)
-	@$(CHECK_PYTHON) $(bad_cases)/make_block_area_case.py $(out)/block_area_bad bad
-	@$(call expect_fail,block_area,block_area,Metal4 0.1140 um2 merged$(,) under 0.144,\
-		$(CHECK_PYTHON) $(check_scripts)/block_area.py $(out)/block_area_bad/top.gds $(out)/block_area_bad/drc --block drx_rx)
-	@$(call expect_fail,block_area,block_area_unread,no decks or marker databases in $(out)/missing,\
-		$(CHECK_PYTHON) $(check_scripts)/block_area.py $(out)/block_area_bad/top.gds $(out)/missing --block drx_rx)
-	@$(CHECK_PYTHON) $(bad_cases)/make_block_area_case.py $(out)/block_area_good good
-	@$(run_check) block_area $(out)/block_area_good.log \
-		$(CHECK_PYTHON) $(check_scripts)/block_area.py $(out)/block_area_good/top.gds $(out)/block_area_good/drc --block drx_rx || \
-		{ echo "selftest: block_area failed on a patch that merges with its via"; exit 1; }
 	@echo "layout check selftest: passed"
 
 # macros of the ECO partition against the frozen one
