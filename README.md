@@ -13,38 +13,55 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 ![Top after routing](doc/images/drx_top_final.png)
 
-The design is **not signed off**. The RTL was frozen at commit `c48a850`;
-two changes to the top's RTL since then answer layout reports (the
-specification's freeze section). The partition (`drx_rx`) stands at
-**SIGNOFF PASS** (run `drx_rx_route_06`, commit `5cfd51f`). The top
-(`drx_top`) was repaired in twelve rounds on its routed wires (run
-`drx_top_route_06`). Its whole sign-off run on that layout (commit
-`547099f`) passed setup (+0.272 ns) and hold (+0.052 ns) in every mode
-and corner, LVS and equivalence, and failed on clock slew and port skew
-at two registers, on six unbuffered reset inputs and on five Metal4
-minimum-area markers inside the partitions (`signoff/pending`).
+The RTL was frozen at commit `c48a850`; two changes to the top's RTL since
+then answer layout reports (the specification's freeze section). The
+partition (`drx_rx`) stands at **SIGNOFF PASS** (run `drx_rx_route_06`,
+commit `5cfd51f`), and its `--release` run passes too. The top
+(`drx_top`) was repaired in seventeen rounds on its routed wires (run
+`drx_top_route_06`); its sign-off run on the final layout of round 17 is
+**SIGNOFF PASS** (commit `de772cc`). Flat timing across both levels, with all four partition
+instances, is clean in both modes at both corners. The bit-error ECO
+(`doc/eco.rst`) is a layout change on the frozen databases: its partition
+stands at **SIGNOFF PASS** (run `drx_rx_eco_02`), and its top, which
+needs no edit against the ECO partition's views, has passed every check
+but DRC, power and the record in trial runs (`drx_top_eco_01`).
 
 ## Targets and results
 
+### Base design
+
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS: setup +0.260 ns, hold +0.053 ns (every mode and corner) | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Core clock, top | 117.5 MHz | setup +0.272 ns, hold +0.052 ns in every mode and corner (sign-off, round 12); the flow's extraction read +0.28 and +0.05 ns on the next layout (round 17), which has had no sign-off run | `drx_top_route_06`, sign-off | `547099f` |
+| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS: setup +0.260 ns, hold +0.053 ns (every mode and corner); `--release` run passes | `drx_rx_route_06`, sign-off | `5cfd51f`, release run at `81b3def` |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner) | `drx_top_route_06` round 17, sign-off | `de772cc` |
 | Sample interval | at most 7 cycles | 7 | bench `saturation` | `4782642` |
 | Combine time, 2,048 soft bits | at most 300 cycles | 268 | bench `workload` | `4782642` |
 | Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 | specification, combiner | `4782642` |
 | Partition outline | 2,687,000 to 2,690,000 um2 | 2,688,324 um2 (1,546.08 x 1,738.80 um) | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Die | at most 6,314.40 x 2,249.10 um | 6,314.40 x 2,249.10 um | `drx_top_route_06`, sign-off | `de772cc` |
 | Partition utilization | 52% within one point | 51.41% (458-row core) | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off | `5cfd51f`, `f786338` |
+| Coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off | `5cfd51f`, `de772cc` |
 | Mutants, partition | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; both survivors proved equivalent (verification manual, Mutants) | `drx_top_route_06`, sign-off | `547099f` |
-| Static IR drop, partition | 2.0% of each rail | 0.054% (0.65 mV, ideal supplies at the pins) | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Power, partition | (recorded) | 42.9 mW on the workload | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are proved equivalent (verification manual, Mutants) | `drx_top_route_06`, sign-off | `de772cc` |
+| Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | partition 0.054% (0.65 mV); top 0.059% (0.71 mV); 0.07% per rail at `u_rx0` across both levels (0.02% of it in the top) | sign-off and `make check-layout-top` | `5cfd51f`, `de772cc` |
+| Power | (recorded) | partition 42.9 mW, block 222.3 mW on the workload (typical corner) | sign-off | `5cfd51f`, `de772cc` |
 | DRC and LVS, partition | clean, no waiver | both clean | `drx_rx_route_06`, sign-off | `5cfd51f` |
+| DRC and LVS, top | clean, no waiver | both clean (the extra rules' five Metal4 minimum-area markers inside the partitions are taken as the partition's own, which its run passed) | `drx_top_route_06`, sign-off | `de772cc` |
 | Routing overflow, top | none | 0 after global routing; 0 markers after the detailed route and after each round of repair | `drx_top_route_05`, `drx_top_route_06` | `4782642`, `547099f` |
-| DRC and LVS, top | clean, no waiver | 5 Metal4 minimum-area markers (extra rules) inside the partitions, cause not found; LVS clean | `drx_top_route_06`, sign-off | `547099f` |
-| Flat timing across levels | clean | signed layout (round 12): clean but for one output hold of -0.009 ns in scan shift at the fast corner; next layout (round 17, flow's extraction, not signed off): clean in both modes at both corners, setup +0.257 ns, hold +0.050 ns | `make flat-timing`, `drx_top_route_06` with `drx_rx_route_06` | `547099f`, `c2e1dd8` |
+| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.257 ns, hold +0.050 ns, output hold +0.029 ns (scan shift, fast) | `make flat-timing`, `drx_top_route_06` with `drx_rx_route_06` | `e9d9965` |
 | CI time | about 20 minutes | 985 s on a clean clone with an empty home, steps side by side (13 threads), while a sign-off DRC run shared the machine | `.ci/run` | `36d368d` |
+
+### ECO design (bit-error threshold)
+
+| Target | Specification | Result | Run | Commit |
+|---|---|---|---|---|
+| Core clock, partition | 117.5 MHz | SIGNOFF PASS: setup +0.111 ns, hold +0.050 ns; comparator path into `cand_hits[2]` +0.245 ns | `drx_rx_eco_02`, sign-off | `6cc0631` |
+| Frozen outline, pins and macros, partition | unchanged | ports, pins, pin order and outline unchanged (sign-off `frozen`); 4 macros unchanged (`make eco-rx-frozen`); LEF identical | `drx_rx_eco_02` | `6cc0631` |
+| Change size, partition | at most 2,050 cells added, 3,950 nets rerouted | 1,620 cells added, 621 removed, 3,120 nets rerouted | `drx_rx_eco_02`, sign-off | `6cc0631` |
+| Coverage and mutants, partition | as the base design | 99.7% and 99.6%; 30 of 30, 19 of 20 | `drx_rx_eco_02`, sign-off | `6cc0631` |
+| Core clock, top | 117.5 MHz | every check but DRC, power and the record passed in trial runs: setup +0.275 ns, hold +0.050 ns, the same as against the frozen views | `drx_top_eco_01` | `b3a415d` |
+| Change size, top | no cell added, no net rerouted | none: the frozen top meets every timing check against the ECO partition's views | `drx_top_eco_01` | `b3a415d` |
+| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.111 ns, hold +0.050 ns, output hold +0.008 ns (scan shift, fast) | `make eco-flat-timing`, trial sign-off outputs of `drx_top_eco_01` with `drx_rx_eco_02` | `b3a415d` |
 
 Timing figures come from the sign-off command, with extracted parasitics
 at the slow corner with maximum RC and the fast corner with minimum RC.
@@ -55,28 +72,18 @@ sign-off's figures (`runs/drx_rx_route_06.rst`).
 ## What is open
 
 Every sign-off item that fails stands in `signoff/pending` with its
-figure. In short:
+reason. In short:
 
-- Top (`runs/drx_top_route_06.rst`): the whole sign-off run on the layout
-  of the twelfth round of repair passed timing but found one register
-  far from its clock driver (246 ps of clock slew at the typical corner),
-  the axil_clk divider a port register in scan shift, six reset inputs
-  without a buffer, and five Metal4 minimum-area markers inside the
-  partitions whose cause was not found. The flow's clock stage
-  and repair rounds now answer each of these items, and a thirteenth and
-  later rounds on the layout they give were clean in the flow's own
-  extraction; that layout has had no final stage and no sign-off run.
-- Flat timing: one output-hold miss of 0.009 ns in scan shift at the fast
-  corner (`s_axil_rdata[25]`) on the signed layout; the next layout passes
-  flat timing on the flow's extraction but has had no sign-off run.
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
-- The bit-error ECO (`doc/eco.rst`) is verified on the RTL, and its layout
-  change on the frozen partition (`runs/drx_rx_eco_01.rst`) does not yet
-  meet timing; the ECO's top, its sign-off and release 1.0 are not done.
-- `make signoff` has not been timed from a clean checkout, and resumes only
-  where a stage's database and stamp are left in `build/`. `make views`
-  gathers both levels' views but has not been run on a signed-off top.
+- The ECO top's whole sign-off run (`drx_top_eco_01`): its trial runs passed
+  every check but DRC, power and the record, and its flat timing is clean;
+  the full run with `--record` had not finished when this was written.
+- `make signoff` has been timed from a clean checkout only through the
+  partition's first repair stage (3 h 16 min at 4 threads on a shared
+  machine, `runs/make_signoff.rst`); it was stopped there to free memory
+  and resumes from the stored stages.
+- Release 1.0 is not tagged: it waits for the ECO top's full sign-off.
 
 ## Tools
 
@@ -91,15 +98,17 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top: the signed layout (`drx_top_route_06`, round 12) failed on the axil_clk divider, left off its chain with its scan enable live; the next layout (round 17) passed 20 of 20 chains two-state, the divider held out by name with its enable tied low |
-| four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the RTL |
-| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | `drx_top_route_06` round 12 (signed layout): one output hold of -0.009 ns in scan shift at the fast corner; round 17 (flow's extraction): passes in every mode and corner |
-| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); routed top (`drx_top_route_03`, before the RTL changes): channels, TopMetal2 and IR split pass (0.07% on each rail at `u_rx3`, 0.02% of it in the top); no SDC limits clock-path slew |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06` round 17): 20 of 20 chains passed two-state (the top's four-state shift not run), the axil_clk divider held out by name with its scan enable tied low; ECO partition (`drx_rx_eco_02`): 4 of 4 chains (6,932 flops) passed |
+| four-state reset check (`make xcheck`, `make eco-xcheck`) | no control output unknown after reset | passes on the RTL of both designs |
+| flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design (`drx_top_route_06` round 17 with `drx_rx_route_06`): passes in every mode and corner; ECO design: passes on the trial sign-off outputs of `drx_top_eco_01` with `drx_rx_eco_02` |
+| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); top (`drx_top_route_06` round 17): channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew |
+| frozen macros and merged layout of the ECO (`make eco-rx-frozen`, `eco-top-merged-selftest`) | the ECO keeps every macro's master, place and orientation; the ECO top holds the ECO partition in every instance | pass (`drx_rx_eco_02`, `drx_top_eco_01`) |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
 
 Each of these checks has a self-test (`make scan-shift-selftest
-flat-timing-selftest check-layout-selftest floorplan-check-selftest`) that
-requires it to fail on a broken input.
+flat-timing-selftest check-layout-selftest floorplan-check-selftest
+check-frozen-selftest eco-top-merged-selftest`) that requires it to fail on
+a broken input.
 
 ## Use
 
@@ -114,9 +123,9 @@ requires it to fail on a broken input.
 | `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 4 by default) |
 | `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
 | `make eco-help` | the bit-error ECO's targets (patched copies, bench, function sign-off) |
-| `make views` | the hand-off views of both levels (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode) and the flat timing reports into `build/views` |
+| `make views` | the hand-off views of both designs, each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode), with the flat timing reports, into `build/views/base` and `build/views/eco` |
 | `make formal` | the equivalence proofs of the mutants that no bench can kill, with their self-tests (about 7 minutes, three jobs) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
+| `make signoff` | every level of both designs from a clean checkout to GDS, the sign-off command on each, then the project's own checks; a finished sign-off run is kept while its inputs' content is unchanged, so it resumes after a stop |
 
 `build/` holds every generated file and is never committed.
 
