@@ -337,3 +337,89 @@ its scan input on its data. Its self-test still fails on the broken
 partition as expected. On the signed layout of round 12 the same check
 had failed on the divider, which was then off its chain with its scan
 enable live.
+
+Sign-off of round 17
+--------------------
+
+The final stage, GDS, abstract and extraction were made from round 17
+(``make top-gds``, 14 threads; final stage and GDS in about a minute).
+The first whole sign-off run on it was stopped after its clocks and
+electrical checks passed, because the pending rows of both still stood
+and would have failed the run; ``signoff run --only clocks`` confirmed
+the clock items, and both rows were removed (``79a8435``). The next run
+(12 jobs) passed every check up to DRC, found the same five M4.d markers
+in the extra rules, and was then killed by the kernel for want of memory
+while three other sign-off runs shared the machine; it left no verdict.
+The run below was started again at ``de772cc``, 8 jobs, with the other
+runs made the kernel's first choice.
+
+Cause of the M4.d markers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DRC check of a top keeps, from each hardened partition, only the
+metal near the top's own wiring, as merged polygons of the partition's
+cell. KLayout merges only shapes with equal properties, and the GDS
+carries each wire's net name as a property while the via cells carry
+none. At each marker a Metal4 patch of ``cfg_addr[4]`` (0.20 x 0.57 um,
+0.114 um2) overlaps the Metal4 of a Via4 and a Via3 below it; merged as
+drawn the shape is 0.146 um2, above the 0.144 um2 of M4.d. The check's
+own ``checked.gds`` holds the patch alone. The partition's own run,
+which reads the GDS without the black-box step, finds nothing there. The
+pending row is marked ``tool:``, and ``block_area`` (``make
+check-layout-top``) measures each such marker on the merged metal and
+fails on one under the limit; its self-test fails on a lone 0.114 um2
+patch.
+
+``signoff run signoff/drx_top.toml --record`` (8 jobs, 2 h 23 min, most
+of it two of the nine DRC decks):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8601 s
+           note: black boxes, not checked inside: drx_rx (passed in build/signoff/drx_rx/report.json)
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS drx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 12 (``547099f``)
+     - round 17 (``de772cc``)
+   * - setup, functional, slow
+     - +0.272 ns
+     - +0.275 ns
+   * - hold, scan shift, fast
+     - +0.052 ns
+     - +0.050 ns
+   * - electrical
+     - 6 port inputs without buffer
+     - pass
+   * - clocks
+     - 246 ps clock slew, divider 2.48 ns before the mean
+     - pass (clock slew 118 ps)
+   * - DRC markers counted
+     - 5 (M4.d)
+     - 0
+   * - mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - IR drop, top
+     - \-
+     - 0.059% (0.71 mV)
+   * - power, typical corner
+     - \-
+     - 222.3 mW
+   * - verdict
+     - none (last deck unfinished)
+     - SIGNOFF PASS
+
+On the same layout ``make flat-timing`` passed in both modes at both
+corners (setup +0.257 ns, hold +0.050 ns, output hold +0.029 ns;
+``runs/excerpts/flat_drx_top_route_06.txt``), ``make scan-shift-top``
+passed 20 of 20 chains two-state, and ``make check-layout-top`` passed
+channels, TopMetal2 spacing and the IR split (0.07% per rail at
+``u_rx0``, 0.02% of it in the top). The top's ``--release`` run was
+started and stopped to free memory for the run above; it has not been
+run to its end.
+

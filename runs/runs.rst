@@ -216,13 +216,13 @@ kit's deck in the sign-off run.
      - not reported
    * - ``drx_top_route_06``
      - ``drx_top``
-     - twelve rounds of repair on the routed wires of ``drx_top_route_05`` with two clock stages, final views, full sign-off run
-     - +0.272
+     - seventeen rounds of repair on the routed wires of ``drx_top_route_05`` with two clock stages, final views, full sign-off runs of rounds 12 and 17 (SIGNOFF PASS on round 17); figures of round 17
+     - +0.275
      - 0.00
-     - +0.052
+     - +0.050
      - 0
-     - 5 (extra rules, M4.d)
-     - not reported
+     - 0 (5 M4.d markers of round 12 no longer counted)
+     - 3,452,499
    * - ``drx_rx_eco_01``
      - ``drx_rx``
      - bit-error ECO on the frozen layout of ``drx_rx_route_06``: cone insertion, incremental route, one round of repair (the second stopped), final views, full sign-off run
