@@ -321,20 +321,20 @@ grid. The chip's drop up to the block's pins is not part of it.
      - Run
    * - partition drop
      - 2.0%
-     - 0.053% (0.64 mV) on ``VSS``, 0.052% on ``VDD``
-     - ``drx_rx_route_04`` (rebuilt), sign-off
+     - 0.054% (0.65 mV)
+     - ``drx_rx_route_06``, sign-off
    * - top drop
      - 1.0%
-     - 0.067% (0.80 mV) on ``VSS``, 0.047% on ``VDD``
-     - ``drx_top_route_03``, sign-off
+     - 0.059% (0.71 mV)
+     - ``drx_top_route_06``, sign-off
    * - both levels at the worst partition pin
      - 3%
-     - 0.07% per rail at ``u_rx3`` (0.02% in the top, 0.05% in the partition)
-     - ``drx_top_route_03``, ``make check-layout-top``
+     - 0.07% per rail at ``u_rx0`` (0.02% in the top, 0.05% in the partition)
+     - ``drx_top_route_06``, ``make check-layout-top``
    * - block power on the bench's workload
      - \-
-     - 221.8 mW at the typical corner (about 185 mA at 1.2 V, estimate)
-     - ``drx_top_route_03``, sign-off
+     - 222.3 mW at the typical corner (about 185 mA at 1.2 V, estimate)
+     - ``drx_top_route_06``, sign-off
 
 ECO design
 ----------
