@@ -44,11 +44,12 @@ stage's start is the start of its log.
 
 The run was stopped after 3 h 32 min so that the memory of the machine
 could take two top-level sign-off runs at once (an earlier top run had
-been killed by the kernel for want of memory). It has not yet been
-resumed. Its stored stages (``build/drx_rx/5_3_eco.odb`` and the stamps
-of every stage before it) are kept in its build folder, and each stage
-is keyed by the content of its inputs, so a resumed run starts again
-with the first repair round. The partition's remaining stages, the top's
+been killed by the kernel for want of memory). Started again at 00:17
+in the same folder, ``make signoff`` began with the rounds of repair
+(``flow/scripts/fix_rounds.sh``) and redid no earlier stage, since each
+stage is keyed by the content of its inputs and the stored stages
+(``build/drx_rx/5_3_eco.odb`` and the stamps before it) had not changed.
+That resumed run was still in its first round when this was written. The partition's remaining stages, the top's
 flow (on its own about 2 hours to the clock stage, from earlier runs),
 the four sign-off runs (about 70 minutes for a partition and 2 hours for
 a top, most of it the kit's extra DRC rules) and the own checks have not
