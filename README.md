@@ -82,7 +82,7 @@ reason. In short:
 - `make signoff` has been timed from a clean checkout only through the
   partition's first repair stage (3 h 16 min at 4 threads on a shared
   machine, `runs/make_signoff.rst`); it was stopped there to free memory
-  and resumes from the stored stages.
+  and resumed from the stored stages when started again.
 - Release 1.0 is not tagged: it waits for the ECO top's full sign-off.
 
 ## Tools
