@@ -44,3 +44,17 @@ drx_top,setup_slack_ns,0.275318
 drx_top,synth_cells,34600
 drx_top,timed_endpoints,29066
 drx_top,wire_length_um,3.4525e+06
+drx_top_eco,bench_combine_cycles,268
+drx_top_eco,cell_area_um2,607506
+drx_top_eco,core_area_um2,1.41432e+07
+drx_top_eco,die_area_um2,1.42017e+07
+drx_top_eco,excepted_endpoints,44
+drx_top_eco,exceptions,9
+drx_top_eco,hold_slack_ns,0.050087
+drx_top_eco,max_delays_ns,8.51
+drx_top_eco,period_ns,8.51
+drx_top_eco,power_mw,223.119
+drx_top_eco,setup_slack_ns,0.275318
+drx_top_eco,synth_cells,34600
+drx_top_eco,timed_endpoints,29066
+drx_top_eco,wire_length_um,3.4525e+06
