@@ -217,3 +217,25 @@ At 3 jobs its DRC alone takes about two hours (one of the top's decks ran
 that long in ``drx_top_route_06``), and the extra decks need over 10 GB
 each. Not run on the ECO top: DRC, power and IR drop, coverage, mutants,
 gate-level simulation, the RTL comparison and the record.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/drx_top_eco.toml --record -j 4`` at ``99fe61e``, on
+the stage's outputs with the views of ``drx_rx_eco_02``, beside the base
+top's run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9202 s
+           note: black boxes, not checked inside: drx_rx (passed in build/eco_rx/signoff/report.json)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS drx_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Setup +0.275 ns and hold +0.050 ns, 223.1 mW on the workload. ``make
+eco-flat-timing`` on this run's outputs and those of ``drx_rx_eco_02``
+passed in both modes at both corners with the figures above
+(``runs/excerpts/flat_drx_eco.txt``), and ``make views`` built the ECO
+design's views beside the base design's. The ``--release`` run of the
+ECO top was not made.

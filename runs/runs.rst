@@ -243,7 +243,7 @@ kit's deck in the sign-off run.
      - 1,381,192
    * - ``drx_top_eco_01``
      - ``drx_top``
-     - ECO top: the frozen top of ``drx_top_route_06`` reassembled with the views of ``drx_rx_eco_02`` (first with trial views), no repair needed, GDS; sign-off checks without DRC, power, IR, coverage, mutants and gate-level simulation; flat timing passed
+     - ECO top: the frozen top of ``drx_top_route_06`` reassembled with the views of ``drx_rx_eco_02`` (first with trial views), no repair needed, GDS; whole sign-off run SIGNOFF PASS; flat timing passed
      - +0.275
      - 0.00
      - +0.050

@@ -22,9 +22,9 @@ commit `5cfd51f`), and its `--release` run passes too. The top
 **SIGNOFF PASS** (commit `de772cc`). Flat timing across both levels, with all four partition
 instances, is clean in both modes at both corners. The bit-error ECO
 (`doc/eco.rst`) is a layout change on the frozen databases: its partition
-stands at **SIGNOFF PASS** (run `drx_rx_eco_02`), and its top, which
-needs no edit against the ECO partition's views, has passed every check
-but DRC, power and the record in trial runs (`drx_top_eco_01`).
+stands at **SIGNOFF PASS** (run `drx_rx_eco_02`), and so does its top
+(run `drx_top_eco_01`, commit `99fe61e`), which needs no edit against the
+ECO partition's views. Flat timing of the ECO design is clean too.
 
 ## Targets and results
 
@@ -59,9 +59,9 @@ but DRC, power and the record in trial runs (`drx_top_eco_01`).
 | Frozen outline, pins and macros, partition | unchanged | ports, pins, pin order and outline unchanged (sign-off `frozen`); 4 macros unchanged (`make eco-rx-frozen`); LEF identical | `drx_rx_eco_02` | `6cc0631` |
 | Change size, partition | at most 2,050 cells added, 3,950 nets rerouted | 1,620 cells added, 621 removed, 3,120 nets rerouted | `drx_rx_eco_02`, sign-off | `6cc0631` |
 | Coverage and mutants, partition | as the base design | 99.7% and 99.6%; 30 of 30, 19 of 20 | `drx_rx_eco_02`, sign-off | `6cc0631` |
-| Core clock, top | 117.5 MHz | every check but DRC, power and the record passed in trial runs: setup +0.275 ns, hold +0.050 ns, the same as against the frozen views | `drx_top_eco_01` | `b3a415d` |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner) | `drx_top_eco_01`, sign-off | `99fe61e` |
 | Change size, top | no cell added, no net rerouted | none: the frozen top meets every timing check against the ECO partition's views | `drx_top_eco_01` | `b3a415d` |
-| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.111 ns, hold +0.050 ns, output hold +0.008 ns (scan shift, fast) | `make eco-flat-timing`, trial sign-off outputs of `drx_top_eco_01` with `drx_rx_eco_02` | `b3a415d` |
+| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.111 ns, hold +0.050 ns, output hold +0.008 ns (scan shift, fast) | `make eco-flat-timing`, `drx_top_eco_01` with `drx_rx_eco_02` | `99fe61e` |
 
 Timing figures come from the sign-off command, with extracted parasitics
 at the slow corner with maximum RC and the fast corner with minimum RC.
@@ -71,19 +71,22 @@ sign-off's figures (`runs/drx_rx_route_06.rst`).
 
 ## What is open
 
-Every sign-off item that fails stands in `signoff/pending` with its
-reason. In short:
+No sign-off check fails at any level of either design. What stays open
+(`signoff/pending` holds the first item):
 
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
-- The ECO top's whole sign-off run (`drx_top_eco_01`): its trial runs passed
-  every check but DRC, power and the record, and its flat timing is clean;
-  the full run with `--record` had not finished when this was written.
+- `signoff run --release` has passed on both partitions (`drx_rx` at
+  `81b3def`, `drx_rx_eco` at `4ce2b08`); it has not been run on the two
+  tops (about two hours each).
+- The ECO design's flat timing leaves 0.008 ns of output hold in scan
+  shift at the fast corner (0.029 ns in the base design).
 - `make signoff` has been timed from a clean checkout only through the
   partition's first repair stage (3 h 16 min at 4 threads on a shared
   machine, `runs/make_signoff.rst`); it was stopped there to free memory
   and resumed from the stored stages when started again.
-- Release 1.0 is not tagged: it waits for the ECO top's full sign-off.
+- Release 1.0 is not named: every level of both designs passes sign-off
+  and the views build, but the tops' `--release` runs are still to do.
 
 ## Tools
 
@@ -100,7 +103,7 @@ the project:
 |---|---|---|
 | scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06` round 17): 20 of 20 chains passed two-state (the top's four-state shift not run), the axil_clk divider held out by name with its scan enable tied low; ECO partition (`drx_rx_eco_02`): 4 of 4 chains (6,932 flops) passed |
 | four-state reset check (`make xcheck`, `make eco-xcheck`) | no control output unknown after reset | passes on the RTL of both designs |
-| flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design (`drx_top_route_06` round 17 with `drx_rx_route_06`): passes in every mode and corner; ECO design: passes on the trial sign-off outputs of `drx_top_eco_01` with `drx_rx_eco_02` |
+| flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design (`drx_top_route_06` round 17 with `drx_rx_route_06`): passes in every mode and corner; ECO design (`drx_top_eco_01` with `drx_rx_eco_02`): passes in every mode and corner |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); top (`drx_top_route_06` round 17): channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew |
 | frozen macros and merged layout of the ECO (`make eco-rx-frozen`, `eco-top-merged-selftest`) | the ECO keeps every macro's master, place and orientation; the ECO top holds the ECO partition in every instance | pass (`drx_rx_eco_02`, `drx_top_eco_01`) |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
