@@ -611,12 +611,15 @@ passed and none failed: among them frozen (0 cells added, 0 nets
 rerouted), slack (setup +0.275 ns, hold +0.050 ns), LVS, bench, goals
 and levels.
 
-The ECO top is not signed off. The whole sign-off run is still to do,
-and with it DRC of the merged GDS, power, IR drop, coverage, mutants,
-gate-level simulation and the RTL comparison. A DRC run on the trial
-views was stopped without a verdict when the extra decks' KLayout
-sessions, at 10 to 16 GB each, ran out of memory beside the frozen top's
-and the partition's sign-off runs.
+The whole sign-off run of the ECO top (``--record``, 4 jobs, at
+``99fe61e``) then gave SIGNOFF PASS with 31 checks, DRC of the merged GDS
+and levels among them (setup +0.275 ns, hold +0.050 ns, 223.1 mW). Flat
+timing of the ECO design on its outputs and those of ``drx_rx_eco_02``
+passed in both modes at both corners (setup +0.111 ns, hold +0.050 ns,
+output hold +0.008 ns in scan shift at the fast corner). An earlier DRC
+run on the trial views was stopped without a verdict when its extra
+decks, which then read the partitions flat because the trial partition
+had not passed, ran out of memory beside two other sign-off runs.
 
 Verification
 ------------
