@@ -618,7 +618,7 @@ timing of the ECO design on its outputs and those of ``drx_rx_eco_02``
 passed in both modes at both corners (setup +0.111 ns, hold +0.050 ns,
 output hold +0.008 ns in scan shift at the fast corner). An earlier DRC
 run on the trial views was stopped without a verdict when its extra
-decks, which then read the partitions flat because the trial partition
+decks, which probably read the partitions flat since the trial partition
 had not passed, ran out of memory beside two other sign-off runs.
 
 Verification
