@@ -57,7 +57,8 @@ flat-timing-dev:
 			$(flat_dev)/drx_top.spef,$(call flat_by_instance,$(flat_dev)/drx_rx.spef),FLAT_DEV=1)) || status=1;)) \
 	exit $$status
 
-# the check must fail without parasitics, with one instance's parasitics left out, and with a slow boundary net
+# the check must fail without parasitics, with one instance's parasitics left out, with one load of a top net
+# left out of its parasitics (naming the driver), and with a slow boundary net
 flat_selftest := build/flat/selftest
 flat-timing-selftest:
 	$(call flat_dev_levels,$(flat_selftest))
@@ -73,6 +74,12 @@ flat-timing-selftest:
 		$(flat_selftest)/drx_top.spef,\
 		$(call flat_by_instance,$(flat_selftest)/drx_rx.spef,$(filter-out u_rx2,$(FLAT_INSTANCES))),FLAT_DEV=1))
 	grep -q "^FAIL parasitics: .*u_rx2/" $(flat_selftest)/missing_u_rx2/func_slow/summary.txt
+	python3 tests/cases/flat_bad/drop_load.py $(flat_selftest)/drx_top.spef $(flat_selftest)/drx_top_partial.spef \
+		> $(flat_selftest)/partial_driver.txt
+	! ($(call flat_session,$(flat_selftest)/partial,func,slow,$(flat_selftest)/drx_top.v,$(flat_selftest)/drx_rx.v,\
+		$(flat_selftest)/drx_top_partial.spef,$(call flat_by_instance,$(flat_selftest)/drx_rx.spef),FLAT_DEV=1))
+	grep -q "^FAIL parasitics: .*1 partially annotated: $$(cat $(flat_selftest)/partial_driver.txt)" \
+		$(flat_selftest)/partial/func_slow/summary.txt
 	! ($(call flat_session,$(flat_selftest)/delay,func,slow,$(flat_selftest)/drx_top_delay.v,$(flat_selftest)/drx_rx.v,\
 		$(flat_selftest)/drx_top_delay.spef,$(call flat_by_instance,$(flat_selftest)/drx_rx.spef),FLAT_DEV=1))
 	grep -q "^ok   parasitics:" $(flat_selftest)/delay/func_slow/summary.txt

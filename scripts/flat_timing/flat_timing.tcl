@@ -166,11 +166,17 @@ if {![llength $spefs]} {
         result FAIL parasitics "cannot read report_parasitic_annotation"
     } else {
         set bare {}
+        set partial_names {}
         set unloaded 0
         set section {}
         foreach line [split $text \n] {
             if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
-            if {$section ne "unannotated" || ![regexp {^ (\S.*)$} $line -> name]} continue
+            if {![regexp {^ (\S.*)$} $line -> name]} continue
+            if {$section eq "partially"} {
+                lappend partial_names $name
+                continue
+            }
+            if {$section ne "unannotated"} continue
             if {[loaded [sta::find_pin $name]]} {
                 lappend bare $name
             } else {
@@ -178,7 +184,8 @@ if {![llength $spefs]} {
             }
         }
         if {[llength $bare] || $partial} {
-            result FAIL parasitics "[llength $bare] drivers unannotated, $partial partially: [lrange $bare 0 9]"
+            result FAIL parasitics "[llength $bare] drivers unannotated: [lrange $bare 0 9];\
+                $partial partially annotated: [lrange $partial_names 0 9]"
         } else {
             result ok parasitics "every driver with a load annotated ($unloaded without a load)"
         }
