@@ -101,7 +101,7 @@ the project:
 
 | Check | Target | Last result |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06` round 17): 20 of 20 chains passed two-state (the top's four-state shift not run), the axil_clk divider held out by name with its scan enable tied low; ECO partition (`drx_rx_eco_02`): 4 of 4 chains (6,932 flops) passed |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06` round 17): 20 of 20 chains passed, four-state shift included (`SCAN_TOP_FOUR_STATE=1`, 29 min, at `82a031d`), the axil_clk divider held out by name with its scan enable tied low; ECO partition (`drx_rx_eco_02`): 4 of 4 chains (6,932 flops) passed |
 | four-state reset check (`make xcheck`, `make eco-xcheck`) | no control output unknown after reset | passes on the RTL of both designs |
 | flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design (`drx_top_route_06` round 17 with `drx_rx_route_06`): passes in every mode and corner; ECO design (`drx_top_eco_01` with `drx_rx_eco_02`): passes in every mode and corner |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); top (`drx_top_route_06` round 17): channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew |
