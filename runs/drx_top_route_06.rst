@@ -420,6 +420,9 @@ corners (setup +0.257 ns, hold +0.050 ns, output hold +0.029 ns;
 passed 20 of 20 chains two-state, and ``make check-layout-top`` passed
 channels, TopMetal2 spacing and the IR split (0.07% per rail at
 ``u_rx0``, 0.02% of it in the top). The top's ``--release`` run was
-started and stopped to free memory for the run above; it has not been
-run to its end.
+started and stopped to free memory for the run above; run again on
+2026-12-27 at ``a3e20fe`` (8 jobs, 40 minutes), it gave SIGNOFF PASS
+with 31 checks passed (``runs/excerpts/release_drx_top.txt``). The same
+day, ``make scan-shift-top SCAN_TOP_FOUR_STATE=1`` passed all 20 chains
+in the four-state shift as well (1,466 s in Icarus).
 
