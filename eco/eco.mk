@@ -143,6 +143,8 @@ eco-rx-layout: $(ECO_RX)/6_final.gds
 $(ECO_RX)/patch.txt: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v eco/layout/cones.py eco/layout/patch.py \
 		eco/layout/netlist.py $(eco_rx_frozen)
 	$(call eco_rx_step,netlist)
+# the netlist step writes the ECO netlist beside the patch, which the sign-off run reads
+$(ECO_RX)/1_synth.v: $(ECO_RX)/patch.txt ;
 $(ECO_RX)/5_3_eco.odb: $(ECO_RX)/patch.txt eco/layout/insert.tcl
 	$(call eco_rx_step,insert)
 $(ECO_RX)/6_final.odb: $(ECO_RX)/5_3_eco.odb
