@@ -238,4 +238,6 @@ eco-flat-timing`` on this run's outputs and those of ``drx_rx_eco_02``
 passed in both modes at both corners with the figures above
 (``runs/excerpts/flat_drx_eco.txt``), and ``make views`` built the ECO
 design's views beside the base design's. The ``--release`` run of the
-ECO top was not made.
+ECO top, made on 2026-12-27 with main at ``ca1cbb1`` (8 jobs, 46 minutes),
+gave SIGNOFF PASS with 32 checks passed, ``frozen`` among them
+(``runs/excerpts/release_drx_top_eco.txt``).
