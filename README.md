@@ -16,7 +16,7 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 The RTL was frozen at commit `c48a850`; two changes to the top's RTL since
 then answer layout reports (the specification's freeze section). The
 partition (`drx_rx`) stands at **SIGNOFF PASS** (run `drx_rx_route_06`,
-commit `5cfd51f`), and its `--release` run passes too. The top
+commit `5cfd51f`). The top
 (`drx_top`) was repaired in seventeen rounds on its routed wires (run
 `drx_top_route_06`); its sign-off run on the final layout of round 17 is
 **SIGNOFF PASS** (commit `de772cc`). Flat timing across both levels, with all four partition
@@ -24,7 +24,8 @@ instances, is clean in both modes at both corners. The bit-error ECO
 (`doc/eco.rst`) is a layout change on the frozen databases: its partition
 stands at **SIGNOFF PASS** (run `drx_rx_eco_02`), and so does its top
 (run `drx_top_eco_01`, commit `99fe61e`), which needs no edit against the
-ECO partition's views. Flat timing of the ECO design is clean too.
+ECO partition's views. Flat timing of the ECO design is clean too, and
+`signoff run --release` passes on every level of both designs.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ ECO partition's views. Flat timing of the ECO design is clean too.
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
 | Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS: setup +0.260 ns, hold +0.053 ns (every mode and corner); `--release` run passes | `drx_rx_route_06`, sign-off | `5cfd51f`, release run at `81b3def` |
-| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner) | `drx_top_route_06` round 17, sign-off | `de772cc` |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner); `--release` run passes | `drx_top_route_06` round 17, sign-off | `de772cc`, release run at `a3e20fe` |
 | Sample interval | at most 7 cycles | 7 | bench `saturation` | `4782642` |
 | Combine time, 2,048 soft bits | at most 300 cycles | 268 | bench `workload` | `4782642` |
 | Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 | specification, combiner | `4782642` |
@@ -55,11 +56,11 @@ ECO partition's views. Flat timing of the ECO design is clean too.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, partition | 117.5 MHz | SIGNOFF PASS: setup +0.111 ns, hold +0.050 ns; comparator path into `cand_hits[2]` +0.245 ns | `drx_rx_eco_02`, sign-off | `6cc0631` |
+| Core clock, partition | 117.5 MHz | SIGNOFF PASS: setup +0.111 ns, hold +0.050 ns; comparator path into `cand_hits[2]` +0.245 ns; `--release` run passes | `drx_rx_eco_02`, sign-off | `6cc0631`, release run at `4ce2b08` |
 | Frozen outline, pins and macros, partition | unchanged | ports, pins, pin order and outline unchanged (sign-off `frozen`); 4 macros unchanged (`make eco-rx-frozen`); LEF identical | `drx_rx_eco_02` | `6cc0631` |
 | Change size, partition | at most 2,050 cells added, 3,950 nets rerouted | 1,620 cells added, 621 removed, 3,120 nets rerouted | `drx_rx_eco_02`, sign-off | `6cc0631` |
 | Coverage and mutants, partition | as the base design | 99.7% and 99.6%; 30 of 30, 19 of 20 | `drx_rx_eco_02`, sign-off | `6cc0631` |
-| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner) | `drx_top_eco_01`, sign-off | `99fe61e` |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner); `--release` run passes | `drx_top_eco_01`, sign-off | `99fe61e`, release run at `ca1cbb1` |
 | Change size, top | no cell added, no net rerouted | none: the frozen top meets every timing check against the ECO partition's views | `drx_top_eco_01` | `b3a415d` |
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.111 ns, hold +0.050 ns, output hold +0.008 ns (scan shift, fast) | `make eco-flat-timing`, `drx_top_eco_01` with `drx_rx_eco_02` | `99fe61e` |
 
@@ -76,9 +77,6 @@ No sign-off check fails at any level of either design. What stays open
 
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
-- `signoff run --release` has passed on both partitions (`drx_rx` at
-  `81b3def`, `drx_rx_eco` at `4ce2b08`); it has not been run on the two
-  tops (about two hours each).
 - The ECO design's flat timing leaves 0.008 ns of output hold in scan
   shift at the fast corner (0.029 ns in the base design).
 - `make signoff` has been timed from a clean checkout only through the
