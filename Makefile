@@ -113,10 +113,11 @@ endef
 $(eval $(call signoff_run,drx_rx,$(SIGNOFF_RUNS)/drx_rx,build/drx_rx/1_synth.v build/drx_rx/6_final.odb build/drx_rx/6_final.gds))
 $(eval $(call signoff_run,drx_top,$(SIGNOFF_RUNS)/drx_top,build/drx_top/1_synth.v build/drx_top/6_final.odb \
 	build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef $(SIGNOFF_RUNS)/drx_rx.done))
+# the ECO design's runs also read its patched RTL and bench (build/eco/rtl, build/eco/tb)
 $(eval $(call signoff_run,drx_rx_eco,build/eco_rx/signoff,build/eco_rx/1_synth.v build/eco_rx/6_final.odb \
-	build/eco_rx/6_final.gds))
+	build/eco_rx/6_final.gds build/eco/rtl/.patched build/eco/tb/.patched))
 $(eval $(call signoff_run,drx_top_eco,build/eco_top/signoff,build/eco_top/6_final.odb build/eco_top/6_final.gds \
-	build/eco_rx/abstract/drx_rx.lef build/eco_rx/signoff.done))
+	build/eco_rx/abstract/drx_rx.lef build/eco_rx/signoff.done build/eco/rtl/.patched build/eco/tb/.patched))
 
 .PHONY: signoff signoff-rx signoff-top signoff-eco own-checks
 signoff: signoff-rx signoff-top signoff-eco own-checks

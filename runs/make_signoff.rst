@@ -60,3 +60,108 @@ top and their sign-off, keys each sign-off run by the content of its
 inputs (``build/signoff/NAME.sha``), and keeps a finished run
 (``NAME.done``), so that it resumes with the first run that did not
 finish (commit ``5358162``).
+
+Second session: partition sign-off, top flow and ECO partition
+--------------------------------------------------------------
+
+On 2026-12-27 the same folder was brought to commit ``a3e20fe`` (which
+changes no flow script, constraint or RTL since ``1bb8490``) and ``make``
+went on from its stored stages; the lines of make's output were stamped
+with the time again. The partition's sign-off run had been stopped by the
+end of the session before. The top's flow ran at 8 threads from the
+partition's new abstract while the ECO partition's layout ran beside it
+at 4 (each from its own make target, so that both used the machine);
+the two tops' ``--release`` runs shared the machine until 03:16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start
+     - time
+   * - ``drx_rx``: rounds of repair on the routed wires (from the first round again; three rounds, the third clean)
+     - 00:17:52
+     - 1 h 5 min 45 s
+   * - ``drx_rx``: final stage and GDS
+     - 01:23:37
+     - 1 min 2 s
+   * - ``drx_rx``: sign-off (``signoff run``, 4 jobs)
+     - 01:56:27
+     - 1 h 5 min 45 s: SIGNOFF PASS, 29 checks (``lock`` not applicable: a clean checkout has no locked limits beside it); setup +0.176 ns, hold +0.047 ns, 42.9 mW
+   * - ``drx_rx``: abstracts, one corner a session
+     - 03:02:26
+     - 1 min 43 s
+   * - ``drx_top``: synthesis (ORFS)
+     - 03:04:09
+     - 47 s
+   * - ``drx_top``: floorplan, macros, pins, scan replacement, power grid
+     - 03:04:56
+     - 12 s
+   * - ``drx_top``: global placement
+     - 03:05:08
+     - 7 min 17 s
+   * - ``drx_top``: scan stitching, legalization
+     - 03:12:25
+     - 34 s
+   * - ``drx_top``: clock tree, hold repair and scan after the tree
+     - 03:12:59
+     - 2 min 28 s
+   * - ``drx_top``: global route (overflow 10)
+     - 03:15:27
+     - 14 min 59 s
+   * - ``drx_top``: detailed route (0 markers)
+     - 03:30:26
+     - 49 min 41 s
+   * - ``drx_top``: clock stage
+     - 04:20:07
+     - 8 min 10 s
+   * - ``drx_top``: first round of repair on the routed wires
+     - 04:28:17
+     - stopped at 04:31:51 with RSZ-3006 (below)
+   * - ECO ``drx_rx``: synthesis of the patched RTL, netlist patch
+     - 03:11:13
+     - 1 min 23 s
+   * - ECO ``drx_rx``: insertion on the frozen database, route of the touched nets
+     - 03:12:36
+     - 28 min 57 s
+   * - ECO ``drx_rx``: rounds of repair (four, the fourth clean), shift-enable pass, final stage, GDS
+     - 03:41:33
+     - 1 h 20 min 1 s
+   * - ECO ``drx_rx``: sign-off (``signoff run``, 4 jobs)
+     - 05:01:34
+     - 56 min 40 s: SIGNOFF FAIL, 21 checks passed; ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power``, ``ir``, ``goals`` and ``record`` could not run (below); setup +0.174 ns, hold +0.054 ns
+
+The partition rebuilt from the clean checkout is not the layout of
+``drx_rx_route_06``: its rounds ran at 4 threads with the final scripts,
+where ``drx_rx_route_06`` came from rounds at 6 threads while the scripts
+changed (its record says so). It passed sign-off with 26 fewer cells and
+0.084 ns less setup slack. The ECO partition above was laid out on this
+rebuilt partition, not on ``drx_rx_route_06``.
+
+The top's first round stopped in its third session (hold at the slow
+corner):
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output15282/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_matcher.group_entry\[11\].timestamp\[2\]
+
+The net is scan chain 16's last flop, which drives ``scan_out[16]``'s port
+buffer 1,240 um away and four gates beside itself; the repair stage keeps
+the port cells dont_touch, so the resizer could not put a buffer ahead of
+that load, and an error in the resizer ends the session. ``make`` stopped
+there, and a second start stopped at the same place. The layout of
+``drx_top_route_06`` never met this case, since its rounds started from
+another routed database. The repair stage (``flow/scripts/fix.tcl``) now
+catches that error, gives each port buffer that shares its net with other
+loads a buffer of its own beside it, and runs the command again.
+
+The ECO partition's sign-off run reads the ECO design's patched bench
+(``build/eco/tb/drx_tb.sv``), and ``make signoff`` did not name it as a
+prerequisite, so in a clean checkout it was never made: every check that
+runs the bench stopped with ``there is no file build/eco/tb/drx_tb.sv``.
+The runs of the working folder had found the file left by earlier bench
+runs. Both ECO sign-off runs now depend on the patched RTL and bench. In
+the same way, no rule made ``build/eco_rx/1_synth.v``, which the run
+also reads: that one stopped ``make`` before the layout, and was fixed
+first (``make`` then built the ECO partition's layout as above).

@@ -192,10 +192,43 @@ if {$repair_setup} {
     puts "fix: [expr {[llength $slow_stages] / 2}] slow stages on failing paths given a stronger driver"
 }
 
+# the port cells are dont_touch, so the resizer stops (RSZ-3006) where it would put a buffer ahead of a port
+# buffer that shares its net with other loads: scan_out[16]'s flop drove its port buffer 1,240 um away and four
+# gates beside itself, in the top rebuilt from a clean checkout. On that error each such port buffer gets a
+# buffer of its own beside it, which the resizer may drive, and the command runs again.
+set port_feeds 0
+proc isolate_port_cells {} {
+    set count 0
+    foreach name $::port_cells {
+        set inst [$::block findInst $name]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        foreach pin [$inst getITerms] {
+            if {![$pin isInputSignal]} continue
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getName] in $::port_nets || [llength [$net getITerms]] < 3} continue
+            incr count
+            incr ::port_feeds
+            lassign [$inst getLocation] x y
+            set cell [get_cells [$inst getName]]
+            unset_dont_touch $cell
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects $cell -filter "direction == input"] \
+                -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+                -buffer_name port_feed_${::output}_$::port_feeds -net_name port_feed_net_${::output}_$::port_feeds
+            set_dont_touch $cell
+        }
+    }
+    puts "fix: $count port cells given a buffer of their own ahead of the resizer"
+    return $count
+}
+proc resize {args} {
+    if {![catch {uplevel #0 $args} message]} return
+    if {![string match *RSZ-3006* $message] || [isolate_port_cells] == 0} { error $message }
+    uplevel #0 $args
+}
 # fanout that only the scan shift mode times (three buffers of 9 to 12 loads in drx_top_route_06) is repaired
 # in that mode's session
-if {$repair_setup || $electrical > 0} { repair_design -slew_margin 20 -cap_margin 10 }
-if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+if {$repair_setup || $electrical > 0} { resize repair_design -slew_margin 20 -cap_margin 10 }
+if {$repair_setup} { resize repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
 # the resizer can pick an endpoint that holds within the margin behind a port net that it may not buffer, and
 # then stops with RSZ-3009 (s_axil_rdata[22] at +0.045 ns in scan shift). The round goes on, and the next one
 # judges hold again on its own extraction.
