@@ -165,3 +165,35 @@ runs. Both ECO sign-off runs now depend on the patched RTL and bench. In
 the same way, no rule made ``build/eco_rx/1_synth.v``, which the run
 also reads: that one stopped ``make`` before the layout, and was fixed
 first (``make`` then built the ECO partition's layout as above).
+
+After the fix (``07746cf``)
+---------------------------
+
+- The top's rounds were run by ``flow/scripts/fix_rounds.sh`` at 8
+  threads, with the scripts of ``07746cf``, on a copy of the clean
+  build's clock-stage database (``5_3_clock.odb``), in a scratch folder:
+  05:31:50 to 06:14:27, three rounds. The first round's slow-corner hold
+  session took the new path (``fix: 47 port cells given a buffer of
+  their own ahead of the resizer``) and went on; the slow corner read
+  -0.60 ns of setup before the first round and +0.17 ns before the
+  second, and the third round found nothing to repair. Its final stage
+  (1 min 9 s) and GDS (23 s) were made by the flow's commands in a
+  scratch clone of ``07746cf``, with the clean build's partition views
+  and sign-off report, and ``signoff run signoff/drx_top.toml --release``
+  (8 jobs) ran there: SIGNOFF PASS, 30 checks passed (``lock`` not
+  applicable, as in any clone without the locked limits beside it), setup
+  +0.123 ns, hold +0.042 ns, 35,484 cells, 222.2 mW, 51 minutes. This stands in for the top's part of
+  ``make signoff`` until the chain itself reaches it; the ``--release``
+  run leaves out the extra DRC rules of a full run, so the full run of
+  that layout has not been made.
+- The ECO partition's sign-off was run again by ``make`` in the clean
+  folder, which now made the patched bench first (06:03:21): SIGNOFF PASS, 30 checks passed, setup +0.174 ns, hold +0.054 ns,
+  1,624 cells added, 3,084 nets rerouted, 1 h 21 min at 4 jobs.
+- The changed repair script changed the partition's stamp, so ``make``
+  ran the partition's rounds again from its repair stage at 4 threads
+  (from 06:04:06): three rounds, the third clean, to 07:26:19 (1 h
+  22 min). The database, DEF, netlist, abstract and Liberty came out
+  identical to those before the change; only the GDS differs (its header
+  carries the date), which is enough to make ``make`` run the
+  partition's sign-off again, and the top's flow again from its
+  floorplan, since the abstract was written anew.

@@ -79,12 +79,27 @@ No sign-off check fails at any level of either design. What stays open
   in its partition and forms a group of its own (design review, case S2).
 - The ECO design's flat timing leaves 0.008 ns of output hold in scan
   shift at the fast corner (0.029 ns in the base design).
-- `make signoff` has been timed from a clean checkout only through the
-  partition's first repair stage (3 h 16 min at 4 threads on a shared
-  machine, `runs/make_signoff.rst`); it was stopped there to free memory
-  and resumed from the stored stages when started again.
-- Release 1.0 is not named: every level of both designs passes sign-off
-  and the views build, but the tops' `--release` runs are still to do.
+- Release 1.0 is not named. Every level of both designs passes sign-off
+  and `--release`, and the views build, but `make signoff` has not yet
+  run through from a clean checkout: the release is to be the commit
+  whose clean build passes. Its run so far (`runs/make_signoff.rst`,
+  4 to 8 threads on a shared machine): the partition rebuilt and passed
+  sign-off (SIGNOFF PASS, setup +0.176 ns, hold +0.047 ns; its layout
+  differs from `drx_rx_route_06`, whose rounds ran while the scripts
+  changed); the top's flow stopped in its first round of repair (RSZ-3006
+  at a port buffer), and the ECO partition's sign-off failed nine checks
+  because `make` did not build the ECO bench. Both causes are fixed in
+  `07746cf`. With the fix, the top's rounds ran through on the clean
+  build's routed top (three rounds, 43 minutes at 8 threads, the third
+  clean) and its final layout was signed off from a scratch clone of
+  `07746cf` with `--release` (SIGNOFF PASS, 30 checks; setup +0.123 ns,
+  hold +0.042 ns). The ECO partition, laid out by `make` on the clean
+  partition, passed sign-off once its bench was made (SIGNOFF PASS, 30
+  checks). The changed repair script restarted the partition's rounds,
+  which gave the same database again (only the GDS header's date
+  differs). Still to run in that folder: the partition's sign-off again
+  (its GDS changed), the top from its floorplan and its sign-off, the ECO
+  top and its sign-off, and the own checks.
 
 ## Tools
 
