@@ -197,3 +197,125 @@ After the fix (``07746cf``)
   carries the date), which is enough to make ``make`` run the
   partition's sign-off again, and the top's flow again from its
   floorplan, since the abstract was written anew.
+
+Third session: the chain through
+--------------------------------
+
+On 2026-12-27 (from 07:47) the same folder was brought to commit
+``fa4c34e``, which changes only the README and this record since
+``07746cf``, and ``make`` went on from its stored stages at 4 and 8
+threads, each part from its own target so that two ran side by side;
+lines of make's output were stamped with the time. Nothing else ran on
+the machine but a first pass of the own checks (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start
+     - time
+   * - ``drx_rx``: sign-off (``signoff run``, 4 jobs), again since its GDS header's date changed
+     - 07:47:07
+     - 1 h 3 min 16 s: SIGNOFF PASS, 29 checks (``lock`` not applicable); setup +0.176 ns, hold +0.047 ns, 42.9 mW
+   * - ``drx_top``: floorplan, macros, pins, scan replacement, power grid (synthesis kept)
+     - 07:47:26
+     - 11 s
+   * - ``drx_top``: global placement
+     - 07:47:37
+     - 5 min 53 s
+   * - ``drx_top``: scan stitching, legalization
+     - 07:53:30
+     - 33 s
+   * - ``drx_top``: clock tree, hold repair and scan after the tree
+     - 07:54:03
+     - 3 min 6 s
+   * - ``drx_top``: global route
+     - 07:57:09
+     - 15 min 39 s
+   * - ``drx_top``: detailed route
+     - 08:12:48
+     - 42 min 21 s
+   * - ``drx_top``: clock stage
+     - 08:55:09
+     - 8 min 42 s
+   * - ``drx_top``: rounds of repair on the routed wires (three, the third clean; 47 port cells given a buffer of their own in the first)
+     - 09:03:51
+     - 37 min 2 s
+   * - ``drx_top``: final stage, GDS, abstracts one corner a session, parasitics for the views
+     - 09:40:53
+     - 2 min 55 s
+   * - ECO ``drx_rx``: abstracts, one corner a session
+     - 09:45:59
+     - 1 min 42 s
+   * - ECO ``drx_top``: frozen top read again with the ECO partition's views, timed in both modes at both corners (no repair needed), GDS, merge check, abstracts, parasitics
+     - 09:47:41
+     - 5 min 19 s
+   * - ``drx_top``: sign-off (``signoff run``, 8 jobs, every check)
+     - 09:44:45
+     - 2 h 31 min 34 s: SIGNOFF PASS, 30 checks (``levels`` included; ``lock`` not applicable); setup +0.123 ns, hold +0.042 ns, 35,484 cells, 222.2 mW
+   * - ECO ``drx_top``: sign-off (``signoff run``, 6 jobs, every check)
+     - 09:53:47
+     - 2 h 33 min 18 s: SIGNOFF PASS, 31 checks (``frozen`` and ``levels`` included; ``lock`` not applicable); setup +0.123 ns, hold +0.042 ns, no cell added, no net rerouted, 223.0 mW
+
+The top's final database, DEF and netlist are byte for byte those of the
+scratch clone of ``07746cf`` whose ``--release`` run passed in the
+session before, so the full run above judges the same layout with the
+kit's extra DRC rules added. The two top sign-off runs shared the machine
+with each other (14 jobs on 15 cores); memory reached 45 of 47 GB at one
+point, with each run's own process holding about 14 GB while its DRC
+decks ran, so the base top's run was given the kernel's default score and
+the ECO top's a higher one, so that a shortage would have stopped the ECO
+run first. None did.
+
+The ECO partition's layout and sign-off were not run again in this
+session: its rules are keyed by the dates of their inputs, not by the
+content of the scripts they call, so the repair script's change in
+``07746cf`` did not restart them. Its rounds (and the partition's) hit no
+RSZ-3006, so that change's new path was not taken there, and the
+partition's rounds, run again with it, gave the same database. The ECO
+partition's sign-off run of the session before (SIGNOFF PASS, 30 checks,
+setup +0.174 ns, hold +0.054 ns, 1,624 cells added, 3,084 nets rerouted)
+was kept by ``make``, since the content of its inputs is the same at
+``fa4c34e``.
+
+While both top runs went on, the own checks were run once at the lowest
+priority, each from its own target (09:55 to 10:43). All passed but
+``make check-layout-top``, whose IR split needs the top's finished
+sign-off report and failed for want of it, as it must. Then
+``make signoff`` itself was started (12:27:37), found every sign-off run
+kept, and ran the own checks in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check (``make signoff``, after the sign-off runs)
+     - start
+     - result
+   * - scan shift, partition (four-state included), top, self-test
+     - 12:27:42
+     - 4 of 4 and 20 of 20 chains pass; the self-test's broken partition fails
+   * - flat timing, both modes at both corners, four instances; self-test
+     - 12:42:38
+     - clean: setup +0.123 ns, hold +0.042 ns, output hold +0.048 ns (scan shift, fast); the self-test's cases fail
+   * - layout checks of both levels, self-test
+     - 12:58:17
+     - utilization 51.41%, channels, IR split (0.07% a rail at ``u_rx0``, 0.02% of it in the top), TopMetal2 spacing pass; the self-test's cases fail
+   * - four-state reset check
+     - 12:59:08
+     - XCHECK PASS, 502 samples
+   * - ECO: frozen macros, scan shift, merge check self-test
+     - 12:59:10
+     - 4 macros unchanged; 4 of 4 chains pass; the frozen top fails the merge check, as it must
+   * - ECO flat timing, both modes at both corners, four instances
+     - 13:05:19
+     - clean: setup +0.123 ns, hold +0.042 ns, output hold +0.062 ns (scan shift, fast)
+
+``make signoff`` ended at 13:15:41 with status 0 after 47 min 59 s of own
+checks. Added up, its stages took about 16 h 30 min of wall time at 4
+to 8 threads (partition to its abstract 4 h 25 min, partition sign-off
+1 h 3 min, top flow 1 h 57 min, top sign-off 2 h 32 min, ECO partition
+and its sign-off 3 h 12 min, ECO top 7 min and its sign-off 2 h 33 min,
+own checks 48 min; the partition's rounds counted once, though a script
+change made them run twice). With the parts side by side as here, the
+longest chain of dependent stages is about 11 hours. Commit ``fa4c34e``
+is release 1.0.

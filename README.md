@@ -13,6 +13,10 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 ![Top after routing](doc/images/drx_top_final.png)
 
+The pictures show the layouts of release 1.0, as `make signoff` built them
+from a clean checkout of `fa4c34e` (cells by module; SRAMs and partitions
+grey).
+
 The RTL was frozen at commit `c48a850`; two changes to the top's RTL since
 then answer layout reports (the specification's freeze section). The
 partition (`drx_rx`) stands at **SIGNOFF PASS** (run `drx_rx_route_06`,
@@ -26,6 +30,12 @@ stands at **SIGNOFF PASS** (run `drx_rx_eco_02`), and so does its top
 (run `drx_top_eco_01`, commit `99fe61e`), which needs no edit against the
 ECO partition's views. Flat timing of the ECO design is clean too, and
 `signoff run --release` passes on every level of both designs.
+
+**Release 1.0 is commit `fa4c34e`** (tag `v1.0`): `make signoff` from a
+clean checkout of it built every level of both designs to GDS, and each
+sign-off run said SIGNOFF PASS (see Release 1.0 below). The targets
+tables give the runs of the working folder in which the design was
+closed; the release's own layouts are the clean build's.
 
 ## Targets and results
 
@@ -70,6 +80,38 @@ The flow's own extraction (`flow/scripts/extract.tcl`) gives the same
 SPEF and the same slack, so repair on the routed wires is judged by
 sign-off's figures (`runs/drx_rx_route_06.rst`).
 
+## Release 1.0
+
+Release 1.0 is commit `fa4c34e`. `make signoff` ran from a clean checkout
+of it (and, for its first stages, of earlier commits whose flow scripts,
+constraints, RTL and bench have the same content; every stage is keyed by
+its inputs' content; the ECO partition's rounds ran with the repair
+script as it stood before `07746cf`, whose change they never reach) in three parts (stopped twice by the end of a working session), at 4 to 8
+threads, each part from its own target so that two ran side by side, and
+resumed after each stop from the first stage that had not finished. Its
+stages and times are in `runs/make_signoff.rst`; the verdict lines of the
+four sign-off runs are in `runs/excerpts/clean_*.txt`. Commits after
+`fa4c34e` change only this README and the run records.
+
+| Design, level | Verdict (every check) | Setup | Hold | Cells | Run |
+|---|---|---|---|---|---|
+| base, `drx_rx` | SIGNOFF PASS, 29 checks | +0.176 ns | +0.047 ns | 36,246 | 4 jobs, 1 h 3 min |
+| base, `drx_top` | SIGNOFF PASS, 30 checks, `levels` included | +0.123 ns | +0.042 ns | 35,484 | 8 jobs, 2 h 32 min |
+| ECO, `drx_rx` | SIGNOFF PASS, 30 checks, `frozen` included | +0.174 ns | +0.054 ns | 37,253 (1,624 added, 3,084 nets rerouted) | 4 jobs, 1 h 21 min |
+| ECO, `drx_top` | SIGNOFF PASS, 31 checks, `frozen` and `levels` included | +0.123 ns | +0.042 ns | 35,484 (none added or rerouted) | 6 jobs, 2 h 33 min |
+
+The `lock` check is not applicable in a clone that has no locked limits
+beside it; in the working repository it passes (the `--release` excerpts
+in `runs/excerpts/`). Flat timing of the release's base design (`make
+flat-timing`, both levels' sign-off netlists and parasitics, four
+instances): clean in both modes at both corners, setup +0.123 ns, hold
++0.042 ns, output hold +0.048 ns (scan shift, fast); of its ECO design
+(`make eco-flat-timing`): clean, setup +0.123 ns, hold +0.042 ns, output
+hold +0.062 ns. The own checks that `make signoff` runs after the sign-off
+runs all passed (48 minutes; scan shift through every chain of both
+levels and of the ECO partition, layout checks, four-state reset check,
+the ECO's frozen macros and merged layout, and each check's self-test).
+
 ## What is open
 
 No sign-off check fails at any level of either design. What stays open
@@ -77,29 +119,16 @@ No sign-off check fails at any level of either design. What stays open
 
 - A copy whose header was received with an error decides a shorter length
   in its partition and forms a group of its own (design review, case S2).
-- The ECO design's flat timing leaves 0.008 ns of output hold in scan
-  shift at the fast corner (0.029 ns in the base design).
-- Release 1.0 is not named. Every level of both designs passes sign-off
-  and `--release`, and the views build, but `make signoff` has not yet
-  run through from a clean checkout: the release is to be the commit
-  whose clean build passes. Its run so far (`runs/make_signoff.rst`,
-  4 to 8 threads on a shared machine): the partition rebuilt and passed
-  sign-off (SIGNOFF PASS, setup +0.176 ns, hold +0.047 ns; its layout
-  differs from `drx_rx_route_06`, whose rounds ran while the scripts
-  changed); the top's flow stopped in its first round of repair (RSZ-3006
-  at a port buffer), and the ECO partition's sign-off failed nine checks
-  because `make` did not build the ECO bench. Both causes are fixed in
-  `07746cf`. With the fix, the top's rounds ran through on the clean
-  build's routed top (three rounds, 43 minutes at 8 threads, the third
-  clean) and its final layout was signed off from a scratch clone of
-  `07746cf` with `--release` (SIGNOFF PASS, 30 checks; setup +0.123 ns,
-  hold +0.042 ns). The ECO partition, laid out by `make` on the clean
-  partition, passed sign-off once its bench was made (SIGNOFF PASS, 30
-  checks). The changed repair script restarted the partition's rounds,
-  which gave the same database again (only the GDS header's date
-  differs). Still to run in that folder: the partition's sign-off again
-  (its GDS changed), the top from its floorplan and its sign-off, the ECO
-  top and its sign-off, and the own checks.
+- The ECO design of the working folder (`drx_top_eco_01` with
+  `drx_rx_eco_02`) leaves 0.008 ns of output hold in scan shift at the
+  fast corner in flat timing; the release's ECO design leaves 0.062 ns.
+- The ECO partition's layout rules in `make` are keyed by the dates of
+  their inputs, not by the content of the scripts they run (the
+  partition's and the top's stages are keyed by content), so a changed
+  repair script does not remake the ECO partition.
+- `make` rewrites a GDS and an abstract whose content has not changed
+  (the GDS header carries the date), which remakes the sign-off run and
+  the top's flow behind them.
 
 ## Tools
 
