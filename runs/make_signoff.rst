@@ -319,3 +319,6 @@ own checks 48 min; the partition's rounds counted once, though a script
 change made them run twice). With the parts side by side as here, the
 longest chain of dependent stages is about 11 hours. Commit ``fa4c34e``
 is release 1.0.
+
+In the same folder, ``make views`` then wrote the hand-off views of both
+designs from these layouts: 107 files with their manifest, 42 s, status 0.

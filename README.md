@@ -111,6 +111,8 @@ hold +0.062 ns. The own checks that `make signoff` runs after the sign-off
 runs all passed (48 minutes; scan shift through every chain of both
 levels and of the ECO partition, layout checks, four-state reset check,
 the ECO's frozen macros and merged layout, and each check's self-test).
+In the same folder `make views` then wrote the hand-off views of both
+designs from the release's layouts (107 files with their manifest, 42 s).
 
 ## What is open
 
