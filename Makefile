@@ -54,7 +54,7 @@ build/eco_rx/spef/slow.spef: build/eco_rx/6_final.odb
 build/eco_top/spef/slow.spef: build/eco_top/6_final.odb
 	$(call eco_views_env,drx_top,build/eco_top) CORNERS=slow EXTRACT_STAGE=6_final EXTRACT_DIR=build/eco_top/spef \
 		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl > build/eco_top/logs/extract.views.log 2>&1
-build/eco_top/abstract/drx_top.lef: build/eco_top/6_final.odb build/eco_rx/abstract/drx_rx.lef
+build/eco_top/abstract/drx_top.lef: build/eco_top/6_final.odb build/eco_rx/abstract/content.sha
 	for corner in fast typ slow; do \
 		$(call eco_views_env,drx_top,build/eco_top) CORNERS=slow CORNER=$$corner ABSTRACT_STAGE=6_final \
 		ABSTRACT_OUT=build/eco_top/abstract openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl \
@@ -110,14 +110,16 @@ $(2).done: $(2).sha
 	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $(2)
 	touch $$@
 endef
-$(eval $(call signoff_run,drx_rx,$(SIGNOFF_RUNS)/drx_rx,build/drx_rx/1_synth.v build/drx_rx/6_final.odb build/drx_rx/6_final.gds))
+# layouts are named by their digests (6_final.gds.sha, abstract/content.sha), which leave out the dates
+$(eval $(call signoff_run,drx_rx,$(SIGNOFF_RUNS)/drx_rx,build/drx_rx/1_synth.v build/drx_rx/6_final.odb \
+	build/drx_rx/6_final.gds.sha))
 $(eval $(call signoff_run,drx_top,$(SIGNOFF_RUNS)/drx_top,build/drx_top/1_synth.v build/drx_top/6_final.odb \
-	build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef $(SIGNOFF_RUNS)/drx_rx.done))
+	build/drx_top/6_final.gds.sha build/drx_rx/abstract/content.sha $(SIGNOFF_RUNS)/drx_rx.done))
 # the ECO design's runs also read its patched RTL and bench (build/eco/rtl, build/eco/tb)
 $(eval $(call signoff_run,drx_rx_eco,build/eco_rx/signoff,build/eco_rx/1_synth.v build/eco_rx/6_final.odb \
-	build/eco_rx/6_final.gds build/eco/rtl/.patched build/eco/tb/.patched))
-$(eval $(call signoff_run,drx_top_eco,build/eco_top/signoff,build/eco_top/6_final.odb build/eco_top/6_final.gds \
-	build/eco_rx/abstract/drx_rx.lef build/eco_rx/signoff.done build/eco/rtl/.patched build/eco/tb/.patched))
+	build/eco_rx/6_final.gds.sha build/eco/rtl/.patched build/eco/tb/.patched))
+$(eval $(call signoff_run,drx_top_eco,build/eco_top/signoff,build/eco_top/6_final.odb build/eco_top/6_final.gds.sha \
+	build/eco_rx/abstract/content.sha build/eco_rx/signoff.done build/eco/rtl/.patched build/eco/tb/.patched))
 
 .PHONY: signoff signoff-rx signoff-top signoff-eco own-checks
 signoff: signoff-rx signoff-top signoff-eco own-checks
@@ -131,7 +133,7 @@ own-checks: signoff-top signoff-eco
 	$(MAKE) flat-timing flat-timing-selftest || status=1; \
 	$(MAKE) check-layout-rx check-layout-top check-layout-selftest || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) eco-rx-frozen eco-rx-scan eco-top-merged-selftest || status=1; \
+	$(MAKE) eco-rx-frozen eco-rx-scan eco-top-merged-selftest eco-xcheck || status=1; \
 	$(MAKE) eco-flat-timing || status=1; \
 	exit $$status
 

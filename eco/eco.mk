@@ -21,6 +21,7 @@ eco-help:
 	@echo "make eco-cases         stimulus of the threshold runs into tests/cases"
 	@echo "make eco-model-base    the base runs' stimulus again from the changed model, compared with tests/cases"
 	@echo "make eco-function      signoff on the ECO design: lock, design, bench, coverage, mutants"
+	@echo "make eco-ci            the patches applied and signoff on the ECO design: lock, design, bench"
 	@echo "make eco-xcheck        four-state check of the ECO design after reset (Icarus)"
 	@echo "make eco-unit          demodulator and detector unit testbench with thresholds by frame"
 	@echo "make eco-compare-proof the comparator against a plain bit count, with its self-test"
@@ -80,6 +81,11 @@ eco-model-base:
 eco-function: eco-rtl
 	signoff run signoff/drx_rx_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF)/function
 
+# CI's part: the patches must apply to rtl/ and tb/ as they stand, and the bench must pass at thresholds 0 and 3
+.PHONY: eco-ci
+eco-ci: eco-rtl
+	signoff run signoff/drx_rx_eco.toml -j $(THREADS) --only lock,design,bench --out $(ECO_SIGNOFF)/ci
+
 # the comparator against a plain bit count, for every history, address and threshold (SAT proof in Yosys)
 compare_proof = yosys -q -l $(2) -p "read_verilog $(1) eco/compare_spec.v; hierarchy -top drx_aa_compare_miter; \
 	proc; flatten; opt; sat -prove same 1 -verify"
@@ -133,28 +139,54 @@ ECO_RX_FROZEN := build/drx_rx
 eco_rx_frozen = $(if $(wildcard $(ECO_RX_FROZEN)/6_final.odb),,$(ECO_RX_FROZEN)/6_final.odb)
 eco_rx_step = NUM_CORES=$(NUM_CORES) ECO_FROZEN_DIR=$(ECO_RX_FROZEN) bash eco/layout/run.sh $(1)
 
-eco-rx-synth: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v
-$(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v: $(ECO_RTL)/.patched flow/drx_rx/config.mk flow/drx_rx/keep_row_registers.tcl
+# each step is keyed, as the flow's stages are, by the content of its inputs and of the scripts that it runs
+# (stamps/STEP.sha): a new checkout or a patch applied again with the same result remakes nothing
+$(ECO_RTL)/content.sha: $(ECO_RTL)/.patched
+	$(call hash,$(sort $(wildcard $(ECO_RTL)/*.v)))
+$(ECO_RX)/stamps/synth.sha: FORCE
+	$(call hash,flow/drx_rx/config.mk flow/drx_rx/keep_row_registers.tcl)
+$(ECO_RX)/stamps/netlist.sha: FORCE
+	$(call hash,eco/layout/run.sh eco/layout/cones.py eco/layout/patch.py eco/layout/netlist.py)
+$(ECO_RX)/stamps/insert.sha: FORCE
+	$(call hash,eco/layout/run.sh eco/layout/insert.tcl flow/scripts/setup.tcl)
+$(ECO_RX)/stamps/fix.sha: FORCE
+	$(call hash,eco/layout/run.sh eco/layout/shift_misses.py $(addprefix flow/scripts/,fix_rounds.sh fix.tcl \
+		extract.tcl timing.tcl final.tcl setup.tcl))
+$(ECO_RX)/stamps/gds.sha: FORCE
+	$(call hash,eco/layout/run.sh)
+$(ECO_RX)/stamps/abstract.sha: FORCE
+	$(call hash,eco/layout/run.sh flow/scripts/abstract.tcl flow/scripts/setup.tcl constraints/drx_rx.func.sdc)
+
+eco-rx-synth: $(ECO_RX)/synth.v
+$(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v: $(ECO_RTL)/content.sha $(ECO_RX)/stamps/synth.sha
 	rm -f $(dir $@)1_*
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/drx_rx/config.mk WORK_HOME=$(CURDIR)/$(ECO_RX)/orfs \
 		PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) RX_RTL="$(ECO_RX_RTL)" $(CURDIR)/$@
+# an unchanged netlist keeps its date, so that the steps after it stand
+$(ECO_RX)/synth.v: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v
+	cmp -s $< $@ || cp $< $@
 
-eco-rx-layout: $(ECO_RX)/6_final.gds
-$(ECO_RX)/patch.txt: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v eco/layout/cones.py eco/layout/patch.py \
-		eco/layout/netlist.py $(eco_rx_frozen)
+eco-rx-layout: $(ECO_RX)/6_final.gds.sha
+# the netlist step writes the ECO netlist beside the patch, which the sign-off run reads. Both keep their dates
+# when the step writes them again unchanged.
+$(ECO_RX)/patch.txt: $(ECO_RX)/synth.v $(ECO_RX)/stamps/netlist.sha $(eco_rx_frozen)
+	for file in patch.txt 1_synth.v; do if [ -f $(ECO_RX)/$$file ]; then cp -p $(ECO_RX)/$$file $(ECO_RX)/$$file.old; fi; done
 	$(call eco_rx_step,netlist)
-# the netlist step writes the ECO netlist beside the patch, which the sign-off run reads
+	for file in patch.txt 1_synth.v; do if cmp -s $(ECO_RX)/$$file $(ECO_RX)/$$file.old; then \
+		touch -r $(ECO_RX)/$$file.old $(ECO_RX)/$$file; fi; rm -f $(ECO_RX)/$$file.old; done
 $(ECO_RX)/1_synth.v: $(ECO_RX)/patch.txt ;
-$(ECO_RX)/5_3_eco.odb: $(ECO_RX)/patch.txt eco/layout/insert.tcl
+$(ECO_RX)/5_3_eco.odb: $(ECO_RX)/patch.txt $(ECO_RX)/stamps/insert.sha
 	$(call eco_rx_step,insert)
-$(ECO_RX)/6_final.odb: $(ECO_RX)/5_3_eco.odb
+$(ECO_RX)/6_final.odb: $(ECO_RX)/5_3_eco.odb $(ECO_RX)/stamps/fix.sha
 	$(call eco_rx_step,fix)
 	$(call eco_rx_step,shift)
 	$(call eco_rx_step,final)
-$(ECO_RX)/6_final.gds: $(ECO_RX)/6_final.odb
+$(ECO_RX)/6_final.gds: $(ECO_RX)/6_final.odb $(ECO_RX)/stamps/gds.sha
 	$(call eco_rx_step,gds)
+$(ECO_RX)/6_final.gds.sha: $(ECO_RX)/6_final.gds
+	$(call gds_hash,$<)
 
-eco-rx-views: $(ECO_RX)/abstract/drx_rx.lef
+eco-rx-views: $(ECO_RX)/abstract/content.sha
 	mkdir -p $(ECO_RX)/views
 	cp $(ECO_RX)/6_final.gds $(ECO_RX)/views/drx_rx.gds
 	cp $(ECO_RX)/6_final.v $(ECO_RX)/views/drx_rx.v
@@ -162,8 +194,10 @@ eco-rx-views: $(ECO_RX)/abstract/drx_rx.lef
 	cp $(ECO_RX)/6_final.def $(ECO_RX)/views/drx_rx.def
 	cp constraints/drx_rx.func.sdc constraints/drx_rx.scan_shift.sdc $(ECO_RX)/views/
 	cp $(ECO_RX)/abstract/drx_rx.lef $(ECO_RX)/abstract/drx_rx_*.lib $(ECO_RX)/views/
-$(ECO_RX)/abstract/drx_rx.lef: $(ECO_RX)/6_final.gds
+$(ECO_RX)/abstract/drx_rx.lef: $(ECO_RX)/6_final.odb $(ECO_RX)/stamps/abstract.sha
 	$(call eco_rx_step,abstract)
+$(ECO_RX)/abstract/content.sha: $(ECO_RX)/abstract/drx_rx.lef
+	$(call hash,$(addprefix $(ECO_RX)/abstract/,drx_rx.lef drx_rx_fast.lib drx_rx_typ.lib drx_rx_slow.lib))
 
 eco-rx-frozen:
 	$(MAKE) check-frozen-rx FROZEN_DB=$(ECO_RX_FROZEN)/6_final.odb ECO_DB=$(ECO_RX)/6_final.odb FROZEN_CHECK_DIR=$(ECO_RX)/checks
@@ -186,14 +220,22 @@ eco_top_frozen = $(if $(wildcard $(ECO_TOP_FROZEN)/6_final.def),,$(ECO_TOP_FROZE
 eco_top_step = NUM_CORES=$(NUM_CORES) ECO_TOP_FROZEN=$(ECO_TOP_FROZEN) ECO_RX_VIEWS=$(ECO_RX_VIEWS) \
 	ECO_RX_GDS=$(ECO_RX_GDS) bash eco/layout/top.sh $(1)
 
-eco-top-layout: $(ECO_TOP)/6_final.gds
-$(ECO_TOP)/6_final.odb: $(ECO_RX_VIEWS)/drx_rx.lef eco/layout/top.sh eco/layout/top_views.tcl $(eco_top_frozen)
+$(ECO_TOP)/stamps/layout.sha: FORCE
+	$(call hash,eco/layout/top.sh eco/layout/top_views.tcl $(addprefix flow/scripts/,final_lef.tcl extract.tcl \
+		timing.tcl fix_rounds.sh fix.tcl final.tcl setup.tcl))
+$(ECO_TOP)/stamps/gds.sha: FORCE
+	$(call hash,eco/layout/top.sh eco/layout/merged.py)
+
+eco-top-layout: $(ECO_TOP)/6_final.gds.sha
+$(ECO_TOP)/6_final.odb: $(ECO_RX_VIEWS)/content.sha $(ECO_TOP)/stamps/layout.sha $(eco_top_frozen)
 	$(call eco_top_step,assemble)
 	$(call eco_top_step,timing)
 	$(call eco_top_step,repair)
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_RX_GDS) eco/layout/merged.py
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_RX_GDS).sha $(ECO_TOP)/stamps/gds.sha
 	$(call eco_top_step,gds)
 	$(call eco_top_step,merged)
+$(ECO_TOP)/6_final.gds.sha: $(ECO_TOP)/6_final.gds
+	$(call gds_hash,$<)
 
 # the merge check must fail on the frozen top, whose instances hold the frozen partition
 eco-top-merged-selftest:

@@ -37,6 +37,8 @@ top_stages := $(filter-out eco,$(rx_stages)) clock_eco
 # stamps hold a hash of a step's own sources and are rewritten only when it changes, so that new dates alone,
 # as after a fresh checkout, redo nothing
 hash = @mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# a GDS is keyed by its content without the dates that KLayout writes into it
+gds_hash = @python3 scripts/gds_digest.py $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: FORCE
 FORCE:
 
@@ -152,9 +154,11 @@ build/$(2)/6_final.odb: build/$(2)/5_4_fix.odb build/$(2)/stamps/final.sha $(4)
 	$$(call stage,$(2),$(3),final)$(if $(filter drx_top,$(2)), && $$(call stage,$(2),$(3),final_lef))
 build/$(2)/stamps/final.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/final.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/final_lef.tcl))
-$(1)-gds: build/$(2)/6_final.gds
-build/$(2)/6_final.gds: build/$(2)/6_final.odb $(5)
+$(1)-gds: build/$(2)/6_final.gds.sha
+build/$(2)/6_final.gds: build/$(2)/6_final.odb $(if $(5),$(5).sha)
 	$$(call gds,$(2),$(5))
+build/$(2)/6_final.gds.sha: build/$(2)/6_final.gds
+	$$(call gds_hash,$$<)
 $(1)-report: build/$(2)/3_place.odb
 	$$(call stage,$(2),$(3),report,MODE=func REPORT_STAGE=3_place,.func)
 	$$(call stage,$(2),$(3),report,MODE=scan_shift REPORT_STAGE=3_place,.scan_shift)
@@ -183,17 +187,20 @@ gds = set -o pipefail && mkdir -p build/$(1)/logs && rm -f build/$(1)/6_final.gd
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log
 
 $(eval $(call stage_rules,rx,drx_rx,$(rx_build)/1_synth.v,))
-$(eval $(call stage_rules,top,drx_top,$(top_build)/1_synth.v,$(RX_ABSTRACT)/drx_rx.lef,$(rx_build)/6_final.gds))
+$(eval $(call stage_rules,top,drx_top,$(top_build)/1_synth.v,$(RX_ABSTRACT)/content.sha,$(rx_build)/6_final.gds))
 
 # partition abstract for the top, one corner a session, from the routed partition. ABSTRACT_STAGE=3_place gives
 # a preliminary one from placement, so that the top can start early.
 ABSTRACT_STAGE ?= 6_final
 .PHONY: rx-abstract
-rx-abstract: $(rx_build)/abstract/drx_rx.lef
+rx-abstract: $(rx_build)/abstract/content.sha
 $(rx_build)/abstract/drx_rx.lef: $(rx_build)/$(ABSTRACT_STAGE).odb $(rx_build)/stamps/abstract.sha
 	$(call stage,drx_rx,$(rx_build)/1_synth.v,abstract,CORNER=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE),.fast)
 	$(call stage,drx_rx,$(rx_build)/1_synth.v,abstract,CORNER=typ ABSTRACT_STAGE=$(ABSTRACT_STAGE),.typ)
 	$(call stage,drx_rx,$(rx_build)/1_synth.v,abstract,CORNER=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE),.slow)
+# the stages behind the abstract read its content, which an abstract written again unchanged keeps
+$(rx_build)/abstract/content.sha: $(rx_build)/abstract/drx_rx.lef
+	$(call hash,$(addprefix $(rx_build)/abstract/,drx_rx.lef drx_rx_fast.lib drx_rx_typ.lib drx_rx_slow.lib))
 $(rx_build)/stamps/abstract.sha: FORCE
 	$(call hash,$(FLOW_DIR)/scripts/abstract.tcl constraints/drx_rx.func.sdc)
 
