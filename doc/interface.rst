@@ -348,6 +348,15 @@ full queue in the top.
 The timestamp lies within 118 cycles (one symbol) of the cycle in which
 the first sample of the first access-address bit reached the ADC pins.
 
+In release 1.1 (Latten-DRX header-error ECO manual) a partition also posts
+two kinds of descriptor with ``length`` 0: a notice after each open, with
+the new packet's ``slot``, ``aa_index``, ``channel`` and ``timestamp``,
+and a cancel (``truncated`` 1, ``snr`` holding a slot mask) after a
+receive clear aborts slots whose notice was posted. Both keep the rule of
+at most one descriptor a cycle, and neither enters the top's queues, so
+the queue rule above holds for finished descriptors. ``PACKET_COUNT``
+counts finished descriptors only.
+
 Buffer and read port
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -434,6 +443,12 @@ on are answered DECERR.
      - RO
      - 0
      - bits 3:0 groups open and bits 7:4 groups closed and waiting, both saturating at 15; bit 8 output buffer full
+
+In release 1.1, ``TOP_CTRL`` bit 1 is ``no_wait`` (reset 0; 1 gives
+release 1.0's closing rule), and ``LATE_COPY_COUNT`` at 0x050 (RO, reset 0,
+wrapping) counts copies released without a record because their group had
+closed. Bit 1 of ``TOP_CTRL`` reads 0 in release 1.0, so a read-back of 1
+after writing 3 identifies release 1.1.
 
 Top registers take byte strobes: only bytes whose ``WSTRB`` bit is 1 are
 written. Reads of unused addresses in 0x000 to 0x0FF return 0 with OKAY.
@@ -563,6 +578,18 @@ Order and collisions
    * - Matcher
      - two copies from one partition that fit one group
      - the second opens a group of its own
+   * - Matcher, release 1.1
+     - a copy that fits two open groups
+     - it joins the group in the lowest table entry
+   * - Matcher, release 1.1
+     - a finished copy of a partition whose group has closed while it was under way
+     - its slot is released without a record and ``LATE_COPY_COUNT`` counts it
+   * - Matcher, release 1.1
+     - groups whose rules hold in a different order from their opening
+     - they close in the order the close scan finds them, and records leave in closing order
+   * - Slot release, release 1.1
+     - the combiner's release and a late copy's release for one partition in one cycle
+     - the combiner's goes first, the late copy's in a later cycle
    * - Matcher
      - copies exactly 470 cycles apart
      - they match; tests keep copies at least 0.5 us inside or outside the window

@@ -64,6 +64,23 @@ Changes after the freeze:
        -0.32 ns, since the copies arrive from partitions up to 4.7 mm
        apart.
 
+Changes after release 1.0 are made as ECOs on the released databases, each
+with its own manual. Release 1.1's header-error ECO (Latten-DRX header-error
+ECO manual) fixes design review case S2 inside the frozen pins. Each
+partition posts a notice when it opens a packet and a cancel when a receive
+clear aborts one, and the top's matcher waits for the copies under way
+before it closes a group, closes early when the copies that agree on a
+length outnumber those awaited, releases an outvoted copy without a
+record, and closes groups in any order. The review measured, with models,
+a median record latency of 1 us at ``HOLD_TIME`` 0 (28 us in release 1.0
+at the reset value), 99th percentile 2.9 us at 10 dB, and no loss of
+delivered packets or slots at saturation against release 1.0. It turned
+down a wait by timestamp for the slowest copy (every group short of four
+copies waits 2.2 ms, 41 to 70% of packets delivered at saturation) and a
+capture extended over uncertain length bits (a weak receiver's channel
+busy for hundreds of microseconds, and no lone copy saved). The cells,
+flops and timing of the change are given in that manual.
+
 Clocks
 ------
 

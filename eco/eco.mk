@@ -48,8 +48,8 @@ $(ECO_BUILD)/source: eco-force
 
 # a patch that no longer applies exactly fails, rather than landing with an offset or fuzz; patch itself accepts
 # an offset even with --fuzz=0, so its report is read
-eco_patch = set -o pipefail && patch -d $(ECO_BUILD) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(1) | \
-	tee $(ECO_BUILD)/$(notdir $(1)).log && ! grep -E "offset|fuzz" $(ECO_BUILD)/$(notdir $(1)).log
+eco_patch = set -o pipefail && patch -d $(or $(2),$(ECO_BUILD)) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(1) | \
+	tee $(or $(2),$(ECO_BUILD))/$(notdir $(1)).log && ! grep -E "offset|fuzz" $(or $(2),$(ECO_BUILD))/$(notdir $(1)).log
 $(ECO_RTL)/.patched: $(wildcard rtl/*.v) eco/rtl.patch $(ECO_BUILD)/source
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
@@ -257,3 +257,5 @@ eco-flat-timing:
 		FLAT_TOP_SPEF_fast=$(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		FLAT_RX_SPEF_slow=$(ECO_RX_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		FLAT_RX_SPEF_fast=$(ECO_RX_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+include eco/header/header.mk

@@ -15,12 +15,13 @@ rtl=$(read_design "' '.join(d['files'] + d['bench']['files'][:-1])")
 bench=$(read_design "d['bench']['files'][-1]")
 include=$(read_design "' '.join('-I' + i for i in d['bench']['inc'])")
 # the design's runs, then the extra bench's of the sign-off configuration
-extra=$(python3 -c "import sys, tomllib; c = tomllib.load(open(sys.argv[1], 'rb')); print('\n'.join(p for b in c.get('extra_bench', []) for p in b['plusargs']))" signoff/drx_rx_eco.toml)
+extra=$(python3 -c "import sys, tomllib; c = tomllib.load(open(sys.argv[1], 'rb')); print('\n'.join(p for b in c.get('extra_bench', []) for p in b['plusargs']))" ${ECO_CONFIG:-signoff/drx_rx_eco.toml})
 # two runs too long for sign-off: noise alone for 1.2 ms, and the 2 ms workload at threshold 3
 runs=${BENCH_RUNS:-$(read_design "'\n'.join(d['bench']['plusargs'])")
 $extra
 +test=noise
-+test=workload +threshold=3}
++test=workload +threshold=3
+${BENCH_MORE_RUNS:-}}
 
 for file in $rtl $bench; do
     if [ ! -f $file ]; then

@@ -1,0 +1,240 @@
+Latten-DRX header-error ECO
+===========================
+
+Release 1.1 keeps the copies of one packet together when some of them
+read a wrong payload length from the header. It changes release 1.0's ECO
+design (the base design with the access-address bit-error threshold) at
+both levels, inside their frozen pins: each partition tells the top when
+it starts to capture a packet, and the top's matcher waits for the copies
+that it knows to be under way before it closes a group. Every partition
+pin and every top port is as released.
+
+The failure
+-----------
+
+A partition dewhitens its own 16 header hard bits, reads the payload length
+L from bits 15:8 and captures 16 + 8L + 24 soft bits. It posts the
+packet's descriptor when the capture ends. A copy whose length bits were
+received wrong ends 8 us earlier or later for each unit of L (bit 7 wrong:
+1,024 us), while release 1.0's matcher closes a group 16 x ``HOLD_TIME``
+cycles after its first copy arrived (26 us after reset). Such a copy forms
+a group of its own, so the host receives two records for one packet,
+usually both with ``crc_ok`` 0 (design review, case S2). At 10 dB a copy
+reads a wrong length bit with a probability of 3.4%, at 6 dB 28% (design
+review, review of the header-error ECO).
+
+Descriptors
+-----------
+
+A partition posts three kinds of descriptor on the frozen ``desc_valid``
+and ``desc_data`` pins, at most one a cycle. Fields are those of the
+interface manual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``length``
+     - ``truncated``
+     - Posted
+     - Other fields
+   * - finished
+     - 40 to 2,048
+     - as before
+     - when the capture of a slot ends and its SNR is known, as in release 1.0
+     - as before
+   * - notice
+     - 0
+     - 0
+     - after the capture opens a slot
+     - ``slot``, ``aa_index``, ``channel`` and ``timestamp`` of the new packet; ``snr`` and ``overflow`` 0
+   * - cancel
+     - 0
+     - 1
+     - after a receive clear aborts slots whose notice was posted
+     - ``snr`` holds the mask of those slots (bit s for slot s); every other field 0
+
+Each open sets a notice-pending flag of its slot. In a cycle in which no
+finished descriptor is posted, the capture posts a cancel if one is due,
+and otherwise the notice of the lowest slot with its flag set, with the
+fields from that slot's bank. A receive clear clears the flags of the
+slots that it aborts, so a notice that was not yet posted is never posted,
+and collects the slots whose notice was posted into the cancel mask. A
+slot can be opened again only after the clear ends, and the cancel goes
+ahead of any notice, so the top sees a slot's cancel before its next
+notice. A finished descriptor is never preceded by a cancel of its slot.
+
+``PACKET_COUNT`` counts finished descriptors only. ``RX_STATUS``,
+``DROP_COUNT`` and the capture's timing are unchanged, and no notice is
+posted for a packet dropped for want of a slot.
+
+Matcher
+-------
+
+Copies are grouped as in release 1.0, by finished descriptors: a copy
+joins an open group with the same address index and channel, whose first
+copy's timestamp lies within 470 cycles of its own, and which has no copy
+from that partition yet. Where several open groups qualify, it joins the
+one in the lowest table entry.
+
+Notices and cancels do not enter the queues. A notice writes the copy
+store's entry of its partition and slot and sets that entry's pending
+flag. The flag is cleared when the matcher takes the slot's finished
+descriptor from its queue into a group, and a cancel clears the flags of
+the slots in its mask. A pending entry is a copy under way, so a copy
+stays under way while its finished descriptor waits in a queue.
+
+An open group may close when all of these hold:
+
+- 16 x ``HOLD_TIME`` cycles have passed since its first copy arrived
+  (a flag per group, set once that time has passed, so the 16-bit count
+  of elapsed cycles can wrap without harm);
+- no partition without a copy in the group has a pending entry with the
+  group's address index and channel and a timestamp within 470 cycles of
+  the group's, or the group may close early (below), or its first copy's
+  timestamp is 2^18 cycles (2,231 us) old. A capture is never longer than
+  (32 + 2,048) symbols, about 244,400 cycles, so only an aborted capture
+  that missed its cancel can reach that age.
+
+A group may close early while copies are under way when the largest set
+of its copies that agree on one length B (in soft bits) is larger than the
+number of partitions awaited, and ``time_count`` is at least
+118 x (32 + B) + 1,536 cycles past the group's timestamp (modulo 2^20).
+By then a copy under way that read the same length would have posted, so
+one still under way read a longer length, and is outvoted.
+
+When a group closes with copies still under way, their store entries are
+marked late. When the matcher takes the finished descriptor of a late
+entry from its queue, it forms no group: the slot is released to its
+partition without a record, and ``LATE_COPY_COUNT`` counts it. A cancel
+clears the mark with the pending flag.
+
+Groups close in any order, and a closed group joins a queue of up to 16
+for the combiner, so records leave in the order in which their groups
+closed, as before. A table entry becomes free when the combiner is done
+with its group. A group whose copies have all been withdrawn (no finished
+copy) never forms, since groups open on finished descriptors only.
+
+The close decision is made by a scan that visits the open groups in turn
+and, for each, compares its key with the 32 store entries one a cycle. A
+group waiting for nothing therefore closes within about 16 x 34 cycles
+(4.6 us) of the time its hold passes; with ``HOLD_TIME`` 0 the median
+record leaves about 1 us after its last copy, against 28 us in release
+1.0 at the reset value.
+
+The matcher takes a finished descriptor whenever it can join an open
+group, and waits only when the descriptor must open a group and the table
+is full; the queues are served in turn, so a waiting partition does not
+hold the others.
+
+A slot release from the combiner and one for a late copy can fall in one
+cycle for one partition. The combiner's goes first and the late copy's
+follows in a later cycle.
+
+Combiner
+--------
+
+The record's ``truncated`` bit is set when the combined, dewhitened header
+gives L over 251, no longer when any copy was truncated, so a copy that
+read a long length cannot mark a good record. Everything else is as in
+release 1.0: L comes from the combined header, clamped to 2,048 and to the
+longest copy's length, and a copy contributes zeros past its own length.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x004
+     - ``TOP_CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``: the matcher takes descriptors; bit 1 ``no_wait``: 1 ignores notices and cancels, so groups close on ``HOLD_TIME`` alone as in release 1.0
+   * - 0x050
+     - ``LATE_COPY_COUNT``
+     - RO
+     - 0
+     - copies released without a record because their group had closed, wrapping
+
+The reset values give the fix. A release 1.0 driver, which writes 1 to
+``TOP_CTRL``, leaves ``no_wait`` at 0. ``HOLD_TIME`` keeps its reset value
+0x0C0, so such a driver sees release 1.0's latency for groups that wait
+for nothing. Software that sets ``HOLD_TIME`` to 0 gets records about 1 us
+after the last copy.
+
+Resets
+------
+
+``rst_n`` clears the pending and late flags, the order queue and the
+counter with the rest of the matcher. A receive clear of one partition
+aborts its captures; its cancel withdraws their pending entries, so
+groups waiting for them close at once. The AXI4-Lite reset does not reach
+the matcher.
+
+What stays as in release 1.0
+----------------------------
+
+- A copy received alone (the other receivers missed the packet) with a
+  wrong length still leaves as a record with ``crc_ok`` 0: no other copy
+  carries the right header.
+- Copies that all read a length shorter than the true one are clamped to
+  the longest and fail CRC. At 6 dB all four read short with a probability
+  of 2.5e-4.
+- The sample interval of 7 cycles and the combine time (268 cycles for a
+  2,048-bit packet) are unchanged, since notices are capture control and
+  the combiner's read loop is untouched.
+
+Costs and the alternatives turned down
+--------------------------------------
+
+The review of the fix (design review, cases H1 to H14) measured the plan
+and its alternatives with the reference model and an event model of
+slots, queues, the group table and the combiner. Those figures are
+estimates from models, not from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Packets delivered at saturation, 12 / 10 / 8 / 6 dB
+     - Record latency p50 / p99 at 10 dB
+     - Extra records with ``crc_ok`` 0 at 10 dB, 200 ms
+   * - release 1.0
+     - 100 / 100 / 100 / 99.7%
+     - 28 / 30 us
+     - 218
+   * - wait for every copy, groups closed in opening order
+     - 94.5 / 85.0 / 66.1 / 60.0%
+     - 28 / 1,026 us
+     - not counted
+   * - wait for the slowest copy by timestamp (no notices)
+     - 70.4 / 62.1 / 42.8 / 41.1%
+     - 2 / 2,088 us
+     - not counted
+   * - notices with a capture that extends uncertain length bits
+     - 66.3 to 81.4% at 12 dB
+     - 56 to 513 us (p50)
+     - not counted
+   * - release 1.1, ``HOLD_TIME`` 0
+     - 100 / 100 / 100 / 98.5%
+     - 1.0 / 2.9 us
+     - none from outvoted copies (released as late copies)
+
+Saturation is eight busy channels on all four receivers with packets
+150 us apart on each channel. Waiting by timestamp alone holds every group
+that fewer than four receivers caught for 2.2 ms. Extending the capture
+over uncertain length bits keeps a weak receiver's channel busy for
+hundreds of microseconds and never saves a lone copy, since the combiner
+takes its length from the same wrong header.
+
+The fix costs, by estimate before synthesis, about 200 flops and 1,000
+cells in the top and 20 flops and 150 cells in each partition. Its
+latency is that of the slowest copy that agrees with the majority, at most
+the cap, and a copy under way holds its group's slots until it posts or
+is outvoted.

@@ -17,29 +17,122 @@ The pictures show the layouts of release 1.0, as `make signoff` built them
 from a clean checkout of `fa4c34e` (cells by module; SRAMs and partitions
 grey).
 
-The RTL was frozen at commit `c48a850`; two changes to the top's RTL since
-then answer layout reports (the specification's freeze section). The
-partition (`drx_rx`) stands at **SIGNOFF PASS** (run `drx_rx_route_06`,
-commit `5cfd51f`). The top
-(`drx_top`) was repaired in seventeen rounds on its routed wires (run
-`drx_top_route_06`); its sign-off run on the final layout of round 17 is
-**SIGNOFF PASS** (commit `de772cc`). Flat timing across both levels, with all four partition
-instances, is clean in both modes at both corners. The bit-error ECO
-(`doc/eco.rst`) is a layout change on the frozen databases: its partition
-stands at **SIGNOFF PASS** (run `drx_rx_eco_02`), and so does its top
-(run `drx_top_eco_01`, commit `99fe61e`), which needs no edit against the
-ECO partition's views. Flat timing of the ECO design is clean too, and
-`signoff run --release` passes on every level of both designs.
+**Release 1.0 is commit `fa4c34e`** (tag `v1.0`). It holds two designs:
+the base design, and the ECO design, which adds the access-address
+bit-error threshold (`doc/eco.rst`) as a layout change on the base
+design's databases. `make signoff` from a clean checkout of that commit
+built every level of both to GDS, and each sign-off run said SIGNOFF PASS.
+The tables below give the figures of those delivered layouts. The runs of
+the working folder in which the design was closed are kept under History
+of closure.
 
-**Release 1.0 is commit `fa4c34e`** (tag `v1.0`): `make signoff` from a
-clean checkout of it built every level of both designs to GDS, and each
-sign-off run said SIGNOFF PASS (see Release 1.0 below). The targets
-tables give the runs of the working folder in which the design was
-closed; the release's own layouts are the clean build's.
+## Targets and results of release 1.0
 
-## Targets and results
+Timing figures come from the sign-off command, with extracted parasitics
+at the slow corner with maximum RC and the fast corner with minimum RC.
+Unless a row says otherwise, a figure comes from `make signoff` in a clean
+checkout of `fa4c34e` (sign-off verdicts in `runs/excerpts/clean_*.txt`,
+own checks and stage times in `runs/make_signoff.rst`). Coverage and
+mutant counts come from the sign-off command's function checks (`signoff
+run --only lock,design,bench,coverage,mutants`) on a clean checkout of
+`fa4c34e` on 2026-12-27, the same RTL and bench that `make signoff` judged;
+its own runs kept verdicts only.
 
 ### Base design
+
+| Target | Specification | Release 1.0 |
+|---|---|---|
+| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS, 29 checks: setup +0.176 ns, hold +0.047 ns (every mode and corner), 36,246 cells |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS, 30 checks with `levels`: setup +0.123 ns, hold +0.042 ns, 35,484 cells |
+| Sample interval | at most 7 cycles | 7 (bench `saturation`, in the partition's sign-off run) |
+| Combine time, 2,048 soft bits | at most 300 cycles | 268 (bench `workload`, in the partition's sign-off run) |
+| Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 (specification, combiner) |
+| Partition outline | 2,687,000 to 2,690,000 um2 | 2,688,324 um2 (1,546.08 x 1,738.80 um) |
+| Die | at most 6,314.40 x 2,249.10 um | 6,314.40 x 2,249.10 um, aspect 2.81 (What is open) |
+| Partition utilization | 52% within one point | 51.41% (`make check-layout-rx`) |
+| Coverage | 90% of lines and branches | partition 99.7% of lines and 99.6% of branches; top 99.6% and 99.1% |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20 in control; top 28 of 30 and 18 of 20 (the top's survivors are proved equivalent, verification manual, Mutants) |
+| Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | 0.07% on each rail at `u_rx0` across both levels, 0.02% of it in the top (`make check-layout-top`); sign-off `ir` passes at each level |
+| Power | (recorded) | partition 42.9 mW, block 222.2 mW on the workload (typical corner) |
+| DRC and LVS | clean, no waiver, each level | clean at both levels; the top's run includes the kit's extra DRC rules |
+| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.123 ns, hold +0.042 ns, output hold +0.048 ns (scan shift, fast) (`make flat-timing`) |
+| Scan shift | every chain | 4 of 4 partition chains (four-state shift included) and 20 of 20 top chains |
+| CI time | about 20 minutes | CI_TIME |
+
+### ECO design (bit-error threshold)
+
+| Target | Specification | Release 1.0 |
+|---|---|---|
+| Core clock, partition | 117.5 MHz | SIGNOFF PASS, 30 checks with `frozen`: setup +0.174 ns, hold +0.054 ns, 37,253 cells |
+| Change size, partition | at most 2,050 cells added, 3,950 nets rerouted | 1,624 cells added, 3,084 nets rerouted |
+| Frozen outline, pins and macros, partition | unchanged | ports, pins, pin order and outline unchanged (sign-off `frozen`); 4 macros unchanged (`make eco-rx-frozen`) |
+| Partition utilization | 52% within one point | 51.8% (sign-off's cell area of 778,640 um2 and the SRAMs' 602,601 um2 over the 2,668,326 um2 core; the own utilization check was not run on the ECO partition) |
+| Coverage and mutants | as the base design | partition's run: 99.7% of lines, 99.6% of branches, 30 of 30 and 19 of 20 in control; top's run: 99.7% and 99.2%, 27 of 30 and 18 of 20 (What is open) |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS, 31 checks with `frozen` and `levels`: setup +0.123 ns, hold +0.042 ns, 35,484 cells |
+| Change size, top | no cell added, no net rerouted | none: the base top meets every timing check against the ECO partition's views |
+| Static IR drop, power | as the base design | sign-off `ir` passes at each level (the split across levels was not measured for the ECO design); block 223.0 mW, partition 43.1 mW |
+| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.123 ns, hold +0.042 ns, output hold +0.062 ns (scan shift, fast) (`make eco-flat-timing`) |
+| Scan shift | every chain | 4 of 4 chains of the ECO partition (6,932 flops) |
+
+## Release 1.0
+
+`make signoff` ran from a clean checkout of `fa4c34e` (and, for its first
+stages, of earlier commits whose flow scripts, constraints, RTL and bench
+have the same content) in three parts, stopped twice by the end of a
+working session, at 4 to 8 threads. Each part ran from its own target, so
+that two ran side by side, and resumed after each stop from the first
+stage that had not finished. The ECO partition's rounds ran with the
+repair script as it stood before `07746cf`, whose change they never reach.
+
+| Design, level | Verdict (every check) | Setup | Hold | Cells | Run |
+|---|---|---|---|---|---|
+| base, `drx_rx` | SIGNOFF PASS, 29 checks | +0.176 ns | +0.047 ns | 36,246 | 4 jobs, 1 h 3 min |
+| base, `drx_top` | SIGNOFF PASS, 30 checks, `levels` included | +0.123 ns | +0.042 ns | 35,484 | 8 jobs, 2 h 32 min |
+| ECO, `drx_rx` | SIGNOFF PASS, 30 checks, `frozen` included | +0.174 ns | +0.054 ns | 37,253 (1,624 added, 3,084 nets rerouted) | 4 jobs, 1 h 21 min |
+| ECO, `drx_top` | SIGNOFF PASS, 31 checks, `frozen` and `levels` included | +0.123 ns | +0.042 ns | 35,484 (none added or rerouted) | 6 jobs, 2 h 33 min |
+
+The `lock` check is not applicable in a clone that has no locked limits
+beside it; in the working repository it passes (the `--release` excerpts
+in `runs/excerpts/`). The own checks that `make signoff` runs after the
+sign-off runs all passed (48 minutes; scan shift through every chain of
+both levels and of the ECO partition, layout checks, four-state reset
+check, the ECO's frozen macros and merged layout, and each check's
+self-test). In the same folder `make views` then wrote the hand-off views
+of both designs from the release's layouts (107 files with their
+manifest, 42 s).
+
+## What is open
+
+No sign-off check fails at any level of either design. What stays open
+(`signoff/pending` holds the first item):
+
+- A copy whose header was received with an error decides another length
+  in its partition and forms a group of its own (design review, case S2).
+  Release 1.1 fixes it as a functional ECO on the ECO design, at both
+  levels (`doc/eco_header.rst`; its RTL, bench and layouts are not
+  finished).
+- In the ECO top's mutant run one survivor is not proved equivalent: in
+  the comparator's count tree (`drx_aa_compare`, the term `a[0] & b[2]`
+  of the sixteens merge) stuck at 0, which lets a history with four
+  errors in one 16-bit half of the address, one in one byte and three in
+  the other, match at threshold 3. No run sends four errors split that
+  way. The release passes the bar (27 of 30,
+  85% needed); the release 1.1 bench adds the case.
+- The die is 6,314.40 x 2,249.10 um, an aspect of 2.81, where the chip's
+  floorplan asks for a strip about 3.5 times as wide as tall. The top's
+  own logic came out at about 25,000 cells against the 13,000 planned, and
+  its strip was widened from 300 um to 490 um to keep half of its
+  horizontal tracks free (specification, Floorplan).
+
+## History of closure
+
+The design was closed in the working folder before the release build. The
+runs below are those in which each level first passed sign-off; their
+layouts differ from the release's (the release's partition was rebuilt at
+4 threads with the final repair script, so it has 26 fewer cells and
+0.084 ns less setup slack than `drx_rx_route_06`).
+
+### Base design, working folder
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
@@ -62,7 +155,7 @@ closed; the release's own layouts are the clean build's.
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.257 ns, hold +0.050 ns, output hold +0.029 ns (scan shift, fast) | `make flat-timing`, `drx_top_route_06` with `drx_rx_route_06` | `e9d9965` |
 | CI time | about 20 minutes | 985 s on a clean clone with an empty home, steps side by side (13 threads), while a sign-off DRC run shared the machine | `.ci/run` | `36d368d` |
 
-### ECO design (bit-error threshold)
+### ECO design, working folder
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
@@ -74,63 +167,13 @@ closed; the release's own layouts are the clean build's.
 | Change size, top | no cell added, no net rerouted | none: the frozen top meets every timing check against the ECO partition's views | `drx_top_eco_01` | `b3a415d` |
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.111 ns, hold +0.050 ns, output hold +0.008 ns (scan shift, fast) | `make eco-flat-timing`, `drx_top_eco_01` with `drx_rx_eco_02` | `99fe61e` |
 
-Timing figures come from the sign-off command, with extracted parasitics
-at the slow corner with maximum RC and the fast corner with minimum RC.
 The flow's own extraction (`flow/scripts/extract.tcl`) gives the same
 SPEF and the same slack, so repair on the routed wires is judged by
 sign-off's figures (`runs/drx_rx_route_06.rst`).
 
-## Release 1.0
-
-Release 1.0 is commit `fa4c34e`. `make signoff` ran from a clean checkout
-of it (and, for its first stages, of earlier commits whose flow scripts,
-constraints, RTL and bench have the same content; every stage is keyed by
-its inputs' content; the ECO partition's rounds ran with the repair
-script as it stood before `07746cf`, whose change they never reach) in three parts (stopped twice by the end of a working session), at 4 to 8
-threads, each part from its own target so that two ran side by side, and
-resumed after each stop from the first stage that had not finished. Its
-stages and times are in `runs/make_signoff.rst`; the verdict lines of the
-four sign-off runs are in `runs/excerpts/clean_*.txt`. Commits after
-`fa4c34e` change only this README and the run records.
-
-| Design, level | Verdict (every check) | Setup | Hold | Cells | Run |
-|---|---|---|---|---|---|
-| base, `drx_rx` | SIGNOFF PASS, 29 checks | +0.176 ns | +0.047 ns | 36,246 | 4 jobs, 1 h 3 min |
-| base, `drx_top` | SIGNOFF PASS, 30 checks, `levels` included | +0.123 ns | +0.042 ns | 35,484 | 8 jobs, 2 h 32 min |
-| ECO, `drx_rx` | SIGNOFF PASS, 30 checks, `frozen` included | +0.174 ns | +0.054 ns | 37,253 (1,624 added, 3,084 nets rerouted) | 4 jobs, 1 h 21 min |
-| ECO, `drx_top` | SIGNOFF PASS, 31 checks, `frozen` and `levels` included | +0.123 ns | +0.042 ns | 35,484 (none added or rerouted) | 6 jobs, 2 h 33 min |
-
-The `lock` check is not applicable in a clone that has no locked limits
-beside it; in the working repository it passes (the `--release` excerpts
-in `runs/excerpts/`). Flat timing of the release's base design (`make
-flat-timing`, both levels' sign-off netlists and parasitics, four
-instances): clean in both modes at both corners, setup +0.123 ns, hold
-+0.042 ns, output hold +0.048 ns (scan shift, fast); of its ECO design
-(`make eco-flat-timing`): clean, setup +0.123 ns, hold +0.042 ns, output
-hold +0.062 ns. The own checks that `make signoff` runs after the sign-off
-runs all passed (48 minutes; scan shift through every chain of both
-levels and of the ECO partition, layout checks, four-state reset check,
-the ECO's frozen macros and merged layout, and each check's self-test).
-In the same folder `make views` then wrote the hand-off views of both
-designs from the release's layouts (107 files with their manifest, 42 s).
-
-## What is open
-
-No sign-off check fails at any level of either design. What stays open
-(`signoff/pending` holds the first item):
-
-- A copy whose header was received with an error decides a shorter length
-  in its partition and forms a group of its own (design review, case S2).
-- The ECO design of the working folder (`drx_top_eco_01` with
-  `drx_rx_eco_02`) leaves 0.008 ns of output hold in scan shift at the
-  fast corner in flat timing; the release's ECO design leaves 0.062 ns.
-- The ECO partition's layout rules in `make` are keyed by the dates of
-  their inputs, not by the content of the scripts they run (the
-  partition's and the top's stages are keyed by content), so a changed
-  repair script does not remake the ECO partition.
-- `make` rewrites a GDS and an abstract whose content has not changed
-  (the GDS header carries the date), which remakes the sign-off run and
-  the top's flow behind them.
+The working folder's ECO design (`drx_top_eco_01` with `drx_rx_eco_02`)
+leaves 0.008 ns of output hold in scan shift at the fast corner in flat
+timing; the release's ECO design leaves 0.062 ns.
 
 ## Tools
 
@@ -143,14 +186,14 @@ Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python
 The project's own checks cover only what the sign-off command leaves to
 the project:
 
-| Check | Target | Last result |
+| Check | Target | Result on release 1.0 (`make signoff`, clean checkout of `fa4c34e`) |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition (`drx_rx_route_06`): 4 of 4 chains of 1,730 passed, four-state shift included; top (`drx_top_route_06` round 17): 20 of 20 chains passed, four-state shift included (`SCAN_TOP_FOUR_STATE=1`, 29 min, at `82a031d`), the axil_clk divider held out by name with its scan enable tied low; ECO partition (`drx_rx_eco_02`): 4 of 4 chains (6,932 flops) passed |
-| four-state reset check (`make xcheck`, `make eco-xcheck`) | no control output unknown after reset | passes on the RTL of both designs |
-| flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design (`drx_top_route_06` round 17 with `drx_rx_route_06`): passes in every mode and corner; ECO design (`drx_top_eco_01` with `drx_rx_eco_02`): passes in every mode and corner |
-| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41% (pass, `drx_rx_route_06`); top (`drx_top_route_06` round 17): channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew |
-| frozen macros and merged layout of the ECO (`make eco-rx-frozen`, `eco-top-merged-selftest`) | the ECO keeps every macro's master, place and orientation; the ECO top holds the ECO partition in every instance | pass (`drx_rx_eco_02`, `drx_top_eco_01`) |
-| floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains passed, four-state shift included; top: 20 of 20 chains passed, the axil_clk divider held out by name with its scan enable tied low; ECO partition: 4 of 4 chains (6,932 flops) passed, four-state shift included |
+| four-state reset check (`make xcheck`, `make eco-xcheck`) | no control output unknown after reset | passes on the base design's RTL (502 samples); the ECO design's (`make eco-xcheck`, 518 samples) was not part of that build and passes on its own; `make signoff` runs it from release 1.1 on |
+| flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design and ECO design: pass in every mode and corner |
+| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41%; top: channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew. Run on the base design only |
+| frozen macros and merged layout of the ECO (`make eco-rx-frozen`, `eco-top-merged-selftest`) | the ECO keeps every macro's master, place and orientation; the ECO top holds the ECO partition in every instance | pass |
+| floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition (CI) |
 
 Each of these checks has a self-test (`make scan-shift-selftest
 flat-timing-selftest check-layout-selftest floorplan-check-selftest
@@ -170,6 +213,7 @@ a broken input.
 | `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 4 by default) |
 | `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
 | `make eco-help` | the bit-error ECO's targets (patched copies, bench, function sign-off) |
+| `make eco-ci` | the ECO patches applied to `rtl/` and `tb/` as they stand, and the ECO design's `design` and `bench` checks at thresholds 0 and 3 (in CI) |
 | `make views` | the hand-off views of both designs, each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode), with the flat timing reports, into `build/views/base` and `build/views/eco` |
 | `make formal` | the equivalence proofs of the mutants that no bench can kill, with their self-tests (about 7 minutes, three jobs) |
 | `make signoff` | every level of both designs from a clean checkout to GDS, the sign-off command on each, then the project's own checks; a finished sign-off run is kept while its inputs' content is unchanged, so it resumes after a stop |
