@@ -115,21 +115,35 @@ closed, as before. A table entry becomes free when the combiner is done
 with its group. A group whose copies have all been withdrawn (no finished
 copy) never forms, since groups open on finished descriptors only.
 
-The close decision is made by a scan that visits the open groups in turn
-and, for each, compares its key with the 32 store entries one a cycle. A
-group waiting for nothing therefore closes within about 16 x 34 cycles
-(4.6 us) of the time its hold passes; with ``HOLD_TIME`` 0 the median
-record leaves about 1 us after its last copy, against 28 us in release
-1.0 at the reset value.
+The close decision is made by a scan. A check visits one group a cycle
+and sets its hold flag once the hold has passed. The scan then takes the
+open groups whose hold has passed in turn and, while any store entry is
+pending, compares the group's key with the 32 store entries one a cycle.
+A group therefore closes 16 x ``HOLD_TIME`` to 16 x ``HOLD_TIME`` + 34
+cycles after its first copy arrived when nothing is pending, and within
+about 16 x 34 cycles (4.6 us) of the moment its rule holds otherwise.
+With ``HOLD_TIME`` 0 the median record leaves about 1 us after its last
+copy, against 28 us in release 1.0 at the reset value. Groups whose rules
+hold close in the order in which the scan reaches them, which can differ
+from their opening order.
+
+A late entry stays pending until its finished descriptor is taken, so
+another open group with the same key (one partition's second copy opened
+a group of its own) also waits for it, or closes early by the same rule.
+
+Notices and cancels are taken whatever the value of ``enable``, which
+only stops the matcher from taking finished descriptors from the
+queues.
 
 The matcher takes a finished descriptor whenever it can join an open
 group, and waits only when the descriptor must open a group and the table
 is full; the queues are served in turn, so a waiting partition does not
 hold the others.
 
-A slot release from the combiner and one for a late copy can fall in one
-cycle for one partition. The combiner's goes first and the late copy's
-follows in a later cycle.
+A late copy's slot release goes out through the combiner's release
+registers, which drive the partitions' ``release_valid`` and
+``release_slot`` pins as before. It waits while the combiner releases a
+group, and goes out in a later cycle.
 
 Combiner
 --------
@@ -155,7 +169,7 @@ Registers
      - ``TOP_CTRL``
      - RW
      - 0
-     - bit 0 ``enable``: the matcher takes descriptors; bit 1 ``no_wait``: 1 ignores notices and cancels, so groups close on ``HOLD_TIME`` alone as in release 1.0
+     - bit 0 ``enable``: the matcher takes descriptors; bit 1 ``no_wait``: 1 ignores notices, so groups close on ``HOLD_TIME`` alone as in release 1.0 (up to 34 cycles after the hold), and late entries already marked are still released
    * - 0x050
      - ``LATE_COPY_COUNT``
      - RO

@@ -588,8 +588,8 @@ Order and collisions
      - groups whose rules hold in a different order from their opening
      - they close in the order the close scan finds them, and records leave in closing order
    * - Slot release, release 1.1
-     - the combiner's release and a late copy's release for one partition in one cycle
-     - the combiner's goes first, the late copy's in a later cycle
+     - a late copy's release while the combiner releases a group
+     - the combiner's goes out, the late copy's in a later cycle
    * - Matcher
      - copies exactly 470 cycles apart
      - they match; tests keep copies at least 0.5 us inside or outside the window
