@@ -49,21 +49,32 @@ class _Open:
         self.overflow = False
 
 
+Notice = namedtuple("Notice", "slot aa_index channel decision_frame")
+Cancel = namedtuple("Cancel", "mask")
+
+
 class Capture:
-    def __init__(self, channels=8):
+    def __init__(self, channels=8, notices=False):
         self.channels = channels
         self.busy = [False] * SLOTS
         self.held = [False] * SLOTS
         self.open = {}
         self.drop_count = 0
         self.packet_count = 0
+        # release 1.1: a notice for each open and a cancel mask for each clear that aborts a capture
+        self.notices = [] if notices else None
 
     def clear(self):
         """Receive clear: open packets are aborted and their slots freed; counters and posted slots stay."""
+        aborted = 0
         for packet in self.open.values():
             self.busy[packet.slot] = False
             self.held[packet.slot] = False
+            aborted |= 1 << packet.slot
         self.open = {}
+        if self.notices is not None and aborted:
+            self.notices.append(Cancel(aborted))
+        return aborted
 
     @property
     def open_mask(self):
@@ -113,4 +124,6 @@ class Capture:
             self.busy[slot] = True
             self.held[slot] = True
             self.open[match.channel] = _Open(slot, match, config["chan_index"][match.channel])
+            if self.notices is not None:
+                self.notices.append(Notice(slot, match.aa_index, match.channel, match.decision_frame))
         return completed

@@ -100,6 +100,7 @@ class Case:
         # played in test mode, one sample every 7 cycles into a FIFO that overflows on every other clk
         self.test_mode = False
         self.generator = "model/cases.py"
+        self.combine_options = {}
 
     def address_index(self, packet):
         return self.table.index(packet.access_address)
@@ -107,6 +108,13 @@ class Case:
     def threshold(self, r, n):
         """AA_THRESHOLD of partition r while it takes sample n."""
         return 0
+
+    def attach(self, samples, count):
+        attach_model(self, run_model(self, samples, count))
+
+    def record_time(self, expected):
+        """When the record's group closes; records leave in this order."""
+        return min(capture_end_s(self, expected, r) for r in range(4) if expected.copies >> r & 1)
 
     def unexpected(self, r, n, packet):
         raise ValueError("%s: receiver %d posts an unexpected packet on channel %d, aa %d, at %.1f us"
@@ -288,7 +296,7 @@ def model_record(case, expected):
     for r, packet in sorted(expected.model.items()):
         copies.append((r, top.Packet(packet.aa_index, packet.channel, packet.soft, packet.length, packet.snr,
                                      packet.truncated, packet.overflow, 0)))
-    return top.combine(copies, top.TopConfig(CRC_INITS, CHANNEL_INDICES))
+    return top.combine(copies, top.TopConfig(CRC_INITS, CHANNEL_INDICES), **case.combine_options)
 
 
 def expected_record(case, expected):
@@ -334,11 +342,11 @@ def write_case(case):
             out.write("\n")
 
     if count and not case.test_mode:
-        attach_model(case, run_model(case, samples, count))
+        case.attach(samples, count)
 
     # records leave in the order in which their groups close, that is, by first descriptor
-    ordered = sorted(case.expected, key=lambda e: min(capture_end_s(case, e, r) for r in range(4) if e.copies >> r & 1))
-    keys = [min(capture_end_s(case, e, r) for r in range(4) if e.copies >> r & 1) for e in ordered]
+    ordered = sorted(case.expected, key=case.record_time)
+    keys = [case.record_time(e) for e in ordered]
     for a, b in zip(keys, keys[1:]):
         if b - a < 3e-6:
             raise ValueError("%s: records %.1f us and %.1f us close too near each other" % (case.name, a * 1e6, b * 1e6))

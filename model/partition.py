@@ -7,13 +7,13 @@ from model.detector import Detector
 
 
 class Partition:
-    def __init__(self, config, channels=8):
+    def __init__(self, config, channels=8, notices=False):
         self.config = config
         self.channels = channels
         self.channelizer = Channelizer(channels)
         self.demod = Demodulator(channels)
         self.detector = Detector(channels)
-        self.capture = Capture(channels)
+        self.capture = Capture(channels, notices)
         self.frame_number = 0
 
     def push(self, i, q):
@@ -40,5 +40,6 @@ class Partition:
         self.channelizer.clear()
         self.demod.clear()
         self.detector.clear()
-        self.capture.clear()
+        aborted = self.capture.clear()
         self.frame_number = 0
+        return aborted

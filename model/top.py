@@ -8,6 +8,7 @@ Packet = namedtuple("Packet", "aa_index channel soft length snr truncated overfl
 TopConfig = namedtuple("TopConfig", "crc_init chan_index")
 
 MAX_BITS = 2048
+LONGEST_PAYLOAD = 251
 WINDOW = 470
 TIME_MODULUS = 1 << 20
 
@@ -25,8 +26,11 @@ def combined_soft(copies, count):
     return sums
 
 
-def combine(copies, top_config):
-    """copies: (partition, Packet) in arrival order; returns the record as 32-bit words."""
+def combine(copies, top_config, header_truncated=False):
+    """copies: (partition, Packet) in arrival order; returns the record as 32-bit words.
+
+    header_truncated gives release 1.1's flag, set from the combined header's L over 251 rather than from the copies.
+    """
     first = copies[0][1]
     longest = min(MAX_BITS, max(packet.length for _, packet in copies))
     hard = [1 if s > 0 else 0 for s in combined_soft(copies, longest)]
@@ -53,6 +57,8 @@ def combine(copies, top_config):
         snr_word |= (packet.snr & 0xFF) << (8 * partition)
         truncated |= int(packet.truncated)
         overflow |= int(packet.overflow)
+    if header_truncated:
+        truncated = int(payload_length > LONGEST_PAYLOAD)
 
     payload_words = (length + 31) // 32
     words = [length
@@ -97,3 +103,234 @@ class Matcher:
         while self.open and cycle - self.open[0]["start"] >= self.hold_cycles:
             closed.append(self.open.pop(0)["copies"])
         return closed
+
+
+TABLE_ENTRIES = 16
+OUTPUT_RECORDS = 8
+CAP_CYCLES = 1 << 18
+EARLY_SYMBOL_CYCLES = 118
+EARLY_MARGIN_CYCLES = 1536
+
+
+def record_read_cycles(length):
+    # one word offset a cycle, then the pipeline, the last byte and the three header words
+    return (length + 7) // 8 + 12
+
+
+class WaitingMatcher:
+    """Release 1.1 matcher, combiner and output buffer as events in core cycles.
+
+    Notices make a copy under way until its finished descriptor is taken or a cancel withdraws it, and an open
+    group waits for copies under way that fit it. no_wait gives release 1.0's closing on the hold time alone.
+    scan_delay stands for the closing scan, take_delay for the matcher's steps per descriptor.
+    """
+
+    def __init__(self, hold_time=0x0C0, no_wait=False, scan_delay=0, take_delay=4, stalls=()):
+        self.hold_cycles = 16 * hold_time
+        self.no_wait = no_wait
+        self.scan_delay = scan_delay
+        self.take_delay = take_delay
+        self.stalls = sorted(stalls)
+        self.events = []
+        self.reset_state()
+
+    def reset_state(self):
+        self.store = {}
+        self.queues = [[] for _ in range(4)]
+        self.table = [None] * TABLE_ENTRIES
+        self.order = []
+        self.combining = None
+        self.stored = []
+        self.streaming = None
+        self.late_count = 0
+        self.late = []
+        self.released = []
+
+    # inputs, in any order; run() sorts them
+    def notice(self, cycle, partition, slot, aa_index, channel, timestamp):
+        self.events.append((cycle, 0, partition, slot, (aa_index, channel, timestamp)))
+
+    def cancel(self, cycle, partition, slots):
+        self.events.append((cycle, 1, partition, tuple(slots), None))
+
+    def finished(self, cycle, partition, slot, packet):
+        self.events.append((cycle, 2, partition, slot, packet))
+
+    def reset(self, cycle):
+        self.events.append((cycle, 3, 0, 0, None))
+
+    def awaited(self, group):
+        if self.no_wait:
+            return []
+        waiting = []
+        for (partition, slot), entry in self.store.items():
+            if (entry["pending"] and partition not in group["copies"] and entry["key"][0] == group["aa"]
+                    and entry["key"][1] == group["channel"] and within_window(entry["key"][2], group["timestamp"])):
+                waiting.append((partition, slot))
+        return waiting
+
+    def close_time(self, group):
+        hold_at = group["first"] + self.hold_cycles
+        waiting = self.awaited(group)
+        if not waiting:
+            ready = group["changed"]
+        else:
+            ready = group["timestamp"] + CAP_CYCLES
+            lengths = [packet.length for _, packet in group["copies"].values()]
+            best = max(set(lengths), key=lambda b: (lengths.count(b), b))
+            if lengths.count(best) > len({p for p, _ in waiting}):
+                ready = min(ready, group["timestamp"] + EARLY_SYMBOL_CYCLES * (32 + best) + EARLY_MARGIN_CYCLES)
+        return max(hold_at, ready) + self.scan_delay
+
+    def take(self, now):
+        """Serves the queues in turn; a descriptor that must open a group waits while the table is full."""
+        progress = True
+        while progress:
+            progress = False
+            for partition in range(4):
+                queue = self.queues[partition]
+                if not queue or queue[0][0] > now:
+                    continue
+                _, slot, packet = queue[0]
+                entry = self.store.get((partition, slot))
+                if entry and entry["late"]:
+                    queue.pop(0)
+                    del self.store[(partition, slot)]
+                    self.late_count += 1
+                    self.late.append((now, partition, slot, packet))
+                    self.released.append((now, partition, slot))
+                    progress = True
+                    continue
+                target = None
+                for index, group in enumerate(self.table):
+                    if (group and group["open"] and group["aa"] == packet.aa_index
+                            and group["channel"] == packet.channel and partition not in group["copies"]
+                            and within_window(packet.timestamp, group["timestamp"])):
+                        target = index
+                        break
+                if target is None:
+                    free = [index for index, group in enumerate(self.table) if group is None]
+                    if not free:
+                        continue
+                    target = free[0]
+                    self.table[target] = {"aa": packet.aa_index, "channel": packet.channel,
+                                          "timestamp": packet.timestamp, "first": now, "copies": {}, "open": True,
+                                          "changed": now}
+                queue.pop(0)
+                self.store.pop((partition, slot), None)
+                group = self.table[target]
+                group["copies"][partition] = (slot, packet)
+                group["changed"] = now
+                progress = True
+
+    def step_internal(self, now, limit):
+        """The earliest close, combine or stream step at or before limit; returns its time or None."""
+        candidates = []
+        for index, group in enumerate(self.table):
+            if group and group["open"]:
+                candidates.append((self.close_time(group), 0, index))
+        if self.combining is None and self.order and len(self.stored) + (self.streaming is not None) < OUTPUT_RECORDS:
+            candidates.append((now, 1, None))
+        if self.combining is not None:
+            candidates.append((self.combining[0], 2, None))
+        if self.streaming is None and self.stored:
+            candidates.append((self.stream_start(max(now, self.stored[0][0])), 3, None))
+        if self.streaming is not None:
+            candidates.append((self.streaming[0], 4, None))
+        waiting = [queue[0][0] for queue in self.queues if queue and queue[0][0] > now]
+        if waiting:
+            candidates.append((min(waiting), 5, None))
+        if not candidates:
+            return None
+        when, kind, index = min(candidates, key=lambda c: (c[0], c[1]))
+        when = max(when, now)
+        if when > limit:
+            return None
+
+        if kind == 0:
+            group = self.table[index]
+            for key in self.awaited(group):
+                self.store[key]["late"] = True
+            group["open"] = False
+            group["closed"] = when
+            hold_at = group["first"] + self.hold_cycles + self.scan_delay
+            group["hold_bound"] = self.hold_cycles > 0 and when <= hold_at + 1
+            self.order.append(index)
+        elif kind == 1:
+            index = self.order.pop(0)
+            group = self.table[index]
+            longest = min(MAX_BITS, max(packet.length for _, packet in group["copies"].values()))
+            self.combining = (when + record_read_cycles(longest), index)
+        elif kind == 2:
+            done, index = self.combining
+            group = self.table[index]
+            self.table[index] = None
+            self.combining = None
+            for partition, (slot, _) in group["copies"].items():
+                self.released.append((done, partition, slot))
+            self.stored.append((done, group))
+        elif kind == 3:
+            done, group = self.stored.pop(0)
+            words = 3 + (self.record_length(group) + 31) // 32
+            self.streaming = (self.stream_finish(when, words), group)
+        elif kind == 4:
+            finish, group = self.streaming
+            group["streamed"] = finish
+            self.records.append(group)
+            self.streaming = None
+        self.take(when)
+        return when
+
+    def record_length(self, group):
+        return group.get("length", min(MAX_BITS, max(packet.length for _, packet in group["copies"].values())))
+
+    def stalled(self, cycle):
+        for start, end in self.stalls:
+            if start <= cycle < end:
+                return end
+        return None
+
+    def stream_start(self, cycle):
+        end = self.stalled(cycle)
+        return cycle if end is None else end
+
+    def stream_finish(self, start, words):
+        # two words in three cycles; a stall that begins inside the record holds it
+        finish = start + 3 + (3 * words + 1) // 2
+        for stall_start, stall_end in self.stalls:
+            if start < stall_start < finish:
+                finish += stall_end - stall_start
+        return finish
+
+    def run(self):
+        """All inputs in time order; returns the groups with their close and stream times."""
+        self.records = []
+        events = sorted(self.events, key=lambda e: (e[0], e[1]))
+        now = 0
+        for cycle, kind, partition, value, data in events:
+            while True:
+                when = self.step_internal(now, cycle)
+                if when is None:
+                    break
+                now = when
+            now = max(now, cycle)
+            if kind == 0:
+                self.store[(partition, value)] = {"pending": True, "late": False, "key": data}
+            elif kind == 1:
+                for slot in value:
+                    self.store.pop((partition, slot), None)
+                for group in self.table:
+                    if group and group["open"]:
+                        group["changed"] = cycle
+            elif kind == 2:
+                self.queues[partition].append((cycle + self.take_delay, value, data))
+            else:
+                self.reset_state()
+                self.records = [group for group in self.records if group["streamed"] <= cycle]
+            self.take(now)
+        while True:
+            when = self.step_internal(now, float("inf"))
+            if when is None:
+                break
+            now = when
+        return self.records

@@ -33,9 +33,10 @@ $(HEADER_TB)/.patched: $(ECO_TB)/.patched eco/header/tb.patch
 	$(call eco_patch,eco/header/tb.patch,$(HEADER_BUILD))
 	touch $@
 
+# the design file's and the sign-off configuration's runs, then those too long for sign-off (eco/header/long_runs.txt)
 header-bench: header-rtl
 	THREADS=$(THREADS) ECO_DESIGN=eco/header/drx_rx_header.json ECO_CONFIG=signoff/drx_rx_header.toml \
-		BENCH_BUILD=$(HEADER_BUILD)/bench bash eco/run_bench.sh
+		BENCH_BUILD=$(HEADER_BUILD)/bench BENCH_MORE_RUNS="$$(cat eco/header/long_runs.txt)" bash eco/run_bench.sh
 
 header-function: header-rtl
 	signoff run signoff/drx_rx_header.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(HEADER_SIGNOFF)/function

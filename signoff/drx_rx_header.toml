@@ -1,0 +1,137 @@
+include = "signoff/drx_rx.limits.toml"
+design = "eco/header/drx_rx_header.json"
+patience = 4
+
+# the layout change on the frozen partition database (make eco-rx-layout); the netlist is the frozen synthesis
+# with the patched detector and register modules synthesized again
+[files]
+synth = "build/eco_rx/1_synth.v"
+odb = "build/eco_rx/6_final.odb"
+gds = "build/eco_rx/6_final.gds"
+
+# the top is built on the frozen abstract, so the ports, their pins and the outline stay as frozen
+[frozen]
+start = "build/drx_rx/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the ECO keeps the partition's outline, pins and macros; the macros are compared by make eco-rx-frozen"
+
+# The change adds 1,542 cells: 1,530 gates of the 76 changed registers' fan-in cones and 12 registers. The
+# cones come without synthesis' buffers, as after the flow's floorplan stage, so a third more is allowed for
+# the buffers and sizes that repair on their wires adds.
+[[goal]]
+figure = "cells_added"
+max = 2050
+
+# The change routes 1,973 nets again: the 1,542 nets of the new cells and 431 existing nets that gain or lose a
+# pin (the changed registers' inputs, the new registers' clock, reset, shift enable and shift neighbours, and the
+# nets that fed removed gates). A third more is allowed for the nets of repair on their wires, 2,630 in all. The
+# detailed router also moves neighbours of the nets that it routes, which the count includes: at least 580 beyond
+# the 2,725 routed on purpose in drx_rx_eco_01 and 1,047 beyond 2,073 in drx_rx_eco_02, so half as many again is
+# allowed for them.
+[[goal]]
+figure = "nets_rerouted"
+max = 3950
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# the top's output buffer, simulated only, since the partition is tested where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the shift enable low"
+
+# Runs that test the top's matcher, weights and output buffer more than the partition, two base runs at
+# threshold 3, and the short header-error runs, beside the design file's twelve. The top's RTL is listed
+# again, since an extra bench takes only the design's files.
+[[extra_bench]]
+top = "drx_tb"
+files = ["build/header/rtl/drx_sram_1p.v",
+         "build/header/rtl/drx_clocking.v",
+         "build/header/rtl/drx_time_base.v",
+         "build/header/rtl/drx_matcher.v",
+         "build/header/rtl/drx_dewhiten_crc.v",
+         "build/header/rtl/drx_combiner.v",
+         "build/header/rtl/drx_out_buffer.v",
+         "build/header/rtl/drx_axil_slave.v",
+         "build/header/rtl/drx_cfg_forward.v",
+         "build/header/rtl/drx_top_regs.v",
+         "build/header/rtl/drx_top.v",
+         "build/header/tb/drx_tb.sv"]
+inc = ["build/header/tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=single", "+test=diversity", "+test=stall", "+test=back_to_back", "+test=single +threshold=3",
+            "+test=phase_channels +threshold=3", "+test=header_window", "+test=header_table", "+test=header_stall"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drx_rx.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/drx_rx.scan_shift.sdc"]
+
+# partition port budgets: the boundary is register, wire, register, and the partition's share is 40% of the period
+[[timing.port]]
+name = ["cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "release_valid", "release_slot", "rd_en", "rd_addr", "time_count", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 5.106]
+
+[[timing.port]]
+name = ["cfg_ready", "cfg_rvalid", "cfg_rdata", "desc_valid", "desc_data", "rd_data", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 5.106]
+
+# samples from the receiver's ADC
+[[timing.port]]
+name = ["adc_i", "adc_q"]
+modes = ["func"]
+input_ns = [0.0, 25.0]
+
+# scan shift at 25 MHz: half the period on each side of the tester
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the configuration bus carries whole words, so the byte offset of its address is never read
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "word-aligned configuration bus; the specification's register map has no byte addresses"
+
+# sample fifo, from the adc_clk domain into core_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.overflow_toggle", "u_adc_fifo.read_binary[3]", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]", "u_adc_fifo.write_gray"]
+reason = "Gray write and read pointers and the overflow toggle, each through two stages; synthesis merges a pointer's top binary bit with its top Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.entry[*].stored_i", "u_adc_fifo.entry[*].stored_q"]
+to = ["u_channelizer.u_pfb.raw_i", "u_channelizer.u_pfb.raw_q"]
+reason = "fifo words are read only behind the synchronized write pointer"
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_adc_fifo.u_read_reset.stage1", "u_adc_fifo.u_read_reset.stage2", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset, into the core and both fifo sides' synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_adc_reset_sync.stage1", "u_adc_fifo.u_read_reset.stage1", "u_adc_fifo.u_read_reset.stage2", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2"]
+reason = "ADC reset, into the receive clear's synchronizer and both fifo sides' synchronizers"
