@@ -252,3 +252,90 @@ cells in the top and 20 flops and 150 cells in each partition. Its
 latency is that of the slowest copy that agrees with the majority, at most
 the cap, and a copy under way holds its group's slots until it posts or
 is outvoted.
+
+Verification
+------------
+
+The reference model gains the fix behind options whose defaults keep
+every earlier case byte for byte (``make eco-model-base`` passes, and
+``python3 eco/cases.py`` gives the ECO cases unchanged): notices and
+cancels in the capture, a matcher that waits as above
+(``top.WaitingMatcher``), and ``truncated`` from the combined header.
+``eco/header/cases.py`` makes the release's cases in
+``tests/cases/header_*``. A receiver can hear chosen PDU bits inverted, and
+each expected record is the model's combination of the group that the
+waiting matcher forms. The generator refuses a case whose grouping
+changes under five spreads of timing (descriptor latency, timestamps
+moved by 100 cycles, a close scan of 0 or 560 cycles), whose records
+close less than 3 us apart, which needs more than eight slots on a
+receiver, or whose outcome is not the one the packet was meant to give.
+
+The testbench is release 1.0's ECO bench with ``eco/header/tb.patch``.
+Each run below runs at threshold 0 and at threshold 3 (``_t3`` cases),
+and each checks that a release 1.0 driver's write of 1 to ``TOP_CTRL``
+reads back 1, and that ``PACKET_COUNT`` counts finished descriptors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``header_one``
+     - one copy of four read short, and read long by bit 0 (the group waits), bit 2 and bit 7 (outvoted and released late), on each receiver in turn; 8 late copies counted
+   * - ``header_many``
+     - two of four wrong; all four wrong in different bits; a lone wrong copy (``crc_ok`` 0); L = 0 read long by bit 0 and by bit 7; errors in the header's low byte
+   * - ``header_window``
+     - copies 3.5 us apart wait for each other, copies 4.5 us apart form separate groups and are not awaited
+   * - ``header_hold``
+     - ``HOLD_TIME`` 0xFFF: a group that waits past the 16-bit wrap closes 1.1 us after its last copy, and a group that the hold closes
+   * - ``header_resets``
+     - an ADC reset of receiver 2 while a group waits (its cancel, then the record of three copies 1.5 us later); the AXI reset while a group waits; receiver 2 held in reset across two packets; ``rst_n`` while a group waits, then ``LATE_COPY_COUNT``, ``TOP_CTRL`` and the counters read as cleared
+   * - ``header_no_wait``
+     - ``TOP_CTRL`` = 3 gives release 1.0's split records
+   * - ``header_table``
+     - 15 one-copy groups fill the table while a group waits, and its last copy is still taken (record 1.5 us after it)
+   * - ``header_stall``
+     - the host stalled while 24 groups fill the output buffer and the table, across two packets 190 us apart on one channel: one four-copy record each
+   * - ``header_frame``
+     - eight channels decide in one frame on every receiver, each packet with one short copy: no notice lost
+   * - ``header_saturation``
+     - eight busy channels on all four receivers, packets 150 us apart, one copy with bit 7 inverted: ``DROP_COUNT`` 0, every record within 13.5 us of its last copy
+   * - ``header_long_packets``
+     - a 2,048-bit packet with one copy short and one truncated, joined as four copies with ``truncated`` 0 and ``crc_ok`` 1; a 124-byte packet with bit 7 read long on one receiver; two weak truncated copies that the group waits for
+
+``make header-bench`` runs the design file's 12 runs, the sign-off
+configuration's extra runs and the long runs of
+``eco/header/long_runs.txt``: 41 runs, all passing on the release 1.1 RTL.
+The 19 runs of release 1.0's ECO bench pass with ``combine_cycles`` 268
+and a sample interval of 7 cycles. Each header run prints the longest
+record latency after the last copy: about 1.5 to 2 us for most groups,
+12 to 18 us for a group that closed early on a majority, and 29 us with
+``no_wait``. Two faults planted in a copy of the RTL were caught: a hold
+flag that is not sticky (``header_hold`` missed its deadline by 79 us),
+and a fetch that stops on a full table (``header_table`` gave its records
+in the wrong order).
+
+One earlier run changes its expectation. The staggered test-mode replays
+of ``axil`` rely on release 1.0 closing a group exactly 16 x ``HOLD_TIME``
++ 1 cycles after its first copy, and with notices their copies now wait
+for each other. The release 1.1 bench runs them with ``no_wait`` set and
+the copies 169 cycles apart, which keeps the same sample grid modulo a
+frame, and adds one replay with the wait on that expects one record of
+four copies with equal SNR bytes.
+
+Two copies truncated to the same 2,048 soft bits agree with each other,
+so where two good copies and two truncated ones are under way the
+truncated copy that posts second can be outvoted, and the record's
+``copies`` field then depends on the order of a few cycles. The case
+generator avoids that order; the interface allows either outcome.
+
+``make header-unit`` runs three unit testbenches in Icarus: the capture
+(eight notices with an SNR completion among them at every offset from 23
+to 29 cycles, none lost; a finished descriptor never ahead of its notice;
+one cancel with exactly the slots whose notice went out;
+``PACKET_COUNT``), the matcher with the register block (a group held for
+a copy under way; the early close of three agreeing copies and the late
+release; the cap; a cancel; ``HOLD_TIME`` 0xFFF past the 16-bit wrap; a
+full table with joinable copies; ``no_wait``; two agreeing copies with
+two partitions awaited; a copy that fits two groups), and the late-copy
+release through the combiner's release registers. All three pass.

@@ -390,6 +390,69 @@ def threshold_table(attempt):
     return case
 
 
+# blocks of the comparator's count tree (fours, eights, sixteens, the whole address) as their two halves of bit
+# positions, and the splits of three and four errors between the halves that each level can hold
+TREE_BLOCKS = [([(range(b, b + 2), range(b + 2, b + 4)) for b in range(4, 32, 4)], [(2, 2)]),
+               ([(range(8, 12), range(12, 16)), (range(24, 28), range(28, 32))], [(1, 3), (2, 2), (3, 1), (1, 2), (2, 1)]),
+               ([(range(1, 8), range(8, 16))], [(1, 3), (2, 2), (3, 1)]),
+               ([(range(16, 24), range(24, 32))], [(1, 3), (2, 2), (3, 1), (1, 2), (2, 1)]),
+               ([(range(1, 16), range(16, 32))], [(1, 3), (2, 2), (3, 1), (1, 2), (2, 1)])]
+
+
+SPLIT_SNR_DB = 30.0
+
+
+def split_positions(case, aa_index, blocks, split):
+    """Error positions with the split between the halves of one of the blocks, chosen so that the sent address
+    stays more than 3 bits from every other entry and reaches none early with a chance over that of the table
+    itself, 2.4e-4 a phase (bit 0 is never among them)."""
+    table = case.table
+    for _ in range(500):
+        left, right = blocks[int(case.rng.integers(len(blocks)))]
+        positions = sorted(int(p) for p in case.rng.choice(np.array(left), split[0], replace=False)) + \
+            sorted(int(p) for p in case.rng.choice(np.array(right), split[1], replace=False))
+        sent = table[aa_index] ^ sum(1 << p for p in positions)
+        if any(bin(sent ^ entry).count("1") <= 3 for k, entry in enumerate(table) if k != aa_index):
+            continue
+        if any(chance > 3e-4 for entry in table for _, _, _, chance in early_open_chance(sent, entry, 3)):
+            continue
+        return positions
+    raise ValueError("threshold_split: no positions for address %d with split %s" % (aa_index, split))
+
+
+def threshold_split(attempt):
+    """At threshold 3, three and four errors split between the halves of each block of the count tree, on each
+    address. An inverted bit between equal neighbours can be heard as sent on some sampling phase, so the records
+    are the model's own (a split of four then opens as one of three); most splits of four must still be refused."""
+    case = ThresholdCase("threshold_split", 24 + 100 * attempt, predict=True)
+    case.set_thresholds(8e-6, [3, 3, 3, 3])
+    sent = 0
+    for aa_index in range(4):
+        for blocks, splits in TREE_BLOCKS:
+            for split in splits:
+                positions = split_positions(case, aa_index, blocks, split)
+                step, slot = divmod(sent, 8)
+                packet = case.errored(aa_index, slot, PHASE_START_S + step * STEP_S + slot * STAGGER_S,
+                                      len(positions), positions=positions)
+                case.send(packet, (0, 1, 2, 3), SPLIT_SNR_DB)
+                case.sent.append(packet)
+                sent += 1
+    return case
+
+
+def check_split(case):
+    """Most splits of four errors must be refused on every receiver, or the run cannot catch a tree that
+    counts four as three."""
+    refused = 0
+    fours = [packet for packet in case.sent if packet.errors == 4]
+    for packet in fours:
+        if not any(abs(expected.address_s - packet.aa_start_s) < GROUP_S
+                   and expected.model[min(expected.model)].channel == packet.channel for expected in case.predicted):
+            refused += 1
+    if refused * 4 < len(fours) * 3:
+        raise ValueError("threshold_split: only %d of %d splits of four errors refused" % (refused, len(fours)))
+
+
 def noise(attempt):
     """Noise alone at threshold 3, with every address and channel enabled; the model's false packets are expected."""
     case = ThresholdCase("noise", 24 + 100 * attempt, predict=True)
@@ -443,11 +506,13 @@ def build(builder, attempt):
     same_with_late_writes(case)
     exact = cases.write_case(case)
     check_predicted(case)
+    if case.name == "threshold_split":
+        check_split(case)
     write_plan(case)
     return case, exact
 
 
-BUILDERS = [threshold, threshold_resets, threshold_table, noise,
+BUILDERS = [threshold, threshold_resets, threshold_table, noise, threshold_split,
             functools.partial(at_threshold, cases.single, 3),
             functools.partial(at_threshold, cases.phase_channels, 3),
             functools.partial(at_threshold, cases.workload, 3)]

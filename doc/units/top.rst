@@ -113,7 +113,10 @@ All groups share one hold time, so they close in opening order, and only
 the oldest open group needs a timer comparator. ``HOLD_TIME`` is meant to
 be static while traffic runs. A copy therefore arrives in the matcher 4
 cycles after ``desc_valid`` when it finds the matcher idle, and its group
-closes 16 x ``HOLD_TIME`` + 1 cycles after its update cycle.
+closes 16 x ``HOLD_TIME`` + 1 cycles after its update cycle. Release
+1.1's matcher (header-error ECO manual, Matcher) closes groups in any
+order through a close scan, 16 x ``HOLD_TIME`` to 16 x ``HOLD_TIME`` + 34
+cycles after the first copy when no copy is under way.
 
 Every group holds at least one unreleased slot, so at most 32 groups can
 exist. Sixteen entries cannot deadlock, because no group waits for the

@@ -109,7 +109,8 @@
       "tests/cases/header_saturation",
       "tests/cases/header_saturation_t3",
       "tests/cases/header_long_packets",
-      "tests/cases/header_long_packets_t3"
+      "tests/cases/header_long_packets_t3",
+      "tests/cases/threshold_split"
     ],
     "defines": [
       "FUNCTIONAL"

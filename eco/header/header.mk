@@ -6,7 +6,7 @@ HEADER_RTL := $(HEADER_BUILD)/rtl
 HEADER_TB := $(HEADER_BUILD)/tb
 HEADER_SIGNOFF := build/h_header
 
-.PHONY: header-help header-rtl header-bench header-function header-ci header-xcheck
+.PHONY: header-help header-rtl header-bench header-function header-ci header-xcheck header-unit
 
 header-help:
 	@echo "make header-rtl        the ECO design's patched RTL and bench with the header-error patches, in $(HEADER_BUILD)"
@@ -14,6 +14,7 @@ header-help:
 	@echo "make header-function   signoff on the release 1.1 design: lock, design, bench, coverage, mutants"
 	@echo "make header-ci         the patches applied and signoff on the release 1.1 design: lock, design, bench"
 	@echo "make header-xcheck     four-state check of the release 1.1 design after reset (Icarus)"
+	@echo "make header-unit       unit testbenches of the capture, the matcher and the late-copy release (Icarus)"
 
 header-rtl: $(HEADER_RTL)/.patched $(HEADER_TB)/.patched
 
@@ -54,3 +55,21 @@ header-xcheck: header-rtl
 	timeout 300 vvp -n $(HEADER_BUILD)/xcheck/xcheck.vvp > $(HEADER_BUILD)/xcheck/run.log 2>&1; \
 	status=$$?; grep '^XCHECK' $(HEADER_BUILD)/xcheck/run.log; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(HEADER_BUILD)/xcheck/run.log && ! grep -q '^XCHECK FAIL\|^XCHECK unknown' $(HEADER_BUILD)/xcheck/run.log
+
+# unit testbenches of the capture's notices and cancels, the matcher's close rules and the late-copy release
+HEADER_UNIT := $(HEADER_BUILD)/unit
+header_unit_models = $(eco_sram)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(eco_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(eco_sram)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(eco_sram)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tb/cells/sg13g2_cells.v
+
+.PHONY: header-unit
+header-unit: header-rtl
+	mkdir -p $(HEADER_UNIT)
+	status=0; for bench in capture matcher release; do \
+		iverilog -g2005 -DFUNCTIONAL -s $${bench}_tb -o $(HEADER_UNIT)/$$bench.vvp tests/unit/header/$${bench}_tb.v \
+			$(HEADER_RTL)/*.v $(header_unit_models) > $(HEADER_UNIT)/$$bench.compile.log 2>&1 || \
+			{ cat $(HEADER_UNIT)/$$bench.compile.log; status=1; continue; }; \
+		timeout 600 vvp -n $(HEADER_UNIT)/$$bench.vvp > $(HEADER_UNIT)/$$bench.log 2>&1; \
+		if grep -q "^UNIT PASS" $(HEADER_UNIT)/$$bench.log && ! grep -q "^FAIL" $(HEADER_UNIT)/$$bench.log; then \
+			echo "$$bench: UNIT PASS"; else grep "^FAIL\|^UNIT" $(HEADER_UNIT)/$$bench.log; echo "$$bench: failed"; status=1; fi; \
+	done; exit $$status

@@ -8,9 +8,11 @@
  
      // watchdog on simulated time, set from the stimulus length
      real watchdog_ns = 1.0e6;
-@@ -220,7 +221,11 @@
+@@ -219,8 +220,13 @@
+             "threshold": run_threshold();
              "threshold_resets": run_threshold_resets();
              "threshold_table": run_threshold();
++            "threshold_split": run_threshold();
              "noise": run_threshold();
 -            default: fail({"unknown test ", test});
 +            default:

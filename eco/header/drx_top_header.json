@@ -1,0 +1,192 @@
+{
+  "top": "drx_top",
+  "files": [
+    "build/header/rtl/drx_sync2.v",
+    "build/header/rtl/drx_reset_sync.v",
+    "build/header/rtl/drx_clock_gate.v",
+    "build/header/rtl/drx_clock_mux.v",
+    "build/header/rtl/drx_sram_2p.v",
+    "build/header/rtl/drx_adc_fifo.v",
+    "build/header/rtl/drx_pfb_coeff.v",
+    "build/header/rtl/drx_pfb_mac.v",
+    "build/header/rtl/drx_pfb_rotation.v",
+    "build/header/rtl/drx_pfb.v",
+    "build/header/rtl/drx_fft_butterfly.v",
+    "build/header/rtl/drx_fft.v",
+    "build/header/rtl/drx_channelizer.v",
+    "build/header/rtl/drx_cordic.v",
+    "build/header/rtl/drx_demod.v",
+    "build/header/rtl/drx_aa_compare.v",
+    "build/header/rtl/drx_aa_detect.v",
+    "build/header/rtl/drx_snr.v",
+    "build/header/rtl/drx_capture.v",
+    "build/header/rtl/drx_buffer.v",
+    "build/header/rtl/drx_rx_regs.v",
+    "build/header/rtl/drx_rx.v",
+    "build/header/rtl/drx_sram_1p.v",
+    "build/header/rtl/drx_clocking.v",
+    "build/header/rtl/drx_time_base.v",
+    "build/header/rtl/drx_matcher.v",
+    "build/header/rtl/drx_dewhiten_crc.v",
+    "build/header/rtl/drx_combiner.v",
+    "build/header/rtl/drx_out_buffer.v",
+    "build/header/rtl/drx_axil_slave.v",
+    "build/header/rtl/drx_cfg_forward.v",
+    "build/header/rtl/drx_top_regs.v",
+    "build/header/rtl/drx_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "rx0_adc_clk",
+      "period_ns": 62.5,
+      "target_ns": 62.5
+    },
+    {
+      "port": "rx1_adc_clk",
+      "period_ns": 62.5,
+      "target_ns": 62.5
+    },
+    {
+      "port": "rx2_adc_clk",
+      "period_ns": 62.5,
+      "target_ns": 62.5
+    },
+    {
+      "port": "rx3_adc_clk",
+      "period_ns": 62.5,
+      "target_ns": 62.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rx0_adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "drx_tb",
+    "files": [
+      "build/header/tb/drx_tb.sv"
+    ],
+    "inc": [
+      "build/header/tb"
+    ],
+    "data": [
+      "tests/cases/addresses",
+      "tests/cases/axil",
+      "tests/cases/back_to_back",
+      "tests/cases/diversity",
+      "tests/cases/offsets",
+      "tests/cases/outer_channels",
+      "tests/cases/phase_channels",
+      "tests/cases/resets",
+      "tests/cases/saturation",
+      "tests/cases/single",
+      "tests/cases/stall",
+      "tests/cases/workload",
+      "tests/cases/threshold",
+      "tests/cases/threshold_resets",
+      "tests/cases/threshold_table",
+      "tests/cases/noise",
+      "tests/cases/single_t3",
+      "tests/cases/phase_channels_t3",
+      "tests/cases/workload_t3",
+      "tests/cases/header_frame",
+      "tests/cases/header_frame_t3",
+      "tests/cases/header_hold",
+      "tests/cases/header_hold_t3",
+      "tests/cases/header_long_packets",
+      "tests/cases/header_long_packets_t3",
+      "tests/cases/header_many",
+      "tests/cases/header_many_t3",
+      "tests/cases/header_no_wait",
+      "tests/cases/header_no_wait_t3",
+      "tests/cases/header_one",
+      "tests/cases/header_one_t3",
+      "tests/cases/header_resets",
+      "tests/cases/header_resets_t3",
+      "tests/cases/header_saturation",
+      "tests/cases/header_saturation_t3",
+      "tests/cases/header_stall",
+      "tests/cases/header_stall_t3",
+      "tests/cases/header_table",
+      "tests/cases/header_table_t3",
+      "tests/cases/header_window",
+      "tests/cases/header_window_t3",
+      "tests/cases/threshold_split"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=back_to_back",
+      "+test=resets",
+      "+test=stall",
+      "+test=diversity",
+      "+test=axil",
+      "+test=phase_channels",
+      "+test=addresses",
+      "+test=threshold",
+      "+test=threshold_resets",
+      "+test=threshold_table"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/top.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "drx_rx"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/drx_top/config.mk",
+    "sdc": [
+      "constraints/drx_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_combine_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
