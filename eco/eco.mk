@@ -168,13 +168,14 @@ $(ECO_RX)/synth.v: $(ECO_RX)/orfs/results/ihp-sg13g2/drx_rx/base/1_2_yosys.v
 
 eco-rx-layout: $(ECO_RX)/6_final.gds.sha
 # the netlist step writes the ECO netlist beside the patch, which the sign-off run reads. Both keep their dates
-# when the step writes them again unchanged.
-$(ECO_RX)/patch.txt: $(ECO_RX)/synth.v $(ECO_RX)/stamps/netlist.sha $(eco_rx_frozen)
+# when the step writes them again unchanged, so the step itself is marked done by a stamp of its own.
+$(ECO_RX)/stamps/netlist.done: $(ECO_RX)/synth.v $(ECO_RX)/stamps/netlist.sha $(eco_rx_frozen)
 	for file in patch.txt 1_synth.v; do if [ -f $(ECO_RX)/$$file ]; then cp -p $(ECO_RX)/$$file $(ECO_RX)/$$file.old; fi; done
 	$(call eco_rx_step,netlist)
 	for file in patch.txt 1_synth.v; do if cmp -s $(ECO_RX)/$$file $(ECO_RX)/$$file.old; then \
 		touch -r $(ECO_RX)/$$file.old $(ECO_RX)/$$file; fi; rm -f $(ECO_RX)/$$file.old; done
-$(ECO_RX)/1_synth.v: $(ECO_RX)/patch.txt ;
+	touch $@
+$(ECO_RX)/patch.txt $(ECO_RX)/1_synth.v: $(ECO_RX)/stamps/netlist.done ;
 $(ECO_RX)/5_3_eco.odb: $(ECO_RX)/patch.txt $(ECO_RX)/stamps/insert.sha
 	$(call eco_rx_step,insert)
 $(ECO_RX)/6_final.odb: $(ECO_RX)/5_3_eco.odb $(ECO_RX)/stamps/fix.sha

@@ -27,7 +27,9 @@ Change
   step runs, as the flow's stages have. The patched RTL is keyed by its
   content (``build/eco/rtl/content.sha``), the ECO synthesis is copied out
   only when it changes, and the netlist step gives its patch and netlist
-  back their old dates when it writes them unchanged. The ECO abstract now
+  back their old dates when it writes them unchanged; a stamp of its own
+  (``stamps/netlist.done``) marks the step done, so that it does not run
+  again at each ``make`` behind a newer synthesis of the same content. The ECO abstract now
   follows the ECO database instead of its GDS.
 
 Test
@@ -52,7 +54,8 @@ GDS and abstract, and the top's floorplan:
    partition database touched (GDS and abstract written again unchanged): steps run: rx_gds stage drx_rx abstract (x3)
    insertion script changed: steps run: insert fix shift final abstract gds
 
-The two sign-off keys stayed the same on every line. A new date on every
+The test was run again with the netlist step's own stamp in place and
+gave the same lines. The two sign-off keys stayed the same on every line. A new date on every
 source remade nothing, a GDS or abstract written again unchanged remade
 nothing behind it (not the top's floorplan, not a sign-off run), and a
 changed insertion script remade the insertion and every step after it.

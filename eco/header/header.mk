@@ -73,3 +73,5 @@ header-unit: header-rtl
 		if grep -q "^UNIT PASS" $(HEADER_UNIT)/$$bench.log && ! grep -q "^FAIL" $(HEADER_UNIT)/$$bench.log; then \
 			echo "$$bench: UNIT PASS"; else grep "^FAIL\|^UNIT" $(HEADER_UNIT)/$$bench.log; echo "$$bench: failed"; status=1; fi; \
 	done; exit $$status
+
+include eco/header/layout.mk

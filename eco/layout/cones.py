@@ -7,10 +7,23 @@ import sys
 
 import netlist
 
-# modules whose RTL the ECO patches and that synthesis keeps as modules of their own
+# release 1.0's partition ECO: the modules whose RTL it patches and that synthesis keeps as modules of their own
 PATCHED = ["drx_aa_detect$drx_rx.u_aa_detect", "drx_rx_regs$drx_rx.u_regs"]
 TOP = "drx_rx"
 INSTANCES = {"drx_aa_detect$drx_rx.u_aa_detect": "u_aa_detect", "drx_rx_regs$drx_rx.u_regs": "u_regs"}
+
+
+def parse_modules(values, top):
+    """--module NAME=INSTANCE pairs. A module given without an instance is the top itself, as in a flat netlist."""
+    if not values:
+        return list(PATCHED), dict(INSTANCES)
+    patched = []
+    instances = {}
+    for value in values:
+        name, _, instance = value.partition("=")
+        patched.append(name)
+        instances[name] = instance or top
+    return patched, instances
 
 
 def instance_block(text, instance):
@@ -24,7 +37,7 @@ def connections(block):
     return dict(re.findall(r"^    \.(\w+)\((.*?)\),?$", block, re.M))
 
 
-def compose(frozen_path, synthesized_path, output_path):
+def compose(frozen_path, synthesized_path, output_path, patched=PATCHED, top_name=TOP, instances=INSTANCES):
     """Frozen netlist with the patched modules taken from the new synthesis. The top module changes only in the
     connections of the patched instances, each to a named wire of the new top; its other logic is the frozen
     synthesis, since its RTL is unchanged."""
@@ -35,16 +48,16 @@ def compose(frozen_path, synthesized_path, output_path):
         if name not in new:
             sys.exit(f"cones: module {name} is missing from the new synthesis")
     result = frozen_text
-    for name in PATCHED:
+    for name in patched:
         result = result.replace(old[name].text, new[name].text)
 
     # connections of the patched instances in the top
-    top_old = old[TOP].text
-    top_new = new[TOP].text
+    top_old = old[top_name].text
+    top_new = new[top_name].text
     top = top_old
     declarations = []
-    for name in PATCHED:
-        instance = INSTANCES[name]
+    for name in patched:
+        instance = instances[name]
         block_old = instance_block(top_old, instance).group(0)
         block_new = instance_block(top_new, instance).group(0)
         was = connections(block_old)
@@ -57,9 +70,9 @@ def compose(frozen_path, synthesized_path, output_path):
                 wire = escaped_name or plain_name
                 if re.match(r"_\d+_$", wire):
                     sys.exit(f"cones: {instance}.{pin} takes an unnamed net of the new top ({expression})")
-                if wire in old[TOP].widths:
+                if wire in old[top_name].widths:
                     continue
-                span = new[TOP].widths.get(wire)
+                span = new[top_name].widths.get(wire)
                 width = f"[{span[0]}:{span[1]}] " if span else ""
                 declaration = f"  wire {width}\\{wire} ;\n" if escaped_name else f"  wire {width}{wire};\n"
                 if declaration not in declarations:
@@ -79,24 +92,35 @@ def compose(frozen_path, synthesized_path, output_path):
     netlist.read(output_path)
 
 
-def changed(frozen_path, eco_path, liberty, work, output_path):
+def changed(frozen_path, eco_path, liberty, work, output_path, patched=PATCHED, instances=INSTANCES, macros=(),
+            merge=False):
     """Inputs of registers and clock gates of the patched modules that differ as functions of register outputs and
     module inputs, each proved equal or not by SAT in Yosys, and those of new registers. Nets that keep their RTL
-    name in both netlists are compared too, so that the ECO can keep the frozen logic behind them."""
+    name in both netlists are compared too, so that the ECO can keep the frozen logic behind them. Macros and hardened
+    blocks (their pins read from the files in macros) are cut as registers are. With merge, gates of the same kind on
+    the same inputs are merged across the two netlists first, which keeps identical multipliers out of SAT."""
     outputs = netlist.read_directions(liberty)
+    blocks = {}
+    for path in macros:
+        blocks.update(netlist.read_directions(path))
+    outputs.update(blocks)
     old = netlist.read(frozen_path)
     new = netlist.read(eco_path)
     os.makedirs(work, exist_ok=True)
     lines = []
-    for name in PATCHED:
-        instance = INSTANCES[name]
-        named = sorted(netlist.named_nets(old[name], outputs) & netlist.named_nets(new[name], outputs))
-        gold_inputs, gold_outputs, gold_cells, gold_wires = netlist.combinational(old[name], outputs, "gold_", named)
-        gate_inputs, gate_outputs, gate_cells, gate_wires = netlist.combinational(new[name], outputs, "gate_", named)
+    for name in patched:
+        instance = instances[name]
+        named = sorted(netlist.named_nets(old[name], outputs, blocks) & netlist.named_nets(new[name], outputs, blocks))
+        gold_inputs, gold_outputs, gold_cells, gold_wires = netlist.combinational(old[name], outputs, "gold_", named,
+                                                                                  blocks)
+        gate_inputs, gate_outputs, gate_cells, gate_wires = netlist.combinational(new[name], outputs, "gate_", named,
+                                                                                  blocks)
         inputs = list(dict.fromkeys(gold_inputs + gate_inputs))
         common = [port for port in gate_outputs if port in gold_outputs]
+        removed_registers = sorted(cell for cell in old[name].cells if cell not in new[name].cells
+                                   and netlist.is_register(old[name].cells[cell][0]))
         for port in gold_outputs:
-            if port not in gate_outputs:
+            if port not in gate_outputs and port.strip().lstrip("\\").split(".", 1)[1] not in removed_registers:
                 sys.exit(f"cones: {instance} loses {port.strip()}, which the ECO does not handle")
         open(f"{work}/{instance}_gold.v", "w").write(netlist.write_combinational(
             "gold", inputs, {port: gold_outputs[port] for port in common}, gold_cells, gold_wires))
@@ -113,7 +137,7 @@ delete t:$scopeinfo
 opt_clean
 equiv_make gold gate equiv
 hierarchy -top equiv
-equiv_simple
+{"opt_merge t:$equiv %n" + chr(10) if merge else ""}equiv_simple
 equiv_status
 """
         open(f"{work}/{instance}.ys", "w").write(script)
@@ -145,6 +169,8 @@ equiv_status
             lines.append(f"output\t{instance}\t{port}")
         for bit in same:
             lines.append(f"same\t{instance}\t{bit[0]}\t{'-' if bit[1] is None else bit[1]}")
+        for cell in removed_registers:
+            lines.append(f"removed\t{instance}\t{cell}")
     with open(output_path, "w") as output:
         output.write("\n".join(lines) + "\n")
 
@@ -162,11 +188,19 @@ def main():
     step.add_argument("liberty")
     step.add_argument("work")
     step.add_argument("output")
+    step.add_argument("--macro", action="append", default=[],
+                      help="Liberty or Verilog file whose cells are cut as registers are")
+    step.add_argument("--merge", action="store_true", help="merge identical gates of both netlists before SAT")
+    for step in sub.choices.values():
+        step.add_argument("--top", default=TOP)
+        step.add_argument("--module", action="append", metavar="NAME[=INSTANCE]")
     arguments = parser.parse_args()
+    patched, instances = parse_modules(arguments.module, arguments.top)
     if arguments.command == "compose":
-        compose(arguments.frozen, arguments.synthesized, arguments.output)
+        compose(arguments.frozen, arguments.synthesized, arguments.output, patched, arguments.top, instances)
     else:
-        changed(arguments.frozen, arguments.eco, arguments.liberty, arguments.work, arguments.output)
+        changed(arguments.frozen, arguments.eco, arguments.liberty, arguments.work, arguments.output, patched,
+                instances, arguments.macro, arguments.merge)
 
 
 if __name__ == "__main__":

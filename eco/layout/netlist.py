@@ -112,25 +112,39 @@ def read(path):
     return modules
 
 
-def read_directions(liberty_path):
-    """Each cell's output pins, from a Liberty file."""
+def read_directions(path):
+    """Each cell's output pins, from a Liberty file, or each module's from a Verilog file's port declarations."""
+    if path.endswith(".v"):
+        return read_port_directions(path)
     outputs = {}
     cell = None
     pin = None
-    for line in open(liberty_path):
+    for line in open(path):
         stripped = line.strip()
         found = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', stripped)
         if found:
             cell = found.group(1)
             outputs[cell] = set()
             continue
-        found = re.match(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)', stripped)
+        found = re.match(r'(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', stripped)
         if found:
-            pin = found.group(1)
+            pin = found.group(2).split("[")[0]
             continue
         found = re.match(r"direction\s*:\s*\"?(\w+)", stripped)
         if found and cell and pin and found.group(1) == "output":
             outputs[cell].add(pin)
+    return outputs
+
+
+def read_port_directions(path):
+    """Output ports of each module of a Verilog file, declared in the header or in the body."""
+    text = COMMENT.sub(" ", re.sub(r"//.*", "", open(path).read()))
+    outputs = {}
+    header = r"^\s*module\s+\\?(\S+?)\s*(#\s*\(.*?\)\s*)?\((.*?)\);(.*?)^\s*endmodule"
+    for match in re.finditer(header, text, re.S | re.M):
+        declarations = match.group(3) + ";" + match.group(4)
+        outputs[match.group(1)] = set(re.findall(
+            r"\boutput\s+(?:wire\s+|reg\s+)?(?:signed\s+)?(?:\[[^\]]*\]\s*)?\\?([A-Za-z_][\w$]*)", declarations))
     return outputs
 
 
@@ -151,10 +165,11 @@ def escaped(text):
     return "\\" + text + " "
 
 
-def combinational(module, outputs, prefix, named=()):
+def combinational(module, outputs, prefix, named=(), macros=()):
     """The module's logic between its registers: register and clock-gate outputs become inputs, and what each
-    register and clock gate takes becomes outputs named after it, as do the module's outputs. Internal nets lose
-    their names, so that only these ports can match between two versions. Returns inputs, outputs and cells."""
+    register and clock gate takes becomes outputs named after it, as do the module's outputs. Cells whose type is
+    in macros are cut as registers are. Internal nets lose their names, so that only these ports can match between
+    two versions. Returns inputs, outputs and cells."""
     inputs = {}
     ports_out = {}
     cells = []
@@ -175,11 +190,18 @@ def combinational(module, outputs, prefix, named=()):
                 inputs[bit] = escaped("in." + bit_name(bit))
     for cell_name in module.order:
         cell_type, pins = module.cells[cell_name]
-        if is_register(cell_type) or is_clock_gate(cell_type):
+        if is_register(cell_type) or is_clock_gate(cell_type) or cell_type in macros:
             for pin, bits in pins.items():
                 if pin in outputs[cell_type]:
                     for bit in bits:
-                        inputs[bit] = escaped("q." + bit_name(bit))
+                        if bit[0] == "const":
+                            continue
+                        # an output net that synthesis left unnamed (a flop set on reset, behind its inverter) is
+                        # named after its register, since the number differs from run to run
+                        if re.match(r"_\d+_$", re.split(r"[./]", bit[0])[-1]) and len(bits) == 1:
+                            inputs[bit] = escaped(f"q.{cell_name}")
+                        else:
+                            inputs[bit] = escaped("q." + bit_name(bit))
     for cell_name in module.order:
         cell_type, pins = module.cells[cell_name]
         if is_register(cell_type) or is_clock_gate(cell_type):
@@ -187,6 +209,14 @@ def combinational(module, outputs, prefix, named=()):
                 if pin in outputs[cell_type] or not bits:
                     continue
                 ports_out[escaped(f"{pin}.{cell_name}")] = net(bits[0])
+            continue
+        if cell_type in macros:
+            for pin, bits in sorted(pins.items()):
+                if pin in outputs[cell_type]:
+                    continue
+                for index, bit in enumerate(reversed(bits)):
+                    name = pin if len(bits) == 1 else f"{pin}[{index}]"
+                    ports_out[escaped(f"{name}.{cell_name}")] = net(bit)
             continue
         connections = []
         for pin, bits in sorted(pins.items()):
@@ -217,12 +247,15 @@ def write_combinational(name, inputs, outputs, cells, wires):
     return "\n".join(lines) + "\n"
 
 
-def named_nets(module, outputs):
-    """Nets that keep a name from the RTL, other than ports and register outputs."""
+def named_nets(module, outputs, macros=()):
+    """Nets that keep a name from the RTL, other than ports and register and macro outputs."""
     driven = set()
     for cell_type, pins in module.cells.values():
+        if cell_type in macros:
+            continue
         for pin, bits in pins.items():
             if pin in outputs[cell_type] and not (is_register(cell_type) or is_clock_gate(cell_type)):
                 driven.update(bits)
     ports = {bit for port in module.ports for bit in module.bits(port)}
-    return {bit for bit in driven if bit not in ports and not re.match(r"_\d+_$", bit[0])}
+    return {bit for bit in driven
+            if bit not in ports and not re.match(r"_\d+_$", re.split(r"[./]", bit[0])[-1])}

@@ -5,6 +5,7 @@ import sys
 
 import netlist
 
+# release 1.0's partition ECO
 PATCHED = {"drx_aa_detect$drx_rx.u_aa_detect", "drx_rx_regs$drx_rx.u_regs"}
 TOP = "drx_rx"
 
@@ -19,8 +20,9 @@ def is_buffer(cell_type):
 
 
 class Design:
-    def __init__(self, path, outputs):
+    def __init__(self, path, outputs, top=TOP):
         self.modules = netlist.read(path)
+        self.top = top
         self.outputs = outputs
         self.drivers = {}
         for name, module in self.modules.items():
@@ -35,12 +37,12 @@ class Design:
                     continue
                 for pin, bits in pins.items():
                     if pin in outputs[cell_type]:
-                        for bit in bits:
-                            drivers[bit] = ("cell", cell, pin)
+                        for index, bit in enumerate(bits):
+                            drivers[bit] = ("cell", cell, pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - index}]")
             self.drivers[name] = drivers
 
     def module_at(self, path):
-        module = TOP
+        module = self.top
         for instance in path:
             module = self.modules[module].cells[instance][0]
         return module
@@ -53,9 +55,12 @@ class Design:
 
 
 class Patch:
-    def __init__(self, old, new, same):
+    def __init__(self, old, new, same, patched=PATCHED, macros=()):
         self.old = old
         self.new = new
+        self.patched = patched
+        self.macros = macros      # cell types of macros and hardened blocks, which stay as they are
+        self.equivalent = {}      # (path, bit) of the new netlist: a frozen net with the same function
         self.same = same          # (path, bit) proved equal in both netlists
         self.cells = {}           # database name: master
         self.pins = []            # (database instance, pin, reference)
@@ -83,13 +88,56 @@ class Patch:
             choices += self.existing(design, path, pins["A"][0])
         return choices
 
+    def loads(self, design, path, bit, skip):
+        """Database pins that a net feeds, other than those of the instance skip, through synthesis' buffers, down
+        into modules and up through their outputs."""
+        module = design.module_at(path)
+        found = []
+        for cell, (cell_type, pins) in design.modules[module].cells.items():
+            if path + [cell] == skip:
+                continue
+            for pin, bits in pins.items():
+                if bit not in bits:
+                    continue
+                if cell_type in design.modules:
+                    sub = design.modules[cell_type]
+                    if sub.directions.get(pin) == "input":
+                        found += self.loads(design, path + [cell], sub.bits(pin)[bits.index(bit)], skip)
+                elif pin not in design.outputs[cell_type]:
+                    if is_buffer(cell_type):
+                        found += self.loads(design, path, pins["X"][0], skip)
+                    else:
+                        found.append((database_name(path, cell), pin))
+        if path and design.modules[module].directions.get(bit[0]) == "output":
+            found += self.loads(design, path[:-1], design.parent_bit(path, bit), skip)
+        return found
+
+    def move_output(self, path, bit):
+        """Loads of a patched module's output whose driver changed move to the new driver."""
+        if self.old.modules[self.old.module_at(path)].directions.get(bit[0]) != "output":
+            return 0
+        now = self.resolve(path, bit)
+        was = self.existing(self.old, path, bit)
+        if now[0] == "old" and now[1][0] == was[0]:
+            return 0
+        loads = self.loads(self.old, path[:-1], self.old.parent_bit(path, bit), path)
+        for instance, pin in loads:
+            self.pins.append((instance, pin, now))
+        return len(loads)
+
+    def connect(self, path, cell, pin, bit):
+        """An existing cell's input takes the net that the new netlist gives it."""
+        self.pins.append((database_name(path, cell), pin, self.resolve(path, bit)))
+
     def resolve(self, path, bit):
         """A reference to the net in the ECO netlist: existing database pins, or a net that the patch makes."""
         design = self.new
         module = design.module_at(path)
-        patched = module in PATCHED
+        patched = module in self.patched
         if patched and (tuple(path), bit) in self.same:
             return ("old", self.existing(self.old, path, bit))
+        if patched and (tuple(path), bit) in self.equivalent:
+            return ("old", self.existing(self.old, path, self.equivalent[(tuple(path), bit)]))
         if bit[0] == "const":
             sys.exit(f"patch: constant in {'/'.join(path)}")
         driver = design.drivers[module].get(bit)
@@ -101,6 +149,8 @@ class Patch:
         if kind == "module":
             return self.resolve(path + [cell], pin)
         cell_type, pins = design.modules[module].cells[cell]
+        if cell_type in self.macros:
+            return ("old", [("pin", database_name(path, cell), pin)])
         if not patched:
             choices = [("pin", database_name(path, cell), pin)]
             if is_buffer(cell_type):
@@ -177,24 +227,50 @@ def write_reference(reference):
     return ["old"] + [f"{choice[1]} {choice[2]}" if choice[0] == "pin" else f"{choice[1]} @port" for choice in value]
 
 
-def main():
+def arguments_parser():
     parser = argparse.ArgumentParser()
     parser.add_argument("frozen")
     parser.add_argument("eco")
     parser.add_argument("changed")
     parser.add_argument("output")
-    parser.add_argument("--liberty", action="append", required=True)
-    arguments = parser.parse_args()
+    parser.add_argument("--liberty", action="append", required=True,
+                        help="Liberty file, or Verilog file of a hardened block's ports")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="Liberty or Verilog file of macros and hardened blocks that a cone may reach")
+    parser.add_argument("--top", default=TOP)
+    parser.add_argument("--module", action="append",
+                        help="a patched module; the top itself where its netlist is flat")
+    parser.add_argument("--equivalent",
+                        help="nets of a flat top that a frozen net computes: new name, index, frozen name, index")
+    return parser
+
+
+def make(arguments, factory=None):
+    """The patch of arguments.changed, written to arguments.output, by a Patch or a class derived from it."""
+    patched = set(arguments.module) if arguments.module else PATCHED
+    top = arguments.top
 
     outputs = {}
     for path in arguments.liberty:
         outputs.update(netlist.read_directions(path))
-    old = Design(arguments.frozen, outputs)
-    new = Design(arguments.eco, outputs)
-    instances = {cell: cell_type for cell, (cell_type, _) in new.modules[TOP].cells.items() if cell_type in PATCHED}
+    macros = set()
+    for path in arguments.macro:
+        pins = netlist.read_directions(path)
+        outputs.update(pins)
+        macros.update(pins)
+    old = Design(arguments.frozen, outputs, top)
+    new = Design(arguments.eco, outputs, top)
+    instances = {cell: cell_type for cell, (cell_type, _) in new.modules[top].cells.items() if cell_type in patched}
+    if top in patched:
+        instances[top] = top
+
+    def path_of(instance):
+        return [] if instance == top else [instance]
 
     same = set()
     changed = []
+    outputs_changed = []
+    removed = []
     for line in open(arguments.changed):
         fields = line.rstrip("\n").split("\t")
         if fields == [""]:
@@ -203,20 +279,46 @@ def main():
         if instance not in instances:
             sys.exit(f"patch: unknown instance {instance}")
         if kind == "same":
-            same.add(((instance,), (name, None if fields[3] == "-" else int(fields[3]))))
+            same.add((tuple(path_of(instance)), (name, None if fields[3] == "-" else int(fields[3]))))
         elif kind == "input":
             changed.append((instance, name))
+        elif kind == "output":
+            outputs_changed.append((instance, name))
+        elif kind == "removed":
+            removed.append(database_name(path_of(instance), name))
 
-    patch = Patch(old, new, same)
+    patch = (factory or Patch)(old, new, same, patched, macros)
+    if arguments.equivalent:
+        for line in open(arguments.equivalent):
+            fields = line.rstrip("\n").split("\t")
+            bits = [(fields[index], None if fields[index + 1] == "-" else int(fields[index + 1])) for index in (0, 2)]
+            patch.equivalent[((), bits[0])] = bits[1]
     for instance, name in changed:
         pin, cell = name.split(".", 1)
+        path = path_of(instance)
         module = new.modules[instances[instance]]
         old_module = old.modules[instances[instance]]
+        cell_type, pins = module.cells[cell]
+        if not (netlist.is_register(cell_type) or netlist.is_clock_gate(cell_type)):
+            # an input of a macro or a hardened block, one bit of a bus named as the database names it
+            base, _, index = pin.partition("[")
+            bits = pins[base]
+            bit = bits[len(bits) - 1 - int(index[:-1])] if index else bits[0]
+            patch.connect(path, cell, pin, bit)
+            continue
         if cell in old_module.cells:
-            bit = module.cells[cell][1][pin][0]
-            patch.pins.append((database_name([instance], cell), pin, patch.resolve([instance], bit)))
+            patch.connect(path, cell, pin, module.cells[cell][1][pin][0])
         else:
-            patch.schedule([instance], cell)
+            patch.schedule(path, cell)
+    moved = 0
+    for instance, name in outputs_changed:
+        path = path_of(instance)
+        if not path:
+            continue
+        base, _, index = name.partition("[")
+        module = new.modules[instances[instance]]
+        bits = module.bits(base)
+        moved += patch.move_output(path, bits[len(bits) - 1 - int(index[:-1])] if index else bits[0])
     patch.build()
 
     with open(arguments.output, "w") as output:
@@ -231,6 +333,15 @@ def main():
     registers = len(patch.new_registers)
     print(f"patch: {len(patch.cells)} cells to add ({registers} registers, {len(patch.cells) - registers} gates), "
           f"{len(patch.nets)} new nets, {len(patch.pins)} pins to connect")
+    if moved:
+        print(f"patch: {moved} loads of changed outputs move to their new drivers")
+    for name in removed:
+        print(f"patch: register {name} is not in the new netlist; the stage keeps it")
+    return patch
+
+
+def main():
+    make(arguments_parser().parse_args())
 
 
 if __name__ == "__main__":
