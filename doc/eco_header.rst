@@ -339,3 +339,53 @@ release; the cap; a cancel; ``HOLD_TIME`` 0xFFF past the 16-bit wrap; a
 full table with joinable copies; ``no_wait``; two agreeing copies with
 two partitions awaited; a copy that fits two groups), and the late-copy
 release through the combiner's release registers. All three pass.
+
+ECO netlists
+------------
+
+The layout change is made on release 1.0's ECO databases as that release's
+ECO was made on the base design: the changed logic is inserted beside its
+unit, only the touched nets are routed, and repair runs on the final
+wires. The netlist steps need no database (``make header-rx-netlist
+header-top-netlist``, ``eco/header/layout/run.sh``). Each synthesizes the
+release's RTL with the level's own settings, keeps the frozen netlist
+(release 1.0's ECO netlist of the level) for every unchanged module,
+finds the registers whose inputs changed by SAT, copies their input cones
+from the new synthesis and writes the patch. The frozen netlist with the
+patch applied is then proved equal to the new synthesis by ABC's
+equivalence checker at every register, macro input and output, because
+Yosys' pairing of same-named nets can pass a register whose cone reads a
+changed net. A patch with one pin connection removed fails the proof at
+exactly that register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers changed (new)
+     - Cells added, removed
+     - Nets new, existing nets touched
+     - Proof
+   * - partition
+     - 55 (17): the notice-pending and cancel flags, ``packet_event`` now a register, ``desc_data`` and ``desc_valid``
+     - 360, 213
+     - 360, 265
+     - equal at 22,402 points
+   * - top, RTL of ``03e9cff``
+     - 3,131 (293)
+     - 16,497, 17,600
+     - 16,497, 4,900
+     - equal at 15,579 points
+
+The top's flat synthesis grows by 13,400 cells with that RTL because ABC
+runs once on the whole top with a delay target far below its estimate of
+the critical path, and rebuilds the matcher around selections that drive
+700 to 1,004 loads each; the same script on the matcher alone swings by
+30% either way. The netlist step therefore synthesizes the top with the
+changed modules kept as modules of their own (``keep_changed.tcl``). Even
+so, that RTL changes the inputs of most of the matcher's registers (the
+copy store's 1,472 bits through a new write enable, the group table's
+1,088 bits through allocation at the lowest free entry, the head fields
+through a new selection), so the patch would replace the matcher. The
+RTL is being restructured to keep release 1.0's store writes, ring
+allocation and head selection, so that the patch covers the new logic.

@@ -101,6 +101,31 @@ self-test). In the same folder `make views` then wrote the hand-off views
 of both designs from the release's layouts (107 files with their
 manifest, 42 s).
 
+## Release 1.1 (in progress)
+
+Release 1.1 fixes design review case S2 as a functional ECO on release
+1.0's ECO design, at both levels, inside the frozen pins
+(`doc/eco_header.rst`). Each partition posts a notice when it opens a
+packet and a cancel when a receive clear aborts one, and the top's matcher
+waits for the copies it knows to be under way, closes early when the
+copies that agree on a length outnumber those awaited, releases an
+outvoted copy without a record, and closes groups in any order. `rtl/`,
+`tb/` and release 1.0's patches are unchanged; the release's RTL and
+bench are patches on top of the ECO design's (`eco/header/rtl.patch`,
+`eco/header/tb.patch`).
+
+| Item | State |
+|---|---|
+| Review of the fix (design review H1 to H14), choice and costs | done; figures from models, marked as estimates |
+| Specification, interface manual, reference model, case generator | done |
+| RTL patch | passes every test below; being restructured so that fewer of the top's registers change |
+| `make header-bench` (41 runs: the ECO design's 19 and 11 header runs, each at thresholds 0 and 3) | 41 of 41 pass |
+| `make header-unit` (capture, matcher, late-copy release) and `make header-xcheck` | pass |
+| Function sign-off of the partition's configuration (`make header-function`) | coverage 99.7% of lines and 99.6% of branches, mutants 30 of 30 and 19 of 20 in control |
+| ECO netlist of the partition (`make header-rx-netlist`) | 360 cells added, 213 removed, proved equal to the new synthesis at 22,402 points |
+| ECO netlist of the top (`make header-top-netlist`) | proved equal, but 16,497 cells added: too large for an ECO on the top strip |
+| ECO layouts, sign-off of both levels, flat timing, `make signoff` | not started; release 1.0's ECO databases are being rebuilt |
+
 ## What is open
 
 No sign-off check fails at any level of either design. What stays open
@@ -108,9 +133,8 @@ No sign-off check fails at any level of either design. What stays open
 
 - A copy whose header was received with an error decides another length
   in its partition and forms a group of its own (design review, case S2).
-  Release 1.1 fixes it as a functional ECO on the ECO design, at both
-  levels (`doc/eco_header.rst`; its RTL, bench and layouts are not
-  finished).
+  Release 1.1 fixes it (above); its runs pass on the RTL, and its layouts
+  are not made yet.
 - In the ECO top's mutant run one survivor is not proved equivalent: in
   the comparator's count tree (`drx_aa_compare`, the term `a[0] & b[2]`
   of the sixteens merge) stuck at 0, which lets a history with four
