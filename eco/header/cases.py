@@ -1,6 +1,7 @@
 """Writes the stimulus of the release 1.1 header-error runs under tests/cases/header_*."""
 
 import importlib.util
+import itertools
 import os
 import sys
 
@@ -604,7 +605,19 @@ def long_packets(threshold, attempt):
     return case
 
 
-BUILDERS = [one, many, window, hold, resets, no_wait, table, stall, frame, saturation, long_packets]
+def pairs(threshold, attempt):
+    """Two copies agree, a third reads bit 4 or bit 7 long and is outvoted, and the fourth receiver misses the
+    packet, for every pair of receivers, so that each pair's agreement closes a group early on its own."""
+    case = HeaderCase("pairs", 52, threshold, attempt)
+    for k, (a, b) in enumerate(itertools.combinations(range(4), 2)):
+        late = [r for r in range(4) if r not in (a, b)][k % 2]
+        packet = case.packet(k % 4, k, 10 + k, 40e-6 + k * 15e-6)
+        case.hear(packet, {late: [length_bit((4, 7)[k % 2])]}, receivers=(a, b, late),
+                  intent={"records": [mask((a, b))], "late": 1 << late, "crc_ok": 1})
+    return case
+
+
+BUILDERS = [one, many, window, hold, resets, no_wait, table, stall, frame, saturation, long_packets, pairs]
 
 
 def build(builder, threshold):

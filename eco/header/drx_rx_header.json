@@ -110,7 +110,9 @@
       "tests/cases/header_saturation_t3",
       "tests/cases/header_long_packets",
       "tests/cases/header_long_packets_t3",
-      "tests/cases/threshold_split"
+      "tests/cases/threshold_split",
+      "tests/cases/header_pairs",
+      "tests/cases/header_pairs_t3"
     ],
     "defines": [
       "FUNCTIONAL"

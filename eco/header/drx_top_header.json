@@ -145,7 +145,9 @@
       "tests/cases/header_table_t3",
       "tests/cases/header_window",
       "tests/cases/header_window_t3",
-      "tests/cases/threshold_split"
+      "tests/cases/threshold_split",
+      "tests/cases/header_pairs",
+      "tests/cases/header_pairs_t3"
     ],
     "defines": [
       "FUNCTIONAL"

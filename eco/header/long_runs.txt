@@ -16,3 +16,5 @@
 +test=header_saturation +threshold=3
 +test=header_long_packets
 +test=header_long_packets +threshold=3
++test=header_pairs
++test=header_pairs +threshold=3
