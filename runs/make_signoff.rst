@@ -322,3 +322,54 @@ is release 1.0.
 
 In the same folder, ``make views`` then wrote the hand-off views of both
 designs from these layouts: 107 files with their manifest, 42 s, status 0.
+
+Fourth session: release 1.0 again on a new machine
+--------------------------------------------------
+
+The machine was replaced between sessions and ``build/`` was lost, so
+release 1.1's ECO, which starts from release 1.0's ECO databases as
+``make signoff`` builds them, needs them built again. On 2026-12-27 (from
+21:17) a clean checkout of ``fa4c34e`` built the partition to its
+abstracts at 4 threads (``make build/drx_rx/abstract/drx_rx.lef``), while
+bench, synthesis and function runs of release 1.1 shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (``drx_rx``)
+     - start
+     - time
+   * - synthesis, floorplan, macros, pins, scan replacement, power grid
+     - 21:17:08
+     - 45 s
+   * - global placement
+     - 21:17:53
+     - 2 min 4 s
+   * - scan stitching, legalization, clock tree, scan after the tree
+     - 21:19:57
+     - 2 min 18 s
+   * - global route
+     - 21:22:15
+     - 11 min 23 s
+   * - detailed route
+     - 21:33:38
+     - 52 min 21 s
+   * - repair stage
+     - 22:25:59
+     - 1 h 46 min 22 s
+   * - rounds of repair on the routed wires (three, the third clean)
+     - 00:12:21
+     - 53 min 34 s
+   * - final stage, abstracts one corner a session
+     - 01:05:55
+     - 1 min 33 s
+
+The folder was then brought to the working commit of the time, whose
+flow scripts, constraints and RTL have release 1.0's content (the changes
+since are in ``make``'s keys, the ECO and release 1.1's files), and the
+top's flow (``make top-gds``, 8 threads) and the ECO partition
+(``make eco-rx-layout``, 4 threads) started from their own targets at
+01:13. Both were paused for the CI runs and stopped by the end of the
+session before they finished; ``make`` resumes them from their last
+finished stage. No sign-off run was made in this session, so these
+layouts are not yet compared with the release's figures.
