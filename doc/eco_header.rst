@@ -52,7 +52,7 @@ interface manual.
      - 0
      - 1
      - after a receive clear aborts slots whose notice was posted
-     - ``snr`` holds the mask of those slots (bit s for slot s); every other field 0
+     - ``snr`` holds the mask of those slots (bit s for slot s), ``slot`` the lowest of them; every other field 0
 
 Each open sets a notice-pending flag of its slot. In a cycle in which no
 finished descriptor is posted, the capture posts a cancel if one is due,
@@ -75,11 +75,15 @@ Copies are grouped as in release 1.0, by finished descriptors: a copy
 joins an open group with the same address index and channel, whose first
 copy's timestamp lies within 470 cycles of its own, and which has no copy
 from that partition yet. Where several open groups qualify, it joins the
-one in the lowest table entry.
+lowest entry at or after release 1.0's close pointer (the oldest group
+still within its hold), else the lowest entry. A new group opens at the
+table's tail, as in release 1.0, and none opens while the entry at the
+tail is still in use, even if other entries are free.
 
-Notices and cancels do not enter the queues. A notice writes the copy
-store's entry of its partition and slot and sets that entry's pending
-flag. The flag is cleared when the matcher takes the slot's finished
+Every descriptor writes the copy store's entry of its partition and slot,
+as in release 1.0, so a cancel writes the entry of an aborted slot. Only
+finished descriptors move a queue's write pointer. A notice sets its
+entry's pending flag, which is held in a bank beside the store. The flag is cleared when the matcher takes the slot's finished
 descriptor from its queue into a group, and a cancel clears the flags of
 the slots in its mask. A pending entry is a copy under way, so a copy
 stays under way while its finished descriptor waits in a queue.
@@ -115,13 +119,16 @@ closed, as before. A table entry becomes free when the combiner is done
 with its group. A group whose copies have all been withdrawn (no finished
 copy) never forms, since groups open on finished descriptors only.
 
-The close decision is made by a scan. A check visits one group a cycle
-and sets its hold flag once the hold has passed. The scan then takes the
+The close decision is made by a scan. Release 1.0's close pointer visits
+the groups in opening order and sets each one's hold flag once its hold
+has passed, one group every two cycles at most. The scan then takes the
 open groups whose hold has passed in turn and, while any store entry is
 pending, compares the group's key with the 32 store entries one a cycle.
-A group therefore closes 16 x ``HOLD_TIME`` to 16 x ``HOLD_TIME`` + 34
-cycles after its first copy arrived when nothing is pending, and within
-about 16 x 34 cycles (4.6 us) of the moment its rule holds otherwise.
+The scan reads the store through the fetch's own read and holds the
+fetch during a pass. A group therefore closes a few tens of cycles after
+its hold when nothing is pending, and within about 16 x 45 cycles
+(6.1 us) of the moment its rule holds otherwise. A group never closes in
+the cycle in which a copy is compared with it or joins it.
 With ``HOLD_TIME`` 0 the median record leaves about 1 us after its last
 copy, against 28 us in release 1.0 at the reset value. Groups whose rules
 hold close in the order in which the scan reaches them, which can differ
@@ -376,6 +383,11 @@ exactly that register.
      - 16,497, 17,600
      - 16,497, 4,900
      - equal at 15,579 points
+   * - top, restructured RTL
+     - 534 (352)
+     - 5,094, 992
+     - 5,094, 3,384
+     - equal at 15,771 points
 
 The top's flat synthesis grows by 13,400 cells with that RTL because ABC
 runs once on the whole top with a delay target far below its estimate of
@@ -387,5 +399,14 @@ so, that RTL changes the inputs of most of the matcher's registers (the
 copy store's 1,472 bits through a new write enable, the group table's
 1,088 bits through allocation at the lowest free entry, the head fields
 through a new selection), so the patch would replace the matcher. The
-RTL is being restructured to keep release 1.0's store writes, ring
-allocation and head selection, so that the patch covers the new logic.
+RTL was then restructured to keep release 1.0's store writes, ring
+allocation, queue entries, fetch states and head selection. Of the 178
+existing registers whose inputs still change, 62 are in the matcher
+(queue pointers, ``group_open``, ``head``, fetch state) and 116 elsewhere
+(the output buffer's write data and addresses, the AXI4-Lite read data,
+the combiner's release and write registers). Most of the 4,742 gates
+added are the close scan's own group selection, length capture, early
+close and cap. The same tests pass on it (``make header-bench``, 42 runs;
+``make header-unit``; ``make header-xcheck``), except that the two
+``header_pairs`` runs, added later, were run only on the RTL before the
+restructure.

@@ -351,7 +351,8 @@ the first sample of the first access-address bit reached the ADC pins.
 In release 1.1 (Latten-DRX header-error ECO manual) a partition also posts
 two kinds of descriptor with ``length`` 0: a notice after each open, with
 the new packet's ``slot``, ``aa_index``, ``channel`` and ``timestamp``,
-and a cancel (``truncated`` 1, ``snr`` holding a slot mask) after a
+and a cancel (``truncated`` 1, ``snr`` holding a slot mask, ``slot`` its
+lowest slot) after a
 receive clear aborts slots whose notice was posted. Both keep the rule of
 at most one descriptor a cycle, and neither enters the top's queues, so
 the queue rule above holds for finished descriptors. ``PACKET_COUNT``
@@ -580,7 +581,7 @@ Order and collisions
      - the second opens a group of its own
    * - Matcher, release 1.1
      - a copy that fits two open groups
-     - it joins the group in the lowest table entry
+     - it joins the lowest entry at or after the close pointer (the oldest group within its hold), else the lowest entry
    * - Matcher, release 1.1
      - a finished copy of a partition whose group has closed while it was under way
      - its slot is released without a record and ``LATE_COPY_COUNT`` counts it

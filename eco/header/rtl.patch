@@ -9,11 +9,12 @@
  );
  
      function [2:0] lowest_set;
-@@ -404,21 +404,52 @@
+@@ -404,21 +404,53 @@
          end
      end
  
-+    // notices and cancels; a cancel lists the aborted slots whose notice has gone out
++    // notices and cancels. A cancel lists the aborted slots whose notice has gone out and carries the lowest of
++    // them as its slot, so that its store write in the top lands on a slot that holds nothing.
 +    reg  [7:0] notice_pending;
 +    reg  [7:0] cancel_mask;
 +    wire       cancel_post;
@@ -57,7 +58,7 @@
 +                              bank_timestamp[20*bank_slot +: 20], bank_channel[3*bank_slot +: 3],
 +                              bank_aa_index[2*bank_slot +: 2], post_slot};
 +            else if (cancel_post)
-+                desc_data <= {2'b01, 12'd0, cancel_mask, 28'd0};
++                desc_data <= {2'b01, 12'd0, cancel_mask, 25'd0, lowest_set(cancel_mask)};
 +            else if (notice_post)
 +                desc_data <= {2'b00, 12'd0, 8'd0, bank_timestamp[20*bank_slot +: 20], bank_channel[3*bank_slot +: 3],
 +                              bank_aa_index[2*bank_slot +: 2], notice_slot};
@@ -170,7 +171,7 @@
      output wire [3:0]   groups_open,
      output wire [3:0]   groups_waiting
  );
-@@ -31,9 +35,20 @@
+@@ -31,9 +35,21 @@
      localparam COMPARE = 3'd3;
      localparam UPDATE  = 3'd4;
  
@@ -181,6 +182,7 @@
 +    localparam SCAN_MARK       = 3'd4;
 +    localparam SCAN_MARK_DRAIN = 3'd5;
 +    localparam SCAN_CLOSE      = 3'd6;
++    localparam SCAN_NEXT       = 3'd7;
 +
      // window of 470 cycles either side, tested as (a - b + 470) mod 2^20 <= 940
      localparam [19:0] WINDOW = 20'd470;
@@ -191,11 +193,10 @@
      integer n;
      integer i;
      integer x;
-@@ -52,31 +67,79 @@
+@@ -52,9 +68,36 @@
          end
      end
  
--    // copy store, one entry per partition and slot: descriptor bits 49:3
 +    // descriptor kinds
 +    wire [3:0] desc_finished;
 +    wire [3:0] desc_notice;
@@ -220,38 +221,37 @@
 +    wire       mark_valid;
 +    wire [4:0] mark_index;
 +
-+    // copy store, one entry per partition and slot: descriptor bits 49:3, with a pending and a late flag
+     // copy store, one entry per partition and slot: descriptor bits 49:3
      // each entry is its own register with a single write, since a memory with four write ports in one block is read differently by the simulators and synthesis
++    // every descriptor writes the entry of its slot; a cancel names an aborted slot, whose entry holds nothing
      wire [1503:0] store;
 +    wire [31:0]   entry_pending;
 +    wire [31:0]   entry_late;
  
      genvar store_partition;
      genvar store_slot;
-     generate
-         for (store_partition = 0; store_partition < 4; store_partition = store_partition + 1) begin : store_bank
-             for (store_slot = 0; store_slot < 8; store_slot = store_slot + 1) begin : store_entry
-+                localparam [4:0] INDEX = 8*store_partition + store_slot;
+@@ -76,7 +119,42 @@
+         end
+     endgenerate
+ 
+-    // queues of slot numbers, eight per partition
++    // pending and late flags beside the store
++    genvar flag_partition;
++    genvar flag_slot;
++    generate
++        for (flag_partition = 0; flag_partition < 4; flag_partition = flag_partition + 1) begin : flag_bank
++            for (flag_slot = 0; flag_slot < 8; flag_slot = flag_slot + 1) begin : flag_entry
++                localparam [4:0] INDEX = 8*flag_partition + flag_slot;
 +
-+                wire slot_hit = desc_in[50*store_partition +: 3] == store_slot;
-+                wire noticed  = desc_notice[store_partition] & slot_hit & ~no_wait;
-+                wire canceled = desc_cancel[store_partition] & desc_in[50*store_partition + 28 + store_slot];
++                wire slot_hit = desc_in[50*flag_partition +: 3] == flag_slot;
++                wire noticed  = desc_notice[flag_partition] & slot_hit & ~no_wait;
++                wire canceled = desc_cancel[flag_partition] & desc_in[50*flag_partition + 28 + flag_slot];
 +                wire cleared  = canceled | (taken & ({current_partition, current_slot} == INDEX));
 +                wire marked   = mark_valid & (mark_index == INDEX);
 +
-                 reg [46:0] value;
-+                reg        pending;
-+                reg        late;
- 
-                 always @(posedge clk or negedge rst_n) begin
-                     if (!rst_n) begin
-                         value <= 47'd0;
--                    end else if (desc_valid_in[store_partition] && desc_in[50*store_partition +: 3] == store_slot) begin
-+                    end else if ((desc_finished[store_partition] | desc_notice[store_partition]) && slot_hit) begin
-                         value <= desc_in[50*store_partition + 3 +: 47];
-                     end
-                 end
- 
++                reg pending;
++                reg late;
++
 +                always @(posedge clk or negedge rst_n) begin
 +                    if (!rst_n) begin
 +                        pending <= 1'b0;
@@ -262,64 +262,75 @@
 +                    end
 +                end
 +
-                 assign store[47*(8*store_partition + store_slot) +: 47] = value;
-+                assign entry_pending[8*store_partition + store_slot]    = pending;
-+                assign entry_late[8*store_partition + store_slot]       = late;
-             end
-         end
-     endgenerate
- 
--    // queues of slot numbers, eight per partition
-+    // queues of slot numbers, eight per partition, finished descriptors only
++                assign entry_pending[INDEX] = pending;
++                assign entry_late[INDEX]    = late;
++            end
++        end
++    endgenerate
++
++    // queues of slot numbers, eight per partition. Every descriptor writes the entry at the write pointer, but
++    // only a finished one moves the pointer, so notices and cancels are overwritten. A queue is never full
++    // while its partition has a slot open, so they never land on a waiting entry.
      wire [95:0] queue;
      reg [15:0] queue_write;
      reg [15:0] queue_read;
-@@ -89,7 +152,8 @@
+@@ -89,7 +167,9 @@
          end
      endgenerate
  
 -    // group table, a ring in opening order: head to close are closed, close to tail are open
-+    // group table; groups close in any order and wait for the combiner in the order queue, and tail, close
-+    // and head count the groups opened, closed and done
++    // group table, a ring in opening order. Groups close in any order into the order queue, and an entry is
++    // free again once the combiner is done with its group. close and tail keep their ring roles for the hold
++    // time: close to tail are the groups whose hold has not passed.
      // entries are flat registers, one set per entry, for the same reason as the copy store
      wire [31:0]  group_aa;
      wire [47:0]  group_channel;
-@@ -97,7 +161,10 @@
+@@ -97,20 +177,22 @@
      wire [255:0] group_stamp;
      wire [63:0]  group_copies;
      wire [191:0] group_slots;
 +    wire [63:0]  order;
 +    wire [15:0]  hold_passed;
      reg  [15:0]  group_open;
+-    reg [4:0]  head;
 +    reg  [15:0]  group_used;
-     reg [4:0]  head;
++    reg [3:0]  head;
      reg [4:0]  close;
      reg [4:0]  tail;
-@@ -106,11 +173,10 @@
-     wire [4:0] closed_count = close - head;
-     wire [4:0] used_count   = tail - head;
-     wire       table_full   = used_count[4];
-+    wire [3:0] head_entry   = order[4*head[3:0] +: 4];
++    reg [4:0]  order_write;
++    reg [4:0]  order_read;
++    reg        group_close;
+ 
+-    wire [4:0] open_count   = tail - close;
+-    wire [4:0] closed_count = close - head;
+-    wire [4:0] used_count   = tail - head;
+-    wire       table_full   = used_count[4];
++    wire [4:0] open_count   = tail - order_write;
++    wire [4:0] closed_count = order_write - order_read;
  
 -    // fetch
 -    reg [2:0]  state;
 -    reg [1:0]  current_partition;
 -    reg [2:0]  current_slot;
-+    // fetch, from the queues in turn
++    // fetch, from the queues in turn; the close scan borrows the store read while it owns the port
 +    reg [1:0]  turn;
      reg [1:0]  current_aa;
      reg [2:0]  current_channel;
      reg [19:0] current_timestamp;
-@@ -118,25 +184,32 @@
+@@ -118,14 +200,22 @@
      reg [15:0] match;
  
      reg [1:0]  fetch_partition;
 +    reg [1:0]  candidate;
      reg [2:0]  fetch_slot;
      reg [46:0] fetch_entry;
-+    reg [3:0]  scan_group;
-+    reg [4:0]  scan_entry;
  
++    reg  [2:0] scan_state;
++    reg  [3:0] scan_group;
++    reg  [4:0] scan_entry;
++    wire       scan_owns = (scan_state == SCAN_PASS) | (scan_state == SCAN_MARK);
++    wire       scan_step;
++
      always @(*) begin
 -        fetch_partition = 2'd0;
 +        fetch_partition = turn;
@@ -332,121 +343,60 @@
              end
          end
          fetch_slot  = queue[3*{fetch_partition, queue_read[4*fetch_partition +: 3]} +: 3];
-     end
- 
--    // the store is read a cycle after the queue, which keeps the two 32-way selections apart
-+    // the store is read a cycle after the queue, which keeps the two 32-way selections apart, and the close
-+    // scan reads it in the other cycles
-+    wire [4:0] store_index = (state == LOAD) ? {current_partition, current_slot} : scan_entry;
-+
-     always @(*) begin
--        fetch_entry = store[47*{current_partition, current_slot} +: 47];
-+        fetch_entry = store[47*store_index +: 47];
+@@ -136,7 +226,9 @@
+         fetch_entry = store[47*{current_partition, current_slot} +: 47];
      end
  
 -    wire fetch = (state == IDLE) & enable & ~table_full & (|queue_busy);
-+    wire fetch = (state == IDLE) & enable & (|queue_busy);
++    reg  late_step;
++    reg  retry;
++    wire fetch = (state == IDLE) & enable & (|queue_busy) & ~scan_owns & ~late_step & ~retry;
  
      // compare against every open group
      reg [15:0] match_next;
-@@ -153,57 +226,52 @@
+@@ -153,19 +245,20 @@
          end
      end
  
 -    // closing of the oldest open group, decided a cycle ahead and never in two cycles running, so that the
 -    // decision always refers to the group that close still points at. The stamp of that group is held in a
 -    // register, loaded with a new group's own stamp when the group opens there.
--    reg         closing;
-+    // hold check, one entry a cycle in turn. The stamp of the entry checked next is loaded a cycle ahead, or
-+    // the time itself when a group opens there in that cycle. A 16-cycle turn still sees the 16 cycles in which
-+    // an elapsed count of 0xFFF0 and more is true.
-+    reg  [3:0]  hold_index;
++    // hold time of the oldest group still in its hold, decided a cycle ahead and never in two cycles running,
++    // so that the decision always refers to the group that close still points at. The stamp of that group is
++    // held in a register, loaded with a new group's own stamp when the group opens there. It is never decided
++    // in the cycle before an update, so that an update sees no group leave its hold.
+     reg         closing;
      reg  [15:0] close_stamp;
--    wire [4:0]  close_next = close + {4'd0, closing};
+     wire [4:0]  close_next = close + {4'd0, closing};
 -    wire [15:0] elapsed = time_low - close_stamp;
--
--    always @(posedge clk or negedge rst_n) begin
--        if (!rst_n)
--            closing <= 1'b0;
--        else
--            closing <= ~closing & (close != tail) & (elapsed >= {hold_time, 4'd0});
--    end
-+    wire [3:0]  hold_next    = hold_index + 4'd1;
-+    wire [15:0] elapsed      = time_count[15:0] - close_stamp;
-+    wire        hold_reached = elapsed >= {hold_time, 4'd0};
- 
--    wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;
--
--    // update: join the oldest live match, else open a group
-+    // update: release a late copy, else join the lowest live match, else open a group, else wait
-+    reg         closing;
-+    wire [15:0] closing_mask = closing ? (16'd1 << scan_group) : 16'd0;
-     wire [15:0] live  = match & group_open & ~closing_mask;
--    reg  [15:0] older;
-     reg  [3:0]  pick;
--    reg  [3:0]  pick_any;
--    reg  [3:0]  pick_older;
-+    reg  [3:0]  open_entry;
- 
-     always @(*) begin
--        for (x = 0; x < 16; x = x + 1) begin
--            older[x] = live[x] & (x >= close[3:0]);
--        end
--        pick_any   = 4'd0;
--        pick_older = 4'd0;
-+        pick       = 4'd0;
-+        open_entry = 4'd0;
-         for (x = 15; x >= 0; x = x - 1) begin
-             if (live[x]) begin
--                pick_any = x;
-+                pick = x[3:0];
-             end
--            if (older[x]) begin
--                pick_older = x;
-+            if (!group_used[x]) begin
-+                open_entry = x[3:0];
-             end
-         end
--        pick = (|older) ? pick_older : pick_any;
-     end
- 
--    wire join_group = (state == UPDATE) & (|live);
--    wire open_group = (state == UPDATE) & ~(|live);
-+    wire take_late  = (state == UPDATE) & entry_late[{current_partition, current_slot}];
-+    wire join_group = (state == UPDATE) & ~take_late & (|live);
-+    wire open_group = (state == UPDATE) & ~take_late & ~(|live) & ~table_full;
-+
-+    assign taken = take_late | join_group | open_group;
++    wire [15:0] elapsed = time_count[15:0] - close_stamp;
  
      always @(posedge clk or negedge rst_n) begin
--        if (!rst_n)
-+        if (!rst_n) begin
-+            hold_index  <= 4'd0;
-             close_stamp <= 16'd0;
--        else if (open_group && tail[3:0] == close_next[3:0])
--            close_stamp <= time_low;
--        else
--            close_stamp <= group_stamp[16*close_next[3:0] +: 16];
-+        end else begin
-+            hold_index <= hold_next;
-+            if (open_group && open_entry == hold_next)
-+                close_stamp <= time_count[15:0];
-+            else
-+                close_stamp <= group_stamp[16*hold_next +: 16];
-+        end
+         if (!rst_n)
+             closing <= 1'b0;
+         else
+-            closing <= ~closing & (close != tail) & (elapsed >= {hold_time, 4'd0});
++            closing <= ~closing & (close != tail) & (elapsed >= {hold_time, 4'd0}) & (state != COMPARE) & ~retry;
      end
  
-     genvar queue_partition;
-@@ -216,7 +284,7 @@
-                 always @(posedge clk or negedge rst_n) begin
-                     if (!rst_n) begin
-                         slot <= 3'd0;
--                    end else if (desc_valid_in[queue_partition] && queue_write[4*queue_partition +: 3] == queue_index) begin
-+                    end else if (desc_finished[queue_partition] && queue_write[4*queue_partition +: 3] == queue_index) begin
-                         slot <= desc_in[50*queue_partition +: 3];
-                     end
-                 end
-@@ -229,10 +297,10 @@
+     wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;
+@@ -197,11 +290,14 @@
+     wire join_group = (state == UPDATE) & (|live);
+     wire open_group = (state == UPDATE) & ~(|live);
+ 
++    assign taken     = (state == UPDATE) | late_step;
++    assign scan_step = scan_owns & (state == IDLE) & ~late_step & ~retry;
++
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n)
+             close_stamp <= 16'd0;
+         else if (open_group && tail[3:0] == close_next[3:0])
+-            close_stamp <= time_low;
++            close_stamp <= time_count[15:0];
+         else
+             close_stamp <= group_stamp[16*close_next[3:0] +: 16];
+     end
+@@ -229,10 +325,10 @@
                      queue_write[4*queue_partition +: 4] <= 4'd0;
                      queue_read[4*queue_partition +: 4]  <= 4'd0;
                  end else begin
@@ -459,7 +409,25 @@
                          queue_read[4*queue_partition +: 4] <= queue_read[4*queue_partition +: 4] + 4'd1;
                      end
                  end
-@@ -243,6 +311,7 @@
+@@ -240,9 +336,25 @@
+         end
+     endgenerate
+ 
++    // a late copy goes back to idle and is released in the cycle after the compare. With the entry at tail
++    // still in use, the compare also goes back to idle, and the registered match decides in the next cycle
++    // whether the descriptor joins a group; otherwise it stays in its queue and the next queue is served.
++    wire late_entry = entry_late[{current_partition, current_slot}];
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            late_step <= 1'b0;
++            retry     <= 1'b0;
++        end else begin
++            late_step <= (state == COMPARE) & late_entry;
++            retry     <= (state == COMPARE) & ~late_entry & group_used[tail[3:0]];
++        end
++    end
++
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              state             <= IDLE;
@@ -467,44 +435,51 @@
              current_partition <= 2'd0;
              current_slot      <= 3'd0;
              current_aa        <= 2'd0;
-@@ -255,6 +324,7 @@
+@@ -253,10 +365,17 @@
+         end else begin
+             case (state)
                  IDLE: begin
-                     if (fetch) begin
+-                    if (fetch) begin
++                    if (retry) begin
++                        if (|(match & group_open))
++                            state <= UPDATE;
++                    end else if (fetch) begin
                          state             <= LOAD;
 +                        turn              <= fetch_partition + 2'd1;
                          current_partition <= fetch_partition;
                          current_slot      <= fetch_slot;
++                    end else if (scan_step) begin
++                        current_partition <= scan_entry[4:3];
++                        current_slot      <= scan_entry[2:0];
                      end
-@@ -280,6 +350,10 @@
+                 end
+                 LOAD: begin
+@@ -270,8 +389,11 @@
+                     current_window <= current_timestamp + WINDOW;
+                 end
+                 COMPARE: begin
+-                    state <= UPDATE;
+                     match <= match_next;
++                    if (!late_entry && !group_used[tail[3:0]])
++                        state <= UPDATE;
++                    else
++                        state <= IDLE;
+                 end
+                 default: begin
+                     state <= IDLE;
+@@ -280,6 +402,11 @@
          end
      end
  
-+    assign late_release   = take_late;
-+    assign late_partition = current_partition;
-+    assign late_slot      = current_slot;
++    // the release fields are gated so that the top's nets do not give their names to the fetch registers
++    assign late_release   = late_step;
++    assign late_partition = current_partition & {2{late_release}};
++    assign late_slot      = current_slot & {3{late_release}};
 +
      wire [3:0]  partition_bit = 4'd1 << current_partition;
      wire [11:0] slot_mask     = 12'd7 << (3 * current_partition);
      wire [11:0] slot_value    = {9'd0, current_slot} << (3 * current_partition);
-@@ -287,7 +361,7 @@
-     genvar entry;
-     generate
-         for (entry = 0; entry < 16; entry = entry + 1) begin : group_entry
--            wire opening = open_group & (tail[3:0] == entry);
-+            wire opening = open_group & (open_entry == entry);
-             wire joining = join_group & (pick == entry);
- 
-             reg [1:0]  aa;
-@@ -296,6 +370,8 @@
-             reg [15:0] stamp;
-             reg [3:0]  copies;
-             reg [11:0] slots;
-+            reg [3:0]  order_entry;
-+            reg        hold;
- 
-             always @(posedge clk or negedge rst_n) begin
-                 if (!rst_n) begin
-@@ -309,7 +385,7 @@
+@@ -309,7 +436,7 @@
                      aa        <= current_aa;
                      channel   <= current_channel;
                      timestamp <= current_timestamp;
@@ -513,14 +488,18 @@
                      copies    <= partition_bit;
                      slots     <= slot_value;
                  end else if (joining) begin
-@@ -318,58 +394,234 @@
+@@ -318,19 +445,40 @@
                  end
              end
  
++            // order queue position and sticky hold flag
++            reg [3:0] order_entry;
++            reg       hold;
++
 +            always @(posedge clk or negedge rst_n) begin
 +                if (!rst_n) begin
 +                    order_entry <= 4'd0;
-+                end else if (closing && close[3:0] == entry) begin
++                end else if (group_close && order_write[3:0] == entry) begin
 +                    order_entry <= scan_group;
 +                end
 +            end
@@ -529,7 +508,7 @@
 +                if (!rst_n) begin
 +                    hold <= 1'b0;
 +                end else begin
-+                    hold <= ~opening & (hold | (hold_reached & hold_index == entry));
++                    hold <= ~opening & (hold | (closing & close[3:0] == entry));
 +                end
 +            end
 +
@@ -547,104 +526,126 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              group_open <= 16'd0;
-+            group_used <= 16'd0;
-             head       <= 5'd0;
+-            head       <= 5'd0;
              close      <= 5'd0;
              tail       <= 5'd0;
          end else begin
-             if (open_group) begin
--                group_open[tail[3:0]] <= 1'b1;
--                tail                  <= tail + 5'd1;
-+                group_open[open_entry] <= 1'b1;
-+                group_used[open_entry] <= 1'b1;
-+                tail                   <= tail + 5'd1;
+@@ -340,22 +488,50 @@
              end
  
              if (closing) begin
 -                group_open[close[3:0]] <= 1'b0;
+-                close                  <= close + 5'd1;
++                close <= close + 5'd1;
++            end
++
++            if (group_close) begin
 +                group_open[scan_group] <= 1'b0;
-                 close                  <= close + 5'd1;
++            end
++        end
++    end
++
++    // head is the entry of the group at the front of the order queue
++    wire [4:0] order_read_next = order_read + {4'd0, group_done};
++    reg        head_valid;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            group_used  <= 16'd0;
++            order_write <= 5'd0;
++            order_read  <= 5'd0;
++            head        <= 4'd0;
++            head_valid  <= 1'b0;
++        end else begin
++            if (open_group) begin
++                group_used[tail[3:0]] <= 1'b1;
++            end
++
++            if (group_close) begin
++                order_write <= order_write + 5'd1;
              end
  
              if (group_done) begin
 -                head <= head + 5'd1;
-+                group_used[head_entry] <= 1'b0;
-+                head                   <= head + 5'd1;
++                group_used[head] <= 1'b0;
++                order_read       <= order_read + 5'd1;
              end
++
++            head       <= order[4*order_read_next[3:0] +: 4];
++            head_valid <= order_write != order_read_next;
          end
      end
  
--    // head group for the combiner, registered because its fields come through the 16-way table selection and
--    // the copy store; ready drops for a cycle after each group is done, while the next head's fields load
+     // head group for the combiner, registered because its fields come through the 16-way table selection and
+     // the copy store; ready drops for a cycle after each group is done, while the next head's fields load
 -    wire [11:0]  next_slots = group_slots[12*head[3:0] +: 12];
--    wire [31:0]  next_snr;
--    wire [47:0]  next_length;
++    wire [11:0]  next_slots = group_slots[12*head +: 12];
+     wire [31:0]  next_snr;
+     wire [47:0]  next_length;
 -    wire [3:0]   next_truncated;
--    wire [3:0]   next_overflow;
-+    // one table selection, with the copy store behind it, serves the close scan and, for a cycle at each new
-+    // head, the combiner
-+    reg         head_ready;
-+    wire        head_load  = (head != close) & ~head_ready;
-+    wire [3:0]  view_entry = head_load ? head_entry : scan_group;
-+
-+    wire [1:0]  view_aa        = group_aa[2*view_entry +: 2];
-+    wire [2:0]  view_channel   = group_channel[3*view_entry +: 3];
-+    wire [19:0] view_timestamp = group_timestamp[20*view_entry +: 20];
-+    wire [3:0]  view_copies    = group_copies[4*view_entry +: 4];
-+    wire [11:0] view_slots     = group_slots[12*view_entry +: 12];
-+    wire [31:0] view_snr;
-+    wire [47:0] view_length;
-+    wire [3:0]  view_overflow;
+     wire [3:0]   next_overflow;
  
      genvar p;
-     generate
-         for (p = 0; p < 4; p = p + 1) begin : copy
--            wire [46:0] entry = store[47*(8*p + next_slots[3*p +: 3]) +: 47];
--            assign next_snr[8*p +: 8]      = entry[32:25];
--            assign next_length[12*p +: 12] = entry[44:33];
+@@ -364,11 +540,187 @@
+             wire [46:0] entry = store[47*(8*p + next_slots[3*p +: 3]) +: 47];
+             assign next_snr[8*p +: 8]      = entry[32:25];
+             assign next_length[12*p +: 12] = entry[44:33];
 -            assign next_truncated[p]       = entry[45];
--            assign next_overflow[p]        = entry[46];
-+            wire [46:0] stored = store[47*(8*p + view_slots[3*p +: 3]) +: 47];
-+            assign view_snr[8*p +: 8]      = stored[32:25];
-+            assign view_length[12*p +: 12] = stored[44:33];
-+            assign view_overflow[p]        = stored[46];
+             assign next_overflow[p]        = entry[46];
          end
      endgenerate
  
--    reg         head_ready;
-+    // close scan, one store entry a cycle against the group visited, and a second pass to mark late copies
-+    reg  [2:0]  scan_state;
++    // close scan: the group visited is compared with the 32 store entries, one a cycle through the fetch's
++    // store read, and a second pass marks its late copies. The lengths of its copies are taken on the way.
++    wire [1:0]  scan_aa        = group_aa[2*scan_group +: 2];
++    wire [2:0]  scan_channel   = group_channel[3*scan_group +: 3];
++    wire [19:0] scan_timestamp = group_timestamp[20*scan_group +: 20];
++    wire [3:0]  scan_copies    = group_copies[4*scan_group +: 4];
++    wire [11:0] scan_slots     = group_slots[12*scan_group +: 12];
++
 +    reg  [3:0]  awaited;
++    reg  [2:0]  drain;
++    reg         probe_valid;
++    reg         probe_mark;
 +    reg         stage_valid;
 +    reg         stage_mark;
 +    reg         stage_key;
 +    reg         stage_free;
 +    reg  [4:0]  stage_index;
 +    reg  [19:0] stage_distance;
++    reg  [47:0] copy_length;
 +
-+    wire scan_stall = (state == LOAD) | head_load;
-+    wire scan_step  = ((scan_state == SCAN_PASS) | (scan_state == SCAN_MARK)) & ~scan_stall;
-+    wire stage_hit  = stage_valid
-+                    & stage_key
-+                    & (stage_distance <= 20'd940)
-+                    & stage_free
-+                    & entry_pending[stage_index];
++    wire stage_hit = stage_valid
++                   & stage_key
++                   & (stage_distance <= 20'd940)
++                   & stage_free
++                   & entry_pending[stage_index];
++
++    wire own_copy = scan_copies[current_partition] & (scan_slots[3*current_partition +: 3] == current_slot);
 +
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
++            probe_valid    <= 1'b0;
++            probe_mark     <= 1'b0;
 +            stage_valid    <= 1'b0;
 +            stage_mark     <= 1'b0;
 +            stage_key      <= 1'b0;
 +            stage_free     <= 1'b0;
 +            stage_index    <= 5'd0;
 +            stage_distance <= 20'd0;
++            copy_length    <= 48'd0;
 +        end else begin
-+            stage_valid    <= scan_step;
-+            stage_mark     <= scan_state == SCAN_MARK;
-+            stage_key      <= (fetch_entry[1:0] == view_aa) & (fetch_entry[4:2] == view_channel);
-+            stage_free     <= ~view_copies[scan_entry[4:3]];
-+            stage_index    <= scan_entry;
-+            stage_distance <= fetch_entry[24:5] - (view_timestamp - WINDOW);
++            probe_valid    <= scan_step;
++            probe_mark     <= scan_state == SCAN_MARK;
++            stage_valid    <= probe_valid;
++            stage_mark     <= probe_mark;
++            stage_key      <= (fetch_entry[1:0] == scan_aa) & (fetch_entry[4:2] == scan_channel);
++            stage_free     <= ~scan_copies[current_partition];
++            stage_index    <= {current_partition, current_slot};
++            stage_distance <= fetch_entry[24:5] - (scan_timestamp - WINDOW);
++            if (probe_valid && own_copy) begin
++                copy_length[12*current_partition +: 12] <= fetch_entry[44:33];
++            end
 +        end
 +    end
 +
@@ -653,19 +654,19 @@
 +
 +    // early close. Copies and awaited partitions are at most four together, so the agreeing copies outnumber
 +    // the awaited ones, where any are awaited, exactly when one partition is awaited and two copies agree.
-+    wire agree_01 = view_copies[0] & view_copies[1] & (view_length[11:0] == view_length[23:12]);
-+    wire agree_02 = view_copies[0] & view_copies[2] & (view_length[11:0] == view_length[35:24]);
-+    wire agree_03 = view_copies[0] & view_copies[3] & (view_length[11:0] == view_length[47:36]);
-+    wire agree_12 = view_copies[1] & view_copies[2] & (view_length[23:12] == view_length[35:24]);
-+    wire agree_13 = view_copies[1] & view_copies[3] & (view_length[23:12] == view_length[47:36]);
-+    wire agree_23 = view_copies[2] & view_copies[3] & (view_length[35:24] == view_length[47:36]);
++    wire agree_01 = scan_copies[0] & scan_copies[1] & (copy_length[11:0] == copy_length[23:12]);
++    wire agree_02 = scan_copies[0] & scan_copies[2] & (copy_length[11:0] == copy_length[35:24]);
++    wire agree_03 = scan_copies[0] & scan_copies[3] & (copy_length[11:0] == copy_length[47:36]);
++    wire agree_12 = scan_copies[1] & scan_copies[2] & (copy_length[23:12] == copy_length[35:24]);
++    wire agree_13 = scan_copies[1] & scan_copies[3] & (copy_length[23:12] == copy_length[47:36]);
++    wire agree_23 = scan_copies[2] & scan_copies[3] & (copy_length[35:24] == copy_length[47:36]);
 +
 +    reg         agreed;
 +    reg  [11:0] agreed_length;
 +    reg  [18:0] agreed_end;
 +    reg         early_ready;
 +    reg         cap_reached;
-+    wire [19:0] age = time_count - view_timestamp;
++    wire [19:0] age = time_count - scan_timestamp;
 +
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
@@ -675,33 +676,36 @@
 +            early_ready   <= 1'b0;
 +            cap_reached   <= 1'b0;
 +        end else begin
-+            agreed_end <= {agreed_length, 7'd0} - {4'd0, agreed_length, 3'd0} - {6'd0, agreed_length, 1'd0} + CAPTURE_MARGIN;
-+            if (!head_load) begin
-+                agreed <= agree_01 | agree_02 | agree_03 | agree_12 | agree_13 | agree_23;
-+                if (agree_01 | agree_02 | agree_03)
-+                    agreed_length <= view_length[11:0];
-+                else if (agree_12 | agree_13)
-+                    agreed_length <= view_length[23:12];
-+                else
-+                    agreed_length <= view_length[35:24];
-+                early_ready <= agreed & (age >= {1'b0, agreed_end});
-+                cap_reached <= |age[19:18];
-+            end
++            agreed <= agree_01 | agree_02 | agree_03 | agree_12 | agree_13 | agree_23;
++            if (agree_01 | agree_02 | agree_03)
++                agreed_length <= copy_length[11:0];
++            else if (agree_12 | agree_13)
++                agreed_length <= copy_length[23:12];
++            else
++                agreed_length <= copy_length[35:24];
++            agreed_end  <= {agreed_length, 7'd0} - {4'd0, agreed_length, 3'd0} - {6'd0, agreed_length, 1'd0} + CAPTURE_MARGIN;
++            early_ready <= agreed & (age >= {1'b0, agreed_end});
++            cap_reached <= |age[19:18];
 +        end
 +    end
 +
 +    wire awaited_one = (awaited != 4'd0) & ((awaited & (awaited - 4'd1)) == 4'd0);
 +    wire close_now   = ~(|awaited) | cap_reached | (awaited_one & early_ready);
 +
++    // a group never closes in a compare or an update, so that the update joins the groups that the compare saw
++    wire close_allowed = (state != WINDOW_STEP) & (state != COMPARE) & ~retry;
++
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+            scan_state <= SCAN_SEEK;
-+            scan_group <= 4'd0;
-+            scan_entry <= 5'd0;
-+            awaited    <= 4'd0;
-+            closing    <= 1'b0;
++            scan_state  <= SCAN_SEEK;
++            scan_group  <= 4'd0;
++            scan_entry  <= 5'd0;
++            awaited     <= 4'd0;
++            drain       <= 3'd0;
++            group_close <= 1'b0;
 +        end else begin
-+            closing <= 1'b0;
++            group_close <= 1'b0;
++            drain       <= drain + 3'd1;
 +            if (stage_hit && !stage_mark) begin
 +                awaited[stage_index[4:3]] <= 1'b1;
 +            end
@@ -716,7 +720,6 @@
 +                    if (group_open[scan_group] && hold_passed[scan_group]) begin
 +                        if (no_wait || !(|entry_pending)) begin
 +                            scan_state <= SCAN_CLOSE;
-+                            closing    <= 1'b1;
 +                        end else begin
 +                            scan_state <= SCAN_PASS;
 +                        end
@@ -725,32 +728,41 @@
 +                    end
 +                end
 +                SCAN_PASS: begin
++                    drain <= 3'd0;
 +                    if (scan_step && scan_entry == 5'd31) begin
 +                        scan_state <= SCAN_DRAIN;
 +                    end
 +                end
 +                SCAN_DRAIN: begin
-+                    scan_state <= SCAN_DECIDE;
++                    if (drain == 3'd5) begin
++                        scan_state <= SCAN_DECIDE;
++                    end
 +                end
 +                SCAN_DECIDE: begin
 +                    if (close_now && (|awaited)) begin
 +                        scan_state <= SCAN_MARK;
 +                    end else if (close_now) begin
 +                        scan_state <= SCAN_CLOSE;
-+                        closing    <= 1'b1;
 +                    end else begin
-+                        scan_state <= SCAN_SEEK;
-+                        scan_group <= scan_group + 4'd1;
++                        scan_state <= SCAN_NEXT;
 +                    end
 +                end
 +                SCAN_MARK: begin
++                    drain <= 3'd0;
 +                    if (scan_step && scan_entry == 5'd31) begin
 +                        scan_state <= SCAN_MARK_DRAIN;
 +                    end
 +                end
 +                SCAN_MARK_DRAIN: begin
-+                    scan_state <= SCAN_CLOSE;
-+                    closing    <= 1'b1;
++                    if (drain == 3'd3) begin
++                        scan_state <= SCAN_CLOSE;
++                    end
++                end
++                SCAN_CLOSE: begin
++                    if (close_allowed) begin
++                        group_close <= 1'b1;
++                        scan_state  <= SCAN_NEXT;
++                    end
 +                end
 +                default: begin
 +                    scan_state <= SCAN_SEEK;
@@ -760,12 +772,10 @@
 +        end
 +    end
 +
-+    // head group for the combiner, held while the combiner works on it; ready drops for a cycle after each
-+    // group is done, and the next head's fields load in the cycle after that
+     reg         head_ready;
      reg [3:0]   head_copies_held;
      reg [11:0]  head_slots_held;
-     reg [1:0]   head_aa_held;
-@@ -377,7 +629,6 @@
+@@ -377,7 +729,6 @@
      reg [19:0]  head_timestamp_held;
      reg [31:0]  head_snr_held;
      reg [47:0]  head_length_held;
@@ -773,7 +783,7 @@
      reg [3:0]   head_overflow_held;
  
      always @(posedge clk or negedge rst_n) begin
-@@ -390,19 +641,19 @@
+@@ -390,18 +741,16 @@
              head_timestamp_held <= 20'd0;
              head_snr_held       <= 32'd0;
              head_length_held    <= 48'd0;
@@ -782,29 +792,22 @@
          end else begin
 -            head_ready          <= (head != close) & ~group_done;
 -            head_copies_held    <= group_copies[4*head[3:0] +: 4];
--            head_slots_held     <= next_slots;
++            head_ready          <= head_valid & ~group_done;
++            head_copies_held    <= group_copies[4*head +: 4];
+             head_slots_held     <= next_slots;
 -            head_aa_held        <= group_aa[2*head[3:0] +: 2];
 -            head_channel_held   <= group_channel[3*head[3:0] +: 3];
 -            head_timestamp_held <= group_timestamp[20*head[3:0] +: 20];
--            head_snr_held       <= next_snr;
--            head_length_held    <= next_length;
++            head_aa_held        <= group_aa[2*head +: 2];
++            head_channel_held   <= group_channel[3*head +: 3];
++            head_timestamp_held <= group_timestamp[20*head +: 20];
+             head_snr_held       <= next_snr;
+             head_length_held    <= next_length;
 -            head_truncated_held <= next_truncated;
--            head_overflow_held  <= next_overflow;
-+            head_ready <= (head_ready | head_load) & ~group_done;
-+            if (head_load) begin
-+                head_copies_held    <= view_copies;
-+                head_slots_held     <= view_slots;
-+                head_aa_held        <= view_aa;
-+                head_channel_held   <= view_channel;
-+                head_timestamp_held <= view_timestamp;
-+                head_snr_held       <= view_snr;
-+                head_length_held    <= view_length;
-+                head_overflow_held  <= view_overflow;
-+            end
+             head_overflow_held  <= next_overflow;
          end
      end
- 
-@@ -414,7 +665,6 @@
+@@ -414,7 +763,6 @@
      assign head_timestamp = head_timestamp_held;
      assign head_snr       = head_snr_held;
      assign head_length    = head_length_held;

@@ -70,7 +70,9 @@ top-netlist)
         # the checker names one wrong input a round, so every bit of that register's vector goes at once
         for register in $(sed -n 's/^differs\t[^.]*\.//p' $build/check/prove.log); do
             base=${register%%[*}
-            grep -o "^  sg13g2_dfrbpq\?_1 \\\\$base\[[0-9]*\]\S*" $build/flat.v | sed 's/^.* \\//' >> $build/exact.txt
+            # a register without a bit index matches nothing here, which grep reports as status 1
+            { grep -o "^  sg13g2_dfrbpq\?_1 \\\\$base\[[0-9]*\]\S*" $build/flat.v || [ $? -eq 1 ]; } | \
+                sed 's/^.* \\//' >> $build/exact.txt
             echo "$register" >> $build/exact.txt
         done
         echo "top-netlist: $(sort -u $build/exact.txt | wc -l) registers get their cones copied whole"

@@ -63,7 +63,8 @@ module capture_tb;
                 cancels = cancels + 1;
                 cancel_seen = desc_data[35:28];
                 $display("[%0t] cancel mask %b", $time, desc_data[35:28]);
-                if (desc_data[27:0] != 0 || desc_data[49] != 0) begin
+                if (desc_data[27:3] != 0 || desc_data[49] != 0 || !desc_data[28 + desc_data[2:0]]
+                    || (desc_data[35:28] & ((8'd1 << desc_data[2:0]) - 8'd1)) != 0) begin
                     $display("FAIL cancel with other fields set");
                     errors = errors + 1;
                 end

@@ -141,10 +141,19 @@ module matcher_tb;
         end
     endfunction
 
+    // a cancel carries the lowest slot of its mask
     function [49:0] cancel;
         input [7:0] mask;
+        integer k;
+        reg [2:0] lowest;
         begin
-            cancel = {1'b0, 1'b1, 12'd0, mask, 28'd0};
+            lowest = 3'd0;
+            for (k = 7; k >= 0; k = k - 1) begin
+                if (mask[k]) begin
+                    lowest = k[2:0];
+                end
+            end
+            cancel = {1'b0, 1'b1, 12'd0, mask, 25'd0, lowest};
         end
     endfunction
 
