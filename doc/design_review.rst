@@ -288,7 +288,10 @@ over uncertain length bits. The reviewer measured header errors with the
 reference model (about 10,400 packets per point, 6 to 15 dB) and ran an
 event model of slots, queues, the group table and the combiner. Those
 figures are estimates from models. Rows H1 to H12 are the reviewer's,
-H13 and H14 were found while the specification was written.
+H13 and H14 were found while the specification was written. The runs
+named below are those of ``make header-bench`` on the release's RTL
+(42 runs passed on the restructured RTL of ``dafaf88``; ``header_pairs``
+passed on the RTL before it).
 
 .. list-table::
    :header-rows: 1
@@ -303,32 +306,32 @@ H13 and H14 were found while the specification was written.
      - Groups still close in opening order. A group waiting for a copy that read bit 7 long (1,024 us) holds every later group and its slots, so with eight busy channels each partition drops new packets. At saturation (eight channels on four receivers, packets 150 us apart) delivered packets fall from 100% to 94.5, 85.0, 66.1 and 60.0% at 12, 10, 8 and 6 dB.
      - serious
      - Any group whose rule holds closes, and closed groups wait for the combiner in a 16-entry order queue. Table entries are freed when the combiner is done.
-     - planned: bench run at saturation with one receiver hearing bit 7 inverted, thresholds 0 and 3
+     - run ``header_saturation`` passes at thresholds 0 and 3: ``DROP_COUNT`` 0, every record within 13.5 us of its last copy
    * - H2
      - Waiting for a copy that read a long length holds the three good copies for up to 1 ms (p99 latency 1,025 us at 10 dB, 6 dB still drops 1,036 packets in 200 ms).
      - serious
      - A group closes early when the largest set of its copies that agree on one length outnumbers the partitions awaited and that length's capture has ended (118 x (32 + B) + 1,536 cycles after the timestamp). Modelled: 100% delivered at 8 to 12 dB, 98.5% at 6 dB, p99 latency 2.9 us.
-     - planned: bench runs with one copy read long and one read short, each receiver in turn
+     - runs ``header_one``, ``header_many`` and ``header_pairs`` pass at thresholds 0 and 3, the wrong copy on each receiver in turn
    * - H3
      - An in-flight table by partition and channel is overwritten by the next packet's notice while the matcher is stalled, so the packet still splits.
      - minor
      - Pending flags in the copy store, by partition and slot; a slot is not reused before its release.
-     - planned: bench run with the host stalled across two packets on one channel
+     - run ``header_stall`` passes at thresholds 0 and 3: one four-copy record for each of two packets 190 us apart on one channel
    * - H4
      - With the group table full the awaited copy cannot be taken, so the waiting group stalls to the cap and splits.
      - serious
      - A finished descriptor that can join an open group is taken when the table is full; only one that must open a group waits, and the queues are served in turn.
-     - planned: bench run with the table held full by single-copy groups and a four-copy packet with one copy read long
+     - run ``header_table`` passes at thresholds 0 and 3; matcher unit testbench (full table with joinable copies)
    * - H5
      - A receive clear aborts captures without a descriptor, so groups wait for them until the cap (with receiver 3 held in ADC reset, 23 of 39 packets in the next 3 ms lost).
      - serious
      - The partition posts a cancel with the mask of the aborted slots whose notice was posted.
-     - planned: bench run with an ADC reset of one receiver during a packet, and one held in reset under traffic
+     - run ``header_resets`` passes at thresholds 0 and 3 (the cancel's record 1.5 us later); capture unit testbench (one cancel with exactly the posted slots)
    * - H6
      - A chicken bit in ``TOP_CTRL`` with reset 1 is cleared by a release 1.0 driver that writes 1 to enable the matcher.
      - serious
      - ``TOP_CTRL`` bit 1 is ``no_wait`` with reset 0.
-     - planned: bench run writing 1 to ``TOP_CTRL`` and sending a copy read short
+     - every header run writes 1 to ``TOP_CTRL`` as a release 1.0 driver does and reads it back; run ``header_no_wait`` checks bit 1
    * - H7
      - A capture extended over uncertain length bits never saves a lone copy, since the combiner takes the length from the same header, and it keeps a weak receiver's channel busy (18% of copies at 10 dB extended, delivered packets at saturation down 14 to 22 points).
      - serious
@@ -338,37 +341,37 @@ H13 and H14 were found while the specification was written.
      - The hold test uses a 16-bit elapsed count that wraps, so a group can wait up to 557 us more at ``HOLD_TIME`` 0xFFF.
      - minor
      - A sticky hold flag per group.
-     - planned: bench run at ``HOLD_TIME`` 0xFFF with a copy 600 us after the first
+     - run ``header_hold`` passes at thresholds 0 and 3; matcher unit testbench (a copy 70,500 cycles after the first)
    * - H9
      - Up to eight channels decide in consecutive cycles, so a single notice register loses notices.
      - minor
      - A notice-pending bit per slot; the lowest pending slot posts in a cycle without a finished descriptor.
-     - planned: bench run with eight channels deciding in one frame
+     - run ``header_frame`` passes at thresholds 0 and 3; capture unit testbench (an SNR completion among eight notices at every offset from 23 to 29 cycles)
    * - H10
      - The record's ``truncated`` is the OR of the copies' flags, so a copy that read more than 251 marks a good record.
      - minor
      - ``truncated`` from the combined header.
-     - planned: bench run, 124-byte packet with bit 7 read long on one receiver
+     - run ``header_long_packets`` passes at thresholds 0 and 3
    * - H11
      - ``PACKET_COUNT``, the descriptor rules and the bench's descriptor monitor assume one descriptor per packet.
      - minor
      - Three descriptor kinds in the interface; ``PACKET_COUNT`` counts finished descriptors.
-     - planned: bench runs check the kinds and the count
+     - every header run checks ``PACKET_COUNT``; capture unit testbench
    * - H12
      - At threshold 3 a noise open on another receiver within the window makes a real group wait for the false copy (about 5e-4 of groups).
      - minor
      - Covered by H1 and H2.
-     - planned: bench ``workload`` at threshold 3
+     - run ``workload`` at threshold 3 passes in ``make header-bench``
    * - H13
      - With H2 alone, the outvoted copy still posts later and leaves as a record of its own with ``crc_ok`` 0 (193 such records in 200 ms at 10 dB against 218 in release 1.0), which is case S2's symptom.
      - serious
      - A group that closes with copies under way marks them late, and a late copy's slot is released without a record and counted in ``LATE_COPY_COUNT``.
-     - planned: bench run with one copy read long among three good ones
+     - runs ``header_one`` and ``header_pairs`` pass with ``LATE_COPY_COUNT`` as the model gives it; matcher unit testbench
    * - H14
      - If the pending flag were cleared when the finished descriptor arrives, a copy waiting in its queue would be neither pending nor in a group, and its group could close without it.
      - serious
      - The flag is cleared when the matcher takes the finished descriptor into a group.
-     - planned: matcher unit test with the queue held behind another partition's descriptors
+     - matcher and capture unit testbenches; no bench run places a finished copy in a queue at the moment its group's rule is decided
 
 The review turned down the wait by timestamp (every group short of four
 copies waits 2.2 ms: 41 to 70% delivered at saturation) and the extended
