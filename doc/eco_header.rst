@@ -176,7 +176,7 @@ Registers
      - ``TOP_CTRL``
      - RW
      - 0
-     - bit 0 ``enable``: the matcher takes descriptors; bit 1 ``no_wait``: 1 ignores notices, so groups close on ``HOLD_TIME`` alone as in release 1.0 (up to 34 cycles after the hold), and late entries already marked are still released
+     - bit 0 ``enable``: the matcher takes descriptors; bit 1 ``no_wait``: 1 ignores notices, so groups close on ``HOLD_TIME`` alone as in release 1.0 (a few tens of cycles after the hold rather than one), and late entries already marked are still released
    * - 0x050
      - ``LATE_COPY_COUNT``
      - RO
