@@ -2,35 +2,33 @@ include = "signoff/drx_rx.limits.toml"
 design = "eco/header/drx_rx_header.json"
 patience = 4
 
-# the layout change on the frozen partition database (make eco-rx-layout); the netlist is the frozen synthesis
-# with the patched detector and register modules synthesized again
+# release 1.1's layout change on release 1.0's ECO partition database (make header-rx-layout); the netlist is
+# release 1.0's ECO netlist with the capture unit of the new synthesis (make header-rx-netlist)
 [files]
-synth = "build/eco_rx/1_synth.v"
-odb = "build/eco_rx/6_final.odb"
-gds = "build/eco_rx/6_final.gds"
+synth = "build/header_rx/1_synth.v"
+odb = "build/header_rx/6_final.odb"
+gds = "build/header_rx/6_final.gds"
 
-# the top is built on the frozen abstract, so the ports, their pins and the outline stay as frozen
+# the top is built on the partition's abstract, so the ports, their pins and the outline stay as released
 [frozen]
-start = "build/drx_rx/6_final.odb"
+start = "build/eco_rx/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO keeps the partition's outline, pins and macros; the macros are compared by make eco-rx-frozen"
+reason = "release 1.1 keeps the partition's outline, pins and macros; the macros are compared by make header-rx-frozen"
 
-# The change adds 1,542 cells: 1,530 gates of the 76 changed registers' fan-in cones and 12 registers. The
-# cones come without synthesis' buffers, as after the flow's floorplan stage, so a third more is allowed for
-# the buffers and sizes that repair on their wires adds.
+# The patch adds 343 cells: 326 gates of the capture unit's changed cones and 17 registers, each of which may
+# take a shift enable buffer of its own (360). The cones come without synthesis' buffers, so a third more is
+# allowed for the buffers and sizes that repair on their wires adds.
 [[goal]]
 figure = "cells_added"
-max = 2050
+max = 480
 
-# The change routes 1,973 nets again: the 1,542 nets of the new cells and 431 existing nets that gain or lose a
-# pin (the changed registers' inputs, the new registers' clock, reset, shift enable and shift neighbours, and the
-# nets that fed removed gates). A third more is allowed for the nets of repair on their wires, 2,630 in all. The
-# detailed router also moves neighbours of the nets that it routes, which the count includes: at least 580 beyond
-# the 2,725 routed on purpose in drx_rx_eco_01 and 1,047 beyond 2,073 in drx_rx_eco_02, so half as many again is
-# allowed for them.
+# The patch routes 642 nets again: the 343 nets of the new cells, 265 existing nets that gain or lose a pin, and
+# the 17 new registers' shift input and shift enable nets. A third more is allowed for the nets of repair on their
+# wires, and half as many again for the neighbours that the detailed router moves (release 1.0's ECO partition
+# moved 580 to 1,047 beyond the nets it routed on purpose).
 [[goal]]
 figure = "nets_rerouted"
-max = 3950
+max = 1290
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -2,35 +2,37 @@ include = "signoff/drx_top.limits.toml"
 design = "eco/header/drx_top_header.json"
 patience = 8
 
-# the ECO partition's build; -D eco_rx=FOLDER times the top against views made elsewhere
+# the 1.1 partition's build; -D header_rx=FOLDER times the top against views made elsewhere
 [vars]
-eco_rx = "build/eco_rx"
+header_rx = "build/header_rx"
 
-# the frozen top's final layout read again with the ECO partition's abstract (make eco-top-layout); the top's own
-# netlist is its frozen synthesis, since the top's RTL does not change
+# release 1.1's layout change on release 1.0's ECO top database (make header-top-layout); the netlist is the
+# released top's synthesis with the patch of make header-top-netlist applied
 [files]
-synth = "build/eco_top/1_synth.v"
-odb = "build/eco_top/6_final.odb"
-gds = "build/eco_top/6_final.gds"
+synth = "build/header_top/1_synth.v"
+odb = "build/header_top/6_final.odb"
+gds = "build/header_top/6_final.gds"
 
-# The top's pins, order and outline stay as frozen, and with no repair its cells, connections and wiring too. The
-# start is the frozen top's final DEF: its database, read from that DEF with an abstract that the ECO leaves
-# unchanged, is the same file as the ECO top's, which the command refuses as a start.
+# the chip places the top by its outline and pins, which stay as released
 [frozen]
-start = "build/drx_top/6_final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the ECO changes the partition only; the top forwards the partition's configuration window whole, so the new register needs no change in the top"
+start = "build/eco_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 keeps the top's outline, ports, pins and macros; the macros are compared by make header-top-frozen"
 
-# Timed on its own wires against the ECO partition's views, the frozen top misses nothing, so no cell is added
-# and no net is routed again.
+# The patch adds 5,094 cells: 4,742 gates of the changed cones of 534 registers of the matcher, the combiner's
+# release and the top's registers, and 352 new registers, each of which may take a shift enable buffer of its own
+# (5,446). A third more
+# is allowed for the buffers and sizes that repair on their wires adds.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 7300
 
+# The patch routes 9,182 nets again: the 5,094 nets of the new cells, 3,384 existing nets that gain or lose a pin,
+# and the new registers' shift input and shift enable nets. A third more is allowed for the nets of repair on
+# their wires, and half as many again for the neighbours that the detailed router moves, as for the partition.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 18400
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -40,14 +42,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "drx_rx"
-lef = "$eco_rx/abstract/drx_rx.lef"
-gds = "$eco_rx/6_final.gds"
-lib = { slow = "$eco_rx/abstract/drx_rx_slow.lib", typical = "$eco_rx/abstract/drx_rx_typ.lib", fast = "$eco_rx/abstract/drx_rx_fast.lib" }
-report = "$eco_rx/signoff/report.json"
+lef = "$header_rx/abstract/drx_rx.lef"
+gds = "$header_rx/6_final.gds"
+lib = { slow = "$header_rx/abstract/drx_rx_slow.lib", typical = "$header_rx/abstract/drx_rx_typ.lib", fast = "$header_rx/abstract/drx_rx_fast.lib" }
+report = "$header_rx/signoff/report.json"
 
-# The ECO partition's sign-off runs 17 runs, and a design file takes 12. The three base runs that test the
-# partition's filter bank, demodulator and throughput alone go here, which the partition's own design file runs,
-# with the two base runs at threshold 3.
+# A design file takes 12 runs. The three base runs that test the partition's filter bank, demodulator and
+# throughput alone go here, which the partition's own design file runs, with the two base runs at threshold 3 and
+# the header-error runs of release 1.1.
 [[extra_bench]]
 top = "drx_tb"
 files = ["build/header/tb/drx_tb.sv"]

@@ -16,6 +16,10 @@ header-layout-help:
 	@echo "make header-top-synth   synthesis of the release 1.1 top, the changed modules kept as modules"
 	@echo "make header-rx-netlist  the partition's netlist, changed registers, cones and patch in $(HEADER_RX)"
 	@echo "make header-top-netlist the top's netlist, changed registers, cones and patch in $(HEADER_TOP)"
+	@echo "make header-rx-layout   the partition's patch on release 1.0's ECO partition database, through GDS"
+	@echo "make header-rx-abstract the 1.1 partition's abstract (LEF, Liberty at fast, typ and slow)"
+	@echo "make header-top-layout  the top's patch on release 1.0's ECO top database, through GDS"
+	@echo "make header-top-merged-selftest  the GDS merge check, which must fail on release 1.0's ECO top"
 
 # keyed by content, as the ECO steps are: the patched RTL, the synthesis settings, the netlist scripts and the
 # frozen netlists, which are read but never made here (release 1.0's partition netlist comes from its own step)
@@ -79,3 +83,99 @@ $(HEADER_TOP)/stamps/netlist.done: $(HEADER_TOP)/synth.v $(HEADER_TOP)/stamps/ne
 	$(call header_restore,$(HEADER_TOP))
 	touch $@
 $(HEADER_TOP)/patch.txt $(HEADER_TOP)/1_synth.v: $(HEADER_TOP)/stamps/netlist.done ;
+
+# Release 1.1's layouts, each an ECO on release 1.0's ECO database of its level as make signoff builds it: the
+# partition's patch on build/eco_rx/6_final.odb by release 1.0's ECO steps (insert beside the unit, route the
+# touched nets, repair on the final wires, shift mode, final stage, GDS, abstract); the top's patch on
+# build/eco_top/6_final.odb by the same insertion, then the top's repair rounds, final stages and GDS with the
+# 1.1 partition's layout in every instance. Each step is keyed by the content of the scripts it runs; the frozen
+# databases by their GDS digests, which leave out the dates.
+.PHONY: header-rx-layout header-rx-abstract header-top-layout header-top-merged-selftest
+header_rx_layout = NUM_CORES=$(NUM_CORES) ECO_RX_BUILD=$(HEADER_RX) ECO_FROZEN_DIR=$(ECO_RX) bash eco/layout/run.sh $(1)
+header_top_layout = NUM_CORES=$(NUM_CORES) ECO_TOP_BUILD=$(HEADER_TOP) ECO_TOP_FROZEN=$(ECO_TOP) \
+	ECO_RX_VIEWS=$(HEADER_RX)/abstract ECO_RX_GDS=$(HEADER_RX)/6_final.gds bash eco/layout/top.sh $(1)
+
+$(HEADER_RX)/stamps/insert.sha: FORCE
+	$(call hash,eco/layout/run.sh eco/layout/insert.tcl flow/scripts/setup.tcl)
+$(HEADER_RX)/stamps/fix.sha: FORCE
+	$(call hash,eco/layout/run.sh eco/layout/shift_misses.py $(addprefix flow/scripts/,fix_rounds.sh fix.tcl \
+		extract.tcl timing.tcl final.tcl setup.tcl))
+$(HEADER_RX)/stamps/gds.sha: FORCE
+	$(call hash,eco/layout/run.sh)
+$(HEADER_RX)/stamps/abstract.sha: FORCE
+	$(call hash,eco/layout/run.sh flow/scripts/abstract.tcl flow/scripts/setup.tcl constraints/drx_rx.func.sdc)
+
+header-rx-layout: $(HEADER_RX)/6_final.gds.sha
+$(HEADER_RX)/5_3_eco.odb: $(HEADER_RX)/patch.txt $(ECO_RX)/6_final.gds.sha $(HEADER_RX)/stamps/insert.sha
+	$(call header_rx_layout,insert)
+$(HEADER_RX)/6_final.odb: $(HEADER_RX)/5_3_eco.odb $(HEADER_RX)/stamps/fix.sha
+	$(call header_rx_layout,fix)
+	$(call header_rx_layout,shift)
+	$(call header_rx_layout,final)
+$(HEADER_RX)/6_final.gds: $(HEADER_RX)/6_final.odb $(HEADER_RX)/stamps/gds.sha
+	$(call header_rx_layout,gds)
+$(HEADER_RX)/6_final.gds.sha: $(HEADER_RX)/6_final.gds
+	$(call gds_hash,$<)
+
+header-rx-abstract: $(HEADER_RX)/abstract/content.sha
+$(HEADER_RX)/abstract/drx_rx.lef: $(HEADER_RX)/6_final.odb $(HEADER_RX)/stamps/abstract.sha
+	$(call header_rx_layout,abstract)
+$(HEADER_RX)/abstract/content.sha: $(HEADER_RX)/abstract/drx_rx.lef
+	$(call hash,$(addprefix $(HEADER_RX)/abstract/,drx_rx.lef drx_rx_fast.lib drx_rx_typ.lib drx_rx_slow.lib))
+
+$(HEADER_TOP)/stamps/insert.sha: FORCE
+	$(call hash,eco/layout/top.sh eco/layout/insert.tcl flow/scripts/setup.tcl)
+$(HEADER_TOP)/stamps/fix.sha: FORCE
+	$(call hash,eco/layout/top.sh $(addprefix flow/scripts/,fix_rounds.sh fix.tcl extract.tcl timing.tcl final.tcl \
+		final_lef.tcl setup.tcl))
+$(HEADER_TOP)/stamps/gds.sha: FORCE
+	$(call hash,eco/layout/top.sh eco/layout/merged.py)
+
+header-top-layout: $(HEADER_TOP)/6_final.gds.sha
+$(HEADER_TOP)/5_3_eco.odb: $(HEADER_TOP)/patch.txt $(ECO_TOP)/6_final.gds.sha $(HEADER_RX)/abstract/content.sha \
+		$(HEADER_TOP)/stamps/insert.sha
+	$(call header_top_layout,insert)
+$(HEADER_TOP)/6_final.odb: $(HEADER_TOP)/5_3_eco.odb $(HEADER_TOP)/stamps/fix.sha
+	$(call header_top_layout,fix)
+$(HEADER_TOP)/6_final.gds: $(HEADER_TOP)/6_final.odb $(HEADER_RX)/6_final.gds.sha $(HEADER_TOP)/stamps/gds.sha
+	$(call header_top_layout,gds)
+	$(call header_top_layout,merged)
+$(HEADER_TOP)/6_final.gds.sha: $(HEADER_TOP)/6_final.gds
+	$(call gds_hash,$<)
+
+# the merge check must fail on release 1.0's ECO top, whose instances hold release 1.0's ECO partition
+header-top-merged-selftest:
+	if MERGED_TOP_GDS=$(ECO_TOP)/6_final.gds MERGED_LOG=merged_frozen $(call header_top_layout,merged); then \
+		echo "selftest: release 1.0's ECO top passed as holding the 1.1 partition"; exit 1; fi
+	grep -q "^FAIL merged: drx_rx in the top .* differs from" $(HEADER_TOP)/logs/merged_frozen.log
+	@echo "merge check selftest: passed"
+
+# the project's own checks of release 1.1's layouts: macros against release 1.0's ECO databases (the check's
+# self-test on the top's database, where it must name a moved SRAM), scan shift through every chain of both
+# levels, the top simulating the 1.1 partition's netlist in each instance, and flat timing across both levels
+.PHONY: header-rx-frozen header-top-frozen header-frozen-selftest header-rx-scan header-top-scan header-flat-timing
+header-rx-frozen:
+	$(MAKE) check-frozen-rx FROZEN_DB=$(ECO_RX)/6_final.odb ECO_DB=$(HEADER_RX)/6_final.odb \
+		FROZEN_CHECK_DIR=$(HEADER_RX)/checks
+header-top-frozen:
+	$(MAKE) check-frozen-rx FROZEN_DB=$(ECO_TOP)/6_final.odb ECO_DB=$(HEADER_TOP)/6_final.odb \
+		FROZEN_CHECK_DIR=$(HEADER_TOP)/checks FROZEN_LEVEL=drx_top
+header-frozen-selftest:
+	$(MAKE) check-frozen-selftest FROZEN_DB=$(ECO_TOP)/6_final.odb FROZEN_CHECK_DIR=$(HEADER_TOP)/checks
+
+header-rx-scan:
+	SCAN_FOUR_STATE=1 $(scan_shift) drx_rx $(HEADER_RX)/6_final.odb build/scan/header_rx
+header-top-scan: header-rx-scan
+	SCAN_FOUR_STATE=$(SCAN_TOP_FOUR_STATE) SCAN_PARTITION_DIR=build/scan/header_rx $(scan_shift) drx_top \
+		$(HEADER_TOP)/6_final.odb build/scan/header_top
+
+# flat timing of release 1.1 on both levels' sign-off netlists and parasitics
+HEADER_TOP_SIGNOFF ?= $(HEADER_TOP)/signoff
+HEADER_RX_SIGNOFF ?= $(HEADER_RX)/signoff
+header-flat-timing:
+	$(MAKE) flat-timing FLAT_OUT=build/flat/header \
+		FLAT_TOP_NETLIST=$(HEADER_TOP_SIGNOFF)/layout/final.v FLAT_RX_NETLIST=$(HEADER_RX_SIGNOFF)/layout/final.v \
+		FLAT_TOP_SPEF_slow=$(HEADER_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		FLAT_TOP_SPEF_fast=$(HEADER_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		FLAT_RX_SPEF_slow=$(HEADER_RX_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		FLAT_RX_SPEF_fast=$(HEADER_RX_SIGNOFF)/parasitics/fast_1p32V_m40C.spef

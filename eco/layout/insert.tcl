@@ -165,19 +165,28 @@ set removed [sweep $loosened]
 puts "eco: $removed dead cells removed"
 
 # first places: the mean of the pins on each new cell's nets, existing cells fixed, over a few passes. Clock,
-# reset and enable trees are left out of the mean.
+# reset and enable trees are left out of the mean. A cell starts at the centre of the cells of its instance,
+# named by the first field before a '/' in a hierarchical netlist; in a flat one (the top) the first field before
+# a '.', and a cell of the top module itself, whose name has neither, at the centre of every standard cell.
 set centres {}
 foreach other [$block getInsts] {
     set prefix [lindex [split [$other getName] /] 0]
     if {[dict exists $is_new [$other getName]] || [[$other getMaster] isBlock]} continue
     lassign [$other getLocation] x y
-    dict incr centres $prefix,count
-    dict set centres $prefix,x [expr {[expr {[dict exists $centres $prefix,x] ? [dict get $centres $prefix,x] : 0}] + $x}]
-    dict set centres $prefix,y [expr {[expr {[dict exists $centres $prefix,y] ? [dict get $centres $prefix,y] : 0}] + $y}]
+    set flat flat:[lindex [split [$other getName] .] 0]
+    foreach key [list $prefix $flat flat:] {
+        dict incr centres $key,count
+        dict set centres $key,x [expr {[expr {[dict exists $centres $key,x] ? [dict get $centres $key,x] : 0}] + $x}]
+        dict set centres $key,y [expr {[expr {[dict exists $centres $key,y] ? [dict get $centres $key,y] : 0}] + $y}]
+    }
 }
 set home {}
 foreach inst $new_cells {
     set prefix [lindex [split [$inst getName] /] 0]
+    if {![dict exists $centres $prefix,count]} {
+        set prefix flat:[lindex [split [$inst getName] .] 0]
+        if {![dict exists $centres $prefix,count]} { set prefix flat: }
+    }
     set count [dict get $centres $prefix,count]
     dict set home [$inst getName] [list [expr {[dict get $centres $prefix,x] / $count}] [expr {[dict get $centres $prefix,y] / $count}]]
 }
@@ -218,7 +227,10 @@ foreach inst $new_cells {
 }
 
 # new registers join the clock leaf, reset and shift enable nets of the nearest register beside them on the same
-# clock and reset, on a leaf that is below the Liberty fanout limit of 8 that the tree was built to
+# clock and reset, on a leaf that is below the Liberty fanout limit of 8 that the tree was built to. ECO_LEAF_REACH
+# (um) bounds how far that register may stand, so that a leaf is not drawn across the design to a register.
+set leaf_copies {}
+set reach [expr {[info exists ::env(ECO_LEAF_REACH)] ? $::env(ECO_LEAF_REACH) * $dbu : -1}]
 foreach inst $new_registers {
     lassign [$inst getLocation] x y
     set best ""
@@ -229,15 +241,63 @@ foreach inst $new_registers {
         if {[llength [[[$other findITerm CLK] getNet] getITerms]] > 8} continue
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$reach >= 0 && $distance > $reach} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $other
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco: no register beside [$inst getName]" }
-    foreach pin {CLK RESET_B} {
-        [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+    set clock ""
+    if {$best ne ""} {
+        set clock [[$best findITerm CLK] getNet]
+    } else {
+        # every leaf beside it is full (the top's 352 new registers filled them): the nearest register's leaf
+        # driver is copied on the same inputs, and the copy starts a leaf at the register, which later registers
+        # of that leaf join while it has room
+        foreach name [dict get $siblings [$inst getName]] {
+            set other [$block findInst $name]
+            if {$other eq "NULL"} continue
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "eco: no register beside [$inst getName]" }
+        set leaf [[$best findITerm CLK] getNet]
+        set driver ""
+        foreach term [$leaf getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} { error "eco: no leaf driver for [$inst getName]" }
+        if {[dict exists $leaf_copies [$driver getName]]} {
+            set clock [dict get $leaf_copies [$driver getName]]
+            if {[llength [$clock getITerms]] > 8} { set clock "" }
+        }
+        if {$clock eq ""} {
+            set name eco_clock_leaf_[llength $new_cells]
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                    [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+                }
+            }
+            set clock [odb::dbNet_create $block ${name}_net]
+            $clock setSigType CLOCK
+            foreach term [$copy getITerms] {
+                if {[$term isOutputSignal]} { $term connect $clock }
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            lappend new_cells $copy
+            dict set is_new $name 1
+            dict set leaf_copies [$driver getName] $clock
+            puts "eco: $name copies the clock leaf driver [$driver getName] for [$inst getName]"
+        }
     }
+    [$inst findITerm CLK] connect $clock
+    [$inst findITerm RESET_B] connect [[$best findITerm RESET_B] getNet]
     # the shift enable nets stand at the fanout limit of 8, which a new register would break in the shift mode
     # (four buffers at 12 in drx_rx_eco_01). The register and its sibling then share a buffer of their own.
     set enable [[$best findITerm SCE] getNet]
@@ -363,7 +423,13 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 report_worst_slack -max
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# the resizer's pin swap disconnects pins of nets that it was told not to touch (ODB-0372 on the top's first
+# insertion, a known fault of the resizer), so the top's repair goes without it
+if {$level eq "drx_top"} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
+} else {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
+}
 report_worst_slack -max
 foreach inst $kept_cells { $inst setDoNotTouch 0 }
 foreach net $kept_nets { $net setDoNotTouch 0 }
@@ -422,7 +488,12 @@ puts $out "cells_removed $removed"
 puts $out "nets_rerouted $rerouted"
 close $out
 
-global_route -end_incremental -allow_congestion
+# the congestion map of the new wires before the detailed route, where the caller asks for it
+if {[info exists ::env(ECO_CONGESTION_REPORT)]} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(ECO_CONGESTION_REPORT)
+} else {
+    global_route -end_incremental -allow_congestion
+}
 global_connect
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# run.sh STEP: netlist, insert, fix, shift, final, gds or abstract, each on build/eco_rx
+# run.sh STEP: netlist, insert, fix, shift, final, gds or abstract, each on build/eco_rx. Release 1.1's partition
+# ECO takes the same steps from insert on, in ECO_RX_BUILD on release 1.0's ECO partition (ECO_FROZEN_DIR).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 export LEVEL=drx_rx
-export BUILD_DIR=build/eco_rx
+export BUILD_DIR=${ECO_RX_BUILD:-build/eco_rx}
 export FLOW_DIR=$PWD/flow
 export NUM_CORES=${NUM_CORES:-4}
 export SDC_FUNC=constraints/drx_rx.func.sdc

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# top.sh STEP: assemble, timing, repair, gds or merged, each on build/eco_top
+# top.sh STEP: assemble, timing, repair, gds or merged, each on build/eco_top. Release 1.1's top ECO takes the
+# steps insert and fix, then gds and merged, in ECO_TOP_BUILD on release 1.0's ECO top (ECO_TOP_FROZEN).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -73,6 +74,27 @@ repair)
     session flow/scripts/final.tcl final CORNERS=slow
     session flow/scripts/final_lef.tcl final_lef
     touch "$BUILD_DIR/repaired"
+    timing 6_final
+    ;;
+insert)
+    # the patch's cells placed beside the cells that they connect, on the frozen top's final database, as the
+    # partition's ECO stage places its own; the global route's congestion map is written before the detailed route.
+    # A new register joins a clock leaf that drives a register within 60 um of it, or else a copy of
+    # the nearest leaf's driver.
+    for view in drx_rx.lef drx_rx_fast.lib drx_rx_typ.lib drx_rx_slow.lib; do
+        test -s "$ABSTRACT_DIR/$view" || { echo "top.sh: no partition view $ABSTRACT_DIR/$view"; exit 1; }
+    done
+    rm -f "$BUILD_DIR"/5_3_eco.odb "$BUILD_DIR"/5_4_*.odb "$BUILD_DIR"/6_final.*
+    rm -rf "$BUILD_DIR/reports"
+    mkdir -p "$BUILD_DIR/reports/eco_insert"
+    session eco/layout/insert.tcl insert CORNERS=slow ECO_FROZEN_DB="$frozen/6_final.odb" \
+        ECO_PATCH="$BUILD_DIR/patch.txt" ECO_LEAF_REACH=60 ECO_CONGESTION_REPORT="$BUILD_DIR/reports/eco_insert/congestion.rpt"
+    ;;
+fix)
+    # the flow's rounds of repair on the routed wires, the top's corners one a session, then its final stages
+    FIX_START=5_3_eco FIX_ROUNDS=${FIX_ROUNDS:-4} bash flow/scripts/fix_rounds.sh
+    session flow/scripts/final.tcl final CORNERS=slow
+    session flow/scripts/final_lef.tcl final_lef
     timing 6_final
     ;;
 gds)

@@ -84,16 +84,17 @@ check-layout-selftest:
 		tclsh $(check_scripts)/clock_slew.tcl)
 	@echo "layout check selftest: passed"
 
-# macros of the ECO partition against the frozen one
+# macros of an ECO database against its frozen one (the partition's unless FROZEN_LEVEL names the top)
 FROZEN_DB ?= build/drx_rx/6_final.odb
 ECO_DB ?= build/drx_rx_eco/6_final.odb
 FROZEN_CHECK_DIR ?= $(CHECK_DIR)/frozen
+FROZEN_LEVEL ?= drx_rx
 check_frozen = $(openroad_check) scripts/check_frozen.tcl
 
 .PHONY: check-frozen-rx check-frozen-selftest
 
 check-frozen-rx:
-	@$(run_check) frozen $(FROZEN_CHECK_DIR)/drx_rx.log env FROZEN_DB=$(FROZEN_DB) ECO_DB=$(ECO_DB) $(check_frozen)
+	@$(run_check) frozen $(FROZEN_CHECK_DIR)/$(FROZEN_LEVEL).log env FROZEN_DB=$(FROZEN_DB) ECO_DB=$(ECO_DB) $(check_frozen)
 
 # one SRAM moved by a site must fail by name, an unreadable database must fail, and a database must match itself
 check-frozen-selftest: out := $(FROZEN_CHECK_DIR)/selftest
