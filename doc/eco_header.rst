@@ -375,8 +375,8 @@ exactly that register.
      - Proof
    * - partition
      - 55 (17): the notice-pending and cancel flags, ``packet_event`` now a register, ``desc_data`` and ``desc_valid``
-     - 360, 213
-     - 360, 265
+     - 343 (326 gates, 17 registers), 213
+     - 343, 265
      - equal at 22,402 points
    * - top, RTL of ``03e9cff``
      - 3,131 (293)

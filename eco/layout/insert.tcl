@@ -445,10 +445,59 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $repaired cells added or resized on the new cones before their route"
+
+# The top's new cones hang on released logic across the whole strip (a decode of the combiner's state, sized
+# for two loads, came to drive new gates beside each of the four partitions, 4 mm apart: -14.0 ns on the
+# placement estimate after the first repair). Where the caller asks (ECO_REPAIR_NEIGHBOURS), a second repair
+# may size and buffer every cell but the port cells, as the repair rounds do on the routed wires, with the
+# released cells kept where they stand; a resized cell is legalized with the new ones and its nets are routed
+# again.
+set resized_old {}
+if {[info exists ::env(ECO_REPAIR_NEIGHBOURS)]} {
+    set port_nets {}
+    set port_cells {}
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend port_nets $net
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend port_cells $inst
+            }
+        }
+    }
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    estimate_parasitics -placement
+    # the resizer stops (RSZ-3006) where it would buffer ahead of a port cell; the rounds take those nets
+    if {[catch {repair_design -slew_margin 20 -cap_margin 10} message]} { puts "eco: design repair stopped: $message" }
+    if {[catch {repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap} message]} {
+        puts "eco: timing repair stopped: $message"
+    }
+    report_worst_slack -max
+    foreach net $port_nets { $net setDoNotTouch 0 }
+    foreach inst $port_cells { $inst setDoNotTouch 0 }
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend new_cells $inst
+            dict set is_new $name 1
+            incr added
+        } elseif {![dict exists $is_new $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend resized_old $inst
+        }
+    }
+    puts "eco: $added cells added and [llength $resized_old] released cells resized by the second repair"
+}
 foreach name $placed {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+foreach inst $resized_old { $inst setPlacementStatus PLACED }
 detailed_placement
 foreach name $placed {
     set inst [$block findInst $name]
@@ -461,7 +510,7 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
 
 # wires of every net whose pins changed
 set touched {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells $resized_old] {
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }

@@ -80,7 +80,8 @@ insert)
     # the patch's cells placed beside the cells that they connect, on the frozen top's final database, as the
     # partition's ECO stage places its own; the global route's congestion map is written before the detailed route.
     # A new register joins a clock leaf that drives a register within 60 um of it, or else a copy of
-    # the nearest leaf's driver.
+    # the nearest leaf's driver. The released cells that the new cones hang on are sized and buffered too,
+    # before the route.
     for view in drx_rx.lef drx_rx_fast.lib drx_rx_typ.lib drx_rx_slow.lib; do
         test -s "$ABSTRACT_DIR/$view" || { echo "top.sh: no partition view $ABSTRACT_DIR/$view"; exit 1; }
     done
@@ -88,7 +89,8 @@ insert)
     rm -rf "$BUILD_DIR/reports"
     mkdir -p "$BUILD_DIR/reports/eco_insert"
     session eco/layout/insert.tcl insert CORNERS=slow ECO_FROZEN_DB="$frozen/6_final.odb" \
-        ECO_PATCH="$BUILD_DIR/patch.txt" ECO_LEAF_REACH=60 ECO_CONGESTION_REPORT="$BUILD_DIR/reports/eco_insert/congestion.rpt"
+        ECO_PATCH="$BUILD_DIR/patch.txt" ECO_LEAF_REACH=60 ECO_REPAIR_NEIGHBOURS=1 \
+        ECO_CONGESTION_REPORT="$BUILD_DIR/reports/eco_insert/congestion.rpt"
     ;;
 fix)
     # the flow's rounds of repair on the routed wires, the top's corners one a session, then its final stages
