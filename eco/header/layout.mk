@@ -179,3 +179,13 @@ header-flat-timing:
 		FLAT_TOP_SPEF_fast=$(HEADER_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		FLAT_RX_SPEF_slow=$(HEADER_RX_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		FLAT_RX_SPEF_fast=$(HEADER_RX_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# pictures of release 1.1's layouts: the cells that release 1.0's ECO database does not hold in red
+.PHONY: header-pictures
+header-pictures: $(HEADER_RX)/6_final.odb $(HEADER_TOP)/6_final.odb
+	PICTURE_FROZEN=$(ECO_RX)/6_final.odb PICTURE_DB=$(HEADER_RX)/6_final.odb PICTURE_SVG=$(HEADER_RX)/reports/eco.svg \
+		PICTURE_WIDTH=600 openroad -no_init -exit eco/layout/picture.tcl
+	convert $(HEADER_RX)/reports/eco.svg -resize 600x -colors 24 PNG8:doc/images/header_rx_final.png
+	PICTURE_FROZEN=$(ECO_TOP)/6_final.odb PICTURE_DB=$(HEADER_TOP)/6_final.odb PICTURE_SVG=$(HEADER_TOP)/reports/eco.svg \
+		openroad -no_init -exit eco/layout/picture.tcl
+	convert $(HEADER_TOP)/reports/eco.svg -resize 900x -colors 24 PNG8:doc/images/header_top_final.png

@@ -117,13 +117,20 @@ class Flat:
             return name if re.match(r"[A-Za-z_][A-Za-z0-9_$]*$", name) else "\\" + name + " "
 
         port_bits = {net: bit for bit, net in self.port_nets.items()}
+        # nets and cells share a module's names in Verilog, so a numbered net that a cell's name takes (the tie
+        # net _34784_ beside cell _34784_ in the top) gets a suffix
+        cell_names = {cell.replace(chr(92), '') for cell in self.cells}
+
+        def anonymous(net):
+            name = f"_{net}_"
+            return name + "n" if name in cell_names else name
 
         def reference(net):
             if isinstance(net, tuple):
                 return f"1'b{net[1]}"
             if net in port_bits and port_bits[net][1] is not None:
                 return f"{port_bits[net][0]}[{port_bits[net][1]}]"
-            return escape(names.get(net, f"_{net}_"))
+            return escape(names.get(net, anonymous(net)))
 
         used = set()
         for cell_type, pins in self.cells.values():
