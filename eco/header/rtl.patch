@@ -91,7 +91,15 @@
      output reg  [3:0]   release_valid,
      output reg  [11:0]  release_slot,
  
-@@ -243,6 +246,7 @@
+@@ -76,6 +79,7 @@
+     integer k;
+     integer a;
+     integer p;
++    integer lane;
+ 
+     reg [2:0] state;
+ 
+@@ -243,6 +247,7 @@
  
      reg  [11:0] length;
      reg         clamped;
@@ -99,7 +107,7 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -256,6 +260,7 @@
+@@ -256,6 +261,7 @@
              words_total  <= 9'd0;
              length       <= 12'd0;
              clamped      <= 1'b0;
@@ -107,7 +115,7 @@
          end else begin
              if (setup) begin
                  weight      <= weight_present;
-@@ -282,6 +287,7 @@
+@@ -282,6 +288,7 @@
                  words_total <= header_fits ? {1'b0, out_byte} + 9'd5 : words_limit;
                  length      <= header_fits ? header_length : length_limit;
                  clamped     <= ~header_fits;
@@ -115,7 +123,7 @@
              end
          end
      end
-@@ -306,7 +312,7 @@
+@@ -306,7 +313,7 @@
      wire        crc_ok      = ~clamped & crc_zero;
      wire [11:0] length_up   = length + 12'd31;
      wire [7:0]  payload     = {1'b0, length_up[11:5]};
@@ -124,14 +132,19 @@
      wire        overflow    = |(head_overflow & head_copies);
  
      wire [31:0] snr_word;
-@@ -392,9 +398,17 @@
+@@ -392,9 +399,22 @@
                      state <= IDLE;
                  end
              endcase
 +
++            // constant selects, as the matcher's copy lengths
 +            if (late_taken) begin
-+                release_valid                      <= 4'd1 << late_partition;
-+                release_slot[3*late_partition +: 3] <= late_slot;
++                release_valid <= 4'd1 << late_partition;
++                for (lane = 0; lane < 4; lane = lane + 1) begin
++                    if (late_partition == lane) begin
++                        release_slot[3*lane +: 3] <= late_slot;
++                    end
++                end
 +            end
          end
      end
@@ -171,7 +184,7 @@
      output wire [3:0]   groups_open,
      output wire [3:0]   groups_waiting
  );
-@@ -31,9 +35,21 @@
+@@ -31,12 +35,25 @@
      localparam COMPARE = 3'd3;
      localparam UPDATE  = 3'd4;
  
@@ -193,7 +206,11 @@
      integer n;
      integer i;
      integer x;
-@@ -52,9 +68,36 @@
++    integer part;
+ 
+     // descriptor port registers
+     reg [3:0]   desc_valid_in;
+@@ -52,9 +69,36 @@
          end
      end
  
@@ -230,7 +247,7 @@
  
      genvar store_partition;
      genvar store_slot;
-@@ -76,7 +119,42 @@
+@@ -76,7 +120,42 @@
          end
      endgenerate
  
@@ -274,7 +291,7 @@
      wire [95:0] queue;
      reg [15:0] queue_write;
      reg [15:0] queue_read;
-@@ -89,7 +167,9 @@
+@@ -89,7 +168,9 @@
          end
      endgenerate
  
@@ -285,7 +302,7 @@
      // entries are flat registers, one set per entry, for the same reason as the copy store
      wire [31:0]  group_aa;
      wire [47:0]  group_channel;
-@@ -97,20 +177,22 @@
+@@ -97,20 +178,22 @@
      wire [255:0] group_stamp;
      wire [63:0]  group_copies;
      wire [191:0] group_slots;
@@ -317,7 +334,7 @@
      reg [1:0]  current_aa;
      reg [2:0]  current_channel;
      reg [19:0] current_timestamp;
-@@ -118,14 +200,22 @@
+@@ -118,14 +201,22 @@
      reg [15:0] match;
  
      reg [1:0]  fetch_partition;
@@ -343,7 +360,7 @@
              end
          end
          fetch_slot  = queue[3*{fetch_partition, queue_read[4*fetch_partition +: 3]} +: 3];
-@@ -136,7 +226,9 @@
+@@ -136,7 +227,9 @@
          fetch_entry = store[47*{current_partition, current_slot} +: 47];
      end
  
@@ -354,7 +371,7 @@
  
      // compare against every open group
      reg [15:0] match_next;
-@@ -153,19 +245,20 @@
+@@ -153,19 +246,20 @@
          end
      end
  
@@ -380,7 +397,7 @@
      end
  
      wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;
-@@ -197,11 +290,14 @@
+@@ -197,11 +291,14 @@
      wire join_group = (state == UPDATE) & (|live);
      wire open_group = (state == UPDATE) & ~(|live);
  
@@ -396,7 +413,7 @@
          else
              close_stamp <= group_stamp[16*close_next[3:0] +: 16];
      end
-@@ -229,10 +325,10 @@
+@@ -229,10 +326,10 @@
                      queue_write[4*queue_partition +: 4] <= 4'd0;
                      queue_read[4*queue_partition +: 4]  <= 4'd0;
                  end else begin
@@ -409,7 +426,7 @@
                          queue_read[4*queue_partition +: 4] <= queue_read[4*queue_partition +: 4] + 4'd1;
                      end
                  end
-@@ -240,9 +336,25 @@
+@@ -240,9 +337,25 @@
          end
      endgenerate
  
@@ -435,7 +452,7 @@
              current_partition <= 2'd0;
              current_slot      <= 3'd0;
              current_aa        <= 2'd0;
-@@ -253,10 +365,17 @@
+@@ -253,10 +366,17 @@
          end else begin
              case (state)
                  IDLE: begin
@@ -454,7 +471,7 @@
                      end
                  end
                  LOAD: begin
-@@ -270,8 +389,11 @@
+@@ -270,8 +390,11 @@
                      current_window <= current_timestamp + WINDOW;
                  end
                  COMPARE: begin
@@ -467,7 +484,7 @@
                  end
                  default: begin
                      state <= IDLE;
-@@ -280,6 +402,11 @@
+@@ -280,6 +403,11 @@
          end
      end
  
@@ -479,7 +496,7 @@
      wire [3:0]  partition_bit = 4'd1 << current_partition;
      wire [11:0] slot_mask     = 12'd7 << (3 * current_partition);
      wire [11:0] slot_value    = {9'd0, current_slot} << (3 * current_partition);
-@@ -309,7 +436,7 @@
+@@ -309,7 +437,7 @@
                      aa        <= current_aa;
                      channel   <= current_channel;
                      timestamp <= current_timestamp;
@@ -488,7 +505,7 @@
                      copies    <= partition_bit;
                      slots     <= slot_value;
                  end else if (joining) begin
-@@ -318,19 +445,40 @@
+@@ -318,19 +446,40 @@
                  end
              end
  
@@ -530,7 +547,7 @@
              close      <= 5'd0;
              tail       <= 5'd0;
          end else begin
-@@ -340,22 +488,50 @@
+@@ -340,22 +489,50 @@
              end
  
              if (closing) begin
@@ -586,7 +603,7 @@
      wire [3:0]   next_overflow;
  
      genvar p;
-@@ -364,11 +540,187 @@
+@@ -364,11 +541,191 @@
              wire [46:0] entry = store[47*(8*p + next_slots[3*p +: 3]) +: 47];
              assign next_snr[8*p +: 8]      = entry[32:25];
              assign next_length[12*p +: 12] = entry[44:33];
@@ -643,8 +660,12 @@
 +            stage_free     <= ~scan_copies[current_partition];
 +            stage_index    <= {current_partition, current_slot};
 +            stage_distance <= fetch_entry[24:5] - (scan_timestamp - WINDOW);
-+            if (probe_valid && own_copy) begin
-+                copy_length[12*current_partition +: 12] <= fetch_entry[44:33];
++            // constant selects: Verilator reads Yosys' form of a write at a variable offset as zero beyond the
++            // first field, so a variable select here would fail the sign-off's runs on the RTL as Yosys reads it
++            for (part = 0; part < 4; part = part + 1) begin
++                if (probe_valid && own_copy && current_partition == part) begin
++                    copy_length[12*part +: 12] <= fetch_entry[44:33];
++                end
 +            end
 +        end
 +    end
@@ -775,7 +796,7 @@
      reg         head_ready;
      reg [3:0]   head_copies_held;
      reg [11:0]  head_slots_held;
-@@ -377,7 +729,6 @@
+@@ -377,7 +734,6 @@
      reg [19:0]  head_timestamp_held;
      reg [31:0]  head_snr_held;
      reg [47:0]  head_length_held;
@@ -783,7 +804,7 @@
      reg [3:0]   head_overflow_held;
  
      always @(posedge clk or negedge rst_n) begin
-@@ -390,18 +741,16 @@
+@@ -390,18 +746,16 @@
              head_timestamp_held <= 20'd0;
              head_snr_held       <= 32'd0;
              head_length_held    <= 48'd0;
@@ -807,7 +828,7 @@
              head_overflow_held  <= next_overflow;
          end
      end
-@@ -414,7 +763,6 @@
+@@ -414,7 +768,6 @@
      assign head_timestamp = head_timestamp_held;
      assign head_snr       = head_snr_held;
      assign head_length    = head_length_held;
