@@ -6,7 +6,8 @@ HEADER_TOP := build/header_top
 HEADER_FROZEN_RX ?= $(ECO_RX)
 HEADER_FROZEN_TOP ?= $(ECO_TOP_FROZEN)
 HEADER_RX_RTL = $(sort $(wildcard $(CURDIR)/$(HEADER_RTL)/*.v))
-header_step = NUM_CORES=$(NUM_CORES) HEADER_FROZEN_RX=$(HEADER_FROZEN_RX) HEADER_FROZEN_TOP=$(HEADER_FROZEN_TOP) \
+header_step = NUM_CORES=$(NUM_CORES) HEADER_BASE_RX=$(ECO_RX_FROZEN) HEADER_FROZEN_RX=$(HEADER_FROZEN_RX) \
+	HEADER_FROZEN_TOP=$(HEADER_FROZEN_TOP) \
 	bash eco/header/layout/run.sh $(1)
 
 .PHONY: header-layout-help header-rx-synth header-top-synth header-rx-netlist header-top-netlist
@@ -35,9 +36,9 @@ $(HEADER_TOP)/stamps/netlist.sha: FORCE
 	$(call hash,$(addprefix eco/header/layout/,run.sh apply.py prove.py flatten.py equivalent.py rectify.py) \
 		$(addprefix eco/layout/,cones.py patch.py netlist.py))
 $(HEADER_RX)/stamps/frozen.sha: FORCE
-	@test -f $(HEADER_FROZEN_RX)/1_synth.v || { echo "no $(HEADER_FROZEN_RX)/1_synth.v: run release 1.0's netlist step"; \
+	@test -f $(HEADER_FROZEN_RX)/patch.txt || { echo "no $(HEADER_FROZEN_RX)/patch.txt: run release 1.0's netlist step"; \
 		exit 1; }
-	$(call hash,$(HEADER_FROZEN_RX)/1_synth.v)
+	$(call hash,$(ECO_RX_FROZEN)/1_synth.v $(HEADER_FROZEN_RX)/patch.txt)
 $(HEADER_TOP)/stamps/frozen.sha: FORCE
 	@test -f $(HEADER_FROZEN_TOP)/1_synth.v || { echo "no $(HEADER_FROZEN_TOP)/1_synth.v: make top-synth first"; exit 1; }
 	$(call hash,$(HEADER_FROZEN_TOP)/1_synth.v)

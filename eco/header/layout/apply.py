@@ -117,13 +117,14 @@ class Flat:
             return name if re.match(r"[A-Za-z_][A-Za-z0-9_$]*$", name) else "\\" + name + " "
 
         port_bits = {net: bit for bit, net in self.port_nets.items()}
-        # nets and cells share a module's names in Verilog, so a numbered net that a cell's name takes (the tie
-        # net _34784_ beside cell _34784_ in the top) gets a suffix
+        # nets and cells share a module's names in Verilog, so a numbered net whose name a cell takes (the tie
+        # net _34784_ beside cell _34784_ in the top) takes a number beyond any net's or cell's, and stays
+        # unnamed for the comparison, which pairs named nets only
         cell_names = {cell.replace(chr(92), '') for cell in self.cells}
 
         def anonymous(net):
             name = f"_{net}_"
-            return name + "n" if name in cell_names else name
+            return f"_{net + 100000000}_" if name in cell_names else name
 
         def reference(net):
             if isinstance(net, tuple):

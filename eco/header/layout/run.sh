@@ -23,19 +23,27 @@ check() {
 
 case $1 in
 rx-netlist)
-    # drx_capture from the new synthesis into release 1.0's ECO netlist, which is the frozen netlist here
+    # The database that the patch goes on is release 1.0's ECO partition: the base synthesis with release 1.0's
+    # patch applied, whose new cells took names of their own. Release 1.0's composed netlist names the gates of
+    # the modules that it synthesized again after that synthesis instead (u_regs/_1793_ is a nand3 there and a
+    # nor3 in the database), so the patch is made on the base synthesis, whose capture unit release 1.0 left as
+    # it was, and proved on the database's netlist: the base synthesis with both patches applied, flat and named
+    # as the database names its cells, against the new synthesis of the whole partition.
     build=build/header_rx
-    frozen=${HEADER_FROZEN_RX:-build/eco_rx}/1_synth.v
+    base=${HEADER_BASE_RX:-build/drx_rx}/1_synth.v
+    eco=${HEADER_FROZEN_RX:-build/eco_rx}
     module='drx_capture$drx_rx.u_capture'
+    macro="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"
     mkdir -p $build
-    cp "$frozen" $build/frozen.v
-    python3 $layout/cones.py compose $build/frozen.v $build/synth.v $build/1_synth.v --module "$module=u_capture"
-    python3 $layout/cones.py changed $build/frozen.v $build/1_synth.v "$lib" $build/cones $build/cones/changed.txt \
+    cp "$base" $build/base.v
+    python3 $header/apply.py $build/base.v "$eco/patch.txt" $build/frozen.v --top drx_rx --liberty "$lib" \
+        --macro "$macro"
+    python3 $layout/cones.py compose $build/base.v $build/synth.v $build/composed.v --module "$module=u_capture"
+    python3 $layout/cones.py changed $build/base.v $build/composed.v "$lib" $build/cones $build/cones/changed.txt \
         --module "$module=u_capture"
-    python3 $layout/patch.py $build/frozen.v $build/1_synth.v $build/cones/changed.txt $build/patch.txt \
+    python3 $layout/patch.py $build/base.v $build/composed.v $build/cones/changed.txt $build/patch.txt \
         --liberty "$lib" --liberty "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib" --module "$module"
-    check $build drx_rx $build/check/patched.v $build/1_synth.v \
-        --macro "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib" || exit 1
+    check $build drx_rx $build/1_synth.v $build/synth.v --macro "$macro" || exit 1
     ;;
 top-netlist)
     # the frozen top is flat, so the new synthesis keeps the changed modules apart, is opened to the frozen
