@@ -355,15 +355,30 @@ ECO was made on the base design: the changed logic is inserted beside its
 unit, only the touched nets are routed, and repair runs on the final
 wires. The netlist steps need no database (``make header-rx-netlist
 header-top-netlist``, ``eco/header/layout/run.sh``). Each synthesizes the
-release's RTL with the level's own settings, keeps the frozen netlist
-(release 1.0's ECO netlist of the level) for every unchanged module,
-finds the registers whose inputs changed by SAT, copies their input cones
-from the new synthesis and writes the patch. The frozen netlist with the
-patch applied is then proved equal to the new synthesis by ABC's
-equivalence checker at every register, macro input and output, because
-Yosys' pairing of same-named nets can pass a register whose cone reads a
-changed net. A patch with one pin connection removed fails the proof at
-exactly that register.
+release's RTL with the level's own settings, finds the registers whose
+inputs changed by SAT, copies their input cones from the new synthesis
+and writes the patch. The netlist that the database holds with the patch
+applied is then proved equal to the new synthesis by ABC's equivalence
+checker at every register, macro input and output, because Yosys' pairing
+of same-named nets can pass a register whose cone reads a changed net. A
+patch with one pin connection removed fails the proof at exactly that
+register.
+
+The patch must name the cells as the database names them. The partition's
+database is release 1.0's ECO partition: the base synthesis with release
+1.0's patch applied, whose new cells took names of their own. Release
+1.0's composed netlist (``build/eco_rx/1_synth.v``) names the gates of the
+two modules that it synthesized again (the detector and the register
+block) after that synthesis instead, and a first patch made on it
+reconnected a pin ``A2`` of ``u_regs/_1793_``, which is a three-input NOR
+without that pin in the database. The partition's patch is therefore made
+on the base synthesis, whose capture unit release 1.0 left as it was, with
+the new synthesis' capture unit composed into it; it is proved on the base
+synthesis with release 1.0's patch and this one applied, flat and named as
+the database names its cells, against the new synthesis of the whole
+partition. The top's database holds the base top's netlist unchanged
+(release 1.0 added nothing to the top), so its patch is made on the base
+top's synthesis, flattened with the changed modules kept apart.
 
 .. list-table::
    :header-rows: 1
@@ -383,10 +398,15 @@ exactly that register.
      - 16,497, 17,600
      - 16,497, 4,900
      - equal at 15,579 points
-   * - top, restructured RTL
+   * - top, restructured RTL (``dafaf88``)
      - 534 (352)
      - 5,094, 992
      - 5,094, 3,384
+     - equal at 15,771 points
+   * - top, release RTL (``cde6923``)
+     - 534 (352)
+     - 5,161, 1,008
+     - 5,161, 3,374
      - equal at 15,771 points
 
 The top's flat synthesis grows by 13,400 cells with that RTL because ABC
@@ -404,9 +424,111 @@ allocation, queue entries, fetch states and head selection. Of the 178
 existing registers whose inputs still change, 62 are in the matcher
 (queue pointers, ``group_open``, ``head``, fetch state) and 116 elsewhere
 (the output buffer's write data and addresses, the AXI4-Lite read data,
-the combiner's release and write registers). Most of the 4,742 gates
-added are the close scan's own group selection, length capture, early
-close and cap. The same tests pass on it (``make header-bench``, 42 runs;
-``make header-unit``; ``make header-xcheck``), except that the two
-``header_pairs`` runs, added later, were run only on the RTL before the
-restructure.
+the combiner's release and write registers). Most of the gates added are
+the close scan's own group selection, length capture, early close and
+cap.
+
+The release RTL writes the matcher's copy lengths and the combiner's late
+release slot through constant selects. With a select at a variable offset
+(``copy_length[12*current_partition +: 12]``) the RTL is right, and so is
+Yosys' reading of it, but Yosys writes that reading as a select with a
+negative offset, which Verilator reads as zero beyond the first field. The
+sign-off's mutant check simulates the RTL as Yosys reads it, so its run
+with no mutant on failed ``axil``: a replayed group closed early, before
+its fourth copy, on copy lengths of 0 (agreed end 5,312 cycles against
+11,920). A four-line test shows the same in Verilator and the right value
+in Icarus; the constant selects give the right value in both.
+
+ECO layout
+----------
+
+Both levels are changed on release 1.0's ECO databases as ``make
+signoff`` builds them (``build/eco_rx/6_final.odb``,
+``build/eco_top/6_final.odb``), never by a new run of either level's flow.
+The steps are release 1.0's ECO steps (``eco/layout/run.sh``,
+``eco/layout/insert.tcl``, ``eco/layout/top.sh``), run into
+``build/header_rx`` and ``build/header_top``:
+
+#. Insertion (``insert.tcl``): fill and filler cells out, the patch's
+   cells and nets created and connected, dead gates swept back to
+   registers, macros and ports, the new cells placed by a global placement
+   of their own with every other cell locked, new registers on the clock
+   leaf, reset and shift enable of a register beside them and into the
+   scan chain after the nearest scan register, the new cones sized and
+   buffered on the placement estimate, and only the nets whose pins
+   changed routed again. The outline, every pin and every macro are
+   compared with the start database before the database is written.
+#. Repair rounds of the flow (``flow/scripts/fix_rounds.sh``) on the
+   routed wires, each on a fresh extraction, the partition with both
+   corners in one session and the top one corner a session; then the
+   partition's shift-mode check and the flow's final stage, and the GDS.
+#. The partition's abstract at fast, typical and slow, one corner a
+   session.
+
+The top differs where its patch is larger than the partition's:
+
+- The top's new cones hang on released logic across the whole strip: a
+  decode of the combiner's state, sized for its two loads in release
+  1.0, came to drive new gates beside each of the four partitions, 4 mm
+  apart (-14.0 ns on the placement estimate after the first repair, on a
+  trial of the insertion on the top's global-route database). A second
+  repair before the route (``ECO_REPAIR_NEIGHBOURS``) may size and buffer
+  every cell but the port cells, as the repair rounds do, with the
+  released cells kept where they stand; a resized cell is legalized with
+  the new ones and its nets are routed again. On the trial it gave
+  -0.39 ns before the route.
+- The 352 new registers fill the clock leaves beside them, which the tree
+  built to the Liberty fanout limit of 8. A register whose nearest leaf
+  within 60 um is full gets a copy of the nearest register's leaf driver
+  on the same inputs, placed at the register; later registers join that
+  copy while it has room (78 copies on the trial).
+- The resizer's pin swap disconnects pins of nets that it was told not to
+  touch (ODB-0372, a known fault of the resizer), so the top's first
+  repair goes without it.
+- The insertion and the repair rounds time the top against release 1.0's
+  ECO partition views: the 1.1 partition keeps every pin, pin shape and
+  the abstract's obstructions, and its change lies inside the capture
+  unit, behind registered descriptor outputs. The repaired top is then
+  timed against the 1.1 partition's own views (``make
+  header-top-layout``); where it misses there, the rounds run again from
+  the insertion with those views.
+- The global route's congestion map after the insertion is written to
+  ``build/header_top/reports/eco_insert/congestion.rpt`` before the
+  detailed route. The trial's placement put most new cells beside the
+  matcher, in the middle of the strip between the two output-buffer
+  SRAMs (``doc/images/header_top_final.png`` shows the result).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make header-rx-layout``
+     - the partition's patch on release 1.0's ECO partition, through repair, the final stage and GDS, into ``build/header_rx``
+   * - ``make header-rx-abstract``
+     - the 1.1 partition's LEF and Liberty at fast, typical and slow
+   * - ``make header-top-layout``
+     - the top's patch on release 1.0's ECO top, repair, timing against the 1.1 partition's views, GDS with the 1.1 partition in every instance and the merge check, into ``build/header_top``
+   * - ``make header-top-merged-selftest``
+     - the merge check on release 1.0's ECO top, where it must fail
+   * - ``make header-rx-frozen``, ``make header-top-frozen``
+     - the macros of each 1.1 database against release 1.0's ECO database of its level (``make header-frozen-selftest``: the check must name an SRAM moved by one site in the top)
+   * - ``make header-rx-scan``, ``make header-top-scan``
+     - scan shift through every chain of each level, the top with the 1.1 partition's netlist in each instance
+   * - ``make header-flat-timing``
+     - flat timing of release 1.1, both modes at both corners, all four instances, into ``build/flat/header``
+   * - ``make header-pictures``
+     - the pictures of both layouts with the cells that release 1.0's ECO database does not hold in red
+
+The sign-off configurations ``signoff/drx_rx_header.toml`` and
+``signoff/drx_top_header.toml`` start ``[frozen]`` from release 1.0's ECO
+database of their level and keep the ports, pins, pin order and outline.
+Their ceilings on cells added and nets rerouted come from the patch: the
+partition's 343 cells with a shift enable buffer for each of its 17 new
+registers, a third more for repair (480), and its 642 nets routed on
+purpose with a third more for repair and half as many again for the
+neighbours that the detailed router moves (1,290); the top's 5,161 cells with a shift enable
+buffer for each of its 352 new registers and a clock leaf copy for every
+eight, half as much again for repair, since its new nets span the strip
+(8,400), and its 9,283 nets with half as much again for repair and half as
+many again for the router's neighbours (21,000).

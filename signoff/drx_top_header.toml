@@ -19,20 +19,22 @@ start = "build/eco_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 keeps the top's outline, ports, pins and macros; the macros are compared by make header-top-frozen"
 
-# The patch adds 5,094 cells: 4,742 gates of the changed cones of 534 registers of the matcher, the combiner's
-# release and the top's registers, and 352 new registers, each of which may take a shift enable buffer of its own
-# (5,446). A third more
-# is allowed for the buffers and sizes that repair on their wires adds.
+# The patch adds 5,161 cells: 4,809 gates of the changed cones of 534 registers of the matcher, the combiner's
+# release and the top's registers, and 352 new registers, each of which may take a shift enable buffer of its own,
+# and every eight of which may take a copy of a clock leaf driver (5,557). Half as much again is allowed for
+# repair, since the top's new nets span the strip: on a trial insertion the two repairs before the route added
+# or resized 1,459 cells, 29% of that patch.
 [[goal]]
 figure = "cells_added"
-max = 7300
+max = 8400
 
-# The patch routes 9,182 nets again: the 5,094 nets of the new cells, 3,384 existing nets that gain or lose a pin,
-# and the new registers' shift input and shift enable nets. A third more is allowed for the nets of repair on
-# their wires, and half as many again for the neighbours that the detailed router moves, as for the partition.
+# The patch routes 9,283 nets again: the 5,161 nets of the new cells, 3,374 existing nets that gain or lose a pin,
+# the new registers' shift input and shift enable nets and the copied clock leaves. Half as much again is allowed
+# for the nets of repair, and half as many again for the neighbours that the detailed router moves, as for the
+# partition.
 [[goal]]
 figure = "nets_rerouted"
-max = 18400
+max = 21000
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -123,9 +123,10 @@ bench are patches on top of the ECO design's (`eco/header/rtl.patch`,
 | `make header-unit` (capture, matcher, late-copy release) and `make header-xcheck` | pass |
 | Function sign-off of the partition's configuration (`make header-function`) | coverage 99.7% of lines and 99.6% of branches, mutants 30 of 30 and 19 of 20 in control |
 | Function sign-off of the top's configuration (`signoff/drx_top_header.toml`, `--only lock,design,bench,coverage,mutants`) | coverage 99.7% and 99.2%, mutants 27 of 30 and 17 of 20 in control (bars 85% and 70%); two survivors sit in the early close's agreement of copies 0 and 2 and of copies 2 and 3, which no run tested alone, so run `header_pairs` (each pair of receivers agreeing alone) was added after that run |
-| ECO netlist of the partition (`make header-rx-netlist`) | 343 cells added (326 gates, 17 registers), 213 removed, proved equal to the new synthesis at 22,402 points |
-| ECO netlist of the top (`make header-top-netlist`) | 534 registers changed (352 new), 5,094 cells added, 992 removed, proved equal at 15,771 points (16,497 added before the RTL was restructured) |
-| ECO layouts, sign-off of both levels, flat timing, `make signoff` | not started; release 1.0's ECO databases are being rebuilt |
+| ECO netlist of the partition (`make header-rx-netlist`) | 343 cells added (326 gates, 17 registers), 213 removed; made on the base synthesis, whose capture unit release 1.0 left alone, and proved equal to the new synthesis at 22,402 points on both patches applied to the base synthesis, named as release 1.0's ECO database names its cells |
+| ECO netlist of the top (`make header-top-netlist`) | release RTL: 534 registers changed (352 new), 5,161 cells added, 1,008 removed, proved equal at 15,771 points (16,497 added before the RTL was restructured) |
+| ECO layouts (`make header-rx-layout`, `make header-top-layout`) | scripted on release 1.0's ECO databases; running, not finished |
+| Sign-off of both levels, flat timing, `make signoff` | not run |
 
 ## What is open
 
