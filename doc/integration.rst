@@ -353,11 +353,26 @@ writes only.
 Views
 -----
 
-Both designs are delivered as the same kinds of views. ``make views``
-builds them and gathers them into ``build/views/base`` and
-``build/views/eco``, one folder a level, with the flat timing reports of
-the last ``make flat-timing`` and ``make eco-flat-timing`` and a manifest
-of checksums.
+Every design is delivered as the same kinds of views. ``make views``
+builds them and gathers them, one folder a design and level, with the flat
+timing reports of the last ``make flat-timing``, ``make eco-flat-timing``
+and ``make header-flat-timing`` and a manifest of checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Release
+     - Design
+   * - ``build/views/base``
+     - 1.0
+     - the base design
+   * - ``build/views/eco``
+     - 1.0
+     - the ECO design: the base design with the access-address bit-error threshold
+   * - ``build/views/header``
+     - 1.1
+     - the header-error ECO on release 1.0's ECO design (Latten-DRX header-error ECO manual); the chip takes this design from release 1.1 on
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +415,10 @@ partition keeps the base partition's outline, pins and macros, which
 Frozen macros). The two designs' partition LEF files are identical
 (``drx_rx_route_06`` against ``drx_rx_eco_02``); their Liberty views
 differ.
+
+Release 1.1's views come from ``build/header_rx`` and ``build/header_top``,
+made by its ECO steps on release 1.0's ECO databases. Both levels keep
+release 1.0's outline, pins and macros (``make header-rx-frozen``, ``make
+header-top-frozen`` and the sign-off runs' ``frozen`` check), so the 1.1
+partition's LEF has release 1.0's pins and the chip's floorplan and
+routing to the top stand as they are.

@@ -240,9 +240,10 @@ a broken input.
 | `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
 | `make eco-help` | the bit-error ECO's targets (patched copies, bench, function sign-off) |
 | `make eco-ci` | the ECO patches applied to `rtl/` and `tb/` as they stand, and the ECO design's `design` and `bench` checks at thresholds 0 and 3 (in CI) |
-| `make views` | the hand-off views of both designs, each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode), with the flat timing reports, into `build/views/base` and `build/views/eco` |
+| `make header-help`, `make header-layout-help` | release 1.1's targets: patched copies, bench, unit testbenches, function sign-off; netlist steps, layouts, own checks |
+| `make views` | the hand-off views of every design, each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode), with the flat timing reports: release 1.0 into `build/views/base` and `build/views/eco`, release 1.1 into `build/views/header` |
 | `make formal` | the equivalence proofs of the mutants that no bench can kill, with their self-tests (about 7 minutes, three jobs) |
-| `make signoff` | every level of both designs from a clean checkout to GDS, the sign-off command on each, then the project's own checks; a finished sign-off run is kept while its inputs' content is unchanged, so it resumes after a stop |
+| `make signoff` | every level of releases 1.0 and 1.1 from a clean checkout to GDS, the sign-off command on each, then the project's own checks; a finished sign-off run is kept while its inputs' content is unchanged, so it resumes after a stop |
 
 `build/` holds every generated file and is never committed.
 
