@@ -122,13 +122,14 @@ views: build/drx_rx/6_final.gds build/drx_top/6_final.gds build/drx_rx/abstract/
 # stop with the first run that did not finish. A run that fails stops make; make -k goes on with the rest.
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_FLAGS ?=
-signoff_sources = $(sort $(wildcard signoff/*.toml signoff/pending design.json eco/*.json eco/*.patch constraints/*.sdc \
-	rtl/*.v tb/*.sv tb/*.svh) $(shell find tests/cases -type f))
+# each run reads its own configuration and the locked limits that it includes, not the other runs' configurations
+signoff_sources = $(sort $(wildcard signoff/*.limits.toml signoff/pending design.json eco/*.json eco/*.patch \
+	constraints/*.sdc rtl/*.v tb/*.sv tb/*.svh) $(shell find tests/cases -type f))
 
 # configuration, output folder (where the top's configuration looks for its partition's report), layout files
 define signoff_run
 $(2).sha: $(3) FORCE
-	$$(call hash,$$(signoff_sources) $(3))
+	$$(call hash,$$(signoff_sources) signoff/$(1).toml $(3))
 $(2).done: $(2).sha
 	rm -f $$@
 	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $(2)
