@@ -492,11 +492,17 @@ The top differs where its patch is larger than the partition's:
   timed against the 1.1 partition's own views (``make
   header-top-layout``); where it misses there, the rounds run again from
   the insertion with those views.
-- The global route's congestion map after the insertion is written to
-  ``build/header_top/reports/eco_insert/congestion.rpt`` before the
-  detailed route. The trial's placement put most new cells beside the
-  matcher, in the middle of the strip between the two output-buffer
-  SRAMs (``doc/images/header_top_final.png`` shows the result).
+- The insertion asks the global route for its congestion map before the
+  detailed route (``build/header_top/reports/eco_insert/congestion.rpt``),
+  but OpenROAD writes that map only from a full global route, and the
+  insertion's route is incremental: on the release top it wrote none and
+  reported only that it finished with congestion (GRT-0115). The map was
+  therefore not read before this route; the detailed route's violations
+  and the repair rounds' figures stand in for it, and a full global route
+  of the placed top (``ECO_PLACE_ONLY``) is the way to read it. The trial's
+  placement put most new cells beside the matcher, in the middle of the
+  strip between the two output-buffer SRAMs
+  (``doc/images/header_top_final.png`` shows the result).
 
 .. list-table::
    :header-rows: 1
