@@ -221,7 +221,10 @@ foreach inst $new_cells {
 # cells that share nets fell together and were pushed up to 173 um apart into a region 75 to 100% full, which
 # left the new nets at a median of 81 um and the comparator paths at -4.48 ns once routed (drx_rx_eco_01). The
 # placer spreads them by density and keeps each tree's cells together (median 24 um).
-global_placement -density 0.7
+# The top's new cells take a lower density (ECO_DENSITY): at 0.7 the matcher's new cones filled the middle of
+# the strip to 0.81 of its 100 um tiles, against 0.62 at most in release 1.0's top, and the detailed route began
+# with 66,883 violations, 52,930 after its first pass.
+global_placement -density [expr {[info exists ::env(ECO_DENSITY)] ? $::env(ECO_DENSITY) : 0.7}]
 foreach inst $new_cells {
     dict set home [$inst getName] [$inst getLocation]
 }

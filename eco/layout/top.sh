@@ -81,7 +81,9 @@ insert)
     # partition's ECO stage places its own; the global route's congestion map is written before the detailed route.
     # A new register joins a clock leaf that drives a register within 60 um of it, or else a copy of
     # the nearest leaf's driver. The released cells that the new cones hang on are sized and buffered too,
-    # before the route.
+    # before the route. The new cells are placed at a density of 0.5 with two free sites beside each gate, so that
+    # the middle of the strip keeps room for their wires. ECO_PLACE_ONLY stops after placement and repair, for a
+    # global route of the placed top (congestion.tcl).
     for view in drx_rx.lef drx_rx_fast.lib drx_rx_typ.lib drx_rx_slow.lib; do
         test -s "$ABSTRACT_DIR/$view" || { echo "top.sh: no partition view $ABSTRACT_DIR/$view"; exit 1; }
     done
@@ -90,6 +92,7 @@ insert)
     mkdir -p "$BUILD_DIR/reports/eco_insert"
     session eco/layout/insert.tcl insert CORNERS=slow ECO_FROZEN_DB="$frozen/6_final.odb" \
         ECO_PATCH="$BUILD_DIR/patch.txt" ECO_LEAF_REACH=60 ECO_REPAIR_NEIGHBOURS=1 \
+        ECO_DENSITY=${ECO_DENSITY:-0.5} ECO_PADDING=${ECO_PADDING:-2} ${ECO_PLACE_ONLY:+ECO_PLACE_ONLY=1} \
         ECO_CONGESTION_REPORT="$BUILD_DIR/reports/eco_insert/congestion.rpt"
     ;;
 fix)
