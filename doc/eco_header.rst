@@ -312,7 +312,8 @@ reads back 1, and that ``PACKET_COUNT`` counts finished descriptors.
 
 ``make header-bench`` runs the design file's 12 runs, the sign-off
 configuration's extra runs and the long runs of
-``eco/header/long_runs.txt``: 41 runs, all passing on the release 1.1 RTL.
+``eco/header/long_runs.txt``: 44 runs, all passing on the release RTL of
+``cde6923`` (2026-12-28).
 The 19 runs of release 1.0's ECO bench pass with ``combine_cycles`` 268
 and a sample interval of 7 cycles. Each header run prints the longest
 record latency after the last copy: about 1.5 to 2 us for most groups,

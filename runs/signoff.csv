@@ -29,6 +29,22 @@ drx_rx_eco,setup_slack_ns,0.110584
 drx_rx_eco,synth_cells,29763
 drx_rx_eco,timed_endpoints,42447
 drx_rx_eco,wire_length_um,2.0304e+06
+drx_rx_header,bench_combine_cycles,268
+drx_rx_header,bench_record_latency_cycles,294
+drx_rx_header,bench_sample_cycles,7
+drx_rx_header,cell_area_um2,781252
+drx_rx_header,core_area_um2,2.66833e+06
+drx_rx_header,die_area_um2,2.68832e+06
+drx_rx_header,excepted_endpoints,148
+drx_rx_header,exceptions,12
+drx_rx_header,hold_slack_ns,0.046837
+drx_rx_header,max_delays_ns,8.51
+drx_rx_header,period_ns,8.51
+drx_rx_header,power_mw,43.2125
+drx_rx_header,setup_slack_ns,0.169306
+drx_rx_header,synth_cells,30113
+drx_rx_header,timed_endpoints,42549
+drx_rx_header,wire_length_um,2.05135e+06
 drx_top,bench_combine_cycles,268
 drx_top,bench_sample_cycles,7
 drx_top,cell_area_um2,607506

@@ -114,19 +114,26 @@ outvoted copy without a record, and closes groups in any order. `rtl/`,
 bench are patches on top of the ECO design's (`eco/header/rtl.patch`,
 `eco/header/tb.patch`).
 
+Figures below come from runs on 2026-12-28 in a clone of the repository
+whose build folder rebuilt release 1.0's levels with `make` and then made
+release 1.1's on them (clone at `81d7ab3` for the partition's sign-off,
+the release RTL of `cde6923` throughout). Release 1.1 is not tagged: its
+top layout and sign-off are not finished.
+
 | Item | State |
 |---|---|
 | Review of the fix (design review H1 to H14), choice and costs | done; figures from models, marked as estimates |
 | Specification, interface manual, reference model, case generator | done |
-| RTL patch | restructured so that fewer of the top's registers change; passes every test below |
-| `make header-bench` (the ECO design's 19 runs, 11 header runs at thresholds 0 and 3, `threshold_split`) | 42 of 42 pass on the restructured RTL; `header_pairs` (2 runs, added later) passes on the RTL before the restructure and was not run on it |
-| `make header-unit` (capture, matcher, late-copy release) and `make header-xcheck` | pass |
-| Function sign-off of the partition's configuration (`make header-function`) | coverage 99.7% of lines and 99.6% of branches, mutants 30 of 30 and 19 of 20 in control |
-| Function sign-off of the top's configuration (`signoff/drx_top_header.toml`, `--only lock,design,bench,coverage,mutants`) | coverage 99.7% and 99.2%, mutants 27 of 30 and 17 of 20 in control (bars 85% and 70%); two survivors sit in the early close's agreement of copies 0 and 2 and of copies 2 and 3, which no run tested alone, so run `header_pairs` (each pair of receivers agreeing alone) was added after that run |
+| RTL patch | restructured so that fewer of the top's registers change; the copy lengths and the late release slot written through constant selects, since Verilator misreads Yosys' form of a variable-offset write and the sign-off's mutant baseline failed on it (ECO manual, ECO netlists) |
+| `make header-bench` (the ECO design's 19 runs, the header runs at thresholds 0 and 3, `threshold_split`, `header_pairs`) | 44 of 44 pass on the release RTL |
+| `make header-unit` (capture, matcher, late-copy release) and `make header-xcheck` | pass on the release RTL |
+| Function sign-off of the top's configuration (`signoff/drx_top_header.toml`, `--only lock,design,bench,coverage,mutants`, release RTL) | coverage 99.7% of lines and 99.2% of branches, mutants 27 of 30 and 18 of 20 in control (bars 85% and 70%); survivors in What is open |
 | ECO netlist of the partition (`make header-rx-netlist`) | 343 cells added (326 gates, 17 registers), 213 removed; made on the base synthesis, whose capture unit release 1.0 left alone, and proved equal to the new synthesis at 22,402 points on both patches applied to the base synthesis, named as release 1.0's ECO database names its cells |
 | ECO netlist of the top (`make header-top-netlist`) | release RTL: 534 registers changed (352 new), 5,161 cells added, 1,008 removed, proved equal at 15,771 points (16,497 added before the RTL was restructured) |
-| ECO layouts (`make header-rx-layout`, `make header-top-layout`) | scripted on release 1.0's ECO databases; running, not finished |
-| Sign-off of both levels, flat timing, `make signoff` | not run |
+| Partition layout (`make header-rx-layout header-rx-abstract`) on release 1.0's ECO partition | done: 415 cells added, 230 removed, 1,094 nets rerouted (ceilings 480 and 1,290); macros unchanged (`make header-rx-frozen`); scan shift 4 of 4 chains with the four-state shift (`make header-rx-scan`); run record `runs/header_rx_eco_01.rst`, picture `doc/images/header_rx_final.png` |
+| Partition sign-off (`signoff/drx_rx_header.toml`, every check, `--record`) | SIGNOFF PASS, 29 checks with `frozen` and `goals`: setup +0.169 ns, hold +0.047 ns, 51.86%, 43.2 mW, IR 0.052%, coverage 99.7% and 99.6%, mutants 29 of 30 and 19 of 20 (`runs/excerpts/clean_drx_rx_header.txt`) |
+| Top layout (`make header-top-layout`) on release 1.0's ECO top | in progress. The first insertion's detailed route began with 66,883 violations (52,930 after its first pass) and was stopped; the matcher's new cones had filled the middle of the strip to 0.81 of its 100 um tiles. The insertion now places them at a density of 0.5 with two free sites beside each gate (0.76 at most on a trial placement) and runs again; run record `runs/header_top_eco_01.rst` |
+| Top sign-off, flat timing, `make signoff` of both releases, `--release` runs | not run |
 
 ## What is open
 
@@ -135,8 +142,17 @@ No sign-off check fails at any level of either design. What stays open
 
 - A copy whose header was received with an error decides another length
   in its partition and forms a group of its own (design review, case S2).
-  Release 1.1 fixes it (above); its runs pass on the RTL, and its layouts
-  are not made yet.
+  Release 1.1 fixes it (above); its runs pass on the RTL and its partition
+  is signed off, but its top's layout and sign-off are not finished.
+- Release 1.1's mutant survivors: in the partition, bit 0 of the capture's
+  `lowest_set` stuck at 1 in the logic of `desc_data`, where it gives the
+  slot of a notice or cancel (new in 1.1; for a lowest slot that is even
+  and not 0), with no test yet; in the top, `u_matcher.closing_mask[13]`
+  stuck at 0 (release 1.0's logic), which lets a copy join group entry 13
+  in the one cycle in which its hold passes, with no test yet; the other
+  four (`u_aa_detect.cand_channel`, the capture's `square_total` without
+  reset, `u_demod.corr_valid`, `u_dewhiten_crc.start`) and the partition's
+  control survivor (`u_fft.pick_valid`) are release 1.0's.
 - In the ECO top's mutant run one survivor is not proved equivalent: in
   the comparator's count tree (`drx_aa_compare`, the term `a[0] & b[2]`
   of the sixteens merge) stuck at 0, which lets a history with four
