@@ -64,12 +64,16 @@ insertion then ran again:
    eco: 1141 cells added or resized on the new cones before their route
    eco: 322 cells added and 12 released cells resized by the second repair
    eco: 9837 nets routed again   (102 clock leaf copies; 6,707 cells added in all)
-   detailed route, first pass: 34,425 violations at 60%, against 41,368 at 60% in the first insertion
+   detailed route: 74,355 violations after its first pass, 17,662 after the second, 16,989 after the third
 
-The lower density moved the cells little: the new cones' wires converge
-on the matcher in the middle of the strip whatever the target, and the
-incremental route must find room among release 1.0's routed nets there.
-The route was still in its first pass when this record was written.
+The lower density moved the cells little (0.76 against 0.81 in the
+densest tile), and the detailed route, after a first pass worse than the
+first insertion's, fell to about the base top's first-pass count but then
+stalled (17,662 to 16,989 in a pass, where the base top went from 2,498
+to 2,004 and then 468). It was stopped as not converging. The new cones'
+wires converge on the matcher in the middle of the strip whatever the
+target, and the incremental route must find room among release 1.0's
+routed nets there.
 
 What is next
 ------------

@@ -132,7 +132,7 @@ top layout and sign-off are not finished.
 | ECO netlist of the top (`make header-top-netlist`) | release RTL: 534 registers changed (352 new), 5,161 cells added, 1,008 removed, proved equal at 15,771 points (16,497 added before the RTL was restructured) |
 | Partition layout (`make header-rx-layout header-rx-abstract`) on release 1.0's ECO partition | done: 415 cells added, 230 removed, 1,094 nets rerouted (ceilings 480 and 1,290); macros unchanged (`make header-rx-frozen`); scan shift 4 of 4 chains with the four-state shift (`make header-rx-scan`); run record `runs/header_rx_eco_01.rst`, picture `doc/images/header_rx_final.png` |
 | Partition sign-off (`signoff/drx_rx_header.toml`, every check, `--record`) | SIGNOFF PASS, 29 checks with `frozen` and `goals`: setup +0.169 ns, hold +0.047 ns, 51.86%, 43.2 mW, IR 0.052%, coverage 99.7% and 99.6%, mutants 29 of 30 and 19 of 20 (`runs/excerpts/clean_drx_rx_header.txt`) |
-| Top layout (`make header-top-layout`) on release 1.0's ECO top | in progress. The first insertion's detailed route began with 66,883 violations (52,930 after its first pass) and was stopped; the matcher's new cones had filled the middle of the strip to 0.81 of its 100 um tiles. The insertion now places them at a density of 0.5 with two free sites beside each gate (0.76 at most on a trial placement) and runs again; run record `runs/header_top_eco_01.rst` |
+| Top layout (`make header-top-layout`) on release 1.0's ECO top | in progress. The first insertion's detailed route began with 66,883 violations (52,930 after its first pass) and was stopped; the matcher's new cones had filled the middle of the strip to 0.81 of its 100 um tiles. A second insertion at a density of 0.5 with two free sites beside each gate (0.76 at most) stalled at 16,989 violations after three passes and was stopped too; the next attempt is to route again the released nets in the middle of the strip, or to spread the new cones along it (run record `runs/header_top_eco_01.rst`) |
 | Top sign-off, flat timing, `make signoff` of both releases, `--release` runs | not run |
 
 ## What is open
