@@ -57,7 +57,7 @@ its own runs kept verdicts only.
 | DRC and LVS | clean, no waiver, each level | clean at both levels; the top's run includes the kit's extra DRC rules |
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.123 ns, hold +0.042 ns, output hold +0.048 ns (scan shift, fast) (`make flat-timing`) |
 | Scan shift | every chain | 4 of 4 partition chains (four-state shift included) and 20 of 20 top chains |
-| CI time | about 20 minutes | 1,031 s for eight steps (15 threads: the function checks of both levels, the four-state check, the ECO patches and the ECO design's bench, release 1.1's patches, bench and unit testbenches, the partition's flow to placement and the early checks), on a clean clone of `9d12c1a` with an empty home, while other bench and synthesis runs shared the machine (`.ci/run`, not part of the release build) |
+| CI time | about 20 minutes | 1,203 s for eight steps (15 threads: the function checks of both levels, the four-state check, the ECO patches and the ECO design's bench, release 1.1's patches, bench and unit testbenches, the partition's flow to placement and the early checks), on a clean clone of `af4a619` with an empty home, while the top's layout and sign-off runs shared the machine (`.ci/run`, not part of the release build) |
 
 ### ECO design (bit-error threshold)
 
