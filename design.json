@@ -115,7 +115,39 @@
       "tests/cases/saturation",
       "tests/cases/single",
       "tests/cases/stall",
-      "tests/cases/workload"
+      "tests/cases/workload",
+      "tests/cases/threshold",
+      "tests/cases/threshold_resets",
+      "tests/cases/threshold_table",
+      "tests/cases/noise",
+      "tests/cases/single_t3",
+      "tests/cases/phase_channels_t3",
+      "tests/cases/workload_t3",
+      "tests/cases/header_frame",
+      "tests/cases/header_frame_t3",
+      "tests/cases/header_hold",
+      "tests/cases/header_hold_t3",
+      "tests/cases/header_long_packets",
+      "tests/cases/header_long_packets_t3",
+      "tests/cases/header_many",
+      "tests/cases/header_many_t3",
+      "tests/cases/header_no_wait",
+      "tests/cases/header_no_wait_t3",
+      "tests/cases/header_one",
+      "tests/cases/header_one_t3",
+      "tests/cases/header_resets",
+      "tests/cases/header_resets_t3",
+      "tests/cases/header_saturation",
+      "tests/cases/header_saturation_t3",
+      "tests/cases/header_stall",
+      "tests/cases/header_stall_t3",
+      "tests/cases/header_table",
+      "tests/cases/header_table_t3",
+      "tests/cases/header_window",
+      "tests/cases/header_window_t3",
+      "tests/cases/threshold_split",
+      "tests/cases/header_pairs",
+      "tests/cases/header_pairs_t3"
     ],
     "defines": [
       "FUNCTIONAL"
@@ -124,17 +156,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
       "+test=single",
       "+test=back_to_back",
-      "+test=outer_channels",
-      "+test=offsets",
       "+test=resets",
       "+test=stall",
       "+test=diversity",
       "+test=axil",
       "+test=phase_channels",
-      "+test=addresses"
+      "+test=addresses",
+      "+test=threshold",
+      "+test=threshold_resets",
+      "+test=threshold_table"
     ]
   },
   "spec": "doc/specification.rst",

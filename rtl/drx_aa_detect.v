@@ -85,6 +85,19 @@ module drx_aa_detect #(
         end
     endgenerate
 
+    // The threshold is taken with each frame's channel 0 symbol, as the open mask is below, so that a
+    // write applies from a frame edge and every symbol of one frame is compared under one value.
+    reg  [1:0] threshold_held;
+    wire       take_threshold = sym_valid & (sym_channel == 3'd0);
+    wire [1:0] threshold_now = take_threshold ? threshold : threshold_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            threshold_held <= 2'd0;
+        else if (take_threshold)
+            threshold_held <= threshold;
+    end
+
     // one comparator per address
     wire [3:0] hits;
     wire [7:0] hit_errors;
@@ -97,7 +110,7 @@ module drx_aa_detect #(
             drx_aa_compare u_compare (
                 .history   (history),
                 .address   (aa_table[32*k +: 32]),
-                .threshold (threshold),
+                .threshold (threshold_now),
                 .match     (equal),
                 .errors    (hit_errors[2*k +: 2])
             );

@@ -27,7 +27,7 @@ module drx_capture #(
     output reg  [31:0]  wr_data,
     output reg          desc_valid,
     output reg  [49:0]  desc_data,
-    output wire         packet_event
+    output reg          packet_event
 );
 
     function [2:0] lowest_set;
@@ -404,21 +404,53 @@ module drx_capture #(
         end
     end
 
+    // notices and cancels. A cancel lists the aborted slots whose notice has gone out and carries the lowest of
+    // them as its slot, so that its store write in the top lands on a slot that holds nothing.
+    reg  [7:0] notice_pending;
+    reg  [7:0] cancel_mask;
+    wire       cancel_post;
+    wire       notice_post;
+    wire [2:0] notice_slot;
+    wire [7:0] notice_select;
+    wire [2:0] bank_slot;
+
+    assign cancel_post = ~snr_done & (|cancel_mask);
+    assign notice_post = ~snr_done & ~(|cancel_mask) & (|notice_pending);
+    assign notice_slot = lowest_set(notice_pending);
+    assign notice_select = notice_post ? (8'd1 << notice_slot) : 8'd0;
+    assign bank_slot = snr_done ? post_slot : notice_slot;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            desc_valid <= 1'b0;
-            desc_data  <= 50'd0;
+            notice_pending <= 8'd0;
+            cancel_mask    <= 8'd0;
         end else begin
-            desc_valid <= snr_done;
+            notice_pending <= open_select | (notice_pending & ~notice_select & ~abort_select);
+            cancel_mask    <= (cancel_post ? 8'd0 : cancel_mask) | (abort_select & ~(notice_pending & ~notice_select));
+        end
+    end
+
+    // descriptor port, finished descriptors first
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_valid   <= 1'b0;
+            desc_data    <= 50'd0;
+            packet_event <= 1'b0;
+        end else begin
+            desc_valid   <= snr_done | cancel_post | notice_post;
+            packet_event <= snr_done;
             if (snr_done)
                 desc_data <= {slot_overflow[post_slot], post_truncated, post_length, snr,
-                              bank_timestamp[20*post_slot +: 20], bank_channel[3*post_slot +: 3],
-                              bank_aa_index[2*post_slot +: 2], post_slot};
+                              bank_timestamp[20*bank_slot +: 20], bank_channel[3*bank_slot +: 3],
+                              bank_aa_index[2*bank_slot +: 2], post_slot};
+            else if (cancel_post)
+                desc_data <= {2'b01, 12'd0, cancel_mask, 25'd0, lowest_set(cancel_mask)};
+            else if (notice_post)
+                desc_data <= {2'b00, 12'd0, 8'd0, bank_timestamp[20*bank_slot +: 20], bank_channel[3*bank_slot +: 3],
+                              bank_aa_index[2*bank_slot +: 2], notice_slot};
             else
                 desc_data <= 50'd0;
         end
     end
-
-    assign packet_event = desc_valid;
 
 endmodule

@@ -10,7 +10,6 @@ module drx_combiner (
     input  wire [19:0]  head_timestamp,
     input  wire [31:0]  head_snr,
     input  wire [47:0]  head_length,
-    input  wire [3:0]   head_truncated,
     input  wire [3:0]   head_overflow,
     output wire         group_done,
     output wire         busy,
@@ -21,6 +20,10 @@ module drx_combiner (
     output reg  [3:0]   rd_en,
     output reg  [43:0]  rd_addr,
     input  wire [127:0] rd_data,
+    input  wire         late_valid,
+    input  wire [1:0]   late_partition,
+    input  wire [2:0]   late_slot,
+    output wire         late_taken,
     output reg  [3:0]   release_valid,
     output reg  [11:0]  release_slot,
 
@@ -76,6 +79,7 @@ module drx_combiner (
     integer k;
     integer a;
     integer p;
+    integer lane;
 
     reg [2:0] state;
 
@@ -243,6 +247,7 @@ module drx_combiner (
 
     reg  [11:0] length;
     reg         clamped;
+    reg         length_over;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -256,6 +261,7 @@ module drx_combiner (
             words_total  <= 9'd0;
             length       <= 12'd0;
             clamped      <= 1'b0;
+            length_over  <= 1'b0;
         end else begin
             if (setup) begin
                 weight      <= weight_present;
@@ -282,6 +288,7 @@ module drx_combiner (
                 words_total <= header_fits ? {1'b0, out_byte} + 9'd5 : words_limit;
                 length      <= header_fits ? header_length : length_limit;
                 clamped     <= ~header_fits;
+                length_over <= out_byte > 8'd251;
             end
         end
     end
@@ -306,7 +313,7 @@ module drx_combiner (
     wire        crc_ok      = ~clamped & crc_zero;
     wire [11:0] length_up   = length + 12'd31;
     wire [7:0]  payload     = {1'b0, length_up[11:5]};
-    wire        truncated   = |(head_truncated & head_copies);
+    wire        truncated   = length_over;
     wire        overflow    = |(head_overflow & head_copies);
 
     wire [31:0] snr_word;
@@ -392,8 +399,21 @@ module drx_combiner (
                     state <= IDLE;
                 end
             endcase
+
+            // constant selects, as the matcher's copy lengths
+            if (late_taken) begin
+                release_valid <= 4'd1 << late_partition;
+                for (lane = 0; lane < 4; lane = lane + 1) begin
+                    if (late_partition == lane) begin
+                        release_slot[3*lane +: 3] <= late_slot;
+                    end
+                end
+            end
         end
     end
+
+    // a late copy's release goes in any cycle but the one that releases a group
+    assign late_taken = late_valid & (state != HEAD2);
 
     assign group_done = state == FINISH;
     assign busy       = state != IDLE;

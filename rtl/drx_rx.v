@@ -168,8 +168,8 @@ module drx_rx #(
     wire [1:0]   match_phase;
     wire [1:0]   match_aa_index;
     wire [19:0]  match_timestamp;
+    wire [1:0]   aa_threshold;
 
-    // the bit-error threshold is reserved in the base design, so a match needs all 32 bits
     drx_aa_detect #(
         .CHANNELS (CHANNELS)
     ) u_aa_detect (
@@ -186,7 +186,7 @@ module drx_rx #(
         .channel_mask    (channel_mask),
         .aa_enable       (aa_enable),
         .aa_table        (aa_table),
-        .threshold       (2'b00),
+        .threshold       (aa_threshold),
         .open_mask       (open_mask),
         .time_count      (time_value),
         .freeze_mask     (freeze_mask),
@@ -271,7 +271,8 @@ module drx_rx #(
         .channel_mask     (channel_mask),
         .aa_enable        (aa_enable),
         .aa_table         (aa_table),
-        .chan_index_table (chan_index_table)
+        .chan_index_table (chan_index_table),
+        .aa_threshold     (aa_threshold)
     );
 
 endmodule

@@ -19,7 +19,8 @@ module drx_rx_regs (
     output wire [7:0]   channel_mask,
     output wire [3:0]   aa_enable,
     output wire [127:0] aa_table,
-    output wire [47:0]  chan_index_table
+    output wire [47:0]  chan_index_table,
+    output wire [1:0]   aa_threshold
 );
 
     // word addresses
@@ -28,6 +29,7 @@ module drx_rx_regs (
     localparam WORD_AA_ENABLE  = 6'h02;
     localparam WORD_AA         = 6'h04;
     localparam WORD_CHAN_INDEX = 6'h08;
+    localparam WORD_THRESHOLD  = 6'h10;
     localparam WORD_STATUS     = 6'h11;
     localparam WORD_OVERFLOW   = 6'h12;
     localparam WORD_DROP       = 6'h13;
@@ -128,6 +130,18 @@ module drx_rx_regs (
         end
     endgenerate
 
+    // bit-error threshold; a plain enable rather than a clock gate, so the layout change adds no cell to the clock tree
+    reg [1:0] threshold_field;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            threshold_field <= 2'd0;
+        else if (write & (request_word == WORD_THRESHOLD))
+            threshold_field <= request_data[1:0];
+    end
+
+    assign aa_threshold = threshold_field;
+
     // counters
     wire [3:0] count_clear;
     reg [31:0] overflow_count;
@@ -187,6 +201,7 @@ module drx_rx_regs (
             WORD_CHAN_INDEX + 5: read_value = {26'd0, chan_index_table[35:30]};
             WORD_CHAN_INDEX + 6: read_value = {26'd0, chan_index_table[41:36]};
             WORD_CHAN_INDEX + 7: read_value = {26'd0, chan_index_table[47:42]};
+            WORD_THRESHOLD:      read_value = {30'd0, threshold_field};
             WORD_STATUS:         read_value = {16'd0, open_mask, slots_in_use};
             WORD_OVERFLOW:       read_value = overflow_count;
             WORD_DROP:           read_value = drop_count;

@@ -164,6 +164,7 @@ module drx_top (
 
     // top registers
     wire        enable;
+    wire        no_wait;
     wire [11:0] hold_time;
     wire [95:0] crc_init_table;
     wire [47:0] chan_index_table;
@@ -173,6 +174,7 @@ module drx_top (
     wire [3:0]  groups_open;
     wire [3:0]  groups_waiting;
     wire        buffer_full;
+    wire        late_release;
 
     drx_top_regs u_top_regs (
         .clk              (clk),
@@ -184,11 +186,13 @@ module drx_top (
         .read_addr        (read_addr[7:0]),
         .read_data        (reg_read_data),
         .enable           (enable),
+        .no_wait          (no_wait),
         .hold_time        (hold_time),
         .crc_init_table   (crc_init_table),
         .chan_index_table (chan_index_table),
         .record_event     (record_done),
         .crc_fail_event   (crc_fail),
+        .late_copy_event  (late_release),
         .combine_cycles   (combine_cycles),
         .groups_open      (groups_open),
         .groups_waiting   (groups_waiting),
@@ -206,17 +210,19 @@ module drx_top (
     wire [19:0]  head_timestamp;
     wire [31:0]  head_snr;
     wire [47:0]  head_length;
-    wire [3:0]   head_truncated;
     wire [3:0]   head_overflow;
     wire         group_done;
     wire         combiner_busy;
+    wire [1:0]   late_partition;
+    wire [2:0]   late_slot;
 
     drx_matcher u_matcher (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .enable         (enable),
+        .no_wait        (no_wait),
         .hold_time      (hold_time),
-        .time_low       (time_count[15:0]),
+        .time_count     (time_count),
         .desc_valid     (desc_valid),
         .desc_data      (desc_data),
         .group_ready    (group_ready),
@@ -227,13 +233,35 @@ module drx_top (
         .head_timestamp (head_timestamp),
         .head_snr       (head_snr),
         .head_length    (head_length),
-        .head_truncated (head_truncated),
         .head_overflow  (head_overflow),
         .group_done     (group_done),
         .combiner_busy  (combiner_busy),
+        .late_release   (late_release),
+        .late_partition (late_partition),
+        .late_slot      (late_slot),
         .groups_open    (groups_open),
         .groups_waiting (groups_waiting)
     );
+
+    // a late copy's slot release waits while the combiner releases a group
+    reg        late_waiting;
+    reg [1:0]  late_waiting_partition;
+    reg [2:0]  late_waiting_slot;
+    wire       late_taken;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            late_waiting           <= 1'b0;
+            late_waiting_partition <= 2'd0;
+            late_waiting_slot      <= 3'd0;
+        end else begin
+            late_waiting <= late_release | (late_waiting & ~late_taken);
+            if (late_release) begin
+                late_waiting_partition <= late_partition;
+                late_waiting_slot      <= late_slot;
+            end
+        end
+    end
 
     // combiner
     wire [3:0]   rd_en;
@@ -257,7 +285,6 @@ module drx_top (
         .head_timestamp   (head_timestamp),
         .head_snr         (head_snr),
         .head_length      (head_length),
-        .head_truncated   (head_truncated),
         .head_overflow    (head_overflow),
         .group_done       (group_done),
         .busy             (combiner_busy),
@@ -266,6 +293,10 @@ module drx_top (
         .rd_en            (rd_en),
         .rd_addr          (rd_addr),
         .rd_data          (rd_data),
+        .late_valid       (late_waiting),
+        .late_partition   (late_waiting_partition),
+        .late_slot        (late_waiting_slot),
+        .late_taken       (late_taken),
         .release_valid    (release_valid),
         .release_slot     (release_slot),
         .space_ready      (space_ready),

@@ -10,12 +10,14 @@ module drx_top_regs (
     output reg  [31:0] read_data,
 
     output reg         enable,
+    output reg         no_wait,
     output reg  [11:0] hold_time,
     output reg  [95:0] crc_init_table,
     output reg  [47:0] chan_index_table,
 
     input  wire        record_event,
     input  wire        crc_fail_event,
+    input  wire        late_copy_event,
     input  wire [8:0]  combine_cycles,
     input  wire [3:0]  groups_open,
     input  wire [3:0]  groups_waiting,
@@ -27,6 +29,7 @@ module drx_top_regs (
     reg [31:0] record_count;
     reg [31:0] crc_fail_count;
     reg [8:0]  combine_cycles_last;
+    reg [31:0] late_copy_count;
 
     // the write level lasts two core cycles; writing the same value twice is harmless
     wire [5:0] write_word = write_addr[7:2];
@@ -37,12 +40,14 @@ module drx_top_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable           <= 1'b0;
+            no_wait          <= 1'b0;
             hold_time        <= 12'h0C0;
             crc_init_table   <= {4{24'h55_5555}};
             chan_index_table <= 48'd0;
         end else if (reg_write) begin
             if (write_word == 6'h01 && write_strb[0]) begin
-                enable <= write_data[0];
+                enable  <= write_data[0];
+                no_wait <= write_data[1];
             end
 
             if (write_word == 6'h02) begin
@@ -82,6 +87,7 @@ module drx_top_regs (
             record_count        <= 32'd0;
             crc_fail_count      <= 32'd0;
             combine_cycles_last <= 9'd0;
+            late_copy_count     <= 32'd0;
         end else begin
             if (record_event) begin
                 record_count        <= record_count + 32'd1;
@@ -89,6 +95,9 @@ module drx_top_regs (
             end
             if (crc_fail_event) begin
                 crc_fail_count <= crc_fail_count + 32'd1;
+            end
+            if (late_copy_event) begin
+                late_copy_count <= late_copy_count + 32'd1;
             end
         end
     end
@@ -98,7 +107,7 @@ module drx_top_regs (
         read_data = 32'd0;
         case (read_word)
             6'h00: read_data = TOP_ID;
-            6'h01: read_data = {31'd0, enable};
+            6'h01: read_data = {30'd0, no_wait, enable};
             6'h02: read_data = {20'd0, hold_time};
             6'h04: read_data = {8'd0, crc_init_table[23:0]};
             6'h05: read_data = {8'd0, crc_init_table[47:24]};
@@ -116,6 +125,7 @@ module drx_top_regs (
             6'h11: read_data = crc_fail_count;
             6'h12: read_data = {23'd0, combine_cycles_last};
             6'h13: read_data = {23'd0, buffer_full, groups_waiting, groups_open};
+            6'h14: read_data = late_copy_count;
             default: read_data = 32'd0;
         endcase
     end

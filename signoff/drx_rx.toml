@@ -14,6 +14,29 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Runs that test the top's matcher, weights and output buffer more than the partition, two base runs at
+# threshold 3, and the short header-error runs, beside the design file's twelve. The top's RTL is listed
+# again, since an extra bench takes only the design's files.
+[[extra_bench]]
+top = "drx_tb"
+files = ["rtl/drx_sram_1p.v",
+         "rtl/drx_clocking.v",
+         "rtl/drx_time_base.v",
+         "rtl/drx_matcher.v",
+         "rtl/drx_dewhiten_crc.v",
+         "rtl/drx_combiner.v",
+         "rtl/drx_out_buffer.v",
+         "rtl/drx_axil_slave.v",
+         "rtl/drx_cfg_forward.v",
+         "rtl/drx_top_regs.v",
+         "rtl/drx_top.v",
+         "tb/drx_tb.sv"]
+inc = ["tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=single", "+test=diversity", "+test=stall", "+test=back_to_back", "+test=single +threshold=3",
+            "+test=phase_channels +threshold=3", "+test=header_window", "+test=header_table", "+test=header_stall", "+test=threshold_split"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drx_rx.func.sdc"]

@@ -20,6 +20,20 @@ gds = "build/drx_rx/6_final.gds"
 lib = { slow = "build/drx_rx/abstract/drx_rx_slow.lib", typical = "build/drx_rx/abstract/drx_rx_typ.lib", fast = "build/drx_rx/abstract/drx_rx_fast.lib" }
 report = "build/signoff/drx_rx/report.json"
 
+# A design file takes 12 runs. The three base runs that test the partition's filter bank, demodulator and
+# throughput alone go here, which the partition's own design file runs, with the two base runs at threshold 3 and
+# the header-error runs.
+[[extra_bench]]
+top = "drx_tb"
+files = ["tb/drx_tb.sv"]
+inc = ["tb"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturation", "+test=outer_channels", "+test=offsets", "+test=single +threshold=3",
+            "+test=phase_channels +threshold=3", "+test=header_one", "+test=header_one +threshold=3",
+            "+test=header_frame", "+test=header_window", "+test=header_table", "+test=header_stall", "+test=threshold_split", "+test=header_pairs",
+            "+test=header_pairs +threshold=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drx_top.func.sdc"]

@@ -185,6 +185,8 @@ module drx_tb;
     `include "drx_tb_axil.svh"
     `include "drx_tb_stream.svh"
     `include "drx_tb_runs.svh"
+    `include "drx_tb_threshold.svh"
+    `include "drx_tb_header.svh"
 
     // watchdog on simulated time, set from the stimulus length
     real watchdog_ns = 1.0e6;
@@ -215,7 +217,16 @@ module drx_tb;
             "axil": run_axil();
             "phase_channels": run_plain();
             "addresses": run_plain();
-            default: fail({"unknown test ", test});
+            "threshold": run_threshold();
+            "threshold_resets": run_threshold_resets();
+            "threshold_table": run_threshold();
+            "threshold_split": run_threshold();
+            "noise": run_threshold();
+            default:
+                if (test.substr(0, 6) == "header_")
+                    run_header();
+                else
+                    fail({"unknown test ", test});
         endcase
         finish_run();
     end

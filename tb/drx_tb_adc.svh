@@ -28,12 +28,17 @@ bit adc_from_core = 1'b0;
 real adc_core_ratio = 7.0;
 
 int played [4] = '{0, 0, 0, 0};
+
+// AA_THRESHOLD that configure writes, from +threshold; -1 leaves the reset value
+int run_threshold_value = -1;
 bit adc_stopped = 1'b0;
 real drive_ns [SAMPLES_MAX * 4];
 
 task automatic load_case(string name);
     string directory;
     directory = {"tests/cases/", name, "/"};
+    if ($value$plusargs("threshold=%d", run_threshold_value))
+        directory = {"tests/cases/", name, $sformatf("_t%0d/", run_threshold_value)};
     for (int r = 0; r < 4; r++)
         $readmemh({directory, $sformatf("rx%0d.hex", r)}, samples, r * SAMPLES_MAX);
     $readmemh({directory, "expect.hex"}, expect_words);

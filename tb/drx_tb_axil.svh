@@ -271,6 +271,8 @@ task automatic configure();
         for (int k = 0; k < 4; k++)
             axil_write(window(n, AA_BASE + 8'(4 * k)), aa_table[k]);
         axil_write(window(n, AA_ENABLE), 32'hF);
+        if (run_threshold_value >= 0)
+            axil_write(window(n, AA_THRESHOLD), 32'(run_threshold_value));
         for (int m = 0; m < 8; m++)
             axil_write(window(n, CHAN_INDEX + 8'(4 * m)), {26'd0, CHANNEL_INDEX[m]});
         axil_write(window(n, RX_CTRL), 32'h0000_FF01);

@@ -402,7 +402,9 @@ task automatic run_axil();
             axil_expect(window(n, AA_BASE + 8'(4 * k)), ACCESS_ADDRESS[k] ^ 32'(n));
         axil_expect(window(n, CHAN_INDEX + 8'(4 * n)), 32'd39, 32'h3F);
         axil_expect(window(n, RX_ID), RX_ID_VALUE);
-        axil_expect(window(n, AA_THRESHOLD), 32'd0);
+        axil_expect(window(n, AA_THRESHOLD), 32'd3);
+        axil_write(window(n, AA_THRESHOLD), 32'hFFFF_FFFF);
+        axil_expect(window(n, AA_THRESHOLD), 32'd3);
         axil_expect(window(n, PACKET_COUNT), 32'd0);
         // bits 1:0 of the address are ignored in a partition window
         axil_expect(window(n, AA_BASE + 8'd2), ACCESS_ADDRESS[0] ^ 32'(n));
@@ -621,15 +623,17 @@ task automatic run_test_mode();
         fail($sformatf("test mode: identical samples gave SNR bytes %08x", last_record[2]));
     test_mode_snr = last_record[2][7:0];
 
-    // Receiver r hears the packet and leaves its ADC reset r x 113 cycles after receiver 0, so its descriptor
-    // follows by exactly that much. With HOLD_TIME at 7 a group closes in the cycle after its count reaches
-    // 112, so each copy reaches the matcher in the closing cycle of the previous copy's group and must open
-    // a group of its own (at 112 cycles it joins). Receivers 1 and 3 leave their reset a frame later still,
-    // so their FIFOs hold each sample 4 entries away from receivers 0 and 2, on the same frame grid. The
-    // four replays meet twelve of the sixteen group table entries in their closing cycle.
+    // Receiver r hears the packet and leaves its ADC reset r x spacing cycles after receiver 0, so its
+    // descriptor follows by exactly that much. The matcher checks each table entry's hold once in 16 cycles and
+    // closes through its scan, so with HOLD_TIME at 7 a group closes 113 to about 146 cycles after its first
+    // copy. With no_wait each copy comes two frames more than 113 cycles after the one before, 169 in all, and
+    // opens a group of its own; the spacing stays 113 modulo a frame, so that every partition keeps the sample
+    // grid of the first playback. Receivers 1 and 3 leave their reset a frame later still, so their FIFOs hold
+    // each sample 4 entries away from receivers 0 and 2, on the same frame grid.
     watchdog_ns = $realtime + 1000000.0;
     axil_write(HOLD_TIME, 32'd7);
-    spacing = 16 * 7 + 1;
+    spacing = 16 * 7 + 1 + 2 * 28;
+    axil_write(TOP_CTRL, 32'd3);
     for (int replay = 0; replay < 4; replay++) begin
         release_receivers('{0, spacing + 28, 2 * spacing, 3 * spacing + 28});
         replay_copies = '{4'b0001, 4'b0010, 4'b0100, 4'b1000};
@@ -642,6 +646,19 @@ task automatic run_test_mode();
                 fail($sformatf("test mode replay %0d: SNR bytes %08x from receiver %0d alone, expected %02x", replay,
                                seen_word2[seen_word2.size() - 4 + k], k, replay_snr));
     end
+
+    // With the wait on, each staggered copy is under way when the one before it posts, so all four join. The
+    // replay starts on another phase of the sample slot than those above, so its SNR is only the same in all four.
+    axil_write(TOP_CTRL, 32'd1);
+    spacing = 16 * 7 + 1;
+    release_receivers('{0, spacing + 28, 2 * spacing, 3 * spacing + 28});
+    replay_copies = '{4'b1111};
+    play_held(replay_first(), replay_last(), '{0, spacing, 2 * spacing, 3 * spacing});
+    wait_replay();
+    replay_snr = seen_word2[seen_word2.size() - 1][7:0];
+    if (replay_snr == 8'd0 || seen_word2[seen_word2.size() - 1] !== {4{replay_snr}})
+        fail($sformatf("test mode replay with the wait: SNR bytes %08x from identical copies",
+                       seen_word2[seen_word2.size() - 1]));
 
     // A receive clear leaves nothing of the samples before it. Each receiver hears the packet a different
     // number of samples late until every ADC reset falls for 4 cycles inside the access address, and the

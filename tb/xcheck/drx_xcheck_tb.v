@@ -120,6 +120,21 @@ module drx_xcheck_tb;
         while (s_axil_arready !== 1'b1)
             @(posedge axil_clk);
         #1 s_axil_arvalid = 1'b0;
+
+        // AA_THRESHOLD of partition 0 reads 0, with no unknown bit, right after reset
+        @(posedge axil_clk);
+        #1 s_axil_araddr = 12'h140;
+        s_axil_arvalid = 1'b1;
+        @(posedge axil_clk);
+        while (s_axil_arready !== 1'b1)
+            @(posedge axil_clk);
+        #1 s_axil_arvalid = 1'b0;
+        while (s_axil_rvalid !== 1'b1)
+            @(posedge axil_clk);
+        if (s_axil_rdata !== 32'd0 || s_axil_rresp !== 2'b00) begin
+            $display("XCHECK unknown AA_THRESHOLD %h resp %b after reset", s_axil_rdata, s_axil_rresp);
+            unknown = unknown + 1;
+        end
         #4000;
         if (unknown == 0 && samples > 0)
             $display("XCHECK PASS %0d samples", samples);

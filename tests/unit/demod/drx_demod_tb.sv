@@ -93,7 +93,8 @@ module drx_demod_tb #(
     );
 
     reg [63:0] stimulus [0:STIMULUS_WORDS-1];
-    reg [31:0] symbols [0:SYMBOL_WORDS-1];
+    reg [39:0] symbols [0:SYMBOL_WORDS-1];
+    reg [1:0]  frame_threshold [0:MAX_FRAMES-1];
     reg [63:0] match_table [0:MATCH_WORDS-1];
     reg [31:0] config_words [0:7];
 
@@ -121,11 +122,29 @@ module drx_demod_tb #(
     end
 
     // symbols
-    reg [31:0] expected_symbol;
+    reg [39:0] expected_symbol;
     reg [7:0]  expected_freeze;
+    reg        candidate_due = 1'b0;
+    reg [11:0] expected_candidate;
+    integer    candidate_checks = 0;
 
     always @(posedge clk) begin
+        // the candidate register holds the comparators' results for the symbol of the cycle before
+        if (candidate_due && u_detect.cand_valid) begin
+            candidate_checks = candidate_checks + 1;
+            if ({u_detect.cand_errors, u_detect.cand_hits} != expected_candidate) begin
+                if (errors < 20)
+                    $display("mismatch candidate of symbol %0d: hits %b errors %b, expected hits %b errors %b", symbol_count - 1,
+                             u_detect.cand_hits, u_detect.cand_errors, expected_candidate[3:0], expected_candidate[11:4]);
+                errors = errors + 1;
+            end
+        end
+        candidate_due = sym_valid && symbol_count < symbols[0];
         if (sym_valid) begin
+            expected_candidate = symbols[symbol_count + 1][37:26];
+            // the next frame's threshold, changed in the middle of this frame's symbols
+            if (sym_channel == CHANNELS / 2 && symbol_count / CHANNELS + 1 < MAX_FRAMES)
+                threshold <= frame_threshold[symbol_count / CHANNELS + 1];
             if (first_symbol < 0)
                 first_symbol = cycle;
             symbol_cycle[sym_channel] = cycle;
@@ -156,6 +175,14 @@ module drx_demod_tb #(
         end
     end
 
+    // errors of each decision, taken where the window state is written
+    reg [1:0] decision_errors [0:CHANNELS-1];
+
+    always @(posedge clk) begin
+        if (u_detect.cand_valid && u_detect.decide)
+            decision_errors[u_detect.cand_channel] <= u_detect.next_errors;
+    end
+
     // match_table
     reg [63:0] expected_match;
     integer    stamp_expected;
@@ -173,10 +200,12 @@ module drx_demod_tb #(
                          match_count, match_table[0], match_channel, match_phase, match_aa_index, last_frame[match_channel]);
                 errors = errors + 1;
             end else if (match_channel != expected_match[2:0] || match_phase != expected_match[4:3]
-                         || match_aa_index != expected_match[6:5] || last_frame[match_channel] != expected_match[31:8]) begin
-                $display("mismatch match %0d: channel %0d phase %0d aa %0d frame %0d, expected channel %0d phase %0d aa %0d frame %0d",
-                         match_count, match_channel, match_phase, match_aa_index, last_frame[match_channel],
-                         expected_match[2:0], expected_match[4:3], expected_match[6:5], expected_match[31:8]);
+                         || match_aa_index != expected_match[6:5] || last_frame[match_channel] != expected_match[31:8]
+                         || decision_errors[match_channel] != expected_match[57:56]) begin
+                $display("mismatch match %0d: channel %0d phase %0d aa %0d errors %0d frame %0d, expected channel %0d phase %0d aa %0d errors %0d frame %0d",
+                         match_count, match_channel, match_phase, match_aa_index, decision_errors[match_channel],
+                         last_frame[match_channel], expected_match[2:0], expected_match[4:3], expected_match[6:5],
+                         expected_match[57:56], expected_match[31:8]);
                 errors = errors + 1;
             end else if (expected_match[55:32] != NO_START) begin
                 stamp_expected = drive_cycle[expected_match[55:32] * CHANNELS + expected_match[2:0]] - FRONT_CYCLES;
@@ -233,6 +262,9 @@ module drx_demod_tb #(
         channel_mask = config_words[1][7:0];
         aa_enable = config_words[2][3:0];
         threshold = config_words[3][1:0];
+        for (index = 0; index < STIMULUS_WORDS && stimulus[index][63:60] != 4'd15; index = index + 1)
+            if (stimulus[index][63:60] == 4'd2)
+                frame_threshold[stimulus[index][31:8]] = stimulus[index][33:32];
         aa_table = {config_words[7], config_words[6], config_words[5], config_words[4]};
         for (index = 0; index < CHANNELS; index = index + 1)
             last_frame[index] = -1;
@@ -284,8 +316,8 @@ module drx_demod_tb #(
             $display("mismatch: %0d match_table, expected %0d", match_count, match_table[0]);
             errors = errors + 1;
         end
-        $display("symbols %0d, matches %0d, timestamps checked %0d, largest timestamp error %0d cycles",
-                 symbol_count, match_count, stamp_checks, stamp_error_max);
+        $display("symbols %0d, matches %0d, candidates checked %0d, timestamps checked %0d, largest timestamp error %0d cycles",
+                 symbol_count, match_count, candidate_checks, stamp_checks, stamp_error_max);
         if (cut_symbols >= 0)
             $display("symbols of the cut frame compared before its clear %0d", cut_symbols);
         $display("latency chan_valid to sym_valid %0d cycles, sym_valid to match_valid %0d cycles, smallest match to next frame margin %0d cycles",

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Stimulus and expected results for the demodulator and detector testbench.
+"""Stimulus and expected results for the demodulator and detector testbench of the ECO design.
 
-Writes stimulus.hex, symbols.hex, matches.hex and config.hex into the output folder.
+Writes stimulus.hex, symbols.hex, matches.hex and config.hex into the output folder. The bit-error
+threshold changes from frame to frame, and some packets are sent with bits of their address inverted.
 """
 
 import argparse
@@ -11,12 +12,12 @@ import sys
 import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-sys.path.insert(0, os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, os.getcwd())
 sys.path.insert(0, HERE)
 
 from model import ble
 from model.demod import Demodulator
-from model.detector import Detector
+from model.detector import Detector, compare
 from modulator import modulate
 
 KIND_SAMPLE = 1
@@ -30,8 +31,11 @@ AA_ENABLE = 0b1011
 CHANNEL_MASK = 0b11011111
 
 
-def packet_wave(rng, address, index, offset_hz, amplitude, payload_bytes):
+def packet_wave(rng, address, index, offset_hz, amplitude, payload_bytes, errors=0):
     payload = list(rng.integers(0, 256, payload_bytes))
+    # bit 0 is kept, so that the preamble stays that of the configured address
+    for bit in rng.choice(np.arange(1, 32), errors, replace=False):
+        address ^= 1 << int(bit)
     header = (len(payload) << 8) | 0x02
     bits = ble.air_bits(address, header, payload, ble.ADVERTISING_CRC_INIT, int(rng.integers(0, 40)))
     lead = 6
@@ -43,6 +47,14 @@ def packet_wave(rng, address, index, offset_hz, amplitude, payload_bytes):
     aa_start = lead + 8 + delay / 16.0
     first = int(np.ceil((16 * aa_start - 3) / 4))
     return wave, first, len(bits)
+
+
+# AA_THRESHOLD by frame, from the first frame of each span
+THRESHOLDS = [(0, 0), (600, 3), (1100, 1), (1700, 2), (2350, 3), (3000, 0)]
+
+# (channel, start frame): the threshold falls to 0 in the frame after this packet's window opens, for the
+# rest of the window, so that the window keeps the candidate found under the old value
+LOWERED = {(7, 1800)}
 
 
 def build_schedule(rng, frames, channels):
@@ -64,12 +76,37 @@ def build_schedule(rng, frames, channels):
         (6, 2700, 1, 0.45, 150e3, 8000.0, 6),
         (2, 3100, 0, 0.50, -150e3, 11000.0, 6),
     ]
+    # bit errors: channel, start, address index, modulation index, offset, amplitude, payload bytes, errors
+    errored = [
+        (4, 200, 0, 0.50, 0.0, 10000.0, 4, 1),      # threshold 0
+        (7, 640, 1, 0.50, 50e3, 10000.0, 4, 3),     # threshold 3
+        (4, 700, 0, 0.50, 0.0, 3000.0, 4, 4),       # never
+        (1, 1150, 0, 0.50, 0.0, 9000.0, 4, 1),      # threshold 1
+        (6, 1250, 1, 0.50, 0.0, 9000.0, 4, 2),      # not at threshold 1
+        (1, 2150, 0, 0.50, -80e3, 9000.0, 4, 2),    # threshold 2
+        (7, 1800, 1, 0.50, 0.0, 9000.0, 4, 2),      # threshold 2, then 0 inside its window
+        (4, 2400, 0, 0.50, 0.0, 9000.0, 4, 3),      # threshold 3 after the clear
+    ]
     for channel, start, aa, index, offset, amplitude, length in plans:
         if channel >= channels:
             continue
         wave, first, bits = packet_wave(rng, ADDRESSES[aa], index, offset, amplitude, length)
         schedule[channel].append((start, wave, start + first, bits))
+    for channel, start, aa, index, offset, amplitude, length, errors in errored:
+        if channel >= channels:
+            continue
+        wave, first, bits = packet_wave(rng, ADDRESSES[aa], index, offset, amplitude, length, errors)
+        schedule[channel].append((start, wave, start + first, bits))
+    for packets in schedule:
+        packets.sort(key=lambda packet: packet[0])
+        for (start, wave, _, _), (later, _, _, _) in zip(packets, packets[1:]):
+            if start + len(wave) > later:
+                raise SystemExit("packets at frames %d and %d overlap on one channel" % (start, later))
     return schedule
+
+
+def scheduled_threshold(frame):
+    return [value for first, value in THRESHOLDS if first <= frame][-1]
 
 
 def sample_at(rng, schedule, channel, frame):
@@ -113,7 +150,9 @@ def main():
     channels = args.channels
     schedule = build_schedule(rng, args.frames, channels)
     config = {"enable": 1, "channel_mask": CHANNEL_MASK, "aa_enable": AA_ENABLE,
-              "aa": list(ADDRESSES), "threshold": 0}
+              "aa": list(ADDRESSES), "threshold": scheduled_threshold(0)}
+    lowered_until = {}
+    lowered_frames = []
     # a clear between frames, and one that cuts a frame after 5 samples while 4 symbols are in flight
     clears = {2350}
     cuts = {3000: 5}
@@ -138,7 +177,11 @@ def main():
         for channel in range(channels):
             if local_frame < open_until[channel]:
                 open_mask |= 1 << channel
-        stimulus.append(KIND_FRAME << 60 | (frame & 0xFFFFFF) << 8 | open_mask)
+        config["threshold"] = scheduled_threshold(frame)
+        for channel, until in lowered_until.items():
+            if frame <= until:
+                config["threshold"] = 0
+        stimulus.append(KIND_FRAME << 60 | config["threshold"] << 32 | (frame & 0xFFFFFF) << 8 | open_mask)
 
         gaps, idle = spacing_pattern(frame)
         idle += 8 - channels
@@ -155,12 +198,31 @@ def main():
 
         freeze = detector.pending_mask | open_mask
         symbols = demod.frame(samples, freeze)
+        pending_before = detector.pending_mask
+        matches = detector.frame(symbols, open_mask, config)
+
+        # each symbol's comparator results as the candidate register holds them, for every address
         for symbol in symbols:
+            history = detector.history[symbol.channel][symbol.phase]
+            hits = 0
+            errors = 0
+            for k in range(4):
+                hit, count = compare(history, config["aa"][k], config["threshold"])
+                hits |= (hit & (config["aa_enable"] >> k) & 1) << k
+                errors |= count << (2 * k)
             word = (symbol.channel | symbol.phase << 3 | (symbol.soft & 0xF) << 5 | symbol.hard << 9
-                    | symbol.metric << 10 | freeze << 18)
+                    | symbol.metric << 10 | freeze << 18 | hits << 26 | errors << 30)
             symbols_out.append(word)
 
-        for match in detector.frame(symbols, open_mask, config):
+        # a window that opens on a listed packet runs on under threshold 0 from the next frame
+        for channel in range(channels):
+            if detector.pending[channel] and not (pending_before >> channel) & 1:
+                for start, _, aa_first, bits in schedule[channel]:
+                    if (channel, start) in LOWERED and aa_first <= frame - 4 * 31 <= aa_first + 40:
+                        lowered_until[channel] = frame + 3
+                        lowered_frames.append(frame)
+
+        for match in matches:
             # timestamps are checked where the address came at the 16 MS/s frame rate
             first = NO_START
             for start, _, aa_first, bits in schedule[match.channel]:
@@ -168,7 +230,7 @@ def main():
                     first = aa_first
             decision = frame
             matches_out.append(match.channel | match.phase << 3 | match.aa_index << 5
-                               | (decision & 0xFFFFFF) << 8 | first << 32)
+                               | (decision & 0xFFFFFF) << 8 | first << 32 | match.errors << 56)
             # capture stand-in: opens from the next frame for 200 bits, except on the last channel (no free slot)
             if match.channel != channels - 1:
                 open_until[match.channel] = local_frame + 1 + 4 * 200
@@ -192,17 +254,20 @@ def main():
             for word in words:
                 handle.write("%0*x\n" % (digits, word))
 
+    if LOWERED and not lowered_frames:
+        raise SystemExit("no window opened on a packet whose threshold falls inside it")
     write("stimulus.hex", stimulus, 16)
-    write("symbols.hex", [len(symbols_out)] + symbols_out, 8)
+    write("symbols.hex", [len(symbols_out)] + symbols_out, 10)
     write("matches.hex", [len(matches_out)] + matches_out, 16)
     config_words = [config["enable"], config["channel_mask"], config["aa_enable"], config["threshold"]]
     config_words += config["aa"]
     write("config.hex", config_words, 8)
-    print("%d frames, %d symbols, %d matches" % (args.frames, len(symbols_out), len(matches_out)))
+    print("%d frames, %d symbols, %d matches, threshold lowered inside a window from frame %s"
+          % (args.frames, len(symbols_out), len(matches_out), lowered_frames))
     for word in matches_out:
-        print("  match channel %d phase %d aa %d decision frame %d aa start frame %s"
-              % (word & 7, (word >> 3) & 3, (word >> 5) & 3, (word >> 8) & 0xFFFFFF,
-                 "-" if (word >> 32) == NO_START else str(word >> 32)))
+        print("  match channel %d phase %d aa %d errors %d decision frame %d aa start frame %s"
+              % (word & 7, (word >> 3) & 3, (word >> 5) & 3, (word >> 56) & 3, (word >> 8) & 0xFFFFFF,
+                 "-" if (word >> 32) & 0xFFFFFF == NO_START else str((word >> 32) & 0xFFFFFF)))
 
 
 if __name__ == "__main__":

@@ -1,20 +1,21 @@
 #!/bin/sh
-# demodulator and detector against the model
+# demodulator and detector of the ECO design against the model, from the project root after make eco-rtl
 #   run.sh [--channels 4] [--seed N] [--corrupt]   --corrupt changes one sample that only the RTL sees
 #   SIMULATOR=icarus run.sh ...                   Icarus in place of Verilator
 set -e
-cd "$(dirname "$0")/../../.."
+here=$(dirname "$0")
 channels=8
 for argument in "$@"; do
     case "$previous" in --channels) channels=$argument ;; esac
     previous=$argument
 done
-build=build/unit_demod/channels$channels
+build=build/eco/unit_demod/channels$channels
+rtl=${UNIT_RTL:-build/eco/rtl}
 mkdir -p $build
-python3 tests/unit/demod/make_vectors.py --out $build/vectors "$@"
+python3 $here/make_vectors.py --out $build/vectors "$@"
 
-sources="tb/cells/sg13g2_cells.v rtl/drx_clock_gate.v rtl/drx_cordic.v rtl/drx_demod.v
-    rtl/drx_aa_compare.v rtl/drx_aa_detect.v tests/unit/demod/drx_demod_tb.sv"
+sources="tb/cells/sg13g2_cells.v $rtl/drx_clock_gate.v $rtl/drx_cordic.v $rtl/drx_demod.v
+    $rtl/drx_aa_compare.v $rtl/drx_aa_detect.v $here/drx_demod_tb.sv"
 if [ "$SIMULATOR" = icarus ]; then
     iverilog -g2012 -P drx_demod_tb.CHANNELS=$channels -s drx_demod_tb -o $build/tb.vvp $sources
     vvp -n $build/tb.vvp +vectors=$build/vectors | tee $build/run.log
