@@ -108,7 +108,7 @@ Top ports
      - in
      - 1
      - ``adc_clkN``
-     - sample clock of receiver N, 16 MHz
+     - sample clock of receiver N, 16 MHz. A partition keeps every sample at up to one sample every 7 core cycles (16.79 MHz).
    * - ``rxN_adc_rst_n``
      - in
      - 1
@@ -292,8 +292,11 @@ Partition registers
      - \-
      - writing bit 0 clears ``FIFO_OVERFLOW_COUNT``, bit 1 ``DROP_COUNT``, bit 2 ``PACKET_COUNT``, bit 3 ``SAMPLE_COUNT``
 
-Channel m of a partition is centred at (2m - 7) MHz from the centre of the
-16 MHz window, so channel 0 is at -7 MHz and channel 7 at +7 MHz.
+Channel m of a partition is centred at (2m + 1 - ``CHANNELS``) MHz from the
+centre of its window, so with 8 channels channel 0 is at -7 MHz and
+channel 7 at +7 MHz. In a partition built with ``CHANNELS`` = 4, bits
+15:12 of ``RX_CTRL`` and ``CHAN_INDEX_4`` to ``CHAN_INDEX_7`` hold what is
+written and have no effect, and bits 15:12 of ``RX_STATUS`` read 0.
 
 In the ECO design (Latten-DRX access-address bit-error ECO manual),
 ``AA_THRESHOLD`` is a read-write register with reset value 0. Bits 1:0 give
@@ -346,7 +349,9 @@ full queue in the top.
      - the sample FIFO overflowed while the packet was captured
 
 The timestamp lies within 118 cycles (one symbol) of the cycle in which
-the first sample of the first access-address bit reached the ADC pins.
+the first sample of the first access-address bit reached the ADC pins,
+with the ADC at 16 MS/s. With one sample every 7 cycles it falls up to
+176 cycles further back.
 
 In release 1.1 (Latten-DRX header-error ECO manual) a partition also posts
 two kinds of descriptor with ``length`` 0: a notice after each open, with
@@ -413,7 +418,7 @@ on are answered DECERR.
      - ``HOLD_TIME``
      - RW
      - 0x0C0
-     - bits 11:0: a group closes 16 x ``HOLD_TIME`` cycles after its first copy
+     - bits 11:0: a group closes 16 x ``HOLD_TIME`` cycles after its first copy. A new value applies at once to every group still in its hold.
    * - 0x010 + 4k (k = 0 to 3)
      - ``CRC_INIT_k``
      - RW
@@ -465,7 +470,9 @@ AXI4-Lite behaviour
 - The slave holds at most one write and one read. When a complete write
   and a read are both waiting for a partition's bus in the same cycle, the
   write goes first. Otherwise requests are served in the order in which
-  they became complete.
+  they became complete. A read of a top register that completes in the
+  same ``axil_clk`` cycle as a write to it returns the value from before
+  the write.
 - A write to a partition window with ``WSTRB`` other than 1111 is answered
   SLVERR and is not forwarded.
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 while
@@ -530,9 +537,10 @@ closed.
      - dewhitened hard bits; PDU bit i is in payload word i / 32, bit i mod 32
 
 The PDU bits are the header, payload and CRC in the order sent. Bits past
-``length`` in the last payload word are 0. ``crc_ok`` is 0 in a record
-whose length was clamped below the one its header gives, truncated
-records included.
+``length`` in the last payload word are 0. ``crc_ok`` is forced to 0 in a
+record whose length was clamped below the one its combined header gives,
+which includes every header over 2,048 soft bits. A record whose combined
+header fits takes ``crc_ok`` from its CRC, even when a copy was truncated.
 
 Order and collisions
 --------------------
@@ -549,6 +557,9 @@ Order and collisions
    * - AXI4-Lite
      - read and write complete in the same cycle
      - the write is forwarded first, then the read
+   * - AXI4-Lite
+     - read and write of one top register complete in the same cycle
+     - the read returns the value from before the write
    * - Partition buffer SRAM
      - capture writer and top reader
      - never on one address: the top reads only posted, unreleased slots
@@ -561,6 +572,9 @@ Order and collisions
    * - Detector
      - a match on a channel with an open packet
      - ignored
+   * - Detector
+     - ``enable``, a channel's ``channel_mask`` bit or an address's ``AA_ENABLE`` bit cleared under a packet pending or open on that channel or address
+     - the packet is still captured and posted
    * - Detector, ECO design
      - ``AA_THRESHOLD`` written while a channel's decision window is open
      - candidates of the frames before the new value applies are kept, later frames are compared under the new value, and the window decides among all of them
@@ -609,13 +623,13 @@ Resets
      - Effect of this reset alone
    * - ``rst_n``
      - 32 cycles of ``core_clk``, and 4 cycles of every running ADC clock
-     - clears all core logic of the top and the partitions, every register, queue, group, record and counter, the read side of every sample FIFO, and the AXI slave's outstanding flags. The write side of every sample FIFO is held in reset until the core side has left reset. ``axil_clk`` keeps running.
+     - clears all core logic of the top and the partitions, every register, queue, group, record and counter, the read side of every sample FIFO, and the AXI slave's outstanding flags. ``cfg_ready`` and ``m_axis_tvalid`` fall as ``rst_n`` is asserted, without waiting for a clock edge. The write side of every sample FIFO is held in reset until the core side has left reset. ``axil_clk`` keeps running.
    * - ``s_axil_aresetn``
      - 16 cycles of ``axil_clk``
      - clears the AXI4-Lite slave: pending requests, responses and outstanding flags. A forwarded request already accepted by a partition completes there, and its response is dropped. Nothing else changes.
    * - ``rxN_adc_rst_n``
      - 4 cycles of ``rxN_adc_clk``
-     - flushes receiver N's sample FIFO on both sides, clears its filter bank, FFT, demodulator and detector state, and aborts every packet being captured on receiver N, freeing its slots without a descriptor. Registers, counters, posted descriptors and the other receivers are untouched.
+     - flushes receiver N's sample FIFO on both sides, clears its filter bank, FFT, demodulator and detector state, and aborts every packet being captured on receiver N, freeing its slots without a descriptor. Registers, counters, posted descriptors and the other receivers are untouched. A packet whose access address began a few symbols before the reset ended may still be detected from the samples that follow, since the filter bank's delay puts the first decisions after the reset into the oldest places of the detector's history.
 
 Every reset is asserted asynchronously and released through a
 synchronizer in its own domain. After ``rst_n`` and ``rxN_adc_rst_n``
