@@ -48,7 +48,9 @@ set_output_delay {*}$outside -min 0.0 $top_outputs
 # unrelated clocks. One core period bounds the skew between pointer bits, and hold has no meaning here.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
-# the read pointer changes at most once a core cycle, so the same bound keeps it gray at the adc side
+# the read pointer changes at most once a core cycle, so the same bound keeps it gray at the adc side. It also
+# brings the receive clear to the write side's reset synchronizer within one core cycle, before the read side
+# clears its own pointer.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 

@@ -1,10 +1,12 @@
 module drx_adc_fifo (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        core_rst_n,
     input  wire        adc_clk,
     input  wire        adc_rst_n,
     input  wire        test_mode,
     input  wire        scan_en,
+    input  wire        rx_clear,
     input  wire [9:0]  adc_i,
     input  wire [9:0]  adc_q,
     input  wire        sample_take,
@@ -16,9 +18,8 @@ module drx_adc_fifo (
 
     // clocks and resets
     wire write_clock;
-    wire fifo_rst_n;
+    wire write_reset_in;
     wire write_rst_n;
-    wire read_rst_n;
 
     drx_clock_mux u_write_clock_mux (
         .clk0    (adc_clk),
@@ -27,22 +28,20 @@ module drx_adc_fifo (
         .clk_out (write_clock)
     );
 
-    // both sides clear while either reset is low, so the pointers are equal when the later side leaves reset
-    assign fifo_rst_n = rst_n & adc_rst_n;
+    // the core reset clears both sides at once. The ADC reset reaches the read side only as rx_clear, and the
+    // write side only once rx_clear is 1, so that the read side never sees the write pointer jump to 0. The
+    // write side is released by adc_rst_n itself, so the release alone sets the first sample kept.
+    assign write_reset_in = rst_n & (adc_rst_n | ~rx_clear & ~test_mode);
 
     drx_reset_sync u_write_reset (
         .clk       (write_clock),
-        .rst_n_in  (fifo_rst_n),
+        .rst_n_in  (write_reset_in),
         .test_mode (test_mode),
         .rst_n_out (write_rst_n)
     );
 
-    drx_reset_sync u_read_reset (
-        .clk       (clk),
-        .rst_n_in  (fifo_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (read_rst_n)
-    );
+    // the read side runs on the partition's core reset
+    wire read_rst_n = core_rst_n;
 
     // input registers
     reg  [9:0] input_i;
@@ -157,13 +156,16 @@ module drx_adc_fifo (
         if (!read_rst_n) begin
             read_binary <= 4'd0;
             read_gray   <= 4'd0;
+        end else if (rx_clear) begin
+            read_binary <= 4'd0;
+            read_gray   <= 4'd0;
         end else if (pop) begin
             read_binary <= read_binary_next;
             read_gray   <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
         end
     end
 
-    // overflow events into core_clk
+    // overflow events into core_clk, none while rx_clear is 1, when the write side clears the toggle
     wire overflow_toggle_synced;
     reg  overflow_toggle_seen;
 
@@ -180,7 +182,7 @@ module drx_adc_fifo (
             overflow_event       <= 1'b0;
         end else begin
             overflow_toggle_seen <= overflow_toggle_synced;
-            overflow_event       <= overflow_toggle_synced ^ overflow_toggle_seen;
+            overflow_event       <= (overflow_toggle_synced ^ overflow_toggle_seen) & ~rx_clear;
         end
     end
 

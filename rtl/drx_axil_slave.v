@@ -1,7 +1,7 @@
 module drx_axil_slave (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        core_rst_n,
+    input  wire        axil_up,
     input  wire        core_up,
 
     input  wire [11:0] s_axil_awaddr,
@@ -50,8 +50,8 @@ module drx_axil_slave (
     reg read_busy;
     reg read_wait;
 
-    // readies: core_rst_n drops them at once, core_up holds them until the cut-off logic sees the core running
-    wire accepting = rst_n & core_rst_n & core_up;
+    // readies from registers of this clock, so that they change only at its edges
+    wire accepting = axil_up & core_up;
 
     assign s_axil_awready = accepting & ~aw_held;
     assign s_axil_wready  = accepting & ~w_held;
@@ -85,14 +85,23 @@ module drx_axil_slave (
     wire read_forward    = read_ready & read_to_partition & core_up;
     wire read_issue      = read_forward & ~((write_wait | write_issue) & same_partition);
 
-    // write channel
-    always @(posedge clk or negedge rst_n) begin
+    // address and data, read only behind the held flags, so they need no reset
+    always @(posedge clk) begin
+        if (aw_take)
+            write_addr <= s_axil_awaddr;
+        if (w_take) begin
+            write_data <= s_axil_wdata;
+            write_strb <= s_axil_wstrb;
+        end
+        if (ar_take)
+            read_addr <= s_axil_araddr;
+    end
+
+    // write channel, reset synchronously so that the core_clk units see the reset only at axil_clk edges
+    always @(posedge clk) begin
         if (!rst_n) begin
             aw_held       <= 1'b0;
             w_held        <= 1'b0;
-            write_addr    <= 12'd0;
-            write_data    <= 32'd0;
-            write_strb    <= 4'd0;
             write_busy    <= 1'b0;
             write_wait    <= 1'b0;
             write_request <= 1'b0;
@@ -103,16 +112,11 @@ module drx_axil_slave (
             write_request <= 1'b0;
             reg_write     <= 1'b0;
 
-            if (aw_take) begin
-                aw_held    <= 1'b1;
-                write_addr <= s_axil_awaddr;
-            end
+            if (aw_take)
+                aw_held <= 1'b1;
 
-            if (w_take) begin
-                w_held     <= 1'b1;
-                write_data <= s_axil_wdata;
-                write_strb <= s_axil_wstrb;
-            end
+            if (w_take)
+                w_held <= 1'b1;
 
             if (write_ready) begin
                 if (write_to_top) begin
@@ -157,23 +161,19 @@ module drx_axil_slave (
     end
 
     // read channel
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             ar_held       <= 1'b0;
-            read_addr     <= 12'd0;
             read_busy     <= 1'b0;
             read_wait     <= 1'b0;
             read_request  <= 1'b0;
             s_axil_rvalid <= 1'b0;
             s_axil_rresp  <= OKAY;
-            s_axil_rdata  <= 32'd0;
         end else begin
             read_request <= 1'b0;
 
-            if (ar_take) begin
-                ar_held   <= 1'b1;
-                read_addr <= s_axil_araddr;
-            end
+            if (ar_take)
+                ar_held <= 1'b1;
 
             if (read_ready) begin
                 if (read_to_top) begin

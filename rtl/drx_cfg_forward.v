@@ -52,14 +52,17 @@ module drx_cfg_forward (
         if (!rst_n) begin
             ready_in  <= 4'd0;
             rvalid_in <= 4'd0;
-            rdata_in  <= 128'd0;
         end else begin
             ready_in  <= cfg_ready;
             rvalid_in <= cfg_rvalid;
-            for (m = 0; m < 4; m = m + 1) begin
-                if (cfg_rvalid[m]) begin
-                    rdata_in[32*m +: 32] <= cfg_rdata[32*m +: 32];
-                end
+        end
+    end
+
+    // read data has no reset, so that a core reset cannot change it while the slave takes it
+    always @(posedge clk) begin
+        for (m = 0; m < 4; m = m + 1) begin
+            if (cfg_rvalid[m]) begin
+                rdata_in[32*m +: 32] <= cfg_rdata[32*m +: 32];
             end
         end
     end
@@ -99,24 +102,18 @@ module drx_cfg_forward (
         end
     end
 
-    // responses are held for two core cycles, so the slave sees each at exactly one axil_clk edge
+    // responses are held for two core cycles, so the slave sees each at exactly one axil_clk edge. They have no
+    // reset, so a core reset changes them only at clock edges, and they are 0 from the second edge after it.
     reg       write_done_0;
     reg       write_done_1;
     reg       read_done_0;
     reg       read_done_1;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_done_0 <= 1'b0;
-            write_done_1 <= 1'b0;
-            read_done_0  <= 1'b0;
-            read_done_1  <= 1'b0;
-        end else begin
-            write_done_0 <= |(response & cfg_write);
-            write_done_1 <= write_done_0;
-            read_done_0  <= |(response & ~cfg_write);
-            read_done_1  <= read_done_0;
-        end
+    always @(posedge clk) begin
+        write_done_0 <= |(response & cfg_write);
+        write_done_1 <= write_done_0;
+        read_done_0  <= |(response & ~cfg_write);
+        read_done_1  <= read_done_0;
     end
 
     assign write_done     = write_done_0 | write_done_1;

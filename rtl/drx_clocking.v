@@ -6,7 +6,6 @@ module drx_clocking (
     output wire axil_clk,
     output wire core_rst_n,
     output wire axil_rst_n,
-    output wire axil_core_rst_n,
     output wire axil_core_up
 );
 
@@ -32,26 +31,20 @@ module drx_clocking (
         .rst_n_out (core_rst_n)
     );
 
-    // AXI4-Lite reset
-    drx_reset_sync u_axil_reset (
-        .clk       (axil_clk),
-        .rst_n_in  (s_axil_aresetn),
-        .test_mode (test_mode),
-        .rst_n_out (axil_rst_n)
-    );
+    // AXI4-Lite reset, a synchronous input, registered for the readies and the forwarding unit
+    reg axil_reset_sampled;
 
-    // core reset as seen by the slave: asserted at once for the readies,
-    // and a synchronized level that reports a cut-off
-    drx_reset_sync u_axil_core_reset (
-        .clk       (axil_clk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (axil_core_rst_n)
-    );
+    always @(posedge axil_clk) begin
+        axil_reset_sampled <= s_axil_aresetn;
+    end
 
+    assign axil_rst_n = test_mode ? s_axil_aresetn : axil_reset_sampled;
+
+    // core reset as seen by the slave, with no reset of its own, so that neither reset changes it between
+    // axil_clk edges
     drx_sync2 u_axil_core_up (
         .clk   (axil_clk),
-        .rst_n (axil_rst_n),
+        .rst_n (1'b1),
         .d     (rst_n),
         .q     (axil_core_up)
     );

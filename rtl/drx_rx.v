@@ -91,10 +91,12 @@ module drx_rx #(
     drx_adc_fifo u_adc_fifo (
         .clk            (clk),
         .rst_n          (rst_n),
+        .core_rst_n     (core_rst_n),
         .adc_clk        (adc_clk),
         .adc_rst_n      (adc_rst_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
+        .rx_clear       (rx_clear),
         .adc_i          (adc_i),
         .adc_q          (adc_q),
         .sample_take    (sample_take),

@@ -53,7 +53,6 @@ module drx_top (
     // clocks and resets
     wire core_rst_n;
     wire axil_rst_n;
-    wire axil_core_rst_n;
     wire axil_core_up;
 
     drx_clocking u_clocking (
@@ -64,7 +63,6 @@ module drx_top (
         .axil_clk        (axil_clk),
         .core_rst_n      (core_rst_n),
         .axil_rst_n      (axil_rst_n),
-        .axil_core_rst_n (axil_core_rst_n),
         .axil_core_up    (axil_core_up)
     );
 
@@ -96,8 +94,8 @@ module drx_top (
 
     drx_axil_slave u_axil_slave (
         .clk             (axil_clk),
-        .rst_n           (axil_rst_n),
-        .core_rst_n      (axil_core_rst_n),
+        .rst_n           (s_axil_aresetn),
+        .axil_up         (axil_rst_n),
         .core_up         (axil_core_up),
         .s_axil_awaddr   (s_axil_awaddr),
         .s_axil_awvalid  (s_axil_awvalid),

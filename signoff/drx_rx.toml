@@ -89,8 +89,8 @@ reason = "word-aligned configuration bus; the specification's register map has n
 # sample fifo, from the adc_clk domain into core_clk and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_fifo.overflow_toggle", "u_adc_fifo.read_binary[3]", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]", "u_adc_fifo.write_gray"]
-reason = "Gray write and read pointers and the overflow toggle, each through two stages; synthesis merges a pointer's top binary bit with its top Gray bit"
+from = ["u_adc_fifo.overflow_toggle", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]", "u_adc_fifo.write_gray"]
+reason = "Gray write and read pointers and the overflow toggle, each through two stages; synthesis merges the write pointer's top binary bit with its top Gray bit"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,11 +102,17 @@ reason = "fifo words are read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_adc_fifo.u_read_reset.stage1", "u_adc_fifo.u_read_reset.stage2", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "core reset, into the core and both fifo sides' synchronizers"
+to = ["u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset, into the core's synchronizer, which also clears the fifo's read side, and the fifo write side's synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["adc_rst_n"]
-to = ["u_adc_reset_sync.stage1", "u_adc_fifo.u_read_reset.stage1", "u_adc_fifo.u_read_reset.stage2", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2"]
-reason = "ADC reset, into the receive clear's synchronizer and both fifo sides' synchronizers"
+to = ["u_adc_reset_sync.stage1", "u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2"]
+reason = "ADC reset, into the receive clear's synchronizer and the fifo write side's synchronizer; the read side sees it only as the receive clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_adc_reset_sync.q"]
+to = ["u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2"]
+reason = "the receive clear, a core_clk register, asserts the fifo write side's reset once the read side has stopped taking samples, so that the write pointer's clear never reaches the read side's decisions; the write side's synchronizer releases it on adc_clk"

@@ -71,14 +71,14 @@ load_ff = 20
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clocking.u_axil_core_reset.stage1", "u_clocking.u_axil_core_reset.stage2", "u_clocking.u_core_reset.stage1", "u_clocking.u_core_reset.stage2"]
-reason = "core reset, into the core_clk and axil_clk reset synchronizers"
+to = ["u_clocking.u_core_reset.stage1", "u_clocking.u_core_reset.stage2"]
+reason = "core reset, into the core_clk reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_clocking.u_axil_core_up.stage1"]
-reason = "the core reset's level, read in axil_clk through two stages, tells the AXI4-Lite slave that the core is out of reset"
+reason = "the core reset's level, read in axil_clk through two stages that no reset clears, drops the AXI4-Lite readies and tells the slave that the core is out of reset, so that neither changes between axil_clk edges"
 
 [[crossing]]
 scheme = "other"

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/bench/xcheck
+build=${XCHECK_BUILD:-build/bench/xcheck}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 if [ $# -gt 0 ]; then

@@ -18,13 +18,34 @@ module fifo_tb;
     always #4.255 clk = ~clk;
     always #31.25 adc_clk = ~adc_clk;
 
+    // receive clear, made as the partition makes it
+    wire core_rst_n;
+    wire adc_running;
+    wire rx_clear = ~adc_running;
+
+    drx_reset_sync u_core_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_rst_n)
+    );
+
+    drx_sync2 u_adc_reset_sync (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     (adc_rst_n),
+        .q     (adc_running)
+    );
+
     drx_adc_fifo u_fifo (
         .clk            (clk),
         .rst_n          (rst_n),
+        .core_rst_n     (core_rst_n),
         .adc_clk        (adc_clk),
         .adc_rst_n      (adc_rst_n),
         .test_mode      (test_mode),
         .scan_en        (1'b0),
+        .rx_clear       (rx_clear),
         .adc_i          (adc_i),
         .adc_q          (adc_q),
         .sample_take    (sample_take),
@@ -61,7 +82,7 @@ module fifo_tb;
             $display("FAIL sample_valid unknown");
             errors = errors + 1;
         end
-        if (sample_valid && !stall && since_take >= 7) begin
+        if (sample_valid && !rx_clear && !stall && since_take >= 7) begin
             if (sample_q !== ~sample_i) begin
                 $display("FAIL sample %03x with quadrature %03x", sample_i, sample_q);
                 errors = errors + 1;
@@ -88,12 +109,26 @@ module fifo_tb;
         end
     end
 
-    // no sample is offered while either reset holds the read side
+    // No sample is offered during the core reset. An ADC reset holds the read side through rx_clear, and the
+    // write pointer's clear has crossed 8 core cycles after adc_rst_n falls.
+    integer adc_reset_cycles = 0;
+    reg     rx_clear_seen = 1'b0;
+
     always @(posedge clk) begin
-        if ((!rst_n || !adc_rst_n) && sample_valid !== 1'b0) begin
+        adc_reset_cycles = adc_rst_n ? 0 : adc_reset_cycles + 1;
+        if ((!rst_n || adc_reset_cycles > 8) && sample_valid !== 1'b0) begin
             $display("FAIL sample_valid during reset at %t", $time);
             errors = errors + 1;
         end
+        if (rx_clear && overflow_event !== 1'b0) begin
+            $display("FAIL overflow_event during the receive clear at %t", $time);
+            errors = errors + 1;
+        end
+        if (rx_clear && rx_clear_seen && u_fifo.read_binary !== 4'd0) begin
+            $display("FAIL read pointer %0d during the receive clear at %t", u_fifo.read_binary, $time);
+            errors = errors + 1;
+        end
+        rx_clear_seen = rx_clear;
     end
 
     task start_window;
@@ -134,14 +169,13 @@ module fifo_tb;
                 rst_n = 1'b0;
             if (adc)
                 adc_rst_n = 1'b0;
-            #1;
-            start_window;
             if (core)
                 repeat (32) @(posedge clk);
             repeat (4) @(posedge adc_clk);
             #(offset_ns % 7);
             rst_n = 1'b1;
             adc_rst_n = 1'b1;
+            start_window;
             check_window(name, 20, 0, 0);
         end
     endtask
@@ -180,8 +214,8 @@ module fifo_tb;
         #40;
         adc_rst_n = 1'b0;
         repeat (4) @(posedge adc_clk);
-        start_window;
         adc_rst_n = 1'b1;
+        start_window;
         check_window("adc reset when full", 20, 0, 0);
 
         // test mode: the write side runs on clk and resets follow their ports

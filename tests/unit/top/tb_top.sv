@@ -90,12 +90,17 @@ module tb_top;
         r_stalled <= s_axil_rvalid & ~s_axil_rready & s_axil_aresetn;
         b_held    <= s_axil_bresp;
         r_held    <= {s_axil_rresp, s_axil_rdata};
-        if ((!s_axil_aresetn_seen || !dut.core_rst_n) && (s_axil_awready || s_axil_wready || s_axil_arready))
+        if ((!s_axil_aresetn_seen || !rst_n_seen[1]) && (s_axil_awready || s_axil_wready || s_axil_arready))
             fail("ready while in reset");
     end
 
-    reg s_axil_aresetn_seen = 1'b0;
-    always @(posedge axil_clk) s_axil_aresetn_seen <= s_axil_aresetn;
+    // the readies fall at the edge that samples s_axil_aresetn low, and two edges after the one that samples rst_n low
+    reg       s_axil_aresetn_seen = 1'b0;
+    reg [1:0] rst_n_seen = 2'b00;
+    always @(posedge axil_clk) begin
+        s_axil_aresetn_seen <= s_axil_aresetn;
+        rst_n_seen          <= {rst_n_seen[0], rst_n};
+    end
 
     task automatic aw_send(input [11:0] addr, input integer delay);
         begin
