@@ -145,6 +145,8 @@ class WaitingMatcher:
         self.late_count = 0
         self.late = []
         self.released = []
+        self.turn = 0
+        self.owed = None
 
     # inputs, in any order; run() sorts them
     def notice(self, cycle, partition, slot, aa_index, channel, timestamp):
@@ -183,45 +185,55 @@ class WaitingMatcher:
         return max(hold_at, ready) + self.scan_delay
 
     def take(self, now):
-        """Serves the queues in turn; a descriptor that must open a group waits while the table is full."""
-        progress = True
-        while progress:
-            progress = False
-            for partition in range(4):
-                queue = self.queues[partition]
-                if not queue or queue[0][0] > now:
-                    continue
-                _, slot, packet = queue[0]
-                entry = self.store.get((partition, slot))
-                if entry and entry["late"]:
-                    queue.pop(0)
-                    del self.store[(partition, slot)]
-                    self.late_count += 1
-                    self.late.append((now, partition, slot, packet))
-                    self.released.append((now, partition, slot))
-                    progress = True
-                    continue
-                target = None
-                for index, group in enumerate(self.table):
-                    if (group and group["open"] and group["aa"] == packet.aa_index
-                            and group["channel"] == packet.channel and partition not in group["copies"]
-                            and within_window(packet.timestamp, group["timestamp"])):
-                        target = index
-                        break
-                if target is None:
-                    free = [index for index, group in enumerate(self.table) if group is None]
-                    if not free:
-                        continue
-                    target = free[0]
-                    self.table[target] = {"aa": packet.aa_index, "channel": packet.channel,
-                                          "timestamp": packet.timestamp, "first": now, "copies": {}, "open": True,
-                                          "changed": now}
-                queue.pop(0)
-                self.store.pop((partition, slot), None)
-                group = self.table[target]
-                group["copies"][partition] = (slot, packet)
-                group["changed"] = now
-                progress = True
+        """Serves the queues in turn. A descriptor that must open a group waits while the table is full, and the
+        first partition that waits is owed the next free entry, so entries go to the waiting partitions in turn."""
+        while True:
+            for step in range(4):
+                partition = (self.turn + step) % 4
+                if self.take_from(partition, now):
+                    self.turn = (partition + 1) % 4
+                    break
+            else:
+                return
+
+    def take_from(self, partition, now):
+        queue = self.queues[partition]
+        if not queue or queue[0][0] > now:
+            return False
+        _, slot, packet = queue[0]
+        entry = self.store.get((partition, slot))
+        if entry and entry["late"]:
+            queue.pop(0)
+            del self.store[(partition, slot)]
+            self.late_count += 1
+            self.late.append((now, partition, slot, packet))
+            self.released.append((now, partition, slot))
+        else:
+            target = None
+            for index, group in enumerate(self.table):
+                if (group and group["open"] and group["aa"] == packet.aa_index
+                        and group["channel"] == packet.channel and partition not in group["copies"]
+                        and within_window(packet.timestamp, group["timestamp"])):
+                    target = index
+                    break
+            if target is None:
+                free = [index for index, group in enumerate(self.table) if group is None]
+                if not free or self.owed not in (None, partition):
+                    if self.owed is None:
+                        self.owed = partition
+                    return False
+                target = free[0]
+                self.table[target] = {"aa": packet.aa_index, "channel": packet.channel,
+                                      "timestamp": packet.timestamp, "first": now, "copies": {}, "open": True,
+                                      "changed": now}
+            queue.pop(0)
+            self.store.pop((partition, slot), None)
+            group = self.table[target]
+            group["copies"][partition] = (slot, packet)
+            group["changed"] = now
+        if self.owed == partition:
+            self.owed = None
+        return True
 
     def step_internal(self, now, limit):
         """The earliest close, combine or stream step at or before limit; returns its time or None."""

@@ -337,18 +337,33 @@ module drx_matcher (
         end
     endgenerate
 
-    // a late copy goes back to idle and is released in the cycle after the compare. With the entry at tail
-    // still in use, the compare also goes back to idle, and the registered match decides in the next cycle
-    // whether the descriptor joins a group; otherwise it stays in its queue and the next queue is served.
-    wire late_entry = entry_late[{current_partition, current_slot}];
+    // a late copy goes back to idle and is released in the cycle after the compare. A descriptor that may not
+    // open a group also goes back to idle, and the registered match decides in the next cycle whether it joins
+    // one. Otherwise it stays in its queue and the next queue is served.
+    // the first partition that waits for an entry is owed the next one, so freed entries go to the waiting
+    // partitions in turn. Without the debt the fetch rotation can fall into step with the combiner's period and
+    // hand every freed entry to one queue.
+    wire       late_entry = entry_late[{current_partition, current_slot}];
+    reg        owed_valid;
+    reg  [1:0] owed_partition;
+    wire       may_open = ~group_used[tail[3:0]] & (~owed_valid | (owed_partition == current_partition));
+    wire       waits    = retry & ~(|(match & group_open));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            late_step <= 1'b0;
-            retry     <= 1'b0;
+            late_step      <= 1'b0;
+            retry          <= 1'b0;
+            owed_valid     <= 1'b0;
+            owed_partition <= 2'd0;
         end else begin
             late_step <= (state == COMPARE) & late_entry;
-            retry     <= (state == COMPARE) & ~late_entry & group_used[tail[3:0]];
+            retry     <= (state == COMPARE) & ~late_entry & ~may_open;
+            if (taken && current_partition == owed_partition) begin
+                owed_valid <= 1'b0;
+            end else if (waits && !owed_valid) begin
+                owed_valid     <= 1'b1;
+                owed_partition <= current_partition;
+            end
         end
     end
 
@@ -391,7 +406,7 @@ module drx_matcher (
                 end
                 COMPARE: begin
                     match <= match_next;
-                    if (!late_entry && !group_used[tail[3:0]])
+                    if (!late_entry && may_open)
                         state <= UPDATE;
                     else
                         state <= IDLE;

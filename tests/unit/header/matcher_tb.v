@@ -67,22 +67,28 @@ module matcher_tb;
             time_count <= time_count + 20'd1;
     end
 
-    // combiner stand-in: takes the head, is busy 40 cycles, then done for one cycle
+    // combiner stand-in: takes the head unless held, is busy combine_time cycles, then done for one cycle
+    reg     combiner_hold = 0;
+    integer combine_time = 40;
     integer records = 0;
-    reg [3:0]  record_copies [0:63];
-    reg [11:0] record_slots [0:63];
-    reg [19:0] record_timestamp [0:63];
-    reg [19:0] record_time [0:63];
-    reg [47:0] record_length [0:63];
+    reg [3:0]  record_copies [0:511];
+    reg [11:0] record_slots [0:511];
+    reg [1:0]  record_aa [0:511];
+    reg [2:0]  record_channel [0:511];
+    reg [19:0] record_timestamp [0:511];
+    reg [19:0] record_time [0:511];
+    reg [47:0] record_length [0:511];
     integer busy_count = 0;
 
     always @(posedge clk) begin
         group_done <= 1'b0;
-        if (!combiner_busy && group_ready && !group_done) begin
+        if (!combiner_busy && !combiner_hold && group_ready && !group_done) begin
             combiner_busy <= 1'b1;
-            busy_count <= 40;
+            busy_count <= combine_time;
             record_copies[records] <= head_copies;
             record_slots[records] <= head_slots;
+            record_aa[records] <= head_aa_index;
+            record_channel[records] <= head_channel;
             record_timestamp[records] <= head_timestamp;
             record_time[records] <= time_count;
             record_length[records] <= head_length;
@@ -215,6 +221,151 @@ module matcher_tb;
     integer start;
     integer k;
     integer age;
+
+    // full table behind a held combiner. Partition 3 queues a descriptor that must open a group ahead of its copy
+    // of packet X, and partitions 0 to 2 queue eleven such descriptors behind X's other copy.
+    integer first_record;
+    integer found;
+    integer partition;
+    integer channel;
+    integer previous;
+    reg [19:0] x_stamp;
+
+    task stalled_table;
+        input [31:0]     control;
+        input [8*16-1:0] label;
+        begin
+            write_register(8'h08, 32'h0C0);
+            write_register(8'h04, control);
+            combiner_hold = 1;
+            first_record = records;
+            base = time_count + 500;
+            post(3, finished(0, 3, 7, base, 40));
+            for (partition = 0; partition < 4; partition = partition + 1) begin
+                for (channel = 0; channel < 4; channel = channel + 1) begin
+                    post(partition, finished(channel + (partition == 3), partition, channel,
+                                             base + 100 + 10 * (4 * partition + channel), 2048));
+                    repeat (8) @(negedge clk);
+                end
+            end
+            wait_until(base + 4500);
+            check(groups_open == 0 && groups_waiting == 15, {label, ": table full of closed groups"});
+
+            x_stamp = time_count;
+            post(0, notice(4, 0, 5, x_stamp));
+            post(3, notice(5, 0, 5, x_stamp + 50));
+            repeat (20) @(negedge clk);
+            post(0, finished(4, 0, 5, x_stamp, 40));
+            post(3, finished(5, 0, 5, x_stamp + 50, 40));
+            for (k = 0; k < 11; k = k + 1) begin
+                partition = k < 3 ? 0 : (k < 7 ? 1 : 2);
+                post(partition, finished(k < 3 ? 5 + k : 4 + (k - 3) % 4, partition, 6, x_stamp + 2000 * (k + 1), 40));
+            end
+            repeat (100) @(negedge clk);
+
+            combine_time = 267;
+            combiner_hold = 0;
+            wait_records(first_record + 29);
+            check(records == first_record + 29, {label, ": 29 records"});
+            check_x(label);
+        end
+    endtask
+
+    task wait_records;
+        input integer count;
+        begin
+            k = 0;
+            while (records < count && k < 60000) begin
+                @(negedge clk);
+                k = k + 1;
+            end
+            repeat (4000) @(negedge clk);
+            combine_time = 40;
+        end
+    endtask
+
+    task check_x;
+        input [8*16-1:0] label;
+        begin
+            found = 0;
+            for (k = first_record; k < records; k = k + 1) begin
+                if (record_aa[k] == 0 && record_channel[k] == 5) begin
+                    found = found + 1;
+                    $display("     packet X: copies %b", record_copies[k]);
+                    if (record_copies[k] != 4'b1001)
+                        found = found + 16;
+                end
+            end
+            check(found == 1, {label, ": packet X leaves as one record with copies 1001"});
+        end
+    endtask
+
+    // partitions 1 and 2 fill the table behind a held combiner, then partitions 0 and 3 queue descriptors that
+    // must open groups, and the combiner frees an entry every period cycles
+    task fill_table;
+        input integer hold;
+        begin
+            write_register(8'h08, hold);
+            combiner_hold = 1;
+            first_record = records;
+            base = time_count + 500;
+            for (k = 0; k < 8; k = k + 1) begin
+                post(1, finished(k, 1, k, base + 100 + 1000 * k, 2048));
+                post(2, finished(k, 2, k, base + 150 + 1000 * k, 2048));
+                repeat (8) @(negedge clk);
+            end
+        end
+    endtask
+
+    task entries_in_turn;
+        input integer    period;
+        input [8*16-1:0] label;
+        begin
+            write_register(8'h04, 32'h1);
+            fill_table(32'h010);
+            repeat (300) @(negedge clk);
+            for (k = 0; k < 8; k = k + 1) begin
+                post(0, finished(k, 0, k, base + 20000 + 1000 * k, 2048));
+                post(3, finished(k, 3, k, base + 20500 + 1000 * k, 2048));
+            end
+            repeat (100) @(negedge clk);
+            combine_time = period;
+            combiner_hold = 0;
+            wait_records(first_record + 32);
+            found = 0;
+            previous = 0;
+            for (k = first_record; k < records; k = k + 1) begin
+                if (record_copies[k] == 4'b0001 || record_copies[k] == 4'b1000) begin
+                    if (record_copies[k] == previous)
+                        found = found + 1;
+                    previous = record_copies[k];
+                end
+            end
+            check(records == first_record + 32 && found == 0, {label, ": partitions 0 and 3 open in turn"});
+        end
+    endtask
+
+    task starved_queue;
+        input integer    period;
+        input [8*16-1:0] label;
+        begin
+            write_register(8'h04, 32'h3);
+            fill_table(32'h0C0);
+            post(3, finished(0, 3, 0, base + 60000, 2048));
+            repeat (20) @(negedge clk);
+            x_stamp = time_count;
+            post(0, finished(0, 0, 5, x_stamp, 40));
+            post(3, finished(1, 0, 5, x_stamp + 50, 40));
+            for (k = 1; k < 8; k = k + 1)
+                post(0, finished(k, 0, 6, x_stamp + 2000 * k, 40));
+            repeat (100) @(negedge clk);
+            combine_time = period;
+            combiner_hold = 0;
+            wait_records(first_record + 25);
+            check(records == first_record + 25, {label, ": 25 records"});
+            check_x(label);
+        end
+    endtask
 
     initial begin
         repeat (5) @(negedge clk);
@@ -405,6 +556,22 @@ module matcher_tb;
         check((record_copies[5 + 20] == 4'b0011 && record_timestamp[5 + 20] == base + 200)
               || (record_copies[5 + 21] == 4'b0011 && record_timestamp[5 + 21] == base + 200),
               "9: the copy joined the group in the lower entry");
+
+        // 10: a copy queued behind the other partitions' descriptors while the table is full, with the wait and
+        // with the hold time alone, where only the order of taking keeps the copies together
+        stalled_table(32'h1, "10 wait");
+        stalled_table(32'h3, "10 no_wait");
+
+        // 11: freed entries go to the waiting partitions in turn, whatever the combiner's period
+        entries_in_turn(263, "11 period 263");
+        entries_in_turn(265, "11 period 265");
+        entries_in_turn(267, "11 period 267");
+        entries_in_turn(270, "11 period 270");
+
+        // 12: one queue is not served alone while another waits behind it (hold time alone)
+        starved_queue(465, "12 period 465");
+        starved_queue(467, "12 period 467");
+        starved_queue(469, "12 period 469");
 
         if (errors == 0)
             $display("UNIT PASS");
