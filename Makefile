@@ -39,44 +39,10 @@ early: build/drx_rx/3_place.odb build/drx_top/1_synth.v
 
 ci: signoff-rx-function signoff-top-function xcheck ci-flow early
 
-# hand-off views of each release, each level: layout, abstract and Liberty per corner, netlists, parasitics per
-# corner, constraints per mode, and the flat timing reports of the last make flat-timing, make eco-flat-timing and
-# make header-flat-timing. Release 1.0 is base (the RTL as frozen) and eco (with the access-address threshold);
-# release 1.1 is header (the header-error ECO on eco's layouts).
+# hand-off views of each level: layout, abstract and Liberty per corner, netlists, parasitics per corner, constraints
+# per mode, and the flat timing reports of the last make flat-timing
 VIEWS := build/views
 FLAT_REPORTS ?= build/flat/final
-ECO_FLAT_REPORTS ?= build/flat/eco
-HEADER_FLAT_REPORTS ?= build/flat/header
-
-# the ECO levels' own extraction and the ECO top's abstract, by the flow's scripts on the ECO databases
-eco_views_env = LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) SDC_FUNC=constraints/$(1).func.sdc \
-	SDC_SCAN=constraints/$(1).scan_shift.sdc ABSTRACT_DIR=$(or $(3),build/eco_rx/abstract)
-build/eco_rx/spef/slow.spef: build/eco_rx/6_final.odb
-	$(call eco_views_env,drx_rx,build/eco_rx) EXTRACT_STAGE=6_final EXTRACT_DIR=build/eco_rx/spef \
-		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl > build/eco_rx/logs/extract.views.log 2>&1
-build/eco_top/spef/slow.spef: build/eco_top/6_final.odb
-	$(call eco_views_env,drx_top,build/eco_top) CORNERS=slow EXTRACT_STAGE=6_final EXTRACT_DIR=build/eco_top/spef \
-		openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl > build/eco_top/logs/extract.views.log 2>&1
-build/eco_top/abstract/drx_top.lef: build/eco_top/6_final.odb build/eco_rx/abstract/content.sha
-	for corner in fast typ slow; do \
-		$(call eco_views_env,drx_top,build/eco_top) CORNERS=slow CORNER=$$corner ABSTRACT_STAGE=6_final \
-		ABSTRACT_OUT=build/eco_top/abstract openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl \
-		> build/eco_top/logs/abstract.$$corner.log 2>&1 || exit 1; done
-
-# the same for release 1.1's levels, with the 1.1 partition's abstract in the top
-build/header_rx/spef/slow.spef: build/header_rx/6_final.odb
-	$(call eco_views_env,drx_rx,build/header_rx,build/header_rx/abstract) EXTRACT_STAGE=6_final \
-		EXTRACT_DIR=build/header_rx/spef openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl \
-		> build/header_rx/logs/extract.views.log 2>&1
-build/header_top/spef/slow.spef: build/header_top/6_final.odb
-	$(call eco_views_env,drx_top,build/header_top,build/header_rx/abstract) CORNERS=slow EXTRACT_STAGE=6_final \
-		EXTRACT_DIR=build/header_top/spef openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/extract.tcl \
-		> build/header_top/logs/extract.views.log 2>&1
-build/header_top/abstract/drx_top.lef: build/header_top/6_final.odb build/header_rx/abstract/content.sha
-	for corner in fast typ slow; do \
-		$(call eco_views_env,drx_top,build/header_top,build/header_rx/abstract) CORNERS=slow CORNER=$$corner \
-		ABSTRACT_STAGE=6_final ABSTRACT_OUT=build/header_top/abstract openroad -no_init -exit -threads $(NUM_CORES) \
-		flow/scripts/abstract.tcl > build/header_top/logs/abstract.$$corner.log 2>&1 || exit 1; done
 
 # design, level, build folder
 view_copy = mkdir -p $(VIEWS)/$(1)/$(2) && \
@@ -97,33 +63,21 @@ flat_copy = for mode in func scan_shift; do for corner in slow fast; do \
 
 .PHONY: views
 views: build/drx_rx/6_final.gds build/drx_top/6_final.gds build/drx_rx/abstract/drx_rx.lef \
-		build/drx_top/abstract/drx_top.lef build/drx_rx/spef/slow.spef build/drx_top/spef/slow.spef \
-		build/eco_rx/6_final.gds build/eco_top/6_final.gds build/eco_rx/abstract/drx_rx.lef \
-		build/eco_top/abstract/drx_top.lef build/eco_rx/spef/slow.spef build/eco_top/spef/slow.spef \
-		build/header_rx/6_final.gds build/header_top/6_final.gds build/header_rx/abstract/drx_rx.lef \
-		build/header_top/abstract/drx_top.lef build/header_rx/spef/slow.spef build/header_top/spef/slow.spef
+		build/drx_top/abstract/drx_top.lef build/drx_rx/spef/slow.spef build/drx_top/spef/slow.spef
 	rm -rf $(VIEWS)
-	$(call view_copy,base,drx_rx,drx_rx)
-	$(call view_copy,base,drx_top,drx_top)
-	$(call view_copy,eco,drx_rx,eco_rx)
-	$(call view_copy,eco,drx_top,eco_top)
-	$(call view_copy,header,drx_rx,header_rx)
-	$(call view_copy,header,drx_top,header_top)
-	cp constraints/drx_flat.func.sdc $(VIEWS)/base/
-	cp constraints/drx_flat.func.sdc $(VIEWS)/eco/
-	cp constraints/drx_flat.func.sdc $(VIEWS)/header/
-	$(call flat_copy,base,$(FLAT_REPORTS))
-	$(call flat_copy,eco,$(ECO_FLAT_REPORTS))
-	$(call flat_copy,header,$(HEADER_FLAT_REPORTS))
+	$(call view_copy,.,drx_rx,drx_rx)
+	$(call view_copy,.,drx_top,drx_top)
+	cp constraints/drx_flat.func.sdc $(VIEWS)/
+	$(call flat_copy,.,$(FLAT_REPORTS))
 	cd $(VIEWS) && find . -type f | sort | xargs sha256sum > manifest.txt
 
-# sign-off of both designs: each level in full, then the project's own checks across them. A level's run is
-# kept while the content of its inputs stays the same (build/signoff/NAME.sha), so make signoff resumes after a
-# stop with the first run that did not finish. A run that fails stops make; make -k goes on with the rest.
+# sign-off: each level in full, then the project's own checks across them. A level's run is kept while the content
+# of its inputs stays the same (build/signoff/NAME.sha), so make signoff resumes after a stop with the first run
+# that did not finish. A run that fails stops make; make -k goes on with the rest.
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_FLAGS ?=
 # each run reads its own configuration and the locked limits that it includes, not the other runs' configurations
-signoff_sources = $(sort $(wildcard signoff/*.limits.toml signoff/pending design.json eco/*.json eco/*.patch \
+signoff_sources = $(sort $(wildcard signoff/*.limits.toml signoff/pending design.json designs/*.json \
 	constraints/*.sdc rtl/*.v tb/*.sv tb/*.svh) $(shell find tests/cases -type f))
 
 # configuration, output folder (where the top's configuration looks for its partition's report), layout files
@@ -140,41 +94,22 @@ $(eval $(call signoff_run,drx_rx,$(SIGNOFF_RUNS)/drx_rx,build/drx_rx/1_synth.v b
 	build/drx_rx/6_final.gds.sha))
 $(eval $(call signoff_run,drx_top,$(SIGNOFF_RUNS)/drx_top,build/drx_top/1_synth.v build/drx_top/6_final.odb \
 	build/drx_top/6_final.gds.sha build/drx_rx/abstract/content.sha $(SIGNOFF_RUNS)/drx_rx.done))
-# the ECO design's runs also read its patched RTL and bench (build/eco/rtl, build/eco/tb)
-$(eval $(call signoff_run,drx_rx_eco,build/eco_rx/signoff,build/eco_rx/1_synth.v build/eco_rx/6_final.odb \
-	build/eco_rx/6_final.gds.sha build/eco/rtl/.patched build/eco/tb/.patched))
-$(eval $(call signoff_run,drx_top_eco,build/eco_top/signoff,build/eco_top/6_final.odb build/eco_top/6_final.gds.sha \
-	build/eco_rx/abstract/content.sha build/eco_rx/signoff.done build/eco/rtl/.patched build/eco/tb/.patched))
-# release 1.1's runs read its patches on the ECO design (build/header/rtl, build/header/tb) and its ECO netlists
-header_signoff_sources = $(wildcard eco/header/*.json eco/header/*.patch) build/header/rtl/.patched build/header/tb/.patched
-$(eval $(call signoff_run,drx_rx_header,build/header_rx/signoff,build/header_rx/1_synth.v build/header_rx/6_final.odb \
-	build/header_rx/6_final.gds.sha $(header_signoff_sources)))
-$(eval $(call signoff_run,drx_top_header,build/header_top/signoff,build/header_top/1_synth.v \
-	build/header_top/6_final.odb build/header_top/6_final.gds.sha build/header_rx/abstract/content.sha \
-	build/header_rx/signoff.done $(header_signoff_sources)))
 
-.PHONY: signoff signoff-rx signoff-top signoff-eco signoff-header own-checks
-signoff: signoff-rx signoff-top signoff-eco signoff-header own-checks
+.PHONY: signoff signoff-rx signoff-top own-checks
+signoff: signoff-rx signoff-top own-checks
 signoff-rx: $(SIGNOFF_RUNS)/drx_rx.done
 signoff-top: $(SIGNOFF_RUNS)/drx_top.done
-signoff-eco: build/eco_rx/signoff.done build/eco_top/signoff.done
-signoff-header: build/header_rx/signoff.done build/header_top/signoff.done
 
-# release 1.0's checks, then release 1.1's
-own-checks: signoff-top signoff-eco signoff-header
+own-checks: signoff-top
 	status=0; \
 	$(MAKE) scan-shift-rx scan-shift-top scan-shift-selftest || status=1; \
 	$(MAKE) flat-timing flat-timing-selftest || status=1; \
 	$(MAKE) check-layout-rx check-layout-top check-layout-selftest || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) eco-rx-frozen eco-rx-scan eco-top-merged-selftest eco-xcheck || status=1; \
-	$(MAKE) eco-flat-timing || status=1; \
-	$(MAKE) header-rx-frozen header-top-frozen header-frozen-selftest header-top-merged-selftest || status=1; \
-	$(MAKE) header-top-scan header-xcheck header-flat-timing || status=1; \
+	$(MAKE) xcheck unit || status=1; \
 	exit $$status
 
 -include flow/flow.mk
 -include scripts/check_layout/checks.mk
 -include scripts/scan_shift/scan.mk
 -include scripts/flat_timing/flat.mk
-include eco/eco.mk
+include tests/unit.mk
