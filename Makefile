@@ -10,11 +10,12 @@ all: views
 help:
 	@echo "make bench        top-level testbench on the RTL (Verilator)"
 	@echo "make xcheck       four-state reset check (Icarus)"
+	@echo "make unit         unit testbenches and the comparator proof"
 	@echo "make ci-flow      partition synthesis through global placement with the CI checks"
 	@echo "make early        signoff --early on both levels"
 	@echo "make ci           everything that CI runs"
 	@echo "make views        hand-off views of both levels"
-	@echo "make signoff      both designs, every level, to GDS, sign-off and the own checks; resumes after a stop"
+	@echo "make signoff      both levels to GDS, sign-off and the own checks; resumes after a stop"
 
 bench:
 	bash tests/run_bench.sh
@@ -37,7 +38,7 @@ early: build/drx_rx/3_place.odb build/drx_top/1_synth.v
 	signoff run signoff/drx_rx.toml -j $(THREADS) --early build/drx_rx/3_place.odb --out build/signoff/early_drx_rx
 	signoff run signoff/drx_top.toml -j $(THREADS) --early build/drx_top/1_synth.v --out build/signoff/early_drx_top
 
-ci: signoff-rx-function signoff-top-function xcheck ci-flow early
+ci: signoff-rx-function signoff-top-function xcheck unit ci-flow early
 
 # hand-off views of each level: layout, abstract and Liberty per corner, netlists, parasitics per corner, constraints
 # per mode, and the flat timing reports of the last make flat-timing

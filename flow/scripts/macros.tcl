@@ -80,6 +80,12 @@ if {$level eq "drx_rx"} {
     set channel_blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + [um 5.0]}] [$lower_box yMin] \
         [expr {[$east_box xMin] - [um 5.0]}] [$west_box yMax]]
     $channel_blockage setSoft
+
+    # no cells in the top 10 um under the north pin field: the pins' vertical wires need every track of those
+    # gcells, and cells placed there overflowed them by one (DRT-0352 then stops the detailed route)
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    odb::dbBlockage_create $block [expr {$middle - [um 110.0]}] [expr {[$core yMax] - [um 10.0]}] \
+        [expr {$middle + [um 110.0]}] [$core yMax]
 }
 
 if {$level eq "drx_top"} {
