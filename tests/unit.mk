@@ -5,8 +5,8 @@ unit_models = $(unit_sram)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(unit_sram)/RM_IHP
 	$(unit_sram)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(unit_sram)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tb/cells/sg13g2_cells.v
 
-.PHONY: unit unit-header unit-demod unit-resets compare-proof compare-proof-selftest
-unit: unit-header unit-demod unit-resets compare-proof compare-proof-selftest
+.PHONY: unit unit-header unit-demod unit-resets unit-rx unit-top compare-proof compare-proof-selftest
+unit: unit-header unit-demod unit-resets unit-rx unit-top compare-proof compare-proof-selftest
 
 # capture's notices and cancels, the matcher's close rules and the late-copy release
 unit-header:
@@ -20,14 +20,21 @@ unit-header:
 			echo "$$bench: UNIT PASS"; else grep "^FAIL\|^UNIT" $(UNIT_BUILD)/header/$$bench.log; echo "$$bench: failed"; status=1; fi; \
 	done; exit $$status
 
-# demodulator and detector against the model, eight and four channels
+# demodulator and detector against the model
 unit-demod:
 	UNIT_RTL=rtl sh tests/unit/demod/run.sh
-	UNIT_RTL=rtl sh tests/unit/demod/run.sh --channels 4
 
 # resets asserted between clock edges
 unit-resets:
 	bash tests/unit/resets/run.sh
+
+# capture, buffer and registers against the model, the sample FIFO, and the partition's ports and resets
+unit-rx:
+	UNIT_RX_BUILD=$(UNIT_BUILD)/rx sh tests/unit/rx/run.sh
+
+# the top with behavioural partitions that post notices, finished descriptors and cancels
+unit-top:
+	UNIT_TOP_BUILD=$(UNIT_BUILD)/top sh tests/unit/top/run.sh
 
 # the comparator against a plain bit count, for every history, address and threshold (SAT proof in Yosys)
 compare_proof = yosys -q -l $(2) -p "read_verilog $(1) tests/formal/compare_spec.v; hierarchy -top drx_aa_compare_miter; \

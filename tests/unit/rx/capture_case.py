@@ -29,7 +29,8 @@ CLEAR_LAST = 1500
 LONG_LENGTHS = [251, 252, 255]
 
 
-def stimulus_word(symbol=None, match=None, timestamp=0, release=None, clear=False, overflow=False, take=False):
+def stimulus_word(symbol=None, match=None, timestamp=0, release=None, clear=False, overflow=False, take=False,
+                  aborted=None, opens=False):
     word = 0
     if symbol is not None:
         word |= 1 | (symbol.channel << 1) | (symbol.phase << 4) | ((symbol.soft & 0xF) << 6) | (symbol.hard << 10)
@@ -38,7 +39,10 @@ def stimulus_word(symbol=None, match=None, timestamp=0, release=None, clear=Fals
         word |= timestamp << 26
     if release is not None:
         word |= (1 << 19) | (release << 20)
-    word |= (clear << 23) | (overflow << 24) | (take << 25)
+    word |= (clear << 23) | (overflow << 24) | (take << 25) | (opens << 55)
+    # first cycle of a clear: the slots that the model aborts
+    if aborted is not None:
+        word |= (aborted << 46) | (1 << 54)
     return word
 
 
@@ -67,7 +71,10 @@ def main():
     rng = random.Random(seed)
 
     config = {"chan_index": [rng.randrange(40) for _ in range(8)]}
-    capture = Capture(8)
+    capture = Capture(8, notices=True)
+    notices = []
+    cancels = 0
+    last_clear = False
     cycles = []
     expected = []
     releases = {}
@@ -87,12 +94,15 @@ def main():
             releases.setdefault(frame + 1, []).extend(due[RELEASES_PER_FRAME:])
             due = due[:RELEASES_PER_FRAME]
 
-        # receive clear in a quiet frame, now and then
-        clear = CLEAR_FIRST <= frame < CLEAR_LAST and rng.random() < 0.004
+        # receive clear in a quiet frame, now and then, never in two frames running
+        clear = CLEAR_FIRST <= frame < CLEAR_LAST and rng.random() < 0.004 and not last_clear
+        last_clear = clear
         if clear:
+            aborted = capture.clear()
             for cycle in range(CLEAR_CYCLES):
                 slots[cycle] = stimulus_word(clear=True)
-            capture.clear()
+            slots[0] = stimulus_word(clear=True, aborted=aborted)
+            cancels += aborted != 0
             forced = {}
             frame_number = 0
             clears += 1
@@ -125,7 +135,12 @@ def main():
                 slots[MATCH_CYCLE] |= stimulus_word(release=slot)
                 capture.release(slot)
 
+            posted = len(capture.notices)
             completed = capture.frame(symbols, matches, config, frame_number, overflow)
+            stamps = {match.channel: timestamp for match, timestamp in requests}
+            for notice in capture.notices[posted:]:
+                notices.append(notice.slot | (notice.aa_index << 3) | (notice.channel << 5)
+                               | (stamps[notice.channel] << 8))
             for packet in completed:
                 expected.append((packet, timestamp_of[packet.slot]))
                 releases.setdefault(frame + RELEASE_FRAMES, []).append(packet.slot)
@@ -148,8 +163,10 @@ def main():
 
             for k, symbol in enumerate(symbols):
                 slots[SYMBOL_CYCLE + k] |= stimulus_word(symbol=symbol)
+            # a match that the model opens is marked, for the notice's latency
             for k, (match, timestamp) in enumerate(requests):
-                slots[MATCH_CYCLE + k] |= stimulus_word(match=match, timestamp=timestamp)
+                opens = bool(capture.open_mask >> match.channel & 1)
+                slots[MATCH_CYCLE + k] |= stimulus_word(match=match, timestamp=timestamp, opens=opens)
             if overflow:
                 slots[OVERFLOW_CYCLE] |= stimulus_word(overflow=True)
                 overflow_total += 1
@@ -186,6 +203,8 @@ def main():
         words += [descriptor, len(buffer_words)] + buffer_words
     status = capture.slots_in_use | (capture.open_mask << 8)
     words += [capture.drop_count, capture.packet_count, overflow_total, take_total, status]
+    still_open = sum(1 << packet.slot for packet in capture.open.values())
+    words += [len(notices)] + notices + [cancels, still_open]
     with open(os.path.join(output, "capture_expect.hex"), "w") as out:
         out.write("\n".join("%016x" % word for word in words) + "\n")
 
@@ -193,10 +212,10 @@ def main():
         out.write("\n".join("%02x" % index for index in config["chan_index"]) + "\n")
 
     lengths = sorted(set(packet.length for packet, _ in expected))
-    print("capture case: %d cycles, %d packets, %d dropped, %d clears, %d overflows, %d stray releases, "
-          "lengths %d to %d, %d truncated"
-          % (len(cycles), len(expected), capture.drop_count, clears, overflow_total, stray_total,
-             lengths[0], lengths[-1], sum(1 for packet, _ in expected if packet.truncated)))
+    print("capture case: %d cycles, %d packets, %d notices, %d dropped, %d clears, %d cancels, %d overflows, "
+          "%d stray releases, lengths %d to %d, %d truncated"
+          % (len(cycles), len(expected), len(notices), capture.drop_count, clears, cancels, overflow_total,
+             stray_total, lengths[0], lengths[-1], sum(1 for packet, _ in expected if packet.truncated)))
 
 
 if __name__ == "__main__":

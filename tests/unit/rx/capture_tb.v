@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CASE_DIR
+`define CASE_DIR "build/unit_rx/run"
+`endif
+
 module capture_tb;
 
     localparam STIMULUS_DEPTH = 400000;
@@ -33,6 +37,9 @@ module capture_tb;
     wire        overflow_event = current[24];
     wire        sample_take = current[25];
     wire [19:0] match_timestamp = current[45:26];
+    wire [7:0]  clear_aborted = current[53:46];
+    wire        clear_start = current[54];
+    wire        match_opens = current[55];
 
     // configuration requests as drx_rx registers them
     reg        request_valid = 1'b0;
@@ -51,6 +58,7 @@ module capture_tb;
     wire [3:0]   aa_enable;
     wire [127:0] aa_table;
     wire [47:0]  chan_index_table;
+    wire [1:0]   aa_threshold;
     wire [7:0]   open_mask;
     wire [7:0]   slots_in_use;
     wire         drop_event;
@@ -124,7 +132,8 @@ module capture_tb;
         .channel_mask     (channel_mask),
         .aa_enable        (aa_enable),
         .aa_table         (aa_table),
-        .chan_index_table (chan_index_table)
+        .chan_index_table (chan_index_table),
+        .aa_threshold     (aa_threshold)
     );
 
     // configuration access: the register file answers one cycle after its registered request
@@ -196,6 +205,14 @@ module capture_tb;
                 end
             end
             access(1'b1, 8'h40, 32'hFFFF_FFFF);
+            check_read(8'h40, 32'h0000_0003);
+            if (aa_threshold !== 2'd3) begin
+                $display("FAIL aa_threshold output");
+                errors = errors + 1;
+            end
+            access(1'b1, 8'h40, 32'hFFFF_FFFE);
+            check_read(8'h40, 32'h0000_0002);
+            access(1'b1, 8'h40, 32'd0);
             check_read(8'h40, 32'd0);
             access(1'b1, 8'h00, 32'd0);
             check_read(8'h00, 32'h4452_5801);
@@ -211,12 +228,18 @@ module capture_tb;
         end
     endtask
 
-    // expected descriptors, found by slot in the order of completion
+    // expected finished descriptors, found by slot in the order of completion
     integer packet_total;
     integer packet_offset [0:1023];
     reg     packet_seen [0:1023];
     integer seen_total = 0;
     integer final_offset;
+
+    // expected notices in the order of the opens, cancels, and the slots still capturing at the end
+    integer notice_base;
+    integer notice_total;
+    integer cancel_total;
+    reg [7:0] still_open;
 
     task load_expectations;
         integer k;
@@ -230,8 +253,22 @@ module capture_tb;
                 offset = offset + 2 + expect_words[offset + 1];
             end
             final_offset = offset;
+            notice_base = final_offset + 6;
+            notice_total = expect_words[final_offset + 5];
+            cancel_total = expect_words[notice_base + notice_total];
+            still_open = expect_words[notice_base + notice_total + 1];
         end
     endtask
+
+    function [2:0] lowest_slot(input [7:0] mask);
+        integer k;
+        begin
+            lowest_slot = 3'd0;
+            for (k = 7; k >= 0; k = k - 1)
+                if (mask[k])
+                    lowest_slot = k;
+        end
+    endfunction
 
     // readout queue
     integer job [0:63];
@@ -246,8 +283,29 @@ module capture_tb;
             slot_unread[k_init] = 1'b0;
     end
 
+    // slots whose notice has been seen and whose finished descriptor or cancel has not
+    reg [7:0] noticed = 8'd0;
+    integer   notice_count = 0;
+    integer   cancel_count = 0;
+    integer   withdrawn_total = 0;
+
+    // a clear is settled 16 cycles after it starts: by then its cancel must have listed every aborted slot
+    // whose notice was seen, and the notices of the others are withdrawn
+    reg       clear_open = 1'b0;
+    reg [7:0] clear_mask = 8'd0;
+    reg [7:0] cancelled = 8'd0;
+    reg [7:0] withdrawn;
+    integer   clear_age = 0;
+
+    // stimulus cycles of the opens whose notice is still to come; the slot is written at the end of the match
+    // cycle, and a notice waits at most one cycle for a finished descriptor, so it is seen within 3 cycles
+    integer   cycle = 0;
+    integer   open_cycle [0:63];
+    integer   open_head = 0;
+    integer   open_tail = 0;
+
     always @(posedge clk) begin
-        if (rst_n && desc_valid) begin : descriptor
+        if (rst_n && desc_valid && desc_data[47:36] != 12'd0) begin : finished
             integer k;
             integer found;
             found = -1;
@@ -255,6 +313,11 @@ module capture_tb;
                 if (found < 0 && !packet_seen[k] && expect_words[packet_offset[k]][2:0] == desc_data[2:0])
                     found = k;
             end
+            if (!noticed[desc_data[2:0]]) begin
+                $display("FAIL finished descriptor of slot %0d without an open notice", desc_data[2:0]);
+                errors = errors + 1;
+            end
+            noticed[desc_data[2:0]] = 1'b0;
             if (found < 0) begin
                 $display("FAIL unexpected descriptor 0x%013x", desc_data);
                 errors = errors + 1;
@@ -270,9 +333,84 @@ module capture_tb;
                 slot_unread[desc_data[2:0]] = 1'b1;
             end
         end
+
+        if (rst_n && desc_valid && desc_data[47:36] == 12'd0 && desc_data[48]) begin
+            cancel_count = cancel_count + 1;
+            if (!clear_open || cancelled != 8'd0) begin
+                $display("FAIL cancel 0x%013x without a clear", desc_data);
+                errors = errors + 1;
+            end else if (desc_data[35:28] !== (clear_mask & noticed) || desc_data[35:28] == 8'd0) begin
+                $display("FAIL cancel of slots %b, expected %b", desc_data[35:28], clear_mask & noticed);
+                errors = errors + 1;
+            end
+            if (desc_data[2:0] != lowest_slot(desc_data[35:28]) || desc_data[27:3] != 25'd0 || desc_data[49]) begin
+                $display("FAIL cancel fields 0x%013x", desc_data);
+                errors = errors + 1;
+            end
+            cancelled = desc_data[35:28];
+            noticed = noticed & ~desc_data[35:28];
+        end
+
+        if (rst_n && desc_valid && desc_data[47:36] == 12'd0 && !desc_data[48]) begin
+            if (notice_count >= notice_total) begin
+                $display("FAIL unexpected notice 0x%013x", desc_data);
+                errors = errors + 1;
+            end else if (desc_data !== expect_words[notice_base + notice_count][49:0]) begin
+                $display("FAIL notice 0x%013x, expected 0x%013x", desc_data, expect_words[notice_base + notice_count][49:0]);
+                errors = errors + 1;
+            end
+            if (noticed[desc_data[2:0]]) begin
+                $display("FAIL second notice of slot %0d", desc_data[2:0]);
+                errors = errors + 1;
+            end
+            if (open_head == open_tail || cycle - open_cycle[open_head % 64] > 3) begin
+                $display("FAIL notice of slot %0d more than 3 cycles after its open", desc_data[2:0]);
+                errors = errors + 1;
+            end
+            noticed[desc_data[2:0]] = 1'b1;
+            notice_count = notice_count + 1;
+            open_head = open_head + 1;
+        end
+
         if (rst_n && !desc_valid && desc_data != 50'd0) begin
             $display("FAIL desc_data not zero without desc_valid");
             errors = errors + 1;
+        end
+        if (rst_n && packet_event !== (desc_valid && desc_data[47:36] != 12'd0)) begin
+            $display("FAIL packet_event %b with descriptor 0x%013x", packet_event, desc_data);
+            errors = errors + 1;
+        end
+
+        if (rst_n && match_opens) begin
+            open_cycle[open_tail % 64] = cycle;
+            open_tail = open_tail + 1;
+        end
+
+        if (rst_n && clear_start) begin
+            clear_open = 1'b1;
+            clear_mask = clear_aborted;
+            cancelled = 8'd0;
+            clear_age = 0;
+        end else if (clear_open) begin
+            clear_age = clear_age + 1;
+            if (clear_age == 16) begin
+                clear_open = 1'b0;
+                if ((clear_mask & noticed) != 8'd0) begin
+                    $display("FAIL no cancel of slots %b", clear_mask & noticed);
+                    errors = errors + 1;
+                end
+                withdrawn = clear_mask & ~noticed & ~cancelled;
+                while (notice_count < notice_total && withdrawn[expect_words[notice_base + notice_count][2:0]]) begin
+                    withdrawn[expect_words[notice_base + notice_count][2:0]] = 1'b0;
+                    notice_count = notice_count + 1;
+                    open_head = open_head + 1;
+                    withdrawn_total = withdrawn_total + 1;
+                end
+                if (withdrawn != 8'd0) begin
+                    $display("FAIL slots %b aborted without a notice to withdraw", withdrawn);
+                    errors = errors + 1;
+                end
+            end
         end
     end
 
@@ -331,14 +469,13 @@ module capture_tb;
         end
     end
 
-    integer cycle;
     integer cycles;
     integer watchdog;
 
     initial begin
-        $readmemh("build/unit_rx/run/capture_stimulus.hex", stimulus);
-        $readmemh("build/unit_rx/run/capture_expect.hex", expect_words);
-        $readmemh("build/unit_rx/run/capture_config.hex", config_index);
+        $readmemh({`CASE_DIR, "/capture_stimulus.hex"}, stimulus);
+        $readmemh({`CASE_DIR, "/capture_expect.hex"}, expect_words);
+        $readmemh({`CASE_DIR, "/capture_config.hex"}, config_index);
         load_expectations;
         cycles = 0;
         cycles = stimulus[0];
@@ -371,6 +508,14 @@ module capture_tb;
             $display("FAIL %0d descriptors of %0d", seen_total, packet_total);
             errors = errors + 1;
         end
+        if (notice_count != notice_total || cancel_count != cancel_total) begin
+            $display("FAIL %0d notices of %0d, %0d cancels of %0d", notice_count, notice_total, cancel_count, cancel_total);
+            errors = errors + 1;
+        end
+        if (noticed !== still_open) begin
+            $display("FAIL slots %b noticed and still open at the end, expected %b", noticed, still_open);
+            errors = errors + 1;
+        end
         check_read(8'h4C, expect_words[final_offset][31:0]);
         check_read(8'h50, expect_words[final_offset + 1][31:0]);
         check_read(8'h48, expect_words[final_offset + 2][31:0]);
@@ -385,7 +530,8 @@ module capture_tb;
         check_read(8'h4C, 32'd0);
         check_read(8'h54, 32'd0);
 
-        $display("capture: %0d descriptors, %0d words read, %0d cycles", seen_total, read_total, cycles);
+        $display("capture: %0d descriptors, %0d notices (%0d withdrawn), %0d cancels, %0d words read, %0d cycles",
+                 seen_total, notice_count - withdrawn_total, withdrawn_total, cancel_count, read_total, cycles);
         if (errors == 0)
             $display("BENCH PASS");
         else

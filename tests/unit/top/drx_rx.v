@@ -1,5 +1,5 @@
 // behavioural receive partition for the top's unit benches: configuration bus,
-// descriptors posted by the bench, slot buffer with the three-cycle read port
+// notices, finished descriptors and cancels posted by the bench, slot buffer with the three-cycle read port
 module drx_rx #(
     parameter CHANNELS = 8
 ) (
@@ -35,6 +35,7 @@ module drx_rx #(
     reg [31:0] registers [0:63];
     reg [31:0] buffer [0:2047];
     reg [7:0]  slot_busy;
+    reg [7:0]  slot_posted;
     integer    errors;
     integer    accepted;
     integer    reads;
@@ -50,6 +51,7 @@ module drx_rx #(
         for (k = 0; k < 64; k = k + 1) registers[k] = 32'd0;
         for (k = 0; k < 2048; k = k + 1) buffer[k] = $random;
         slot_busy  = 8'd0;
+        slot_posted = 8'd0;
         errors     = 0;
         accepted   = 0;
         reads      = 0;
@@ -112,31 +114,48 @@ module drx_rx #(
         stage_en[2]   <= stage_en[1];
         stage_addr[2] <= stage_addr[1];
         rd_data       <= stage_en[2] ? buffer[stage_addr[2]] : 32'd0;
+        // the top reads and releases only slots whose finished descriptor has been posted
         if (rd_en) begin
             reads = reads + 1;
-            if (!slot_busy[rd_addr[10:8]]) begin
-                $display("BENCH FAIL partition %m: read of free slot %0d", rd_addr[10:8]);
+            if (!slot_posted[rd_addr[10:8]]) begin
+                $display("BENCH FAIL partition %m: read of slot %0d without a finished descriptor", rd_addr[10:8]);
                 errors = errors + 1;
             end
         end
         if (release_valid) begin
-            if (!slot_busy[release_slot]) begin
-                $display("BENCH FAIL partition %m: release of free slot %0d", release_slot);
+            if (!slot_posted[release_slot]) begin
+                $display("BENCH FAIL partition %m: release of slot %0d without a finished descriptor", release_slot);
                 errors = errors + 1;
             end
             slot_busy[release_slot] <= 1'b0;
+            slot_posted[release_slot] <= 1'b0;
         end
     end
 
+    // a notice takes a free slot, its finished descriptor follows it, and a cancel frees the slots of its mask
     task post(input [49:0] descriptor);
         begin
             @(posedge clk);
             #1;
-            if (slot_busy[descriptor[2:0]]) begin
-                $display("BENCH FAIL partition %m: post to busy slot");
-                errors = errors + 1;
+            if (descriptor[47:36] != 12'd0) begin
+                if (!slot_busy[descriptor[2:0]] || slot_posted[descriptor[2:0]]) begin
+                    $display("BENCH FAIL partition %m: finished descriptor of slot %0d without its notice", descriptor[2:0]);
+                    errors = errors + 1;
+                end
+                slot_posted[descriptor[2:0]] = 1'b1;
+            end else if (descriptor[48]) begin
+                if ((descriptor[35:28] & ~(slot_busy & ~slot_posted)) != 8'd0) begin
+                    $display("BENCH FAIL partition %m: cancel of slots %b", descriptor[35:28]);
+                    errors = errors + 1;
+                end
+                slot_busy = slot_busy & ~descriptor[35:28];
+            end else begin
+                if (slot_busy[descriptor[2:0]]) begin
+                    $display("BENCH FAIL partition %m: notice to busy slot");
+                    errors = errors + 1;
+                end
+                slot_busy[descriptor[2:0]] = 1'b1;
             end
-            slot_busy[descriptor[2:0]] = 1'b1;
             desc_valid = 1'b1;
             desc_data  = descriptor;
             @(posedge clk);

@@ -258,6 +258,8 @@ module tb_top;
     // host stream: stalls, AXI4-Stream rules, words collected
     reg [31:0] stream [0:65535];
     reg        stream_last [0:65535];
+    reg [19:0] record_time [0:4095];
+    reg        record_start = 1'b1;
     integer    stream_count = 0;
     integer    records_seen = 0;
     reg        stream_hold = 1'b1;
@@ -273,43 +275,72 @@ module tb_top;
             stream[stream_count]      <= m_axis_tdata;
             stream_last[stream_count] <= m_axis_tlast;
             stream_count              <= stream_count + 1;
+            if (record_start) record_time[records_seen % 4096] <= dut.time_count;
+            record_start              <= m_axis_tlast;
             if (m_axis_tlast) records_seen <= records_seen + 1;
         end
         #1;
         m_axis_tready <= stream_hold ? 1'b0 : ({$random} % 100 >= stall_percent);
     end
 
-    // case file: configuration, posts, expected stream
+    // case file: configuration, descriptor posts, expected stream and late copies
     reg [31:0] case_words [0:262143];
     integer    expected_base;
     integer    expected_count;
     integer    expected_records;
     integer    expected_crc_fail;
+    integer    expected_late;
+    integer    windows;
+    integer    slot_of_tag [0:4095];
+
+    localparam KIND_FINISHED = 0;
+    localparam KIND_NOTICE = 1;
+    localparam KIND_CANCEL = 2;
+    localparam KIND_CONTROL = 3;
+
+    function automatic [2:0] lowest_slot(input [7:0] mask);
+        integer k;
+        lowest_slot = 3'd0;
+        for (k = 7; k >= 0; k = k - 1) if (mask[k]) lowest_slot = k;
+    endfunction
 
     task automatic run_case(input string path, input integer full_stall);
-        integer position, posts, p, k, delay, partition, ahead, count, slot, base, need_k, attempt;
+        integer position, posts, p, k, partition, kind, tag, count, slot, base, need_k, attempt, entry_kind;
+        reg [31:0] when, control;
+        reg [19:0] distance;
         reg [49:0] descriptor;
+        reg [7:0] mask;
         integer need [0:3];
         reg [31:0] data;
         reg [1:0] resp;
         integer combine_cycles, first_record_seen;
+        integer file;
         begin
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                fail({"no case file ", path});
+                return;
+            end
+            $fclose(file);
             $readmemh(path, case_words);
             write_ok(12'h008, case_words[0]);
             for (k = 0; k < 4; k = k + 1) write_ok(12'h010 + 4 * k, case_words[1 + k]);
             for (k = 0; k < 8; k = k + 1) write_ok(12'h020 + 4 * k, case_words[5 + k]);
-            write_ok(12'h004, 32'd1);
+            write_ok(12'h004, case_words[13]);
+            read_expect(12'h004, case_words[13], 2'b00);
             read_expect(12'h008, case_words[0], 2'b00);
             read_expect(12'h024, case_words[6], 2'b00);
 
             // expected stream first, to know its length
-            position = 13;
+            position = 14;
             posts = case_words[position];
             position = position + 1;
             base = position;
-            for (p = 0; p < posts; p = p + 1) position = position + 6 + case_words[position + 5];
+            for (p = 0; p < posts; p = p + 1) position = position + 7 + case_words[position + 6];
             expected_count = case_words[position];
             expected_base = position + 1;
+            expected_late = case_words[expected_base + expected_count];
+            windows = case_words[expected_base + expected_count + 1];
             expected_records = 0;
             expected_crc_fail = 0;
             k = 0;
@@ -323,17 +354,31 @@ module tb_top;
             first_record_seen = 0;
             position = base;
             for (p = 0; p < posts; p = p + 1) begin
-                delay      = case_words[position];
-                partition  = case_words[position + 1];
-                ahead      = case_words[position + 2];
-                descriptor = {case_words[position + 4][17:0], case_words[position + 3]};
-                count      = case_words[position + 5];
-                repeat (delay) @(posedge clk);
-                if (ahead != 0) begin
+                when       = case_words[position];
+                control    = case_words[position + 1];
+                partition  = control[1:0];
+                kind       = control[5:4];
+                tag        = case_words[position + 3] % 4096;
+                descriptor = {case_words[position + 5][17:0], case_words[position + 4]};
+                count      = case_words[position + 6];
+
+                // a delay, or a value of the time base that must still lie ahead
+                if (control[8]) begin
+                    distance = when[19:0] - dut.time_count;
+                    if (distance[19]) fail($sformatf("post %0d scheduled at %0d, missed", p, when));
+                    else while (dut.time_count != when[19:0]) @(posedge clk);
+                end else begin
+                    repeat (when) @(posedge clk);
+                end
+
+                // a group's notices wait until each partition has a slot for every copy
+                if (case_words[position + 2] != 0) begin
                     for (k = 0; k < 4; k = k + 1) need[k] = 0;
-                    for (k = 0, need_k = position; k < ahead; k = k + 1) begin
-                        need[case_words[need_k + 1]] = need[case_words[need_k + 1]] + 1;
-                        need_k = need_k + 6 + case_words[need_k + 5];
+                    for (k = 0, need_k = position; k < case_words[position + 2]; k = k + 1) begin
+                        entry_kind = (case_words[need_k + 1] >> 4) & 3;
+                        if (entry_kind == KIND_NOTICE)
+                            need[case_words[need_k + 1] & 3] = need[case_words[need_k + 1] & 3] + 1;
+                        need_k = need_k + 7 + case_words[need_k + 6];
                     end
                     attempt = 0;
                     while (free_count(busy_slots(0)) < need[0] || free_count(busy_slots(1)) < need[1]
@@ -349,14 +394,28 @@ module tb_top;
                         end
                     end
                 end
-                slot = 0;
-                while (busy_slots(partition)[slot]) slot = slot + 1;
-                descriptor[2:0] = slot;
-                for (k = 0; k < 256; k = k + 1)
-                    load_word(partition, 256 * slot + k, k < count ? case_words[position + 6 + k] : $random);
-                post(partition, descriptor);
-                position = position + 6 + count;
-                if (p == 3 && first_record_seen == 0 && test == "combine") begin
+
+                if (kind == KIND_NOTICE) begin
+                    slot = 0;
+                    while (slot < 8 && busy_slots(partition)[slot]) slot = slot + 1;
+                    if (slot == 8) fail($sformatf("post %0d: partition %0d has no free slot", p, partition));
+                    slot_of_tag[tag] = slot;
+                    descriptor[2:0] = slot;
+                end else if (kind == KIND_FINISHED) begin
+                    slot = slot_of_tag[tag];
+                    descriptor[2:0] = slot;
+                    for (k = 0; k < 256; k = k + 1)
+                        load_word(partition, 256 * slot + k, k < count ? case_words[position + 7 + k] : $random);
+                end else if (kind == KIND_CONTROL) begin
+                    write_ok(12'h004, descriptor[31:0]);
+                end else begin
+                    mask = 8'd0;
+                    for (k = 0; k < count; k = k + 1) mask[slot_of_tag[case_words[position + 7 + k] % 4096]] = 1'b1;
+                    descriptor = {2'b01, 12'd0, mask, 25'd0, lowest_slot(mask)};
+                end
+                if (kind != KIND_CONTROL) post(partition, descriptor);
+                position = position + 7 + count;
+                if (p == 7 && first_record_seen == 0 && test == "combine") begin
                     first_record_seen = 1;
                     while (records_seen == 0) @(posedge clk);
                     axi_read(12'h048, data, resp);
@@ -367,7 +426,8 @@ module tb_top;
             end
             stream_hold = 1'b0;
 
-            while (stream_count < expected_count) @(posedge clk);
+            // a missing record shows in the word count rather than at the watchdog
+            for (k = 0; k < 100000 && stream_count < expected_count; k = k + 1) @(posedge clk);
             repeat (400) @(posedge clk);
             if (stream_count != expected_count) fail($sformatf("stream has %0d words, expected %0d", stream_count, expected_count));
             k = 0;
@@ -380,7 +440,23 @@ module tb_top;
             read_expect(12'h040, expected_records, 2'b00);
             read_expect(12'h044, expected_crc_fail, 2'b00);
             read_expect(12'h04C, 32'd0, 2'b00);
-            $display("records %0d, crc failures %0d, words %0d", expected_records, expected_crc_fail, expected_count);
+            read_expect(12'h050, expected_late, 2'b00);
+
+            // record k leaves after its group's rule holds and within the latency that the case allows
+            for (k = 0; k < windows && k < records_seen; k = k + 1) begin
+                distance = record_time[k] - case_words[expected_base + expected_count + 2 + 2 * k][19:0];
+                if (distance > case_words[expected_base + expected_count + 3 + 2 * k][19:0]
+                               - case_words[expected_base + expected_count + 2 + 2 * k][19:0])
+                    fail($sformatf("record %0d left at %0d, outside %0d to %0d", k, record_time[k],
+                                   case_words[expected_base + expected_count + 2 + 2 * k],
+                                   case_words[expected_base + expected_count + 3 + 2 * k]));
+            end
+
+            // every slot released by a record or a late copy, or freed by a cancel
+            for (k = 0; k < 4; k = k + 1)
+                if (busy_slots(k) != 8'd0) fail($sformatf("partition %0d ends with slots %b in use", k, busy_slots(k)));
+            $display("records %0d, crc failures %0d, late copies %0d, words %0d", expected_records, expected_crc_fail,
+                     expected_late, expected_count);
         end
     endtask
 
@@ -405,11 +481,8 @@ module tb_top;
         #1;
         if (!$value$plusargs("cases=%s", path)) path = "build/unit_top/cases";
         reset_all();
-        if (test == "combine") run_case({path, "/combine.hex"}, 0);
-        else if (test == "matcher") run_case({path, "/matcher.hex"}, 0);
-        else if (test == "stream") run_case({path, "/stream.hex"}, 1);
-        else if (test == "axil") axil_test();
-        else fail("unknown test");
+        if (test == "axil") axil_test();
+        else run_case({path, "/", test, ".hex"}, test == "stream");
         if (partition_errors() != 0) fail("partition model saw errors");
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL %0d errors", errors);
