@@ -54,7 +54,7 @@ First review
    * - R7
      - ``rst_n`` during a forwarded read leaves RVALID low for ever, or an AXI reset leaves a stale response that shifts every later read.
      - serious
-     - Readies low during reset, cut-off access answered SLVERR, outstanding flag per partition cleared by either reset, AXI reset longer than the round trip.
+     - Readies low from the second or third axil_clk edge after ``rst_n`` falls and from the first edge that samples ``s_axil_aresetn`` low, every access taken answered once, cut-off access answered SLVERR, outstanding flag per partition cleared by either reset, AXI reset longer than the round trip.
      - bench ``resets``
    * - R8
      - With the host stalled 10 ms, descriptors wait past the timestamp wrap and alias into a later packet's group.

@@ -1,6 +1,11 @@
 Latten-DRX access-address bit-error ECO
 =======================================
 
+The bit-error threshold is now part of the design's RTL (Latten-DRX
+interface manual, section Bit-error threshold). The ECO's scripts and
+patches in this manual apply to the sources of commit ``fa4c34e``, at
+which release 1.0's ECO was run, and are kept outside the build and CI.
+
 The ECO design lets the access-address detector of each receive partition
 accept up to 3 bit errors in the 32-bit address. The number of errors is
 written through the partition's existing configuration bus, at the

@@ -1,6 +1,12 @@
 Latten-DRX header-error ECO
 ===========================
 
+The header-error handling is now part of the design's RTL (Latten-DRX
+interface manual, sections Descriptor and Grouping). The ECO's scripts
+and patches in this manual apply to the sources of commit ``d93ba71``, at
+which release 1.1's ECO was attempted, and are kept outside the build and
+CI.
+
 Release 1.1 keeps the copies of one packet together when some of them
 read a wrong payload length from the header. It changes release 1.0's ECO
 design (the base design with the access-address bit-error threshold) at

@@ -8,10 +8,13 @@ directions, registers and reset lengths are given in the Latten-DRX
 interface manual, and the outline is derived in the Latten-DRX
 specification, section Floorplan.
 
-Figures below come from the routed base design: the partition of run
-``drx_rx_route_06`` and the top of run ``drx_top_route_06`` (its
-seventeenth round of repair), each from its sign-off run unless a table
-says otherwise.
+The design will be laid out by a new run of both levels. Until that run
+gives its own, the figures below are those of release 1.0's layouts: the
+partition of run ``drx_rx_route_06`` and the top of run
+``drx_top_route_06`` (its seventeenth round of repair), each from its
+sign-off run unless a table says otherwise. These two layouts lack the
+bit-error threshold and the header-error handling, which add logic to
+both levels but no pin.
 
 Outline and pins
 ----------------
@@ -47,9 +50,9 @@ pin is on Metal2.
      - 713.28 to 723.36 um, inside a 120 um field at the middle of the edge
 
 Pin places are measured on the final databases of both runs. The pins
-have not moved since the RTL freeze, and the ECO design keeps them. Each
-receiver's ADC should sit south of its own partition. The host processor
-and its packet memory face the north field.
+have not moved since the RTL freeze. Each receiver's ADC should sit south
+of its own partition. The host processor and its packet memory face the
+north field.
 
 Clocks
 ------
@@ -139,8 +142,8 @@ may use outside the block.
      - 20.0 ns
 
 The minimum delay is 0 ns on every port. ``rst_n`` and ``rxN_adc_rst_n``
-reach only reset synchronizers and are bounded at 8.51 ns from the pin,
-with no removal check.
+reach only synchronizers and are bounded at 8.51 ns from the pin, with no
+removal check.
 
 Partition budgets
 -----------------
@@ -155,13 +158,14 @@ Seen from the top, the same split leaves the top 5.106 ns from its
 launching register to the partition pin, or from the pin to its
 capturing register.
 
-The last two columns are estimates from the partition's slow timing view
-of ``drx_rx_route_06`` and, for the ECO design, of ``drx_rx_eco_02``
-(``scripts/budget_table.py``). For inputs they are the worst setup arc
-of the group plus the midpoint of the partition's clock insertion delay
-(2.020 ns for ``clk`` in the base design, 2.055 ns in the ECO design and
-1.045 ns for ``adc_clk``). For outputs they are the worst clock to
-output at the constraints' 20 fF load less the same delay.
+The last two columns are estimates from the slow timing views of two
+release 1.0 partitions (``scripts/budget_table.py``): ``drx_rx_route_06``
+and ``drx_rx_eco_02``, the same partition with the bit-error threshold
+added by an ECO. For inputs they are the worst setup arc of the group plus
+the midpoint of the partition's clock insertion delay (2.020 ns and
+2.055 ns for ``clk``, 1.045 ns for ``adc_clk``). For outputs they are the
+worst clock to output at the constraints' 20 fF load less the same
+delay.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +175,8 @@ output at the constraints' 20 fF load less the same delay.
      - Dir
      - Input or output delay, max (min)
      - Partition's budget
-     - Used at the slow corner, base design (estimate)
-     - Used, ECO design (estimate)
+     - Used at the slow corner, ``drx_rx_route_06`` (estimate)
+     - Used, ``drx_rx_eco_02`` (estimate)
    * - configuration request
      - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
@@ -252,8 +256,7 @@ least setup slack 2.509 ns into a partition and 4.698 ns out of one at
 the slow corner, least hold slack 0.102 ns into a partition and 0.141 ns
 out of one at the fast corner.
 
-The ECO design keeps the same pins, constraints and budgets, and uses
-them within 0.03 ns of the base design.
+The two partitions use the budgets within 0.03 ns of each other.
 
 Resets
 ------
@@ -264,16 +267,19 @@ Resets
    * - Pin
      - Rule
    * - ``rst_n``
-     - asserted asynchronously, released through a synchronizer in the top and in each partition
+     - asserted asynchronously, released through a synchronizer in the top and in each partition. The AXI4-Lite slave sees it through a two-flop synchronizer on ``axil_clk``.
    * - ``s_axil_aresetn``
-     - synchronous to ``axil_clk``, by the AXI rule
+     - synchronous to ``axil_clk``, by the AXI rule, and sampled at every rising edge
    * - ``rxN_adc_rst_n``
-     - asserted asynchronously, released through a synchronizer in receiver N's ADC domain. One receiver can be reset alone while the others run.
+     - asserted asynchronously, reaching the partition's core side through a two-flop synchronizer, and released through a synchronizer in receiver N's ADC domain. One receiver can be reset alone while the others run.
 
 Each reset's minimum length and effect are given in the interface manual,
-section Resets. While the logic behind a port is in reset the port
-accepts no transfer: the AXI4-Lite ready outputs are 0 during either
-reset, and ``m_axis_tvalid`` is 0 during the core reset.
+section Resets. ``m_axis_tvalid`` is 0 from the assertion of ``rst_n``.
+The AXI4-Lite ready outputs are 0 from the first ``axil_clk`` edge that
+samples ``s_axil_aresetn`` low, and from the second or third ``axil_clk``
+edge after ``rst_n`` falls, so the host may still complete a handshake at
+that edge. An access taken after ``rst_n`` falls is still answered
+(interface manual, AXI4-Lite behaviour).
 
 Test
 ----
@@ -286,15 +292,14 @@ pin inactive (high) and every ``rxN_adc_clk`` low while it shifts, since
 the shift-mode timing assumes it.
 
 The block has 20 chains, ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
-in partition N and bits 19 to 16 in the top. In the base design each
-partition chain holds 1,730 flops and each top chain 1,164 to 1,166
+in partition N and bits 19 to 16 in the top. In release 1.0's layouts
+each partition chain held 1,730 flops and each top chain 1,164 to 1,166
 (scan shift simulation on ``drx_top_route_06``, ``make
-scan-shift-top``), so one load takes 1,730 shift cycles. The
-``axil_clk`` divider flop is on no chain and its scan enable is tied
-low. Test mode bypasses the divider, so its state does not matter to a
-scan test. The ECO design stitches its new flops into the
-partition's existing chains, so its chain lengths must be taken from its
-own netlist.
+scan-shift-top``), so one load took 1,730 shift cycles. The threshold and
+the header-error handling add flops to both levels, so the chain lengths
+of the new layout must be taken from its own netlists. The ``axil_clk``
+divider flop is on no chain and its scan enable is tied low. Test mode
+bypasses the divider, so its state does not matter to a scan test.
 
 Power
 -----
@@ -336,89 +341,48 @@ grid. The chip's drop up to the block's pins is not part of it.
      - 222.3 mW at the typical corner (about 185 mA at 1.2 V, estimate)
      - ``drx_top_route_06``, sign-off
 
-ECO design
-----------
-
-The ECO design adds the access-address bit-error threshold described in
-the Latten-DRX access-address bit-error ECO manual. Its register is
-``AA_THRESHOLD`` at offset 0x40 of each partition's window (AXI4-Lite
-addresses 0x140, 0x240, 0x340 and 0x440 for partitions 0 to 3), 2 bits
-wide (bits 1:0) with reset value 0. The ECO design implements it as a
-read-write register. The base design reserves the address, so a read
-returns 0 and a write has no effect. Writing a nonzero value and reading
-it back therefore tells the two designs apart, and with the reset value
-both behave alike. Like every partition register it takes whole-word
-writes only.
-
 Views
 -----
 
-Every design is delivered as the same kinds of views. ``make views``
-builds them and gathers them, one folder a design and level, with the flat
-timing reports of the last ``make flat-timing``, ``make eco-flat-timing``
-and ``make header-flat-timing`` and a manifest of checksums:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Folder
-     - Release
-     - Design
-   * - ``build/views/base``
-     - 1.0
-     - the base design
-   * - ``build/views/eco``
-     - 1.0
-     - the ECO design: the base design with the access-address bit-error threshold
-   * - ``build/views/header``
-     - 1.1
-     - the header-error ECO on release 1.0's ECO design (Latten-DRX header-error ECO manual); the chip takes this design from release 1.1 on
+``make views`` gathers the hand-off views of both levels into
+``build/views``, one folder a level, with the flat timing reports of the
+last ``make flat-timing``, the flat timing constraints and a manifest of
+checksums (``manifest.txt``). The views of release 1.0 are made by
+``make views`` in a checkout of its tag (commit ``fa4c34e``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/views/DESIGN/LEVEL``
+     - File in ``build/views``
      - Source
    * - layout
-     - ``LEVEL.gds``
+     - ``LEVEL/LEVEL.gds``
      - final stage; the top's GDS holds the partition's layout in every instance
    * - abstract
-     - ``LEVEL.lef``
+     - ``LEVEL/LEVEL.lef``
      - ``flow/scripts/abstract.tcl`` on the final database
    * - Liberty, slow, typical and fast
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``LEVEL/LEVEL_slow.lib``, ``LEVEL/LEVEL_typ.lib``, ``LEVEL/LEVEL_fast.lib``
      - ``flow/scripts/abstract.tcl``, one corner a session, from the functional constraints
    * - netlist
-     - ``LEVEL.v``, and ``LEVEL.pg.v`` with supplies
+     - ``LEVEL/LEVEL.v``, and ``LEVEL/LEVEL.pg.v`` with supplies
      - final stage
    * - parasitics, per corner
-     - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - ``LEVEL/LEVEL.slow.spef``, ``LEVEL/LEVEL.typ.spef``, ``LEVEL/LEVEL.fast.spef``
      - ``flow/scripts/extract.tcl``, which gives the same SPEF as the sign-off runs
    * - constraints, per mode
-     - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+     - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.scan_shift.sdc``
+     - ``constraints/``
+   * - flat timing constraints
+     - ``drx_flat.func.sdc``
      - ``constraints/``
    * - flat timing reports
-     - ``build/views/DESIGN/flat_timing/MODE_CORNER/`` (``summary.txt``, setup, hold and boundary reports)
+     - ``flat_timing/MODE_CORNER/`` (``summary.txt``, setup, hold and boundary reports)
      - ``make flat-timing`` on both levels' sign-off netlists and parasitics, both modes at the slow and fast corners
 
-The partition's Liberty views are written from the flow's own extraction
-scaled by 1.12 at the slow corner and 0.88 at the fast corner, as
-sign-off reads it, and carry no driving cell on the clock ports.
-``constraints/drx_flat.func.sdc`` adds what flat timing needs on top of
-the top's functional constraints.
-
-The ECO design's views come from its own databases (``build/eco_rx`` and
-``build/eco_top``), made by the ECO stages on the frozen ones. Its
-partition keeps the base partition's outline, pins and macros, which
-``make eco-rx-frozen`` compares (Latten-DRX verification manual, section
-Frozen macros). The two designs' partition LEF files are identical
-(``drx_rx_route_06`` against ``drx_rx_eco_02``); their Liberty views
-differ.
-
-Release 1.1's views come from ``build/header_rx`` and ``build/header_top``,
-made by its ECO steps on release 1.0's ECO databases. Both levels keep
-release 1.0's outline, pins and macros (``make header-rx-frozen``, ``make
-header-top-frozen`` and the sign-off runs' ``frozen`` check), so the 1.1
-partition's LEF has release 1.0's pins and the chip's floorplan and
-routing to the top stand as they are.
+``LEVEL`` is ``drx_rx`` or ``drx_top``. The partition's Liberty views are
+written from the flow's own extraction scaled by 1.12 at the slow corner
+and 0.88 at the fast corner, as sign-off reads it, and carry no driving
+cell on the clock ports. ``constraints/drx_flat.func.sdc`` adds what flat
+timing needs on top of the top's functional constraints.

@@ -179,7 +179,7 @@ registers every signal that it sends to or receives from a partition.
    * - ``desc_valid``, ``desc_data``
      - out
      - 1, 50
-     - packet descriptor
+     - packet descriptor: finished, notice or cancel
    * - ``release_valid``, ``release_slot``
      - in
      - 1, 3
@@ -258,9 +258,9 @@ Partition registers
      - bits 5:0: the BLE channel index (0 to 39) carried by channel m, for dewhitening
    * - 0x40
      - ``AA_THRESHOLD``
-     - reserved
+     - RW
      - 0
-     - reads 0; kept for the bit-error threshold
+     - bits 1:0: the number of bit errors (0 to 3) that an access-address match may have; bits 31:2 read 0
    * - 0x44
      - ``RX_STATUS``
      - RO
@@ -280,7 +280,7 @@ Partition registers
      - ``PACKET_COUNT``
      - RO
      - 0
-     - descriptors posted, wrapping
+     - finished descriptors posted, wrapping
    * - 0x54
      - ``SAMPLE_COUNT``
      - RO
@@ -298,24 +298,110 @@ channel 7 at +7 MHz. In a partition built with ``CHANNELS`` = 4, bits
 15:12 of ``RX_CTRL`` and ``CHAN_INDEX_4`` to ``CHAN_INDEX_7`` hold what is
 written and have no effect, and bits 15:12 of ``RX_STATUS`` read 0.
 
-In the ECO design (Latten-DRX access-address bit-error ECO manual),
-``AA_THRESHOLD`` is a read-write register with reset value 0. Bits 1:0 give
-the number of bit errors, 0 to 3, that an access-address match may have,
-and bits 31:2 read 0. The reset value gives the base design's exact match.
-A new value applies from the first frame whose channel 0 symbol the
-detector takes after the write's response, as it takes the masks. A read of
-0 after a write of 3 identifies the base design, since ``RX_ID`` is the
-same in both. Only the core reset clears the register. Above 0, noise
-alone opens packets at the rates that the ECO manual gives; they count in
-``PACKET_COUNT`` or ``DROP_COUNT`` and leave as records with ``crc_ok`` 0.
+Bit-error threshold
+~~~~~~~~~~~~~~~~~~~
+
+A history matches an enabled access address when the two differ in at
+most ``AA_THRESHOLD`` bits, so at the reset value a match needs all 32
+bits equal. A written value applies from the first frame whose channel 0
+symbol the detector takes after the write's response, as the masks do,
+and a packet already open does not read it. Software that wants no
+decision window to see two values writes the register while ``enable`` is
+clear. Each partition has its own register, and partitions may hold
+different values. Only the core reset clears it.
+
+Accepting errors restricts the addresses that may be enabled together at
+threshold t:
+
+- Enabled addresses must differ in at least 2t + 1 bits (7 at threshold
+  3). Otherwise one history can lie within t bits of two of them.
+- The history s symbols before address a ends holds the last bits of the
+  preamble, the first 32 - s bits of a and, for s over 8, s - 8 air bits
+  that are not known in advance. With d known bits differing from an
+  enabled address b and u unknown bits, the chance that a packet opens
+  early on b on one phase is the sum over e from 0 to t - d of
+  C(u, e) / 2^u. A threshold at which an address reaches its own shifted
+  history with u = 0 must not be used with that address, since every
+  packet on it then opens early. For example, 0x08155555 lies 3 bits from
+  its own history 2 symbols early. ``python3 eco/cases.py table`` lists
+  the pairs of a table that come within reach.
+
+Noise alone opens packets. A random history lies within t bits of one
+address with a probability of the sum over e from 0 to t of
+C(32, e) / 2^32, and each channel gives 4 million histories a second (one
+per phase and symbol). A partition with 8 channels and 4 addresses
+enabled therefore opens, on noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Chance per history and address
+     - False packets per second and partition
+   * - 0
+     - 2.3e-10
+     - 0.03
+   * - 1
+     - 7.7e-9
+     - 1.0
+   * - 2
+     - 1.2e-7
+     - 15.8
+   * - 3
+     - 1.3e-6
+     - 164
+
+The rate scales with the number of enabled channels and addresses. A
+false packet holds its channel and a slot for 16 + 8L + 24 soft bits, with
+L read from noise, about 1.06 ms on average, so at threshold 3 a real
+packet finds its channel busy on one receiver about 2% of the time. False
+packets count in ``PACKET_COUNT``, or in ``DROP_COUNT`` when no slot is
+free, and leave as records with ``crc_ok`` 0 that count in
+``CRC_FAIL_COUNT``.
 
 Descriptor
 ~~~~~~~~~~
 
 ``desc_valid`` is a one-cycle pulse, and ``desc_data`` is 0 in every other
-cycle. A partition posts at most one descriptor a cycle and holds at most
-eight slots that the top has not released, so no descriptor ever meets a
-full queue in the top.
+cycle. A partition posts at most one descriptor a cycle, of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``length``
+     - ``truncated``
+     - Posted
+     - Other fields
+   * - finished
+     - 40 to 2,048
+     - as below
+     - when the capture of a slot has ended and its SNR is known
+     - as below
+   * - notice
+     - 0
+     - 0
+     - after the capture opens a slot
+     - ``slot``, ``aa_index``, ``channel`` and ``timestamp`` of the new packet; ``snr`` and ``overflow`` 0
+   * - cancel
+     - 0
+     - 1
+     - after a receive clear aborts slots whose notice was posted
+     - ``snr`` holds the mask of those slots (bit s for slot s) and ``slot`` the lowest of them; every other field 0
+
+A finished descriptor goes out first in its cycle. In a cycle without one
+the partition posts a cancel when one is due, and otherwise the notice of
+the lowest slot whose notice is still to go. A receive clear withdraws the
+notices not yet posted of the slots that it aborts and collects the slots
+whose notice was posted into one cancel. A slot can be opened again only
+after the clear has ended, and the cancel goes ahead of every notice, so
+the top sees a slot's cancel before its next notice. A finished
+descriptor is never preceded by a cancel of its slot, and no notice is
+posted for a packet dropped for want of a slot.
+
+A partition holds at most eight slots that the top has not released, so
+no finished descriptor ever meets a full queue in the top. The fields of
+a finished descriptor are:
 
 .. list-table::
    :header-rows: 1
@@ -353,16 +439,6 @@ the first sample of the first access-address bit reached the ADC pins,
 with the ADC at 16 MS/s. With one sample every 7 cycles it falls up to
 176 cycles further back.
 
-In release 1.1 (Latten-DRX header-error ECO manual) a partition also posts
-two kinds of descriptor with ``length`` 0: a notice after each open, with
-the new packet's ``slot``, ``aa_index``, ``channel`` and ``timestamp``,
-and a cancel (``truncated`` 1, ``snr`` holding a slot mask, ``slot`` its
-lowest slot) after a
-receive clear aborts slots whose notice was posted. Both keep the rule of
-at most one descriptor a cycle, and neither enters the top's queues, so
-the queue rule above holds for finished descriptors. ``PACKET_COUNT``
-counts finished descriptors only.
-
 Buffer and read port
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -385,7 +461,9 @@ Slot release
 
 ``release_valid`` for one cycle with ``release_slot`` frees that slot. A
 release of a slot that is already free has no effect. A released slot can
-be allocated again from the next cycle on.
+be allocated again from the next cycle on. The top releases the slots of a
+group when it has combined them, and the slot of a late copy without a
+record (Grouping).
 
 Top registers
 -------------
@@ -413,12 +491,12 @@ on are answered DECERR.
      - ``TOP_CTRL``
      - RW
      - 0
-     - bit 0 ``enable``: the matcher takes descriptors
+     - bit 0 ``enable``: the matcher takes finished descriptors; bit 1 ``no_wait``: 1 ignores notices, so groups close on ``HOLD_TIME`` alone
    * - 0x008
      - ``HOLD_TIME``
      - RW
      - 0x0C0
-     - bits 11:0: a group closes 16 x ``HOLD_TIME`` cycles after its first copy. A new value applies at once to every group still in its hold.
+     - bits 11:0: a group closes no earlier than 16 x ``HOLD_TIME`` cycles after its first copy. A new value applies at once to every group still in its hold.
    * - 0x010 + 4k (k = 0 to 3)
      - ``CRC_INIT_k``
      - RW
@@ -449,17 +527,18 @@ on are answered DECERR.
      - RO
      - 0
      - bits 3:0 groups open and bits 7:4 groups closed and waiting, both saturating at 15; bit 8 output buffer full
+   * - 0x050
+     - ``LATE_COPY_COUNT``
+     - RO
+     - 0
+     - copies released without a record because their group had closed, wrapping
 
-In release 1.1, ``TOP_CTRL`` bit 1 is ``no_wait`` (reset 0; 1 gives
-release 1.0's closing rule), and ``LATE_COPY_COUNT`` at 0x050 (RO, reset 0,
-wrapping) counts copies released without a record because their group had
-closed. Bit 1 of ``TOP_CTRL`` reads 0 in release 1.0, so a read-back of 1
-after writing 3 identifies release 1.1.
+With the reset values a group that waits for no copy closes about 26 us
+after its first copy. With ``HOLD_TIME`` at 0 the median record leaves
+about 1 us after its last copy (an estimate from models).
 
 Top registers take byte strobes: only bytes whose ``WSTRB`` bit is 1 are
 written. Reads of unused addresses in 0x000 to 0x0FF return 0 with OKAY.
-An access to a top register that is already accepted when a core reset
-begins is answered OKAY.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -475,13 +554,89 @@ AXI4-Lite behaviour
   the write.
 - A write to a partition window with ``WSTRB`` other than 1111 is answered
   SLVERR and is not forwarded.
-- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 while
-  ``s_axil_aresetn`` or the top's synchronized core reset is active.
-- A forwarded access that a core reset cuts off is answered SLVERR. A
-  response from a partition for which no request is outstanding is
-  dropped; the outstanding flag of each partition is cleared by either
-  reset.
+- A response from a partition for which no request is outstanding is
+  dropped.
 - Every response (B or R) is held until its ready is seen.
+
+The slave sees ``rst_n`` only through a two-stage synchronizer on
+``axil_clk``. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
+fall at the second rising edge of ``axil_clk`` after ``rst_n`` falls, or at
+the third when ``rst_n`` falls within a flop's setup window of an edge, so
+a transfer can still be taken at that edge. They rise again at the second
+(or third) edge after ``rst_n`` rises. Every access taken is answered
+once. An access from 0x500 on is answered DECERR as usual, and a
+top-register access OKAY. A write to a top register made after
+``rst_n`` fell has no effect, and a read returns, bit by bit, the
+register's value or its reset value. An access to a partition window is
+answered OKAY if the partition's response had passed the top's port
+register when ``rst_n`` fell, and SLVERR otherwise.
+
+The slave samples ``s_axil_aresetn`` at every rising edge of ``axil_clk``.
+The first edge at which it is low clears the slave. The readies,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from that edge, and held
+accesses and responses not yet taken are dropped. The readies return at
+the first edge at which ``s_axil_aresetn`` is sampled high. Apart from the
+slave, only the pending and outstanding flags of the forwarding to the
+partitions change. A complete write that the reset meets takes effect
+whole or not at all. It takes effect whole if the slave issued it before
+the edge that samples the reset low, and not at all otherwise. The slave
+issues a write at the edge after it holds both its address and its data,
+or later while a read of the same partition is in flight. An issued
+forwarded write completes in its partition, and its response is dropped.
+
+Grouping
+--------
+
+The top groups the copies of a packet by their finished descriptors. A
+copy joins an open group with the same address index and channel whose
+first copy's timestamp lies within 470 cycles (4 us) of its own, modulo
+2^20, and which has no copy from that partition yet. Where several open
+groups qualify, it joins the one in the lowest entry of the 16-entry group
+table at or after the entry of the oldest group still in its hold, else
+the one in the lowest entry. Otherwise it opens a new group, so a group
+whose copies have all been withdrawn never forms.
+
+A finished descriptor that joins an open group is taken when it reaches
+the matcher, even while every entry of the group table is in use. The
+table is used as a ring, so a new group takes the entry after the one
+opened last, and a descriptor that must open a group waits in its
+partition's queue while that entry is in use, even if another entry is
+free. The entries freed then go to the waiting partitions in turn, so a
+waiting partition opens its group within the next four entries freed.
+Each partition's queue is taken in order.
+
+A copy is under way from its notice until the matcher takes its finished
+descriptor from the queue, or until a cancel withdraws it. An open group
+may close when both of these hold:
+
+- 16 x ``HOLD_TIME`` cycles have passed since its first copy opened it;
+- no partition without a copy in the group has a copy under way with the
+  group's address index and channel and a timestamp within 470 cycles of
+  the group's, or the group may close early (below), or its first copy's
+  timestamp is 2^18 cycles (2,231 us) old.
+
+A capture is never longer than (32 + 2,048) symbols, about 244,400 cycles,
+so only a copy whose cancel was lost could reach that age. A group may
+close early while copies are under way when the largest set of its copies
+that agree on one length B (in soft bits) is larger than the number of
+partitions awaited, and ``time_count`` is at least 118 x (32 + B) + 1,536
+cycles past the group's timestamp, modulo 2^20. By then a copy under way
+that read the same length would have posted, so one still under way read
+a longer length and is outvoted.
+
+A group closes a few tens of cycles after its rule holds when no copy is
+under way, and within about 6.1 us otherwise. Groups close in the order in
+which the matcher finds their rules holding, which can differ from the
+order in which they opened. When a group closes with copies still under
+way, those copies are late. A late copy stays under way, so another open
+group with the same key also waits for it or closes early by the same
+rule. When its finished descriptor arrives, the top forms no group,
+releases its slot without a record and counts it in ``LATE_COPY_COUNT``.
+
+With ``no_wait`` at 1 notices are ignored, so a group closes on its hold
+alone, 16 x ``HOLD_TIME`` + 1 to about 16 x ``HOLD_TIME`` + 34 cycles after
+its first copy opened it, and copies already late are still released.
+Notices and cancels are taken whatever the value of ``enable``.
 
 Host stream
 -----------
@@ -516,7 +671,7 @@ closed.
      - ``crc_ok``
    * - 0
      - 22
-     - ``truncated``: some copy was truncated
+     - ``truncated``: the combined header gave L over 251
    * - 0
      - 23
      - ``overflow``: some copy saw a sample FIFO overflow
@@ -575,34 +730,40 @@ Order and collisions
    * - Detector
      - ``enable``, a channel's ``channel_mask`` bit or an address's ``AA_ENABLE`` bit cleared under a packet pending or open on that channel or address
      - the packet is still captured and posted
-   * - Detector, ECO design
+   * - Detector
      - ``AA_THRESHOLD`` written while a channel's decision window is open
-     - candidates of the frames before the new value applies are kept, later frames are compared under the new value, and the window decides among all of them
-   * - Detector, ECO design
+     - candidates of the frames before the new value applies are kept, later frames are compared under the new value, and the window decides among all of them, so a lowered threshold can still open a packet on a candidate that the new value would refuse
+   * - Detector
      - two enabled addresses fewer than 2t + 1 bits apart at threshold t
-     - a copy opens on whichever address its own bit errors bring closer, so the copies of one packet may open on different indices and leave as separate records
-   * - Detector, ECO design
+     - a copy opens on whichever address its own bit errors bring closer, so the copies of one packet may open on different indices and leave as separate records, one checked with the wrong ``CRC_INIT_k``
+   * - Detector
      - a history before the address ends lies within the threshold of an enabled address
      - the packet opens there, early, and its record fails CRC; the real address then meets an open channel and is ignored
    * - Capture
      - a match with no free slot
      - packet dropped, ``DROP_COUNT`` incremented
    * - Matcher
-     - a descriptor against a full queue
+     - a finished descriptor against a full queue
      - cannot occur: each partition holds at most eight unreleased slots
+   * - Matcher
+     - descriptors of several partitions waiting to open groups on a full table
+     - the freed entries go to them in turn, and joining copies are taken meanwhile
    * - Matcher
      - two copies from one partition that fit one group
      - the second opens a group of its own
-   * - Matcher, release 1.1
+   * - Matcher
      - a copy that fits two open groups
-     - it joins the lowest entry at or after the close pointer (the oldest group within its hold), else the lowest entry
-   * - Matcher, release 1.1
+     - it joins the lowest table entry at or after that of the oldest group still in its hold, else the lowest entry
+   * - Matcher
      - a finished copy of a partition whose group has closed while it was under way
      - its slot is released without a record and ``LATE_COPY_COUNT`` counts it
-   * - Matcher, release 1.1
+   * - Matcher
      - groups whose rules hold in a different order from their opening
-     - they close in the order the close scan finds them, and records leave in closing order
-   * - Slot release, release 1.1
+     - they close in the order in which the matcher finds them, and records leave in closing order
+   * - Matcher
+     - two good copies and two copies truncated at 2,048 soft bits under way together
+     - the truncated copies agree with each other, so the one that posts second can be outvoted and released late; the record's ``copies`` field may hold either outcome
+   * - Slot release
      - a late copy's release while the combiner releases a group
      - the combiner's goes out, the late copy's in a later cycle
    * - Matcher
@@ -623,19 +784,24 @@ Resets
      - Effect of this reset alone
    * - ``rst_n``
      - 32 cycles of ``core_clk``, and 4 cycles of every running ADC clock
-     - clears all core logic of the top and the partitions, every register, queue, group, record and counter, the read side of every sample FIFO, and the AXI slave's outstanding flags. ``cfg_ready`` and ``m_axis_tvalid`` fall as ``rst_n`` is asserted, without waiting for a clock edge. The write side of every sample FIFO is held in reset until the core side has left reset. ``axil_clk`` keeps running.
+     - clears all core logic of the top and the partitions, every register, queue, group, record and counter, both sides of every sample FIFO, and the pending and outstanding flags of the forwarding to the partitions. ``cfg_ready`` and ``m_axis_tvalid`` fall as ``rst_n`` is asserted, without waiting for a clock edge. The AXI4-Lite slave itself is not cleared, and its readies fall at an ``axil_clk`` edge (AXI4-Lite behaviour). ``axil_clk`` keeps running.
    * - ``s_axil_aresetn``
      - 16 cycles of ``axil_clk``
-     - clears the AXI4-Lite slave: pending requests, responses and outstanding flags. A forwarded request already accepted by a partition completes there, and its response is dropped. Nothing else changes.
+     - clears the AXI4-Lite slave at the first ``axil_clk`` edge that samples it low: held accesses, responses not yet taken, and the pending and outstanding flags of the forwarding. A write that the slave has issued completes whole, and the response of a forwarded access in flight is dropped. Nothing else changes.
    * - ``rxN_adc_rst_n``
      - 4 cycles of ``rxN_adc_clk``
-     - flushes receiver N's sample FIFO on both sides, clears its filter bank, FFT, demodulator and detector state, and aborts every packet being captured on receiver N, freeing its slots without a descriptor. Registers, counters, posted descriptors and the other receivers are untouched. A packet whose access address began a few symbols before the reset ended may still be detected from the samples that follow, since the filter bank's delay puts the first decisions after the reset into the oldest places of the detector's history.
+     - flushes receiver N's sample FIFO on both sides, clears its filter bank, FFT, demodulator and detector state, and aborts every packet being captured on receiver N, freeing its slots without a finished descriptor. A cancel withdraws those whose notice was posted, so that groups waiting for them can close. Registers, counters, posted descriptors and the other receivers are untouched. A packet whose access address began a few symbols before the reset ended may still be detected from the samples that follow, since the filter bank's delay puts the first decisions after the reset into the oldest places of the detector's history.
 
-Every reset is asserted asynchronously and released through a
-synchronizer in its own domain. After ``rst_n`` and ``rxN_adc_rst_n``
-are both high, the first sample that receiver N keeps is the one on the
-third rising edge of ``rxN_adc_clk`` (the fourth when the later release
-falls within a flop's setup window of an edge), and frame 0 of its
-channelizer starts with that sample. The AXI4-Lite reset follows the AXI rule
-and is sampled on ``axil_clk``. While ``test_mode`` is 1, every
-synchronized or derived reset follows its reset port directly.
+``rst_n`` and ``rxN_adc_rst_n`` are asserted asynchronously and released
+through a synchronizer in each domain. An ADC reset reaches the core side
+of its partition as the receive clear, two or three ``core_clk`` edges
+after the pin, and the write side of its sample FIFO is reset only from
+then on, so ``SAMPLE_COUNT`` and ``FIFO_OVERFLOW_COUNT`` change only at
+``core_clk`` edges. After ``rst_n`` and ``rxN_adc_rst_n`` are both high,
+the first sample that receiver N keeps is the one on the third rising edge
+of ``rxN_adc_clk`` (the fourth when the later release falls within a
+flop's setup window of an edge), and frame 0 of its channelizer starts
+with that sample. The AXI4-Lite reset follows the AXI rule and is sampled
+on ``axil_clk``. While ``test_mode`` is 1, every reset synchronizer and
+the register that samples ``s_axil_aresetn`` pass their reset port
+straight through.

@@ -63,23 +63,30 @@ Changes after the freeze:
        ``u_combiner.hard[2]``; repair on the routed wires reached
        -0.32 ns, since the copies arrive from partitions up to 4.7 mm
        apart.
+   * - ``drx_aa_compare``, ``drx_aa_detect``, ``drx_rx_regs``, ``drx_rx``
+     - The comparator counts differing bits and matches up to the
+       bit-error threshold ``AA_THRESHOLD`` (0 to 3), which the detector
+       holds for each frame.
+     - The late change: the detector accepts a programmable 0 to 3 bit
+       errors in the access address, set through the partition's
+       configuration bus (Latten-DRX access-address bit-error ECO).
+   * - ``drx_capture``, ``drx_matcher``, ``drx_combiner``, ``drx_top_regs``, ``drx_top``
+     - Each partition posts a notice when it opens a packet and a cancel
+       when a receive clear aborts one. The matcher waits for the copies
+       under way before it closes a group, closes early when the copies
+       that agree on a length outnumber those awaited, releases an
+       outvoted copy without a record and closes groups in any order.
+       The record's ``truncated`` bit comes from the combined header.
+       ``TOP_CTRL.no_wait`` and ``LATE_COPY_COUNT`` are added.
+     - Design review, case S2: a copy that reads a wrong length bit posts
+       far earlier or later than the others, forms a group of its own,
+       and the host receives two records for one packet
+       (Latten-DRX header-error ECO).
 
-Changes after release 1.0 are made as ECOs on the released databases, each
-with its own manual. Release 1.1's header-error ECO (Latten-DRX header-error
-ECO manual) fixes design review case S2 inside the frozen pins. Each
-partition posts a notice when it opens a packet and a cancel when a receive
-clear aborts one, and the top's matcher waits for the copies under way
-before it closes a group, closes early when the copies that agree on a
-length outnumber those awaited, releases an outvoted copy without a
-record, and closes groups in any order. The review measured, with models,
-a median record latency of 1 us at ``HOLD_TIME`` 0 (28 us in release 1.0
-at the reset value), 99th percentile 2.9 us at 10 dB, and no loss of
-delivered packets or slots at saturation against release 1.0. It turned
-down a wait by timestamp for the slowest copy (every group short of four
-copies waits 2.2 ms, 41 to 70% of packets delivered at saturation) and a
-capture extended over uncertain length bits (a weak receiver's channel
-busy for hundreds of microseconds, and no lone copy saved). The cells,
-flops and timing of the change are given in that manual.
+Both changes keep every pin of both levels. The figures that decided the
+form of the second, and the alternatives turned down, are given in the
+Latten-DRX header-error ECO manual, sections The failure and Costs and
+the alternatives turned down.
 
 Clocks
 ------
@@ -135,26 +142,44 @@ Resets
 ------
 
 Each reset's effect and minimum length are given in the interface manual.
-``rst_n`` is released through a two-flop synchronizer in the top and in
-each partition. Inside a partition it also drives the reset of the write
-side of the sample FIFO: the write side's reset is the AND of
-``adc_rst_n`` and ``rst_n``, synchronized to ``adc_clk``, and the read
-side's is the AND of ``rst_n`` and ``adc_rst_n``, synchronized to
-``core_clk``. Both pointers are cleared while either reset is active, so
-they are equal when the later side leaves reset.
+``rst_n`` is asserted asynchronously and released through a two-flop
+reset synchronizer on ``core_clk`` in the top and in each partition.
+Inside a partition it also resets both sides of the sample FIFO: the read
+side runs on the partition's core reset, and the write side's reset
+passes a reset synchronizer on ``adc_clk``. The AXI4-Lite slave sees
+``rst_n`` only through a two-flop synchronizer on ``axil_clk`` that has no
+reset of its own, so its readies change only at ``axil_clk`` edges.
 
-An ADC reset, synchronized into ``core_clk``, becomes the partition's
-receive clear. It is a synchronous clear of the filter bank, FFT,
-demodulator, detector and the capture of open packets. It frees the slots
-of aborted packets and leaves registers, counters, posted descriptors and
-the buffer read path untouched. The other receivers never see it.
+``s_axil_aresetn`` is synchronous to ``axil_clk``. The slave takes it as
+a synchronous reset of its flags, and the readies and the forwarding unit
+read a register of it on ``axil_clk``, so no register of either clock sees
+it between ``axil_clk`` edges. The slave's address and data registers have
+no reset, so a write already issued reaches the core whole.
+
+An ADC reset, synchronized into ``core_clk`` by a two-flop synchronizer,
+becomes the partition's receive clear. It is a synchronous clear of the
+sample FIFO's read pointer, the filter bank, FFT, demodulator, detector
+and the capture of open packets, and it masks the FIFO's overflow events.
+The FIFO's write side is reset only once the receive clear is 1, so the
+read side never sees the write pointer jump back, and it is released by
+the ADC reset itself, so the release alone sets the first sample kept.
+The receive clear frees the slots of aborted packets, posts a cancel of
+those whose notice was posted, and leaves registers, counters, posted
+descriptors and the buffer read path untouched. The other receivers never
+see it.
 
 Every reset synchronizer takes ``test_mode`` and passes its reset port
-straight through while ``test_mode`` is 1, so that no scan pattern can
-reset a chain. No port accepts a transfer while the logic behind it is in
-reset: ``cfg_ready`` is 0 during a partition's core reset, the AXI4-Lite
-ready outputs are 0 during either reset, and ``m_axis_tvalid`` is 0
-during the core reset.
+straight through while ``test_mode`` is 1, as does the register of
+``s_axil_aresetn``, so that no scan pattern can reset a chain.
+``cfg_ready`` is 0 during a partition's core reset and ``m_axis_tvalid``
+during the top's, both from the assertion of ``rst_n``. The AXI4-Lite
+ready outputs are 0 from the first ``axil_clk`` edge that samples
+``s_axil_aresetn`` low, and from the second or third ``axil_clk`` edge
+after ``rst_n`` falls. The slave itself stays out of the core reset, so an
+access that it takes between the fall of ``rst_n`` and that edge is still
+answered: a top-register write then has no effect, and a forwarded access
+whose response has not reached the top is answered SLVERR (interface
+manual, AXI4-Lite behaviour).
 
 Receive partition
 -----------------
@@ -218,10 +243,11 @@ Each channel and sampling phase keeps a 32-bit history of hard
 decisions, newest bit in bit 31, so that after an access address has been
 received the history equals it. Four comparators, one for each configured
 address, are time-shared over channels and phases. The comparator is its
-own module, with a bit-error threshold input that the base design ties to
-0, so a match needs all 32 bits equal. A channel is armed when it is
-enabled in ``channel_mask``, ``enable`` is set and no packet is pending or
-open on it.
+own module. It counts the bits in which the history differs from the
+address and matches when the count is at most ``AA_THRESHOLD``, so at
+the reset value 0 a match needs all 32 bits equal. A channel is armed
+when it is enabled in ``channel_mask``, ``enable`` is set and no packet is
+pending or open on it.
 
 The first match on an armed channel makes it pending. Matches on that
 channel in the same frame and the three frames after it are collected,
@@ -245,9 +271,12 @@ bits (the PDU header), using the channel's BLE index from
 and stops after 16 + 8L + 24 soft bits. This fills a 2,048-bit slot at
 L = 251. A packet with L over 251 is cut at 2,048 soft bits and marked
 truncated. The channel is then armed again and the descriptor is posted.
+At the open the capture also posts a notice of the new packet, and a
+receive clear that aborts packets whose notice was posted is followed by
+a cancel of them (interface manual, Descriptor).
 
 The SNR estimate uses the captured soft bits only. With n soft bits s,
-A = sum |s| and B = sum s^2, the descriptor's SNR is
+A = sum \|s\| and B = sum s^2, the descriptor's SNR is
 
    snr = min(255, floor(4 A^2 / max(1, n B - A^2)))
 
@@ -284,18 +313,32 @@ registered out to all four partitions with equal delay.
 Matcher
 ~~~~~~~
 
-Each partition's descriptors enter a queue of 8 entries. The matcher
-takes one descriptor at a time and groups copies by access-address index,
-channel and timestamp as they arrive: a copy joins an open group with the
+Each partition's finished descriptors enter a queue of 8 entries. The
+matcher takes one descriptor at a time, from the queues in turn, and
+groups copies by access-address index, channel and timestamp as they
+arrive (interface manual, Grouping): a copy joins an open group with the
 same index and channel whose first copy's timestamp differs from its own
 by at most 470 cycles (4 us) modulo 2^20, and which has no copy from that
-partition yet. Otherwise it opens a new group. A group closes
-16 x ``HOLD_TIME`` cycles after its first copy arrived, whether or not
-the combiner is free. ``HOLD_TIME`` has 12 bits, so the hold is at most
-65,520 cycles, far below half the timestamp wrap (2^19 cycles). Closed
-groups wait in order for the combiner, which releases their slots when it
-has read them. The matcher stops taking descriptors while its group table
-is full, and the queues hold them meanwhile.
+partition yet. Otherwise it opens a new group in the group table of 16
+entries. A group closes once 16 x ``HOLD_TIME`` cycles have passed since
+its first copy arrived and no copy that fits it is under way. With copies
+under way it closes, once the hold has passed, by the early-close rule
+or when its timestamp is 2^18 cycles old. It closes whether or not the combiner is free.
+``HOLD_TIME`` has 12 bits, so the hold is at most 65,520 cycles, far
+below half the timestamp wrap (2^19 cycles). Closed groups wait in
+closing order for the combiner, which releases their slots when it has
+read them, and their entries are then free.
+
+A descriptor that joins an open group needs no entry, so it is taken even
+while every entry is in use. The table is a ring in opening order, and one
+that must open a group waits in its queue while the entry after the one
+opened last is in use, even if another is free. The other queues are
+served meanwhile.
+The first partition whose descriptor waits for an entry is owed the next
+one freed, and until it has taken it, the other partitions' descriptors
+may join groups but not open them. Freed entries therefore go to the
+waiting partitions in turn, and a partition that waits for an entry takes
+one of the next four freed, whatever the combiner's period.
 
 Partitions must be configured with the same address table and channel
 indices, since the top groups by address index and channel.
@@ -318,7 +361,9 @@ length.
 
 The number of soft bits combined is 16 + 8L + 24, with L from the
 combined and dewhitened header, clamped to 2,048 and to the longest copy's
-length, so a read never leaves its slot. From the top's ``rd_addr``
+length, so a read never leaves its slot. The record is marked truncated
+when the combined header gives L over 251, so a copy that read a long
+length cannot mark a good record. From the top's ``rd_addr``
 register to the registered weighted sum is 7 cycles (1 out, 3 in the
 partition, 1 back into the top, 1 to weight and sum each pair, 1 to add
 the pairs), the limit. A 2,048-bit
@@ -391,6 +436,8 @@ the tree, hold and repair buffers; they came to 24%.
      - two columns flush with the west and east core edges along the south edge; upper row ``MX`` (pins north, facing the logic), lower row ``R0`` (pins south) over a 60 um strip of its interface registers
    * - partition pins
      - north pins in about 200 um at the middle of the north edge; ADC pins in 120 um at the middle of the south edge, under the channel between the SRAM columns
+   * - partition keep-out under the north pins
+     - no cells in the top 10 um of the core over 220 um centred under the north pin field, since the pins' vertical wires need every track of the global-routing cells there
    * - channel between partitions
      - 30 um, plain (no cells and no signal routing)
    * - west and east margins beside the partitions
@@ -486,16 +533,17 @@ that is 1 for at least 2 cycles while the ADC reset, synchronized into
      - one word a cycle at most; ``wr_addr`` is slot (10:8) and word (7:0)
    * - register file (``drx_rx_regs``)
      - detector, capture
-     - ``rx_enable``, ``channel_mask[7:0]``, ``aa_enable[3:0]``, ``aa_table[127:0]`` (address k in bits 32k+31:32k), ``chan_index_table[47:0]`` (channel m in bits 6m+5:6m)
-     - static while traffic runs
+     - ``rx_enable``, ``channel_mask[7:0]``, ``aa_enable[3:0]``, ``aa_table[127:0]`` (address k in bits 32k+31:32k), ``chan_index_table[47:0]`` (channel m in bits 6m+5:6m), ``aa_threshold[1:0]`` (detector only)
+     - static while traffic runs, but for ``aa_threshold``, which the detector takes once per frame
    * - capture, FIFO, channelizer
      - register file
      - ``drop_event``, ``packet_event``, ``overflow_event``, ``sample_take``, ``slots_in_use[7:0]``, ``open_mask[7:0]``
      - one-cycle events count once each
 
 The detector and the demodulator sample the masks once per frame, when
-they take the frame's channel 0, so a mask change takes effect from the
-next frame in the RTL exactly as in the reference model. A packet's
+they take the frame's channel 0, and the detector samples the threshold
+with them, so a change of either takes effect from the next frame in the
+RTL exactly as in the reference model. A packet's
 capture takes the soft bits of its channel and chosen phase from the
 frames after the deciding frame.
 

@@ -71,7 +71,7 @@ always @(negedge clk) begin
         axil_reset_samples = s_axil_aresetn ? 0 : axil_reset_samples + 1;
 
         // readies stay low while either reset is active
-        if ((axil_reset_samples > 1 || core_reset_samples > 3) && (s_axil_awready || s_axil_wready || s_axil_arready))
+        if ((axil_reset_samples > 1 || core_reset_samples > 4) && (s_axil_awready || s_axil_wready || s_axil_arready))
             fail($sformatf("AXI4-Lite ready high during reset (aw %0b w %0b ar %0b)", s_axil_awready, s_axil_wready, s_axil_arready));
 
         if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}) && rst_n && s_axil_aresetn)

@@ -12,7 +12,7 @@ soft bit.
 Slot state
 ----------
 
-Each slot has five flags and two clock-gated register banks.
+Each slot has seven flags and two clock-gated register banks.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +35,12 @@ Each slot has five flags and two clock-gated register banks.
    * - ``overflow``
      - ``overflow_event`` while held and not done
      - next open
+   * - notice pending
+     - open
+     - notice posted, receive clear while capturing
+   * - cancel due
+     - receive clear of a capturing slot whose notice was posted
+     - cancel posted
 
 A slot is capturing while it is held and not done. The match bank
 (timestamp, address index, channel) is written through its clock gate at
@@ -134,8 +140,8 @@ below 2 D and fits 29 bits, and the 8 quotient bits are the result.
 
 A finished slot is loaded into the unit in a cycle in which the update
 stage is idle, since both share the bank's read multiplexer. Done slots
-are served lowest first. The descriptor is registered with the result
-and ``desc_valid`` pulses once, so ``packet_event`` is that pulse.
+are served lowest first. The finished descriptor is registered with the
+result, and ``packet_event`` pulses with its ``desc_valid`` only.
 
 The testbench measured 36 to 48 cycles from the last soft bit's
 ``sym_valid`` to ``desc_valid``: 44 for an isolated packet, 36 when the
@@ -143,6 +149,22 @@ limit step saturates, and a few more while a frame's symbols keep the
 update stage busy. Each descriptor waiting ahead adds 41 cycles (33 when
 saturated), so eight packets that end in one frame are all posted within
 about 350 cycles.
+
+Notices and cancels
+-------------------
+
+The descriptor port also carries a notice of every open and a cancel
+after a receive clear (interface manual, Descriptor). In a cycle in which
+the SNR unit has no result, the port posts a cancel when one is due, with
+the mask of the due slots in the ``snr`` field and the lowest of them as
+its slot, and otherwise the notice of the lowest slot whose notice is
+pending, with that slot's match bank. A cancel carries a slot number so
+that the top's store write, which every descriptor makes, lands on an
+aborted slot that holds nothing. A receive clear takes the notice-pending
+flag from a slot that it aborts, and sets the slot's cancel-due flag only
+when its notice has gone out, which includes a notice posted in the
+clear's own cycle. A notice waits only while finished descriptors or a
+cancel take the port.
 
 Buffer
 ------
@@ -175,3 +197,21 @@ The SRAM holds its last output when it is not read, so the select and the
 read flag travel beside the data and the output register loads 0 after a
 cycle without ``rd_en``. The ``B_DOUT`` registers load every cycle
 because nothing but wire may stand between ``B_DOUT`` and its register.
+
+Verification
+------------
+
+``tests/unit/header/capture_tb.v`` (``make unit-header``, Icarus) runs
+the capture alone. Seven opens in consecutive cycles are placed around
+the cycle in which a finished descriptor is posted, and every notice must
+arrive with its fields, never after the finished descriptor of its slot.
+A receive clear then aborts the seven slots whose notices have gone out
+and must give one cancel with exactly those slots. A second clear follows two
+opens at once, and its cancel must list exactly the slots whose notice
+went out. ``packet_event`` must pulse for the finished descriptor
+alone.
+
+The benches of ``tests/unit/rx`` (``make unit-rx``) check the capture,
+buffer and registers against the model with notices and cancels as the
+interface manual gives them, plus the sample FIFO and the partition's
+ports and resets.

@@ -6,9 +6,9 @@ for every channel and sampling phase, compares each history as it is
 updated with the four configured access addresses, and opens at most one
 packet per channel after a window of four frames in which every phase has
 been seen once. The comparator is its own module (``drx_aa_compare``),
-so that the bit-error option changes only that module and the register
-file. The reference model (``model/detector.py``, class ``Detector``)
-repeats the decisions bit for bit.
+which accepts up to ``AA_THRESHOLD`` bit errors. The reference model
+(``model/detector.py``, class ``Detector``) repeats the decisions bit for
+bit.
 
 Ports
 -----
@@ -35,7 +35,7 @@ Ports
    * - ``threshold``
      - in
      - 2
-     - bit-error threshold for the comparator, tied to 0
+     - ``AA_THRESHOLD`` from the register file, taken with each frame's channel 0 symbol
    * - ``open_mask``
      - in
      - 8
@@ -76,16 +76,35 @@ Comparator
 ----------
 
 ``drx_aa_compare`` has inputs ``history[31:0]``, ``address[31:0]`` and
-``threshold[1:0]`` and outputs ``match`` and ``errors[1:0]``. In the base
-design ``match`` is 1 when all 32 bits are equal, ``errors`` is 0 and
-``threshold`` is unused. Four instances, one per address, see the
-history just updated, and a match counts only when the address's
-``aa_enable`` bit is 1. The detector already ranks candidates by
-``errors``, so the bit-error option needs no change outside the
-comparator and the register file. In the trial timing run below, the
-path through the comparator into the candidate register arrives at
-3.4 ns with 4.8 ns of slack, which leaves room for a population count in
-the same cycle.
+``threshold[1:0]`` and outputs ``match`` and ``errors[1:0]``. It counts the
+bits in which history and address differ as thermometer codes that
+saturate at 4 (bit k set for a count above k), merged in a balanced tree
+of five levels, each one AND-OR deep. ``match`` is the inverse of the
+final code's bit selected by the threshold, so a history 4 or more bits
+away never matches, and ``errors`` is the count saturated at 3, two gates
+from the code. Four instances, one per address, see the history just
+updated, and a match counts only when the address's ``aa_enable`` bit is
+1. The comparators stay in the cycle of the symbol, with no pipeline
+stage.
+
+The detector holds the threshold in two flops, loaded with each frame's
+channel 0 symbol, which itself is compared under the new value. Every
+symbol of a frame is therefore compared under one value, and a write
+applies from the first frame whose channel 0 symbol arrives after the
+write's response, as in the reference model, which works by frame.
+
+The path through the comparator into the candidate register sets the
+unit's timing. A trial synthesis of the detector alone (Yosys with ABC's
+default script to the slow 1.08 V, 125 C library, OpenSTA at 8.51 ns with
+250 ps uncertainty, ideal clocks, no wires, inputs 0.5 ns after the clock)
+gave an arrival of 3.26 ns at ``cand_hits`` (4.79 ns of slack) and of
+3.05 ns at ``cand_errors``, with 78,108 um2 of cells. ABC restructures the
+tree around the history multiplexer, so it is no slower than an equality
+alone (3.33 ns). These are estimates without wires. Should the path miss
+on final wires, a register stage after the comparators is allowed: it
+moves ``match_valid`` one cycle later, still 18 cycles before the next
+frame at the full rate against the 16 required, and adds 1 to
+``TIMESTAMP_OFFSET``, and the reference model does not change.
 
 Decision window
 ---------------
@@ -119,6 +138,18 @@ capture answers ``match_valid`` within 4 cycles, so the bit of a decided
 channel stays set from the pending state into the open packet, and the
 demodulator, which takes ``freeze_mask`` with channel 0 of each frame,
 holds the channel's offset estimate through both.
+
+A threshold written while a window is open leaves the candidates of its
+earlier frames, found under the old value, and compares its later frames
+under the new one. The window decides among all of them by the usual
+ranking, so a lowered threshold can still open a packet on a candidate
+that the new value would refuse. Above threshold 0 a window can open a
+frame or two earlier than at 0, on a phase that decides the address with
+errors. It still covers all four phases, and a phase with few errors lies
+at most half a symbol ahead of the best one, so the exact phase falls
+inside the window (design review, case E6). The offset estimate freezes
+at the earlier frame, so the soft bits and the SNR of a packet can differ
+slightly from those at threshold 0.
 
 Timing to the capture
 ---------------------
@@ -171,9 +202,9 @@ Clear and reset
 ---------------
 
 ``rx_clear`` clears the pending bits, the held open mask, the frame count
-and ``match_valid``. The rings are not cleared, since the first four
-frames read the history tails as 0 and the window state of a channel
-that is not pending is never read. Every flop takes ``rst_n``.
+and ``match_valid``, and leaves the held threshold. The rings are not
+cleared, since the first four frames read the history tails as 0 and the
+window state of a channel that is not pending is never read. Every flop takes ``rst_n``.
 
 Verification
 ------------
@@ -182,50 +213,64 @@ The unit testbench (``tests/unit/demod``) connects the demodulator and
 the detector as in the partition and drives them from a stimulus that
 ``make_vectors.py`` writes, with the model's symbols, matches and freeze
 masks as the expected results. ``run.sh`` builds and runs it with
-Verilator, or with Icarus when ``SIMULATOR=icarus`` is set. The testbench
-compares every symbol, the ``freeze_mask`` seen with every channel 0
-symbol, every match with its decision frame, and the timestamps of
-matches whose address arrived at the 16 MS/s frame rate.
+Verilator, or with Icarus when ``SIMULATOR=icarus`` is set, and ``make
+unit-demod`` runs it at 8 and at 4 channels. The testbench compares every
+symbol, the candidate register of every symbol (hits and errors of all
+four addresses, through the hierarchy), the ``freeze_mask`` seen with
+every channel 0 symbol, every match with its decision frame and errors,
+and the timestamps of matches whose address arrived at the 16 MS/s frame
+rate.
 
-The stimulus has 3,800 frames with 13 packets on 8 channels: offsets up
-to 150 kHz, modulation index 0.45 to 0.55, amplitudes from 400 to 30,000,
-a channel outside ``channel_mask``, a disabled address, two equal
-addresses (index 1 and 3), a packet arriving while its channel is open, a
-channel that the capture stand-in leaves closed (no free slot), a clear
-between frames while packets are open, and a clear that cuts a frame
-after 5 of its samples, when 4 of its symbols have left and one is in
-flight. The symbols that leave before such a clear are compared, and the
-frames after it show that the rings come back into step. Between packets
-the channels carry zeros, full-scale random samples or low noise. Frames
-come at 16 MS/s (29.375 cycles on average), at the full rate of 28
-cycles, with samples two cycles apart, and with long idles.
+The stimulus has 3,800 frames on 8 channels: packets at offsets up to
+150 kHz, modulation index 0.45 to 0.55, amplitudes from 400 to 30,000, a
+channel outside ``channel_mask``, a disabled address, two equal addresses
+(index 1 and 3), a packet arriving while its channel is open, a channel
+that the capture stand-in leaves closed (no free slot), a clear between
+frames while packets are open, and a clear that cuts a frame after 5 of
+its samples, when 4 of its symbols have left and one is in flight. The
+symbols that leave before such a clear are compared, and the frames after
+it show that the rings come back into step. Between packets the channels
+carry zeros, full-scale random samples or low noise. Frames come at
+16 MS/s (29.375 cycles on average), at the full rate of 28 cycles, with
+samples two cycles apart, and with long idles.
+
+The threshold steps through 0, 3, 1, 2, 3 and 0 by frame, and changes in
+the middle of a frame's symbols, between channels 3 and 4. Eight packets
+carry 1 to 4 inverted address bits (bit 0 kept, so that the preamble stays
+that of the configured address). Packets with 1 to 3 errors are taken at
+thresholds 1 to 3, a 4-error packet at threshold 3, a 1-error packet at
+threshold 0 and a 2-error packet at threshold 1 are refused, and a window
+whose threshold falls from 2 to 0 after it opens still decides with 2
+errors.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Symbols
-     - Matches
+     - Decisions
      - Result
-   * - CHANNELS = 8, seed 7, Verilator and Icarus
+   * - CHANNELS = 8, seed 7, Verilator, at ``c08b6bb``
+     - 30,400 (30,395 candidate registers)
+     - 15, with 0 to 3 errors
+     - pass
+   * - a fault planted in the RTL: the detector compares under the register's value in every cycle rather than the value held for the frame
      - 30,400
-     - 10
-     - pass; latency 15 and 2 cycles; timestamp errors -1 to +29 cycles (5 checked); 20 cycles from ``match_valid`` to the next frame
-   * - CHANNELS = 8, seeds 1 to 3, Verilator
-     - 30,400 each
-     - 9 or 10
-     - pass; timestamp errors within 29 cycles
-   * - CHANNELS = 4, seed 7, Verilator and Icarus
-     - 15,200
-     - 6
-     - pass; timestamp errors within 29 cycles (3 checked)
-   * - CHANNELS = 8, one sample changed for the RTL only (``--corrupt``)
+     - \-
+     - fails with 11 mismatches from frame 1,984 (candidates, freeze mask, decisions), as it must
+   * - a fault planted in the RTL: the comparator matches from the count saturated at 3
      - 30,400
-     - 10
-     - fails with 1 mismatch, as it must
+     - \-
+     - fails with 17,716 mismatches from symbol 4,800 on, as it must
+
+The comparator is also proved equal to a plain bit count for every
+history, address and threshold by SAT in Yosys (``make compare-proof``,
+against ``tests/formal/compare_spec.v``), and ``make
+compare-proof-selftest`` requires the proof to fail on a comparator that
+matches from the count saturated at 3.
 
 The testbench does not cover scan, the clock gates' test enable or
-gate-level netlists, and it keeps the configuration static.
+gate-level netlists.
 
 Size
 ----
@@ -261,6 +306,10 @@ gives the figures below, before scan replacement and buffering.
      - 1,393
      - 705
      - 5
+
+The detector's figures are those of its RTL before the threshold. A trial
+synthesis with the threshold at 8 channels gave 2,697 cells, and the
+threshold adds 10 flops (8 ``cand_errors`` and the 2 held threshold bits).
 
 The same netlists timed without wires at 8.51 ns, with 250 ps uncertainty
 and a 5% late derate, have a worst setup slack of 1.68 ns in the

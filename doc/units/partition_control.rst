@@ -5,8 +5,7 @@ The partition top (``drx_rx``) registers its configuration, release and
 time-base inputs, synchronizes the core reset and the ADC reset, and
 connects the units as the specification's Unit interfaces table lists
 them. ``scan_in`` is read by nothing and ``scan_out`` is tied to 0 in the
-RTL, because the chains are stitched after synthesis. The detector's
-``threshold`` input is tied to 0.
+RTL, because the chains are stitched after synthesis.
 
 Resets
 ------
@@ -21,19 +20,15 @@ Resets
    * - ``core_rst_n``
      - ``rst_n``
      - ``drx_reset_sync`` on ``clk``
-     - every core register of the partition
+     - every core register of the partition, with the sample FIFO's read pointer, write-pointer synchronizers and overflow event
    * - write-side reset
-     - ``rst_n`` AND ``adc_rst_n``
+     - ``rst_n`` AND (``adc_rst_n`` OR NOT ``rx_clear``), and ``rst_n`` AND ``adc_rst_n`` while ``test_mode`` is 1
      - ``drx_reset_sync`` on the FIFO's write clock
-     - ADC input registers, write pointer, FIFO entries, overflow toggle
-   * - read-side reset
-     - ``rst_n`` AND ``adc_rst_n``
-     - ``drx_reset_sync`` on ``clk``
-     - read pointer, write-pointer synchronizers, overflow event
+     - ADC input registers, write pointer, FIFO entries, overflow toggle, read-pointer synchronizers
    * - ``rx_clear``
      - ``adc_rst_n``
      - ``drx_sync2`` on ``clk``, reset by ``core_rst_n``
-     - synchronous clear of channelizer, demodulator, detector and capture
+     - synchronous clear of the FIFO's read pointer, channelizer, demodulator, detector and capture, and the mask of overflow events
 
 Every reset synchronizer takes ``test_mode``. ``rx_clear`` is a plain
 two-flop synchronizer of the ADC reset, so it is asserted and released on
@@ -62,10 +57,19 @@ pointer. ``sample_take`` with ``sample_valid`` advances the read pointer.
 A sample that meets a full FIFO is dropped and toggles a flop on the write
 side. The toggle crosses in a ``drx_sync2``, and each change gives one
 ``overflow_event`` cycle, so the event rate is bounded by the ADC rate.
-Both sides clear their pointers and the toggle while either reset port is
-low, so no spurious event or sample appears after a reset. The write side
-leaves reset two write-clock edges after both ports are high, which is
-after the read side because the ADC clock is the slower one.
+
+A core reset clears both sides at once. An ADC reset reaches the read side
+only as ``rx_clear``, which clears the read pointer at a ``clk`` edge and
+holds it at 0, and which blocks ``overflow_event``. The write side is
+reset only once ``rx_clear`` is 1, so the read side never sees the write
+pointer jump back while it reads, and the write side's return to 0 gives
+no overflow event. Under an ADC reset ``sample_take`` and
+``overflow_event`` therefore change only at ``clk`` edges, and
+``SAMPLE_COUNT`` and ``FIFO_OVERFLOW_COUNT`` are never torn. The write
+side is released by the later of ``rst_n`` and ``adc_rst_n``, not by
+``rx_clear``, and leaves reset two write-clock edges after it, so the pin's
+release alone sets the first sample kept. The read pointer stays at 0 until ``rx_clear`` has
+ended, so the first sample written is the first read.
 
 A sample captured at one write-clock edge is written at the next, and
 ``sample_valid`` shows it 2 to 3 core cycles later, when its Gray pointer
@@ -77,6 +81,8 @@ Register file
 ``drx_rx_regs`` decodes ``cfg_addr`` bits 7:2. Each configuration
 register (``RX_CTRL``, ``AA_ENABLE``, ``AA_k``, ``CHAN_INDEX_m``) is a bank
 behind its own ``drx_clock_gate``, with ``scan_en`` as the test enable.
+``AA_THRESHOLD`` is two flops with a plain enable, and its output goes
+straight to the detector, which holds it for each frame.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +117,7 @@ Counters
      - ``drop_event``
      - saturates
    * - ``PACKET_COUNT``
-     - ``packet_event`` (the descriptor pulse)
+     - ``packet_event`` (the pulse of a finished descriptor)
      - wraps
    * - ``SAMPLE_COUNT``
      - ``sample_take``

@@ -17,16 +17,16 @@ register.
      - Contents
    * - ``drx_clocking``
      - ``core_clk``, ``axil_clk``
-     - divide-by-2 flop, test clock multiplexer, reset synchronizers
+     - divide-by-2 flop, test clock multiplexer, core reset synchronizer, AXI4-Lite reset register, core-up synchronizer
    * - ``drx_time_base``
      - ``core_clk``
      - 20-bit count and one output register per partition
    * - ``drx_matcher``
      - ``core_clk``
-     - descriptor port registers, copy store, queues, group table
+     - descriptor port registers, copy store with pending and late flags, queues, group table, order queue, close scan
    * - ``drx_combiner``
      - ``core_clk``
-     - read issue, read port registers, weighted sum, record writer, slot release
+     - read issue, read port registers, weighted sum, record writer, slot release of groups and late copies
    * - ``drx_dewhiten_crc``
      - ``core_clk``
      - whitening register and CRC-24, 8 bits a cycle
@@ -51,17 +51,19 @@ The divide-by-2 flop has no reset, so its starting phase is free, and
 multiplexer selects ``clk`` while ``test_mode`` is 1, and its output is
 both the slave's clock and the output port ``axil_clk``.
 
-Four synchronized resets are formed. ``rst_n`` is synchronized on
-``core_clk`` for the core logic. ``s_axil_aresetn`` is synchronized on
-``axil_clk`` for the slave. ``rst_n`` is also synchronized on
-``axil_clk`` by a reset synchronizer, whose output drops the slave's
-readies in the cycle that the core reset is asserted, and by a two-flop
-data synchronizer (``axil_core_up``), which reports to the slave that the
-core is running. The readies are held low until both have released, and
-the data synchronizer releases no earlier than the core's own reset
-synchronizer, because every ``axil_clk`` edge is also a ``core_clk``
-edge. The partitions receive ``rst_n`` unsynchronized and synchronize it
-themselves.
+``rst_n`` passes a reset synchronizer on ``core_clk`` (``u_core_reset``)
+for the core logic of the top. ``s_axil_aresetn`` is a synchronous input.
+The slave takes the port itself as the synchronous reset of its flags, and
+a plain ``axil_clk`` register of it (``axil_reset_sampled``) gives
+``axil_rst_n``, which the readies and the forwarding unit read. In test
+mode ``axil_rst_n`` is the port. ``rst_n`` also passes a two-flop
+synchronizer on ``axil_clk`` with no reset of its own (``axil_core_up``),
+which tells the slave that the core is running. The readies are 1 only
+while both ``axil_rst_n`` and ``axil_core_up`` are 1, so they change only at
+``axil_clk`` edges. ``axil_core_up`` rises no earlier than the core's own
+reset synchronizer releases, because every ``axil_clk`` edge is also a
+``core_clk`` edge. The partitions receive ``rst_n`` unsynchronized and
+synchronize it themselves.
 
 Time base
 ---------
@@ -70,26 +72,43 @@ The count is 0 in the first cycle after the core reset is released. Each
 partition has its own copy of the count in a register beside its pins
 (kept apart in synthesis), so the copies reach the partitions with equal
 delay one cycle after the count. The matcher uses the low 16 bits of the
-count for its hold timers.
+count for its hold timers and all 20 for the age of a group's timestamp.
 
 Matcher
 -------
 
-The descriptor of each partition is registered at the port. In the next
-cycle its bits 49:3 are written into the copy store at the entry of that
-partition and slot, and the slot number is pushed into the partition's
-queue of 8. A partition never holds more than 8 unreleased slots, so
-neither the queue nor the store entry can be overrun, and a store entry
-stays unchanged until its slot is released.
+The matcher applies the grouping rules of the interface manual, section
+Grouping. The descriptor of each partition is registered at the port, and
+in the next cycle its length and ``truncated`` bit tell a finished
+descriptor, a notice and a cancel apart. Every descriptor writes its bits
+49:3 into the copy store at the entry of its partition and slot, so a
+cancel writes the entry of its lowest aborted slot, which holds nothing.
+Every descriptor also writes its slot number into the partition's queue of
+8 at the write pointer, but only a finished descriptor moves the pointer,
+so notices and cancels are overwritten. A partition never holds more than
+8 unreleased slots, so a queue is never full while its partition has a
+slot open, and a store entry stays unchanged while its copy waits in a
+queue or a group.
 
-The group table is a ring of 16 entries in opening order. Entries from
-``head`` to ``close`` are closed and wait for the combiner, entries from
-``close`` to ``tail`` are open. An entry holds the address index,
-channel and timestamp of the group's first copy, the cycle stamp of its
-opening, the copies mask and one slot number per partition. The per-copy
-figures (SNR, length, flags) stay in the copy store.
+Each store entry has a pending flag and a late flag beside it. A notice
+sets the pending flag of its entry, unless ``no_wait`` is set. Taking the
+slot's finished descriptor from its queue clears both flags, and a cancel
+clears those of the slots in its mask. A pending entry is a copy under
+way, so a copy stays under way while its finished descriptor waits in a
+queue.
 
-One descriptor is taken at a time, in three cycles.
+The group table is a ring of 16 entries in opening order. An entry holds
+the address index, channel and timestamp of the group's first copy, the
+16-bit stamp of its opening, the copies mask, one slot number per
+partition, and a sticky flag that is set once its hold has passed.
+Entries from ``close`` to ``tail`` are the groups still in their hold. A
+new group opens at ``tail``, and none opens while the entry at ``tail`` is
+still in use, even if other entries are free. A closed group joins an
+order queue of 16 for the combiner, and its entry is free again once the
+combiner is done with it. The per-copy figures (SNR, length, flags) stay
+in the copy store.
+
+One finished descriptor is taken at a time:
 
 .. list-table::
    :header-rows: 1
@@ -97,53 +116,90 @@ One descriptor is taken at a time, in three cycles.
    * - Cycle
      - Step
    * - fetch
-     - lowest-numbered partition with a queued descriptor, taken while ``enable`` is set and the table is not full; address index, channel, timestamp and timestamp + 470 registered
+     - the next partition in turn with a queued finished descriptor, taken while ``enable`` is set and the close scan does not hold the store read; partition and slot registered
+   * - load
+     - the store entry read: address index, channel, timestamp
+   * - window
+     - timestamp + 470 registered
    * - compare
      - all 16 entries compared at once: open, same index and channel, no copy from this partition, and (timestamp + 470 - first timestamp) mod 2^20 at most 940
    * - update
-     - joins the oldest match that is still open and not closing in this cycle, else opens a group at ``tail`` with this cycle's stamp
-   * - every cycle
-     - the oldest open group closes when (count - stamp) mod 2^16 reaches 16 x ``HOLD_TIME``
-   * - combiner done
-     - ``head`` advances and the entry is free
-   * - full
-     - 16 entries in use: the matcher stops taking descriptors and the queues hold them
+     - joins the match in the lowest entry at or after ``close``, else the lowest match; with none, opens a group at ``tail`` with this cycle's stamp
 
-All groups share one hold time, so they close in opening order, and only
-the oldest open group needs a timer comparator. ``HOLD_TIME`` is meant to
-be static while traffic runs. A copy therefore arrives in the matcher 4
-cycles after ``desc_valid`` when it finds the matcher idle, and its group
-closes 16 x ``HOLD_TIME`` + 1 cycles after its update cycle. Release
-1.1's matcher (header-error ECO manual, Matcher) closes groups in any
-order through a close scan, 16 x ``HOLD_TIME`` to 16 x ``HOLD_TIME`` + 34
-cycles after the first copy when no copy is under way.
+A late entry leaves the compare for the idle state, and in the next cycle
+its slot release goes to the combiner. A descriptor that may not open a
+group also returns to the idle state, and in the next cycle the
+registered match decides whether it joins one. Otherwise it stays in its
+queue, and the next queue is served. A descriptor may open a group when
+the entry at ``tail`` is free and no other partition is owed an entry.
+The first partition whose descriptor stays in its queue for want of an
+entry is owed the next one (``owed_valid``, ``owed_partition``), and the
+debt is cleared when that partition's descriptor is taken. The debt is
+needed because the fetch turns to the next queue every five cycles
+whether or not it took a descriptor: without it, that rotation can fall
+into step with the combiner's period and hand every freed entry to one
+queue while another waits.
+
+The hold is timed for the group at ``close`` only, the oldest group still
+in its hold. Its stamp is held in a register, and the decision that its
+hold has passed, (count - stamp) mod 2^16 at least 16 x ``HOLD_TIME``, is
+made a cycle ahead, never in two cycles running and never in the cycle
+before an update, so an update never sees a group leave its hold. The
+decision sets the group's hold flag and advances ``close``. The 16-bit
+count may wrap while a group waits, because the flag stays set.
+
+A close scan visits the table entries in turn. At an open group whose
+hold flag is set it closes the group at once when ``no_wait`` is set or no
+store entry is pending. Otherwise a pass compares the group's key with
+the 32 store entries, one a cycle through the fetch's store read, so the
+fetch waits during a pass. The pass counts the partitions awaited and
+takes the lengths of the group's own copies. The group then closes when
+no partition is awaited, when its timestamp is 2^18 cycles old, or when
+exactly one partition is awaited, two of its copies agree on a length B
+and the group's timestamp is 118 x B + 5,312 cycles old. Copies and
+awaited partitions are at most four together, so this is the early-close
+rule of the interface manual. A group that closes with partitions awaited
+takes a second pass that marks their pending entries late. A group never
+closes in the cycle of a window step, a compare or a retry, so an update
+joins only groups that its compare saw open. A pass takes about 45
+cycles, so a group closes a few tens of cycles after its hold when
+nothing is pending, and within about 16 x 45 cycles of the moment its
+rule holds otherwise.
+
+With ``no_wait`` at 1 and ``HOLD_TIME`` static, a copy's group closes
+16 x ``HOLD_TIME`` + 1 to about 16 x ``HOLD_TIME`` + 34 cycles after its
+update cycle, depending on where the scan stands.
 
 Every group holds at least one unreleased slot, so at most 32 groups can
-exist. Sixteen entries cannot deadlock, because no group waits for the
-matcher: an open group closes on its timer, a closed group waits only for
-the combiner, and the combiner waits only for the host to drain the
-output buffer. While the table is full, descriptors wait in the queues,
-which a partition cannot overfill.
+exist. No group waits for the matcher for ever: an open group closes at
+the latest when its timestamp is 2^18 cycles old, a closed group waits
+only for the combiner, and the combiner waits only for the host to drain
+the output buffer. While no group can open, finished descriptors wait in
+the queues, which a partition cannot overfill, and a partition that waits
+for an entry takes one of the next four freed.
 
-The status fields of ``TOP_STATUS`` count open groups (``tail`` -
-``close``) and closed groups not yet taken by the combiner, both
+The status fields of ``TOP_STATUS`` count the groups opened and not yet
+closed, and the closed groups not yet taken by the combiner, both
 saturating at 15.
 
 Combiner
 --------
 
-The combiner takes the closed group at ``head`` and reads its fields and
-its copies' store entries directly, since neither changes until the
-combiner has finished with it. It waits in the taken state until the
-output buffer has a free record space. In the setup cycle it registers
-each copy's weight, length and word count ceil(length / 8), and loads
-the whitening register and the CRC from ``TOP_CHAN_INDEX`` of the
-group's channel and ``CRC_INIT`` of its address index.
+The combiner takes the closed group at the front of the order queue. Its
+fields and its copies' store entries come through the 16-way table
+selection and the copy store, so the matcher registers them and drops
+``group_ready`` for a cycle after each group is done while the next
+group's fields load. Neither changes until the combiner has finished with
+the group. It waits in the taken state until the output buffer has a free
+record space. In the setup cycle it registers each copy's weight, length
+and word count ceil(length / 8), and loads the whitening register and the
+CRC from ``TOP_CHAN_INDEX`` of the group's channel and ``CRC_INIT`` of its
+address index.
 
 Reads are issued one word offset a cycle to every copy whose own word
 count exceeds the offset, so no read passes a copy's own length, and the
 read stops at the record's word count once it is known. The read loop
-takes 6 cycles.
+takes 7 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -159,21 +215,24 @@ takes 6 cycles.
    * - 5
      - top read port register, one per partition
    * - 6
-     - hard bits of the weighted sum
+     - pair sums of copies 0 and 1 and of copies 2 and 3
    * - 7
-     - dewhitened byte
+     - hard bits of the weighted sum
    * - 8
-     - CRC register, packing register, payload word write request
+     - dewhitened byte
    * - 9
+     - CRC register, packing register, payload word write request
+   * - 10
      - length, record word count and clamp flag, from dewhitened byte 1
 
-The weighted sum is formed for all 8 soft bits of a word in the stage
-between edges 5 and 6: each nibble is masked by its copy's remaining
-length, multiplied by the copy's 4-bit weight and summed over the four
-copies in 11 bits, and the register takes the hard bits (sum above 0).
-The remaining length of each copy falls by 8 with every word.
+The weighted sum is formed for all 8 soft bits of a word in two stages.
+Between edges 5 and 6 each nibble is masked by its copy's remaining
+length, multiplied by the copy's 4-bit weight and summed in pairs, copies
+0 and 1 and copies 2 and 3, in 10 bits. Between edges 6 and 7 the two pair
+sums are added in 11 bits, and the register takes the hard bits (sum
+above 0). The remaining length of each copy falls by 8 with every word.
 
-Until edge 9 the record's word count is taken as 256, so words 0 to 10
+Until edge 10 the record's word count is taken as 256, so words 0 to 10
 are read from every copy that is long enough even when the record is
 shorter. These reads stay inside their slots, the bytes past the word
 count are not passed on, and the pipeline has drained before the next
@@ -181,7 +240,8 @@ group starts.
 
 The length is the header's 16 + 8L + 24 when that fits under the limit
 min(2,048, longest copy), and the limit otherwise, in which case the
-clamp flag forces ``crc_ok`` to 0.
+clamp flag forces ``crc_ok`` to 0. The record's ``truncated`` bit is set
+when the header's L is over 251.
 
 Dewhitening and CRC
 -------------------
@@ -206,11 +266,18 @@ complete to the output buffer, pulses ``release_valid`` with the slot
 number to every contributing partition, and stores the combine time. In
 the next cycle it frees the table entry.
 
-For a 2,048-bit packet the last word is issued at cycle 255, its byte is
-packed at edge 263, the header words are registered at edges 264 to 266,
-and the last one is in the SRAM at edge 267. ``COMBINE_CYCLES`` is
-therefore 267 for any 2,048-bit group, 33 under the budget of 300, and
-holds 9 bits because the combiner never waits once it has read.
+A late copy's slot release uses the same release registers. The top holds
+it in a register until the combiner takes it, in any cycle but the one in
+which the combiner releases a group, so it goes out a cycle later when
+the two meet.
+
+For a 2,048-bit packet the last word is issued at edge 255, its byte is
+dewhitened at edge 263 and packed into the last payload word at edge 264,
+and the header words are registered at edges 265 to 267. The third is
+registered beside its SRAM's pins at edge 268. ``COMBINE_CYCLES`` counts
+from the setup cycle, one cycle before edge 0, so it is 268 for any
+2,048-bit group, 32 under the budget of 300, and holds 9 bits because the
+combiner never waits once it has read.
 
 Output buffer
 -------------
@@ -252,15 +319,26 @@ and is returned to the slave as a level of two ``core_clk`` cycles, which
 the slave therefore sees at exactly one of its edges, whichever the
 divider's phase. ``cfg_rdata`` is held in the port register of its
 partition until the next response. A ``cfg_rvalid`` without the flag is
-dropped. Pending and outstanding flags are cleared by the core reset and
-for as long as the AXI4-Lite reset is active.
+dropped. Pending and outstanding flags are cleared by the core reset, and
+at every ``core_clk`` edge while ``axil_rst_n`` is 0. The response levels
+and the port registers of ``cfg_rdata`` have no reset, so a core reset
+changes them only at clock edges, and the response levels are 0 from the
+second edge after it.
 
 The slave forwards a write only when no read to the same partition is in
 flight, and a read only when no write to the same partition is in flight
 or issued in the same cycle, so the write goes first on a tie and a
 partition never sees two requests. A forwarded request still waiting
 when ``axil_core_up`` falls is answered SLVERR, and one that is complete
-but not yet forwarded is answered SLVERR while the core is down.
+but not yet forwarded is answered SLVERR while the core is down. A
+response level that the slave sees in the same cycle wins over the fall
+of ``axil_core_up``.
+
+The slave's flags are reset synchronously by ``s_axil_aresetn``, and its
+address, data and strobe registers have no reset, since they are read
+only behind the held flags. A write that the slave has issued therefore
+reaches the forwarding unit or the register file with its address and
+data intact, whatever the AXI4-Lite reset does.
 
 .. list-table::
    :header-rows: 1
@@ -289,12 +367,29 @@ partition response (2 cycles) gives 4 cycles of ``axil_clk``.
 Verification
 ------------
 
-The unit benches in ``tests/unit/top`` run ``drx_top`` with behavioural
-partitions that answer the configuration bus 2 to 8 cycles after a
-request, serve the three-cycle read port, and flag a read or release of a
-free slot and a second outstanding request. ``make_cases.py`` builds the
-stimulus and the expected stream from ``model/top.py``, and ``run.sh``
-builds the bench with Verilator and runs it.
+``make unit-header`` runs two unit testbenches of the top, beside the
+capture's, in Icarus on the RTL in ``rtl/``. Each must end with
+``UNIT PASS`` and no ``FAIL`` line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Covers
+   * - ``tests/unit/header/matcher_tb.v``, the matcher with the top's register block and a combiner stand-in
+     - a group held for a copy under way and joined when it posts; three agreeing copies closing early and the fourth released late; the cap with an awaited copy that never posts; a cancel that withdraws an awaited copy; ``HOLD_TIME`` 0xFFF with a copy past the 16-bit wrap; a full table in which a joining descriptor is taken, one that must open waits and the other queues are served; ``no_wait``; two agreeing copies with two partitions awaited, which must not close early until a cancel; a copy that fits two open groups; a full table behind a held combiner with one copy of a packet queued behind a descriptor that must open a group and eleven more of other partitions queued behind the other copy, which must leave as one record with and without ``no_wait``; freed entries going to two waiting partitions in turn at four combiner periods; with ``no_wait``, one queue not served alone at three combiner periods while another queue's copy waits behind a descriptor that must open a group
+   * - ``tests/unit/header/release_tb.v``, the whole top
+     - a late copy's slot release through the combiner's release registers, also in the cycle in which the combiner releases a group
+
+The benches in ``tests/unit/top`` (``make unit-top``) run ``drx_top``
+with behavioural partitions that answer the configuration bus 2 to 8
+cycles after a request, serve the three-cycle read port, and flag a read
+or release of a free slot and a second outstanding request. The stand-in
+partitions post a notice before each finished descriptor, and a cancel
+where a run withdraws copies.
+``make_cases.py`` builds the stimulus and the expected stream from
+``model/top.py``, and ``run.sh`` builds the bench with Verilator and runs
+it. Each run must end with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +402,8 @@ builds the bench with Verilator and runs it.
      - copies 3.5 us apart (joined), 4.5 us apart (own group), across the timestamp wrap, two copies from one partition, other address or channel, a copy after its group closed
    * - ``test=stream stall=40``
      - host stalled until all 8 record spaces and the slots are full (``TOP_STATUS`` read), then 40% random stalls; AXI4-Stream hold rule and ``m_axis_tlast``
+   * - ``test=wait``, ``test=nowait``
+     - groups held for copies under way, withdrawn by a mask cancel, closed early with a late copy, at the 2^18 cap, and with ``no_wait`` cleared after the notices; each record within 1,000 cycles of its rule; ``LATE_COPY_COUNT`` and every slot free at the end
    * - ``test=axil``, both divider phases
      - write orders, byte strobes, unused and DECERR addresses, partial partition write, forwarding to every partition, write before read, parallel partitions, AXI reset and core reset in the middle of forwarded accesses, accesses in the first cycle after each reset, the round trip
    * - ``tb_four_state.v`` (Icarus)
