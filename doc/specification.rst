@@ -227,7 +227,13 @@ over symbols decided 1 and one over symbols decided 0, so that an
 address or payload with unequal numbers of ones and zeros does not bias
 it. Symbols within three soft steps of the estimate do not update the
 means, and a corrected symbol of more than 384 units (375 kHz), which only
-noise with no settled packet produces, clears both. It is frozen while a packet is pending or open on the channel.
+noise with no settled packet produces, clears both. A mean that an earlier
+signal left beyond a new packet's level is corrected by the packet's own
+symbols close to the estimate. Once a few of them arrive without a clear
+symbol of that mean's class, each one updates that mean, and the estimate
+reaches the packet within its preamble (Demodulator unit manual, Stale
+means). The estimate is frozen while a packet is
+pending or open on the channel.
 
 The corrected frequency is summed over one symbol (4 samples at
 1 Msym/s). Each frame completes the symbol of one of the 4 sampling

@@ -22,6 +22,9 @@ SOFT_LIMIT = 7
 MEAN_SHIFT = 3
 DEAD_ZONE = 96
 RESET_LEVEL = 384
+WIDE_SEPARATION = 160
+RECENT_WAIT = 3
+STALE_WAIT = 6
 METRIC_SHIFT = 3
 FILL_FRAMES = 4
 
@@ -106,6 +109,9 @@ class Demodulator:
         self.phases = [[0] * 4 for _ in range(self.channels)]
         self.mean_one = [0] * self.channels
         self.mean_zero = [0] * self.channels
+        self.recent = [0] * self.channels
+        self.recent_count = [0] * self.channels
+        self.stale_count = [0] * self.channels
         self.metric = [[0] * 4 for _ in range(self.channels)]
 
     def offset(self, channel):
@@ -129,15 +135,52 @@ class Demodulator:
             metric = old - (old >> METRIC_SHIFT) + (abs(soft) << 2)
             self.metric[channel][phase] = metric
 
-            # a step no packet produces clears the means, so that means left by noise cannot hold off a new packet
             if filled and not (freeze_mask >> channel) & 1:
-                if abs(corrected) > RESET_LEVEL:
-                    self.mean_one[channel] = 0
-                    self.mean_zero[channel] = 0
-                elif abs(corrected) >= DEAD_ZONE:
-                    means = self.mean_one if hard else self.mean_zero
-                    means[channel] = wrap(means[channel] + step - (means[channel] >> MEAN_SHIFT), MEAN_BITS)
+                self.update(channel, step, corrected, hard)
 
             symbols.append(Symbol(channel, phase, soft, hard, metric))
         self.frame_count += 1
         return symbols
+
+    def update(self, channel, step, corrected, hard):
+        magnitude = abs(corrected)
+
+        # a step no packet produces clears the means, so that means left by noise cannot hold off a new packet
+        if magnitude > RESET_LEVEL:
+            self.mean_one[channel] = 0
+            self.mean_zero[channel] = 0
+            self.recent_count[channel] = 0
+            self.stale_count[channel] = 0
+            return
+
+        # clear symbols lie outside the dead zone and at least half way from the estimate to a class mean
+        half = (self.mean_one[channel] - self.mean_zero[channel]) >> (MEAN_SHIFT + 1)
+        recent = self.recent[channel]
+        if hard == recent:
+            bound = (half >> 1) + (half >> 3)
+        else:
+            bound = half >> 1
+        unclear = magnitude < DEAD_ZONE or (half > 0 and magnitude < bound)
+
+        # unclear symbols that keep coming without a clear symbol of the stale class update the stale mean
+        stale_update = False
+        if not unclear:
+            if hard != recent:
+                self.recent[channel] = hard
+                self.recent_count[channel] = 0
+                self.stale_count[channel] = 0
+        elif hard != recent:
+            stale_update = self.stale_count[channel] >= STALE_WAIT
+            self.stale_count[channel] = min(self.stale_count[channel] + 1, STALE_WAIT)
+        elif half >= WIDE_SEPARATION:
+            stale_update = self.recent_count[channel] >= RECENT_WAIT
+            self.recent_count[channel] = min(self.recent_count[channel] + 1, RECENT_WAIT)
+
+        if stale_update:
+            target = 1 - recent
+        elif magnitude >= DEAD_ZONE:
+            target = hard
+        else:
+            return
+        means = self.mean_one if target else self.mean_zero
+        means[channel] = wrap(means[channel] + step - (means[channel] >> MEAN_SHIFT), MEAN_BITS)

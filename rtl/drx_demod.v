@@ -123,6 +123,19 @@ module drx_demod #(
 
     // offset correction
     wire [10:0] corrected = {step_value[9], step_value} - {step_offset[9], step_offset};
+    wire [10:0] corrected_negated = {step_offset[9], step_offset} - {step_value[9], step_value};
+
+    // clear-symbol bounds from half the distance between the means
+    wire [13:0] mean_gap = {step_mean_one[12], step_mean_one} - {step_mean_zero[12], step_mean_zero};
+    wire [9:0]  half = mean_gap[13:4];
+    wire        half_positive = ~half[9] & (|half[8:0]);
+    wire [8:0]  recent_bound = half_positive ? {1'b0, half[8:1]} + {3'd0, half[8:3]} : 9'd0;
+    wire [7:0]  stale_bound = half_positive ? half[8:1] : 8'd0;
+    wire        wide = ~half[9] & (half[8:0] >= 9'd160);
+
+    // class tracking state of the channel; its last write, for the previous sample, is at least 27 cycles old
+    wire [6*CHANNELS-1:0] track_bank;
+    wire [5:0]            track_read = track_bank[6*step_channel +: 6];
 
     reg        corr_valid;
     reg [2:0]  corr_channel;
@@ -132,6 +145,11 @@ module drx_demod #(
     reg [9:0]  corr_step;
     reg [12:0] corr_mean_one;
     reg [12:0] corr_mean_zero;
+    reg [10:0] corr_magnitude;
+    reg [8:0]  corr_recent_bound;
+    reg [7:0]  corr_stale_bound;
+    reg        corr_wide;
+    reg [5:0]  corr_track;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -143,6 +161,11 @@ module drx_demod #(
             corr_step <= 10'd0;
             corr_mean_one <= 13'd0;
             corr_mean_zero <= 13'd0;
+            corr_magnitude <= 11'd0;
+            corr_recent_bound <= 9'd0;
+            corr_stale_bound <= 8'd0;
+            corr_wide <= 1'b0;
+            corr_track <= 6'd0;
         end else begin
             corr_valid <= step_valid & ~rx_clear;
             corr_channel <= step_channel;
@@ -152,6 +175,11 @@ module drx_demod #(
             corr_step <= step_value;
             corr_mean_one <= step_mean_one;
             corr_mean_zero <= step_mean_zero;
+            corr_magnitude <= corrected[10] ? corrected_negated : corrected;
+            corr_recent_bound <= recent_bound;
+            corr_stale_bound <= stale_bound;
+            corr_wide <= wide;
+            corr_track <= track_read;
         end
     end
 
@@ -179,15 +207,45 @@ module drx_demod #(
             freeze_held <= freeze_mask;
     end
 
-    // running mean of the decided class, outside a dead zone around the estimate
-    wire [12:0] mean_old = hard ? corr_mean_one : corr_mean_zero;
-    wire [12:0] mean_decay = {{3{mean_old[12]}}, mean_old[12:3]};
-    wire [12:0] mean_new = mean_old + {{3{corr_step[9]}}, corr_step} - mean_decay;
+    // clear and unclear symbols, seen from the class of the last clear symbol
+    wire       dead_zone = corr_magnitude < 11'd96;
+    wire       beyond = corr_magnitude > 11'd384;
+    wire       recent = corr_track[5];
+    wire [1:0] recent_count = corr_track[4:3];
+    wire [2:0] stale_count = corr_track[2:0];
+    wire       stale_side = hard ^ recent;
+    wire       within_bound = stale_side ? (corr_magnitude < {3'd0, corr_stale_bound}) : (corr_magnitude < {2'd0, corr_recent_bound});
+    wire       unclear = dead_zone | within_bound;
+    wire       stale_ready = stale_side ? (stale_count == 3'd6) : (corr_wide & (recent_count == 2'd3));
+    wire       stale_update = unclear & stale_ready;
+
+    // unclear symbols are counted on each side until a clear symbol of the stale class arrives
+    wire       track = corr_valid & corr_filled & ~frozen;
+    wire [1:0] recent_next = (recent_count == 2'd3) ? recent_count : recent_count + 2'd1;
+    wire [2:0] stale_next = (stale_count == 3'd6) ? stale_count : stale_count + 3'd1;
+    reg  [5:0] track_write;
+
+    always @(*) begin
+        if (rx_clear | beyond | (~unclear & stale_side))
+            track_write = {~rx_clear & (beyond ? recent : hard), 5'd0};
+        else if (unclear & stale_side)
+            track_write = {recent, recent_count, stale_next};
+        else if (unclear & corr_wide)
+            track_write = {recent, recent_next, stale_count};
+        else
+            track_write = corr_track;
+    end
+
+    // running mean of the decided class, outside a dead zone around the estimate, or of the stale class;
+    // both sums are formed before the class is known, so that the class choice only selects one
+    wire [12:0] step_wide = {{3{corr_step[9]}}, corr_step};
+    wire [12:0] one_new = corr_mean_one + step_wide - {{3{corr_mean_one[12]}}, corr_mean_one[12:3]};
+    wire [12:0] zero_new = corr_mean_zero + step_wide - {{3{corr_mean_zero[12]}}, corr_mean_zero[12:3]};
+    wire        target = stale_update ? ~recent : hard;
+    wire [12:0] mean_new = target ? one_new : zero_new;
 
     // a step that no packet produces clears both means, so that means left by noise cannot hold off a new packet
-    wire        beyond = negative ? (corr_value < 11'd1664) : (corr_value[9:0] > 10'd384);
-    wire        dead_zone = negative ? (corr_value > 11'd1952) : (corr_value[9:0] < 10'd96);
-    wire        mean_update = corr_valid & corr_filled & ~frozen & (beyond | ~dead_zone);
+    wire        mean_update = track & (beyond | ~dead_zone | stale_update);
     wire [12:0] mean_write = (rx_clear | beyond) ? 13'd0 : mean_new;
 
     genvar c;
@@ -199,14 +257,14 @@ module drx_demod #(
 
             drx_clock_gate u_one_gate (
                 .clk         (clk),
-                .enable      (rx_clear | (hit & (hard | beyond))),
+                .enable      (rx_clear | (hit & (target | beyond))),
                 .test_enable (scan_en),
                 .gclk        (one_clk)
             );
 
             drx_clock_gate u_zero_gate (
                 .clk         (clk),
-                .enable      (rx_clear | (hit & (~hard | beyond))),
+                .enable      (rx_clear | (hit & (~target | beyond))),
                 .test_enable (scan_en),
                 .gclk        (zero_clk)
             );
@@ -230,6 +288,26 @@ module drx_demod #(
 
             assign mean_one_bank[13*c +: 13] = mean_one;
             assign mean_zero_bank[13*c +: 13] = mean_zero;
+
+            wire track_clk;
+
+            drx_clock_gate u_track_gate (
+                .clk         (clk),
+                .enable      (rx_clear | (track & (corr_channel == c))),
+                .test_enable (scan_en),
+                .gclk        (track_clk)
+            );
+
+            reg [5:0] track_state;
+
+            always @(posedge track_clk or negedge rst_n) begin
+                if (!rst_n)
+                    track_state <= 6'd0;
+                else
+                    track_state <= track_write;
+            end
+
+            assign track_bank[6*c +: 6] = track_state;
         end
     endgenerate
 

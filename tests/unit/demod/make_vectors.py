@@ -2,10 +2,12 @@
 """Stimulus and expected results for the demodulator and detector testbench of the ECO design.
 
 Writes stimulus.hex, symbols.hex, matches.hex and config.hex into the output folder. The bit-error
-threshold changes from frame to frame, and some packets are sent with bits of their address inverted.
+threshold changes from frame to frame, some packets are sent with bits of their address inverted, and
+some follow a carrier that leaves one class mean far beyond them.
 """
 
 import argparse
+import math
 import os
 import sys
 
@@ -46,6 +48,40 @@ def packet_wave(rng, address, index, offset_hz, amplitude, payload_bytes, errors
     # first 4 MS/s sample at or after the first access-address bit
     aa_start = lead + 8 + delay / 16.0
     first = int(np.ceil((16 * aa_start - 3) / 4))
+    return wave, first, len(bits)
+
+
+# carrier for 12 us, then a packet on the same channel, both at amplitude 300:
+# channel, start frame, seed, carrier offset, packet offset, address index
+STALE = [
+    (0, 3700, 9, -304.5e3, 49.6e3, 0),
+    (3, 3700, 12, -324.5e3, 76.8e3, 0),
+    (4, 3700, 52, 322.5e3, -58.9e3, 1),
+    (6, 3700, 97, 336.9e3, -61.1e3, 0),
+    (7, 3700, 2, -267.9e3, 134.9e3, 0),
+    (7, 4500, 59, -257.6e3, 116.0e3, 0),
+]
+CARRIER_FRAMES = 48
+
+
+def stale_wave(seed, carrier_hz, packet_hz, address):
+    """A carrier that drives one class mean to its own level, then a packet on the same channel."""
+    rng = np.random.default_rng(seed)
+    amplitude = 300.0
+    phase = float(rng.uniform(0, 2 * math.pi))
+    t = np.arange(CARRIER_FRAMES)
+    carrier = amplitude * np.exp(1j * (2 * math.pi * carrier_hz * t / 4e6 + phase))
+    carrier += rng.standard_normal(CARRIER_FRAMES) + 1j * rng.standard_normal(CARRIER_FRAMES)
+    length = int(rng.integers(2, 12))
+    payload = list(rng.integers(0, 256, length))
+    bits = ble.air_bits(address, (length << 8) | 0x02, payload, ble.ADVERTISING_CRC_INIT, 37)
+    lead = 2
+    delay = int(rng.integers(0, 16))
+    packet = modulate(bits, index=0.5, offset_hz=packet_hz, amplitude=amplitude,
+                      phase=float(rng.uniform(0, 2 * math.pi)), noise=1.0, lead=lead, tail=4, rng=rng, delay=delay)
+    wave = [(int(round(c.real)), int(round(c.imag))) for c in carrier] + packet
+    aa_start = lead + 8 + delay / 16.0
+    first = CARRIER_FRAMES + int(np.ceil((16 * aa_start - 3) / 4))
     return wave, first, len(bits)
 
 
@@ -97,6 +133,11 @@ def build_schedule(rng, frames, channels):
             continue
         wave, first, bits = packet_wave(rng, ADDRESSES[aa], index, offset, amplitude, length, errors)
         schedule[channel].append((start, wave, start + first, bits))
+    for channel, start, seed, carrier_hz, packet_hz, aa in STALE:
+        if channel >= channels or start >= frames:
+            continue
+        wave, first, bits = stale_wave(seed, carrier_hz, packet_hz, ADDRESSES[aa])
+        schedule[channel].append((start, wave, start + first, bits))
     for packets in schedule:
         packets.sort(key=lambda packet: packet[0])
         for (start, wave, _, _), (later, _, _, _) in zip(packets, packets[1:]):
@@ -140,7 +181,7 @@ def spacing_pattern(frame):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--frames", type=int, default=3800)
+    parser.add_argument("--frames", type=int, default=5300)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--channels", type=int, default=8)
     parser.add_argument("--corrupt", action="store_true", help="flip one sample in the stimulus only")
@@ -254,8 +295,15 @@ def main():
             for word in words:
                 handle.write("%0*x\n" % (digits, word))
 
-    if LOWERED and not lowered_frames:
+    if any(channel < channels for channel, _ in LOWERED) and not lowered_frames:
         raise SystemExit("no window opened on a packet whose threshold falls inside it")
+    # every packet after a carrier must be detected, at its own address start
+    for channel, start, _, _, _, _ in STALE:
+        if channel >= channels or start >= args.frames:
+            continue
+        aa_first = [packet[2] for packet in schedule[channel] if packet[0] == start][0]
+        if not any(word & 7 == channel and abs(((word >> 8) & 0xFFFFFF) - 4 * 32 - aa_first) <= 40 for word in matches_out):
+            raise SystemExit("the packet after the carrier on channel %d at frame %d is not detected" % (channel, start))
     write("stimulus.hex", stimulus, 16)
     write("symbols.hex", [len(symbols_out)] + symbols_out, 10)
     write("matches.hex", [len(matches_out)] + matches_out, 16)

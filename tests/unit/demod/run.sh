@@ -1,5 +1,5 @@
 #!/bin/sh
-# demodulator and detector of the ECO design against the model, from the project root after make eco-rtl
+# demodulator and detector against the model, from the project root
 #   run.sh [--channels 4] [--seed N] [--corrupt]   --corrupt changes one sample that only the RTL sees
 #   SIMULATOR=icarus run.sh ...                   Icarus in place of Verilator
 set -e
@@ -9,8 +9,8 @@ for argument in "$@"; do
     case "$previous" in --channels) channels=$argument ;; esac
     previous=$argument
 done
-build=build/eco/unit_demod/channels$channels
-rtl=${UNIT_RTL:-build/eco/rtl}
+build=${UNIT_BUILD:-build/unit/demod}/channels$channels
+rtl=${UNIT_RTL:-rtl}
 mkdir -p $build
 python3 $here/make_vectors.py --out $build/vectors "$@"
 
