@@ -31,7 +31,7 @@ report_worst_slack -min
 
 # slew, capacitance, setup and hold on the routed wires, with only new, resized and moved cells moving
 remove_fillers
-if {!$top} { global_route -start_incremental }
+if {!$top} { global_route -start_incremental -allow_congestion -congestion_iterations 5 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set before {}
@@ -133,7 +133,7 @@ if {$top} {
     global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -allow_congestion
     set_routing_layers -signal Metal2-Metal5
 } else {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
 }
 
 # the first detailed route left short diagonal pieces where it reached off-grid SRAM and port pins, which the
@@ -148,7 +148,8 @@ foreach net [$block getNets] {
 # 200, run drx_rx_route_02) when this stage added no diodes. Not at the top, where each reroute after diodes
 # runs the global router's extra passes single-threaded while a few overflows remain (groute.tcl).
 if {!$top} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    grt::set_congestion_iterations 5
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     check_placement -verbose
 }
 
@@ -161,7 +162,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![string is integer -strict $violations]} { error "eco: check_antennas gave '$violations'" }
     puts "eco: antenna round $round: $violations nets"
     if {$violations == 0} break
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -allow_congestion
     check_placement -verbose
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter 20 -verbose 1
 }

@@ -135,8 +135,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # antennas. At the top, where a few overflows stay, each reroute after diodes ran the global router's extra
 # passes again, single-threaded: 194 nets had not been rerouted after 30 minutes (run drx_top_route_02). The
 # top's diodes are those beside the partitions' pins, placed above.
+# The repair reroutes with the router's settings of its own: without -allow_congestion it marks the rerouted
+# nets' guides congested wherever an old overflow stays, and the detailed router then refuses them (DRT-0352).
+# Its reroutes ran 100 extra passes single-threaded, over 35 minutes for the first 614 nets; five bound them.
 if {$level ne "drx_top"} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    grt::set_congestion_iterations 5
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     check_placement -verbose
 }
 
