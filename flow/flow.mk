@@ -59,7 +59,7 @@ $(top_synth): $(top_build)/stamps/synth.sha
 	rm -f $(dir $@)1_*
 	$(call orfs,drx_top) $(CURDIR)/$(top_synth)
 $(top_build)/stamps/synth.sha: FORCE
-	$(call hash,$(TOP_RTL) $(FLOW_DIR)/drx_top/config.mk)
+	$(call hash,$(TOP_RTL) $(FLOW_DIR)/drx_top/config.mk $(FLOW_DIR)/drx_top/keep_matcher.tcl)
 # the black-box partitions keep their default parameter in the netlist, which OpenROAD's reader rejects
 $(top_build)/1_synth.v: $(top_synth)
 	sed -e '/^  drx_rx #($$/,/^  ) u_rx[0-3] ($$/{/^  drx_rx #($$/d;/CHANNELS/d;s/^  ) \(u_rx[0-3]\) ($$/  drx_rx \1 (/}' $< > $@.new

@@ -25,3 +25,4 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 # flat, since the size-based hierarchy pass stops on the partition, a black box without an area
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/drx_top/keep_matcher.tcl
