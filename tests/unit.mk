@@ -5,8 +5,8 @@ unit_models = $(unit_sram)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(unit_sram)/RM_IHP
 	$(unit_sram)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(unit_sram)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tb/cells/sg13g2_cells.v
 
-.PHONY: unit unit-header unit-demod unit-resets unit-rx unit-top compare-proof compare-proof-selftest
-unit: unit-header unit-demod unit-resets unit-rx unit-top compare-proof compare-proof-selftest
+.PHONY: unit unit-header unit-demod unit-resets unit-rx unit-fifo-reset unit-top compare-proof compare-proof-selftest
+unit: unit-header unit-demod unit-resets unit-rx unit-fifo-reset unit-top compare-proof compare-proof-selftest
 
 # capture's notices and cancels, the matcher's close rules and the late-copy release
 unit-header:
@@ -31,6 +31,19 @@ unit-resets:
 # capture, buffer and registers against the model, the sample FIFO, and the partition's ports and resets
 unit-rx:
 	UNIT_RX_BUILD=$(UNIT_BUILD)/rx sh tests/unit/rx/run.sh
+
+# the sample FIFO's write-side reset for every input, and in test mode from the ADC reset pin alone
+UNIT_RTL ?= rtl
+fifo_reset_files = tests/unit/rx/fifo_reset_tb.v $(addprefix $(UNIT_RTL)/,drx_adc_fifo.v drx_sync2.v drx_reset_sync.v \
+	drx_clock_gate.v drx_clock_mux.v) tb/cells/sg13g2_cells.v
+
+unit-fifo-reset:
+	mkdir -p $(UNIT_BUILD)/fifo_reset
+	rm -f $(UNIT_BUILD)/fifo_reset/fifo_reset.vvp $(UNIT_BUILD)/fifo_reset/fifo_reset.log
+	iverilog -g2005 -DFUNCTIONAL -s fifo_reset_tb -o $(UNIT_BUILD)/fifo_reset/fifo_reset.vvp $(fifo_reset_files)
+	timeout 600 vvp -n $(UNIT_BUILD)/fifo_reset/fifo_reset.vvp > $(UNIT_BUILD)/fifo_reset/fifo_reset.log 2>&1 || true
+	@if grep -q "^BENCH PASS" $(UNIT_BUILD)/fifo_reset/fifo_reset.log && ! grep -q "FAIL" $(UNIT_BUILD)/fifo_reset/fifo_reset.log; then \
+		echo "fifo_reset: UNIT PASS"; else grep "FAIL" $(UNIT_BUILD)/fifo_reset/fifo_reset.log | head -20; echo "fifo_reset: failed"; exit 1; fi
 
 # the top with behavioural partitions that post notices, finished descriptors and cancels
 unit-top:

@@ -370,9 +370,10 @@ def exposed(directory, files, deleted, modules, cuts=""):
     are driven freely in every cycle, and the logic that only they read is removed."""
     if cuts:
         cuts = "cutpoint -noscopeinfo %s; opt_clean -purge; " % cuts
+    removed = "delete %s; " % " ".join(deleted) if deleted else ""
     subprocess.run(["yosys", "-q", "-l", "read.log", "-p",
-                    "read_verilog -DFUNCTIONAL kit_gate.v %s; hierarchy; proc; flatten; opt_clean; %sdelete %s; "
-                    "write_json flat.json" % (" ".join(files), cuts, " ".join(deleted))],
+                    "read_verilog -DFUNCTIONAL kit_gate.v %s; hierarchy; proc; flatten; opt_clean; %s%s"
+                    "write_json flat.json" % (" ".join(files), cuts, removed)],
                    cwd=directory, check=True)
     design = ungate(json.load(open(os.path.join(directory, "flat.json"))))
     json.dump(design, open(os.path.join(directory, "ungated.json"), "w"))
@@ -528,12 +529,16 @@ def by_stage(stages, chains=None):
     return qualified
 
 
+# step_wide, recent, recent_count and stale_count are the names that the exposed netlist gives to corr_step and
+# the fields of corr_track
 DEMOD_STAGES = {
     "u_cordic_norm_valid": ["u_cordic.norm_i", "u_cordic.norm_q", "u_cordic.norm_shift", "u_cordic.norm_tag"],
     "step_valid": ["step_channel", "step_phase", "step_filled", "step_value", "step_offset", "step_mean_one",
                    "step_mean_zero"],
     "corr_valid": ["corr_channel", "corr_phase", "corr_filled", "corr_value", "corr_step", "corr_mean_one",
-                   "corr_mean_zero", "negative", "level_down"],
+                   "corr_mean_zero", "negative", "level_down", "corr_magnitude", "corr_recent_bound",
+                   "corr_stale_bound", "corr_wide", "corr_track", "step_wide", "recent", "recent_count",
+                   "stale_count"],
     "u_metric_gate_enable": ["soft_channel", "soft_phase", "soft_filled", "soft_value", "soft_hard"],
     "sym_valid": ["sym_channel", "sym_phase", "sym_soft", "sym_hard", "sym_metric"],
 }
@@ -863,6 +868,64 @@ def detect_take(directory, gap, helpers, mode, depth, goal=None):
 
 
 
+# group entry 13 left live in the cycle in which its hold passes
+CLOSING_MUTANT = [
+    ("module drx_matcher (", "module drx_matcher_mutant ("),
+    ("    wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;",
+     "    wire [15:0] closing_mask = (closing ? (16'd1 << close[3:0]) : 16'd0) & 16'hDFFF;"),
+]
+
+# the hold also decided in the cycle before an update. Entry 0 takes the stuck bit in the self-test, since a
+# short run reaches it, where entry 13 needs thirteen groups opened first.
+CLOSING_BEFORE_UPDATE = [
+    ("& (elapsed >= {hold_time, 4'd0}) & (state != COMPARE) & ~retry;", "& (elapsed >= {hold_time, 4'd0}) & ~retry;"),
+]
+CLOSING_AT_ZERO = [
+    ("module drx_matcher (", "module drx_matcher_mutant ("),
+    ("    wire [15:0] closing_mask = closing ? (16'd1 << close[3:0]) : 16'd0;",
+     "    wire [15:0] closing_mask = (closing ? (16'd1 << close[3:0]) : 16'd0) & 16'hFFFE;"),
+]
+
+# The closing mask is read only through live, and live only in an update, where closing is always 0 because the
+# hold is never decided in the cycle before one. Looking back one cycle is enough for equiv_simple to see that.
+# The selection wires that read live are left unmatched, since they differ outside an update.
+CLOSING_EQUIV_YS = """read_verilog drx_matcher.v drx_matcher_mutant.v
+proc
+flatten
+opt_clean
+async2sync
+equiv_make -blacklist unmatched.txt drx_matcher drx_matcher_mutant equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status -assert
+"""
+
+
+def matcher_files(directory, base_edits, mutant_edits):
+    with open(os.path.join(directory, "drx_matcher.v"), "w") as out:
+        out.write(edited("drx_matcher.v", base_edits))
+    with open(os.path.join(directory, "drx_matcher_mutant.v"), "w") as out:
+        out.write(edited("drx_matcher.v", base_edits + mutant_edits))
+
+
+def matcher_closing(directory, base_edits, mutant_edits):
+    matcher_files(directory, base_edits, mutant_edits)
+    with open(os.path.join(directory, "unmatched.txt"), "w") as out:
+        out.write("live\nolder\npick\npick_any\npick_older\nclosing_mask\n")
+    return run_yosys(directory, CLOSING_EQUIV_YS, "unproven $equiv cells")
+
+
+def matcher_differ(directory, base_edits, mutant_edits, depth):
+    """The matcher and its mutant side by side from reset, every register exposed and asserted equal."""
+    matcher_files(directory, base_edits, mutant_edits)
+    shutil.copy(os.path.join(HERE, "kit_gate.v"), directory)
+    modules = exposed(directory, ["drx_matcher.v", "drx_matcher_mutant.v"], [], ["drx_matcher", "drx_matcher_mutant"])
+    with open(os.path.join(directory, "miter.sv"), "w") as out:
+        out.write(pair_lemma("miter", modules, "drx_matcher", "drx_matcher_mutant", {}, by_stage({})))
+    return run_sby(directory, EXPOSED_SBY.format(mode="bmc", depth=depth))
+
+
 # name: (step, expected result); proofs first, then the self-tests that must give a counterexample
 PROOFS = {
     "capture_square": (lambda d: capture_square(d, SQUARE_MUTANT), "PASS"),
@@ -872,6 +935,7 @@ PROOFS = {
     "dewhiten_equiv": (lambda d: dewhiten_equiv(d, "~byte_valid"), "PASS"),
     "channelizer_frames": (lambda d: channelizer_frames(d, [], "prove", 1, "abc pdr"), "PASS"),
     "detect_take": (lambda d: detect_take(d, "assume", True, "prove", 2), "PASS"),
+    "matcher_closing": (lambda d: matcher_closing(d, [], CLOSING_MUTANT), "PASS"),
     "combiner_drain_early_end": (lambda d: combiner_drain(d, EARLY_END, ["combiner_setup.sv"], "bmc", 32), "FAIL"),
     "dewhiten_differ_unguarded": (dewhiten_differ, "FAIL"),
     "capture_square_stale": (lambda d: capture_square(d, SQUARE_STALE, "bmc", 12), "FAIL"),
@@ -881,12 +945,14 @@ PROOFS = {
     "channelizer_frames_unguarded": (lambda d: channelizer_frames(d, UNGUARDED, "bmc", 40, "smtbmc yices"), "FAIL"),
     "detect_take_back_to_back": (lambda d: detect_take(d, "//", False, "bmc", 48), "FAIL"),
     "detect_take_reach": (lambda d: detect_take(d, "assume", False, "bmc", 48, REACH_GOAL), "FAIL"),
+    "matcher_closing_before_update": (lambda d: matcher_differ(d, CLOSING_BEFORE_UPDATE, CLOSING_AT_ZERO, 24), "FAIL"),
 }
 
 # FORMAL_FAULT=NAME: the proof runs on a design with this fault and must then be reported wrong
 FAULTS = {
     "channelizer_frames": lambda d: channelizer_frames(d, UNGUARDED, "prove", 1, "abc pdr"),
     "capture_square": lambda d: capture_square(d, SQUARE_STALE),
+    "matcher_closing": lambda d: matcher_closing(d, CLOSING_BEFORE_UPDATE, CLOSING_MUTANT),
 }
 
 
