@@ -35,7 +35,8 @@ inc = ["tb"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+test=single", "+test=diversity", "+test=stall", "+test=back_to_back", "+test=single +threshold=3",
-            "+test=phase_channels +threshold=3", "+test=header_window", "+test=header_table", "+test=header_stall", "+test=threshold_split"]
+            "+test=phase_channels +threshold=3", "+test=header_window", "+test=header_table", "+test=header_stall", "+test=threshold_split",
+            "+test=split_length", "+test=offset_recovery"]
 
 [[mode]]
 name = "func"

@@ -32,7 +32,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=saturation", "+test=outer_channels", "+test=offsets", "+test=single +threshold=3",
             "+test=phase_channels +threshold=3", "+test=header_one", "+test=header_one +threshold=3",
             "+test=header_frame", "+test=header_window", "+test=header_table", "+test=header_stall", "+test=threshold_split", "+test=header_pairs",
-            "+test=header_pairs +threshold=3"]
+            "+test=header_pairs +threshold=3", "+test=split_length", "+test=table_full"]
 
 [[mode]]
 name = "func"

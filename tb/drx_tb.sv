@@ -2,7 +2,7 @@
 
 module drx_tb;
 
-    localparam int SAMPLES_MAX = 40960;
+    localparam int SAMPLES_MAX = 65536;
     localparam int EXPECT_MAX = 8192;
     localparam int CONTROL_MAX = 64;
     localparam real PLAY_START_NS = 3000.0;
@@ -187,6 +187,7 @@ module drx_tb;
     `include "drx_tb_runs.svh"
     `include "drx_tb_threshold.svh"
     `include "drx_tb_header.svh"
+    `include "drx_tb_faults.svh"
 
     // watchdog on simulated time, set from the stimulus length
     real watchdog_ns = 1.0e6;
@@ -222,6 +223,9 @@ module drx_tb;
             "threshold_table": run_threshold();
             "threshold_split": run_threshold();
             "noise": run_threshold();
+            "split_length": run_faults();
+            "offset_recovery": run_faults();
+            "table_full": run_faults();
             default:
                 if (test.substr(0, 6) == "header_")
                     run_header();
