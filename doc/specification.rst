@@ -461,6 +461,11 @@ a 300 um strip's horizontal tracks, so the strip was widened to 490 um to
 keep half of them free. The die is therefore less elongated than the 3.5
 that the chip floorplan asked for.
 
+The top's synthesis maps the matcher as a module of its own
+(``flow/drx_top/keep_matcher.tcl``), which gives 32,343 cells. Mapped
+flat with the rest of the top it gave 48,331 cells, and the global route
+of that netlist overflowed by 1,040 in the strip.
+
 The top's north pin field is 400 um wide, with an output SRAM 151 um to
 each side of it. A 200 um field overflowed the top's global route in the
 gap between the SRAMs, where every north pin net turns south. With the

@@ -16,8 +16,9 @@ Stimulus
 The stimulus of each run is generated into ``tests/cases/NAME/`` and
 committed with its generator: ``model/cases.py`` for the base runs,
 ``eco/cases.py`` for the threshold runs and for the cases of base runs at
-threshold 3 (``NAME_t3``), and ``eco/header/cases.py`` for the header
-runs, each at threshold 0 and 3. A case holds one sample file per
+threshold 3 (``NAME_t3``), ``eco/header/cases.py`` for the header
+runs, each at threshold 0 and 3, and ``model/fault_cases.py`` for the
+fault runs. A case holds one sample file per
 receiver, the expected records and a control file (sample clock periods
 and phases, the reset release time, the access-address table, the hold
 time, marks on the sample axis and planned resets), and a threshold
@@ -46,6 +47,15 @@ changes under five spreads of timing (descriptor latency, timestamps
 moved by 100 cycles, a close scan of 0 or 560 cycles), whose records close
 less than 3 us apart, which needs more than eight slots on a receiver, or
 whose outcome is not the one that its packet was meant to give.
+
+A fault case also holds a plan (``fault.hex``): the value of
+``TOP_CTRL``, the number of records, the first record that may leave in
+any order, the packets that the run watches with the copies that each
+record must carry, and the descriptors that each partition posts while
+the host holds the stream. The generator refuses a case unless the
+partition model posts a copy from every receiver that heard each packet,
+and the reference matcher gives exactly one record per packet under three
+spreads of descriptor latency, timestamps and close scan.
 
 Checks in every run
 -------------------
@@ -94,9 +104,9 @@ five lists:
    * - the top's design file (``design.json``)
      - ``workload``, ``single``, ``back_to_back``, ``resets``, ``stall``, ``diversity``, ``axil``, ``phase_channels``, ``addresses``, ``threshold``, ``threshold_resets``, ``threshold_table``
    * - the extra bench of the partition's sign-off configuration
-     - ``single``, ``diversity``, ``stall``, ``back_to_back``, ``single`` and ``phase_channels`` at threshold 3, ``header_window``, ``header_table``, ``header_stall``, ``threshold_split``
+     - ``single``, ``diversity``, ``stall``, ``back_to_back``, ``single`` and ``phase_channels`` at threshold 3, ``header_window``, ``header_table``, ``header_stall``, ``threshold_split``, ``split_length``, ``offset_recovery``
    * - the extra bench of the top's sign-off configuration
-     - ``saturation``, ``outer_channels``, ``offsets``, ``single`` and ``phase_channels`` at threshold 3, ``header_one`` at 0 and 3, ``header_frame``, ``header_window``, ``header_table``, ``header_stall``, ``threshold_split``, ``header_pairs`` at 0 and 3
+     - ``saturation``, ``outer_channels``, ``offsets``, ``single`` and ``phase_channels`` at threshold 3, ``header_one`` at 0 and 3, ``header_frame``, ``header_window``, ``header_table``, ``header_stall``, ``threshold_split``, ``header_pairs`` at 0 and 3, ``split_length``, ``table_full``
    * - the long runs (``tests/long_runs.txt``), too long for sign-off
      - ``noise``, ``workload`` at threshold 3, and every header run at threshold 0 and at 3
 
@@ -201,6 +211,24 @@ of the five lists once.
    * - ``header_long_packets``
      - a 2,048-bit packet with one copy short and one truncated; a 124-byte packet with bit 7 read long on one receiver; two weak truncated copies that the group waits for
      - four copies joined with ``truncated`` 0 and ``crc_ok`` 1, the long reading outvoted, and the wait for truncated copies
+   * - ``split_length``
+     - four packets with L = 20 on all four receivers, each with one copy that reads bit 2 of the length inverted (L = 16), on receiver 0, 1, 2 and 3 in turn
+     - each packet as one record with copies 1111 and ``crc_ok`` 1
+   * - ``offset_recovery``
+     - ten packets on each receiver alone, each behind 12 us of carrier 300 to 380 kHz to one side of the channel centre, the packet 30 to 90 kHz to the other side, sides alternating and the channel changing from packet to packet, L = 2 to 11
+     - every one of the 40 packets as one record, in order
+   * - ``table_full``
+     - ``TOP_CTRL`` = 3 (``no_wait``) and ``HOLD_TIME`` 0x008, with the host holding the stream: nine one-copy packets on receiver 3 fill the output buffer and the combiner, sixteen 2,048-bit packets fill the group table, the last one on receiver 3 waiting for an entry, then packet X on receivers 0 and 3 and eleven one-copy packets on receivers 0 to 2; the host then takes the stream
+     - ``TOP_STATUS`` 0x1F0 with the table full, before the host takes the stream each partition's ``PACKET_COUNT`` equal to the descriptors that it posted, ``DROP_COUNT`` 0 and no record out, then X as one record with copies 1001; the records of the last 2,048-bit packet, of X and of the eleven packets may leave in any order
+
+The fault runs check that every expected record arrives exactly once and
+that no other arrives, that each watched packet leaves as one record with
+the copies of its plan and ``crc_ok`` 1, the counters at the end of the
+run, and that ``LATE_COPY_COUNT`` reads 0. A hold of 128 cycles in
+``table_full`` is well under the 268 cycles of a 2,048-bit combine, so
+X's second copy joins its group only if it is fetched in the turns right
+after X opens. With the wait on, X would keep its entry for the copy
+under way and leave whole in any case. Each fault run takes 3 to 15 s.
 
 Each header run prints the longest record latency after the last copy:
 about 1.5 to 2 us for most groups, 12 to 18 us for a group that closed
@@ -232,7 +260,7 @@ synchronizers, so the record's timestamp and SNR bytes must equal those
 of the first test-mode playback to the cycle.
 
 These checks were each seen to fail on a copy of the RTL with one fault
-planted:
+planted, or on the RTL before the mend that the run was written for:
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +280,18 @@ planted:
    * - ``header_table``
      - a fetch that stops on a full table
      - records in the wrong order
+   * - ``axil``
+     - the sample FIFO's entry-0 write enable stuck at 1; the first stage of the core reset synchronizer without its reset; the demodulator's ``filled`` stuck at 1 after a clear in ``u_rx3``
+     - SNR bytes 0xD4 and 0xF7 where 0xB2 is right; a functional-mode timestamp one cycle above test mode's (3,684 against 3,683); a packet opened by the mutated partition alone
+   * - ``split_length``
+     - release 1.0's ECO design
+     - every packet as two records (the first as copies 0001 with ``crc_ok`` 0, then 1110)
+   * - ``offset_recovery``
+     - the RTL at ``8a4124a``, before the demodulator corrects a stale class mean
+     - six of the 40 packets missed
+   * - ``table_full``
+     - the RTL at ``fbc8f2a``, before the first partition left waiting for a table entry is owed the next one
+     - X as two records, copies 0001 and 1000
 
 Unit testbenches
 ----------------
@@ -273,6 +313,8 @@ RTL in ``rtl/``. It fails when any of them fails.
      - three Icarus testbenches (``tests/unit/resets``) that sweep each reset across the clock period: 72 core resets during AXI4-Lite transfers, 20 ADC resets during sample takes and overflow events, and 22 AXI4-Lite resets during writes. The named signals must change only at their own clock's edges, every transfer taken must be answered once, each counter must end at its count or its count plus one, and no register may be left half written.
    * - ``make unit-rx``
      - the capture, buffer and registers against the model with notices and cancels (two seeds in Verilator, one in Icarus), the sample FIFO (Verilator and Icarus), and the partition's ports and resets (Icarus), in ``tests/unit/rx`` (Capture and buffer unit manual, Verification)
+   * - ``make unit-fifo-reset``
+     - the sample FIFO's write-side reset in Icarus (``tests/unit/rx/fifo_reset_tb.v``): for all 16 combinations of ``test_mode``, ``rst_n``, the ADC reset and the receive clear, the reset input against its table and the reset asserted at once (passed straight through in test mode); in test mode, the write side held in reset by the ADC reset pin alone, with no receive clear, so that no sample is offered until the pin rises; and in test mode, the pin's fall and rise reaching the write side at once at seven offsets within the clock period. It fails with 69 errors when ``~test_mode`` in the write reset is stuck at 1.
    * - ``make unit-top``
      - ``drx_top`` with stand-in partitions that post notices, finished descriptors and cancels, in Verilator: runs ``combine``, ``matcher``, ``stream``, ``wait``, ``nowait`` and ``axil``, and the four-state check in Icarus (``tests/unit/top``; Top unit manual, Verification)
    * - ``make compare-proof``, ``make compare-proof-selftest``
@@ -317,13 +359,11 @@ Run time
 --------
 
 The sign-off command asks for a design file's runs within 40 s together.
-The twelve runs of the top's design file took 31.7 s (figure
-``rtl_simulation_s``, top's run at ``c8f6b29``, before the bit-error
-threshold and the header-error handling), and the eleven of the
-partition's with the threshold 30.8 s (Latten-DRX access-address
-bit-error ECO manual, Sign-off). The present design files' runs have not
-been timed by the sign-off command. ``workload`` takes about a third of
-the time, since its 255-byte packet alone is 2.1 ms on the air and must
+In the function runs on the present RTL (Coverage below) the partition's
+twelve runs took 36.8 s and the top's twelve 44.3 s (figure
+``rtl_simulation_s``), and the sign-off command noted that over 40 s
+gatesim and the mutant check run slowly. ``workload`` takes about a third
+of the time, since its 255-byte packet alone is 2.1 ms on the air and must
 reach 2,048 soft bits.
 
 Verilator checks the triggers of the whole design in every time step in
@@ -340,11 +380,13 @@ Coverage
 
 Coverage is measured by ``signoff`` over all runs of the bench, on lines
 and on branches (both arms of every ``if`` and ``?:``, every ``case``
-item), with every instance of a module counted once. The runs up to
-``de772cc`` judged the design without the bit-error threshold and the
-header-error handling, ``drx_rx_eco_02`` the design with the threshold,
-and the release 1.1 runs the present RTL and run lists, applied as
-patches at ``cde6923``.
+item), with every instance of a module counted once. The figures of the
+present RTL come from ``signoff run --only
+lock,design,bench,coverage,mutants`` on each level's configuration at
+``c843153``, whose RTL equals ``rtl/``. The extra benches then did not
+yet hold ``split_length``, ``offset_recovery`` and ``table_full``. The
+figure by the design file's runs alone, which binds at a release, is
+given beside that of all runs.
 
 .. list-table::
    :header-rows: 1
@@ -353,52 +395,32 @@ patches at ``cde6923``.
      - Lines
      - Branches
      - Run
-   * - ``drx_rx``, before
-     - 98.9% (1,014 of 1,025)
-     - 98.7% (537 of 544)
-     - ``signoff run signoff/drx_rx.toml --only coverage`` at ``78a5e44``
-   * - ``drx_top``, before
-     - 98.9% (1,659 of 1,678)
-     - 98.2% (797 of 812)
-     - ``signoff run signoff/drx_top.toml --only coverage`` at ``78a5e44``
    * - ``drx_rx``
-     - 99.7% (1,022 of 1,025)
-     - 99.6% (542 of 544)
-     - full sign-off run of ``drx_rx_route_04`` (rebuilt) at ``1e4fccd``
+     - 99.7% (1,086 of 1,089), 99.2% by the design file's runs alone
+     - 99.7% (578 of 580), 99.1% by the design file's runs alone
+     - present RTL, at ``c843153``
    * - ``drx_top``
-     - 99.6% (1,672 of 1,678)
-     - 99.1% (805 of 812)
-     - full sign-off run of ``drx_top_route_03`` at ``b252438``
-   * - ``drx_top``
-     - 99.6% (1,704 of 1,710)
-     - 99.1% (815 of 822)
-     - ``signoff run signoff/drx_top.toml --only bench,coverage,mutants`` at ``c8f6b29``
+     - 99.7% (1,936 of 1,942), 98.4% by the design file's runs alone
+     - 99.3% (934 of 941), 97.7% by the design file's runs alone
+     - present RTL, at ``c843153``
    * - ``drx_rx``
-     - 99.7% (1,022 of 1,025)
-     - 99.6% (542 of 544)
-     - ``signoff run signoff/drx_rx.toml --only bench,coverage,mutants`` at ``c8f6b29``
+     - 99.7%
+     - 99.6%
+     - release 1.0, base design and ECO design
    * - ``drx_top``
      - 99.6%
      - 99.1%
-     - full sign-off run of ``drx_top_route_06`` (round 17) at ``de772cc``
-   * - ``drx_rx``
-     - 99.7%
-     - 99.6%
-     - full sign-off run of ``drx_rx_eco_02``
-   * - ``drx_rx``
-     - 99.7%
-     - 99.6%
-     - full sign-off run of release 1.1's partition (``header_rx_eco_01``)
+     - release 1.0, base design
    * - ``drx_top``
      - 99.7%
      - 99.2%
-     - ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.1's top configuration
+     - release 1.0, ECO design
 
 The limit is 90% of lines and of branches at each level. The lines and
-branches that the runs at ``c8f6b29`` did not reach are listed below;
-those of the release 1.1 runs have not been listed. The two in
-``drx_snr`` are the only ones in the partition. All but the first can't be reached from
-the ports of a design that keeps to the interface manual.
+branches that the runs on the present RTL did not reach are listed below.
+The two in ``drx_snr`` are the only ones in the partition. All but the
+first can't be reached from the ports of a design that keeps to the
+interface manual.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +454,7 @@ Mutants
 Each sign-off run draws 30 mutants over all modules and 20 more in control
 logic at each level. The limits are 85% and 70% caught. Mutants proved
 equivalent or set aside by ``signoff`` are replaced by new draws and are
-not counted.
+not counted. The runs are those of the coverage figures above.
 
 .. list-table::
    :header-rows: 1
@@ -441,66 +463,31 @@ not counted.
      - All modules
      - Control logic
      - Run
-   * - ``drx_rx``, before
-     - 29 of 30 (96.7%)
-     - 19 of 20 (95%)
-     - full sign-off run of ``drx_rx_route_04`` (rebuilt) at ``1e4fccd``
-   * - ``drx_top``, before
-     - 26 of 30 (86.7%)
-     - 17 of 20 (85%)
-     - full sign-off run of ``drx_top_route_03`` at ``b252438``
+   * - ``drx_rx``
+     - 29 of 30 (96.7%, the same by the design file's runs alone)
+     - 18 of 20 (90%, the same by the design file's runs alone)
+     - present RTL, at ``c843153``
+   * - ``drx_top``
+     - 27 of 30 (90%), 86.7% by the design file's runs alone
+     - 18 of 20 (90%), 85.0% by the design file's runs alone
+     - present RTL, at ``c843153``
    * - ``drx_rx``
      - 30 of 30 (100%)
      - 19 of 20 (95%)
-     - ``signoff run signoff/drx_rx.toml -j 3 --only bench,mutants --out build/h_mut/rx_f09551f`` at ``f09551f``
-   * - ``drx_top``
-     - 29 of 30 (96.7%)
-     - 18 of 20 (90%)
-     - ``signoff run signoff/drx_top.toml -j 3 --only bench,mutants --out build/h_mut/top_f09551f`` at ``f09551f``
+     - release 1.0, base design and ECO design
    * - ``drx_top``
      - 28 of 30 (93.3%)
      - 18 of 20 (90%)
-     - ``signoff run signoff/drx_top.toml --only bench,mutants --out build/t_mut/top -j 3`` at ``21aa5b4``
-   * - ``drx_top``
-     - 28 of 30 (93.3%)
-     - 18 of 20 (90%)
-     - ``signoff run signoff/drx_top.toml --only bench,coverage,mutants --out build/t_mut/top_c8f6b29 -j 3`` at ``c8f6b29``
-   * - ``drx_rx``
-     - 30 of 30 (100%)
-     - 19 of 20 (95%)
-     - ``signoff run signoff/drx_rx.toml --only bench,coverage,mutants --out build/t_mut/rx_c8f6b29 -j 3`` at ``c8f6b29``
-   * - ``drx_top``
-     - 28 of 30 (93.3%)
-     - 18 of 20 (90%)
-     - full sign-off run of ``drx_top_route_06`` (round 17) at ``de772cc``
-   * - ``drx_rx``
-     - 30 of 30 (100%)
-     - 19 of 20 (95%)
-     - full sign-off run of ``drx_rx_eco_02``
-   * - ``drx_rx``
-     - 29 of 30 (96.7%)
-     - 19 of 20 (95%)
-     - full sign-off run of release 1.1's partition (``header_rx_eco_01``)
+     - release 1.0, base design
    * - ``drx_top``
      - 27 of 30 (90%)
      - 18 of 20 (90%)
-     - ``signoff run --only lock,design,bench,coverage,mutants`` on release 1.1's top configuration
+     - release 1.0, ECO design
 
-The top's run at ``f09551f`` includes the output buffer's register stage
-(``62fb6c9``) and the combiner's two-step sum (``4782642``). Its draw is
-the same as before these changes, and the survivors are named below by
-what they change. Neither the RTL nor the bench changed from there to
-``21aa5b4``, whose run drew the same mutants and differed in one
-verdict. ``signoff`` did not set slot 3's square total without its reset
-aside this time, since its analysis may not finish on a design of this
-size, so that mutant counted as a survivor again. The runs at
-``c8f6b29``, with the bench's inputs moved to edges that it already
-takes (Run time above), drew the same mutants again. The top's four
-survivors are those of ``21aa5b4``, all proved equivalent below, and
-the partition's run gave the verdicts of ``f09551f`` for every mutant,
-with its twelve runs at 30.6 s. The bench passed in every run. The
-release 1.1 runs, on the present RTL and run lists, left the survivors
-marked 1.1 below besides those of the earlier runs.
+The survivors of the present RTL are listed below by the number that
+``signoff`` gives them. Each is answered by a unit testbench or by a
+proof (below), except where the table says otherwise, and ``signoff``
+still counts each of them as a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -508,28 +495,22 @@ marked 1.1 below besides those of the earlier runs.
 
    * - Survivor
      - Answer
-   * - partition: the sample FIFO's entry-0 write enable stuck at 1
-     - caught by ``axil``. Entry 0 is rewritten while the FIFO is full, so the sample at its head is replaced by a newer one. In the staggered replays the FIFOs of receivers 1 and 3 hold each sample 4 entries away from those of receivers 0 and 2, and their SNR bytes differ (0xD4 against 0xF7, where 0xB2 is right, at ``f09551f``).
-   * - partition, 1.1: bit 0 of the capture's ``lowest_set`` stuck at 1 in the logic of ``desc_data``
-     - no test yet. It changes the slot of a notice or a cancel whose lowest slot is even and not 0, and no run's records depend on that field for such a slot. A run in which a receive clear aborts a packet whose lowest slot is 2 or 4 is the test to add.
-   * - partition: the FFT's output hold (``pick_valid``) stuck at 1
-     - proved equivalent up to the buffer SRAMs' write port, which it reaches only while the port is off (``fft_pick`` below). It reloads ``chan_index``, ``chan_i`` and ``chan_q`` in cycles without ``chan_valid``, after a receive clear has cut a frame's output. ``signoff`` still counts it as a survivor.
-   * - top: the detector's candidate channel compare in ``u_rx3`` (``take_mask`` also at channel 1)
-     - proved equivalent (``channelizer_frames`` and ``detect_take`` below). The mutant takes ``open_mask`` again with channel 1's candidate, one cycle after channel 0's. The capture changes a bit of ``open_mask`` three cycles after a symbol of that channel (a decision, or the packet's last soft bit), and a receive clear empties the candidate stage as well, so the two takes differ only after a symbol in the cycle before channel 0's. The channelizer never gives one there. No bench run can catch it, and ``signoff`` still counts it as a survivor.
-   * - top, 1.1: bit 13 of the matcher's closing mask stuck at 0
-     - no test yet. It lets a copy join group entry 13 in the one cycle in which its hold passes. The staggered replays of ``axil`` run with ``no_wait`` and copies 169 cycles apart, so no copy meets a group in the cycle in which its hold passes.
-   * - top: a term of the comparator's count tree (``a[0] & b[2]`` where two bytes merge into a 16-bit half) stuck at 0
-     - answered by ``threshold_split``, which sends three and four errors split between the halves of every block of the tree on every address. The mutant lets a history with four errors in one half, one in one byte and three in the other, match at threshold 3, and a tree that counts four as three fails the run.
-   * - top: the first stage of the core reset synchronizer without its reset
-     - caught by ``axil``. The stage stays at 1 once the clock runs, so the top's time base starts one cycle before the partitions, and the functional-mode timestamp comes out one cycle above test mode's (3,684 against 3,683).
-   * - top: the SNR square total of capture slot 3 in ``u_rx1`` without its reset
-     - proved equivalent (``capture_square`` below). ``signoff`` set it aside by its own rule in the run at ``f09551f``, and counted it as a survivor at ``21aa5b4`` and ``c8f6b29``.
-   * - top, control: the demodulator's ``filled`` stuck at 1 after a clear in ``u_rx3``
-     - caught by ``axil``. The first symbol of each phase after a clear then comes from the phases left in the delay line from before the clear. In the cut replays these differ between the receivers, and the mutated partition opens a packet that the others do not.
-   * - top, control: the demodulator's ``take_mask`` without ``corr_valid`` in ``u_rx3``
-     - proved equivalent (``demod_freeze`` below). ``signoff`` still counts it as a survivor.
-   * - top, control: the start of the dewhitening dropped from ``byte_out``'s update
-     - proved equivalent (``combiner_drain`` and ``dewhiten_equiv`` below). ``signoff`` still counts it as a survivor.
+   * - partition 25: bit 0 of the capture's ``lowest_set`` stuck at 1 in the logic of ``desc_data``
+     - caught by the capture bench of ``make unit-rx``, which fails in 3 of its 3 runs. The mutant changes the slot field of a cancel whose lowest slot is even and not 0. No top-level run reaches it, since the six cancels of the bench all have lowest slot 0 or 1. This is an open weakness of the top-level bench.
+   * - partition 101, control: the FFT's output hold (``pick_valid``) stuck at 1
+     - proved equivalent up to the buffer SRAMs' write port, which it reaches only while the port is off (``fft_pick``). It reloads ``chan_index``, ``chan_i`` and ``chan_q`` in cycles without ``chan_valid``, after a receive clear has cut a frame's output.
+   * - partition 107, control: ``~test_mode`` stuck at 1 in the sample FIFO's write reset
+     - caught by ``make unit-fifo-reset``. In test mode the write side then waits for the receive clear instead of following the ADC reset pin. At the pins this shows only for an ADC reset in test mode shorter than one edge of ``clk``, below the reset's stated minimum.
+   * - top 2: the detector's candidate channel compare in ``u_rx3`` (``take_mask`` also at channel 1)
+     - proved equivalent (``channelizer_frames`` and ``detect_take``). The mutant takes ``open_mask`` again with channel 1's candidate, one cycle after channel 0's. The capture changes a bit of ``open_mask`` three cycles after a symbol of that channel (a decision, or the packet's last soft bit), and a receive clear empties the candidate stage as well, so the two takes differ only after a symbol in the cycle before channel 0's. The channelizer never gives one there.
+   * - top 7: bit 13 of the matcher's closing mask stuck at 0
+     - proved equivalent (``matcher_closing``). It would let a copy join group entry 13 in the cycle in which its hold passes, but the closing mask is read only in an update, and the hold is never decided in the cycle before one.
+   * - top 8: the SNR square total of capture slot 3 in ``u_rx1`` without its reset
+     - proved equivalent (``capture_square``).
+   * - top 96, control: the demodulator's ``take_mask`` without ``corr_valid`` in ``u_rx3``
+     - proved equivalent (``demod_freeze``).
+   * - top 108, control: the start of the dewhitening dropped from ``byte_out``'s update
+     - proved equivalent (``combiner_drain`` and ``dewhiten_equiv``).
 
 The proofs run with ``make formal``, which runs
 ``python3 tests/formal/run.py`` with three jobs (yosys, SBY with smtbmc
@@ -537,22 +518,13 @@ on yices or z3, and abc pdr), each on a copy of the RTL with the mutant
 written in. A proof counts only when SBY ends in PASS (or yosys proves
 the equivalence), and each proof has a self-test beside it that counts
 only on a counterexample. A failed induction, an error or a time-out is
-undecided, counts for neither, and makes ``make formal`` fail. All sixteen results came out as expected at
-``59350a9``, in 7 min 22 s on a machine shared with layout runs. Where a
-proof compares two copies of a unit register by register, every flop
-behind a clock gate is given the gate's enable, every register of both
-copies is made a port
-(``expose -dff``), and both start from zeros with ``rst_n`` free and
-``scan_en`` at 0.
-
-Before ``59350a9`` three self-tests (``capture_square_stale``,
-``demod_freeze_at_one`` and ``fft_pick_wrong``) counted a failed
-induction as their failure, and the dewhitening self-test an
-equivalence that ``equiv_induct`` left unproven. Neither shows that the
-check rejects the design. They now run as bounded model checks and give
-counterexamples at steps 6, 19 and 4, and the dewhitening self-test is a
-SAT check of the two units without the guard, which finds them apart
-within 4 cycles.
+undecided, counts for neither, and makes ``make formal`` fail. Every
+self-test is a bounded model check or a SAT check. All 18 results (eight
+proofs and ten self-tests) came out as expected on the present RTL, in 7
+minutes with three jobs. Where a proof compares two copies of a unit
+register by register, every flop behind a clock gate is given the gate's
+enable, every register of both copies is made a port (``expose -dff``),
+and both start from zeros with ``rst_n`` free and ``scan_en`` at 0.
 
 ``FORMAL_FAULT=NAME`` runs one proof on a design with a fault planted in
 it, and ``FORMAL_PROOFS`` limits the run to the proofs that it names.
@@ -564,7 +536,9 @@ gave a counterexample at step 16 for the channelizer without its take
 guard, passed ``detect_take``, reported the first as wrong and failed
 (exit status 2). With ``FORMAL_FAULT=capture_square`` the miter of the
 stale square total ended undecided, since its induction failed, and
-``make formal`` failed as well.
+``make formal`` failed as well. ``FORMAL_FAULT=matcher_closing`` runs the
+matcher's equivalence on a matcher that also decides the hold in the
+cycle before an update, and it was reported wrong.
 
 - ``capture_square``: the capture and its mutant side by side. The miter
   asserts that all outputs and registers are equal, slot 3's square total
@@ -591,7 +565,9 @@ stale square total ended undecided, since its induction failed, and
   the same, and the captures' outputs are equal but for the write address
   and data while ``wr_en`` is 0. Everything that passes between these
   units is a register, or a function of registers that the lemmas hold
-  equal, so the lemmas chain from cycle to cycle. The buffer takes
+  equal, so the lemmas chain from cycle to cycle. The registers of the
+  demodulator's correction stage, the stale-mean tracking and its counts
+  included, count as valid only with ``corr_valid``. The buffer takes
   the write address and data into registers beside each SRAM and drives
   ``A_MEN`` and ``A_WEN`` from the registered write enable, so the SRAMs
   see the differing values only while port A is off, which leaves their
@@ -648,6 +624,18 @@ The last two together prove the detector mutant equivalent in every
 partition, which wires these units to one another and to the
 channelizer as the proofs do.
 
+- ``matcher_closing``: the matcher and its mutant are equivalent (yosys
+  ``equiv_simple`` and ``equiv_induct``, two cycles back). The closing
+  mask is read only through ``live``, and ``live`` only in an update,
+  where ``closing`` is always 0 since the hold is never decided in the
+  cycle before one. The selections that read ``live`` are left unmatched,
+  since they differ outside an update. The self-test
+  (``matcher_closing_before_update``) decides the hold in the cycle
+  before an update as well and sticks bit 0 of the mask instead, since a
+  short run reaches entry 0 where entry 13 needs thirteen groups opened
+  first. A bounded check of the two matchers from reset, every register
+  asserted equal, then finds them apart within 24 steps.
+
 Scan shift
 ----------
 
@@ -664,49 +652,20 @@ netlist in all four instances, so all 20 chains are checked.
    :header-rows: 1
 
    * - Level
-     - Database
+     - Layout
      - Chains
      - Result
    * - ``drx_rx``
-     - routed (``drx_rx_route_01``)
+     - release 1.0, base design
      - 4 of 1,730 flops
+     - all passed, four-state shift included
+   * - ``drx_top``
+     - release 1.0, base design, with its partition
+     - 20, 16 of them in the partitions
      - all passed
-   * - ``drx_top``
-     - placed, with the placed partition
-     - 16 of 1,730 and 4 of 1,106 or 1,107 flops
-     - all passed
    * - ``drx_rx``
-     - routed and repaired (``drx_rx_route_04``)
-     - 4 of 1,730 flops
-     - all passed, four-state shift included
-   * - ``drx_top``
-     - routed (``drx_top_route_02``), with the routed partition
-     - 16 of 1,730 and 4 of 1,106 or 1,107 flops
-     - all passed (two-state shift only)
-   * - ``drx_rx``
-     - routed and repaired, rebuilt (``drx_rx_route_04`` at ``1e4fccd``)
-     - 4 of 1,730 flops
-     - all passed, four-state shift included
-   * - ``drx_top``
-     - routed and repaired (``drx_top_route_03``), with the routed partition
-     - 16 of 1,730 and 4 of 1,106 or 1,107 flops
-     - all passed (two-state shift only)
-   * - ``drx_rx``
-     - final layout of ``drx_rx_route_06``
-     - 4 of 1,730 flops
-     - all passed, four-state shift included
-   * - ``drx_top``
-     - final layout of ``drx_top_route_06`` (round 17), with ``drx_rx_route_06``
-     - 16 of 1,730 and 4 of 1,164 to 1,166 flops
-     - all passed, four-state shift included (1,466 s in Icarus; run on
-       2026-12-27 at ``82a031d`` with ``SCAN_TOP_FOUR_STATE=1``)
-   * - ``drx_rx``
-     - final layout of ``drx_rx_eco_02``, with the bit-error threshold
-     - 4 chains, 6,932 flops
-     - all passed, four-state shift included
-   * - ``drx_rx``
-     - final layout of release 1.1's partition (``header_rx_eco_01``)
-     - 4 chains
+     - release 1.0, ECO design
+     - 4, with 6,932 flops
      - all passed, four-state shift included
 
 The self-test (``make scan-shift-selftest``) breaks the partition in three
@@ -737,15 +696,14 @@ the database of ``drx_rx_route_04`` (rebuilt) is compared with itself
 Not run
 -------
 
-The 44 runs of the five lists passed on the RTL and bench of ``cde6923``
-(release 1.1's ``make header-bench``), the same runs on the same RTL, then
-applied as patches: ``workload`` with ``FIGURE combine_cycles 268`` and
-``saturation`` with a sample interval of 7 cycles. The three benches of
-``tests/unit/header`` passed on the same RTL, and the demodulator and
-detector bench (at 8 channels, in Verilator), the comparator's proof and
-its self-test passed at ``c08b6bb`` on the RTL with the threshold.
-Neither ``make bench`` nor ``make unit`` on the present sources, nor the
-present design files' sign-off runs, are recorded in this manual.
+On the present RTL the function sign-off of both levels ran at
+``c843153`` (every run of the design files and extra benches of that
+commit passed, with the coverage and mutant figures above), and
+``split_length``, ``offset_recovery`` and ``table_full`` passed in the
+top-level bench. ``make formal`` gave 18 of 18 expected results and
+``make unit-fifo-reset`` passed. ``make bench`` has not been run at the
+present commit, so its long runs have no result there. The coverage and
+mutant figures do not include the three fault runs.
 
 Three reset hazards show only with real delays, so no testbench checks
 them:
@@ -760,16 +718,13 @@ them:
   can clear the sample FIFO's read pointer without resetting its write
   side. The FIFO then gives at most 15 stale samples before it recovers.
 
-The bench passed on both levels' synthesized and routed netlists in
-their last full sign-off runs before the bit-error threshold
-(``drx_rx_route_04`` rebuilt at ``1e4fccd``, ``drx_top_route_03`` at
-``b252438``, ``gatesim``), from every random start, and on the
-synthesized and final netlists of ``drx_top_route_06`` (gatesim, 24 of
-24 items). Every run starts with the reset pins high and ``test_mode``
-set, drops the reset pins at 1 ns and clears ``test_mode`` at 2 ns, before
-the first clock edge, so that every synchronized reset falls once from any
-random start. Release 1.1's partition passed them on its ECO layout
-(``header_rx_eco_01``). The netlists of the new layout have not been
-simulated yet.
-``FORMAL_FAULT`` has planted faults for two proofs only
-(``channelizer_frames`` and ``capture_square``).
+The present design has no layout sign-off yet, so gatesim, scan shift
+and flat timing have not run on it. In release 1.0's sign-off runs the
+bench passed on both levels' synthesized and final netlists (gatesim).
+Every run starts with the reset pins high and ``test_mode`` set, drops the
+reset pins at 1 ns and clears ``test_mode`` at 2 ns, before the first
+clock edge, so that every synchronized reset falls once from any random
+start.
+
+``FORMAL_FAULT`` has planted faults for three proofs only
+(``channelizer_frames``, ``capture_square`` and ``matcher_closing``).
