@@ -183,7 +183,7 @@ if {$unstitch} {
     foreach pin [$scan_out getITerms] {
         set mterm [[$pin getMTerm] getName]
         set inst [$pin getInst]
-        set next [expr {$mterm eq "SCD" || ([string match hold* [$inst getName]] && $mterm eq "A")}]
+        set next [expr {$mterm eq "SCD" || ([string match hold* [lindex [split [$inst getName] /] end]] && $mterm eq "A")}]
         if {!$next} continue
         $pin disconnect
         $pin connect $scan_in

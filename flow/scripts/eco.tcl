@@ -31,7 +31,10 @@ report_worst_slack -min
 
 # slew, capacitance, setup and hold on the routed wires, with only new, resized and moved cells moving
 remove_fillers
-if {!$top} { global_route -start_incremental -allow_congestion -congestion_iterations 5 }
+# the global route's few overflows stay, so the reroute must allow them. With five extra passes it laid two
+# nets of moved cells straight over an SRAM, where the detailed router shorted them to its supply
+# pins on Metal4 (639 markers, run drx_rx_route_07). Fifty passes, as the stage had before.
+if {!$top} { global_route -start_incremental -allow_congestion -congestion_iterations 50 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set before {}
@@ -133,8 +136,25 @@ if {$top} {
     global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -allow_congestion
     set_routing_layers -signal Metal2-Metal5
 } else {
-    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    global_route -end_incremental -allow_congestion -congestion_iterations 50
 }
+
+# vertical guides across an SRAM's inside, which the detailed router can only short to the SRAM's supply pins
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set crossing {}
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {Metal2 Metal4}} continue
+        set box [$guide getBox]
+        foreach sram $srams {
+            if {[$box xMin] >= [$sram xMin] && [$box xMax] <= [$sram xMax] &&
+                [$box yMin] < [$sram yMax] - 8 * $dbu && [$box yMax] > [$sram yMin] + 8 * $dbu} {
+                dict set crossing [$net getName] 1
+            }
+        }
+    }
+}
+puts "eco: [dict size $crossing] nets with vertical guides across an SRAM: [lrange [dict keys $crossing] 0 9]"
 
 # the first detailed route left short diagonal pieces where it reached off-grid SRAM and port pins, which the
 # router can't read back (DRT-1010). Every signal wire goes, and the router follows the kept guides again.

@@ -79,7 +79,7 @@ if {$route} {
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
-    global_route -start_incremental -allow_congestion -congestion_iterations 5
+    global_route -start_incremental -allow_congestion -congestion_iterations 50
 
     # a net that a hold session left without wires still has the guides of its old pins, and the detailed route
     # of drx_top_route_05 tore through its neighbours to follow them (8,227 markers, 60 to 84 on each such net).
@@ -311,7 +311,7 @@ if {!$route} {
     write_db $build/$output.odb
     exit
 }
-global_route -end_incremental -allow_congestion -congestion_iterations 5
+global_route -end_incremental -allow_congestion -congestion_iterations 50
 
 # a net whose pins share a cell of the global grid can come out of the incremental global route without guides,
 # and the detailed router then leaves it without wires and without a marker (three buffer nets of 4 to 9 um in
