@@ -15,16 +15,60 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 The pictures show the layouts of release 1.0, as `make signoff` built them
 from a clean checkout of `fa4c34e` (cells by module; SRAMs and partitions
-grey).
+grey). The present sources are a later design, which has not been laid
+out yet (Present design).
 
 **Release 1.0 is commit `fa4c34e`** (tag `v1.0`). It holds two designs:
 the base design, and the ECO design, which adds the access-address
 bit-error threshold (`doc/eco.rst`) as a layout change on the base
 design's databases. `make signoff` from a clean checkout of that commit
 built every level of both to GDS, and each sign-off run said SIGNOFF PASS.
-The tables below give the figures of those delivered layouts. The runs of
-the working folder in which the design was closed are kept under History
-of closure.
+The tables under Targets and results of release 1.0 give the figures of
+those delivered layouts. The runs of the working folder in which the
+design was closed are kept under History of closure.
+
+## Present design
+
+`rtl/` holds release 1.0's ECO design with the header-error handling that
+release 1.1 was to add as an ECO (design review case S2), and the mends of
+six faults found in release 1.0's ECO design. Each mend is at its cause,
+and each has a test that fails on the design before it and passes after:
+
+| Fault | Mend | Test |
+|---|---|---|
+| A copy with a wrong length bit splits its packet into two records (design review case S2) | each partition posts a notice when it opens a packet and a cancel when a receive clear aborts one; the matcher holds a group for the copies under way and closes early when the copies that agree on a length outnumber those awaited | bench run `split_length`; the header runs of `tests/long_runs.txt` |
+| A clean packet is missed after earlier input left a class mean of the offset estimator far off | each channel keeps the class of its last clear symbol and corrects a stale mean from the packet's own unclear symbols | bench run `offset_recovery`; demodulator unit bench (six packets behind 12 us of carrier) |
+| With the group table full, a copy of a higher-numbered partition reaches its group after it closed | the first partition left waiting for a table entry is owed the next one freed | bench run `table_full`; matcher unit tests 10 to 12 (`tests/unit/header`) |
+| A core reset drops the AXI4-Lite readies between `axil_clk` edges | the readies come from `axil_clk` registers (the sampled AXI reset and a two-stage synchronizer of `rst_n`) | `tests/unit/resets`, core reset sweep |
+| An ADC reset clears the sample FIFO's read side between clock edges, tearing SAMPLE_COUNT and FIFO_OVERFLOW_COUNT | the read side runs on the partition's core reset and sees an ADC reset only as the synchronized receive clear | `tests/unit/resets`, ADC reset sweep |
+| The AXI4-Lite reset reaches `core_clk` registers through asynchronous clears | `s_axil_aresetn` is sampled on `axil_clk` and resets the slave synchronously; its address and data registers have no reset | `tests/unit/resets`, AXI reset sweep |
+
+The changes reach both levels: the demodulator, capture and sample FIFO
+of every partition, and the matcher, AXI4-Lite slave and clocking of the
+top. Release 1.1's top ECO could not be routed in the crowded middle of
+the strip (Release 1.1), so the present design is laid out by a new run of
+both levels from `flow/`, not by an ECO on release 1.0's databases. The
+ECO makefiles, patches, layout scripts and sign-off configurations stay in
+`eco/` outside the build and CI: release 1.0's threshold ECO runs at
+`fa4c34e`, release 1.1's header-error ECO at `d93ba71`.
+
+### State of the present design
+
+| Item | State |
+|---|---|
+| Function sign-off of both levels (`signoff run --only lock,design,bench,coverage,mutants`, at `c843153`, whose RTL is the present `rtl/`) | pass at both levels: partition 99.7% of lines and 99.7% of branches, mutants 29 of 30 and 18 of 20 in control; top 99.7% and 99.3%, 27 of 30 and 18 of 20 (survivors under What is open) |
+| Fault runs `split_length`, `offset_recovery`, `table_full` (extra benches) | pass on `rtl/`, each fails on the RTL before its mend (verification manual, Runs) |
+| `make unit`, equivalence proofs (`make formal`) | unit benches pass (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
+| `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
+| Partition layout (`runs/drx_rx_route_07.rst`, 8 threads) | synthesis to the repair stage: global route with 11 overflows of 1, detailed route with 13 markers, repair stage's route with 7 before its antenna rounds; repair rounds, final stage and GDS not finished |
+| Top layout (`runs/drx_top_route_07.rst`, 4 threads) | trial only, against the partition's views from its clock tree: global route with no overflow, detailed route with 0 markers, -2.155 ns on the route's extraction before the repair rounds (an electrical miss); repair rounds not finished |
+| Sign-off of either level with layout, flat timing, scan shift, layout checks, `make signoff`, `make views` | not run on the present design |
+
+The top's synthesis now maps the matcher as a module of its own: mapped
+flat with the rest of the top, the present matcher took the top to 48,331
+cells, whose global route overflowed by 1,040 in the strip; kept apart,
+the top has 32,343 cells and routes with no overflow
+(`runs/drx_top_route_07.rst`).
 
 ## Targets and results of release 1.0
 
@@ -101,65 +145,46 @@ self-test). In the same folder `make views` then wrote the hand-off views
 of both designs from the release's layouts (107 files with their
 manifest, 42 s).
 
-## Release 1.1 (in progress)
+## Release 1.1 (not released)
 
-Release 1.1 fixes design review case S2 as a functional ECO on release
-1.0's ECO design, at both levels, inside the frozen pins
-(`doc/eco_header.rst`). Each partition posts a notice when it opens a
-packet and a cancel when a receive clear aborts one, and the top's matcher
-waits for the copies it knows to be under way, closes early when the
-copies that agree on a length outnumber those awaited, releases an
-outvoted copy without a record, and closes groups in any order. `rtl/`,
-`tb/` and release 1.0's patches are unchanged; the release's RTL and
-bench are patches on top of the ECO design's (`eco/header/rtl.patch`,
-`eco/header/tb.patch`).
-
-Figures below come from runs on 2026-12-28 in a clone of the repository
-whose build folder rebuilt release 1.0's levels with `make` and then made
-release 1.1's on them (clone at `81d7ab3` for the partition's sign-off,
-the release RTL of `cde6923` throughout). Release 1.1 is not tagged: its
-top layout and sign-off are not finished.
-
-| Item | State |
-|---|---|
-| Review of the fix (design review H1 to H14), choice and costs | done; figures from models, marked as estimates |
-| Specification, interface manual, reference model, case generator | done |
-| RTL patch | restructured so that fewer of the top's registers change; the copy lengths and the late release slot written through constant selects, since Verilator misreads Yosys' form of a variable-offset write and the sign-off's mutant baseline failed on it (ECO manual, ECO netlists) |
-| `make header-bench` (the ECO design's 19 runs, the header runs at thresholds 0 and 3, `threshold_split`, `header_pairs`) | 44 of 44 pass on the release RTL |
-| `make header-unit` (capture, matcher, late-copy release) and `make header-xcheck` | pass on the release RTL |
-| Function sign-off of the top's configuration (`signoff/drx_top_header.toml`, `--only lock,design,bench,coverage,mutants`, release RTL) | coverage 99.7% of lines and 99.2% of branches, mutants 27 of 30 and 18 of 20 in control (bars 85% and 70%); survivors in What is open |
-| ECO netlist of the partition (`make header-rx-netlist`) | 343 cells added (326 gates, 17 registers), 213 removed; made on the base synthesis, whose capture unit release 1.0 left alone, and proved equal to the new synthesis at 22,402 points on both patches applied to the base synthesis, named as release 1.0's ECO database names its cells |
-| ECO netlist of the top (`make header-top-netlist`) | release RTL: 534 registers changed (352 new), 5,161 cells added, 1,008 removed, proved equal at 15,771 points (16,497 added before the RTL was restructured) |
-| Partition layout (`make header-rx-layout header-rx-abstract`) on release 1.0's ECO partition | done: 415 cells added, 230 removed, 1,094 nets rerouted (ceilings 480 and 1,290); macros unchanged (`make header-rx-frozen`); scan shift 4 of 4 chains with the four-state shift (`make header-rx-scan`); run record `runs/header_rx_eco_01.rst`, picture `doc/images/header_rx_final.png` |
-| Partition sign-off (`signoff/drx_rx_header.toml`, every check, `--record`) | SIGNOFF PASS, 29 checks with `frozen` and `goals`: setup +0.169 ns, hold +0.047 ns, 51.86%, 43.2 mW, IR 0.052%, coverage 99.7% and 99.6%, mutants 29 of 30 and 19 of 20 (`runs/excerpts/clean_drx_rx_header.txt`) |
-| Top layout (`make header-top-layout`) on release 1.0's ECO top | in progress. The first insertion's detailed route began with 66,883 violations (52,930 after its first pass) and was stopped; the matcher's new cones had filled the middle of the strip to 0.81 of its 100 um tiles. A second insertion at a density of 0.5 with two free sites beside each gate (0.76 at most) stalled at 16,989 violations after three passes and was stopped too; the next attempt is to route again the released nets in the middle of the strip, or to spread the new cones along it (run record `runs/header_top_eco_01.rst`) |
-| Top sign-off, flat timing, `make signoff` of both releases, `--release` runs | not run |
+Release 1.1 was to fix design review case S2 as a functional ECO on
+release 1.0's ECO design, at both levels, inside the frozen pins
+(`doc/eco_header.rst`). Its fix is now part of the present design. At
+`d93ba71` its bench passed 44 of 44 runs, and its partition ECO (415 cells
+added, 230 removed, 1,094 nets rerouted on release 1.0's ECO partition)
+said SIGNOFF PASS with 29 checks: setup +0.169 ns, hold +0.047 ns,
+51.86%, 43.2 mW (`runs/excerpts/clean_drx_rx_header.txt`,
+`runs/header_rx_eco_01.rst`). Its top ECO added 6,707 cells in the middle
+of the strip; the detailed route began with 66,883 violations at a
+placement density of 0.7 and stalled at 16,989 at 0.5, and both were
+stopped (`runs/header_top_eco_01.rst`). Release 1.1 was not tagged.
 
 ## What is open
 
-No sign-off check fails at any level of either design. What stays open
-(`signoff/pending` holds the first item):
+`signoff/pending` holds the first item.
 
-- A copy whose header was received with an error decides another length
-  in its partition and forms a group of its own (design review, case S2).
-  Release 1.1 fixes it (above); its runs pass on the RTL and its partition
-  is signed off, but its top's layout and sign-off are not finished.
-- Release 1.1's mutant survivors: in the partition, bit 0 of the capture's
-  `lowest_set` stuck at 1 in the logic of `desc_data`, where it gives the
-  slot of a notice or cancel (new in 1.1; for a lowest slot that is even
-  and not 0), with no test yet; in the top, `u_matcher.closing_mask[13]`
-  stuck at 0 (release 1.0's logic), which lets a copy join group entry 13
-  in the one cycle in which its hold passes, with no test yet; the other
-  four (`u_aa_detect.cand_channel`, the capture's `square_total` without
-  reset, `u_demod.corr_valid`, `u_dewhiten_crc.start`) and the partition's
-  control survivor (`u_fft.pick_valid`) are release 1.0's.
-- In the ECO top's mutant run one survivor is not proved equivalent: in
-  the comparator's count tree (`drx_aa_compare`, the term `a[0] & b[2]`
-  of the sixteens merge) stuck at 0, which lets a history with four
-  errors in one 16-bit half of the address, one in one byte and three in
-  the other, match at threshold 3. No run sends four errors split that
-  way. The release passes the bar (27 of 30,
-  85% needed); the release 1.1 bench adds the case.
+- The present design has no layout yet, so no level of it is signed off,
+  and none of the layout checks, flat timing, scan shift or `make signoff`
+  has run on it (Present design).
+- Mutant survivors of the present RTL that no run of the top-level
+  testbench kills: in the partition, bit 0 of the capture's `lowest_set`
+  stuck at 1 in `desc_data` (the slot field of a cancel whose lowest slot
+  is 2, 4 or 6; the bench's six cancels all have slot 0 or 1), killed by
+  the capture unit bench only; `~test_mode` stuck at 1 in the sample
+  FIFO's write reset, which shows at the pins only for a test-mode ADC
+  reset shorter than one clock edge, killed by `make unit-fifo-reset`.
+  The others are proved equivalent (verification manual, Mutants).
+- The top's twelve design-file runs take 44.3 s, over the 40 s after
+  which the sign-off command notes that gatesim and mutants run slowly.
+- In the partition's global route one clock net
+  (`delaynet_29_core_clk`, from a delay buffer north of the SRAM rows to a
+  leaf buffer in the south strip) crosses the lower east SRAM's south
+  edge, where the vertical capacity is 0, among 11 overflows of 1 at that
+  edge; the detailed router has to resolve it
+  (`runs/drx_rx_route_07.rst`).
+- The kept matcher gives the top's repair cells a `u_matcher/` prefix.
+  The clock stage was mended for it; the own checks that read cell names
+  (scan shift, flat timing) have not run on such a netlist yet.
 - The die is 6,314.40 x 2,249.10 um, an aspect of 2.81, where the chip's
   floorplan asks for a strip about 3.5 times as wide as tall. The top's
   own logic came out at about 25,000 cells against the 13,000 planned, and
@@ -226,27 +251,28 @@ Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python
 3 and NumPy for the reference model.
 
 The project's own checks cover only what the sign-off command leaves to
-the project:
+the project. `make signoff` runs them after the sign-off runs:
 
 | Check | Target | Result on release 1.0 (`make signoff`, clean checkout of `fa4c34e`) |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`, `make eco-rx-scan`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains passed, four-state shift included; top: 20 of 20 chains passed, the axil_clk divider held out by name with its scan enable tied low; ECO partition: 4 of 4 chains (6,932 flops) passed, four-state shift included |
-| four-state reset check (`make xcheck`, `make eco-xcheck`) | no control output unknown after reset | passes on the base design's RTL (502 samples); the ECO design's (`make eco-xcheck`, 518 samples) was not part of that build and passes on its own; `make signoff` runs it from release 1.1 on |
-| flat timing (`make flat-timing`, `make eco-flat-timing`) | no negative slack with both levels' netlists and parasitics | base design and ECO design: pass in every mode and corner |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains passed, four-state shift included; top: 20 of 20 chains passed, the axil_clk divider held out by name with its scan enable tied low; ECO partition: 4 of 4 chains (6,932 flops) passed |
+| four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the base design's RTL (502 samples) |
+| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | base design and ECO design: pass in every mode and corner |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41%; top: channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew. Run on the base design only |
-| frozen macros and merged layout of the ECO (`make eco-rx-frozen`, `eco-top-merged-selftest`) | the ECO keeps every macro's master, place and orientation; the ECO top holds the ECO partition in every instance | pass |
+| unit testbenches and the comparator proof (`make unit`) | every unit run passes | not part of release 1.0's build |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition (CI) |
 
 Each of these checks has a self-test (`make scan-shift-selftest
 flat-timing-selftest check-layout-selftest floorplan-check-selftest
-check-frozen-selftest eco-top-merged-selftest`) that requires it to fail on
-a broken input.
+compare-proof-selftest`) that requires it to fail on a broken input. The
+frozen-macro check of an ECO (`make check-frozen-rx`, with its self-test)
+stays for ECOs; the present design has none.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make bench` | top-level testbench on the RTL, all runs |
+| `make bench` | top-level testbench on the RTL: the runs of both design files and both extra benches, and the long runs (`tests/long_runs.txt`) |
 | `make xcheck` | four-state check that no control output is unknown after reset (Icarus) |
 | `make ci-flow` | partition synthesis through global placement with the constraint, macro, supply and floorplan checks |
 | `make early` | `signoff run --early` on both levels |
@@ -254,12 +280,10 @@ a broken input.
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
 | `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 4 by default) |
 | `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
-| `make eco-help` | the bit-error ECO's targets (patched copies, bench, function sign-off) |
-| `make eco-ci` | the ECO patches applied to `rtl/` and `tb/` as they stand, and the ECO design's `design` and `bench` checks at thresholds 0 and 3 (in CI) |
-| `make header-help`, `make header-layout-help` | release 1.1's targets: patched copies, bench, unit testbenches, function sign-off; netlist steps, layouts, own checks |
-| `make views` | the hand-off views of every design, each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode), with the flat timing reports: release 1.0 into `build/views/base` and `build/views/eco`, release 1.1 into `build/views/header` |
+| `make unit` | unit testbenches (capture, matcher, late-copy release, demodulator and detector, resets between clock edges, the sample FIFO's write-side reset, partition control units, top with stand-in partitions) and the comparator proof |
+| `make views` | the hand-off views of each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode) with the flat timing reports, into `build/views/drx_rx` and `build/views/drx_top`; release 1.0's views are made at its tag |
 | `make formal` | the equivalence proofs of the mutants that no bench can kill, with their self-tests (about 7 minutes, three jobs) |
-| `make signoff` | every level of releases 1.0 and 1.1 from a clean checkout to GDS, the sign-off command on each, then the project's own checks; a finished sign-off run is kept while its inputs' content is unchanged, so it resumes after a stop |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks; a finished sign-off run is kept while its inputs' content is unchanged, so it resumes after a stop |
 
 `build/` holds every generated file and is never committed.
 
@@ -276,3 +300,4 @@ a broken input.
 | `signoff/` | sign-off configuration per level, locked limits, open items |
 | `doc/` | specification, interface manual, integration notes, design review |
 | `runs/` | run table and run records |
+| `eco/` | release 1.0's threshold ECO (runs at `fa4c34e`) and release 1.1's header-error ECO (`eco/header/`, runs at `d93ba71`): patches, makefiles, layout scripts, sign-off configurations; outside the build and CI |
