@@ -98,6 +98,13 @@ if {$level eq "drx_top"} {
     check_placement -verbose
 }
 
+# the clock port's net keeps default rules: its pin stands one track from cfg_addr[0] and cfg_addr[1], where the
+# tree's double spacing can't be met (four markers at the pin, run drx_rx_route_07)
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { $net setNonDefaultRule NULL }
+}
+
 # routing resources
 # with Metal5 as the top layer, the global router counts it as blocked over every SRAM, whose obstructions end
 # on Metal4. TopMetal1 joins the range with no capacity, so that Metal5 over the SRAMs counts and no signal is
