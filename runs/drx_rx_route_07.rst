@@ -13,7 +13,7 @@ at 8 threads (``make rx-eco NUM_CORES=8``), in the floorplan of release
      - result
      - time
    * - synthesis
-     - 30,311 cells (1.17 mm2 with the four SRAMs)
+     - 30,311 cells, 1,165,096 um2 with the four SRAMs
      - 4 min
    * - floorplan to legalized placement
      - scan stitched; 36,764 cells with the clock tree
@@ -72,7 +72,51 @@ global route stage, and the first detailed route ends at 7 markers.
    eco: 253 nets to route again
    eco: 1 nets with vertical guides across an SRAM: delaynet_29_core_clk
 
+Its antenna rounds left no net over the ratio, and 12 markers: eight
+where ``delaynet_29_core_clk`` drops across the SRAM's south edge into
+its supply pins, and four Metal2 spacing markers where the clock port's
+pin stands one track from ``cfg_addr[0]`` and ``cfg_addr[1]`` and the
+tree's double spacing can't be met.
+
+Repair rounds
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before (slow setup, hold with margin, flow's extraction)
+     - repaired
+     - markers after
+   * - 1
+     - -0.27 ns, +0.01 ns; 9 electrical misses
+     - 38 cells new or resized, 65 nets routed again
+     - 7
+   * - 2
+     - +0.31 ns, +0.04 ns; 2 electrical misses, 2 antenna nets
+     - 1 buffer, 2 diodes, 8 nets routed again
+     - 7
+
+Causes left for the next run
+----------------------------
+
+The clock port's net now routes with default rules from the global route
+on (``d30b357``). The SRAM-edge crossing comes from the south strip's
+horizontal capacity at the channel mouth: a trial of the global route
+with no horizontal capacity on Metal3 and Metal5 in the two gcell rows
+inside the lower SRAMs' south edge moved it to another net
+(``rows_net_104``, one of the split nets at the channel mouth), with the
+same 11 overflows, so that trial was not kept. The strip or the mouth
+needs more room, or fewer nets through it.
+
+The repair stage's layout (cells by module, SRAMs grey) shows the split
+buffers gathered at the channel's south mouth:
+
+.. image:: ../doc/images/drx_rx_route_07.png
+
 Not yet run
 -----------
 
-The repair stage's antenna rounds, the repair rounds on the routed wires, the final stage, GDS, the views and sign-off had not finished when this record was written.
+The final stage, GDS, the views, the scan-shift and layout checks and
+sign-off were not run on this layout; its repair rounds were running
+when this record was written.

@@ -61,7 +61,29 @@ is ``u_matcher/hold17811``, since the kept matcher gives the repair's
 cells its prefix (``ab9a292``). Its detailed route then ended with 0
 markers.
 
+Repair rounds
+-------------
+
+The first round's hold sessions met hold at both corners; its setup
+session left -1.26 ns, and the second round began at -1.08 ns (10
+endpoints, slow corner), 0 markers after each route. The worst path,
+``u_matcher/current_slot[1]`` to ``u_matcher/stage_distance[6]``, has two
+faults of repair rather than of logic depth: a ``nand4_1`` drives
+0.085 pF at a slew of 1.53 ns into a chain of ``buf_16`` placed far
+from it (1.35 ns), and at least ten ``rebuffer`` cells of ``buf_1`` stand in a row
+on the same path. The next run of the top needs its matcher's cells kept
+together and such chains removed before repair. In the routed layout
+the matcher (orange, 20,552 cells at synthesis) is spread over about two
+thirds of the strip's 6.3 mm, as read off the picture:
+
+.. image:: ../doc/images/drx_top_route_07.png
+
+The picture is of the detailed route (``make``'s picture stage at
+``5_route``, cells by module, partitions and SRAMs grey).
+
 Not yet run
 -----------
 
-The repair rounds on the routed wires had not finished when this record was written. The final stage, GDS and sign-off are left for the layout against the partition's routed views.
+The final stage, GDS and sign-off are left for the layout against the
+partition's routed views; the repair rounds were running when this
+record was written.

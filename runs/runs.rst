@@ -250,6 +250,24 @@ kit's deck in the sign-off run.
      - none (no route)
      - not run
      - 11,520,242 (partitions as macros)
+   * - ``drx_rx_route_07``
+     - ``drx_rx``
+     - present design, new run from synthesis (8 threads): global route, detailed route, repair stage (figures at global route, hold before repair)
+     - -0.47
+     - -12.99
+     - -0.78
+     - 11
+     - not run
+     - 1,165,096 (synthesis, with the SRAMs' 602,601)
+   * - ``drx_top_route_07``
+     - ``drx_top``
+     - present design, trial against the partition's clock-tree views (4 threads): matcher kept in synthesis, detailed route with 0 markers, clock stage (figures on the route's extraction)
+     - -2.155
+     - -24.39
+     - -0.384
+     - 0 (1,040 with the flat synthesis)
+     - not run
+     - 650,000 (cells at synthesis)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

@@ -58,11 +58,16 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 |---|---|
 | Function sign-off of both levels (`signoff run --only lock,design,bench,coverage,mutants`, at `c843153`, whose RTL is the present `rtl/`) | pass at both levels: partition 99.7% of lines and 99.7% of branches, mutants 29 of 30 and 18 of 20 in control; top 99.7% and 99.3%, 27 of 30 and 18 of 20 (survivors under What is open) |
 | Fault runs `split_length`, `offset_recovery`, `table_full` (extra benches) | pass on `rtl/`, each fails on the RTL before its mend (verification manual, Runs) |
-| `make unit`, equivalence proofs (`make formal`) | unit benches pass (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
+| `make unit`, equivalence proofs (`make formal`) | unit benches pass in CI (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
 | `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
-| Partition layout (`runs/drx_rx_route_07.rst`, 8 threads) | synthesis to the repair stage: global route with 11 overflows of 1, detailed route with 13 markers, repair stage's route with 7 before its antenna rounds; repair rounds, final stage and GDS not finished |
-| Top layout (`runs/drx_top_route_07.rst`, 4 threads) | trial only, against the partition's views from its clock tree: global route with no overflow, detailed route with 0 markers, -2.155 ns on the route's extraction before the repair rounds (an electrical miss); repair rounds not finished |
+| `.ci/run` on a clean clone of `2b6fa97` with an empty home | 6 of 6 steps passed in 1,643 s, while layout runs shared the machine |
+| Partition layout (`runs/drx_rx_route_07.rst`, 8 threads) | synthesis to the repair rounds: global route with 11 overflows of 1, detailed route with 13 markers, repair stage with 12; after the first repair round setup +0.31 ns and hold +0.04 ns on the flow's extraction, 7 markers (a clock net across an SRAM's south edge, the clock port's double spacing); final stage, GDS and sign-off not run |
+| Top layout (`runs/drx_top_route_07.rst`, 4 threads) | trial only, against the partition's views from its clock tree: global route with no overflow, detailed route with 0 markers, -2.155 ns on the route's extraction, -1.08 ns after the first repair round (a weak gate far from its buffers and a chain of `rebuffer` cells in the matcher); final stage and sign-off not run |
 | Sign-off of either level with layout, flat timing, scan shift, layout checks, `make signoff`, `make views` | not run on the present design |
+
+![Partition of the present design after its repair stage](doc/images/drx_rx_route_07.png)
+
+![Top of the present design, trial route](doc/images/drx_top_route_07.png)
 
 The top's synthesis now maps the matcher as a module of its own: mapped
 flat with the rest of the top, the present matcher took the top to 48,331
@@ -182,6 +187,9 @@ stopped (`runs/header_top_eco_01.rst`). Release 1.1 was not tagged.
   edge, where the vertical capacity is 0, among 11 overflows of 1 at that
   edge; the detailed router has to resolve it
   (`runs/drx_rx_route_07.rst`).
+- The partition's route leaves 7 markers and the top's trial misses
+  setup by 1.08 ns; the causes and the next steps are in the two run
+  records.
 - The kept matcher gives the top's repair cells a `u_matcher/` prefix.
   The clock stage was mended for it; the own checks that read cell names
   (scan shift, flat timing) have not run on such a netlist yet.
