@@ -106,8 +106,10 @@ horizontal capacity at the channel mouth: a trial of the global route
 with no horizontal capacity on Metal3 and Metal5 in the two gcell rows
 inside the lower SRAMs' south edge moved it to another net
 (``rows_net_104``, one of the split nets at the channel mouth), with the
-same 11 overflows, so that trial was not kept. The strip or the mouth
-needs more room, or fewer nets through it.
+same 11 overflows, and a trial with the 183 split buffers spread over
+the channel's width in rows of 16, instead of gathered at its middle,
+gave 13. Neither was kept. The strip or the mouth needs more room, or
+fewer nets through it.
 
 The repair stage's layout (cells by module, SRAMs grey) shows the split
 buffers gathered at the channel's south mouth:
