@@ -439,7 +439,7 @@ the tree, hold and repair buffers; they came to 24%.
    * - partition core
      - 1,541.28 x 1,731.24 um (458 rows) for 52%
    * - partition SRAMs
-     - two columns flush with the west and east core edges along the south edge; upper row ``MX`` (pins north, facing the logic), lower row ``R0`` (pins south) over a 60 um strip of its interface registers
+     - two columns flush with the west and east core edges along the south edge; upper row ``MX`` (pins north, facing the logic), lower row ``R0`` (pins south) over a 61 um strip of its interface registers; each row's outer edge (the lower row's south edge, the upper row's north edge) on an edge of the global router's 7.2 um cells, since a cell that an SRAM covers in part has no vertical capacity
    * - partition pins
      - north pins in about 200 um at the middle of the north edge; ADC pins in 120 um at the middle of the south edge, under the channel between the SRAM columns
    * - partition keep-out under the north pins

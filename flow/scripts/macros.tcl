@@ -21,10 +21,17 @@ if {$level eq "drx_rx"} {
     # two columns flush with the west and east edges, along the south edge. The upper row faces its pins north
     # to the logic, and the lower row faces south to a strip of interface registers. Only that row's nets and
     # the adc inputs cross the rows, through the channel between the columns.
+    # The rows' south and north edges stand on the global router's tile edges (15 Metal2 pitches, 7.2 um, from the
+    # die's origin). A tile that an SRAM covers even in part has no vertical capacity on Metal2 and Metal4: with the
+    # lower row's south edge 0.54 um into the strip's top tile row, that row had none under either column, the
+    # strip's nets crowded the channel mouth and a clock net dropped across the edge into the SRAM's supply pins
+    # (run drx_rx_route_07, 11 overflows, 8 markers).
+    set tile [um 7.2]
     set strip [um 60.48]
     set gap [um 7.56]
-    set lower_y [expr {[$core yMin] + $strip}]
-    set upper_y [expr {$lower_y + $sram_height + $gap}]
+    set lower_y [expr {int(ceil(([$core yMin] + $strip) / double($tile))) * $tile}]
+    set upper_top [expr {int(ceil(($lower_y + 2 * $sram_height + $gap) / double($tile))) * $tile}]
+    set upper_y [expr {$upper_top - $sram_height}]
     set west_x [$core xMin]
     set east_x [expr {[$core xMax] - $sram_width}]
     set sites [list \
