@@ -74,6 +74,46 @@ if {$misses == 0 && $unrouted == 0 && $antennas == 0} {
 
 # repair with every placed cell locked
 remove_fillers
+
+# strings of the resizer's rebuffer cells, each driving the next, go before setup repair, which then buffers those
+# nets again from their real wires. Round after round it added to such chains: the top's worst path after two
+# rounds ran through ten buf_1 in a row behind a nand4_1 (run drx_top_route_07). The nets that the removal joins
+# are routed again with the rest. The removal goes ahead of the incremental global route, which stops on a removed
+# buffer's routed net (GRT-0703).
+set chain_nets {}
+if {"slow" in $corners && (![info exists ::env(FIX_SETUP)] || $::env(FIX_SETUP))} {
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} continue
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match rebuffer* [lindex [split [[$driver getInst] getName] /] end]]} continue
+        lappend chain [$inst getName] [[$driver getInst] getName]
+    }
+    set chain [lsort -unique $chain]
+    foreach name $chain {
+        foreach pin [[$block findInst $name] getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { lappend chain_nets [[$pin getNet] getName] }
+        }
+    }
+    if {[llength $chain]} { remove_buffers {*}$chain }
+    # each joined net takes a new name, so that the extraction read below, which holds only its first piece,
+    # leaves it to the placement estimate: under its old name the paths behind it read 0.3 ns faster than
+    # extracted, and the round repaired the wrong ones (drx_top_route_07, trial round 6)
+    set joined {}
+    foreach name [lsort -unique $chain_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set new_name chain_net_${output}_[llength $joined]
+        $net rename $new_name
+        lappend joined $new_name
+    }
+    set chain_nets $joined
+    puts "fix: [llength $chain] rebuffer cells in chains removed"
+}
+
 if {$route} {
     set_routing_layers -signal Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.65
@@ -159,13 +199,17 @@ set_dont_touch [get_cells $port_cells]
 # mixes the corners' latencies when both are loaded
 set repair_setup [expr {"slow" in $corners && (![info exists ::env(FIX_SETUP)] || $::env(FIX_SETUP))}]
 set repair_hold [expr {[info exists ::env(FIX_HOLD)] ? $::env(FIX_HOLD) : "fast" in $corners}]
-# a path that misses setup on the extraction, with a stage slewing over 0.8 ns, gets a stronger driver there:
+# a path that misses setup on the extraction, or holds it by less than the margin, with a stage slewing over 0.8 ns,
+# gets a stronger driver there:
 # a buffer or inverter takes the next size, and a gate or register a buffer at its output. The resizer judges
 # such wires on its own estimate and left u_matcher.current_timestamp[10] at -0.03 ns for three rounds behind a
-# buf_2 on 0.37 pF and an o21ai_1 on 0.11 pF (drx_top_route_06).
+# buf_2 on 0.37 pF and an o21ai_1 on 0.11 pF (drx_top_route_06). Paths within the margin count too: on slack
+# under 0 alone, a nand3_1 at a slew of 0.98 ns on the worst path of a trial's extraction (-0.34 ns) was not
+# found in three rounds, likely since the nets that a removed rebuffer chain joins keep the extraction of their
+# first piece and read faster (drx_top_route_07, rounds 3 to 5 of the trial).
 if {$repair_setup} {
     set slow_stages {}
-    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.8} continue
@@ -291,6 +335,12 @@ foreach inst $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+}
+foreach name $chain_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $name in $touched} continue
+    lappend touched $name
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 # names keep their escapes, so the list is split on spaces and not read as a Tcl list
 foreach pin [split [expr {[info exists ::env(FIX_ACCESS_PINS)] ? [string trim $::env(FIX_ACCESS_PINS)] : ""}] " "] {
