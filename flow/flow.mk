@@ -114,11 +114,12 @@ build/$(2)/stamps/cts.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/cts.tcl $(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/partition_clock.tcl))
 $(1)-cts_scan: build/$(2)/4_cts.odb
 build/$(2)/4_cts.odb: build/$(2)/4_1_cts.odb build/$(2)/stamps/cts_scan.sha
-	$(if $(filter drx_top,$(2)),$$(call stage,$(2),$(3),hold,CORNERS=fast) && \
+	$(if $(filter drx_top,$(2)),$$(call stage,$(2),$(3),skew,CORNERS=slow) && \
+		$$(call stage,$(2),$(3),hold,CORNERS=fast) && \
 		$$(call stage,$(2),$(3),cts_scan,CORNERS=fast),$$(call stage,$(2),$(3),cts_scan))
 build/$(2)/stamps/cts_scan.sha: FORCE
 	$$(call hash,$(FLOW_DIR)/scripts/cts_scan.tcl constraints/$(2).scan_shift.sdc \
-		$(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/setup.tcl))
+		$(if $(filter drx_top,$(2)),$(FLOW_DIR)/scripts/skew.tcl $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/setup.tcl))
 $(1)-groute: build/$(2)/5_1_grt.odb
 build/$(2)/5_1_grt.odb: build/$(2)/4_cts.odb build/$(2)/stamps/groute.sha
 	$$(call stage,$(2),$(3),groute)

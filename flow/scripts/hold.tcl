@@ -2,7 +2,7 @@
 # times it (setup.tcl gives the reason)
 source $::env(FLOW_DIR)/scripts/setup.tcl
 if {$corners ne "fast"} { error "hold.tcl: run with CORNERS=fast, not '$corners'" }
-read_db $build/4_1_cts.odb
+read_db $build/4_1_skew.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
