@@ -178,10 +178,25 @@ foreach line [split [exec cat $reports/electrical_before.txt] \n] {
     if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} continue
     if {$net ni $over} { lappend over $net }
 }
+# Where an earlier round's buffer drives such a net, that buffer takes the largest size instead: each round's
+# buffer at the driver of the lower east SRAM's write enable, 560 um from its pin through the channel, drove the
+# same wire again, and the pin stayed at a slew of 0.74 ns against 0.6 through three rounds (drx_rx_route_08).
+# Other drivers keep their size: with every driving buffer upsized, the first round's route lost the access to
+# five of the upper east SRAM's north pins in turn (DRT-1231), where the same round without it had routed.
+# The resizes go after every buffer insertion of the round, since insert_buffer after replace_cell stopped with
+# EST-0104 (inconsistent parasitics state).
 set buffered 0
+set upsized 0
+set resizes {}
 set dbu [$block getDbUnitsPerMicron]
 foreach net $over {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match electrical_* [lindex [split [$driver getName] /] end]] && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+        lappend resizes [$driver getName] sg13g2_buf_16
+        incr upsized
+        continue
+    }
+    lassign [$driver getLocation] x y
     incr buffered
     # without names of its own the command crashes here (signal 11 in makeNewName)
     if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
@@ -190,7 +205,7 @@ foreach net $over {
         puts "fix: no buffer on [$net getName]: $message"
     }
 }
-puts "fix: $buffered nets over a slew or capacitance limit buffered at their driver"
+puts "fix: $buffered nets over a slew or capacitance limit buffered at their driver, $upsized drivers upsized"
 
 set_dont_touch [get_nets $port_nets]
 set_dont_touch [get_cells $port_cells]
@@ -223,7 +238,7 @@ if {$repair_setup} {
     foreach {inst net} $slow_stages {
         incr stronger
         if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
-            replace_cell [$inst getName] sg13g2_${kind}_[expr {$size * 2}]
+            lappend resizes [$inst getName] sg13g2_${kind}_[expr {$size * 2}]
             continue
         }
         lassign [$inst getLocation] x y
@@ -234,6 +249,13 @@ if {$repair_setup} {
         }
     }
     puts "fix: [expr {[llength $slow_stages] / 2}] slow stages on failing paths given a stronger driver"
+}
+# a driver named twice keeps its first and larger size
+set resized {}
+foreach {name master} $resizes {
+    if {[dict exists $resized $name]} continue
+    dict set resized $name $master
+    replace_cell $name $master
 }
 
 # the port cells are dont_touch, so the resizer stops (RSZ-3006) where it would put a buffer ahead of a port
