@@ -257,6 +257,11 @@ foreach {name master} $resizes {
     dict set resized $name $master
     replace_cell $name $master
 }
+# the resizer stops on its next command after replace_cell (EST-0104) until the parasitics are read again
+if {[dict size $resized]} {
+    estimate_parasitics -placement
+    foreach corner $corners { read_spef -corner $corner $spefs/$corner.spef }
+}
 
 # the port cells are dont_touch, so the resizer stops (RSZ-3006) where it would put a buffer ahead of a port
 # buffer that shares its net with other loads: scan_out[16]'s flop drove its port buffer 1,240 um away and four
