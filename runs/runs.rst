@@ -268,6 +268,24 @@ kit's deck in the sign-off run.
      - 0 (1,040 with the flat synthesis)
      - not run
      - 650,000 (cells at synthesis)
+   * - ``drx_rx_route_08``
+     - ``drx_rx``
+     - present design, SRAM rows on the router's cell edges (8 threads): global route, detailed route, repair stage, repair rounds (figures at global route, hold before repair; after four rounds +0.17 ns, +0.05 ns on the flow's extraction, two slew misses)
+     - -0.31
+     - -4.94
+     - -0.07
+     - 1
+     - not run
+     - 1,165,096 (synthesis, with the SRAMs' 602,601)
+   * - ``drx_top_route_08``
+     - ``drx_top``
+     - trial against the partition's clock-tree views (6 threads), useful-skew stage: detailed route, one repair round (figures on the flow's extraction after it)
+     - -0.28
+     - not read
+     - +0.20
+     - 0
+     - not run
+     - not read
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

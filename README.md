@@ -61,11 +61,11 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 | `make unit`, equivalence proofs (`make formal`) | unit benches pass in CI (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
 | `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
 | `.ci/run` on a clean clone of `2b6fa97` with an empty home | 6 of 6 steps passed in 1,643 s, while layout runs shared the machine |
-| Partition layout (`runs/drx_rx_route_07.rst`, 8 threads) | synthesis to the repair rounds: global route with 11 overflows of 1, detailed route with 13 markers, repair stage with 12; after the first repair round setup +0.31 ns and hold +0.04 ns on the flow's extraction, 7 markers (a clock net across an SRAM's south edge, the clock port's double spacing); final stage, GDS and sign-off not run |
-| Top layout (`runs/drx_top_route_07.rst`, 4 threads) | trial only, against the partition's views from its clock tree: global route with no overflow, detailed route with 0 markers, -2.155 ns on the route's extraction, -1.08 ns after the first repair round (a weak gate far from its buffers and a chain of `rebuffer` cells in the matcher); final stage and sign-off not run |
+| Partition layout (`runs/drx_rx_route_08.rst`, 8 threads) | with the SRAM rows on the global router's cell edges: global route with 1 overflow of 1 (11 before), detailed route and repair stage with 0 markers; repair rounds reached +0.17 ns setup and +0.05 ns hold on the flow's extraction with two slew misses at an SRAM's write enable, for which the repair rounds were changed (`ea8ca1b`, `506d7d9`), not yet run through; final stage, GDS and sign-off not run |
+| Top layout (`runs/drx_top_route_08.rst`, 6 threads) | trial only, against the partition's views from its clock tree, with a useful-skew stage and the new repair rounds: 0 markers after the detailed route, -1.57 ns on its extraction, -0.28 ns after the first repair round (-1.08 ns in `drx_top_route_07`); final stage and sign-off not run |
 | Sign-off of either level with layout, flat timing, scan shift, layout checks, `make signoff`, `make views` | not run on the present design |
 
-![Partition of the present design after its repair stage](doc/images/drx_rx_route_07.png)
+![Partition of the present design after its repair stage (drx_rx_route_08)](doc/images/drx_rx_route_08.png)
 
 ![Top of the present design, trial route](doc/images/drx_top_route_07.png)
 
@@ -181,18 +181,16 @@ stopped (`runs/header_top_eco_01.rst`). Release 1.1 was not tagged.
   The others are proved equivalent (verification manual, Mutants).
 - The top's twelve design-file runs take 44.3 s, over the 40 s after
   which the sign-off command notes that gatesim and mutants run slowly.
-- In the partition's global route one clock net
-  (`delaynet_29_core_clk`, from a delay buffer north of the SRAM rows to a
-  leaf buffer in the south strip) crosses the lower east SRAM's south
-  edge, where the vertical capacity is 0, among 11 overflows of 1 at that
-  edge; the detailed router has to resolve it
-  (`runs/drx_rx_route_07.rst`).
-- The partition's route leaves 7 markers and the top's trial misses
-  setup by 1.08 ns; the causes and the next steps are in the two run
-  records.
+- The partition's repair rounds with the last two mends (`ea8ca1b`,
+  `506d7d9`) have not run through on `drx_rx_route_08`; its final stage,
+  GDS, views and sign-off follow, and then the top against them.
+- The top's trial misses setup by 0.28 ns after one repair round, in the
+  matcher's path from `current_slot` to `stage_distance`
+  (`runs/drx_top_route_08.rst`).
 - The kept matcher gives the top's repair cells a `u_matcher/` prefix.
-  The clock stage was mended for it; the own checks that read cell names
-  (scan shift, flat timing) have not run on such a netlist yet.
+  Scan shift (two-state) passed on the trial databases with such names
+  (partition `drx_rx_route_07` round 3, top `drx_top_route_07` round 2:
+  4 of 4 and 20 of 20 chains); flat timing has not run on such a netlist.
 - The die is 6,314.40 x 2,249.10 um, an aspect of 2.81, where the chip's
   floorplan asks for a strip about 3.5 times as wide as tall. The top's
   own logic came out at about 25,000 cells against the 13,000 planned, and
