@@ -60,7 +60,7 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 | Fault runs `split_length`, `offset_recovery`, `table_full` (extra benches) | pass on `rtl/`, each fails on the RTL before its mend (verification manual, Runs) |
 | `make unit`, equivalence proofs (`make formal`) | unit benches pass in CI (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
 | `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
-| `.ci/run` on a clean clone of `2b6fa97` with an empty home | 6 of 6 steps passed in 1,643 s, while layout runs shared the machine |
+| `.ci/run` on a clean clone of `d2faf40` with an empty home | 6 of 6 steps passed in 1,564 s, alone on the machine |
 | Partition layout (`runs/drx_rx_route_08.rst`, 8 threads) | with the SRAM rows on the global router's cell edges: global route with 1 overflow of 1 (11 before), detailed route and repair stage with 0 markers; repair rounds reached +0.17 ns setup and +0.05 ns hold on the flow's extraction with two slew misses at an SRAM's write enable, for which the repair rounds were changed (`ea8ca1b`, `506d7d9`), not yet run through; final stage, GDS and sign-off not run |
 | Top layout (`runs/drx_top_route_08.rst`, 6 threads) | trial only, against the partition's views from its clock tree, with a useful-skew stage and the new repair rounds: 0 markers after the detailed route, -1.57 ns on its extraction, -0.28 ns after the first repair round (-1.08 ns in `drx_top_route_07`); final stage and sign-off not run |
 | Sign-off of either level with layout, flat timing, scan shift, layout checks, `make signoff`, `make views` | not run on the present design |
