@@ -286,6 +286,15 @@ kit's deck in the sign-off run.
      - 0
      - not run
      - not read
+   * - ``drx_rx_route_09``
+     - ``drx_rx``
+     - present design, new run from synthesis (8 threads) through three repair rounds, final stage, GDS and sign-off (SIGNOFF PASS, 29 checks; figures from sign-off)
+     - +0.170
+     - 0.000
+     - +0.050
+     - 1
+     - 0
+     - 1,406,600 (cells 803,999 and SRAMs 602,601)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

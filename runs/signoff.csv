@@ -1,19 +1,20 @@
 name,figure,value
 drx_rx,bench_combine_cycles,268
+drx_rx,bench_record_latency_cycles,294
 drx_rx,bench_sample_cycles,7
-drx_rx,cell_area_um2,769200
+drx_rx,cell_area_um2,803999
 drx_rx,core_area_um2,2.66833e+06
 drx_rx,die_area_um2,2.68832e+06
-drx_rx,excepted_endpoints,148
+drx_rx,excepted_endpoints,158
 drx_rx,exceptions,12
-drx_rx,hold_slack_ns,0.052868
+drx_rx,hold_slack_ns,0.050423
 drx_rx,max_delays_ns,8.51
 drx_rx,period_ns,8.51
-drx_rx,power_mw,42.8912
-drx_rx,setup_slack_ns,0.260111
-drx_rx,synth_cells,29074
-drx_rx,timed_endpoints,42375
-drx_rx,wire_length_um,1.99441e+06
+drx_rx,power_mw,47.7738
+drx_rx,setup_slack_ns,0.169813
+drx_rx,synth_cells,30307
+drx_rx,timed_endpoints,43046
+drx_rx,wire_length_um,2.08506e+06
 drx_rx_eco,bench_combine_cycles,268
 drx_rx_eco,bench_sample_cycles,7
 drx_rx_eco,cell_area_um2,778592

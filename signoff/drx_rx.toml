@@ -90,8 +90,9 @@ reason = "word-aligned configuration bus; the specification's register map has n
 # sample fifo, from the adc_clk domain into core_clk and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_fifo.overflow_toggle", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]", "u_adc_fifo.write_gray"]
-reason = "Gray write and read pointers and the overflow toggle, each through two stages; synthesis merges the write pointer's top binary bit with its top Gray bit"
+from = ["u_adc_fifo.overflow_toggle", "u_adc_fifo.read_binary[3]", "u_adc_fifo.read_gray", "u_adc_fifo.write_binary[3]",
+        "u_adc_fifo.write_gray"]
+reason = "Gray write and read pointers and the overflow toggle, each through two stages; synthesis merges each pointer's top binary bit with its top Gray bit, which are equal"
 
 [[crossing]]
 scheme = "qualified"
