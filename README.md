@@ -15,17 +15,24 @@ packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
 The pictures show the layouts of release 1.0, as `make signoff` built them
 from a clean checkout of `fa4c34e` (cells by module; SRAMs and partitions
-grey). The present sources are a later design, which has not been laid
-out yet (Present design).
+grey).
 
-**Release 1.0 is commit `fa4c34e`** (tag `v1.0`). It holds two designs:
-the base design, and the ECO design, which adds the access-address
-bit-error threshold (`doc/eco.rst`) as a layout change on the base
-design's databases. `make signoff` from a clean checkout of that commit
-built every level of both to GDS, and each sign-off run said SIGNOFF PASS.
-The tables under Targets and results of release 1.0 give the figures of
-those delivered layouts. The runs of the working folder in which the
-design was closed are kept under History of closure.
+**Release 1.0 is commit `fa4c34e`** (tag `v1.0`), and it is the last
+layout of both levels that is finished and signed off. It holds two
+designs: the base design, and the ECO design, which adds the
+access-address bit-error threshold (`doc/eco.rst`) as a layout change on
+the base design's databases. `make signoff` from a clean checkout of that
+commit built every level of both to GDS, and each sign-off run said
+SIGNOFF PASS. The tables under Targets and results of release 1.0 give the
+figures of those layouts. Release 1.0's ECO design has six faults, which
+the present `rtl/` mends (Present design); its GDS, abstracts and timing
+reports are those of a design with the six faults.
+
+The present design's partition is laid out and signed off (run
+`drx_rx_route_09`, at `ff0e80e`); its top is not yet (State of the
+present design). The runs in which release 1.0 was first closed, and
+release 1.1's header-error ECO, which was not released, are in
+`runs/history.rst`.
 
 ## Present design
 
@@ -46,7 +53,7 @@ and each has a test that fails on the design before it and passes after:
 The changes reach both levels: the demodulator, capture and sample FIFO
 of every partition, and the matcher, AXI4-Lite slave and clocking of the
 top. Release 1.1's top ECO could not be routed in the crowded middle of
-the strip (Release 1.1), so the present design is laid out by a new run of
+the strip (`runs/history.rst`, Release 1.1), so the present design is laid out by a new run of
 both levels from `flow/`, not by an ECO on release 1.0's databases. The
 ECO makefiles, patches, layout scripts and sign-off configurations stay in
 `eco/` outside the build and CI: release 1.0's threshold ECO runs at
@@ -61,13 +68,12 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 | `make unit`, equivalence proofs (`make formal`) | unit benches pass in CI (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
 | `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
 | `.ci/run` on a clean clone of `d2faf40` with an empty home | 6 of 6 steps passed in 1,564 s, alone on the machine |
-| Partition layout (`runs/drx_rx_route_08.rst`, 8 threads) | with the SRAM rows on the global router's cell edges: global route with 1 overflow of 1 (11 before), detailed route and repair stage with 0 markers; repair rounds reached +0.17 ns setup and +0.05 ns hold on the flow's extraction with two slew misses at an SRAM's write enable, for which the repair rounds were changed (`ea8ca1b`, `506d7d9`), not yet run through; final stage, GDS and sign-off not run |
-| Top layout (`runs/drx_top_route_08.rst`, 6 threads) | trial only, against the partition's views from its clock tree, with a useful-skew stage and the new repair rounds: 0 markers after the detailed route, -1.57 ns on its extraction, -0.28 ns after the first repair round (-1.08 ns in `drx_top_route_07`); final stage and sign-off not run |
-| Sign-off of either level with layout, flat timing, scan shift, layout checks, `make signoff`, `make views` | not run on the present design |
+| Partition layout and sign-off (`runs/drx_rx_route_09.rst`, 8 threads, from synthesis; sign-off at `ff0e80e`) | **SIGNOFF PASS**, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 placed cells, 0 DRC markers, LVS clean, IR drop 0.051%, 47.8 mW (typical corner, workload); repair rounds clean after three |
+| Partition's own checks | scan shift 4 of 4 chains with the four-state shift; utilization 52.71%; no TopMetal2; no SDC limit on clock-path slew |
+| Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; repair rounds under way: -2.22 ns on the clock stage's extraction, -0.72 ns at the start of round 2 |
+| Sign-off of the top, flat timing, the top's scan shift and layout checks, `make signoff`, `make views` | not run on the present design |
 
-![Partition of the present design after its repair stage (drx_rx_route_08)](doc/images/drx_rx_route_08.png)
-
-![Top of the present design, trial route](doc/images/drx_top_route_07.png)
+![Partition of the present design after sign-off (drx_rx_route_09)](doc/images/drx_rx_route_09.png)
 
 The top's synthesis now maps the matcher as a module of its own: mapped
 flat with the rest of the top, the present matcher took the top to 48,331
@@ -150,27 +156,14 @@ self-test). In the same folder `make views` then wrote the hand-off views
 of both designs from the release's layouts (107 files with their
 manifest, 42 s).
 
-## Release 1.1 (not released)
-
-Release 1.1 was to fix design review case S2 as a functional ECO on
-release 1.0's ECO design, at both levels, inside the frozen pins
-(`doc/eco_header.rst`). Its fix is now part of the present design. At
-`d93ba71` its bench passed 44 of 44 runs, and its partition ECO (415 cells
-added, 230 removed, 1,094 nets rerouted on release 1.0's ECO partition)
-said SIGNOFF PASS with 29 checks: setup +0.169 ns, hold +0.047 ns,
-51.86%, 43.2 mW (`runs/excerpts/clean_drx_rx_header.txt`,
-`runs/header_rx_eco_01.rst`). Its top ECO added 6,707 cells in the middle
-of the strip; the detailed route began with 66,883 violations at a
-placement density of 0.7 and stalled at 16,989 at 0.5, and both were
-stopped (`runs/header_top_eco_01.rst`). Release 1.1 was not tagged.
-
 ## What is open
 
 `signoff/pending` holds the first item.
 
-- The present design has no layout yet, so no level of it is signed off,
-  and none of the layout checks, flat timing, scan shift or `make signoff`
-  has run on it (Present design).
+- The present design's top is not laid out to its end, so it is not
+  signed off, and flat timing, the top's scan shift and layout checks,
+  `make signoff` and `make views` have not run on the present design
+  (State of the present design).
 - Mutant survivors of the present RTL that no run of the top-level
   testbench kills: in the partition, bit 0 of the capture's `lowest_set`
   stuck at 1 in `desc_data` (the slot field of a cancel whose lowest slot
@@ -181,72 +174,16 @@ stopped (`runs/header_top_eco_01.rst`). Release 1.1 was not tagged.
   The others are proved equivalent (verification manual, Mutants).
 - The top's twelve design-file runs take 44.3 s, over the 40 s after
   which the sign-off command notes that gatesim and mutants run slowly.
-- The partition's repair rounds with the last two mends (`ea8ca1b`,
-  `506d7d9`) have not run through on `drx_rx_route_08`; its final stage,
-  GDS, views and sign-off follow, and then the top against them.
-- The top's trial misses setup by 0.28 ns after one repair round, in the
-  matcher's path from `current_slot` to `stage_distance`
-  (`runs/drx_top_route_08.rst`).
 - The kept matcher gives the top's repair cells a `u_matcher/` prefix.
-  Scan shift (two-state) passed on the trial databases with such names
-  (partition `drx_rx_route_07` round 3, top `drx_top_route_07` round 2:
-  4 of 4 and 20 of 20 chains); flat timing has not run on such a netlist.
+  Flat timing ran with such names only on placed databases
+  (`make flat-timing-dev`: every partition linked and every driver
+  annotated; its slack, with ideal clocks and no hold repair, says
+  nothing of the layout).
 - The die is 6,314.40 x 2,249.10 um, an aspect of 2.81, where the chip's
   floorplan asks for a strip about 3.5 times as wide as tall. The top's
   own logic came out at about 25,000 cells against the 13,000 planned, and
   its strip was widened from 300 um to 490 um to keep half of its
   horizontal tracks free (specification, Floorplan).
-
-## History of closure
-
-The design was closed in the working folder before the release build. The
-runs below are those in which each level first passed sign-off; their
-layouts differ from the release's (the release's partition was rebuilt at
-4 threads with the final repair script, so it has 26 fewer cells and
-0.084 ns less setup slack than `drx_rx_route_06`).
-
-### Base design, working folder
-
-| Target | Specification | Result | Run | Commit |
-|---|---|---|---|---|
-| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS: setup +0.260 ns, hold +0.053 ns (every mode and corner); `--release` run passes | `drx_rx_route_06`, sign-off | `5cfd51f`, release run at `81b3def` |
-| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner); `--release` run passes | `drx_top_route_06` round 17, sign-off | `de772cc`, release run at `a3e20fe` |
-| Sample interval | at most 7 cycles | 7 | bench `saturation` | `4782642` |
-| Combine time, 2,048 soft bits | at most 300 cycles | 268 | bench `workload` | `4782642` |
-| Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 | specification, combiner | `4782642` |
-| Partition outline | 2,687,000 to 2,690,000 um2 | 2,688,324 um2 (1,546.08 x 1,738.80 um) | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Die | at most 6,314.40 x 2,249.10 um | 6,314.40 x 2,249.10 um | `drx_top_route_06`, sign-off | `de772cc` |
-| Partition utilization | 52% within one point | 51.41% (458-row core) | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Coverage | 90% of lines and branches | partition 99.7% and 99.6%; top 99.6% and 99.1% | sign-off | `5cfd51f`, `de772cc` |
-| Mutants, partition | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| Mutants, top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are proved equivalent (verification manual, Mutants) | `drx_top_route_06`, sign-off | `de772cc` |
-| Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | partition 0.054% (0.65 mV); top 0.059% (0.71 mV); 0.07% per rail at `u_rx0` across both levels (0.02% of it in the top) | sign-off and `make check-layout-top` | `5cfd51f`, `de772cc` |
-| Power | (recorded) | partition 42.9 mW, block 222.3 mW on the workload (typical corner) | sign-off | `5cfd51f`, `de772cc` |
-| DRC and LVS, partition | clean, no waiver | both clean | `drx_rx_route_06`, sign-off | `5cfd51f` |
-| DRC and LVS, top | clean, no waiver | both clean (the extra rules' five Metal4 minimum-area markers inside the partitions are taken as the partition's own, which its run passed) | `drx_top_route_06`, sign-off | `de772cc` |
-| Routing overflow, top | none | 0 after global routing; 0 markers after the detailed route and after each round of repair | `drx_top_route_05`, `drx_top_route_06` | `4782642`, `547099f` |
-| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.257 ns, hold +0.050 ns, output hold +0.029 ns (scan shift, fast) | `make flat-timing`, `drx_top_route_06` with `drx_rx_route_06` | `e9d9965` |
-| CI time | about 20 minutes | 985 s on a clean clone with an empty home, steps side by side (13 threads), while a sign-off DRC run shared the machine | `.ci/run` | `36d368d` |
-
-### ECO design, working folder
-
-| Target | Specification | Result | Run | Commit |
-|---|---|---|---|---|
-| Core clock, partition | 117.5 MHz | SIGNOFF PASS: setup +0.111 ns, hold +0.050 ns; comparator path into `cand_hits[2]` +0.245 ns; `--release` run passes | `drx_rx_eco_02`, sign-off | `6cc0631`, release run at `4ce2b08` |
-| Frozen outline, pins and macros, partition | unchanged | ports, pins, pin order and outline unchanged (sign-off `frozen`); 4 macros unchanged (`make eco-rx-frozen`); LEF identical | `drx_rx_eco_02` | `6cc0631` |
-| Change size, partition | at most 2,050 cells added, 3,950 nets rerouted | 1,620 cells added, 621 removed, 3,120 nets rerouted | `drx_rx_eco_02`, sign-off | `6cc0631` |
-| Coverage and mutants, partition | as the base design | 99.7% and 99.6%; 30 of 30, 19 of 20 | `drx_rx_eco_02`, sign-off | `6cc0631` |
-| Core clock, top | 117.5 MHz | SIGNOFF PASS: setup +0.275 ns, hold +0.050 ns (every mode and corner); `--release` run passes | `drx_top_eco_01`, sign-off | `99fe61e`, release run at `ca1cbb1` |
-| Change size, top | no cell added, no net rerouted | none: the frozen top meets every timing check against the ECO partition's views | `drx_top_eco_01` | `b3a415d` |
-| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.111 ns, hold +0.050 ns, output hold +0.008 ns (scan shift, fast) | `make eco-flat-timing`, `drx_top_eco_01` with `drx_rx_eco_02` | `99fe61e` |
-
-The flow's own extraction (`flow/scripts/extract.tcl`) gives the same
-SPEF and the same slack, so repair on the routed wires is judged by
-sign-off's figures (`runs/drx_rx_route_06.rst`).
-
-The working folder's ECO design (`drx_top_eco_01` with `drx_rx_eco_02`)
-leaves 0.008 ns of output hold in scan shift at the fast corner in flat
-timing; the release's ECO design leaves 0.062 ns.
 
 ## Tools
 
@@ -284,7 +221,7 @@ stays for ECOs; the present design has none.
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
-| `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 4 by default) |
+| `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 8 at most by default) |
 | `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
 | `make unit` | unit testbenches (capture, matcher, late-copy release, demodulator and detector, resets between clock edges, the sample FIFO's write-side reset, partition control units, top with stand-in partitions) and the comparator proof |
 | `make views` | the hand-off views of each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode) with the flat timing reports, into `build/views/drx_rx` and `build/views/drx_top`; release 1.0's views are made at its tag |
