@@ -27,7 +27,7 @@ stage = mkdir -p build/$(1)/logs && set -o pipefail && $(if $(filter drx_top,$(1
 # straight from its detailed route, having been repaired on its global routes.
 FIX_START_drx_rx := 5_3_eco
 FIX_START_drx_top := 5_3_clock
-FIX_ROUNDS ?= 8
+FIX_ROUNDS ?= 5
 
 rx_stages := floorplan macros pins scan_replace pdn place scan_stitch legalize cts cts_scan groute droute eco fix final gds
 top_stages := $(filter-out eco,$(rx_stages)) clock_eco

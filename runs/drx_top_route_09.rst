@@ -1,0 +1,72 @@
+Top of the present design against the partition's routed views
+===============================================================
+
+The top's synthesis (matcher kept as a module, 32,343 cells) through the
+stages of ``flow/`` at 8 threads (``make top-fix NUM_CORES=8``), against
+the abstract and timing views that ``drx_rx_route_09`` wrote from its
+final database, one corner a session. The flow is that of ``88e3f08``
+with the useful-skew stage of ``b1f87e8``. Other runs shared the machine:
+the partition's sign-off (4 jobs), a top trial (3 threads) and, from round
+3, a clean clone's CI.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - floorplan to legalized placement
+     -
+     - 4 min
+   * - clock tree, useful skew, hold, scan-shift hold
+     - after the tree -2.11 ns (placement estimate); the skew stage gave
+       11 ``stage_distance`` registers on 6 leaf nets a delay cell:
+       -1.54 ns
+     - 3 min
+   * - global route with its repair
+     - overflow 16 (3 horizontal, 2 vertical at most in a router cell);
+       setup -0.96 ns before the route's repair, -0.79 ns after it
+       (global-route estimate)
+     - 16 min
+   * - detailed route
+     - 0 markers
+     - 54 min
+   * - clock stage (``clock_eco.tcl``) on the route's extraction
+     - setup -2.22 ns, TNS -96.5 ns
+     - 9 min
+   * - repair rounds, slow setup and both corners' hold, each round on
+       a fresh extraction (``FIX_ROUNDS`` 5)
+     - setup at the start of rounds 1 to 5: -2.22 (clock stage's
+       extraction), -0.72, -0.11, +0.25, +0.26 ns; hold at the slow
+       corner +0.15 ns from round 2. Round 1 made 348 cells new or resized
+       and routed 252 nets again, round 2 136 and 179, round 3 43 and 45,
+       rounds 4 and 5 a few. 0 electrical misses from round 2. Each round's
+       fast-corner scan-shift session read -0.07 ns of hold at
+       ``u_top_regs.crc_init_table[92]`` and inserted nothing, so no round
+       was clean and all five ran
+     - 103 min (rounds 1 to 3 beside a trial, 3 and 4 beside CI)
+
+The worst paths at global route are the matcher's, from
+``u_matcher/current_slot[0]`` to ``current_timestamp[2]`` and to
+``stage_distance[12..19]``. On the placement estimate a
+``sg13g2_nand3_1`` and a ``sg13g2_nand4_1`` in them drive 0.18 pF and
+0.09 pF (slews of 2.4 and 1.6 ns), and the global route's repair strung
+36 ``rebuffer`` cells on one side input of the path into
+``current_timestamp[2]``; the repair rounds remove such chains before
+their setup repair.
+
+A trial against the partition's clock-tree views (3 threads, from the
+same flow) gave -1.72, -1.21, -0.85 and -0.10 ns at the start of its
+rounds 1 to 4, and was stopped there; its figures are of views that the
+top does not use.
+
+Not run
+-------
+
+Sign-off, flat timing, scan shift and the layout checks had not run on
+this layout when this record was written; the final stage ran after the
+fifth round. Whether sign-off sees the scan-shift hold miss that the
+repair sessions read is open.

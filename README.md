@@ -67,10 +67,10 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 | Fault runs `split_length`, `offset_recovery`, `table_full` (extra benches) | pass on `rtl/`, each fails on the RTL before its mend (verification manual, Runs) |
 | `make unit`, equivalence proofs (`make formal`) | unit benches pass in CI (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
 | `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
-| `.ci/run` on a clean clone of `d2faf40` with an empty home | 6 of 6 steps passed in 1,564 s, alone on the machine |
+| `.ci/run` on a clean clone of `da6d0fd` with an empty home | 6 of 6 steps passed in 1,685 s, beside the top's repair rounds (8 threads) |
 | Partition layout and sign-off (`runs/drx_rx_route_09.rst`, 8 threads, from synthesis; sign-off at `ff0e80e`) | **SIGNOFF PASS**, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 placed cells, 0 DRC markers, LVS clean, IR drop 0.051%, 47.8 mW (typical corner, workload); repair rounds clean after three |
 | Partition's own checks | scan shift 4 of 4 chains with the four-state shift; utilization 52.71%; no TopMetal2; no SDC limit on clock-path slew |
-| Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; repair rounds under way: -2.22 ns on the clock stage's extraction, -0.72 ns at the start of round 2 |
+| Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; five repair rounds on the flow's extraction: setup -2.22 ns after the clock stage, +0.26 ns at the start of round 5, slow-corner hold +0.15 ns, 0 electrical misses; each round read -0.07 ns of hold in scan shift at the fast corner at `u_top_regs.crc_init_table[92]` and inserted nothing for it; final stage run, GDS not yet |
 | Sign-off of the top, flat timing, the top's scan shift and layout checks, `make signoff`, `make views` | not run on the present design |
 
 ![Partition of the present design after sign-off (drx_rx_route_09)](doc/images/drx_rx_route_09.png)
@@ -160,10 +160,13 @@ manifest, 42 s).
 
 `signoff/pending` holds the first item.
 
-- The present design's top is not laid out to its end, so it is not
-  signed off, and flat timing, the top's scan shift and layout checks,
-  `make signoff` and `make views` have not run on the present design
-  (State of the present design).
+- The present design's top is laid out through its repair rounds and
+  final stage but not signed off, so its sign-off, flat timing, the top's
+  scan shift and layout checks, `make signoff` and `make views` have not
+  run on the present design (State of the present design). Its repair
+  sessions read a scan-shift hold miss of 0.07 ns at the fast corner into
+  `u_top_regs.crc_init_table[92]` that they do not mend; sign-off is to
+  judge it.
 - Mutant survivors of the present RTL that no run of the top-level
   testbench kills: in the partition, bit 0 of the capture's `lowest_set`
   stuck at 1 in `desc_data` (the slot field of a cancel whose lowest slot
@@ -221,7 +224,7 @@ stays for ECOs; the present design has none.
 | `make early` | `signoff run --early` on both levels |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make rx-gds`, `make top-gds` | a level through every stage of `flow/` to GDS; the top waits for the partition's routed abstract |
-| `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 8 at most by default) |
+| `make rx-fix`, `make top-fix` | rounds of repair on the routed wires, each on a fresh extraction, until a round finds nothing to repair (`FIX_ROUNDS`, 5 at most by default) |
 | `make top-clock_eco` | the top's clock stage on its routed database: output SRAMs' macro tree, the axil_clk divider's scan connections and clock pad, far clock sinks, bare input ports |
 | `make unit` | unit testbenches (capture, matcher, late-copy release, demodulator and detector, resets between clock edges, the sample FIFO's write-side reset, partition control units, top with stand-in partitions) and the comparator proof |
 | `make views` | the hand-off views of each level (GDS, LEF and Liberty at three corners, netlists, SPEF at three corners, SDC per mode) with the flat timing reports, into `build/views/drx_rx` and `build/views/drx_top`; release 1.0's views are made at its tag |
