@@ -67,6 +67,8 @@ Not run
 -------
 
 Sign-off, flat timing, scan shift and the layout checks had not run on
-this layout when this record was written; the final stage ran after the
-fifth round. Whether sign-off sees the scan-shift hold miss that the
+this layout when this record was written; the final stage and the GDS
+(``make top-final top-gds``) ran after the fifth round. Whether sign-off sees the scan-shift hold miss that the
 repair sessions read is open.
+
+.. image:: ../doc/images/drx_top_route_09.png

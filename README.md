@@ -70,10 +70,12 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 | `.ci/run` on a clean clone of `da6d0fd` with an empty home | 6 of 6 steps passed in 1,685 s, beside the top's repair rounds (8 threads) |
 | Partition layout and sign-off (`runs/drx_rx_route_09.rst`, 8 threads, from synthesis; sign-off at `ff0e80e`) | **SIGNOFF PASS**, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 placed cells, 0 DRC markers, LVS clean, IR drop 0.051%, 47.8 mW (typical corner, workload); repair rounds clean after three |
 | Partition's own checks | scan shift 4 of 4 chains with the four-state shift; utilization 52.71%; no TopMetal2; no SDC limit on clock-path slew |
-| Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; five repair rounds on the flow's extraction: setup -2.22 ns after the clock stage, +0.26 ns at the start of round 5, slow-corner hold +0.15 ns, 0 electrical misses; each round read -0.07 ns of hold in scan shift at the fast corner at `u_top_regs.crc_init_table[92]` and inserted nothing for it; final stage run, GDS not yet |
+| Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; five repair rounds on the flow's extraction: setup -2.22 ns after the clock stage, +0.26 ns at the start of round 5, slow-corner hold +0.15 ns, 0 electrical misses; each round read -0.07 ns of hold in scan shift at the fast corner at `u_top_regs.crc_init_table[92]` and inserted nothing for it; final stage and GDS written |
 | Sign-off of the top, flat timing, the top's scan shift and layout checks, `make signoff`, `make views` | not run on the present design |
 
 ![Partition of the present design after sign-off (drx_rx_route_09)](doc/images/drx_rx_route_09.png)
+
+![Top of the present design after its repair rounds (drx_top_route_09), not signed off](doc/images/drx_top_route_09.png)
 
 The top's synthesis now maps the matcher as a module of its own: mapped
 flat with the rest of the top, the present matcher took the top to 48,331
@@ -160,8 +162,8 @@ manifest, 42 s).
 
 `signoff/pending` holds the first item.
 
-- The present design's top is laid out through its repair rounds and
-  final stage but not signed off, so its sign-off, flat timing, the top's
+- The present design's top is laid out through its repair rounds,
+  final stage and GDS but not signed off, so its sign-off, flat timing, the top's
   scan shift and layout checks, `make signoff` and `make views` have not
   run on the present design (State of the present design). Its repair
   sessions read a scan-shift hold miss of 0.07 ns at the fast corner into
