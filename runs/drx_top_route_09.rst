@@ -63,12 +63,24 @@ same flow) gave -1.72, -1.21, -0.85 and -0.10 ns at the start of its
 rounds 1 to 4, and was stopped there; its figures are of views that the
 top does not use.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/drx_top.toml --only parasitics,corners,slack,electrical
+-j 8`` on the final database and GDS, against the partition's views of
+``drx_rx_route_09``: **SIGNOFF PARTIAL**, all four groups passed. Setup
++0.260 ns (functional mode, slow corner, ``u_matcher/current_partition[1]``
+to ``u_matcher/match[10]``); hold +0.045 ns in the functional mode and
++0.035 ns in scan shift at the fast corner (``u_axil_slave.write_addr[6]``
+to ``u_cfg_forward.cfg_addr[22]``); 0 slew, capacitance or fanout misses.
+Sign-off's extraction does not show the 0.07 ns scan-shift hold miss at
+``u_top_regs.crc_init_table[92]`` that the repair sessions read. This is a
+partial run: the full run has not been made.
+
 Not run
 -------
 
-Sign-off, flat timing, scan shift and the layout checks had not run on
-this layout when this record was written; the final stage and the GDS
-(``make top-final top-gds``) ran after the fifth round. Whether sign-off sees the scan-shift hold miss that the
-repair sessions read is open.
-
+The full sign-off run, flat timing, scan shift and the layout checks had
+not run on this layout when this record was written; the final stage and the GDS
+(``make top-final top-gds``) ran after the fifth round. 
 .. image:: ../doc/images/drx_top_route_09.png

@@ -297,10 +297,10 @@ kit's deck in the sign-off run.
      - 1,406,600 (cells 803,999 and SRAMs 602,601)
    * - ``drx_top_route_09``
      - ``drx_top``
-     - present design against the partition's routed views (8 threads): detailed route, five repair rounds, final stage (figures on the flow's extraction at the start of round 5; scan-shift hold at the fast corner -0.07 ns, not mended)
-     - +0.26
-     - 0.00
-     - +0.15 (slow corner)
+     - present design against the partition's routed views (8 threads): detailed route, five repair rounds, final stage and GDS (figures from sign-off's timing groups alone, a partial run)
+     - +0.260
+     - 0.000
+     - +0.035
      - 16
      - not run
      - not read
