@@ -77,10 +77,23 @@ Sign-off's extraction does not show the 0.07 ns scan-shift hold miss at
 ``u_top_regs.crc_init_table[92]`` that the repair sessions read. This is a
 partial run: the full run has not been made.
 
+Flat timing and scan shift
+--------------------------
+
+- ``make flat-timing FLAT_TOP_RUN=top_timing FLAT_THREADS=2``: both
+  levels' netlists, the partition's parasitics from its full sign-off run
+  (``drx_rx_route_09``) in all four instances and the top's from the
+  partial timing run above. Every partition linked, every driver with a
+  load annotated; pass in both modes at both corners: setup +0.170 ns
+  (functional, slow), hold +0.051 ns (functional, fast) and +0.035 ns
+  (scan shift, fast).
+- ``make scan-shift-top`` (two-state, the partition's netlist in each of
+  its four instances): 20 of 20 chains passed at each seed.
+
 Not run
 -------
 
-The full sign-off run, flat timing, scan shift and the layout checks had
-not run on this layout when this record was written; the final stage and the GDS
+The full sign-off run and the layout checks had not run on this layout
+when this record was written; the final stage and the GDS
 (``make top-final top-gds``) ran after the fifth round. 
 .. image:: ../doc/images/drx_top_route_09.png

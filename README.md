@@ -71,7 +71,9 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 | Partition layout and sign-off (`runs/drx_rx_route_09.rst`, 8 threads, from synthesis; sign-off at `ff0e80e`) | **SIGNOFF PASS**, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 placed cells, 0 DRC markers, LVS clean, IR drop 0.051%, 47.8 mW (typical corner, workload); repair rounds clean after three |
 | Partition's own checks | scan shift 4 of 4 chains with the four-state shift; utilization 52.71%; no TopMetal2; no SDC limit on clock-path slew |
 | Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; five repair rounds on the flow's extraction: setup -2.22 ns after the clock stage, +0.26 ns at the start of round 5, slow-corner hold +0.15 ns, 0 electrical misses; each round read -0.07 ns of hold in scan shift at the fast corner at `u_top_regs.crc_init_table[92]` and inserted nothing for it; final stage and GDS written. Sign-off's timing groups alone (`--only parasitics,corners,slack,electrical`, SIGNOFF PARTIAL): setup +0.260 ns, hold +0.035 ns (scan shift, fast corner), 0 electrical misses, every mode and corner |
-| Sign-off of the top, flat timing, the top's scan shift and layout checks, `make signoff`, `make views` | not run on the present design |
+| Flat timing across both levels (`make flat-timing FLAT_TOP_RUN=top_timing`: the partition's sign-off netlist and parasitics in all four instances, the top's from the partial timing run) | pass in both modes at both corners: setup +0.170 ns, hold +0.035 ns (scan shift, fast corner) |
+| Top's scan shift (`make scan-shift-top`, two-state) | 20 of 20 chains passed at each seed |
+| Full sign-off of the top, the top's layout checks, `make signoff`, `make views` | not run on the present design |
 
 ![Partition of the present design after sign-off (drx_rx_route_09)](doc/images/drx_rx_route_09.png)
 
@@ -162,14 +164,14 @@ manifest, 42 s).
 
 `signoff/pending` holds the first item.
 
-- The present design's top is laid out through its repair rounds,
-  final stage and GDS but not signed off, so its sign-off, flat timing, the top's
-  scan shift and layout checks, `make signoff` and `make views` have not
-  run on the present design (State of the present design). Sign-off's
-  timing groups alone pass on it (setup +0.260 ns, hold +0.035 ns). Its
-  repair sessions read a scan-shift hold miss of 0.07 ns at the fast
-  corner into `u_top_regs.crc_init_table[92]` that they do not mend and
-  that sign-off's extraction does not show; every round therefore runs.
+- The present design's top is laid out through its repair rounds, final
+  stage and GDS but not signed off: its full sign-off run, its layout
+  checks, `make signoff` and `make views` have not run (State of the
+  present design). Sign-off's timing groups alone, flat timing across
+  both levels and the top's two-state scan shift pass on it. Its repair
+  sessions read a scan-shift hold miss of 0.07 ns at the fast corner into
+  `u_top_regs.crc_init_table[92]` that they do not mend and that
+  sign-off's extraction does not show; every round therefore runs.
 - Mutant survivors of the present RTL that no run of the top-level
   testbench kills: in the partition, bit 0 of the capture's `lowest_set`
   stuck at 1 in `desc_data` (the slot field of a cancel whose lowest slot
@@ -180,11 +182,6 @@ manifest, 42 s).
   The others are proved equivalent (verification manual, Mutants).
 - The top's twelve design-file runs take 44.3 s, over the 40 s after
   which the sign-off command notes that gatesim and mutants run slowly.
-- The kept matcher gives the top's repair cells a `u_matcher/` prefix.
-  Flat timing ran with such names only on placed databases
-  (`make flat-timing-dev`: every partition linked and every driver
-  annotated; its slack, with ideal clocks and no hold repair, says
-  nothing of the layout).
 - The die is 6,314.40 x 2,249.10 um, an aspect of 2.81, where the chip's
   floorplan asks for a strip about 3.5 times as wide as tall. The top's
   own logic came out at about 25,000 cells against the 13,000 planned, and
