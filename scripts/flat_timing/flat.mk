@@ -78,8 +78,9 @@ flat-timing-selftest:
 		> $(flat_selftest)/partial_driver.txt
 	! ($(call flat_session,$(flat_selftest)/partial,func,slow,$(flat_selftest)/drx_top.v,$(flat_selftest)/drx_rx.v,\
 		$(flat_selftest)/drx_top_partial.spef,$(call flat_by_instance,$(flat_selftest)/drx_rx.spef),FLAT_DEV=1))
-	grep -q "^FAIL parasitics: .*1 partially annotated: $$(cat $(flat_selftest)/partial_driver.txt)" \
-		$(flat_selftest)/partial/func_slow/summary.txt
+	# OpenSTA escapes the hierarchy divider inside a flattened instance's name (u_matcher\/place1/X)
+	sed 's/\\//g' $(flat_selftest)/partial/func_slow/summary.txt | \
+		grep -q "^FAIL parasitics: .*1 partially annotated: $$(cat $(flat_selftest)/partial_driver.txt)"
 	! ($(call flat_session,$(flat_selftest)/delay,func,slow,$(flat_selftest)/drx_top_delay.v,$(flat_selftest)/drx_rx.v,\
 		$(flat_selftest)/drx_top_delay.spef,$(call flat_by_instance,$(flat_selftest)/drx_rx.spef),FLAT_DEV=1))
 	grep -q "^ok   parasitics:" $(flat_selftest)/delay/func_slow/summary.txt

@@ -184,8 +184,8 @@ if {![llength $spefs]} {
             }
         }
         if {[llength $bare] || $partial} {
-            result FAIL parasitics "[llength $bare] drivers unannotated: [lrange $bare 0 9];\
-                $partial partially annotated: [lrange $partial_names 0 9]"
+            result FAIL parasitics "[llength $bare] drivers unannotated: [join [lrange $bare 0 9]];\
+                $partial partially annotated: [join [lrange $partial_names 0 9]]"
         } else {
             result ok parasitics "every driver with a load annotated ($unloaded without a load)"
         }
