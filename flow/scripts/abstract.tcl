@@ -26,9 +26,45 @@ if {$stage eq "6_final"} {
     set_propagated_clock [all_clocks]
     # the corner's capacitance scaling, as sign-off reads it: 1.12 slow, 0.88 fast
     set unit [dict get {slow 1.12 fast 0.88 typ 1} $corner]
-    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $unit PF/" $build/6_final.spef > $abstract_dir/$corner.spef
+    set scale [list -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $unit PF/"]
+    # the top's final database is read back from its DEF (final_lef.tcl), which drops the matcher's module: the
+    # timer then finds no instance or net that the SPEF names u_matcher/NAME, and the matcher's 21,836 drivers were
+    # left without parasitics, which moved the arcs of the scan ports whose chains pass through it by up to
+    # 1.1 ns. In this session (it writes no database) such names take '__' for '/', in the SPEF's name map too.
+    if {$level eq "drx_top"} {
+        set renamed 0
+        foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+            if {[string first / [$object getName]] >= 0} {
+                $object rename [string map {/ __} [$object getName]]
+                incr renamed
+            }
+        }
+        puts "abstract: $renamed instance and net names with '/' renamed"
+        lappend scale -e {:a} -e {s|^\(\*[0-9][0-9]* [^ /]*\)/|\1__|} -e {ta}
+    }
+    exec sed {*}$scale $build/6_final.spef > $abstract_dir/$corner.spef
     read_spef $abstract_dir/$corner.spef
     file delete $abstract_dir/$corner.spef
+    # every driver with a load must have its parasitics, or the view is wrong without a word
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} { error "abstract: no annotation report" }
+    set bare {}
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ partially} $line]} break
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { error "abstract: unannotated driver $name not found" }
+        set net [$pin net]
+        if {$net ne "NULL" && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend bare $name
+        }
+    }
+    if {[llength $bare] || $partial} {
+        error "abstract: [llength $bare] loaded drivers without parasitics ([lrange $bare 0 4]), $partial partially annotated"
+    }
+    puts "abstract: every driver with a load has parasitics"
 } elseif {[string match {[45]_*} $stage]} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
