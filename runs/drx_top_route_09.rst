@@ -75,7 +75,7 @@ to ``u_matcher/match[10]``); hold +0.045 ns in the functional mode and
 to ``u_cfg_forward.cfg_addr[22]``); 0 slew, capacitance or fanout misses.
 Sign-off's extraction does not show the 0.07 ns scan-shift hold miss at
 ``u_top_regs.crc_init_table[92]`` that the repair sessions read. This is a
-partial run: the full run has not been made.
+partial run; the full run follows (Full sign-off).
 
 Flat timing and scan shift
 --------------------------
@@ -90,10 +90,29 @@ Flat timing and scan shift
 - ``make scan-shift-top`` (two-state, the partition's netlist in each of
   its four instances): 20 of 20 chains passed at each seed.
 
-Not run
--------
+Full sign-off
+-------------
 
-The full sign-off run and the layout checks had not run on this layout
-when this record was written; the final stage and the GDS
-(``make top-final top-gds``) ran after the fifth round. 
+The layout was built again from a clean checkout of ``36104d5`` on
+another machine (``runs/make_signoff_route_09.rst``), with the same stage
+figures, and ``make signoff-top THREADS=8 SIGNOFF_FLAGS=--record`` ran the
+whole sign-off command on it (8 jobs, 1 h 14 min, 74 minutes of it the
+kit's DRC deck): **SIGNOFF PASS drx_top, 30 checks**, ``levels`` included
+(``runs/excerpts/clean_route_09_drx_top.txt``).
+
+- Timing: setup +0.260 ns and hold +0.035 ns, as in the partial run above;
+  0 slew, capacitance or fanout misses; 38,646 placed cells (28,959 logic
+  cells, buffers and ties aside, against at most 39,000).
+- DRC: 0 markers of the kit's deck (862 rules); LVS clean (218,221
+  instances, 38,011 nets, 277 ports), the partitions and the SRAMs as
+  black boxes; routing 0 opens, shorts or rule violations; antenna clean.
+- Static IR drop 0.058% (VDD) and 0.056% (VSS) in the top alone; power
+  246.9 mW on the workload at the typical corner, each partition counted
+  with the 47.77 mW of its own run.
+- Coverage 99.7% of lines and 99.3% of branches; mutants 27 of 30 and 18
+  of 20 in control (survivors 2, 7, 8, 96 and 108, each proved
+  equivalent in the verification manual, Mutants).
+- The pending row ``drx_top:*`` stood during the run and covered nothing;
+  it has been removed.
+
 .. image:: ../doc/images/drx_top_route_09.png

@@ -297,13 +297,13 @@ kit's deck in the sign-off run.
      - 1,406,600 (cells 803,999 and SRAMs 602,601)
    * - ``drx_top_route_09``
      - ``drx_top``
-     - present design against the partition's routed views (8 threads): detailed route, five repair rounds, final stage and GDS (figures from sign-off's timing groups alone, a partial run)
+     - present design against the partition's routed views (8 threads): detailed route, five repair rounds, final stage, GDS and sign-off (SIGNOFF PASS, 30 checks with ``levels``, on a rebuild from a clean checkout with the same figures; figures from sign-off)
      - +0.260
      - 0.000
      - +0.035
      - 16
-     - not run
-     - not read
+     - 0
+     - 662,347 (cells; partitions and SRAMs aside)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's
@@ -312,6 +312,8 @@ row of its own, since its timing and congestion were not reported.
 The three variants that led to ``drx_rx_place_04`` are compared in its
 record and have no rows of their own.
 
-``make_signoff`` records the time of ``make signoff`` from a clean
-checkout, stage by stage, as far as it ran (through the partition's
-repair stage); it has no row, since it decided no layout.
+``make_signoff`` records ``make signoff`` from a clean checkout of
+release 1.0, and ``make_signoff_route_09`` that of the delivered layout
+(the rebuild of ``drx_rx_route_09`` and ``drx_top_route_09`` with both
+sign-off runs, the own checks and the views); neither has a row, since
+each rebuilt layouts that have their own.

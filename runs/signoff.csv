@@ -47,20 +47,19 @@ drx_rx_header,synth_cells,30113
 drx_rx_header,timed_endpoints,42549
 drx_rx_header,wire_length_um,2.05135e+06
 drx_top,bench_combine_cycles,268
-drx_top,bench_sample_cycles,7
-drx_top,cell_area_um2,607506
+drx_top,cell_area_um2,662347
 drx_top,core_area_um2,1.41432e+07
 drx_top,die_area_um2,1.42017e+07
-drx_top,excepted_endpoints,44
+drx_top,excepted_endpoints,40
 drx_top,exceptions,9
-drx_top,hold_slack_ns,0.05008
+drx_top,hold_slack_ns,0.034978
 drx_top,max_delays_ns,8.51
 drx_top,period_ns,8.51
-drx_top,power_mw,222.305
-drx_top,setup_slack_ns,0.275318
-drx_top,synth_cells,34600
-drx_top,timed_endpoints,29066
-drx_top,wire_length_um,3.4525e+06
+drx_top,power_mw,246.894
+drx_top,setup_slack_ns,0.260394
+drx_top,synth_cells,32337
+drx_top,timed_endpoints,30716
+drx_top,wire_length_um,3.71168e+06
 drx_top_eco,bench_combine_cycles,268
 drx_top_eco,cell_area_um2,607506
 drx_top_eco,core_area_um2,1.41432e+07

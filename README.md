@@ -9,32 +9,51 @@ addresses and buffer each packet in four two-port SRAMs. The top
 them by SNR, sums them, dewhitens, checks CRC-24 and streams one record per
 packet to the host over AXI4-Stream, with AXI4-Lite for configuration.
 
-![Partition after routing](doc/images/drx_rx_final.png)
+![Partition of the delivered layout (drx_rx_route_09)](doc/images/drx_rx_route_09.png)
 
-![Top after routing](doc/images/drx_top_final.png)
+![Top of the delivered layout (drx_top_route_09)](doc/images/drx_top_route_09.png)
 
-The pictures show the layouts of release 1.0, as `make signoff` built them
-from a clean checkout of `fa4c34e` (cells by module; SRAMs and partitions
-grey).
+The pictures show the delivered layouts (cells by module; SRAMs and
+partitions grey).
 
-**Release 1.0 is commit `fa4c34e`** (tag `v1.0`), and it is the last
-layout of both levels that is finished and signed off. It holds two
-designs: the base design, and the ECO design, which adds the
-access-address bit-error threshold (`doc/eco.rst`) as a layout change on
-the base design's databases. `make signoff` from a clean checkout of that
-commit built every level of both to GDS, and each sign-off run said
-SIGNOFF PASS. The tables under Targets and results of release 1.0 give the
-figures of those layouts. Release 1.0's ECO design has six faults, which
-the present `rtl/` mends (Present design); its GDS, abstracts and timing
-reports are those of a design with the six faults.
+The delivered layout is that of the present `rtl/`, runs `drx_rx_route_09`
+and `drx_top_route_09`. `make signoff` from a clean checkout of `36104d5`,
+with an empty `build/` folder, built both levels from synthesis to GDS at
+8 threads, and the sign-off command said SIGNOFF PASS on each level with
+every check; the project's own checks then passed at `981db63`
+(`runs/make_signoff_route_09.rst`). Release 1.0 (commit `fa4c34e`, tag
+`v1.0`) is the earlier finished layout; its ECO design has the six faults
+that the present design mends (Design changes since release 1.0), and
+its figures, pictures and closure history are in `runs/history.rst`.
 
-The present design's partition is laid out and signed off (run
-`drx_rx_route_09`, at `ff0e80e`); its top is not yet (State of the
-present design). The runs in which release 1.0 was first closed, and
-release 1.1's header-error ECO, which was not released, are in
-`runs/history.rst`.
+## Targets and results
 
-## Present design
+Timing figures come from the sign-off command, with extracted parasitics
+at the slow corner with maximum RC and the fast corner with minimum RC.
+Every figure comes from the clean-checkout build above (sign-off verdicts
+in `runs/excerpts/clean_route_09_*.txt`, own checks and stage times in
+`runs/make_signoff_route_09.rst`), unless its row names another run.
+
+| Target | Specification | Delivered layout |
+|---|---|---|
+| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 cells |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS, 30 checks with `levels`: setup +0.260 ns, hold +0.035 ns (every mode and corner; the least in scan shift at the fast corner), 38,646 cells |
+| Sample interval | at most 7 cycles | 7 (bench `saturation`, in the partition's sign-off run) |
+| Combine time, 2,048 soft bits | at most 300 cycles | 268 (bench `workload`, in the partition's sign-off run) |
+| Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 (specification, combiner) |
+| Partition outline | 2,687,000 to 2,690,000 um2 | 2,688,324 um2 (1,546.08 x 1,738.80 um) |
+| Die | at most 6,314.40 x 2,249.10 um | 6,314.40 x 2,249.10 um, aspect 2.81 (What is open) |
+| Partition utilization | 52% within one point | 52.71% (`make check-layout-rx`) |
+| Coverage | 90% of lines and branches | partition 99.7% of lines and 99.7% of branches; top 99.7% and 99.3% |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20 in control; top 27 of 30 and 18 of 20 in control (survivors under What is open, or proved equivalent in the verification manual, Mutants) |
+| Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | 0.07% on each rail at `u_rx0` across both levels, 0.02% of it in the top (`make check-layout-top`); sign-off `ir`: partition 0.051%, top alone 0.058% |
+| Power | (recorded) | partition 47.8 mW, block 246.9 mW on the workload (typical corner) |
+| DRC and LVS | clean, no waiver, each level | 0 markers of the kit's deck (862 rules) and LVS clean at each level; the top's run holds the partitions and SRAMs as black boxes, which their own runs check |
+| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.170 ns (functional, slow), hold +0.035 ns and output hold +0.084 ns (scan shift, fast), with both levels' sign-off netlists and parasitics in all four instances (`make flat-timing`) |
+| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains, each with the four-state shift as well (`make scan-shift-rx`; the top's four-state shift by `make scan-shift-top SCAN_TOP_FOUR_STATE=1`) |
+| CI time | about 20 minutes | 1,301 s for six steps (the function checks of both levels, the four-state check, the unit testbenches, the partition's flow to placement and the early checks) on a clean clone of `981db63` with an empty home, held to 7 of the 15 cores beside the top's sign-off run (`.ci/run`) |
+
+## Design changes since release 1.0
 
 `rtl/` holds release 1.0's ECO design with the header-error handling that
 release 1.1 was to add as an ECO (design review case S2), and the mends of
@@ -59,119 +78,18 @@ ECO makefiles, patches, layout scripts and sign-off configurations stay in
 `eco/` outside the build and CI: release 1.0's threshold ECO runs at
 `fa4c34e`, release 1.1's header-error ECO at `d93ba71`.
 
-### State of the present design
-
-| Item | State |
-|---|---|
-| Function sign-off of both levels (`signoff run --only lock,design,bench,coverage,mutants`, at `c843153`, whose RTL is the present `rtl/`) | pass at both levels: partition 99.7% of lines and 99.7% of branches, mutants 29 of 30 and 18 of 20 in control; top 99.7% and 99.3%, 27 of 30 and 18 of 20 (survivors under What is open) |
-| Fault runs `split_length`, `offset_recovery`, `table_full` (extra benches) | pass on `rtl/`, each fails on the RTL before its mend (verification manual, Runs) |
-| `make unit`, equivalence proofs (`make formal`) | unit benches pass in CI (the sample FIFO's reset bench added); 18 of 18 proof results as expected on the present RTL |
-| `make early` | passes at both levels (top on the netlist with the matcher kept as a module) |
-| `.ci/run` on a clean clone of `da6d0fd` with an empty home | 6 of 6 steps passed in 1,685 s, beside the top's repair rounds (8 threads) |
-| Partition layout and sign-off (`runs/drx_rx_route_09.rst`, 8 threads, from synthesis; sign-off at `ff0e80e`) | **SIGNOFF PASS**, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 placed cells, 0 DRC markers, LVS clean, IR drop 0.051%, 47.8 mW (typical corner, workload); repair rounds clean after three |
-| Partition's own checks | scan shift 4 of 4 chains with the four-state shift; utilization 52.71%; no TopMetal2; no SDC limit on clock-path slew |
-| Top layout (`runs/drx_top_route_09.rst`, 8 threads, against the partition's routed views) | detailed route with 0 markers; five repair rounds on the flow's extraction: setup -2.22 ns after the clock stage, +0.26 ns at the start of round 5, slow-corner hold +0.15 ns, 0 electrical misses; each round read -0.07 ns of hold in scan shift at the fast corner at `u_top_regs.crc_init_table[92]` and inserted nothing for it; final stage and GDS written. Sign-off's timing groups alone (`--only parasitics,corners,slack,electrical`, SIGNOFF PARTIAL): setup +0.260 ns, hold +0.035 ns (scan shift, fast corner), 0 electrical misses, every mode and corner |
-| Flat timing across both levels (`make flat-timing FLAT_TOP_RUN=top_timing`: the partition's sign-off netlist and parasitics in all four instances, the top's from the partial timing run) | pass in both modes at both corners: setup +0.170 ns, hold +0.035 ns (scan shift, fast corner) |
-| Top's scan shift (`make scan-shift-top`, two-state) | 20 of 20 chains passed at each seed |
-| Full sign-off of the top, the top's layout checks, `make signoff`, `make views` | not run on the present design |
-
-![Partition of the present design after sign-off (drx_rx_route_09)](doc/images/drx_rx_route_09.png)
-
-![Top of the present design after its repair rounds (drx_top_route_09), not signed off](doc/images/drx_top_route_09.png)
-
 The top's synthesis now maps the matcher as a module of its own: mapped
 flat with the rest of the top, the present matcher took the top to 48,331
 cells, whose global route overflowed by 1,040 in the strip; kept apart,
-the top has 32,343 cells and routes with no overflow
-(`runs/drx_top_route_07.rst`).
-
-## Targets and results of release 1.0
-
-Timing figures come from the sign-off command, with extracted parasitics
-at the slow corner with maximum RC and the fast corner with minimum RC.
-Unless a row says otherwise, a figure comes from `make signoff` in a clean
-checkout of `fa4c34e` (sign-off verdicts in `runs/excerpts/clean_*.txt`,
-own checks and stage times in `runs/make_signoff.rst`). Coverage and
-mutant counts come from the sign-off command's function checks (`signoff
-run --only lock,design,bench,coverage,mutants`) on a clean checkout of
-`fa4c34e` on 2026-12-27, the same RTL and bench that `make signoff` judged;
-its own runs kept verdicts only.
-
-### Base design
-
-| Target | Specification | Release 1.0 |
-|---|---|---|
-| Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS, 29 checks: setup +0.176 ns, hold +0.047 ns (every mode and corner), 36,246 cells |
-| Core clock, top | 117.5 MHz | SIGNOFF PASS, 30 checks with `levels`: setup +0.123 ns, hold +0.042 ns, 35,484 cells |
-| Sample interval | at most 7 cycles | 7 (bench `saturation`, in the partition's sign-off run) |
-| Combine time, 2,048 soft bits | at most 300 cycles | 268 (bench `workload`, in the partition's sign-off run) |
-| Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 (specification, combiner) |
-| Partition outline | 2,687,000 to 2,690,000 um2 | 2,688,324 um2 (1,546.08 x 1,738.80 um) |
-| Die | at most 6,314.40 x 2,249.10 um | 6,314.40 x 2,249.10 um, aspect 2.81 (What is open) |
-| Partition utilization | 52% within one point | 51.41% (`make check-layout-rx`) |
-| Coverage | 90% of lines and branches | partition 99.7% of lines and 99.6% of branches; top 99.6% and 99.1% |
-| Mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20 in control; top 28 of 30 and 18 of 20 (the top's survivors are proved equivalent, verification manual, Mutants) |
-| Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | 0.07% on each rail at `u_rx0` across both levels, 0.02% of it in the top (`make check-layout-top`); sign-off `ir` passes at each level |
-| Power | (recorded) | partition 42.9 mW, block 222.2 mW on the workload (typical corner) |
-| DRC and LVS | clean, no waiver, each level | clean at both levels; the top's run includes the kit's extra DRC rules |
-| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.123 ns, hold +0.042 ns, output hold +0.048 ns (scan shift, fast) (`make flat-timing`) |
-| Scan shift | every chain | 4 of 4 partition chains (four-state shift included) and 20 of 20 top chains |
-| CI time | about 20 minutes | 1,203 s for eight steps (15 threads: the function checks of both levels, the four-state check, the ECO patches and the ECO design's bench, release 1.1's patches, bench and unit testbenches, the partition's flow to placement and the early checks), on a clean clone of `af4a619` with an empty home, while the top's layout and sign-off runs shared the machine (`.ci/run`, not part of the release build) |
-
-### ECO design (bit-error threshold)
-
-| Target | Specification | Release 1.0 |
-|---|---|---|
-| Core clock, partition | 117.5 MHz | SIGNOFF PASS, 30 checks with `frozen`: setup +0.174 ns, hold +0.054 ns, 37,253 cells |
-| Change size, partition | at most 2,050 cells added, 3,950 nets rerouted | 1,624 cells added, 3,084 nets rerouted |
-| Frozen outline, pins and macros, partition | unchanged | ports, pins, pin order and outline unchanged (sign-off `frozen`); 4 macros unchanged (`make eco-rx-frozen`) |
-| Partition utilization | 52% within one point | 51.8% (sign-off's cell area of 778,640 um2 and the SRAMs' 602,601 um2 over the 2,668,326 um2 core; the own utilization check was not run on the ECO partition) |
-| Coverage and mutants | as the base design | partition's run: 99.7% of lines, 99.6% of branches, 30 of 30 and 19 of 20 in control; top's run: 99.7% and 99.2%, 27 of 30 and 18 of 20 (What is open) |
-| Core clock, top | 117.5 MHz | SIGNOFF PASS, 31 checks with `frozen` and `levels`: setup +0.123 ns, hold +0.042 ns, 35,484 cells |
-| Change size, top | no cell added, no net rerouted | none: the base top meets every timing check against the ECO partition's views |
-| Static IR drop, power | as the base design | sign-off `ir` passes at each level (the split across levels was not measured for the ECO design); block 223.0 mW, partition 43.1 mW |
-| Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.123 ns, hold +0.042 ns, output hold +0.062 ns (scan shift, fast) (`make eco-flat-timing`) |
-| Scan shift | every chain | 4 of 4 chains of the ECO partition (6,932 flops) |
-
-## Release 1.0
-
-`make signoff` ran from a clean checkout of `fa4c34e` (and, for its first
-stages, of earlier commits whose flow scripts, constraints, RTL and bench
-have the same content) in three parts, stopped twice by the end of a
-working session, at 4 to 8 threads. Each part ran from its own target, so
-that two ran side by side, and resumed after each stop from the first
-stage that had not finished. The ECO partition's rounds ran with the
-repair script as it stood before `07746cf`, whose change they never reach.
-
-| Design, level | Verdict (every check) | Setup | Hold | Cells | Run |
-|---|---|---|---|---|---|
-| base, `drx_rx` | SIGNOFF PASS, 29 checks | +0.176 ns | +0.047 ns | 36,246 | 4 jobs, 1 h 3 min |
-| base, `drx_top` | SIGNOFF PASS, 30 checks, `levels` included | +0.123 ns | +0.042 ns | 35,484 | 8 jobs, 2 h 32 min |
-| ECO, `drx_rx` | SIGNOFF PASS, 30 checks, `frozen` included | +0.174 ns | +0.054 ns | 37,253 (1,624 added, 3,084 nets rerouted) | 4 jobs, 1 h 21 min |
-| ECO, `drx_top` | SIGNOFF PASS, 31 checks, `frozen` and `levels` included | +0.123 ns | +0.042 ns | 35,484 (none added or rerouted) | 6 jobs, 2 h 33 min |
-
-The `lock` check is not applicable in a clone that has no locked limits
-beside it; in the working repository it passes (the `--release` excerpts
-in `runs/excerpts/`). The own checks that `make signoff` runs after the
-sign-off runs all passed (48 minutes; scan shift through every chain of
-both levels and of the ECO partition, layout checks, four-state reset
-check, the ECO's frozen macros and merged layout, and each check's
-self-test). In the same folder `make views` then wrote the hand-off views
-of both designs from the release's layouts (107 files with their
-manifest, 42 s).
+the top has 32,343 cells (`runs/drx_top_route_07.rst`), and its global
+route leaves an overflow of 16, which the detailed route clears
+(`runs/drx_top_route_09.rst`).
 
 ## What is open
 
-`signoff/pending` holds the first item.
+`signoff/pending` lists no item: both levels of the delivered layout pass
+sign-off with every check.
 
-- The present design's top is laid out through its repair rounds, final
-  stage and GDS but not signed off: its full sign-off run, its layout
-  checks, `make signoff` and `make views` have not run (State of the
-  present design). Sign-off's timing groups alone, flat timing across
-  both levels and the top's two-state scan shift pass on it. Its repair
-  sessions read a scan-shift hold miss of 0.07 ns at the fast corner into
-  `u_top_regs.crc_init_table[92]` that they do not mend and that
-  sign-off's extraction does not show; every round therefore runs.
 - Mutant survivors of the present RTL that no run of the top-level
   testbench kills: in the partition, bit 0 of the capture's `lowest_set`
   stuck at 1 in `desc_data` (the slot field of a cancel whose lowest slot
@@ -180,14 +98,16 @@ manifest, 42 s).
   FIFO's write reset, which shows at the pins only for a test-mode ADC
   reset shorter than one clock edge, killed by `make unit-fifo-reset`.
   The others are proved equivalent (verification manual, Mutants).
-- The top's twelve design-file runs take 44.3 s, over the 40 s after
-  which the sign-off command notes that gatesim and mutants run slowly.
+- The top's repair sessions read a scan-shift hold miss of 0.07 ns at the
+  fast corner into `u_top_regs.crc_init_table[92]` that they do not mend
+  and that sign-off's extraction does not show (+0.035 ns is sign-off's
+  least hold, elsewhere); no round is therefore clean, and all five run.
+  The cause has not been traced.
 - The die is 6,314.40 x 2,249.10 um, an aspect of 2.81, where the chip's
   floorplan asks for a strip about 3.5 times as wide as tall. The top's
   own logic came out at about 25,000 cells against the 13,000 planned, and
   its strip was widened from 300 um to 490 um to keep half of its
   horizontal tracks free (specification, Floorplan).
-
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -199,13 +119,13 @@ Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python
 The project's own checks cover only what the sign-off command leaves to
 the project. `make signoff` runs them after the sign-off runs:
 
-| Check | Target | Result on release 1.0 (`make signoff`, clean checkout of `fa4c34e`) |
+| Check | Target | Result on the delivered layout (`make signoff` at `981db63`, `runs/make_signoff_route_09.rst`) |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains passed, four-state shift included; top: 20 of 20 chains passed, the axil_clk divider held out by name with its scan enable tied low; ECO partition: 4 of 4 chains (6,932 flops) passed |
-| four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the base design's RTL (502 samples) |
-| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | base design and ECO design: pass in every mode and corner |
-| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 51.41%; top: channels, TopMetal2 spacing and IR split pass (0.07% on each rail at `u_rx0`, 0.02% of it in the top); no SDC limits clock-path slew. Run on the base design only |
-| unit testbenches and the comparator proof (`make unit`) | every unit run passes | not part of release 1.0's build |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains (1,757 flops each) at each of three seeds, four-state shift included; top: 20 of 20 chains at each seed, the partition's netlist in each instance; the top's four-state shift (`SCAN_TOP_FOUR_STATE=1`, about 17 minutes) passed 20 of 20 in a run of its own |
+| four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the present RTL |
+| flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | pass in both modes at both corners: setup +0.170 ns, hold +0.035 ns |
+| utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 52.71%; channels 30.00 um, no cell or signal wire in them; IR split 0.07% on each rail at `u_rx0` (0.02% in the top); widest TopMetal2 line 4.00 um; no SDC limits clock-path slew |
+| unit testbenches and the comparator proof (`make unit`) | every unit run passes | every unit run passes (capture, matcher and late-copy units, demodulator and detector, resets between clock edges, the sample FIFO's reset, partition control units, top with stand-in partitions); the comparator proof holds and fails on its saturated comparator |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition (CI) |
 
 Each of these checks has a self-test (`make scan-shift-selftest
