@@ -17,10 +17,13 @@ The pictures show the delivered layouts (cells by module; SRAMs and
 partitions grey).
 
 The delivered layout is that of the present `rtl/`, runs `drx_rx_route_09`
-and `drx_top_route_09`. `make signoff` from a clean checkout of `36104d5`,
-with an empty `build/` folder, built both levels from synthesis to GDS at
-8 threads, and the sign-off command said SIGNOFF PASS on each level with
-every check; the project's own checks then passed at `981db63`
+and `drx_top_route_09`. From a clean checkout of `36104d5` with an empty
+`build/` folder, the targets that `make signoff` chains (each from its own
+make command, so that independent ones ran side by side) built both
+levels from synthesis to GDS at 8 threads, and the sign-off command said
+SIGNOFF PASS on each level with every check; `make signoff` in the same
+folder at `981db63` then found both runs current and passed the project's
+own checks
 (`runs/make_signoff_route_09.rst`). Release 1.0 (commit `fa4c34e`, tag
 `v1.0`) is the earlier finished layout; its ECO design has the six faults
 that the present design mends (Design changes since release 1.0), and
