@@ -54,7 +54,7 @@ in `runs/excerpts/clean_route_09_*.txt`, own checks and stage times in
 | DRC and LVS | clean, no waiver, each level | 0 markers of the kit's deck (862 rules) and LVS clean at each level; the top's run holds the partitions and SRAMs as black boxes, which their own runs check |
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.170 ns (functional, slow), hold +0.035 ns and output hold +0.084 ns (scan shift, fast), with both levels' sign-off netlists and parasitics in all four instances (`make flat-timing`) |
 | Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains, each with the four-state shift as well (`make scan-shift-rx`; the top's four-state shift by `make scan-shift-top SCAN_TOP_FOUR_STATE=1`) |
-| CI time | about 20 minutes | 1,301 s for six steps (the function checks of both levels, the four-state check, the unit testbenches, the partition's flow to placement and the early checks) on a clean clone of `981db63` with an empty home, held to 7 of the 15 cores beside the top's sign-off run (`.ci/run`) |
+| CI time | about 20 minutes | 1,170 s for six steps (the function checks of both levels, the four-state check, the unit testbenches, the partition's flow to placement and the early checks) on a clean clone of `05365b0` with an empty home and the machine to itself (`.ci/run`) |
 
 ## Design changes since release 1.0
 
