@@ -119,7 +119,7 @@ from = ["u_adc_reset_sync.q"]
 to = ["u_adc_fifo.u_write_reset.stage1", "u_adc_fifo.u_write_reset.stage2"]
 reason = "the receive clear, a core_clk register, asserts the fifo write side's reset once the read side has stopped taking samples, so that the write pointer's clear never reaches the read side's decisions; the write side's synchronizer releases it on adc_clk"
 
-# the kit's extra rules (sg13g2_maximal: filler widths and spaces among them), which sign-off leaves out over
-# 10,000 cells unless asked
+# the kit's extra rules (sg13g2_maximal: filler widths and spaces among them): sign-off's default, written out;
+# a run with --release of over 10,000 cells leaves them out
 [decks]
 extra_rules = true

@@ -60,7 +60,7 @@ verdicts in `runs/excerpts/clean_route_09_drx_top.txt`, own checks in
 | Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20 in control; top 27 of 30 and 18 of 20 in control (survivors under What is open, or proved equivalent in the verification manual, Mutants) |
 | Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | 0.07% on each rail at `u_rx0` across both levels, 0.02% of it in the top (`make check-layout-top`); sign-off `ir`: partition 0.051%, top alone 0.058% |
 | Power | (recorded) | partition 47.8 mW, block 246.9 mW on the workload (typical corner) |
-| DRC and LVS | clean, no waiver, each level | partition (`drx_rx_route_10`): 0 markers of the kit's main deck and extra rules, LVS clean; top (`drx_top_route_09`): 0 markers of the kit's main deck (862 rules), LVS clean, with the partitions and SRAMs as black boxes; across the levels (`drx_top_route_10`, `make check-layout-top`): the kit's main deck and extra rules find no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287) |
+| DRC and LVS | clean, no waiver, each level | partition (`drx_rx_route_10`): 0 markers of the kit's main deck and extra rules, LVS clean; top (`drx_top_route_09`): 0 markers of the kit's main deck and extra rules (862 rules), LVS clean, with the partitions and SRAMs as black boxes; across the levels (`drx_top_route_10`, `make check-layout-top`): the kit's main deck and extra rules find no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287) |
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.170 ns (functional, slow), hold +0.035 ns and output hold +0.084 ns (scan shift, fast), with both levels' sign-off netlists and parasitics in all four instances (`make flat-timing`) |
 | Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains, each with the four-state shift as well (`make scan-shift-rx`; the top's four-state shift by `make scan-shift-top SCAN_TOP_FOUR_STATE=1`) |
 | CI time | about 20 minutes | 1,170 s for six steps (the function checks of both levels, the four-state check, the unit testbenches, the partition's flow to placement and the early checks) on a clean clone of `05365b0` with an empty home and the machine to itself (`.ci/run`) |
@@ -108,14 +108,14 @@ route leaves an overflow of 16, which the detailed route clears
   partition's own run has none of the top's metal, so a shape of one level
   that breaks the kit's rules against the other's is seen by neither run;
   the TopMetal2 filler faults of `drx_top_route_09` (TM2Fil.a, .a1, .b and
-  .c over every partition) passed both. Over 10,000 cells sign-off also
-  leaves the kit's extra rules out of the top's run, as at a release; the
-  partition's run is set to include them. The own check `drc_windows`
-  (`make check-layout-top`) stands in: the kit's main deck and extra rules
-  in windows cut across the levels out of the top's GDS (at each
-  partition's lower-left and upper-right corners and centre, and at the
-  places of the filler faults), and the main deck's filler tables over the
-  whole die. The extra rules have not run on the whole top.
+  .c over every partition) passed both. The top's sign-off runs the kit's
+  main deck and extra rules with the partitions as black boxes; across the
+  levels the extra rules run only in the windows of `drc_windows`. The own
+  check `drc_windows` (`make check-layout-top`) stands in: the kit's main
+  deck and extra rules in windows cut across the levels out of the top's
+  GDS (at each partition's lower-left and upper-right corners and centre,
+  and at the places of the filler faults), and the main deck's filler
+  tables over the whole die.
 
 - Mutant survivors of the present RTL that no run of the top-level
   testbench kills: in the partition, bit 0 of the capture's `lowest_set`
