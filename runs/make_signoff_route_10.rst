@@ -28,7 +28,7 @@ um inside the outline``; the partition's abstract has no TopMetal2.
      - ``drx_top`` (8 threads)
    * - synthesis to legalized placement, clock tree and scan
      - 14:28 to 14:34
-     - 16:23 to 16:38 (global placement stopped once by hand at
+     - 16:23 to 16:38 (global placement stopped once at
        about 16:28 and run again from its start)
    * - global route with its repair
      - 22 min 28 s (overflow 1)
@@ -70,12 +70,33 @@ equals ``drx_rx_route_09``'s to the digit (setup +0.16981 ns, hold
 Top
 ---
 
-The top's sign-off has not been run on ``drx_top_route_10``: at this
-machine's pace the run (74 minutes of DRC on the faster machine) would not
-end before the work was handed in.
+``signoff run signoff/drx_top.toml -j 8 --record --out
+build/signoff/drx_top`` at ``cd708c9``, on the layout of this build, with
+the partition's run above in ``build/signoff/drx_rx`` (``levels`` reads it:
+same GDS and RTL): SIGNOFF PASS, 30 checks with ``levels``, in 2 h 19 min
+(``runs/excerpts/clean_route_10_drx_top.txt``). Its DRC ran the kit's main
+deck (front, wells, back) and the extra rules (``sg13g2_maximal.drc`` in
+six parts), 862 rules, with the partitions and SRAMs as black boxes, in
+1 h 30 min of the run; 0 markers counted. Every figure equals
+``drx_top_route_09``'s to the digit (setup +0.26039 ns, hold +0.034978 ns,
+246.89 mW, 38,646 placed cells), so ``runs/signoff.csv`` did not change.
+
+The run was started by the command above, not through ``make
+signoff-top``, beside a
+second run of the partition's sign-off (``signoff run
+signoff/drx_rx.toml -j 4``, into a folder of its own) on the same layout
+at ``cd708c9``, whose pending list and configuration comments differ from
+``980c607``'s: SIGNOFF PASS, 30 passed (the ``record`` check compared its
+18 figures with ``runs/signoff.csv``: all equal). A later ``make`` of the
+sign-off stamps ran the partition's sign-off once more at ``cd708c9``
+(``make`` with its default 4 threads), which is the run now in
+``build/signoff/drx_rx``: SIGNOFF PASS, 30 passed, figures equal.
+
+Across the levels
+-----------------
 
 ``drc_windows`` (the command of ``make check-layout-top``, at 8 jobs in
-place of 4) on ``build/drx_top/6_final.gds``:
+place of 4) on ``build/drx_top/6_final.gds``, at ``b595df5``:
 
 .. code-block:: text
 
@@ -91,10 +112,59 @@ density). The markers left out lie within 10 um of a window's cut
 filler tables (``metalnfiller``, ``topmetal1filler``,
 ``topmetal2filler``; rules .c and .a1 and, on Metal1 to Metal5, .a2) ran
 uncut over the whole die in 16 min 31 s: the top's GDS holds 53,835
-TopMetal2 and 43,287 TopMetal1 filler shapes.
+TopMetal2 and 43,287 TopMetal1 filler shapes. At ``cd708c9``, within
+``make check-layout-top DRC_WINDOW_JOBS=4`` (Own checks), it gave the same
+line.
 
-Self-tests
+Noticed and left alone: the top's ``extra5.lyrdb`` holds four M3.d
+markers (Metal3 area) at x 1,563.055 to 1,563.345 um, y 70.3, 84.2, 539.0
+and 549.9 um, inside ``u_rx0`` 2.7 um from its east edge; sign-off does
+not count them, since they lie inside a black box, whose drawn metal it
+clips to the shapes beside the top's. ``drc_windows`` with windows
+centred at (1,563.2, 77.3) and (1,563.2, 545.0), which cut both levels
+flat, finds no marker there (PASS, 14 windows); the partition's own run
+found none.
+
+Own checks
 ----------
+
+Each ran from its own make command in this folder, on the layouts above,
+at ``cd708c9``:
+
+- ``make scan-shift-rx scan-shift-top scan-shift-selftest``: partition 4
+  of 4 chains (2,013 bits each after 1,757 shifts) at each of three seeds,
+  and the four-state shift (312 s): PASS. Top (two-state): 20 of 20
+  chains at each seed, the partition's netlist in each instance: PASS.
+  Self-test passed.
+- ``make scan-shift-top SCAN_TOP_FOUR_STATE=1``, on its own: 20 of 20
+  chains at each of three seeds and the four-state shift (1,557 s of
+  shifting): PASS.
+- ``make flat-timing flat-timing-selftest``: every partition linked and
+  every driver with a load annotated; PASS in every mode and corner, with
+  the figures of ``make_signoff_route_09`` to the picosecond: setup
+  +0.170 ns and hold +0.152 ns (functional, slow), setup +2.719 ns and
+  hold +0.051 ns (functional, fast), setup +7.782 ns and hold +0.216 ns
+  (scan shift, slow), setup +15.410 ns, hold +0.035 ns and output hold
+  +0.084 ns (scan shift, fast). Self-test passed.
+- ``make check-layout-rx``: utilization 52.71%, no TopMetal2 in the
+  partition, no SDC limits clock-path slew: PASS.
+- ``make check-layout-top DRC_WINDOW_JOBS=4``: channels 30.00 um with no
+  cell or signal wire in them, widest TopMetal2 line 4.00 um (14,393
+  shapes), no SDC limits clock-path slew: PASS. ``drc_windows``: PASS, the
+  line above, in 25 min at 4 jobs. ``ir_split`` failed on this first pass, as it must, since the
+  top's sign-off had not yet written its report (``report.json does not
+  exist``). Its command, run again once the report was there: VDD 0.07%
+  at ``u_rx0`` (0.02% in the top and 0.05% in the partition), VSS the
+  same, within 3%: PASS.
+- ``make check-layout-selftest``: every layout check failed its bad case
+  for the expected reason (``drc_windows`` with TM2Fil.c 9, .a 4, .a1 2,
+  .b 2), so passed.
+- ``make xcheck unit``: the four-state check (518 samples) and every unit
+  testbench passed; the comparator proof holds and fails on its saturated
+  comparator.
+
+Self-tests at ``b595df5``
+------------------------
 
 ``make check-layout-selftest`` passed (the top's placed database for the
 channels case): ``drc_windows`` fails its bad GDS with TM2Fil.c 9,

@@ -315,13 +315,13 @@ kit's deck in the sign-off run.
      - 1,406,600 (cells 803,999 and SRAMs 602,601)
    * - ``drx_top_route_10``
      - ``drx_top``
-     - the stages of ``drx_top_route_09`` (8 threads, same figures) against ``drx_rx_route_10``'s views, final stage and GDS; sign-off not run; ``drc_windows`` across the levels: PASS, no marker in 19 windows and the filler tables over the whole die
-     - not run
-     - not run
-     - not run
+     - the stages of ``drx_top_route_09`` (8 threads, same figures) against ``drx_rx_route_10``'s views, final stage and GDS; sign-off with the kit's extra rules (SIGNOFF PASS, 30 checks with ``levels``; figures from sign-off); ``drc_windows`` across the levels: PASS, no marker in 19 windows and the filler tables over the whole die
+     - +0.260
+     - 0.000
+     - +0.035
      - 16
-     - not run
-     - not run
+     - 0
+     - 662,347 (cells; partitions and SRAMs aside)
 
 ``drx_rx_bringup`` records the faults found while the stages were brought
 up, before the partition RTL elaborated. The run that moved the top's

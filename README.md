@@ -23,13 +23,12 @@ and `drx_top_route_10`: the stages of `drx_rx_route_09` and
 in which a partition fills no TopMetal2 and keeps its fill 4.9 um inside
 its outline (integration notes, Metal fill). Both levels were built from
 synthesis to GDS at 8 threads in a clean checkout of `b595df5` with an
-empty `build/` folder (`runs/make_signoff_route_10.rst`). The partition's
+empty `build/` folder (`runs/make_signoff_route_10.rst`). Each level's
 sign-off said SIGNOFF PASS with every check, the kit's extra rules
-included. The top's sign-off has not been run on `drx_top_route_10`
-(What is open); it said SIGNOFF PASS on `drx_top_route_09`, whose GDS
-broke the kit's TopMetal2 filler rules across the levels, which neither
-level's sign-off run sees. Across the levels, the kit's decks find no
-marker in `drx_top_route_10` (`make check-layout-top`, `drc_windows`).
+included. The top's run holds each partition as a black box and so does
+not judge shapes of one level against the other's (What is open); across
+the levels the kit's decks find no marker in `drx_top_route_10` (`make
+check-layout-top`, `drc_windows`).
 Release 1.0 (commit `fa4c34e`, tag `v1.0`) is the earlier finished
 layout; its ECO design has the six faults that the present design mends
 (Design changes since release 1.0), and its figures, pictures and closure
@@ -39,17 +38,17 @@ history are in `runs/history.rst`.
 
 Timing figures come from the sign-off command, with extracted parasitics
 at the slow corner with maximum RC and the fast corner with minimum RC.
-The partition's figures come from its sign-off run on `drx_rx_route_10`
-(`runs/excerpts/clean_route_10_drx_rx.txt`), which equal those of
-`drx_rx_route_09` to the digit. The top's sign-off figures and the own
-checks other than `drc_windows` come from `drx_top_route_09` (sign-off
-verdicts in `runs/excerpts/clean_route_09_drx_top.txt`, own checks in
-`runs/make_signoff_route_09.rst`), unless a row names another run.
+The figures come from the sign-off runs on `drx_rx_route_10` and
+`drx_top_route_10` (`runs/excerpts/clean_route_10_drx_rx.txt`,
+`runs/excerpts/clean_route_10_drx_top.txt`), which equal those of
+`drx_rx_route_09` and `drx_top_route_09` to the digit, and from the own
+checks on the same layouts (`runs/make_signoff_route_10.rst`), unless a
+row names another run.
 
 | Target | Specification | Delivered layout |
 |---|---|---|
 | Core clock, partition | 117.5 MHz (8.51 ns) at 1.08 V, 125 C | SIGNOFF PASS, 29 checks: setup +0.170 ns, hold +0.050 ns (every mode and corner), 38,194 cells |
-| Core clock, top | 117.5 MHz | `drx_top_route_09`: SIGNOFF PASS, 30 checks with `levels`: setup +0.260 ns, hold +0.035 ns (every mode and corner; the least in scan shift at the fast corner), 38,646 cells |
+| Core clock, top | 117.5 MHz | SIGNOFF PASS, 30 checks with `levels`: setup +0.260 ns, hold +0.035 ns (every mode and corner; the least in scan shift at the fast corner), 38,646 cells |
 | Sample interval | at most 7 cycles | 7 (bench `saturation`, in the partition's sign-off run) |
 | Combine time, 2,048 soft bits | at most 300 cycles | 268 (bench `workload`, in the partition's sign-off run) |
 | Read loop, `rd_addr` to registered weighted sum | at most 7 cycles | 7 (specification, combiner) |
@@ -60,7 +59,7 @@ verdicts in `runs/excerpts/clean_route_09_drx_top.txt`, own checks in
 | Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20 in control; top 27 of 30 and 18 of 20 in control (survivors under What is open, or proved equivalent in the verification manual, Mutants) |
 | Static IR drop | 3% of each rail across both levels, 2.0% in the partition, 1.0% in the top | 0.07% on each rail at `u_rx0` across both levels, 0.02% of it in the top (`make check-layout-top`); sign-off `ir`: partition 0.051%, top alone 0.058% |
 | Power | (recorded) | partition 47.8 mW, block 246.9 mW on the workload (typical corner) |
-| DRC and LVS | clean, no waiver, each level | partition (`drx_rx_route_10`): 0 markers of the kit's main deck and extra rules, LVS clean; top (`drx_top_route_09`): 0 markers of the kit's main deck and extra rules (862 rules), LVS clean, with the partitions and SRAMs as black boxes; across the levels (`drx_top_route_10`, `make check-layout-top`): the kit's main deck and extra rules find no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287) |
+| DRC and LVS | clean, no waiver, each level | partition (`drx_rx_route_10`): 0 markers of the kit's main deck and extra rules, LVS clean; top (`drx_top_route_10`): 0 markers of the kit's main deck and extra rules (862 rules), LVS clean, with the partitions and SRAMs as black boxes; across the levels (`drx_top_route_10`, `make check-layout-top`): the kit's main deck and extra rules find no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287) |
 | Flat timing across levels | clean, both modes, both corners, four instances | clean: setup +0.170 ns (functional, slow), hold +0.035 ns and output hold +0.084 ns (scan shift, fast), with both levels' sign-off netlists and parasitics in all four instances (`make flat-timing`) |
 | Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains, each with the four-state shift as well (`make scan-shift-rx`; the top's four-state shift by `make scan-shift-top SCAN_TOP_FOUR_STATE=1`) |
 | CI time | about 20 minutes | 1,170 s for six steps (the function checks of both levels, the four-state check, the unit testbenches, the partition's flow to placement and the early checks) on a clean clone of `05365b0` with an empty home and the machine to itself (`.ci/run`) |
@@ -99,10 +98,6 @@ route leaves an overflow of 16, which the detailed route clears
 
 ## What is open
 
-- The top's sign-off has not been run on `drx_top_route_10`, the
-  delivered top. Its stages before the final one are those of
-  `drx_top_route_09`, which passed, with the same figures; its GDS differs
-  in the partitions' fill.
 - `signoff/pending` holds one row of the project's own, marked `tool:`:
   sign-off's DRC of the top holds each partition as a black box and the
   partition's own run has none of the top's metal, so a shape of one level
@@ -147,13 +142,13 @@ Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python
 The project's own checks cover only what the sign-off command leaves to
 the project. `make signoff` runs them after the sign-off runs:
 
-| Check | Target | Result (`make signoff` at `981db63` on `drx_rx_route_09` and `drx_top_route_09`, `runs/make_signoff_route_09.rst`, unless the row names another run) |
+| Check | Target | Result (each target of `make signoff` from its own make command at `cd708c9` on `drx_rx_route_10` and `drx_top_route_10`, `runs/make_signoff_route_10.rst`) |
 |---|---|---|
-| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains (1,757 flops each) at each of three seeds, four-state shift included; top: 20 of 20 chains at each seed, the partition's netlist in each instance; the top's four-state shift (`SCAN_TOP_FOUR_STATE=1`, about 17 minutes) passed 20 of 20 in a run of its own |
+| scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains (1,757 flops each) at each of three seeds, four-state shift included; top: 20 of 20 chains at each seed, the partition's netlist in each instance; the top's four-state shift (`SCAN_TOP_FOUR_STATE=1`, 26 minutes of shifting) passed 20 of 20 in a run of its own |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the present RTL |
 | flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | pass in both modes at both corners: setup +0.170 ns, hold +0.035 ns |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 52.71%; channels 30.00 um, no cell or signal wire in them; IR split 0.07% on each rail at `u_rx0` (0.02% in the top); widest TopMetal2 line 4.00 um; no SDC limits clock-path slew |
-| DRC across the levels (`make check-layout-top`, `drc_windows`) | no marker of the kit's decks between shapes of the two levels | `drx_top_route_10`: PASS, no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287); 22 min at 8 jobs |
+| DRC across the levels (`make check-layout-top`, `drc_windows`) | no marker of the kit's decks between shapes of the two levels | `drx_top_route_10`: PASS, no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287); 25 min at 4 jobs |
 | unit testbenches and the comparator proof (`make unit`) | every unit run passes | every unit run passes (capture, matcher and late-copy units, demodulator and detector, resets between clock edges, the sample FIFO's reset, partition control units, top with stand-in partitions); the comparator proof holds and fails on its saturated comparator |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition (CI) |
 
