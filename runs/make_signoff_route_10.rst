@@ -128,7 +128,13 @@ found none.
 Own checks
 ----------
 
-Each ran from its own make command in this folder, on the layouts above,
+``make signoff THREADS=8 DRC_WINDOW_JOBS=8`` at ``cd708c9`` (``4a2cdb0``
+differs from it in documents alone), with both sign-off runs current,
+redid no stage and no sign-off run and ran the own checks in 65 min
+(00:28 to 01:33), status 0: every line below passed again with the same
+figures, ``ir_split`` included (VDD and VSS 0.07% at ``u_rx0``), and
+``drc_windows`` took 24 min at 8 jobs. The lines below are from the
+targets' first runs, each from its own make command, on the same layouts
 at ``cd708c9``:
 
 - ``make scan-shift-rx scan-shift-top scan-shift-selftest``: partition 4

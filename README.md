@@ -142,13 +142,13 @@ Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, with Python
 The project's own checks cover only what the sign-off command leaves to
 the project. `make signoff` runs them after the sign-off runs:
 
-| Check | Target | Result (each target of `make signoff` from its own make command at `cd708c9` on `drx_rx_route_10` and `drx_top_route_10`, `runs/make_signoff_route_10.rst`) |
+| Check | Target | Result (`make signoff` at `cd708c9` on `drx_rx_route_10` and `drx_top_route_10`, `runs/make_signoff_route_10.rst`) |
 |---|---|---|
 | scan shift simulation (`make scan-shift-rx scan-shift-top`) | every chain shifts a random pattern through in exactly its traced length | partition: 4 of 4 chains (1,757 flops each) at each of three seeds, four-state shift included; top: 20 of 20 chains at each seed, the partition's netlist in each instance; the top's four-state shift (`SCAN_TOP_FOUR_STATE=1`, 26 minutes of shifting) passed 20 of 20 in a run of its own |
 | four-state reset check (`make xcheck`) | no control output unknown after reset | passes on the present RTL |
 | flat timing (`make flat-timing`) | no negative slack with both levels' netlists and parasitics | pass in both modes at both corners: setup +0.170 ns, hold +0.035 ns |
 | utilization, channels, IR split, TopMetal2 spacing, clock-path slew (`make check-layout-rx check-layout-top`) | 52% within one point; 30 um channels; 3% per rail across levels; TM2.bR; SDC clock-path limits | partition 52.71%; channels 30.00 um, no cell or signal wire in them; IR split 0.07% on each rail at `u_rx0` (0.02% in the top); widest TopMetal2 line 4.00 um; no SDC limits clock-path slew |
-| DRC across the levels (`make check-layout-top`, `drc_windows`) | no marker of the kit's decks between shapes of the two levels | `drx_top_route_10`: PASS, no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287); 25 min at 4 jobs |
+| DRC across the levels (`make check-layout-top`, `drc_windows`) | no marker of the kit's decks between shapes of the two levels | `drx_top_route_10`: PASS, no marker in 19 windows of 150 um (the 12 at the partitions' corners and centres and 7 at the filler faults' places; 27,957 markers within 10 um of a cut left out) and none of the main deck's filler tables over the whole die (TopMetal2 filler 53,835 shapes, TopMetal1 43,287); 24 min at 8 jobs |
 | unit testbenches and the comparator proof (`make unit`) | every unit run passes | every unit run passes (capture, matcher and late-copy units, demodulator and detector, resets between clock edges, the sample FIFO's reset, partition control units, top with stand-in partitions); the comparator proof holds and fails on its saturated comparator |
 | floorplan and scan targets in CI (`make ci-flow`) | keep-outs, pin sides, macro orientation, chains, layers | passes on the placed partition (CI) |
 
